@@ -1,0 +1,146 @@
+==================================================
+Twine-LU panel factorization engine: design review
+==================================================
+
+1. Findings
+===========
+
+The plan was worked through concrete cases before design work. Each case
+below failed on the plan as first written, and each fix is part of the
+specification. The last column names the bench or flow run that checks
+the fix.
+
+.. list-table:: Design review findings
+   :header-rows: 1
+   :widths: 5 40 8 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Check
+   * - O1
+     - With one drain register per PE, accumulator 0 swaps at cycle 64 of an
+       8x16 pass and accumulator 1 needs its C at cycle 65 from the same
+       register. The chain was 8 deep for 16 results a column.
+     - high
+     - Two drain registers per PE, one per accumulator, and a chain 16
+       deep that holds still in the swap window.
+     - Tile bench ``+test=passes``, with back-to-back passes and a distinct
+       C per accumulator, checked result by result.
+   * - O2
+     - A 16-row rank-one pass needs 16 scaled elements within 9 cycles, and
+       the single multiplier gives one a cycle, so the first pass starts
+       at cycle 27.
+     - high
+     - Rank-one passes are 8 rows on one accumulator, one element a cycle.
+       The array skew row is in the turnaround budget.
+     - Pivot turnaround measurement on RTL for every leaf column of a
+       256x64 panel, 24 cycles at most.
+   * - O3
+     - The leaf swaps whole rows and the node swapped its right half again,
+       so bank 1 returned to its old order and P A was not L U.
+     - high
+     - Nodes have no swap step. The leaf's swap covers all columns.
+     - Top bench runs with off-diagonal pivots (16 and 64 columns),
+       P A = L U bit for bit against the model.
+   * - O4
+     - L 256x32, U 32x32 and C 256x32 need 17,408 values and the banks
+       hold 16,384, so the first write-back overwrote U.
+     - high
+     - Schur update as its own command, with L and U in the banks and C
+       streamed in on ``ld_`` and out on ``st_``.
+     - Workload run of the top bench, with ``FIGURE schur_cycles`` at most
+       4,600 and ``FIGURE array_macs_per_cycle`` at 64.
+   * - O5
+     - At 6 columns, 3 passes of 12 columns for 32 columns give
+       96 x 64 = 6,144 cycles before fill and drain, above 6,200 with them.
+     - medium
+     - Transposed mapping at 6 columns, 88 passes and about 5,670 cycles,
+       with the overhead derived as about 40 cycles.
+     - The same workload run, if the first synthesis sets ``COLUMNS``
+       to 6.
+   * - L1
+     - With the sequencer idle every clock gate is off, so gated registers
+       never see the synchronous reset and ``st_valid``, ``ld_ready`` and
+       the PE tags keep X or 1.
+     - high
+     - Every clock gate is enabled during its domain's reset, and the
+       tiles force their ``col_ctrl`` enables on.
+     - Four-state Icarus reset simulation with no unknown control output,
+       and gate-level bench runs from random and all-ones starts.
+   * - L2
+     - A ring reset alone flipped the toggle and replayed the last
+       command, a core reset alone restarted an aborted command, and a
+       command written just after ``rst_n`` fell was acknowledged and lost.
+     - high
+     - Each reset is synchronized into the other domain and clears both
+       ends of each crossing. Core registers are answered after the
+       core's acknowledge, with error 5 after a time-out.
+     - Top bench runs with each reset alone and both together, in each
+       cycle of a crossing, and an access in the first cycle after each
+       reset.
+   * - L3
+     - With the pivot in row k+1, a preload during the search put the
+       pivot row where old row k belongs, and a preload after the search
+       missed 24 cycles.
+     - high
+     - The first pass is preloaded in pre-swap order, the swap is applied
+       at write-back by address, and the other banks swap in the
+       background.
+     - Top bench runs with the pivot in rows k, k+1, k+8 and the last row,
+       and the pivot turnaround measurement.
+   * - L4
+     - ``st_ready`` falls with 4 or more beats in flight over the 330 um
+       path, and no buffer held them.
+     - high
+     - A 5-entry skid buffer in the south band, with store reads issued
+       against its credits.
+     - Top bench store and Schur runs with random ``st_ready``.
+   * - L5
+     - The ring cannot refuse a flit, so flits during or just after a ring
+       reset were taken and dropped.
+     - medium
+     - The ring is reset as a whole, and no flit reaches the node before
+       the third ``ring_clk`` edge after ``ring_rst_n`` rises.
+     - Top bench ring reset run with a flit on that edge.
+   * - B1
+     - An east-slice register at insertion I, the next tile's west-slice
+       register at I + 80 ps and 30 ps of pin balance gave 110 ps of skew
+       and about -82 ps of hold at FF on 1,680 hop bits.
+     - high
+     - Slice insertion matched to 40 ps, tile pins balanced to 20 ps, tile
+       input hold budgeted for 60 ps with the hold cells in the tile.
+     - Flat timing at FF across the hierarchy, and the skew script (80 ps
+       in a tile, 100 ps across tiles).
+   * - B2
+     - The loop budget treated 2.5 ns as one pool, but each stage has its
+       own cycle of about 1,070 ps, and add, normalize and round in one
+       stage is about 1,180 ps at SS.
+     - high
+     - Stage 1 compares, aligns and adds with leading-zero anticipation,
+       and stage 2 normalizes and rounds, with SLVT planned in the loop.
+     - Placed tile timing at SS within 5% of the period, then sign-off
+       slack.
+   * - B3
+     - The top units summed to 17,000 cells before spine, lane and capture
+       registers, swap registers and 2,136 SRAM input hold cells, above
+       16,000.
+     - high
+     - Units re-derived (about 19,500 cells and 4,300 hold cells), one
+       shared swap register, SRAM clocks joined to the register tree.
+     - Cell counts of the first synthesis of each level, and top placement
+       after the clock tree.
+   * - B4
+     - An 8 um SRAM pin channel has 513 vertical tracks for 523 pins,
+       before hold cells and bank logic.
+     - medium
+     - Nets escape over the macro body on M5 to M7, the M5 straps over the
+       SRAMs are sparse, and the channels are soft-blocked.
+     - Placement and global route of the top, with its overflow map and a
+       picture of the SRAM row.
+   * - B5
+     - At 6 columns the overhead of 60 cycles in the plan missed 6,200.
+     - medium
+     - As O5.
+     - As O5.

@@ -1,0 +1,761 @@
+==================================================
+Twine-LU panel factorization engine: specification
+==================================================
+
+1. Design
+=========
+
+Twine-LU factors one FP32 panel of up to 256 rows by 64 columns with
+partial pivoting. It is one of 32 engines in an HPC accelerator and is
+hardened in ASAP7 at 800 MHz (1.25 ns) in two levels. The tile ``lu_tile``
+is a 2x2 group of processing elements (PEs), hardened once and placed 16
+times. The top ``lu_engine`` holds the tiles, eight SRAM banks and all
+control. The array is 8 PE rows by ``COLUMNS`` PE columns. ``COLUMNS`` is
+8, which gives a 4x4 grid of tiles and 64 multiply-accumulates a cycle.
+The requirements accept 6 to 8 columns.
+
+Commands arrive as register writes over a ring on its own clock. Panels
+are loaded and stored through two 256-bit valid/ready streams on the core
+clock. The ports, the registers and the outcomes that a testbench can
+observe are specified in the Twine-LU interface document. The names below
+are fixed, and the limits, constraints and scripts use them.
+
+.. table:: Fixed names
+
+   ==============  ====================================================
+   Item            Names
+   ==============  ====================================================
+   levels          ``lu_tile`` (instances ``u_tile_R_C``, tile row R north
+                   to south, tile column C west to east), ``lu_engine``
+   clocks          ``clk`` (core, 1.25 ns), ``ring_clk`` (ring, 10 ns)
+   modes           ``func``, ``shift`` (scan shift, both clocks 10 ns)
+   resets          ``rst_n`` (core), ``ring_rst_n`` (ring), active low
+   top prefixes    ``ld_``, ``st_``, ``ring_``, ``scan_``
+   tile prefixes   ``a_in_``, ``a_out_``, ``b_in_``, ``b_out_``,
+                   ``d_in_``, ``d_out_``, ``col_``
+   ==============  ====================================================
+
+2. Function and data flow
+=========================
+
+2.1 Panels and recursion
+------------------------
+
+A panel has R rows and W columns. W is 8, 16, 32 or 64, and R is a
+multiple of 8 from W to 256. The commands are load, factor, store and
+Schur update. Factor overwrites the panel in the banks with L below the
+diagonal (unit diagonal implied) and U on and above it, and records one
+pivot row per column.
+
+The sequencer runs the recursion iteratively with a three-level stack for
+nodes of 64, 32 and 16 columns. A node at column c0 of width w and half
+width h = w/2 factors its left half, solves the triangular block
+U12 = L11^-1 A12 in rows c0 to c0+h-1 of the right half, applies
+A22 -= L21 U12 to rows c0+h to R-1 of the right half, and factors its
+right half. Nodes have no swap step, because the row swap of a leaf covers
+all W columns, including the right half and the columns already factored.
+
+An eight-column leaf is factored column by column. For column k the engine
+searches rows k to R-1 of column k for the largest magnitude, with a tie
+going to the lowest row, and records the row p in PIVOT[k]. Rows k and p
+are then swapped across all W columns. The reciprocal r of the pivot is
+formed, the column below the pivot is scaled by r, and a rank-one update
+is applied to the remaining columns of the leaf.
+
+A zero pivot is recorded as the first singular column if none was recorded
+before. Its column is left unscaled, its rank-one update is skipped, and
+factoring goes on with the next column.
+
+2.2 Array, passes and drain
+---------------------------
+
+All updates run on the array, which is output-stationary. Each PE
+registers its A and B operands and passes them east and south, so operands
+skew by one cycle per PE, cross a tile in two cycles and hop between tiles
+in one. Each PE multiplies two BF16 operands exactly and adds the product
+to one of its two FP32 accumulators. The accumulators alternate cycle by
+cycle, which lets each accumulator's loop close in two cycles.
+
+A pass computes one block of outputs in the accumulators. Three shapes are
+used:
+
+* 8 rows by 16 columns when the update is 16 or more columns wide.
+  Accumulator 0 takes column j and accumulator 1 column j+8, and each A
+  operand is held for two cycles.
+* 16 rows by 8 columns when the update is narrower than 16 columns.
+  Accumulator 0 takes row i and accumulator 1 row i+8, and each B operand
+  is held for two cycles.
+* 8 rows on one accumulator for the rank-one update in a leaf, because the
+  scale unit delivers one element a cycle.
+
+The A feeder negates L, and each output is computed as
+round(round(C - l0 u0) - l1 u1 ...) in increasing k order. Operands carry a
+tag whose last bit marks the final k of a pass.
+
+Each PE holds two drain registers, one per accumulator, so the drain chain
+of a PE column is 16 registers deep. Before a pass the drain registers hold
+C. When the last tag arrives, each accumulator swaps with its own drain
+register. The results then leave on the chain towards the south while C
+for the next pass enters from the north. The chain holds still during its
+column's swap window and shifts 16 times under the shift enable of the
+column broadcast, one beat of eight lanes a shift.
+
+2.3 Schur update command
+------------------------
+
+The Schur update C -= L U is the throughput case. L is R x 32 in banks 0 to
+3, U is 32 x 32 in rows 0 to 31 of banks 4 to 7, and C is R x 32. These do
+not fit in the banks together, so C enters on ``ld_`` and the results
+leave on ``st_``, both in pass order. A pass covers 8 rows and 16 columns,
+so a 256-row update takes 64 passes of 64 cycles (32 values of k on each
+accumulator). The bank and stream traffic of one pass is given below.
+
+.. table:: Traffic in one 64-cycle pass
+
+   =========================  ===================  ============
+   Traffic                    Source or sink       Accesses
+   =========================  ===================  ============
+   A lanes (rows of L)        banks 0 to 3         8 reads each
+   B lanes (rows of U)        two of banks 4 to 7  32 reads each
+   C in                       ``ld_`` stream       16 beats
+   results out                ``st_`` stream       16 beats
+   =========================  ===================  ============
+
+Results of one pass leave on the drain chain while the next pass computes,
+so passes run back to back. The cycle count of a 256 x 32 by 32 x 32
+update is derived below.
+
+.. table:: Schur update cycles at 8 columns
+
+   ==================================================  ===========
+   Part                                                Cycles
+   ==================================================  ===========
+   64 passes of 64 cycles                              4,096
+   fill and skew of A and B across the array           14
+   PE pipeline (multiply and two loop stages)          3
+   drain of the last pass                              16
+   output path to ``st_``                              about 6
+   total                                               about 4,140
+   requirement                                         4,600
+   ==================================================  ===========
+
+At 6 columns the update is mapped transposed. The 8 PE rows then hold 8
+columns of C and each PE column holds two rows of C, one per accumulator.
+A pass covers 12 rows by 8 columns, and 22 row groups by 4 column groups
+give 88 passes of 64 cycles, that is 5,632 cycles. With the same overhead
+of about 40 cycles the update takes about 5,670 cycles against the
+accepted 6,200.
+
+2.4 Pivot turnaround
+--------------------
+
+Pivot turnaround is counted from the last row of a column entering the
+pivot search to the first scaled element entering the array. It lies on the
+dependency between recursion halves and is at most 24 cycles without
+contention.
+
+The search snoops the write-back stream of the previous rank-one update
+and needs no bank reads. It breaks ties by row address, because write-back
+order is not address order, and captures the whole word of the leading
+candidate, so the pivot row's B operands are in hand when it ends. The
+first rank-one pass is preloaded during the search in the rows' order
+before the swap. The swap is applied at write-back by address (physical
+row k is written to address p and row p to address k), and the scaled
+column value is merged into each word there. The other banks swap rows k
+and p in the background through one shared holding register. The first
+column of a leaf has no update in flight, and its search reads the bank.
+
+The budget is given below. Later elements follow one a cycle, which matches
+the one-cycle skew between PE rows.
+
+.. table:: Pivot turnaround budget
+
+   ===========================================================  ======
+   Step                                                         Cycles
+   ===========================================================  ======
+   search tail and index                                        3
+   pivot to the reciprocal unit                                 1
+   reciprocal (table, two Newton steps in fixed point, pack)    10
+   scale of the first element (FP32 multiply)                   3
+   BF16 conversion, negate, A lane register at the array edge   3
+   margin                                                       4
+   total                                                        24
+   ===========================================================  ======
+
+3. Units and planned sizes
+==========================
+
+One module is one file. SRAMs, clock gates and synchronizers sit behind the
+wrappers ``lu_sram``, ``lu_clock_gate`` and ``lu_sync``. The units and
+their planned sizes are listed below.
+
+.. table:: Units and planned cell counts
+
+   ===================================================  ============================  =====  =======  ==================
+   Unit                                                 Module                        Level  Planned  At first synthesis
+   ===================================================  ============================  =====  =======  ==================
+   processing element (4 a tile)                        ``lu_pe``                     tile   5,000    \-
+   hop hold cells and tile clock gates                  ``lu_tile``                   tile   1,500    \-
+   recursion sequencer and core register decode         ``lu_sequencer``              top    2,000    \-
+   bank controller, SRAM wrapper (8), swap register     ``lu_bank``, ``lu_sram``      top    3,600    \-
+   A feeder (8 lanes, bank select, BF16, negate, skew)  ``lu_feed_a``                 top    2,800    \-
+   B feeder and C preload (8 lanes)                     ``lu_feed_b``                 top    2,000    \-
+   write-back (deskew, row packing, swap by address)    ``lu_writeback``              top    1,500    \-
+   pivot search and pivot flops (64 x 8 bits)           ``lu_pivot``                  top    1,300    \-
+   FP32 reciprocal and scale (one multiplier)           ``lu_recip``                  top    1,800    \-
+   streams and 5-entry store skid buffer                ``lu_stream``                 top    2,500    \-
+   ring node, registers and clock crossing              ``lu_ring``, ``lu_ring_cdc``  top    800      \-
+   spine, lane and capture registers                    ``lu_engine``                 top    1,200    \-
+   tile total                                                                         tile   21,500   \-
+   top total at synthesis                                                             top    19,500   \-
+   SRAM input hold cells after the clock tree                                         top    4,300    \-
+   ===================================================  ============================  =====  =======  ==================
+
+Measured figures are entered from runs/.
+
+The tile is planned below the 22,000 cells of the requirements. The top
+comes to about 23,800 cells after hold repair, above the 16,000 of the
+requirements, and the engine to about 368,000 placed cells. The first
+synthesis counts both levels, confirms ``COLUMNS`` and corrects the plan.
+
+The PE has a multiply stage (8x8 significand product and exponent sum)
+followed by the two-stage accumulate loop. The reciprocal unit returns a
+reciprocal 10 cycles after its pivot and a scaled element 3 cycles after
+each operand, with one multiplier for the Newton steps and the scale.
+
+4. Formats and arithmetic
+=========================
+
+The RTL matches these rules bit for bit. The reference model
+(model/lu_model.py) implements them, and model/gen_cases.py writes the
+vectors in tests/cases/ from it. FP32 is IEEE binary32, and BF16 is the
+upper 16 bits of a binary32 pattern. All panel values and intermediate
+results must stay below 2^127 in magnitude. Infinities, NaNs and exponent overflow
+lie outside this operating range, and the output for them is not
+specified.
+
+4.1 Conversion, products and sums
+---------------------------------
+
+#. Input flush. An FP32 or BF16 operand read by an operation is flushed
+   first. A subnormal (exponent field 0, fraction not 0) reads as a zero of
+   the same sign.
+#. FP32 to BF16. The flushed pattern x is rounded to nearest even on its
+   lower 16 bits, ``bf = (x + 0x7FFF + ((x >> 16) & 1)) >> 16``. A zero
+   stays a zero of its sign. The A and B feeders both use this conversion.
+#. Negate. The A feeder sends -bf16(l) by inverting the BF16 sign bit, so a
+   zero becomes the zero of the other sign.
+#. Product. For BF16 operands a and b with 8-bit significands ma and mb
+   (hidden one included, 128 to 255) and biased exponents ea and eb, the
+   product has sign sa xor sb and value
+   (ma/128)(mb/128) 2^(ea+eb-254), held exactly. If either operand is zero
+   the product is a zero of sign sa xor sb. A product of magnitude below
+   2^-126 is flushed to a zero of sign sa xor sb.
+#. Accumulate. The PE computes acc + P exactly and rounds once to a 24-bit
+   significand, to nearest even, with an unbounded exponent. If the
+   rounded magnitude is below 2^-126, the result is a zero with the sign
+   of the exact sum. An exact zero sum is +0, except that (-0) + (-0) is
+   -0. The PE never produces a subnormal.
+#. Scale. The FP32 multiply a r is rounded to nearest even with the same
+   input flush, and a result below 2^-126 in magnitude becomes a zero of
+   the product's sign.
+
+4.2 Reciprocal
+--------------
+
+The reciprocal is defined for a normal pivot p with sign s, biased exponent
+e and 24-bit significand M = 2^23 + fraction. A zero pivot is never sent to
+the reciprocal unit.
+
+#. Table. The index is i = fraction[22:16]. The table holds
+   T[i] = floor(2^16 / (2i + 257) + 0.5), which is the 8-bit estimate of
+   1/(1 + (2i+1)/256) in Q0.8. T[0] is 255 and T[127] is 128.
+#. Fixed point. With F = 26, m = M << 3 and y0 = T[i] << 18, both in
+   Q1.26.
+#. Newton steps. Two steps are made, each as
+   ``p = (m * y) >> 26``, ``t = (2 << 26) - p``, ``y = (y * t) >> 26``,
+   in unsigned integers with floor shifts.
+#. Normalization. y2 lies between 0.49 and 1.0. With n the bit position
+   of its leading one, the significand is ``sig24 = y2 >> (n - 23)`` (floor) and
+   the biased exponent is er = 254 - e - (26 - n). If er is below 1, the
+   result is a zero of sign s. An exhaustive run over all 2^23 fractions
+   gives n = 25 in every case, so sig24 is y2 >> 2 and er is 253 - e.
+#. Result. The reciprocal is {s, er[7:0], sig24[22:0]}.
+
+4.3 Accumulation order
+----------------------
+
+Each element is accumulated in increasing k, written t below, and any
+schedule that keeps this order gives the same bits. acc(u, P) denotes the
+accumulate rule, and bf16 the conversion rule, of section 4.1.
+
+* In leaf column k, each row i > k after the swap stores l_i = a[i][k] r
+  (scale rule) in a[i][k]. For each column j from k+1 to the end of the
+  leaf, a[i][j] = acc(a[i][j], -bf16(l_i) bf16(a[k][j])).
+* In the triangular solve of a node (c0, w, h), for rows i from c0 to
+  c0+h-1 and each column j of the right half, u starts as a[i][j] and for
+  t from c0 to i-1 becomes acc(u, -bf16(a[i][t]) bf16(u[t][j])), with
+  u[t][j] already final.
+* In the Schur update of a node, for rows i from c0+h to R-1 and each
+  column j of the right half, a[i][j] is accumulated over t from c0 to
+  c0+h-1 with -bf16(a[i][t]) bf16(a[t][j]).
+* In the Schur command, each element of C is accumulated over t from 0 to
+  31 with -bf16(L[i][t]) bf16(U[t][j]), starting from C. L[i][t] is lane t mod 8
+  of word i in bank t/8, and U[t][j] is lane j mod 8 of word t in bank
+  4 + j/8. The banks are not written.
+
+The pivot search compares magnitudes after the input flush, so a
+subnormal candidate counts as zero.
+
+5. Memories
+===========
+
+Each bank is one ``fakeram7_256x256`` behind ``lu_sram``. The macro holds
+256 words of 256 bits and measures 33.25 x 84 um. Its pins lie on its west
+edge on M4, and its obstruction covers M1 to M4 only. Bank n holds columns
+8n to 8n+7, word r holds row r, and lane c of a word (bits 32c+31 to 32c)
+holds column 8n+c. Read data is returned one cycle after the address, and
+a write replaces the word.
+
+The banks are single-port. The bank controller gives each pass a fixed
+slot schedule, so A, B, preload, write-back, swap and stream accesses
+never meet on one bank in one cycle. The pivot indices sit in 64 flops of
+8 bits in ``lu_pivot``, not in the banks.
+
+The macro comes with one typical Liberty view only. Timing paths into and
+out of a bank carry a 10% derate in addition to the 5% OCV, and all SRAM
+timing figures in this document and in runs/ are estimates. Bank read
+data is registered in the north band. The SRAM input hold is repaired
+after the clock tree with about 4,300 cells in the north band and the pin
+channels.
+
+6. Clocks
+=========
+
+The engine has two unrelated clocks, listed below with their periods in
+each mode.
+
+.. table:: Clocks
+
+   ============  ============  ===========  ====================================
+   Clock         ``func``      ``shift``    Reaches
+   ============  ============  ===========  ====================================
+   ``clk``       1.25 ns       10 ns        tiles, banks, feeders, streams, core
+   ``ring_clk``  10 ns         10 ns        ring node and its end of the crossing
+   ============  ============  ===========  ====================================
+
+Setup uncertainty is 38 ps and hold uncertainty 8 ps on both clocks. Timing
+uses 5% OCV, early and late, on cells and nets, at the SS corner (0.63 V,
+100 C) for setup and at SS and FF (0.77 V, 0 C) for hold.
+
+Ring commands cross to the core through a toggle handshake in
+``lu_ring_cdc``. The data is held stable while the toggle passes through a
+two-flop ``lu_sync``, and the acknowledge and response return the same
+way. The constraints bound each crossing with a maximum delay that ignores
+clock latency, and exclude it from hold.
+
+Each tile contains a complete clock tree. Skew is at most 80 ps among the
+registers of one tile and at most 100 ps between registers of different
+tiles, shared out as in section 12.2. The top's lane, feeder and capture
+registers are balanced to the tile clock pin arrival plus the tile's
+insertion delay from its Liberty view. The SRAM clock pins are joined to
+the register tree after clock tree synthesis.
+
+7. Resets
+=========
+
+7.1 Structure
+-------------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Each is
+asserted asynchronously at its pin, synchronized in its own domain by a
+``lu_sync`` with asynchronous clear, and used as a synchronous reset,
+because ASAP7 scan flops have no asynchronous reset. Each reset is also
+synchronized into the other domain, and either reset clears both ends of
+every crossing. The core reset reaches the tiles through one register stage
+per tile row.
+
+Only control state is reset. All clock gates are enabled while their
+domain's reset is asserted, and the tiles force their ``col_ctrl`` clock
+enables on while ``rst`` is set, so the reset reaches the gated control
+registers. What each reset alone does at the ports is specified in the
+interface document.
+
+7.2 Minimum lengths
+-------------------
+
+A reset must stay asserted at its pin until the registers it clears have
+taken their reset values in both domains and the synchronizers between the
+two ends of each crossing hold the cleared state. Both clocks must run during
+the reset. The derivation for ``rst_n`` is given below in ``ring_clk``
+cycles, because the ring side is the slower one.
+
+.. table:: Minimum length of rst_n
+
+   ===========  ==============================================================
+   Cycles       Step
+   ===========  ==============================================================
+   within 1     core side cleared in 4 clk cycles (synchronizer, control on
+                the first edge, tile row stage, gated registers after their
+                gate opens)
+   1            first clean ``ring_clk`` sample of the reset, at any phase
+   2            two-flop synchronizer into ``ring_clk``
+   1            ring end of the crossing cleared
+   4            total
+   ===========  ==============================================================
+
+The cleared ring end reaches the core side through its toggle synchronizer
+within 3 clk cycles. This ends before the pin rises, and the core leaves
+reset only two clk edges after the pin rises. The derivation for
+``ring_rst_n`` follows.
+
+.. table:: Minimum length of ring_rst_n
+
+   ===========  ==============================================================
+   Cycles       Step
+   ===========  ==============================================================
+   1            ring registers cleared on the first edge, and the core end of
+                the crossing cleared through a two-flop synchronizer into clk
+                (4 clk cycles)
+   1            first clean ``ring_clk`` sample of the cleared acknowledge
+                toggle
+   2            two-flop toggle synchronizer into ``ring_clk``
+   4            total
+   ===========  ==============================================================
+
+Both resets therefore need at least 4 ``ring_clk`` cycles (40 ns, 32 clk
+cycles) with both clocks running. The same length holds when both are
+asserted together.
+
+After ``rst_n`` rises, the core synchronizer releases the core on the
+second clk edge and the tiles one cycle later. After ``ring_rst_n`` rises,
+the ring synchronizer releases the node on the second ``ring_clk`` edge, so
+the first flit is taken on the third edge. The ring has no back-pressure
+and cannot refuse a flit, so the whole ring is reset together, and its
+reset control releases ``ring_rst_n`` from a ``ring_clk`` register.
+
+8. Scan and clock gating
+========================
+
+The design is full scan. Flops are mapped to DFFHQN cells by synthesis and
+swapped for SDFH cells of the same drive and threshold voltage before
+placement. SDFH cells have only a QN output, so data inverts at every scan
+flop. Placement orders the chains, and the flow stitches them. A chain
+never starts or ends on the first stage of a synchronizer, and those first
+stages are not scan flops.
+
+The eleven chains are listed below.
+
+.. table:: Scan chains
+
+   ==============  ============================================  =========
+   Chain           Contents                                      Clock
+   ==============  ============================================  =========
+   0 to 7          array chain n, PE column n through 4 tiles    ``clk``
+   8, 9            top core logic                                ``clk``
+   10              ring node and its end of the crossing         ``ring_clk``
+   ==============  ============================================  =========
+
+In ``shift`` both clocks run at 10 ns, and ``scan_en`` and ``test_mode``
+are held at 1 by case analysis. In ``func`` both are held at 0.
+
+Clock gates are ``lu_clock_gate`` instances around ICG cells with their
+test enable on ``scan_en``. In a tile they gate the operand, accumulator
+and drain registers by the enables of ``col_ctrl``. At the top each unit
+has a gate of its own.
+
+9. Floorplan of the tile
+========================
+
+9.1 Size and pins
+-----------------
+
+The tile is square and holds logic only. It is planned at 21,500 cells at
+a mean of 0.11 um2 a cell after the scan swap, about 2,400 um2 of cells.
+At 58% utilization this needs 4,140 um2, a side of 64.3 um, which is
+rounded up on the row and track grid to about 65 x 65 um. The first
+synthesis sets the side from the measured cell area, keeping 58% and the
+square shape.
+
+Pins on opposite edges are matched, so bit n of ``a_out_data`` lies at the
+same height as bit n of ``a_in_data``, and likewise from north to south.
+Each PE row's A pins occupy the half of the west and east edges beside that
+row, and each PE column's B and drain pins the half of the north and south
+edges above and below that column. The pin edges and layers are given
+below.
+
+.. table:: Tile pin edges
+
+   ======  =====  ====  ==================================================
+   Edge    Layer  Bits  Pins
+   ======  =====  ====  ==================================================
+   west    M4     38    ``a_in_data``, ``a_in_tag``
+   east    M4     38    ``a_out_data``, ``a_out_tag``
+   north   M5     102   ``b_in_data``, ``b_in_tag``, ``d_in_data``
+   north   M5     10    ``col_ctrl``, ``clk``, ``rst``, ``scan_en``,
+                        ``test_mode``, ``scan_in``
+   south   M5     102   ``b_out_data``, ``b_out_tag``, ``d_out_data``
+   south   M5     2     ``scan_out``
+   ======  =====  ====  ==================================================
+
+The control pins sit in the middle of the north edge, between the two PE
+columns' groups.
+
+9.2 Layers and M6 reservation
+-----------------------------
+
+Tile signals route on M1 to M6. The top runs its column broadcast and
+drain spine over the array on M7 and reaches them over the tiles on M6.
+One third of the tile's M6 tracks are therefore kept free as evenly spaced
+horizontal bands of routing blockage, which the tile abstract shows. The
+bands together cover one third of the tile height.
+
+The tile power grid has M1 and M2 rails and M5 and M6 straps. Its power
+pins are its M6 straps outside the reserved bands, where the top's M7
+straps land.
+
+9.3 Slices
+----------
+
+The operand, accumulator and drain registers are placed by script in
+bit-ordered slices that follow the pin order, before global placement. The
+logic is then placed around them. The slices are listed below.
+
+.. table:: Tile slices
+
+   ===========================  ==============================================
+   Registers                    Slice position
+   ===========================  ==============================================
+   A operands and tags          west edge for PE column 0, east for column 1
+   B operands and tags          north edge for PE row 0, south for row 1
+   drain registers              north edge for PE row 0, south for row 1
+   accumulators                 beside each PE's adder
+   ===========================  ==============================================
+
+The slice plan is written out as a list of instances and planned
+positions. After routing, each of these registers must lie within 1.5 um of
+its planned slot.
+
+10. Floorplan of the top
+========================
+
+10.1 Regions
+------------
+
+The top is about 340 x 430 um. Its regions, north up, are listed below.
+
+.. table:: Top regions
+
+   ==========  ===========  ==============================================================
+   Region      Size         Content
+   ==========  ===========  ==============================================================
+   SRAM row    84 um high   8 SRAMs on the north edge, each with a soft-blocked 8 um pin
+                            channel on its west side for pin escapes and first hold cells
+   north band  about 34 um  bank controllers, SRAM hold cells, B feeder and C preload
+                            above their tile columns, write-back, sequencer, and at the
+                            west end pivot search, reciprocal and A feeder head
+   west strip  about 30 um  A lane registers beside their tile pins, ring node, crossing
+   array       290 um       4 x 4 tiles, channels with repeaters and spine registers
+   south band  about 16 um  drain capture, load and store registers, skid buffer
+   ==========  ===========  ==============================================================
+
+The SRAM row is 8 x (33.25 + 8) = 330 um wide. The array is
+4 x 65 + 3 x 10 = 290 um on each side, and 84 + 34 + 290 + 16 = 424 um of
+height leaves margin at the edges. The SRAMs are placed unrotated, with
+their pins facing their channels. The stream ports, ``clk``,
+``rst_n``, ``busy`` and the scan ports are placed on the south edge, and
+the ring ports, ``ring_clk``, ``ring_rst_n`` and ``ring_node_id`` on the
+west edge beside the ring node.
+
+10.2 Channels and routing
+-------------------------
+
+The channels between tiles are 10 um wide, with 12 um as the limit. They
+hold repeaters, hold cells for the column broadcast and the spine
+registers. The hops themselves need no cells in the channel, because
+matched pins face each other across it. There are 12 east-west boundaries
+of 38 bits and 12 north-south boundaries of 102 bits, 1,680 hop bits in
+all.
+
+Each SRAM has 523 signal pins on M4 along its west edge, more than the
+vertical tracks of an 8 um channel can carry. SRAM nets therefore leave M4
+in the channel and escape over the macro body on M5 to M7, which the SRAM
+leaves free. The M5 straps over the SRAMs are kept sparse for this reason.
+
+The top routes on M1 to M7, and M8 and M9 carry power. The drain spine (8
+lanes of 32 bits) runs from the south band north over the array on M7 to
+the write-back, and it carries load beats north as well. The column
+broadcast runs down each tile column on M7 from the north band and carries
+``col_ctrl`` and store beats to the south band. Horizontal top wiring over
+a tile uses only the reserved M6 bands.
+
+11. Power and IR drop
+=====================
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The split is given below.
+
+.. table:: IR drop split
+
+   =====  ==========================================================  =====
+   Level  Path                                                        Limit
+   =====  ==========================================================  =====
+   tile   from the tile's M6 power pins to its cells                  0.5%
+   top    from the supply points to the tile pins and the top cells   2.5%
+   sum                                                                3.0%
+   =====  ==========================================================  =====
+
+The top grid has M8 and M9 meshes, M7 straps that land on the tile M6
+straps, and M5 straps over each SRAM down to its M4 power pins. Each SRAM
+is taken as 6 mW in the analysis.
+
+The top analysis feeds the grid at points on the M9 straps at a 50 um
+pitch, the accelerator's bump pitch assumed for this engine. The top's
+power plan script lists these points, snapped to the nearest strap of each
+net, and the sign-off configuration reads them. The grid of points is
+given below.
+
+.. table:: Supply points
+
+   =======  =====  =========================  =========================
+   Net      Layer  x (um)                     y (um)
+   =======  =====  =========================  =========================
+   VDD      M9     25 to 325, 50 um pitch     25 to 425, 50 um pitch
+   VSS      M9     25 to 325, 50 um pitch     25 to 425, 50 um pitch
+   =======  =====  =========================  =========================
+
+That is 7 by 9 points for each net.
+
+12. Timing budgets
+==================
+
+12.1 Accumulate loop
+--------------------
+
+Each stage of the accumulate loop has its own cycle. Stage 1 compares the
+exponents, aligns and adds, with leading-zero anticipation in parallel.
+Stage 2 normalizes and rounds. The logic budget of one stage is derived
+below at SS with an LVT flop and a light load.
+
+.. table:: Loop stage budget
+
+   ===========================================  ========
+   Item                                         ps
+   ===========================================  ========
+   clock period                                 1,250
+   setup uncertainty                            -38
+   setup of the capturing flop                  about -20
+   remainder, divided by the 1.05 late derate   1,135
+   clock-to-output of the launching flop        about -65
+   logic per loop stage                         about 1,070
+   ===========================================  ========
+
+The loop registers of a PE share one clock gate, so common path pessimism
+removal takes back most of the clock derate. LVT is the base flavour, and
+SLVT is used only where timing needs it, mainly in the loop. SLVT is
+limited to 32% of the cells of each level.
+
+12.2 Tile-to-tile hop
+---------------------
+
+A hop runs from a register in one tile's edge slice to a register in the
+next tile's facing slice in one cycle. Its setup is easy and its hold is
+the risk, because the two registers sit in different clock trees. The hold
+budget is given below.
+
+.. table:: Hop hold budget
+
+   ================================================  ======
+   Item                                              ps
+   ================================================  ======
+   slice clock insertion spread inside a tile        40
+   tile clock pin balance at the top                 20
+   skew seen by a hop                                60
+   tile input hold budget, hold cells in the tile    60
+   ================================================  ======
+
+The tile constraints require 60 ps of hold at each input, and each tile
+fixes its incoming hops and the top adds no hold cells on them.
+
+12.3 Top ports
+--------------
+
+Port budgets count from the mean clock arrival at the port registers. The
+budgets are given below.
+
+.. table:: Port budgets
+
+   ===============================================  =======  =======
+   Ports                                            func     shift
+   ===============================================  =======  =======
+   every port but the ``ring_`` ports               0.56 ns  5 ns
+   ``ring_`` ports                                  5 ns     5 ns
+   ===============================================  =======  =======
+
+Each input is driven by a BUFx4_ASAP7_75t_L (LVT) cell, and each output
+drives 5 fF. The stream registers sit in the south band next to their
+pins. The minimum input and output delay is 0.
+
+13. Verification and sign-off
+=============================
+
+The tile bench (tb/lu_tile_tb.sv) checks dot products on all
+accumulators, back-to-back passes, masking, pass-through, held enables and
+a reset in mid-pass. The top bench (tb/lu_engine_tb.sv) is written from
+this specification and the interface document, independently of the RTL.
+It covers factoring, singular panels, stream back-pressure, ring access,
+and the resets of section 7. Its workload run times two streamed Schur
+updates (256 and 128 rows) by ``busy`` and prints ``FIGURE schur_cycles N``
+for the larger and ``FIGURE array_macs_per_cycle X``, the difference in
+MACs over the difference in cycles.
+
+``signoff`` is configured in signoff/lu_tile.toml and
+signoff/lu_engine.toml. It checks the benches on RTL and netlists,
+coverage and mutants, equivalence, clock-domain crossings, setup and hold
+in every mode at the slow and fast corners with extracted parasitics and 5%
+OCV, port budgets and skew at port registers, slew, capacitance and
+fanout, placement, routing, antennas, the power grid, static IR drop at
+each level, DRC and LVS. The Schur cycle count and the MAC rate are goals
+of the top's configuration.
+
+Short scripts of the project cover the remaining targets, listed below.
+
+.. table:: Checks outside sign-off
+
+   ===========================================  ==========================
+   Target                                       Limit
+   ===========================================  ==========================
+   SLVT share of cells, each level              32% at most
+   clock skew inside a tile                     80 ps at most
+   clock skew across tiles                      100 ps at most
+   tile utilization and aspect                  58%, square
+   channel width between tiles                  12 um at most
+   M6 reservation in the tile                   one third of the tracks
+   slice registers against the slice plan       1.5 um at most
+   pivot turnaround, every leaf column          24 cycles at most
+   scan shift simulation                        every chain
+   four-state reset simulation (Icarus)         no unknown control output
+   flat timing across the hierarchy             no negative slack
+   IR drop, tile plus top                       3% at most
+   ===========================================  ==========================
+
+The flat timing run reads the final netlist of each level and the
+parasitics of each tile instance, and is timed at SS for setup and at FF
+for hold. A check that cannot run counts as failed.
+
+14. Risks
+=========
+
+Three paths will fight the targets.
+
+* The two-cycle FP32 align, add and normalize loop in each PE, at SS with
+  SLVT capped. It may use formally checked arithmetic rewrites, and
+  synthesis may map to a chosen cell subset to hold the Vt mix.
+* The one-cycle hops and the drain on two thirds of M6. Their hold at FF
+  depends on the matched slice insertion and the pin balance of section
+  12.2.
+* The reciprocal and scale path in the pivot turnaround, which stretches
+  from the west end of the north band to the A lanes and limits leaf speed.
+
+The top is planned above its 16,000-cell target. SRAM hold repair and the
+pin escapes are judged at the first global route of the top.

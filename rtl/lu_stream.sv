@@ -1,0 +1,138 @@
+// ============================================================================
+// lu_stream.sv
+// Load input stage and store skid buffer
+// ============================================================================
+
+module lu_stream (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         ld_valid,
+  output logic         ld_ready,
+  input  logic [255:0] ld_data,
+
+  output logic         st_valid,
+  input  logic         st_ready,
+  output logic [255:0] st_data,
+
+  input  logic         load_enable,
+  output logic         load_valid,
+  output logic [255:0] load_data,
+  input  logic         load_take,
+
+  input  logic         store_push,
+  input  logic [255:0] store_data,
+  output logic         store_credit
+);
+
+  // --------------------------------------------------------------------------
+  // Load stage
+  // --------------------------------------------------------------------------
+
+  logic         load_valid_q;
+  logic [255:0] load_data_q;
+  logic         load_accept;
+
+  assign ld_ready    = !rst && load_enable && (!load_valid_q || load_take);
+  assign load_accept = ld_valid && ld_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_valid_q <= 1'b0;
+    end else if (load_accept) begin
+      load_valid_q <= 1'b1;
+    end else if (load_take) begin
+      load_valid_q <= 1'b0;
+    end
+  end
+
+  // loading on ld_ready alone is safe: the register is then empty or being taken
+  always_ff @(posedge clk) begin
+    if (ld_ready) begin
+      load_data_q <= ld_data;
+    end
+  end
+
+  assign load_valid = load_valid_q;
+  assign load_data  = load_data_q;
+
+  // --------------------------------------------------------------------------
+  // Store skid buffer
+  // --------------------------------------------------------------------------
+
+  // Five entries: the output register plus a four-entry queue behind it.
+  logic         st_valid_q;
+  logic [255:0] st_data_q;
+  logic [255:0] queue_q [4];
+  logic [1:0]   read_pointer_q;
+  logic [1:0]   write_pointer_q;
+  logic [2:0]   queue_count_q;
+  logic         store_credit_q;
+
+  logic         output_free;
+  logic         queue_empty;
+  logic         queue_pop;
+  logic         queue_push;
+
+  assign output_free = !st_valid_q || st_ready;
+  assign queue_empty = (queue_count_q == 3'd0);
+  assign queue_pop   = output_free && !queue_empty;
+  assign queue_push  = store_push && !(output_free && queue_empty);
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      st_valid_q <= 1'b0;
+    end else if (output_free) begin
+      st_valid_q <= !queue_empty || store_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      st_data_q <= queue_empty ? store_data : queue_q[read_pointer_q];
+    end
+  end
+
+  // queue
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_q[write_pointer_q] <= store_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer_q  <= 2'd0;
+      write_pointer_q <= 2'd0;
+      queue_count_q   <= 3'd0;
+    end else begin
+      if (queue_pop) begin
+        read_pointer_q <= read_pointer_q + 2'd1;
+      end
+      if (queue_push) begin
+        write_pointer_q <= write_pointer_q + 2'd1;
+      end
+      if (queue_push && !queue_pop) begin
+        queue_count_q <= queue_count_q + 3'd1;
+      end else if (queue_pop && !queue_push) begin
+        queue_count_q <= queue_count_q - 3'd1;
+      end
+    end
+  end
+
+  // credit return
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_credit_q <= 1'b0;
+    end else begin
+      store_credit_q <= st_valid && st_ready;
+    end
+  end
+
+  // st_valid falls with the asynchronous assertion of the core reset, ahead of the next edge
+  assign st_valid     = st_valid_q && !rst;
+  assign st_data      = st_data_q;
+  assign store_credit = store_credit_q;
+
+endmodule

@@ -1,0 +1,142 @@
+// ============================================================================
+// lu_writeback.sv
+// Drain capture, spine, store path and bank write data
+// ============================================================================
+
+module lu_writeback (
+  input  logic         clk,
+  input  logic         rst,
+
+  // South edge of the array
+  input  logic [255:0] drain_out,
+  input  logic         shift_flag,
+  input  logic         push_flag,
+
+  // Streams
+  input  logic         load_take,
+  input  logic [255:0] load_data,
+  input  logic         store_read,
+  output logic         store_push,
+  output logic [255:0] store_data,
+
+  // Read buses
+  input  logic [255:0] b_bus,
+  input  logic [255:0] c_bus,
+
+  // Write data control
+  input  logic         write_load,
+  input  logic [1:0]   write_source,
+  input  logic         write_merge,
+  input  logic [2:0]   write_merge_lane,
+  input  logic [3:0]   write_merge_index,
+  input  logic         hold_load,
+
+  // Scaled column of the current rank-one pair
+  input  logic         scaled_valid,
+  input  logic [31:0]  scaled_data,
+  input  logic [3:0]   scaled_index,
+
+  output logic [255:0] spine_data,
+  output logic [255:0] write_data
+);
+
+  localparam logic [1:0] SOURCE_SPINE = 2'd0;
+  localparam logic [1:0] SOURCE_C_BUS = 2'd1;
+
+  // --------------------------------------------------------------------------
+  // Drain capture and store path
+  // --------------------------------------------------------------------------
+
+  // Store beats come down the column broadcast into the capture register
+  logic [3:1]   store_s;
+  logic [255:0] store_north_q;
+  logic [255:0] capture_q;
+  logic         push_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_s <= '0;
+      push_q  <= 1'b0;
+    end else begin
+      store_s <= {store_s[2:1], store_read};
+      push_q  <= (shift_flag && push_flag) || store_s[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_s[2]) begin
+      store_north_q <= c_bus;
+    end
+    if (shift_flag) begin
+      capture_q <= drain_out;
+    end else if (store_s[3]) begin
+      capture_q <= store_north_q;
+    end
+  end
+
+  assign store_push = push_q;
+  assign store_data = capture_q;
+
+  // --------------------------------------------------------------------------
+  // Spine
+  // --------------------------------------------------------------------------
+
+  // Results go north to the banks, load beats north to the banks or the preload
+  logic [255:0] spine_south_q;
+  logic [255:0] spine_north_q;
+
+  always_ff @(posedge clk) begin
+    spine_south_q <= load_take ? load_data : capture_q;
+    spine_north_q <= spine_south_q;
+  end
+
+  assign spine_data = spine_north_q;
+
+  // --------------------------------------------------------------------------
+  // Scaled column
+  // --------------------------------------------------------------------------
+
+  logic [31:0] scaled_q [16];
+
+  always_ff @(posedge clk) begin
+    if (scaled_valid) begin
+      scaled_q[scaled_index] <= scaled_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Swap holding register and write data
+  // --------------------------------------------------------------------------
+
+  logic [255:0] hold_q;
+  logic [255:0] write_q;
+  logic [255:0] source;
+
+  always_ff @(posedge clk) begin
+    if (hold_load) begin
+      hold_q <= b_bus;
+    end
+  end
+
+  always_comb begin
+    if (write_source == SOURCE_SPINE) begin
+      source = spine_north_q;
+    end else if (write_source == SOURCE_C_BUS) begin
+      source = c_bus;
+    end else begin
+      source = hold_q;
+    end
+    if (write_merge) begin
+      source[32*write_merge_lane +: 32] = scaled_q[write_merge_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_load) begin
+      write_q <= source;
+    end
+  end
+
+  assign write_data = write_q;
+
+endmodule

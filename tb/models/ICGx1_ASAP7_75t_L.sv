@@ -1,0 +1,24 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_L.sv
+// Behavioural model of the ASAP7 clock gate cell
+// ============================================================================
+
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // Low-phase latch, so the enable may change only while CLK is high
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
