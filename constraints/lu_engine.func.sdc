@@ -3,8 +3,8 @@
 # ==========================================================================
 
 # Port budgets in ps, from the mean clock arrival at the registers
-set stream_max   560
-set stream_min   0
+set core_max     560
+set core_min     0
 set ring_max     5000
 set ring_min     0
 
@@ -66,20 +66,20 @@ set ring_clock [at_mean_arrival ring_clk]
 # Load and store streams, busy
 set stream_inputs  [get_ports {ld_valid ld_data* st_ready}]
 set stream_outputs [get_ports {ld_ready st_valid st_data* busy}]
-set_input_delay  {*}$core_clock -max $stream_max $stream_inputs
-set_input_delay  {*}$core_clock -min $stream_min $stream_inputs
-set_output_delay {*}$core_clock -max $stream_max $stream_outputs
-set_output_delay {*}$core_clock -min $stream_min $stream_outputs
+set_input_delay  {*}$core_clock -max $core_max $stream_inputs
+set_input_delay  {*}$core_clock -min $core_min $stream_inputs
+set_output_delay {*}$core_clock -max $core_max $stream_outputs
+set_output_delay {*}$core_clock -min $core_min $stream_outputs
 
 # Scan ports of the array and core chains
 set scan_inputs  [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
   scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
   scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_input_delay  {*}$core_clock -max $stream_max $scan_inputs
-set_input_delay  {*}$core_clock -min $stream_min $scan_inputs
-set_output_delay {*}$core_clock -max $stream_max $scan_outputs
-set_output_delay {*}$core_clock -min $stream_min $scan_outputs
+set_input_delay  {*}$core_clock -max $core_max $scan_inputs
+set_input_delay  {*}$core_clock -min $core_min $scan_inputs
+set_output_delay {*}$core_clock -max $core_max $scan_outputs
+set_output_delay {*}$core_clock -min $core_min $scan_outputs
 
 # --------------------------------------------------------------------------
 # Ring clock ports
@@ -103,10 +103,17 @@ set_output_delay {*}$ring_clock -min $ring_min [get_ports {scan_out[10]}]
 # Asynchronous resets
 # --------------------------------------------------------------------------
 
-# Both resets assert at once and are released through a synchroniser in
-# each domain. Only their spread to the synchronisers is bounded, to one core
-# period, and they have no hold check.
+# Each reset gets a zero delay on its own clock, so that no input is left
+# without one, and the bound below, counted from the pin, replaces its
+# recovery check.
+set_input_delay  {*}$core_clock 0 [get_ports rst_n]
+set_input_delay  {*}$ring_clock 0 [get_ports ring_rst_n]
+
+# Both resets assert asynchronously and are released through a synchroniser
+# in each domain, so only their spread to the synchronisers is bounded, to
+# one core period.
 set_max_delay $reset_max -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# A raw reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # --------------------------------------------------------------------------
@@ -115,8 +122,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The ring crossing holds its data stable while the toggle passes a
 # synchroniser, so only the skew between its bits needs a bound, one core
-# period in each direction, and hold does not apply.
+# period.
 set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same bound holds from the ring clock to the core clock.
 set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold does not apply between the unrelated clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

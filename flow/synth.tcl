@@ -55,6 +55,10 @@ foreach module $blackboxes {
   lappend slang_args --blackboxed-module $module
 }
 read_slang {*}$slang_args {*}$::env(RTL)
+
+# Initial values have no meaning in silicon, and a memory that keeps one
+# is left unmapped.
+setattr -unset init
 hierarchy -check -top $top
 
 # Kept modules

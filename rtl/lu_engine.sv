@@ -535,6 +535,7 @@ module lu_engine #(
   lu_feed_a u_feed_a (
     .clk            (datapath_clk),
     .rst            (rst),
+    .scan_en         (scan_en),
     .step_valid     (step_valid),
     .step_select    (step_select),
     .step_last      (step_last),
@@ -561,6 +562,7 @@ module lu_engine #(
   lu_feed_b u_feed_b (
     .clk               (clk),
     .rst               (rst),
+    .scan_en            (scan_en),
     .step_valid        (step_valid),
     .step_select       (step_select),
     .step_last         (step_last),
@@ -599,6 +601,7 @@ module lu_engine #(
   lu_writeback u_writeback (
     .clk               (datapath_clk),
     .rst               (rst),
+    .scan_en            (scan_en),
     .drain_out         (drain_out),
     .shift_flag        (shift_flag),
     .push_flag         (push_flag),
@@ -625,6 +628,7 @@ module lu_engine #(
   lu_pivot u_pivot (
     .clk            (datapath_clk),
     .rst            (rst),
+    .scan_en         (scan_en),
     .search_clear   (search_clear),
     .search_valid   (search_valid),
     .search_scale   (search_scale),

@@ -6,6 +6,7 @@
 module lu_feed_a (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   // Pass steps
   input  logic          step_valid,
@@ -137,18 +138,36 @@ module lu_feed_a (
   // Lane buffers
   // --------------------------------------------------------------------------
 
-  logic [127:0]     buffer_q [LANES];
+  // A buffer is written once a word, so each lane has its own clock gate
+  logic [127:0]     buffer [LANES];
+  logic [LANES-1:0] row_valid;
   logic [LANES-1:0] pending_valid_q;
-  logic [LANES-1:0] row_valid_q;
+  logic [LANES-1:0] buffer_clk;
+
+  for (genvar p = 0; p < LANES; p++) begin : g_buffer
+    lu_clock_gate u_gate_buffer (
+      .clk         (clk),
+      .enable      (load_s[p+2] || rst),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk[p])
+    );
+
+    logic [127:0] word_q;
+    logic         word_valid_q;
+
+    always_ff @(posedge buffer_clk[p]) begin
+      word_q       <= a_converted;
+      word_valid_q <= pending_valid_q[p];
+    end
+
+    assign buffer[p]    = word_q;
+    assign row_valid[p] = word_valid_q;
+  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < LANES; p++) begin
       if (load_s[p]) begin
         pending_valid_q[p] <= load_row_valid[p];
-      end
-      if (load_s[p+2]) begin
-        buffer_q[p]    <= a_converted;
-        row_valid_q[p] <= pending_valid_q[p];
       end
     end
   end
@@ -192,7 +211,7 @@ module lu_feed_a (
         lane_data_q[p]   <= rank_data_q;
         lane_tag_q[p][1] <= rank_select_q;
       end else begin
-        lane_data_q[p]   <= buffer_q[p][16*element_s[p+3] +: 16];
+        lane_data_q[p]   <= buffer[p][16*element_s[p+3] +: 16];
         lane_tag_q[p][1] <= select_s[p+3];
       end
     end
@@ -207,7 +226,7 @@ module lu_feed_a (
         lane_tag_q[p][0] <= rank_operand_q;
         lane_tag_q[p][2] <= 1'b1;
       end else begin
-        lane_tag_q[p][0] <= valid_s[p+3] && operand_s[p+3] && row_valid_q[p];
+        lane_tag_q[p][0] <= valid_s[p+3] && operand_s[p+3] && row_valid[p];
         lane_tag_q[p][2] <= valid_s[p+3] && last_s[p+3];
       end
     end

@@ -6,6 +6,7 @@
 module lu_feed_b (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   // Pass steps
   input  logic          step_valid,
@@ -116,15 +117,16 @@ module lu_feed_b (
   // Lane 0 and skew
   // --------------------------------------------------------------------------
 
-  logic [15:0] head_data_q [LANES];
-  logic [2:0]  head_tag_q  [LANES];
+  logic [15:0]  head_data_q [LANES];
+  logic [2:0]   head_tag_q  [LANES];
+  logic [255:0] head_source;
+
+  assign head_source = pivot_load ? c_bus : b_bus;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < LANES; c++) begin
-      if (pivot_load) begin
-        head_data_q[c] <= to_bf16(c_bus[32*c +: 32]);
-      end else if (!hold_mode) begin
-        head_data_q[c] <= to_bf16(b_bus[32*c +: 32]);
+      if (pivot_load || !hold_mode) begin
+        head_data_q[c] <= to_bf16(head_source[32*c +: 32]);
       end
     end
   end
@@ -212,11 +214,21 @@ module lu_feed_b (
     end
   end
 
+  logic preload_clk;
+
+  lu_clock_gate u_gate_preload (
+    .clk         (clk),
+    .enable      (shift_s[2] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (preload_clk)
+  );
+
   always_ff @(posedge clk) begin
     spine_s <= {spine_s[1], shift_from_spine};
-    if (shift_s[2]) begin
-      preload_q <= spine_s[2] ? spine_data : c_bus;
-    end
+  end
+
+  always_ff @(posedge preload_clk) begin
+    preload_q <= spine_s[2] ? spine_data : c_bus;
   end
 
   assign drain_data = preload_q;

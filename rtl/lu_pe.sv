@@ -132,7 +132,7 @@ module lu_pe (
   // Stage 2: compare, align, add, anticipate leading zeros
   // --------------------------------------------------------------------------
 
-  // Window of 28 bits: carry, 24-bit significand, guard, round, sticky
+  // Sums use a 28-bit window: carry, 24-bit significand, guard, round, sticky
 
   logic [31:0] acc0_q;
   logic [31:0] acc1_q;
@@ -157,16 +157,17 @@ module lu_pe (
   // Magnitude order
   logic       acc_larger;
   logic       magnitude_equal;
-  logic [8:0] acc_lead;
-  logic [8:0] product_lead;
+  logic [7:0] acc_lead;
+  logic [7:0] product_lead;
   logic [4:0] acc_shift;
   logic [4:0] product_shift;
 
   assign acc_larger      = {acc_exponent, acc_significand} >= {mul_exponent_q, mul_significand_q, 8'd0};
   assign magnitude_equal = {acc_exponent, acc_significand} == {mul_exponent_q, mul_significand_q, 8'd0};
 
-  assign acc_lead     = {1'b0, acc_exponent} - {1'b0, mul_exponent_q};
-  assign product_lead = {1'b0, mul_exponent_q} - {1'b0, acc_exponent};
+  // Only the difference in the larger operand's favour is used
+  assign acc_lead     = acc_exponent - mul_exponent_q;
+  assign product_lead = mul_exponent_q - acc_exponent;
 
   // Shifts of 26 or more leave only sticky bits, so clamp at 31
   assign product_shift = acc_lead[4:0] | {5{|acc_lead[7:5]}};
@@ -196,34 +197,38 @@ module lu_pe (
   assign product_sticky = |(mul_significand_q & product_lost_mask);
   assign acc_sticky     = |(acc_significand & acc_lost_mask);
 
-  // Larger operand unshifted, smaller one aligned
-  logic [27:0] big_window;
-  logic [27:0] small_window;
+  // Add or subtract
   logic        effective_subtract;
+  logic [27:0] product_operand;
+  logic [27:0] acc_operand;
   logic [27:0] sum_acc_big;
   logic [27:0] sum_product_big;
   logic [27:0] sum;
 
-  assign big_window   = acc_larger ? {1'b0, acc_significand, 3'd0} : {1'b0, mul_significand_q, 11'd0};
-  assign small_window = acc_larger ? {1'b0, product_aligned, product_sticky} : {1'b0, acc_aligned, acc_sticky};
-
   assign effective_subtract = acc_sign ^ mul_sign_q;
 
-  assign sum_acc_big     = {1'b0, acc_significand, 3'd0} + ({1'b0, product_aligned, product_sticky} ^ {28{effective_subtract}}) + {27'd0, effective_subtract};
-  assign sum_product_big = {1'b0, mul_significand_q, 11'd0} + ({1'b0, acc_aligned, acc_sticky} ^ {28{effective_subtract}}) + {27'd0, effective_subtract};
+  assign product_operand = {1'b0, product_aligned, product_sticky} ^ {28{effective_subtract}};
+  assign acc_operand     = {1'b0, acc_aligned, acc_sticky} ^ {28{effective_subtract}};
+
+  // Both orders are summed and the magnitude compare picks one at the end,
+  // which keeps the compare out of the adder inputs
+  assign sum_acc_big     = {1'b0, acc_significand, 3'd0} + product_operand + {27'd0, effective_subtract};
+  assign sum_product_big = {1'b0, mul_significand_q, 11'd0} + acc_operand + {27'd0, effective_subtract};
   assign sum             = acc_larger ? sum_acc_big : sum_product_big;
+
+  // Larger and smaller operand windows
+  logic [27:0] big_window;
+  logic [27:0] small_window;
+
+  assign big_window   = acc_larger ? {1'b0, acc_significand, 3'd0} : {1'b0, mul_significand_q, 11'd0};
+  assign small_window = acc_larger ? {1'b0, product_aligned, product_sticky} : {1'b0, acc_aligned, acc_sticky};
 
   // Leading-zero anticipation for big minus small, exact or one short
   logic [27:0] indicator;
   logic [4:0]  indicator_zeros;
 
-  assign indicator[0] = big_window[0] ^ small_window[0];
-
-  always_comb begin
-    for (int i = 1; i < 28; i++) begin
-      indicator[i] = (big_window[i] ^ small_window[i]) & ~(~big_window[i-1] & small_window[i-1]);
-    end
-  end
+  // A bit marks a difference with no borrow pattern below it
+  assign indicator = (big_window ^ small_window) & ~({~big_window[26:0], 1'b0} & {small_window[26:0], 1'b0});
 
   // Leading-zero count as a tree of valid and count pairs
   logic [15:0]      pair_valid;
@@ -232,7 +237,7 @@ module lu_pe (
   logic [7:0][1:0]  quad_count;
   logic [3:0]       octet_valid;
   logic [3:0][2:0]  octet_count;
-  logic [1:0]       half_valid;
+  logic             half_valid;
   logic [1:0][3:0]  half_count;
   logic [31:0]      indicator_padded;
 
@@ -252,12 +257,12 @@ module lu_pe (
       octet_count[i] = quad_valid[2*i+1] ? {1'b0, quad_count[2*i+1]} : {1'b1, quad_count[2*i]};
     end
     for (int i = 0; i < 2; i++) begin
-      half_valid[i] = octet_valid[2*i+1] | octet_valid[2*i];
       half_count[i] = octet_valid[2*i+1] ? {1'b0, octet_count[2*i+1]} : {1'b1, octet_count[2*i]};
     end
   end
 
-  assign indicator_zeros = half_valid[1] ? {1'b0, half_count[1]} : {1'b1, half_count[0]};
+  assign half_valid      = octet_valid[3] | octet_valid[2];
+  assign indicator_zeros = half_valid ? {1'b0, half_count[1]} : {1'b1, half_count[0]};
 
   // Exact zero sums take the AND of the operand signs
   logic sum_zero;
@@ -297,11 +302,11 @@ module lu_pe (
 
   logic [27:0] coarse;
   logic        fine;
-  logic [27:0] normalised;
+  logic [26:0] normalised;
   logic        guard;
   logic        sticky;
   logic        round_up;
-  logic [24:0] rounded;
+  logic [23:0] rounded;
   logic [9:0]  exponent_base;
   logic [9:0]  exponent_final;
   logic        underflow;
@@ -311,16 +316,18 @@ module lu_pe (
   // The anticipated shift is exact or one short, so one fine step follows
   assign coarse     = add_sum_q << add_shift_q;
   assign fine       = ~coarse[27];
-  assign normalised = fine ? {coarse[26:0], 1'b0} : coarse;
+  assign normalised = fine ? {coarse[25:0], 1'b0} : coarse[26:0];
 
   assign guard    = normalised[3];
   assign sticky   = |normalised[2:0];
   assign round_up = guard & (sticky | normalised[4]);
-  assign rounded  = {1'b0, normalised[27:4]} + {24'd0, round_up};
+
+  // The hidden bit is always set, so only the fraction is incremented
+  assign rounded = {1'b0, normalised[26:4]} + {23'd0, round_up};
 
   // Unbounded exponent, so underflow is judged after rounding
   assign exponent_base  = {2'b00, add_exponent_q} + 10'd1 - {5'd0, add_shift_q};
-  assign exponent_final = exponent_base - {9'd0, fine} + {9'd0, rounded[24]};
+  assign exponent_final = exponent_base - {9'd0, fine} + {9'd0, rounded[23]};
   assign underflow      = exponent_final[9] | (exponent_final == 10'd0);
 
   assign result_zero = add_zero_q | underflow;
@@ -337,13 +344,15 @@ module lu_pe (
   logic [31:0] drain0_q;
   logic [31:0] drain1_q;
 
-  // An op leaves stage 3 only on a pipeline edge and acts only with the accumulators enabled
+  // An op leaves stage 3 on a pipeline edge and acts only if the
+  // accumulators are enabled too, so a held pipeline never repeats an op.
+  // Reset forces the drain enable on, as it does the clock gates.
   assign apply  = pipeline_enable & accumulate_enable & ~rst;
   assign write0 = apply & add_valid_q & ~add_select_q;
   assign write1 = apply & add_valid_q & add_select_q;
   assign swap0  = apply & add_last_q & ~add_select_q;
   assign swap1  = apply & add_last_q & add_select_q;
-  assign shift  = drain_shift & drain_enable;
+  assign shift  = drain_shift & (drain_enable | rst);
 
   always_ff @(posedge accumulator_clk) begin
     if (swap0) begin

@@ -6,6 +6,7 @@
 module lu_pivot (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // Candidate or scale operand, aligned with its data
   input  logic         search_clear,
@@ -40,14 +41,11 @@ module lu_pivot (
   // Operand register
   // --------------------------------------------------------------------------
 
-  logic [255:0] word;
   logic [31:0]  value_q;
   logic [7:0]   address_q;
   logic         search_q;
   logic         scale_q;
   logic         last_q;
-
-  assign word = search_source ? write_data : c_bus;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -62,7 +60,7 @@ module lu_pivot (
   end
 
   always_ff @(posedge clk) begin
-    value_q   <= word[32*search_lane +: 32];
+    value_q   <= search_source ? write_data[32*search_lane +: 32] : c_bus[32*search_lane +: 32];
     address_q <= search_address;
   end
 
@@ -123,15 +121,33 @@ module lu_pivot (
   // Pivot indices
   // --------------------------------------------------------------------------
 
-  // Data flops, kept through a core reset
-  logic [7:0] pivots_q [64];
+  // Data flops, kept through a core reset; eight entries a clock gate
+  logic [7:0] pivots [64];
+  logic [7:0] pivot_clk;
 
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      pivots_q[record_column] <= best_address_q;
+  for (genvar g = 0; g < 8; g++) begin : g_pivots
+    lu_clock_gate u_gate_pivots (
+      .clk         (clk),
+      .enable      ((record_valid && (record_column[5:3] == 3'(g))) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (pivot_clk[g])
+    );
+
+    logic [7:0] entry_q [8];
+
+    always_ff @(posedge pivot_clk[g]) begin
+      for (int i = 0; i < 8; i++) begin
+        if (record_valid && (record_column[2:0] == 3'(i))) begin
+          entry_q[i] <= best_address_q;
+        end
+      end
+    end
+
+    for (genvar i = 0; i < 8; i++) begin : g_entry
+      assign pivots[8*g+i] = entry_q[i];
     end
   end
 
-  assign read_pivot = pivots_q[read_index];
+  assign read_pivot = pivots[read_index];
 
 endmodule

@@ -90,7 +90,8 @@ module lu_recip (
     end
   end
 
-  // Partial cycle: two half products
+  // Partial cycle: the multiplier operand is split at bit 14 so that each
+  // half product and the final sum fit one cycle each
   logic [40:0] partial_low_q;
   logic [39:0] partial_high_q;
 
@@ -100,11 +101,12 @@ module lu_recip (
   end
 
   // Final cycle: sum of the halves, plus y for the update step
-  logic [53:0] addend;
-  logic [53:0] product;
+  logic [52:0] addend;
+  logic [52:0] product;
 
-  assign addend  = (step_q[4] | step_q[8]) ? {27'd0, estimate_q} : 54'd0;
-  assign product = {partial_high_q, 14'd0} + {13'd0, partial_low_q} + addend;
+  // Every operand pair keeps the sum below 2^53
+  assign addend  = (step_q[4] | step_q[8]) ? {26'd0, estimate_q} : 53'd0;
+  assign product = 53'({partial_high_q, 14'd0} + {13'd0, partial_low_q} + {1'b0, addend});
 
   always_ff @(posedge clk) begin
     if (step_q[0]) begin
@@ -121,26 +123,14 @@ module lu_recip (
   // Reciprocal result
   // --------------------------------------------------------------------------
 
-  // The estimate lies in (0.49, 1.0), so its leading one is bit 24, 25 or 26
-  logic [26:0] estimate_final;
+  // The final estimate (product bits 52 to 26) lies in (0.49, 1.0), so
+  // its leading one is product bit 50, 51 or 52
   logic [22:0] recip_fraction;
   logic [9:0]  recip_exponent;
   logic        recip_zero;
 
-  assign estimate_final = product[52:26];
-
-  always_comb begin
-    if (estimate_final[26]) begin
-      recip_fraction = estimate_final[25:3];
-      recip_exponent = 10'd254 - {2'b00, pivot_exponent_q};
-    end else if (estimate_final[25]) begin
-      recip_fraction = estimate_final[24:2];
-      recip_exponent = 10'd253 - {2'b00, pivot_exponent_q};
-    end else begin
-      recip_fraction = estimate_final[23:1];
-      recip_exponent = 10'd252 - {2'b00, pivot_exponent_q};
-    end
-  end
+  assign recip_fraction = product[52] ? product[51:29] : (product[51] ? product[50:28] : product[49:27]);
+  assign recip_exponent = (product[52] ? 10'd254 : (product[51] ? 10'd253 : 10'd252)) - {2'b00, pivot_exponent_q};
 
   assign recip_zero = recip_exponent[9] | (recip_exponent == 10'd0);
 
@@ -208,21 +198,21 @@ module lu_recip (
   end
 
   // Product of two significands lies in [2^46, 2^48)
-  logic [23:0] scale_kept;
+  logic [22:0] scale_kept;
   logic        scale_guard;
   logic        scale_sticky;
   logic        scale_round_up;
-  logic [24:0] scale_rounded;
+  logic [23:0] scale_rounded;
   logic [9:0]  scale_exponent;
   logic        scale_underflow;
 
-  assign scale_kept     = product[47] ? product[47:24] : product[46:23];
+  assign scale_kept     = product[47] ? product[46:24] : product[45:23];
   assign scale_guard    = product[47] ? product[23] : product[22];
   assign scale_sticky   = product[47] ? (|product[22:0]) : (|product[21:0]);
   assign scale_round_up = scale_guard & (scale_sticky | scale_kept[0]);
-  assign scale_rounded  = {1'b0, scale_kept} + {24'd0, scale_round_up};
+  assign scale_rounded  = {1'b0, scale_kept} + {23'd0, scale_round_up};
 
-  assign scale_exponent  = partial_exponent_q + {9'd0, product[47]} + {9'd0, scale_rounded[24]};
+  assign scale_exponent  = partial_exponent_q + {9'd0, product[47]} + {9'd0, scale_rounded[23]};
   assign scale_underflow = scale_exponent[9] | (scale_exponent == 10'd0);
 
   logic        scaled_valid_q;

@@ -115,14 +115,19 @@ module lu_sequencer (
   localparam logic [1:0] SOURCE_C_BUS = 2'd1;
   localparam logic [1:0] SOURCE_HOLD  = 2'd2;
 
-  // Stream pass period and its slots
+  // Stream pass period and its slots. An even bank takes its B reads on one
+  // cycle parity and its C reads and result writes on the other, an odd bank
+  // the reverse, and C reads and writes fall two cycles apart in a four-cycle
+  // frame, so no single-port bank ever sees two accesses in one cycle.
   localparam logic [5:0] PASS_LAST_STEP   = 6'd62;
   localparam logic [5:0] PASS_SHIFT_FIRST = 6'd18;
   localparam logic [5:0] PASS_WRITE_FIRST = 6'd24;
   localparam logic [5:0] PASS_FLUSH_END   = 6'd54;
   localparam logic [4:0] PASS_LOCK        = 5'd21;
 
-  // Leaf pair period and its slots
+  // Leaf pair period and its slots. The leaf bank is read for the scale in
+  // slots 0 to 15, read for C in slots 31 to 60 and written in slots 37 to 66,
+  // with reads and writes on different cycles of each four-cycle frame.
   localparam logic [6:0] PAIR_RANK_FIRST  = 7'd6;
   localparam logic [6:0] PAIR_REREAD      = 7'd16;
   localparam logic [6:0] PAIR_PIVOT_WRITE = 7'd18;
@@ -364,7 +369,7 @@ module lu_sequencer (
     end
 
     // Solve steps and the update of the current node
-    if (opcode == OPCODE_FACTOR) begin
+    if ((opcode == OPCODE_FACTOR) && !start) begin
       next_right  = node_first[5:3] + node_half[5:3];
       next_single = (node_half == 6'd8);
       next_double = (node_half == 6'd32);
@@ -621,9 +626,9 @@ module lu_sequencer (
     return first + {group, 3'b000};
   endfunction
 
-  logic [6:0] feed_index;
+  logic [5:0] feed_index;
   logic [6:0] in_index;
-  logic [6:0] out_index;
+  logic [5:0] out_index;
   logic [7:0] feed_base;
   logic [7:0] in_base;
   logic [7:0] out_base;
@@ -634,12 +639,12 @@ module lu_sequencer (
   logic [2:0] out_x;
   logic [2:0] out_y;
 
-  assign feed_index = 7'(period_q - 8'd1);
+  assign feed_index = 6'(period_q - 8'd1);
   assign in_index   = period_q[6:0];
-  assign out_index  = 7'(period_q - 8'd2);
-  assign feed_base  = pass_base(feed_index[5:0], pass_row_first_q, pass_double_q);
+  assign out_index  = 6'(period_q - 8'd2);
+  assign feed_base  = pass_base(feed_index, pass_row_first_q, pass_double_q);
   assign in_base    = pass_base(in_index[5:0], pass_row_first_q, pass_double_q);
-  assign out_base   = pass_base(out_index[5:0], pass_row_first_q, pass_double_q);
+  assign out_base   = pass_base(out_index, pass_row_first_q, pass_double_q);
   assign feed_x     = pass_right_q + {1'b0, pass_double_q && feed_index[0], 1'b0};
   assign in_x       = pass_right_q + {1'b0, pass_double_q && in_index[0], 1'b0};
   assign out_x      = pass_right_q + {1'b0, pass_double_q && out_index[0], 1'b0};

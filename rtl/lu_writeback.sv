@@ -6,6 +6,7 @@
 module lu_writeback (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // South edge of the array
   input  logic [255:0] drain_out,
@@ -63,15 +64,29 @@ module lu_writeback (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_s[2]) begin
-      store_north_q <= c_bus;
-    end
-    if (shift_flag) begin
-      capture_q <= drain_out;
-    end else if (store_s[3]) begin
-      capture_q <= store_north_q;
-    end
+  logic store_clk;
+  logic capture_clk;
+
+  lu_clock_gate u_gate_store (
+    .clk         (clk),
+    .enable      (store_s[2] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  lu_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (shift_flag || store_s[3] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store_north_q <= c_bus;
+  end
+
+  always_ff @(posedge capture_clk) begin
+    capture_q <= shift_flag ? drain_out : store_north_q;
   end
 
   assign store_push = push_q;
@@ -96,12 +111,25 @@ module lu_writeback (
   // Scaled column
   // --------------------------------------------------------------------------
 
-  logic [31:0] scaled_q [16];
+  // Sixteen entries, one clock gate each
+  logic [31:0] scaled [16];
+  logic [15:0] scaled_clk;
 
-  always_ff @(posedge clk) begin
-    if (scaled_valid) begin
-      scaled_q[scaled_index] <= scaled_data;
+  for (genvar i = 0; i < 16; i++) begin : g_scaled
+    lu_clock_gate u_gate_scaled (
+      .clk         (clk),
+      .enable      ((scaled_valid && (scaled_index == 4'(i))) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (scaled_clk[i])
+    );
+
+    logic [31:0] entry_q;
+
+    always_ff @(posedge scaled_clk[i]) begin
+      entry_q <= scaled_data;
     end
+
+    assign scaled[i] = entry_q;
   end
 
   // --------------------------------------------------------------------------
@@ -112,10 +140,25 @@ module lu_writeback (
   logic [255:0] write_q;
   logic [255:0] source;
 
-  always_ff @(posedge clk) begin
-    if (hold_load) begin
-      hold_q <= b_bus;
-    end
+  logic hold_clk;
+  logic write_clk;
+
+  lu_clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (hold_load || rst),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  lu_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_load || rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_q <= b_bus;
   end
 
   always_comb begin
@@ -127,14 +170,12 @@ module lu_writeback (
       source = hold_q;
     end
     if (write_merge) begin
-      source[32*write_merge_lane +: 32] = scaled_q[write_merge_index];
+      source[32*write_merge_lane +: 32] = scaled[write_merge_index];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_load) begin
-      write_q <= source;
-    end
+  always_ff @(posedge write_clk) begin
+    write_q <= source;
   end
 
   assign write_data = write_q;

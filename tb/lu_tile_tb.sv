@@ -796,7 +796,7 @@ module lu_tile_tb;
       int          end_slot;
       int          expected;
 
-      for (int p = 0; p < 150; p++)
+      for (int p = 0; p < 300; p++)
         passes.push_back(make_pass());
 
       // enables low after reset: tags stay clear and nothing moves
@@ -819,16 +819,20 @@ module lu_tile_tb;
 
       // Each run ends with a pass that a reset cuts. Its last ops are then
       // in flight and dropped, so the chain keeps C of the next pass.
+      // One-edge resets at four offsets catch a stage that keeps its tags.
       slot = 24;
       expected = 0;
-      for (int run = 0; run < 3; run++) begin
+      for (int run = 0; run < 6; run++) begin
         open_timeline(slot, passes[0].c, passes[1].c);
         slot = place_passes(passes, slot + 16, 20, 10, 1'b1);
         expected += 20 * 8;
         end_slot = place_pass(passes[20], slot + 6, 0);
         for (int i = 0; i < 8; i++)
           cut_records.push_back(record_c.size() - 1 - i);
-        place_reset(end_slot - $urandom_range(0, 4), $urandom_range(1, 3));
+        if (run < 4)
+          place_reset(end_slot - run, 1);
+        else
+          place_reset(end_slot - $urandom_range(0, 4), run - 2);
         slot = end_slot + 6;
         for (int p = 0; p < 50; p++)
           void'(passes.pop_front());

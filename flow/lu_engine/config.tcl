@@ -19,6 +19,12 @@ set blackboxes    {lu_tile}
 set synth_vts     {LVT SLVT}
 set abc_delay     1000
 
+# Power grid, shared by the pin plan and the grid
+set m5_strap_width    0.12
+set m5_strap_spacing  0.072
+set m5_strap_pitch    10.8
+set m5_strap_offset   0.3
+
 # Placement
 set signal_layers  M2-M7
 set clock_layers   M4-M7

@@ -12,7 +12,7 @@ module ICGx1_ASAP7_75t_L (
 
   logic enable_latch;
 
-  // Low-phase latch, so the enable may change only while CLK is high
+  // Enable latch, open while CLK is low
   always_latch begin
     if (!CLK) begin
       enable_latch = ENA | SE;

@@ -1,0 +1,84 @@
+# ==========================================================================
+# pdn.tcl  lu_engine power grid, M1 to M9
+# ==========================================================================
+
+source flow/lib/setup.tcl
+
+# --------------------------------------------------------------------------
+# Supplies
+# --------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# --------------------------------------------------------------------------
+# Core grid
+# --------------------------------------------------------------------------
+
+# Rails, M5 and M6 straps feed the standard cells, M7 straps cross the
+# tiles, and the M8 and M9 mesh carries the supply, with its M9 straps as the
+# engine's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts at the stock pitch stand closer than the deck allows.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+# V8 cuts at the stock pitch break the GDS wire rules.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# --------------------------------------------------------------------------
+# Tiles
+# --------------------------------------------------------------------------
+
+# The M7 straps land on the tile's M6 supply pins.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells lu_tile
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# --------------------------------------------------------------------------
+# SRAMs
+# --------------------------------------------------------------------------
+
+# Sparse M5 straps reach the SRAM's M4 supply pins, so that its nets can
+# still escape over the macro on M5 to M7.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_256x256 \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+# The reserved M6 bands of a tile carry no obstruction in its abstract, so
+# the core M6 straps would run through them. M6 is blocked over every tile
+# while the grid is built, and freed again for the top's signal wiring.
+set block [ord::get_db_block]
+set m6    [[ord::get_db_tech] findLayer M6]
+set held  {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lu_tile"} {
+    set box [$inst getBBox]
+    lappend held [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+pdngen
+
+foreach obstruction $held {
+  odb::dbObstruction_destroy $obstruction
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(OUT)

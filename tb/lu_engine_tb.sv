@@ -1,0 +1,1336 @@
+// =============================================================================
+// lu_engine_tb.sv          Self-checking testbench of the engine top
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module lu_engine_tb;
+
+  localparam logic [4:0] NODE       = 5'd13;
+  localparam real        RING_HALF  = 5.00625;
+  localparam int         MAX_BEATS  = 2048;
+  localparam int         MAX_ERRORS = 20;
+
+  localparam logic [1:0] KIND_WRITE    = 2'd0;
+  localparam logic [1:0] KIND_READ     = 2'd1;
+  localparam logic [1:0] KIND_RESPONSE = 2'd2;
+  localparam logic [1:0] KIND_ERROR    = 2'd3;
+
+  localparam logic [7:0] ADDR_NODE_ID     = 8'h00;
+  localparam logic [7:0] ADDR_RING_STATUS = 8'h01;
+  localparam logic [7:0] ADDR_COMMAND     = 8'h10;
+  localparam logic [7:0] ADDR_STATUS      = 8'h11;
+  localparam logic [7:0] ADDR_PIVOT       = 8'h40;
+
+  localparam int OP_LOAD   = 0;
+  localparam int OP_FACTOR = 1;
+  localparam int OP_STORE  = 2;
+  localparam int OP_SCHUR  = 3;
+
+  // ===========================================================================
+  // Device under test
+  // ===========================================================================
+  logic          clk;
+  logic          rst_n;
+  logic          ring_clk;
+  logic          ring_rst_n;
+  logic          ld_valid;
+  logic          ld_ready;
+  logic [255:0]  ld_data;
+  logic          st_valid;
+  logic          st_ready;
+  logic [255:0]  st_data;
+  logic          ring_in_valid;
+  logic [39:0]   ring_in_data;
+  logic          ring_out_valid;
+  logic [39:0]   ring_out_data;
+  logic [4:0]    ring_node_id;
+  logic          busy;
+  logic          scan_en;
+  logic          test_mode;
+  logic [10:0]   scan_in;
+  logic [10:0]   scan_out;
+
+  lu_engine dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ld_valid       (ld_valid),
+    .ld_ready       (ld_ready),
+    .ld_data        (ld_data),
+    .st_valid       (st_valid),
+    .st_ready       (st_ready),
+    .st_data        (st_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_node_id   (ring_node_id),
+    .busy           (busy),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ===========================================================================
+  // Clocks, watchdog and errors
+  // ===========================================================================
+  // ring_clk runs 0.125% slow of 10 ns, so its phase to clk drifts through
+  // every relation during a run.
+  real   period_ns;
+  real   watchdog_ns;
+  string test_name;
+  int    error_count;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3.3;
+    forever #(RING_HALF) ring_clk = ~ring_clk;
+  end
+
+  // watchdog_ns is an absolute deadline that each test sets
+  initial begin
+    watchdog_ns = 20000.0;
+    forever begin
+      #100.0;
+      if ($realtime > watchdog_ns) begin
+        $display("BENCH FAIL watchdog: %s still running at %0.1f ns", test_name, $realtime);
+        $finish;
+      end
+    end
+  end
+
+  task automatic fail(string text);
+    error_count++;
+    $display("BENCH FAIL %s at %0.2f ns: %s", test_name, $realtime, text);
+    if (error_count >= MAX_ERRORS) begin
+      $display("BENCH FAIL %s stopped after %0d errors", test_name, error_count);
+      $finish;
+    end
+  endtask
+
+  // ===========================================================================
+  // Core side: streams and busy
+  // ===========================================================================
+  // Inputs change on the falling edge and outputs are sampled 20 ps before
+  // the rising edge, where the transfer of that edge is decided.
+  logic [255:0] ld_beats [$];
+  bit           ld_armed;
+  bit           ld_noise;
+  int           ld_gap_percent;
+  int           ld_count;
+  int           last_ld_cycle;
+  logic [255:0] st_expect [$];
+  bit           st_armed;
+  int           st_gap_percent;
+  int           st_count;
+  int           st_beat;
+  int           last_st_cycle;
+  bit           busy_allowed;
+  int           busy_cycles;
+  int           busy_rises;
+  int           busy_falls;
+  int           rise_cycle;
+  int           fall_cycle;
+  real          last_rise_ns;
+  int           core_cycle;
+  int           core_low_edges;
+  bit           core_monitor;
+  bit           previous_busy;
+  bit           previous_stall;
+  logic [255:0] previous_st_data;
+  bit           first_ld_after_reset;
+
+  function automatic logic [255:0] random256();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  initial begin : core_side
+    bit ld_transfer;
+    bit st_transfer;
+    bit settling;
+    ld_valid    = 1'b0;
+    ld_data     = '0;
+    st_ready    = 1'b0;
+    ld_transfer = 1'b0;
+    forever begin
+      @(negedge clk);
+      core_cycle++;
+
+      // load stream: a beat stays offered until it is taken
+      if (ld_transfer || !ld_armed || ld_beats.size() == 0)
+        ld_valid = 1'b0;
+      if (!ld_valid) begin
+        if (ld_armed && ld_beats.size() > 0) begin
+          ld_valid = ($urandom_range(0, 99) >= ld_gap_percent);
+          ld_data  = ld_beats[0];
+        end else if (first_ld_after_reset) begin
+          ld_valid = 1'b1;
+          ld_data  = random256();
+        end else if (ld_noise) begin
+          ld_valid = 1'($urandom);
+          ld_data  = random256();
+        end else begin
+          ld_valid = 1'b0;
+        end
+      end
+
+      // store stream
+      st_ready = ($urandom_range(0, 99) >= st_gap_percent);
+
+      #(period_ns / 2.0 - 0.02);
+
+      if (!rst_n)
+        core_low_edges++;
+      else
+        core_low_edges = 0;
+      settling    = (core_low_edges == 1);
+      ld_transfer = ld_valid && ld_ready;
+      st_transfer = st_valid && st_ready;
+
+      // the first edge after rst_n falls may still see the old state
+      if (core_monitor && !settling) begin
+        if (core_low_edges >= 2 && (ld_ready !== 1'b0 || st_valid !== 1'b0 || busy !== 1'b0))
+          fail($sformatf("in core reset: ld_ready %b st_valid %b busy %b", ld_ready, st_valid, busy));
+        if (ld_transfer) begin
+          if (!ld_armed || ld_beats.size() == 0)
+            fail("load beat taken with no beat due");
+          else begin
+            void'(ld_beats.pop_front());
+            ld_count++;
+            last_ld_cycle = core_cycle;
+          end
+        end
+        if (st_valid === 1'b1 && !(st_armed && st_expect.size() > 0))
+          fail($sformatf("st_valid with no beat due (%0d beats of this command seen)", st_beat));
+        else if (st_transfer) begin
+          if (st_data !== st_expect[0])
+            fail($sformatf("store beat %0d expected %h seen %h", st_beat, st_expect[0], st_data));
+          void'(st_expect.pop_front());
+          st_beat++;
+          st_count++;
+          last_st_cycle = core_cycle;
+        end
+        if (previous_stall && core_low_edges == 0 && (st_valid !== 1'b1 || st_data !== previous_st_data))
+          fail("store beat changed or withdrawn while st_ready was low");
+        if (busy === 1'b1 && !busy_allowed)
+          fail("busy high with no command");
+      end
+
+      if (busy === 1'b1) begin
+        busy_cycles++;
+        if (!previous_busy) begin
+          busy_rises++;
+          rise_cycle   = core_cycle;
+          last_rise_ns = $realtime;
+        end
+      end else if (previous_busy) begin
+        busy_falls++;
+        fall_cycle = core_cycle;
+      end
+      previous_busy    = (busy === 1'b1);
+      previous_stall   = st_valid && !st_ready;
+      previous_st_data = st_data;
+    end
+  end
+
+  // ===========================================================================
+  // Ring side
+  // ===========================================================================
+  // The ring cannot refuse a flit, so the driver presents nothing until two
+  // edges after ring_rst_n rises: the third edge is the first that may carry
+  // a flit. Every flit for another node must come back one cycle later.
+  logic [39:0] ring_tx [$];
+  int          background_percent;
+  int          ring_low_edges;
+  int          ring_rise_edges;
+  int          ring_cycle;
+  bit          ring_monitor;
+  bit          previous_presented;
+  logic [39:0] previous_flit;
+  bit          outstanding;
+  logic [4:0]  outstanding_source;
+  logic [7:0]  outstanding_address;
+  bit          response_valid;
+  logic [1:0]  response_kind;
+  logic [19:0] response_data;
+  int          response_cycle;
+  int          dropped_requests;
+  int          lost_requests;
+  int          forwarded;
+  real         last_present_ns;
+
+  function automatic logic [4:0] other_node();
+    logic [4:0] id;
+    id = 5'($urandom);
+    while (id == NODE)
+      id = 5'($urandom);
+    return id;
+  endfunction
+
+  function automatic logic [39:0] make_flit(logic [4:0] destination, logic [4:0] source, logic [1:0] kind,
+                                            logic [7:0] address, logic [19:0] data);
+    return {destination, source, kind, address, data};
+  endfunction
+
+  initial begin : ring_side
+    bit          presented;
+    logic [39:0] flit;
+    bit          window;
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+    forever begin
+      @(negedge ring_clk);
+      ring_cycle++;
+
+      presented = 1'b0;
+      flit      = {$urandom, 8'($urandom)};
+      if (ring_rst_n && ring_rise_edges >= 2) begin
+        if (ring_tx.size() > 0) begin
+          flit      = ring_tx.pop_front();
+          presented = 1'b1;
+        end else if ($urandom_range(0, 99) < background_percent) begin
+          flit      = make_flit(other_node(), 5'($urandom), 2'($urandom), 8'($urandom), 20'($urandom));
+          presented = 1'b1;
+        end
+      end
+      ring_in_valid = presented;
+      ring_in_data  = flit;
+
+      #(RING_HALF - 0.02);
+      if (presented)
+        last_present_ns = $realtime;
+
+      if (!ring_rst_n) begin
+        ring_low_edges++;
+        ring_rise_edges = 0;
+      end else begin
+        ring_low_edges = 0;
+        if (ring_rise_edges < 1000)
+          ring_rise_edges++;
+      end
+      window = ring_low_edges >= 2 || (ring_rst_n && ring_rise_edges <= 3);
+
+      // a ring reset loses the request in hand and every flit in flight
+      if (ring_low_edges >= 2) begin
+        if (outstanding)
+          lost_requests++;
+        outstanding = 1'b0;
+        ring_tx.delete();
+      end
+
+      if (ring_monitor) begin
+        if (window && ring_out_valid !== 1'b0)
+          fail($sformatf("ring_out_valid high in ring reset (edge %0d after rise)", ring_rise_edges));
+        else if (previous_presented && previous_flit[39:35] != NODE) begin
+          if (ring_out_valid === 1'b1 && ring_out_data === previous_flit)
+            forwarded++;
+          else if (!(ring_out_valid === 1'b0 && ring_low_edges > 0))
+            fail($sformatf("flit %h for node %0d not forwarded: ring_out %b %h", previous_flit,
+                           previous_flit[39:35], ring_out_valid, ring_out_data));
+        end else if (ring_out_valid === 1'b1) begin
+          if (!outstanding)
+            fail($sformatf("unexpected flit on ring_out %h", ring_out_data));
+          else if (ring_out_data[39:35] != outstanding_source || ring_out_data[34:30] != NODE ||
+                   ring_out_data[27:20] != outstanding_address || ring_out_data[29] != 1'b1)
+            fail($sformatf("response %h does not answer source %0d address %h", ring_out_data,
+                           outstanding_source, outstanding_address));
+          else begin
+            response_valid = 1'b1;
+            response_kind  = ring_out_data[29:28];
+            response_data  = ring_out_data[19:0];
+            response_cycle = ring_cycle;
+          end
+          outstanding = 1'b0;
+        end
+      end
+
+      // a request for this node while one is in hand is dropped
+      if (presented && flit[39:35] == NODE && flit[29] == 1'b0) begin
+        if (outstanding)
+          dropped_requests++;
+        else begin
+          outstanding         = 1'b1;
+          outstanding_source  = flit[34:30];
+          outstanding_address = flit[27:20];
+        end
+      end
+      previous_presented = presented && ring_rst_n;
+      previous_flit      = flit;
+    end
+  end
+
+  // ===========================================================================
+  // Ring requests
+  // ===========================================================================
+  logic [1:0]  reply_kind;
+  logic [19:0] reply_data;
+  bit          reply_seen;
+  int          reply_cycles;
+
+  task automatic ring_idle();
+    int waited;
+    waited = 0;
+    while (outstanding || ring_tx.size() > 0 || !ring_rst_n || ring_rise_edges < 3) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > 200) begin
+        fail("ring side never became idle");
+        $finish;
+      end
+    end
+  endtask
+
+  // Sends one request and waits for its answer; a request lost to a ring
+  // reset, or unanswered after 64 ring cycles, returns reply_seen = 0.
+  task automatic ring_send(logic [1:0] kind, logic [7:0] address, logic [19:0] data);
+    int start;
+    int lost;
+    ring_idle();
+    response_valid = 1'b0;
+    lost = lost_requests;
+    ring_tx.push_back(make_flit(NODE, other_node(), kind, address, data));
+    wait (ring_tx.size() == 0);
+    start = ring_cycle;
+    while (!response_valid && lost_requests == lost && ring_cycle - start < 64)
+      @(negedge ring_clk);
+    reply_seen   = response_valid;
+    reply_kind   = response_kind;
+    reply_data   = response_data;
+    reply_cycles = response_cycle - start;
+  endtask
+
+  task automatic expect_reply(string what, logic [1:0] kind, logic [19:0] data);
+    if (!reply_seen)
+      fail($sformatf("%s: no response", what));
+    else if (reply_kind != kind || reply_data != data)
+      fail($sformatf("%s: expected kind %0d data %h, seen kind %0d data %h", what, kind, data,
+                     reply_kind, reply_data));
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [19:0] value);
+    ring_send(KIND_READ, address, 20'h0);
+    if (!reply_seen || reply_kind != KIND_RESPONSE)
+      fail($sformatf("read of %h: kind %0d data %h seen %0d", address, reply_kind, reply_data, reply_seen));
+    value = reply_data;
+  endtask
+
+  // ===========================================================================
+  // Vectors
+  // ===========================================================================
+  logic [255:0] file_beats  [0:MAX_BEATS];
+  logic [8:0]   file_pivots [0:64];
+  logic [20:0]  file_status [0:1];
+
+  // Entries start as all ones, which no record holds, to catch a short file
+  task automatic read_beats(string name, int count, output logic [255:0] beats [$]);
+    for (int i = 0; i <= MAX_BEATS; i++)
+      file_beats[i] = '1;
+    $readmemh(name, file_beats);
+    if (file_beats[count - 1] == '1 || file_beats[count] != '1) begin
+      $display("BENCH FAIL %s does not hold %0d beats", name, count);
+      $finish;
+    end
+    beats.delete();
+    for (int i = 0; i < count; i++)
+      beats.push_back(file_beats[i]);
+  endtask
+
+  typedef struct {
+    string name;
+    int    rows;
+    int    width;
+  } panel_t;
+
+  function automatic panel_t panel_of(string name);
+    panel_t panel;
+    panel.name = name;
+    case (name)
+      "full":       begin panel.rows = 256; panel.width = 64; end
+      "w16":        begin panel.rows = 64;  panel.width = 16; end
+      "small":      begin panel.rows = 8;   panel.width = 8;  end
+      "singular":   begin panel.rows = 32;  panel.width = 16; end
+      "pivot_rows": begin panel.rows = 64;  panel.width = 16; end
+      default:      begin panel.rows = 0;   panel.width = 0;  end
+    endcase
+    return panel;
+  endfunction
+
+  function automatic int width_code(int width);
+    case (width)
+      8:       return 0;
+      16:      return 1;
+      32:      return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic logic [19:0] command_word(int opcode, int rows, int width);
+    logic [19:0] word;
+    word      = '0;
+    word[1:0] = 2'(opcode);
+    word[6:2] = 5'(rows / 8 - 1);
+    word[8:7] = 2'(width_code(width));
+    return word;
+  endfunction
+
+  // ===========================================================================
+  // Commands
+  // ===========================================================================
+  int command_rises;
+
+  // Writes COMMAND and expects it accepted: busy must have risen before the
+  // write is answered.
+  task automatic issue(string what, logic [19:0] word);
+    busy_allowed  = 1'b1;
+    command_rises = busy_rises;
+    ring_send(KIND_WRITE, ADDR_COMMAND, word);
+    expect_reply(what, KIND_RESPONSE, 20'h0);
+    if (busy_rises == command_rises)
+      fail($sformatf("%s: answered before busy rose", what));
+  endtask
+
+  // Waits for the command's busy to fall; limit is in clk cycles
+  task automatic finish_command(string what, int limit);
+    int start;
+    start = core_cycle;
+    while (busy_falls == 0 || busy_rises != busy_falls || busy_rises == command_rises) begin
+      @(negedge clk);
+      if (core_cycle - start > limit) begin
+        fail($sformatf("%s: still busy after %0d cycles", what, limit));
+        $finish;
+      end
+    end
+    busy_allowed = 1'b0;
+  endtask
+
+  task automatic load_beats(string what, logic [255:0] beats [$], int rows, int width);
+    ld_beats = beats;
+    ld_armed = 1'b1;
+    issue(what, command_word(OP_LOAD, rows, width));
+    finish_command(what, 40 * beats.size() + 2000);
+    if (ld_beats.size() != 0)
+      fail($sformatf("%s: busy fell with %0d beats not taken", what, ld_beats.size()));
+    else if (fall_cycle - last_ld_cycle > 24)
+      fail($sformatf("%s: busy fell %0d cycles after the last beat", what, fall_cycle - last_ld_cycle));
+    ld_armed = 1'b0;
+  endtask
+
+  task automatic store_beats(string what, logic [255:0] beats [$], int rows, int width);
+    st_expect = beats;
+    st_armed  = 1'b1;
+    st_beat   = 0;
+    issue(what, command_word(OP_STORE, rows, width));
+    finish_command(what, 40 * beats.size() + 2000);
+    if (st_expect.size() != 0)
+      fail($sformatf("%s: busy fell with %0d beats not stored", what, st_expect.size()));
+    else if (fall_cycle - last_st_cycle > 8)
+      fail($sformatf("%s: busy fell %0d cycles after the last beat", what, fall_cycle - last_st_cycle));
+    st_armed = 1'b0;
+  endtask
+
+  task automatic factor_panel(string what, int rows, int width, int limit);
+    issue(what, command_word(OP_FACTOR, rows, width));
+    finish_command(what, limit);
+  endtask
+
+  // STATUS and PIVOT[0..width-1] against the case files
+  task automatic check_results(string name, int width);
+    logic [19:0] value;
+    for (int i = 0; i <= 64; i++)
+      file_pivots[i] = '1;
+    file_status[0] = '1;
+    file_status[1] = '1;
+    $readmemh({"tests/cases/", name, "_piv.hex"}, file_pivots);
+    $readmemh({"tests/cases/", name, "_status.hex"}, file_status);
+    if (file_pivots[width - 1] == '1 || file_pivots[width] != '1 || file_status[0] == '1) begin
+      $display("BENCH FAIL tests/cases/%s_piv.hex or _status.hex malformed", name);
+      $finish;
+    end
+    read_register(ADDR_STATUS, value);
+    if (value !== file_status[0][19:0])
+      fail($sformatf("%s STATUS expected %h seen %h", name, file_status[0][19:0], value));
+    for (int k = 0; k < width; k++) begin
+      read_register(ADDR_PIVOT + 8'(k), value);
+      if (value[7:0] !== file_pivots[k][7:0])
+        fail($sformatf("%s PIVOT[%0d] expected %0d seen %0d", name, k, file_pivots[k][7:0], value[7:0]));
+    end
+  endtask
+
+  // Load, factor, store against NAME_out.hex, then STATUS and pivots
+  task automatic run_panel(string name, int factor_limit);
+    panel_t       panel;
+    logic [255:0] beats [$];
+    int           start;
+    panel = panel_of(name);
+    read_beats({"tests/cases/", name, "_in.hex"}, panel.rows * panel.width / 8, beats);
+    load_beats({name, " load"}, beats, panel.rows, panel.width);
+    start = busy_cycles;
+    factor_panel({name, " factor"}, panel.rows, panel.width, factor_limit);
+    $display("%s: factor %0dx%0d took %0d cycles", test_name, panel.rows, panel.width, busy_cycles - start);
+    read_beats({"tests/cases/", name, "_out.hex"}, panel.rows * panel.width / 8, beats);
+    store_beats({name, " store"}, beats, panel.rows, panel.width);
+    check_results(name, panel.width);
+  endtask
+
+  // Streamed Schur update of rows x 32; returns the busy cycles
+  task automatic run_schur(int rows, bit load_panel, output int cycles);
+    logic [255:0] beats [$];
+    string        name;
+    int           start;
+    name = $sformatf("schur%0d", rows);
+    if (load_panel) begin
+      read_beats({"tests/cases/", name, "_lu.hex"}, rows * 8, beats);
+      load_beats({name, " L|U load"}, beats, rows, 64);
+    end
+    read_beats({"tests/cases/", name, "_cin.hex"}, rows * 4, beats);
+    ld_beats = beats;
+    ld_armed = 1'b1;
+    read_beats({"tests/cases/", name, "_cout.hex"}, rows * 4, beats);
+    st_expect = beats;
+    st_armed  = 1'b1;
+    st_beat   = 0;
+    start = busy_cycles;
+    issue({name, " command"}, command_word(OP_SCHUR, rows, 32));
+    finish_command(name, 40 * rows + 4000);
+    cycles = busy_cycles - start;
+    if (ld_beats.size() != 0 || st_expect.size() != 0)
+      fail($sformatf("%s: busy fell with %0d C beats not taken and %0d results not stored", name,
+                     ld_beats.size(), st_expect.size()));
+    else if (fall_cycle - last_st_cycle > 8)
+      fail($sformatf("%s: busy fell %0d cycles after the last beat", name, fall_cycle - last_st_cycle));
+    ld_armed = 1'b0;
+    st_armed = 1'b0;
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+  // Both minimum lengths are four ring_clk cycles.
+  localparam real RESET_NS = 40.0;
+
+  // What the bench drops when the core enters reset: the command is aborted
+  task automatic core_reset_begin();
+    rst_n        = 1'b0;
+    ld_armed     = 1'b0;
+    ld_beats.delete();
+    st_armed     = 1'b0;
+    st_expect.delete();
+    busy_allowed = 1'b0;
+  endtask
+
+  task automatic pulse_reset(bit core, bit ring, real length_ns);
+    if (core)
+      core_reset_begin();
+    if (ring)
+      ring_rst_n = 1'b0;
+    #(length_ns);
+    if (core)
+      rst_n = 1'b1;
+    if (ring)
+      ring_rst_n = 1'b1;
+  endtask
+
+  // Waits on a random phase of clk so that reset edges fall anywhere
+  task automatic random_phase();
+    #(0.05 + ($urandom_range(0, 1000) / 1000.0) * (period_ns - 0.1));
+  endtask
+
+  // The first clk cycle after rst_n rises offers a load beat that nothing
+  // may take, and the first ring cycle carries a COMMAND write, retried
+  // while the core is still seen in reset.
+  task automatic first_access_after_core_reset(logic [255:0] beats [$], int rows, int width);
+    int tries;
+    wait (rst_n == 1'b1);
+    first_ld_after_reset = 1'b1;
+    repeat (4) @(negedge clk);
+    first_ld_after_reset = 1'b0;
+    ld_beats = beats;
+    ld_armed = 1'b1;
+    tries    = 0;
+    do begin
+      busy_allowed  = 1'b1;
+      command_rises = busy_rises;
+      ring_send(KIND_WRITE, ADDR_COMMAND, command_word(OP_LOAD, rows, width));
+      tries++;
+      if (!reply_seen || (reply_kind == KIND_ERROR && reply_data != 20'd4))
+        fail($sformatf("command after core reset: kind %0d code %0d seen %0d", reply_kind, reply_data, reply_seen));
+      if (reply_kind == KIND_ERROR && busy_rises != command_rises)
+        fail("command refused after core reset but busy rose");
+    end while (reply_seen && reply_kind == KIND_ERROR && tries < 8);
+    if (reply_kind != KIND_RESPONSE)
+      fail("command never accepted after core reset");
+    finish_command("load after core reset", 40 * beats.size() + 2000);
+    if (ld_beats.size() != 0)
+      fail($sformatf("load after core reset: %0d beats not taken", ld_beats.size()));
+    ld_armed = 1'b0;
+    if (tries > 1)
+      $display("%s: command after core reset accepted at try %0d", test_name, tries);
+  endtask
+
+  // ===========================================================================
+  // Test programs
+  // ===========================================================================
+  task automatic test_full();
+    watchdog_ns = $realtime + 600000.0;
+    run_panel("full", 300000);
+  endtask
+
+  task automatic test_panels();
+    watchdog_ns = $realtime + 400000.0;
+    ld_gap_percent = 30;
+    st_gap_percent = 40;
+    ld_noise       = 1'b1;
+    run_panel("w16", 60000);
+    run_panel("small", 20000);
+    run_panel("singular", 40000);
+    run_panel("pivot_rows", 60000);
+  endtask
+
+  task automatic test_workload();
+    int  cycles_256;
+    int  cycles_128;
+    real rate;
+    watchdog_ns = $realtime + 60000.0;
+    run_schur(256, 1'b1, cycles_256);
+    run_schur(128, 1'b1, cycles_128);
+    $display("FIGURE schur_cycles %0d", cycles_256);
+    $display("FIGURE schur128_cycles %0d", cycles_128);
+    if (cycles_256 <= cycles_128)
+      fail("the 256-row update was not slower than the 128-row one");
+    else begin
+      rate = (256.0 - 128.0) * 32.0 * 32.0 / (cycles_256 - cycles_128);
+      $display("FIGURE array_macs_per_cycle %0.2f", rate);
+    end
+  endtask
+
+  task automatic test_schur_backpressure();
+    int cycles;
+    watchdog_ns = $realtime + 120000.0;
+    ld_gap_percent = 35;
+    st_gap_percent = 45;
+    run_schur(256, 1'b1, cycles);
+    $display("%s: 256-row update with back-pressure took %0d cycles", test_name, cycles);
+  endtask
+
+  // Registers, errors, overrun, forwarding under load and command rules
+  task automatic test_ring();
+    logic [19:0]  value;
+    logic [19:0]  word;
+    logic [255:0] beats [$];
+    logic [7:0]   bad [$];
+    int           forwarded_before;
+    int           start;
+
+    watchdog_ns = $realtime + 200000.0;
+    background_percent = 30;
+
+    read_register(ADDR_NODE_ID, value);
+    if (value[4:0] != NODE)
+      fail($sformatf("NODE_ID expected %0d seen %0d", NODE, value[4:0]));
+    read_register(ADDR_RING_STATUS, value);
+    if (value[0] != 1'b0)
+      fail("RING_STATUS overrun set after reset");
+    read_register(ADDR_STATUS, value);
+    if (value != 20'h0)
+      fail($sformatf("STATUS after reset expected 0 seen %h", value));
+
+    // unmapped addresses and writes to read-only registers: error 1
+    bad = '{8'h02, 8'h0f, 8'h12, 8'h20, 8'h3f, 8'h80, 8'hc5, 8'hff};
+    foreach (bad[i]) begin
+      ring_send(KIND_READ, bad[i], 20'h0);
+      expect_reply($sformatf("read of unmapped %h", bad[i]), KIND_ERROR, 20'd1);
+      ring_send(KIND_WRITE, bad[i], 20'($urandom));
+      expect_reply($sformatf("write of unmapped %h", bad[i]), KIND_ERROR, 20'd1);
+    end
+    bad = '{ADDR_NODE_ID, ADDR_STATUS, 8'h40, 8'h5a, 8'h7f};
+    foreach (bad[i]) begin
+      ring_send(KIND_WRITE, bad[i], 20'($urandom));
+      expect_reply($sformatf("write of read-only %h", bad[i]), KIND_ERROR, 20'd1);
+    end
+
+    // invalid command: factor with R < W, error 3 and STATUS[8]
+    ring_send(KIND_WRITE, ADDR_COMMAND, command_word(OP_FACTOR, 8, 16));
+    expect_reply("factor 8x16", KIND_ERROR, 20'd3);
+    read_register(ADDR_STATUS, value);
+    if (value != 20'h100)
+      fail($sformatf("STATUS after an invalid command expected 100 seen %h", value));
+
+    // an accepted command clears STATUS[8]; COMMAND reads back
+    read_beats("tests/cases/w16_in.hex", 128, beats);
+    load_beats("w16 load", beats, 64, 16);
+    read_register(ADDR_STATUS, value);
+    if (value != 20'h0)
+      fail($sformatf("STATUS after an accepted command expected 0 seen %h", value));
+    read_register(ADDR_COMMAND, value);
+    if (value[8:0] != command_word(OP_LOAD, 64, 16))
+      fail($sformatf("COMMAND read back %h, expected %h", value, command_word(OP_LOAD, 64, 16)));
+
+    // command while busy: error 2, nothing changes, the factor completes
+    word = command_word(OP_FACTOR, 64, 16);
+    issue("w16 factor", word);
+    ring_send(KIND_WRITE, ADDR_COMMAND, command_word(OP_STORE, 64, 16));
+    expect_reply("store while busy", KIND_ERROR, 20'd2);
+    read_register(ADDR_STATUS, value);
+    if (value[0] != 1'b1 || value[8] != 1'b0)
+      fail($sformatf("STATUS during factor expected busy set and [8] clear, seen %h", value));
+    read_register(ADDR_COMMAND, value);
+    if (value[8:0] != word[8:0])
+      fail($sformatf("COMMAND read back %h during factor, expected %h", value, word));
+    ring_send(KIND_WRITE, ADDR_COMMAND, command_word(OP_FACTOR, 8, 16));
+    expect_reply("invalid command while busy", KIND_ERROR, 20'd2);
+    finish_command("w16 factor", 60000);
+    read_beats("tests/cases/w16_out.hex", 128, beats);
+    store_beats("w16 store", beats, 64, 16);
+    check_results("w16", 16);
+
+    // overrun: a request while one crosses to the core is dropped
+    ring_idle();
+    response_valid = 1'b0;
+    start = dropped_requests;
+    ring_tx.push_back(make_flit(NODE, other_node(), KIND_READ, ADDR_STATUS, 20'h0));
+    ring_tx.push_back(make_flit(NODE, other_node(), KIND_READ, ADDR_NODE_ID, 20'h0));
+    wait (ring_tx.size() == 0);
+    repeat (64) @(negedge ring_clk);
+    if (dropped_requests != start + 1 || !response_valid || response_kind != KIND_RESPONSE)
+      fail("second of two back-to-back requests was not the one dropped");
+    read_register(ADDR_RING_STATUS, value);
+    if (value[0] != 1'b1)
+      fail("RING_STATUS overrun not set");
+    ring_send(KIND_WRITE, ADDR_RING_STATUS, 20'h0);
+    expect_reply("RING_STATUS write 0", KIND_RESPONSE, 20'h0);
+    read_register(ADDR_RING_STATUS, value);
+    if (value[0] != 1'b1)
+      fail("RING_STATUS overrun cleared by writing 0");
+    ring_send(KIND_WRITE, ADDR_RING_STATUS, 20'h1);
+    expect_reply("RING_STATUS write 1", KIND_RESPONSE, 20'h0);
+    read_register(ADDR_RING_STATUS, value);
+    if (value[0] != 1'b0)
+      fail("RING_STATUS overrun not cleared by writing 1");
+
+    // forwarding has priority: the answer waits for a free cycle
+    forwarded_before = forwarded;
+    background_percent = 100;
+    ring_idle();
+    response_valid = 1'b0;
+    ring_tx.push_back(make_flit(NODE, other_node(), KIND_READ, ADDR_STATUS, 20'h0));
+    wait (ring_tx.size() == 0);
+    repeat (40) @(negedge ring_clk);
+    if (response_valid)
+      fail("response sent while every ring cycle forwarded a flit");
+    background_percent = 0;
+    repeat (4) @(negedge ring_clk);
+    if (!response_valid || response_kind != KIND_RESPONSE || response_data != 20'h0)
+      fail("held response not sent in the first free ring cycle");
+    background_percent = 30;
+    $display("%s: %0d flits forwarded", test_name, forwarded);
+    if (forwarded - forwarded_before < 40)
+      fail("forwarding burst too short");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets in mid-traffic
+  // ---------------------------------------------------------------------------
+  // Core reset alone: in a factor, in a load, in a store and in a streamed
+  // update, at the minimum length, and once for long enough to read the
+  // registers from the ring while it lasts.
+  task automatic test_reset_core();
+    logic [255:0] beats [$];
+    logic [255:0] small_beats [$];
+    logic [19:0]  value;
+    int           cycles;
+    int           forwarded_before;
+    int           threshold;
+
+    watchdog_ns = $realtime + 400000.0;
+    background_percent = 25;
+    ld_noise = 1'b1;
+    read_beats("tests/cases/small_in.hex", 8, small_beats);
+
+    // in a factor, with a STATUS read in the reset
+    read_beats("tests/cases/w16_in.hex", 128, beats);
+    load_beats("w16 load", beats, 64, 16);
+    issue("w16 factor", command_word(OP_FACTOR, 64, 16));
+    repeat ($urandom_range(200, 2000)) @(negedge clk);
+    random_phase();
+    fork
+      pulse_reset(1'b1, 1'b0, RESET_NS);
+      begin
+        @(negedge ring_clk);
+        ring_send(KIND_READ, ADDR_STATUS, 20'h0);
+        if (!reply_seen || reply_kind != KIND_ERROR || (reply_data != 20'd4 && reply_data != 20'd5))
+          fail($sformatf("STATUS read in core reset: kind %0d data %0d seen %0d", reply_kind, reply_data,
+                         reply_seen));
+        else
+          $display("%s: STATUS read in a minimum core reset answered with error %0d", test_name, reply_data);
+      end
+    join
+    first_access_after_core_reset(beats, 64, 16);
+    run_panel("w16", 60000);
+
+    // in a load
+    ld_gap_percent = 20;
+    ld_beats = beats;
+    ld_armed = 1'b1;
+    threshold = 128 - $urandom_range(10, 100);
+    issue("w16 load", command_word(OP_LOAD, 64, 16));
+    wait (ld_beats.size() < threshold);
+    random_phase();
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    first_access_after_core_reset(small_beats, 8, 8);
+    store_beats("small store", small_beats, 8, 8);
+    load_beats("w16 reload", beats, 64, 16);
+    store_beats("w16 store of the load", beats, 64, 16);
+
+    // in a store under back-pressure, long enough for ring traffic in it
+    st_gap_percent = 40;
+    st_expect = beats;
+    st_armed  = 1'b1;
+    st_beat   = 0;
+    threshold = $urandom_range(5, 100);
+    issue("w16 store", command_word(OP_STORE, 64, 16));
+    wait (st_beat > threshold);
+    random_phase();
+    forwarded_before = forwarded;
+    fork
+      pulse_reset(1'b1, 1'b0, 600.0);
+      begin
+        @(negedge ring_clk);
+        ring_send(KIND_READ, ADDR_STATUS, 20'h0);
+        expect_reply("STATUS read in core reset", KIND_ERROR, 20'd4);
+        ring_send(KIND_READ, ADDR_PIVOT + 8'd3, 20'h0);
+        expect_reply("PIVOT read in core reset", KIND_ERROR, 20'd4);
+        ring_send(KIND_WRITE, ADDR_COMMAND, command_word(OP_STORE, 8, 8));
+        expect_reply("COMMAND write in core reset", KIND_ERROR, 20'd4);
+        read_register(ADDR_NODE_ID, value);
+        if (value[4:0] != NODE)
+          fail("NODE_ID not answered in core reset");
+        read_register(ADDR_RING_STATUS, value);
+      end
+    join
+    if (forwarded == forwarded_before)
+      fail("no flit forwarded during core reset");
+    st_gap_percent = 0;
+    first_access_after_core_reset(small_beats, 8, 8);
+    store_beats("small store", small_beats, 8, 8);
+
+    // in a streamed update under back-pressure
+    st_gap_percent = 30;
+    read_beats("tests/cases/schur128_lu.hex", 1024, beats);
+    load_beats("schur128 L|U load", beats, 128, 64);
+    read_beats("tests/cases/schur128_cin.hex", 512, beats);
+    ld_beats = beats;
+    ld_armed = 1'b1;
+    read_beats("tests/cases/schur128_cout.hex", 512, beats);
+    st_expect = beats;
+    st_armed  = 1'b1;
+    st_beat   = 0;
+    threshold = $urandom_range(20, 400);
+    issue("schur128", command_word(OP_SCHUR, 128, 32));
+    wait (st_beat > threshold);
+    random_phase();
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    wait (rst_n == 1'b1);
+    repeat (8) @(negedge ring_clk);
+    read_register(ADDR_STATUS, value);
+    if (value != 20'h0)
+      fail($sformatf("STATUS after core reset expected 0 seen %h", value));
+    run_schur(128, 1'b0, cycles);
+  endtask
+
+  // Ring reset alone: flits in flight are lost, the core command goes on
+  task automatic test_reset_ring();
+    logic [255:0] beats [$];
+    logic [255:0] out_beats [$];
+    logic [19:0]  value;
+    logic [39:0]  flit;
+    int           threshold;
+
+    watchdog_ns = $realtime + 300000.0;
+    background_percent = 30;
+    ld_noise = 1'b1;
+
+    // in a factor, with overrun set and a core read in flight
+    read_beats("tests/cases/w16_in.hex", 128, beats);
+    load_beats("w16 load", beats, 64, 16);
+    issue("w16 factor", command_word(OP_FACTOR, 64, 16));
+    ring_idle();
+    ring_tx.push_back(make_flit(NODE, other_node(), KIND_READ, ADDR_STATUS, 20'h0));
+    ring_tx.push_back(make_flit(NODE, other_node(), KIND_READ, ADDR_STATUS, 20'h0));
+    wait (ring_tx.size() == 0);
+    repeat (30) @(negedge ring_clk);
+    read_register(ADDR_RING_STATUS, value);
+    if (value[0] != 1'b1)
+      fail("RING_STATUS overrun not set");
+    ring_tx.push_back(make_flit(NODE, other_node(), KIND_READ, ADDR_STATUS, 20'h0));
+    wait (ring_tx.size() == 0);
+    random_phase();
+    pulse_reset(1'b0, 1'b1, RESET_NS);
+
+    // first flit on the third ring_clk edge after the reset
+    ring_tx.push_back(make_flit(NODE, other_node(), KIND_READ, ADDR_RING_STATUS, 20'h0));
+    response_valid = 1'b0;
+    wait (ring_tx.size() == 0);
+    if (ring_rise_edges != 2)
+      fail($sformatf("first flit not sent for the third edge (%0d)", ring_rise_edges + 1));
+    repeat (40) @(negedge ring_clk);
+    if (!response_valid || response_kind != KIND_RESPONSE || response_data[0] != 1'b0)
+      fail("RING_STATUS read on the third edge after ring reset not answered with 0");
+    finish_command("w16 factor through ring reset", 60000);
+    read_beats("tests/cases/w16_out.hex", 128, out_beats);
+    store_beats("w16 store", out_beats, 64, 16);
+    check_results("w16", 16);
+
+    // in a store under back-pressure; first flit is for another node
+    st_gap_percent = 40;
+    st_expect = out_beats;
+    st_armed  = 1'b1;
+    st_beat   = 0;
+    threshold = $urandom_range(5, 60);
+    issue("w16 store", command_word(OP_STORE, 64, 16));
+    wait (st_beat > threshold);
+    random_phase();
+    pulse_reset(1'b0, 1'b1, RESET_NS);
+    flit = make_flit(other_node(), other_node(), 2'($urandom), 8'($urandom), 20'($urandom));
+    ring_tx.push_back(flit);
+    wait (ring_tx.size() == 0);
+    if (ring_rise_edges != 2)
+      fail($sformatf("first flit not sent for the third edge (%0d)", ring_rise_edges + 1));
+    finish_command("w16 store through ring reset", 20000);
+    if (st_expect.size() != 0)
+      fail($sformatf("store stopped by a ring reset with %0d beats left", st_expect.size()));
+    st_armed = 1'b0;
+
+    // in a load; first flit is a command
+    st_gap_percent = 0;
+    ld_gap_percent = 25;
+    ld_beats = beats;
+    ld_armed = 1'b1;
+    threshold = 128 - $urandom_range(10, 100);
+    issue("w16 load", command_word(OP_LOAD, 64, 16));
+    wait (ld_beats.size() < threshold);
+    random_phase();
+    pulse_reset(1'b0, 1'b1, RESET_NS);
+    finish_command("w16 load through ring reset", 20000);
+    if (ld_beats.size() != 0)
+      fail($sformatf("load stopped by a ring reset with %0d beats left", ld_beats.size()));
+    ld_armed = 1'b0;
+    st_expect = beats;
+    st_armed  = 1'b1;
+    st_beat   = 0;
+    busy_allowed  = 1'b1;
+    command_rises = busy_rises;
+    wait (ring_rise_edges == 1);
+    ring_tx.push_back(make_flit(NODE, other_node(), KIND_WRITE, ADDR_COMMAND, command_word(OP_STORE, 64, 16)));
+    response_valid = 1'b0;
+    wait (ring_tx.size() == 0);
+    if (ring_rise_edges != 2)
+      fail($sformatf("first flit not sent for the third edge (%0d)", ring_rise_edges + 1));
+    finish_command("store sent on the third edge", 20000);
+    if (!response_valid || response_kind != KIND_RESPONSE)
+      fail("COMMAND write on the third edge after ring reset not answered");
+    if (st_expect.size() != 0)
+      fail($sformatf("store after ring reset left %0d beats", st_expect.size()));
+    st_armed = 1'b0;
+  endtask
+
+  // Both resets together at the minimum length
+  task automatic test_reset_both();
+    logic [255:0] beats [$];
+    logic [255:0] small_beats [$];
+    logic [19:0]  value;
+    int           cycles;
+    int           threshold;
+
+    watchdog_ns = $realtime + 300000.0;
+    background_percent = 25;
+    ld_noise = 1'b1;
+    read_beats("tests/cases/small_in.hex", 8, small_beats);
+
+    // in a streamed update under back-pressure
+    st_gap_percent = 30;
+    ld_gap_percent = 20;
+    read_beats("tests/cases/schur128_lu.hex", 1024, beats);
+    load_beats("schur128 L|U load", beats, 128, 64);
+    read_beats("tests/cases/schur128_cin.hex", 512, beats);
+    ld_beats = beats;
+    ld_armed = 1'b1;
+    read_beats("tests/cases/schur128_cout.hex", 512, beats);
+    st_expect = beats;
+    st_armed  = 1'b1;
+    st_beat   = 0;
+    threshold = $urandom_range(20, 400);
+    issue("schur128", command_word(OP_SCHUR, 128, 32));
+    wait (st_beat > threshold);
+    random_phase();
+    pulse_reset(1'b1, 1'b1, RESET_NS);
+    first_access_after_core_reset(small_beats, 8, 8);
+    store_beats("small store", small_beats, 8, 8);
+    run_schur(128, 1'b1, cycles);
+
+    // in a factor
+    read_beats("tests/cases/w16_in.hex", 128, beats);
+    load_beats("w16 load", beats, 64, 16);
+    issue("w16 factor", command_word(OP_FACTOR, 64, 16));
+    repeat ($urandom_range(200, 3000)) @(negedge clk);
+    random_phase();
+    pulse_reset(1'b1, 1'b1, RESET_NS);
+    ring_tx.push_back(make_flit(NODE, other_node(), KIND_READ, ADDR_NODE_ID, 20'h0));
+    response_valid = 1'b0;
+    wait (ring_tx.size() == 0);
+    if (ring_rise_edges != 2)
+      fail($sformatf("first flit not sent for the third edge (%0d)", ring_rise_edges + 1));
+    repeat (20) @(negedge ring_clk);
+    if (!response_valid || response_data[4:0] != NODE)
+      fail("NODE_ID read on the third edge after both resets not answered");
+    read_register(ADDR_STATUS, value);
+    if (value != 20'h0)
+      fail($sformatf("STATUS after both resets expected 0 seen %h", value));
+    run_panel("w16", 60000);
+
+    // in a load
+    ld_beats = beats;
+    ld_armed = 1'b1;
+    threshold = 128 - $urandom_range(10, 100);
+    issue("w16 load", command_word(OP_LOAD, 64, 16));
+    wait (ld_beats.size() < threshold);
+    random_phase();
+    pulse_reset(1'b1, 1'b1, RESET_NS);
+    first_access_after_core_reset(beats, 64, 16);
+    store_beats("w16 store of the load", beats, 64, 16);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset swept across a core-register access
+  // ---------------------------------------------------------------------------
+  // A COMMAND write (store of 8x8) crosses to the core and back. The reset
+  // starts at every clk cycle from the edge that takes the request until
+  // after its answer. Outcomes:
+  //   core alone  one answer; error 4 or 5 means no command after the reset;
+  //               a normal answer means the command ran (whole if it started
+  //               after the reset, cut if before)
+  //   ring alone  at most one answer; the command runs whole or not at all,
+  //               and never starts after the reset
+  //   both        as core alone, except that the answer may be lost
+  // In every case the next store must then run cleanly.
+  logic [255:0] sweep_beats [$];
+
+  task automatic sweep_point(int kind, real offset_ns);
+    bit  core;
+    bit  ring;
+    int  rises_before;
+    int  rises_after_release;
+    int  lost_before;
+    real release_ns;
+    real start_ns;
+    logic [19:0] value;
+
+    core = (kind != 1);
+    ring = (kind != 0);
+    ring_idle();
+    st_expect    = sweep_beats;
+    st_armed     = 1'b1;
+    st_beat      = 0;
+    busy_allowed = 1'b1;
+    rises_before = busy_rises;
+    lost_before  = lost_requests;
+    response_valid = 1'b0;
+    ring_tx.push_back(make_flit(NODE, other_node(), KIND_WRITE, ADDR_COMMAND, command_word(OP_STORE, 8, 8)));
+    wait (ring_tx.size() == 0);
+    start_ns = $realtime + RING_HALF;
+    #(start_ns + offset_ns - $realtime);
+    pulse_reset(core, ring, RESET_NS);
+    release_ns = $realtime;
+    rises_after_release = busy_rises;
+
+    // a command may only start after the reset when the core reset cut none
+    if (core) begin
+      st_expect    = sweep_beats;
+      st_armed     = 1'b1;
+      st_beat      = 0;
+      busy_allowed = 1'b1;
+    end
+    repeat (30) @(negedge ring_clk);
+    finish_idle(4000);
+
+    if (core && !ring && !response_valid)
+      fail($sformatf("core reset at +%0.2f ns: request never answered", offset_ns));
+    if (response_valid && response_kind == KIND_ERROR && !(core && (response_data == 4 || response_data == 5)))
+      fail($sformatf("reset %0d at +%0.2f ns: error %0d", kind, offset_ns, response_data));
+    if (busy_rises - rises_before > 1)
+      fail($sformatf("reset %0d at +%0.2f ns: command ran %0d times", kind, offset_ns, busy_rises - rises_before));
+    if (busy_rises > rises_after_release) begin
+      if (ring)
+        fail($sformatf("reset %0d at +%0.2f ns: command started after the reset", kind, offset_ns));
+      else if (!(response_valid && response_kind == KIND_RESPONSE))
+        fail($sformatf("reset %0d at +%0.2f ns: command started after the reset, answer kind %0d seen %0d",
+                       kind, offset_ns, response_kind, response_valid));
+    end
+    if (response_valid && response_kind == KIND_RESPONSE && busy_rises == rises_before)
+      fail($sformatf("reset %0d at +%0.2f ns: answered, but no command ran", kind, offset_ns));
+    if (st_armed && st_expect.size() != 0 && st_expect.size() != 8)
+      fail($sformatf("reset %0d at +%0.2f ns: store cut to %0d beats without a core reset", kind, offset_ns,
+                     8 - st_expect.size()));
+    if (st_armed && busy_rises > rises_after_release && st_expect.size() != 0)
+      fail($sformatf("reset %0d at +%0.2f ns: command after the reset left %0d beats", kind, offset_ns,
+                     st_expect.size()));
+    st_armed     = 1'b0;
+    busy_allowed = 1'b0;
+    st_expect.delete();
+
+    // the next access runs cleanly
+    store_beats("store after the sweep point", sweep_beats, 8, 8);
+    read_register(ADDR_STATUS, value);
+    if (value[8] != 1'b0 || value[0] != 1'b0)
+      fail($sformatf("STATUS after the sweep point %h", value));
+  endtask
+
+  // Waits until busy is low and the store stream is quiet
+  task automatic finish_idle(int limit);
+    int start;
+    start = core_cycle;
+    while (busy === 1'b1 || st_valid === 1'b1) begin
+      @(negedge clk);
+      if (core_cycle - start > limit) begin
+        fail("engine did not settle after the reset");
+        $finish;
+      end
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic test_reset_sweep(int kind);
+    real span_ns;
+    real step_ns;
+    int  points;
+    watchdog_ns = $realtime + 50000.0;
+    read_beats("tests/cases/small_in.hex", 8, sweep_beats);
+    load_beats("small load", sweep_beats, 8, 8);
+
+    // one undisturbed access gives the span to sweep
+    store_beats("store for the span", sweep_beats, 8, 8);
+    span_ns = (reply_cycles + 2) * 2.0 * RING_HALF;
+    $display("%s: COMMAND write answered after %0d ring cycles", test_name, reply_cycles);
+
+    step_ns = period_ns;
+    points  = int'(span_ns / step_ns) + 1;
+    watchdog_ns = $realtime + points * 1500.0 + 20000.0;
+    for (int i = 0; i < points; i++)
+      sweep_point(kind, 0.31 + i * step_ns + 0.013 * (i % 7));
+    $display("%s: %0d reset points over %0.1f ns", test_name, points, span_ns);
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+  initial begin
+    int seed;
+
+    error_count        = 0;
+    rst_n              = 1'b0;
+    ring_rst_n         = 1'b0;
+    ring_node_id       = NODE;
+    scan_en            = 1'b0;
+    test_mode          = 1'b0;
+    scan_in            = '0;
+    ld_armed           = 1'b0;
+    ld_noise           = 1'b0;
+    ld_gap_percent     = 0;
+    ld_count           = 0;
+    last_ld_cycle      = 0;
+    st_armed           = 1'b0;
+    st_gap_percent     = 0;
+    st_count           = 0;
+    st_beat            = 0;
+    last_st_cycle      = 0;
+    busy_allowed       = 1'b0;
+    busy_cycles        = 0;
+    busy_rises         = 0;
+    busy_falls         = 0;
+    rise_cycle         = 0;
+    fall_cycle         = 0;
+    last_rise_ns       = 0.0;
+    core_cycle         = 0;
+    core_low_edges     = 0;
+    core_monitor       = 1'b0;
+    previous_busy      = 1'b0;
+    previous_stall     = 1'b0;
+    previous_st_data   = '0;
+    first_ld_after_reset = 1'b0;
+    background_percent = 0;
+    ring_low_edges     = 0;
+    ring_rise_edges    = 0;
+    ring_cycle         = 0;
+    ring_monitor       = 1'b0;
+    previous_presented = 1'b0;
+    previous_flit      = '0;
+    outstanding        = 1'b0;
+    outstanding_source = '0;
+    outstanding_address = '0;
+    response_valid     = 1'b0;
+    response_kind      = '0;
+    response_data      = '0;
+    response_cycle     = 0;
+    dropped_requests   = 0;
+    lost_requests      = 0;
+    forwarded          = 0;
+    last_present_ns    = 0.0;
+    command_rises      = 0;
+    reply_seen         = 1'b0;
+    reply_kind         = '0;
+    reply_data         = '0;
+    reply_cycles       = 0;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    // power-up: both resets held while the clocks run; outputs are judged
+    // once the resets have acted
+    #100.0;
+    core_monitor = 1'b1;
+    ring_monitor = 1'b1;
+    #40.0;
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+
+    case (test_name)
+      "workload":    test_workload();
+      "schur_bp":    test_schur_backpressure();
+      "full":        test_full();
+      "panels":      test_panels();
+      "ring":        test_ring();
+      "reset_core":  test_reset_core();
+      "reset_ring":  test_reset_ring();
+      "reset_both":  test_reset_both();
+      "sweep_core":  test_reset_sweep(0);
+      "sweep_ring":  test_reset_sweep(1);
+      "sweep_both":  test_reset_sweep(2);
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // nothing may be left over
+    repeat (8) @(negedge ring_clk);
+    if (outstanding || ld_beats.size() != 0 || st_expect.size() != 0)
+      fail("requests or beats left at the end");
+    $display("%s: %0d load beats taken, %0d store beats checked, %0d flits forwarded, %0d requests lost to ring reset",
+             test_name, ld_count, st_count, forwarded, lost_requests);
+
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    $finish;
+  end
+
+endmodule
