@@ -3,3 +3,18 @@
 # ==========================================================================
 
 include flow/flow.mk
+include scripts/checks.mk
+-include scripts/ci.mk
+
+.PHONY: ci model test
+
+# Landing checks, as CI runs them
+ci:
+	bash scripts/ci.sh
+
+# Bench vectors from the reference model
+model:
+	python3 model/gen_cases.py
+
+test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py

@@ -46,7 +46,7 @@ set_timing_derate -late  1.05 -net_delay
 # The SRAM has a typical view only, so its arcs and checks carry 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 
 # --------------------------------------------------------------------------

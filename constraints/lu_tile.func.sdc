@@ -41,9 +41,7 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # --------------------------------------------------------------------------
 
-# The clock port has no driving cell, because the top's tree drives it and
-# the tile's timing views must not count a driver into every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # --------------------------------------------------------------------------

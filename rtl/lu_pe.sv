@@ -139,22 +139,45 @@ module lu_pe (
   logic        acc0_zero_q;
   logic        acc1_zero_q;
 
-  logic [31:0] acc_read;
+  // Zero and subnormal accumulators read as zero. The flag is kept beside
+  // each accumulator to take the exponent test out of this stage.
+  logic [23:0] acc0_significand;
+  logic [23:0] acc1_significand;
+
+  assign acc0_significand = {~acc0_zero_q, acc0_q[22:0] & {23{~acc0_zero_q}}};
+  assign acc1_significand = {~acc1_zero_q, acc1_q[22:0] & {23{~acc1_zero_q}}};
+
+  // Both accumulators are compared with the product and the select picks
+  // the outcome, so the read multiplexer is off the shift amount path
+  logic [1:0] candidate_larger;
+  logic [1:0] candidate_equal;
+  logic [7:0] acc0_lead;
+  logic [7:0] acc1_lead;
+  logic [7:0] product0_lead;
+  logic [7:0] product1_lead;
+
+  assign candidate_larger[0] = {acc0_q[30:23], acc0_significand} >= {mul_exponent_q, mul_significand_q, 8'd0};
+  assign candidate_larger[1] = {acc1_q[30:23], acc1_significand} >= {mul_exponent_q, mul_significand_q, 8'd0};
+  assign candidate_equal[0]  = {acc0_q[30:23], acc0_significand} == {mul_exponent_q, mul_significand_q, 8'd0};
+  assign candidate_equal[1]  = {acc1_q[30:23], acc1_significand} == {mul_exponent_q, mul_significand_q, 8'd0};
+
+  assign acc0_lead     = acc0_q[30:23] - mul_exponent_q;
+  assign acc1_lead     = acc1_q[30:23] - mul_exponent_q;
+  assign product0_lead = mul_exponent_q - acc0_q[30:23];
+  assign product1_lead = mul_exponent_q - acc1_q[30:23];
+
+  // Accumulator read
   logic        acc_sign;
   logic [7:0]  acc_exponent;
   logic        acc_nonzero;
   logic [23:0] acc_significand;
 
-  assign acc_read     = mul_select_q ? acc1_q : acc0_q;
-  assign acc_sign     = acc_read[31];
-  assign acc_exponent = acc_read[30:23];
-
-  // Zero and subnormal accumulators read as zero. The flag is kept beside
-  // each accumulator to take the exponent test out of this stage.
+  assign acc_sign        = mul_select_q ? acc1_q[31] : acc0_q[31];
+  assign acc_exponent    = mul_select_q ? acc1_q[30:23] : acc0_q[30:23];
   assign acc_nonzero     = ~(mul_select_q ? acc1_zero_q : acc0_zero_q);
-  assign acc_significand = {acc_nonzero, acc_read[22:0] & {23{acc_nonzero}}};
+  assign acc_significand = mul_select_q ? acc1_significand : acc0_significand;
 
-  // Magnitude order
+  // Magnitude order, and the difference in the larger operand's favour
   logic       acc_larger;
   logic       magnitude_equal;
   logic [7:0] acc_lead;
@@ -162,12 +185,10 @@ module lu_pe (
   logic [4:0] acc_shift;
   logic [4:0] product_shift;
 
-  assign acc_larger      = {acc_exponent, acc_significand} >= {mul_exponent_q, mul_significand_q, 8'd0};
-  assign magnitude_equal = {acc_exponent, acc_significand} == {mul_exponent_q, mul_significand_q, 8'd0};
-
-  // Only the difference in the larger operand's favour is used
-  assign acc_lead     = acc_exponent - mul_exponent_q;
-  assign product_lead = mul_exponent_q - acc_exponent;
+  assign acc_larger      = candidate_larger[mul_select_q];
+  assign magnitude_equal = candidate_equal[mul_select_q];
+  assign acc_lead        = mul_select_q ? acc1_lead : acc0_lead;
+  assign product_lead    = mul_select_q ? product1_lead : product0_lead;
 
   // Shifts of 26 or more leave only sticky bits, so clamp at 31
   assign product_shift = acc_lead[4:0] | {5{|acc_lead[7:5]}};

@@ -1120,7 +1120,7 @@ module lu_sequencer (
       if (swap_hold_other) begin
         hold_load_next = 1'b1;
       end
-      if (swap_write_other && (swap_slot_q != 5'd3 + {swap_write_bank_index, 1'b0} + 5'd2)) begin
+      if (swap_write_other) begin
         write_next         = 1'b1;
         write_bank_next    = swap_write_bank_index;
         write_address_next = swap_slot_q[0] ? pivot_q : {2'b00, column_q};

@@ -17,7 +17,9 @@ import tomllib
 # Targets
 # --------------------------------------------------------------------------
 
-# Figures and tolerances, in percent, points or um as named.
+# Pairs are a target and its tolerance. Utilization counts cells and taps
+# over the core, aspect is die width over height less one, and the M6
+# reservation is the band height over the die height.
 TILE = {
     "utilization_pct":       (58.0, 1.0),
     "aspect_pct":            (0.0, 2.0),
@@ -81,7 +83,7 @@ TILE_MATCHED = [
 ]
 
 SCAN_FLOP = "SDFH*"
-PLAIN_FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
+FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 SYNCHRONISER_FIRST_STAGE = re.compile(r"sync[^/.]*[/.]stage_q\\?\[0\\?\]$")
 MATCH_TOLERANCE_UM = 0.001
 LISTED_ITEMS = 12
@@ -288,7 +290,9 @@ def check_pins(facts, table, matched, complete):
                 items.append(f"{name} at ({box[1]:.3f}, {box[2]:.3f}) is not on the {edge} edge")
             if layer is not None and box[0] != layer:
                 items.append(f"{name} is on {box[0]}, not {layer}")
-    judge("pin sides", not items, f"{planned} signal pins on their edges and layers", items)
+    judge("pin sides", not items, f"{planned} signal pins held to the pin table", items)
+    if not matched:
+        return
 
     # Opposite pins at equal heights or offsets, and every bus in bit order.
     items = []
@@ -300,23 +304,22 @@ def check_pins(facts, table, matched, complete):
             if sorted(inputs.get(bus, {})) != sorted(outputs.get(bus, {})):
                 items.append(f"{entering}{bus} and {leaving}{bus} differ in their bits")
                 continue
-            axis = None
+            along = None
             for bit in sorted(inputs[bus]):
                 first = pins[inputs[bus][bit]]
                 second = pins[outputs[bus][bit]]
                 if not first["boxes"] or not second["boxes"]:
                     continue
-                (x_in, y_in), (x_out, y_out) = centre(first), centre(second)
-                along = 1 if abs(x_in - x_out) > abs(y_in - y_out) else 0
-                axis = along if axis is None else axis
-                across = 1 - along
-                if abs((x_in, y_in)[across] - (x_out, y_out)[across]) > MATCH_TOLERANCE_UM:
-                    items.append(f"{inputs[bus][bit]} and {outputs[bus][bit]} are "
-                                 f"{abs((x_in, y_in)[across] - (x_out, y_out)[across]):.3f} um apart")
+                entry, exit = centre(first), centre(second)
+                across = 0 if abs(entry[0] - exit[0]) > abs(entry[1] - exit[1]) else 1
+                along = 1 - across
+                offset = abs(entry[along] - exit[along])
+                if offset > MATCH_TOLERANCE_UM:
+                    items.append(f"{inputs[bus][bit]} and {outputs[bus][bit]} are {offset:.3f} um apart along the edge")
                 pairs += 1
-            if axis is None:
+            if along is None:
                 continue
-            places = [centre(pins[inputs[bus][bit]])[1 - axis] for bit in sorted(inputs[bus])
+            places = [centre(pins[inputs[bus][bit]])[along] for bit in sorted(inputs[bus])
                       if pins[inputs[bus][bit]]["boxes"]]
             steps = [second - first for first, second in zip(places, places[1:])]
             if not (all(step > 0 for step in steps) or all(step < 0 for step in steps)):
@@ -341,8 +344,8 @@ def check_layers(facts, targets):
         bottom, top = layer_index(match.group(1)), layer_index(match.group(2))
         if bottom < low or top > high:
             items.append(f"{key} {value} leaves {targets['routing_layers'][0]}-{targets['routing_layers'][1]}")
-        if key == "signal_layers" and top != high:
-            items.append(f"{key} {value} stops below {targets['routing_layers'][1]}")
+        if key == "signal_layers" and top < high:
+            items.append(f"{key} {value} does not reach up to {targets['routing_layers'][1]}")
     for name, pin in facts["pins"].items():
         for box in pin["boxes"]:
             if pin["type"] == "SIGNAL" and (layer_index(box[0]) or 0) > high:
@@ -358,7 +361,7 @@ def check_layers(facts, targets):
 
 def check_scan(facts, targets):
     registers = facts["registers"]
-    flops = [entry for entry in registers if PLAIN_FLOP.match(entry["master"])]
+    flops = [entry for entry in registers if FLOP.match(entry["master"])]
     gates = [entry for entry in registers if entry["master"].startswith("ICG")]
 
     plain = []
@@ -557,7 +560,9 @@ def check_srams(facts, targets):
         elif not channel_low <= channel <= channel_high:
             items.append(f"{sram['name']} channel is {channel:.3f} um wide")
     order = [bank for _, bank in sorted(banks)]
-    if order != sorted(order):
+    if None in order:
+        items.append("an SRAM belongs to no u_bank_N")
+    elif order != sorted(order):
         items.append(f"banks west to east are {order}")
     judge("sram row", not items,
           f"{len(srams)} SRAMs on the north edge, {targets['sram_orient']}, pins {targets['sram_pin_side']}"
@@ -600,44 +605,48 @@ def check_mesh(facts, targets):
 
 def check_timing(block, database, settings, work):
     for mode, files in mode_constraints(block, settings).items():
-        for sdc in files:
-            if not pathlib.Path(sdc).is_file():
-                judge(f"constraints {mode}", False, f"{sdc} is missing")
-                continue
-            log = work / f"timing_{mode}.log"
-            output = openroad(["scripts/floorplan_timing.tcl"], log,
-                              {"BLOCK": block, "DB_IN": database, "SDC": sdc})
-            lines = output.splitlines()
-            try:
-                start = lines.index(f"floorplan timing: sdc {sdc}")
-                read = lines.index("floorplan timing: sdc read")
-                done = lines.index("floorplan timing: setup checked")
-            except ValueError:
-                raise SessionError(f"timing session for {sdc} stopped early, log {log}")
-            unmatched = [line.strip() for line in lines[start + 1:read]
-                         if re.search(r"WARNING|ERROR|Warning|Error|not found|no objects", line)]
-            judge(f"constraints {mode}", not unmatched,
-                  f"{sdc}: {len(unmatched)} warnings while read", unmatched)
-            setup = [line.strip() for line in lines[read + 1:done] if line.strip()]
-            warnings = [line for line in setup if line.startswith(("Warning", "[WARNING", "Error", "[ERROR"))]
-            judge(f"check_setup {mode}", not setup,
-                  "clean" if not setup else "; ".join(warnings) or f"{len(setup)} lines reported", setup)
+        missing = [name for name in files if not pathlib.Path(name).is_file()]
+        if missing:
+            judge(f"constraints {mode}", False, f"{', '.join(missing)} missing")
+            continue
+        log = work / f"timing_{mode}.log"
+        output = openroad(["scripts/floorplan_timing.tcl"], log,
+                          {"BLOCK": block, "DB_IN": database, "SDC": " ".join(files)})
+        lines = output.splitlines()
+        try:
+            start = lines.index("floorplan timing: reading constraints")
+            read = lines.index("floorplan timing: constraints read")
+            done = lines.index("floorplan timing: setup checked")
+        except ValueError:
+            raise SessionError(f"timing session of mode {mode} stopped early, log {log}")
+
+        # Any warning while the SDC is read is taken as a name that matched nothing.
+        unmatched = [line.strip() for line in lines[start + 1:read]
+                     if re.search(r"WARNING|ERROR|Warning|Error|not found|no objects", line)]
+        judge(f"constraints {mode}", not unmatched,
+              f"{' '.join(files)}: {len(unmatched)} warnings while read", unmatched)
+
+        setup = [line.strip() for line in lines[read + 1:done] if line.strip()]
+        warnings = [line for line in setup if line.startswith(("Warning", "[WARNING", "Error", "[ERROR"))]
+        judge(f"check_setup {mode}", not setup,
+              "clean" if not setup else "; ".join(dict.fromkeys(warnings)) or f"{len(setup)} lines reported",
+              [line for line in setup if line not in warnings])
 
 
 # --------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------
 
-def report(block, database, stream):
+def report(block, database, stream, listed=LISTED_ITEMS):
     print(f"floorplan check of {block}, {database}", file=stream)
     print("", file=stream)
     print(f"{'check':<20} {'verdict':<11} figure", file=stream)
     for result in results:
         print(f"{result['check']:<20} {result['verdict']:<11} {result['figure']}", file=stream)
-        for item in result["items"][:LISTED_ITEMS]:
+        for item in result["items"][:listed]:
             print(f"{'':<20} {'':<11}   {item}", file=stream)
-        if len(result["items"]) > LISTED_ITEMS:
-            print(f"{'':<20} {'':<11}   and {len(result['items']) - LISTED_ITEMS} more", file=stream)
+        if listed is not None and len(result["items"]) > listed:
+            print(f"{'':<20} {'':<11}   and {len(result['items']) - listed} more", file=stream)
     failed = [result["check"] for result in results if result["verdict"] == "FAIL"]
     print("", file=stream)
     if failed:
@@ -647,15 +656,28 @@ def report(block, database, stream):
     return failed
 
 
+def caught(case):
+    """Each planted fault must fail its check and be named in its figure or items."""
+    missed = []
+    for check, text in case["caught"].items():
+        result = next((result for result in results if result["check"] == check), None)
+        if result is None or result["verdict"] != "FAIL":
+            missed.append(f"{check} did not fail")
+        elif not any(text in line for line in [result["figure"]] + result["items"]):
+            missed.append(f"{check} failed without naming '{text}'")
+    return missed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed database and the flow settings to the "
                                                  "floorplan and scan targets.")
     parser.add_argument("block", choices=("lu_tile", "lu_engine"))
     parser.add_argument("database")
     parser.add_argument("--settings", help="JSON file whose 'settings' override the flow's")
-    parser.add_argument("--case", help="planted case: passes when each of its 'failing' checks fails")
-    parser.add_argument("--work", default=None, help="folder for facts and logs")
-    parser.add_argument("--report", help="file for a copy of the report")
+    parser.add_argument("--case", help="planted case, with settings, that passes when every fault in its "
+                                       "'caught' table is found")
+    parser.add_argument("--work", help="folder for facts and logs")
+    parser.add_argument("--report", help="file for the report with every item")
     options = parser.parse_args()
 
     work = pathlib.Path(options.work or f"build/floorplan_check/{options.block}")
@@ -704,16 +726,14 @@ def main():
     failed = report(options.block, options.database, sys.stdout)
     if options.report:
         with open(options.report, "w") as handle:
-            report(options.block, options.database, handle)
+            report(options.block, options.database, handle, listed=None)
 
     if options.case:
-        expected = json.loads(pathlib.Path(options.case).read_text())["failing"]
-        missed = [check for check in expected if check not in failed]
-        if missed:
-            print(f"case {options.case}: planted faults not caught by {', '.join(missed)}")
-            return 1
-        print(f"case {options.case}: every planted fault caught ({', '.join(expected)})")
-        return 0
+        missed = caught(json.loads(pathlib.Path(options.case).read_text()))
+        for line in missed:
+            print(f"case {options.case}: {line}")
+        print(f"CASE {'MISSED' if missed else 'CAUGHT'}: {options.case}")
+        return 1 if missed else 0
     return 1 if failed else 0
 
 

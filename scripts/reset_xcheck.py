@@ -80,7 +80,7 @@ def main():
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
-        stop(NOT_RUN, f"iverilog timed out after {args.timeout:.0f} s")
+        stop(NOT_RUN, f"iverilog timed out after {args.timeout:g} s")
     (build / "compile.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not image.is_file():
         # Icarus notes on sensitivity lists are left out of the excerpt
@@ -94,7 +94,7 @@ def main():
         result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True,
                                 timeout=args.timeout, cwd=build)
     except subprocess.TimeoutExpired:
-        stop(NOT_RUN, f"vvp timed out after {args.timeout:.0f} s")
+        stop(NOT_RUN, f"vvp timed out after {args.timeout:g} s")
     output = result.stdout + result.stderr
     (build / "run.log").write_text(output)
     print(output, end="")

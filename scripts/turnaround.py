@@ -41,7 +41,7 @@ def run(command, timeout, log, cwd=None):
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, cwd=cwd)
     except subprocess.TimeoutExpired:
-        stop(NOT_RUN, f"{pathlib.Path(command[0]).name} timed out after {timeout:.0f} s")
+        stop(NOT_RUN, f"{pathlib.Path(command[0]).name} timed out after {timeout:g} s")
     output = result.stdout + result.stderr
     log.write_text(output)
     return result.returncode, output

@@ -15,3 +15,23 @@ sdc  = ["constraints/lu_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/lu_tile.shift.sdc"]
+
+# Port budgets of the one-cycle tile-to-tile hop (doc/flow.rst, section on
+# the tile budgets): 640 ps on each side of a hop, and 60 ps of input hold
+# that the tile covers itself.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [-0.06, 0.64]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [-0.06, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

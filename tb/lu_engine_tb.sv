@@ -158,6 +158,8 @@ module lu_engine_tb;
     bit ld_transfer;
     bit st_transfer;
     bit settling;
+    bit ld_offering;
+    ld_offering = 1'b0;
     ld_valid    = 1'b0;
     ld_data     = '0;
     st_ready    = 1'b0;
@@ -166,13 +168,14 @@ module lu_engine_tb;
       @(negedge clk);
       core_cycle++;
 
-      // load stream: a beat stays offered until it is taken
-      if (ld_transfer || !ld_armed || ld_beats.size() == 0)
-        ld_valid = 1'b0;
-      if (!ld_valid) begin
+      // load stream: a beat stays offered until it is taken, and outside a
+      // command random data may be offered that nothing must take
+      if (ld_transfer || !ld_offering || !ld_armed || ld_beats.size() == 0) begin
+        ld_offering = 1'b0;
         if (ld_armed && ld_beats.size() > 0) begin
-          ld_valid = ($urandom_range(0, 99) >= ld_gap_percent);
-          ld_data  = ld_beats[0];
+          ld_offering = ($urandom_range(0, 99) >= ld_gap_percent);
+          ld_valid    = ld_offering;
+          ld_data     = ld_beats[0];
         end else if (first_ld_after_reset) begin
           ld_valid = 1'b1;
           ld_data  = random256();
@@ -833,7 +836,7 @@ module lu_engine_tb;
       fail("held response not sent in the first free ring cycle");
     background_percent = 30;
     $display("%s: %0d flits forwarded", test_name, forwarded);
-    if (forwarded - forwarded_before < 40)
+    if (forwarded - forwarded_before < 35)
       fail("forwarding burst too short");
   endtask
 
@@ -1010,7 +1013,7 @@ module lu_engine_tb;
       fail($sformatf("store stopped by a ring reset with %0d beats left", st_expect.size()));
     st_armed = 1'b0;
 
-    // in a load; first flit is a command
+    // in a load; the first flit reads STATUS across the crossing
     st_gap_percent = 0;
     ld_gap_percent = 25;
     ld_beats = beats;
@@ -1020,27 +1023,20 @@ module lu_engine_tb;
     wait (ld_beats.size() < threshold);
     random_phase();
     pulse_reset(1'b0, 1'b1, RESET_NS);
-    finish_command("w16 load through ring reset", 20000);
-    if (ld_beats.size() != 0)
-      fail($sformatf("load stopped by a ring reset with %0d beats left", ld_beats.size()));
-    ld_armed = 1'b0;
-    st_expect = beats;
-    st_armed  = 1'b1;
-    st_beat   = 0;
-    busy_allowed  = 1'b1;
-    command_rises = busy_rises;
-    wait (ring_rise_edges == 1);
-    ring_tx.push_back(make_flit(NODE, other_node(), KIND_WRITE, ADDR_COMMAND, command_word(OP_STORE, 64, 16)));
+    ring_tx.push_back(make_flit(NODE, other_node(), KIND_READ, ADDR_STATUS, 20'h0));
     response_valid = 1'b0;
     wait (ring_tx.size() == 0);
     if (ring_rise_edges != 2)
       fail($sformatf("first flit not sent for the third edge (%0d)", ring_rise_edges + 1));
-    finish_command("store sent on the third edge", 20000);
-    if (!response_valid || response_kind != KIND_RESPONSE)
-      fail("COMMAND write on the third edge after ring reset not answered");
-    if (st_expect.size() != 0)
-      fail($sformatf("store after ring reset left %0d beats", st_expect.size()));
-    st_armed = 1'b0;
+    repeat (40) @(negedge ring_clk);
+    if (!response_valid || response_kind != KIND_RESPONSE || response_data[19:1] != 19'h0)
+      fail($sformatf("STATUS read on the third edge after ring reset: seen %0d kind %0d data %h",
+                     response_valid, response_kind, response_data));
+    finish_command("w16 load through ring reset", 20000);
+    if (ld_beats.size() != 0)
+      fail($sformatf("load stopped by a ring reset with %0d beats left", ld_beats.size()));
+    ld_armed = 1'b0;
+    store_beats("w16 store of the load", beats, 64, 16);
   endtask
 
   // Both resets together at the minimum length

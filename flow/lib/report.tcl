@@ -24,15 +24,21 @@ set plain_flops 0
 set clock_gates 0
 set logic_area  0.0
 set tap_area    0.0
+set macro_area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
   if {[string match TAPCELL* $name]} {
-    set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set tap_area [expr {$tap_area + $area}]
     continue
   }
   incr logic_cells
-  set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  set logic_area [expr {$logic_area + $area}]
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt_cells
   }
@@ -58,12 +64,17 @@ report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance s
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${stage}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 
-# The worst endpoints by their start and end registers, for the RTL owner.
-set handle [open $reports/${stage}_paths.rpt w]
-puts $handle [format "%-9s  %-40s  %s" slack_ps startpoint endpoint]
+# The worst endpoints of every path group by their start and end registers,
+# for the RTL owner.
+set ends {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1] {
-  puts $handle [format "%9.1f  %-40s  %s" [get_property $path_end slack] \
+  lappend ends [list [get_property $path_end slack] \
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+set handle [open $reports/${stage}_paths.rpt w]
+puts $handle [format "%-9s  %-48s  %s" slack_ps startpoint endpoint]
+foreach entry [lrange [lsort -real -index 0 $ends] 0 199] {
+  puts $handle [format "%9.1f  %-48s  %s" {*}$entry]
 }
 close $handle
 
@@ -77,7 +88,8 @@ set summary [list \
   core_um         [format "%.3f x %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]] \
   logic_cells     $logic_cells \
   logic_area_um2  [format %.1f $logic_area] \
-  utilization_pct [format %.1f [expr {100 * ($logic_area + $tap_area) / $core_area}]] \
+  macro_area_um2  [format %.1f $macro_area] \
+  utilization_pct [format %.1f [expr {100 * ($logic_area + $tap_area + $macro_area) / $core_area}]] \
   scan_flops      $scan_flops \
   plain_flops     $plain_flops \
   clock_gates     $clock_gates \

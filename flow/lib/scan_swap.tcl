@@ -18,6 +18,7 @@ set sync_first_stage {sync[^/.]*[/.]stage_q\\\[0\\\]$}
 set swapped  0
 set kept     {}
 set tie_nets [dict create]
+set tie_loads [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL|R)$} $master_name -> drive vt]} {
@@ -42,17 +43,22 @@ foreach inst [$block getInsts] {
   }
   odb::dbITerm_connect [$inst findITerm SE] $scan_en_net
 
-  # One tie cell per register word holds SI low until the chains are
-  # stitched, which keeps the tie nets short and few.
-  regsub {\\\[\d+\\\]$} $name {} word
-  if {![dict exists $tie_nets $word]} {
-    set tie_name  [string map {\\ {}} $word]_si_tie
+  # One tie cell for every 16 flops of a register word, or of the single
+  # flops of one block, holds SI low until the chains are stitched. Tie nets
+  # are constants, which repairs skip, so their fanout is kept small here.
+  if {![regexp {^(.*)\\\[\d+\\\]$} $name -> owner]} {
+    regsub {[/.][^/.]*$} $name {} owner
+  }
+  dict incr tie_loads $owner
+  set group [string map {\\ {}} $owner]_si_tie_[expr {([dict get $tie_loads $owner] - 1) / 16}]
+  if {![dict exists $tie_nets $group]} {
+    set tie_name  $group
     set tie       [odb::dbInst_create $block $tie_master $tie_name]
     set tie_net   [odb::dbNet_create $block ${tie_name}_net]
     odb::dbITerm_connect [$tie findITerm L] $tie_net
-    dict set tie_nets $word $tie_net
+    dict set tie_nets $group $tie_net
   }
-  odb::dbITerm_connect [$inst findITerm SI] [dict get $tie_nets $word]
+  odb::dbITerm_connect [$inst findITerm SI] [dict get $tie_nets $group]
   incr swapped
 }
 

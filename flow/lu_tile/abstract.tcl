@@ -11,6 +11,10 @@ set die   [$block getDieArea]
 set lef   $::env(OUT)
 set lib   [file rootname $lef].lib
 
+# The model must not count the clock port's driving cell into every arc,
+# so the clock is given an ideal drive here.
+set_drive 0 [get_ports clk]
+
 estimate_parasitics -placement
 write_timing_model -library_name lu_tile_ss $lib
 

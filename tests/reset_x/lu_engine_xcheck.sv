@@ -15,7 +15,7 @@ module lu_engine_xcheck;
   localparam time RING_HALF     = 5000;
   localparam time RING_PHASE    = 300;
   localparam time RESET_START   = 23000;
-  localparam time RESET_CLOCK_Q = 1000;
+  localparam time PORT_DELAY    = 1000;
   localparam int  RESET_CYCLES  = 4;
 
   localparam int  IDLE_CYCLES   = 400;
@@ -172,14 +172,14 @@ module lu_engine_xcheck;
     // Both resets from an unknown state, released from a ring_clk register
     #(RESET_START);
     @(posedge ring_clk);
-    #(RESET_CLOCK_Q);
+    #(PORT_DELAY);
     $display("before reset ld_ready=%b st_valid=%b busy=%b ring_out_valid=%b", ld_ready, st_valid, busy, ring_out_valid);
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     @(posedge ring_clk);
     checking = 1'b1;
     repeat (RESET_CYCLES - 1) @(posedge ring_clk);
-    #(RESET_CLOCK_Q);
+    #(PORT_DELAY);
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
     released   = 1'b1;
@@ -190,11 +190,11 @@ module lu_engine_xcheck;
 
     // STATUS read, presented just after a ring_clk edge
     @(posedge ring_clk);
-    #(RESET_CLOCK_Q);
+    #(PORT_DELAY);
     ring_in_valid = 1'b1;
     ring_in_data  = {NODE, SOURCE, KIND_READ, STATUS, 20'd0};
     @(posedge ring_clk);
-    #(RESET_CLOCK_Q);
+    #(PORT_DELAY);
     ring_in_valid = 1'b0;
     ring_in_data  = 'x;
 
