@@ -8,6 +8,7 @@ import hashlib
 import pathlib
 import subprocess
 import sys
+import time
 
 
 def digest(inputs, command):
@@ -65,7 +66,9 @@ def main():
         return 0
 
     stamp.unlink(missing_ok=True)
+    start = time.monotonic()
     status = run(command, pathlib.Path(options.log))
+    elapsed = time.monotonic() - start
     if status != 0:
         print(f"stamp: {target} failed with status {status}", file=sys.stderr)
         return status
@@ -74,6 +77,7 @@ def main():
         return 1
 
     stamp.write_text(wanted + "\n")
+    print(f"stamp: {target} written in {elapsed:.0f} s")
     return 0
 
 

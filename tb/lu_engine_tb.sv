@@ -83,12 +83,17 @@ module lu_engine_tb;
   real   watchdog_ns;
   string test_name;
   int    error_count;
+  bit    clk_stopped;
 
+  // clk_stopped holds clk low, so the core cannot answer the ring
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk && !clk_stopped;
+    end
   end
 
   initial begin
@@ -139,9 +144,7 @@ module lu_engine_tb;
   int           busy_cycles;
   int           busy_rises;
   int           busy_falls;
-  int           rise_cycle;
   int           fall_cycle;
-  real          last_rise_ns;
   int           core_cycle;
   int           core_low_edges;
   bit           core_monitor;
@@ -231,11 +234,8 @@ module lu_engine_tb;
 
       if (busy === 1'b1) begin
         busy_cycles++;
-        if (!previous_busy) begin
+        if (!previous_busy)
           busy_rises++;
-          rise_cycle   = core_cycle;
-          last_rise_ns = $realtime;
-        end
       end else if (previous_busy) begin
         busy_falls++;
         fall_cycle = core_cycle;
@@ -270,7 +270,6 @@ module lu_engine_tb;
   int          dropped_requests;
   int          lost_requests;
   int          forwarded;
-  real         last_present_ns;
 
   function automatic logic [4:0] other_node();
     logic [4:0] id;
@@ -310,8 +309,6 @@ module lu_engine_tb;
       ring_in_data  = flit;
 
       #(RING_HALF - 0.02);
-      if (presented)
-        last_present_ns = $realtime;
 
       if (!ring_rst_n) begin
         ring_low_edges++;
@@ -684,26 +681,26 @@ module lu_engine_tb;
   // Test programs
   // ===========================================================================
   task automatic test_full();
-    watchdog_ns = $realtime + 600000.0;
-    run_panel("full", 300000);
+    watchdog_ns = $realtime + 260000.0;
+    run_panel("full", 160000);
   endtask
 
   task automatic test_panels();
-    watchdog_ns = $realtime + 400000.0;
+    watchdog_ns = $realtime + 70000.0;
     ld_gap_percent = 30;
     st_gap_percent = 40;
     ld_noise       = 1'b1;
-    run_panel("w16", 60000);
-    run_panel("small", 20000);
-    run_panel("singular", 40000);
-    run_panel("pivot_rows", 60000);
+    run_panel("w16", 20000);
+    run_panel("small", 8000);
+    run_panel("singular", 20000);
+    run_panel("pivot_rows", 20000);
   endtask
 
   task automatic test_workload();
     int  cycles_256;
     int  cycles_128;
     real rate;
-    watchdog_ns = $realtime + 60000.0;
+    watchdog_ns = $realtime + 25000.0;
     run_schur(256, 1'b1, cycles_256);
     run_schur(128, 1'b1, cycles_128);
     $display("FIGURE schur_cycles %0d", cycles_256);
@@ -718,7 +715,7 @@ module lu_engine_tb;
 
   task automatic test_schur_backpressure();
     int cycles;
-    watchdog_ns = $realtime + 120000.0;
+    watchdog_ns = $realtime + 20000.0;
     ld_gap_percent = 35;
     st_gap_percent = 45;
     run_schur(256, 1'b1, cycles);
@@ -734,7 +731,7 @@ module lu_engine_tb;
     int           forwarded_before;
     int           start;
 
-    watchdog_ns = $realtime + 200000.0;
+    watchdog_ns = $realtime + 30000.0;
     background_percent = 30;
 
     read_register(ADDR_NODE_ID, value);
@@ -775,7 +772,7 @@ module lu_engine_tb;
     if (value != 20'h0)
       fail($sformatf("STATUS after an accepted command expected 0 seen %h", value));
     read_register(ADDR_COMMAND, value);
-    if (value[8:0] != command_word(OP_LOAD, 64, 16))
+    if (value != command_word(OP_LOAD, 64, 16))
       fail($sformatf("COMMAND read back %h, expected %h", value, command_word(OP_LOAD, 64, 16)));
 
     // command while busy: error 2, nothing changes, the factor completes
@@ -787,11 +784,11 @@ module lu_engine_tb;
     if (value[0] != 1'b1 || value[8] != 1'b0)
       fail($sformatf("STATUS during factor expected busy set and [8] clear, seen %h", value));
     read_register(ADDR_COMMAND, value);
-    if (value[8:0] != word[8:0])
+    if (value != word)
       fail($sformatf("COMMAND read back %h during factor, expected %h", value, word));
     ring_send(KIND_WRITE, ADDR_COMMAND, command_word(OP_FACTOR, 8, 16));
     expect_reply("invalid command while busy", KIND_ERROR, 20'd2);
-    finish_command("w16 factor", 60000);
+    finish_command("w16 factor", 20000);
     read_beats("tests/cases/w16_out.hex", 128, beats);
     store_beats("w16 store", beats, 64, 16);
     check_results("w16", 16);
@@ -838,6 +835,25 @@ module lu_engine_tb;
     $display("%s: %0d flits forwarded", test_name, forwarded);
     if (forwarded - forwarded_before < 35)
       fail("forwarding burst too short");
+
+    // time-out: with clk stopped a core register gets error 5, and the late
+    // acknowledge after clk restarts must not answer a later request
+    ring_idle();
+    clk_stopped = 1'b1;
+    ring_send(KIND_READ, ADDR_STATUS, 20'h0);
+    expect_reply("STATUS read with clk stopped", KIND_ERROR, 20'd5);
+    read_register(ADDR_NODE_ID, value);
+    if (value[4:0] != NODE)
+      fail("NODE_ID not answered with clk stopped");
+    clk_stopped = 1'b0;
+    read_register(ADDR_PIVOT + 8'd5, value);
+    if (value[7:0] != file_pivots[5][7:0])
+      fail($sformatf("PIVOT[5] after the time-out expected %0d seen %0d", file_pivots[5][7:0], value[7:0]));
+    read_register(ADDR_STATUS, value);
+    if (value != 20'h0)
+      fail($sformatf("STATUS after the time-out expected 0 seen %h", value));
+    read_beats("tests/cases/w16_out.hex", 128, beats);
+    store_beats("w16 store after the time-out", beats, 64, 16);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -854,7 +870,7 @@ module lu_engine_tb;
     int           forwarded_before;
     int           threshold;
 
-    watchdog_ns = $realtime + 400000.0;
+    watchdog_ns = $realtime + 45000.0;
     background_percent = 25;
     ld_noise = 1'b1;
     read_beats("tests/cases/small_in.hex", 8, small_beats);
@@ -878,7 +894,7 @@ module lu_engine_tb;
       end
     join
     first_access_after_core_reset(beats, 64, 16);
-    run_panel("w16", 60000);
+    run_panel("w16", 20000);
 
     // in a load
     ld_gap_percent = 20;
@@ -958,7 +974,7 @@ module lu_engine_tb;
     logic [39:0]  flit;
     int           threshold;
 
-    watchdog_ns = $realtime + 300000.0;
+    watchdog_ns = $realtime + 30000.0;
     background_percent = 30;
     ld_noise = 1'b1;
 
@@ -988,7 +1004,7 @@ module lu_engine_tb;
     repeat (40) @(negedge ring_clk);
     if (!response_valid || response_kind != KIND_RESPONSE || response_data[0] != 1'b0)
       fail("RING_STATUS read on the third edge after ring reset not answered with 0");
-    finish_command("w16 factor through ring reset", 60000);
+    finish_command("w16 factor through ring reset", 20000);
     read_beats("tests/cases/w16_out.hex", 128, out_beats);
     store_beats("w16 store", out_beats, 64, 16);
     check_results("w16", 16);
@@ -1047,7 +1063,7 @@ module lu_engine_tb;
     int           cycles;
     int           threshold;
 
-    watchdog_ns = $realtime + 300000.0;
+    watchdog_ns = $realtime + 45000.0;
     background_percent = 25;
     ld_noise = 1'b1;
     read_beats("tests/cases/small_in.hex", 8, small_beats);
@@ -1091,7 +1107,7 @@ module lu_engine_tb;
     read_register(ADDR_STATUS, value);
     if (value != 20'h0)
       fail($sformatf("STATUS after both resets expected 0 seen %h", value));
-    run_panel("w16", 60000);
+    run_panel("w16", 20000);
 
     // in a load
     ld_beats = beats;
@@ -1119,14 +1135,19 @@ module lu_engine_tb;
   //   both        as core alone, except that the answer may be lost
   // In every case the next store must then run cleanly.
   logic [255:0] sweep_beats [$];
+  int           outcome_whole;
+  int           outcome_cut;
+  int           outcome_none;
+  int           outcome_error [8];
+  int           outcome_lost;
 
   task automatic sweep_point(int kind, real offset_ns);
     bit  core;
     bit  ring;
     int  rises_before;
     int  rises_after_release;
-    int  lost_before;
-    real release_ns;
+    int  beats_before;
+    int  runs;
     real start_ns;
     logic [19:0] value;
 
@@ -1138,14 +1159,25 @@ module lu_engine_tb;
     st_beat      = 0;
     busy_allowed = 1'b1;
     rises_before = busy_rises;
-    lost_before  = lost_requests;
+    beats_before = st_count;
     response_valid = 1'b0;
-    ring_tx.push_back(make_flit(NODE, other_node(), KIND_WRITE, ADDR_COMMAND, command_word(OP_STORE, 8, 8)));
-    wait (ring_tx.size() == 0);
-    start_ns = $realtime + RING_HALF;
-    #(start_ns + offset_ns - $realtime);
-    pulse_reset(core, ring, RESET_NS);
-    release_ns = $realtime;
+
+    // a negative offset starts the core reset before the request arrives
+    if (offset_ns < 0.0) begin
+      fork
+        pulse_reset(core, ring, RESET_NS);
+      join_none
+      #(-offset_ns);
+      ring_tx.push_back(make_flit(NODE, other_node(), KIND_WRITE, ADDR_COMMAND, command_word(OP_STORE, 8, 8)));
+      wait (ring_tx.size() == 0);
+      wait (rst_n == 1'b1);
+    end else begin
+      ring_tx.push_back(make_flit(NODE, other_node(), KIND_WRITE, ADDR_COMMAND, command_word(OP_STORE, 8, 8)));
+      wait (ring_tx.size() == 0);
+      start_ns = $realtime + RING_HALF;
+      #(start_ns + offset_ns - $realtime);
+      pulse_reset(core, ring, RESET_NS);
+    end
     rises_after_release = busy_rises;
 
     // a command may only start after the reset when the core reset cut none
@@ -1159,26 +1191,38 @@ module lu_engine_tb;
     finish_idle(4000);
 
     if (core && !ring && !response_valid)
-      fail($sformatf("core reset at +%0.2f ns: request never answered", offset_ns));
+      fail($sformatf("core reset at %0.2f ns: request never answered", offset_ns));
     if (response_valid && response_kind == KIND_ERROR && !(core && (response_data == 4 || response_data == 5)))
-      fail($sformatf("reset %0d at +%0.2f ns: error %0d", kind, offset_ns, response_data));
+      fail($sformatf("reset %0d at %0.2f ns: error %0d", kind, offset_ns, response_data));
     if (busy_rises - rises_before > 1)
-      fail($sformatf("reset %0d at +%0.2f ns: command ran %0d times", kind, offset_ns, busy_rises - rises_before));
+      fail($sformatf("reset %0d at %0.2f ns: command ran %0d times", kind, offset_ns, busy_rises - rises_before));
     if (busy_rises > rises_after_release) begin
       if (ring)
-        fail($sformatf("reset %0d at +%0.2f ns: command started after the reset", kind, offset_ns));
+        fail($sformatf("reset %0d at %0.2f ns: command started after the reset", kind, offset_ns));
       else if (!(response_valid && response_kind == KIND_RESPONSE))
-        fail($sformatf("reset %0d at +%0.2f ns: command started after the reset, answer kind %0d seen %0d",
+        fail($sformatf("reset %0d at %0.2f ns: command started after the reset, answer kind %0d seen %0d",
                        kind, offset_ns, response_kind, response_valid));
     end
     if (response_valid && response_kind == KIND_RESPONSE && busy_rises == rises_before)
-      fail($sformatf("reset %0d at +%0.2f ns: answered, but no command ran", kind, offset_ns));
+      fail($sformatf("reset %0d at %0.2f ns: answered, but no command ran", kind, offset_ns));
     if (st_armed && st_expect.size() != 0 && st_expect.size() != 8)
-      fail($sformatf("reset %0d at +%0.2f ns: store cut to %0d beats without a core reset", kind, offset_ns,
+      fail($sformatf("reset %0d at %0.2f ns: store cut to %0d beats without a core reset", kind, offset_ns,
                      8 - st_expect.size()));
     if (st_armed && busy_rises > rises_after_release && st_expect.size() != 0)
-      fail($sformatf("reset %0d at +%0.2f ns: command after the reset left %0d beats", kind, offset_ns,
+      fail($sformatf("reset %0d at %0.2f ns: command after the reset left %0d beats", kind, offset_ns,
                      st_expect.size()));
+
+    runs = busy_rises - rises_before;
+    if (!response_valid)
+      outcome_lost++;
+    else if (response_kind == KIND_ERROR)
+      outcome_error[response_data[2:0]]++;
+    if (runs == 0)
+      outcome_none++;
+    else if (st_count - beats_before == 8 * runs)
+      outcome_whole++;
+    else
+      outcome_cut++;
     st_armed     = 1'b0;
     busy_allowed = 1'b0;
     st_expect.delete();
@@ -1208,7 +1252,14 @@ module lu_engine_tb;
     real span_ns;
     real step_ns;
     int  points;
-    watchdog_ns = $realtime + 50000.0;
+    int  first;
+    watchdog_ns = $realtime + 10000.0;
+    outcome_whole = 0;
+    outcome_cut   = 0;
+    outcome_none  = 0;
+    outcome_lost  = 0;
+    for (int i = 0; i < 8; i++)
+      outcome_error[i] = 0;
     read_beats("tests/cases/small_in.hex", 8, sweep_beats);
     load_beats("small load", sweep_beats, 8, 8);
 
@@ -1217,12 +1268,16 @@ module lu_engine_tb;
     span_ns = (reply_cycles + 2) * 2.0 * RING_HALF;
     $display("%s: COMMAND write answered after %0d ring cycles", test_name, reply_cycles);
 
+    // the core reset also starts up to 60 ns before the request arrives
     step_ns = period_ns;
+    first   = (kind == 0) ? -int'(60.0 / step_ns) : 0;
     points  = int'(span_ns / step_ns) + 1;
-    watchdog_ns = $realtime + points * 1500.0 + 20000.0;
-    for (int i = 0; i < points; i++)
-      sweep_point(kind, 0.31 + i * step_ns + 0.013 * (i % 7));
-    $display("%s: %0d reset points over %0.1f ns", test_name, points, span_ns);
+    watchdog_ns = $realtime + (points - first) * 1000.0 + 10000.0;
+    for (int i = first; i < points; i++)
+      sweep_point(kind, 0.31 + i * step_ns + 0.013 * ((i + 70) % 7));
+    $display("%s: %0d reset points from %0.1f ns to %0.1f ns", test_name, points - first, first * step_ns, span_ns);
+    $display("%s: command whole %0d, cut %0d, not run %0d; answers lost %0d, error 4 %0d, error 5 %0d",
+             test_name, outcome_whole, outcome_cut, outcome_none, outcome_lost, outcome_error[4], outcome_error[5]);
   endtask
 
   // ===========================================================================
@@ -1232,6 +1287,7 @@ module lu_engine_tb;
     int seed;
 
     error_count        = 0;
+    clk_stopped        = 1'b0;
     rst_n              = 1'b0;
     ring_rst_n         = 1'b0;
     ring_node_id       = NODE;
@@ -1252,9 +1308,7 @@ module lu_engine_tb;
     busy_cycles        = 0;
     busy_rises         = 0;
     busy_falls         = 0;
-    rise_cycle         = 0;
     fall_cycle         = 0;
-    last_rise_ns       = 0.0;
     core_cycle         = 0;
     core_low_edges     = 0;
     core_monitor       = 1'b0;
@@ -1279,7 +1333,6 @@ module lu_engine_tb;
     dropped_requests   = 0;
     lost_requests      = 0;
     forwarded          = 0;
-    last_present_ns    = 0.0;
     command_rises      = 0;
     reply_seen         = 1'b0;
     reply_kind         = '0;
