@@ -58,13 +58,13 @@ processing element at a time. The top is synthesized flat, with
 
 ABC maps for a delay target of 1,000 ps. A cycle at SS leaves about
 1,070 ps of logic after clock to output, setup, 38 ps of uncertainty and
-5% OCV, and the remaining 70 ps are kept for wires. At the stock target of
-the full period the accumulate loop missed by 5 ps before placement. At
-1,000 ps it had 88 ps to spare for the same area, with 14% SLVT cells
-before placement against 12% at the stock target.
+5% OCV, and the remaining 70 ps are kept for wires. In a trial synthesis
+of the tile at the stock target of the full period, the accumulate loop
+missed by 5 ps before placement. At 1,000 ps it had 88 ps to spare for the
+same area, and the SLVT share rose from 12% to 14% of the cells.
 
-Repairs after synthesis add LVT cells only, so the SLVT share is set by
-synthesis.
+Repairs after synthesis use LVT cells only, so the SLVT share never rises
+above the one that synthesis leaves.
 
 3. Scan swap
 ============
@@ -90,7 +90,8 @@ The core is square and holds 58% of its area in cells, counted from the
 scan netlist before taps and repairs. It is rounded to an even number of
 rows and whole sites, with a margin of 1.08 um (four rows) to the die.
 Taps (``TAPCELL_ASAP7_75t_L``) stand 25 um apart in alternate rows with an
-endcap at each row end, so no cell is more than about 13 um from a tap.
+endcap at each row end, which keeps every cell well inside the kit's 30 um
+from a tap.
 
 4.2 Pins
 --------
@@ -272,7 +273,8 @@ that no core strap takes a reserved band.
 The constraints are in ``constraints/``, one file for each level and mode.
 Both modes hold ``scan_en`` and ``test_mode`` by case analysis, at 0 in
 ``func`` and 1 in ``shift``. Cells and nets carry 5% derates early and
-late, and the SRAM, which has a typical view only, carries 10%. The
+late, and the SRAM, which has a typical view only, carries 10% on its arcs
+both ways and on its checks late. The
 engine's port budgets are 560 ps for the streams and 5 ns for the ring in
 ``func``, and 5 ns for every port in ``shift``, counted from the mean clock
 arrival.

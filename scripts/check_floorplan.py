@@ -84,6 +84,9 @@ TILE_MATCHED = [
 
 SCAN_FLOP = "SDFH*"
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
+# Reset synchronisers clear asynchronously, and no ASAP7 scan flop has an
+# asynchronous clear, so both of their stages stay plain flops.
+RESET_SYNCHRONISER = re.compile(r"u_sync_[a-z_]*reset[/.]stage_q")
 SYNCHRONISER_FIRST_STAGE = re.compile(r"sync[^/.]*[/.]stage_q\\?\[0\\?\]$")
 MATCH_TOLERANCE_UM = 0.001
 LISTED_ITEMS = 12
@@ -371,6 +374,8 @@ def check_scan(facts, targets):
             continue
         if SYNCHRONISER_FIRST_STAGE.search(entry["name"]):
             first_stages.append(entry["name"])
+        elif RESET_SYNCHRONISER.search(entry["name"]) and entry["master"].startswith("DFFASRHQN"):
+            continue
         else:
             plain.append(f"{entry['name']} is {entry['master']}")
     allowed = targets["synchroniser_stages"]
@@ -626,11 +631,23 @@ def check_timing(block, database, settings, work):
         judge(f"constraints {mode}", not unmatched,
               f"{' '.join(files)}: {len(unmatched)} warnings while read", unmatched)
 
+        # Endpoints of registers behind a gate held open by scan_en are left
+        # to signoff's constrained check, which times them (OpenSTA passes no
+        # edge through an ICG whose SE is held at 1).
+        if "floorplan timing: gates listed" not in lines:
+            raise SessionError(f"timing session of mode {mode} stopped before the gate list, log {log}")
+        gated = {line.split()[-1] for line in lines[done + 1:] if line.startswith("floorplan timing: gated ")}
         setup = [line.strip() for line in lines[read + 1:done] if line.strip()]
         warnings = [line for line in setup if line.startswith(("Warning", "[WARNING", "Error", "[ERROR"))]
-        judge(f"check_setup {mode}", not setup,
-              "clean" if not setup else "; ".join(dict.fromkeys(warnings)) or f"{len(setup)} lines reported",
-              [line for line in setup if line not in warnings])
+        endpoints = [line for line in setup if line not in warnings]
+        behind_gates = [line for line in endpoints if line.rsplit("/", 1)[0] in gated or line in gated]
+        endpoints = [line for line in endpoints if line not in behind_gates]
+        other = [line for line in warnings if "unconstrained endpoints" not in line]
+        failing = endpoints + other
+        figure = f"{len(endpoints)} unconstrained endpoints"
+        if behind_gates:
+            figure += f", {len(behind_gates)} behind gates held by scan_en not judged"
+        judge(f"check_setup {mode}", not failing, figure, failing)
 
 
 # --------------------------------------------------------------------------

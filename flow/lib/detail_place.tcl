@@ -8,4 +8,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Buffers added here need their supply pins joined to the grid.
+global_connect
+
 write_db $::env(OUT)

@@ -17,4 +17,7 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_placement -timing_driven -routability_driven \
   -density $place_density -pad_left 1 -pad_right 1
 
+# Buffers added here need their supply pins joined to the grid.
+global_connect
+
 write_db $::env(OUT)

@@ -14,4 +14,7 @@ report_design_area
 repair_design
 report_design_area
 
+# Buffers added here need their supply pins joined to the grid.
+global_connect
+
 write_db $::env(OUT)

@@ -42,5 +42,6 @@ if {[file extension $::env(DB_IN)] eq ".v"} {
 
 source $platform/setRC.tcl
 
-# Repairs add LVT cells only, so the SLVT share stays where synthesis left it.
+# Repairs use LVT cells only, so the SLVT share never rises above the one
+# that synthesis leaves.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_SL}]
