@@ -141,6 +141,7 @@ module lu_engine #(
   lu_stream u_stream (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .ld_valid     (ld_valid),
     .ld_ready     (ld_ready),
     .ld_data      (ld_data),

@@ -6,6 +6,7 @@
 module lu_stream (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         ld_valid,
   output logic         ld_ready,
@@ -46,11 +47,19 @@ module lu_stream (
     end
   end
 
-  // loading on ld_ready alone is safe: the register is then empty or being taken
-  always_ff @(posedge clk) begin
-    if (ld_ready) begin
-      load_data_q <= ld_data;
-    end
+  // Loading on ld_ready alone is safe, because the register is then empty
+  // or being taken. Like every gate of the engine, these also open in reset.
+  logic load_clk;
+
+  lu_clock_gate u_gate_load (
+    .clk         (clk),
+    .enable      (ld_ready || rst),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_data_q <= ld_data;
   end
 
   assign load_valid = load_valid_q;
@@ -88,19 +97,40 @@ module lu_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      st_data_q <= queue_empty ? store_data : queue_q[read_pointer_q];
-    end
+  logic output_clk;
+
+  lu_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (output_free || rst),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    st_data_q <= queue_empty ? store_data : queue_q[read_pointer_q];
   end
 
-  // queue
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_q[write_pointer_q] <= store_data;
+  // queue entries, one clock gate each
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    logic entry_clk;
+
+    lu_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      ((queue_push && (write_pointer_q == 2'(i))) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [255:0] entry_q;
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= store_data;
     end
+
+    assign queue_q[i] = entry_q;
   end
 
+  // queue pointers
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer_q  <= 2'd0;

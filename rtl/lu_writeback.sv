@@ -161,6 +161,13 @@ module lu_writeback (
     hold_q <= b_bus;
   end
 
+  logic [31:0] merge_value;
+
+  assign merge_value = scaled[write_merge_index];
+
+  // The merge lane is decoded against constants. A part-select at a variable
+  // offset on the left is lowered by synthesis to a shift with a negative
+  // offset, which the simulators do not all evaluate alike.
   always_comb begin
     if (write_source == SOURCE_SPINE) begin
       source = spine_north_q;
@@ -169,8 +176,10 @@ module lu_writeback (
     end else begin
       source = hold_q;
     end
-    if (write_merge) begin
-      source[32*write_merge_lane +: 32] = scaled[write_merge_index];
+    for (int lane = 0; lane < 8; lane++) begin
+      if (write_merge && (write_merge_lane == 3'(lane))) begin
+        source[32*lane +: 32] = merge_value;
+      end
     end
   end
 
