@@ -430,8 +430,11 @@ are listed below.
    ``[3]``      drain registers
    ===========  ================================================================
 
-An edge that completes a swap needs ``col_ctrl[2]`` and ``col_ctrl[3]``
-set. While ``rst`` is set, all enables are forced on inside the tile.
+An edge that completes a swap needs ``col_ctrl[2]`` set. The swap opens
+the drain registers' gate itself, so ``col_ctrl[3]`` may be clear at that
+edge. An operation whose write edge falls while ``rst`` is set is dropped,
+with no accumulator write and no swap. While ``rst`` is set, all enables
+are forced on inside the tile.
 ``rst`` clears only control state, that is the valid and last bits of the
 tags in all stages. Accumulators, drain registers and operand data are
 not reset. ``scan_out`` carries the chains once the flow has stitched

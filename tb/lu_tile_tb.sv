@@ -6,10 +6,14 @@
 
 module lu_tile_tb;
 
-  localparam int TIMELINE   = 65536;
-  localparam int DOT_COUNT  = 2000;
-  localparam int FMA_COUNT  = 20000;
-  localparam int MAX_ERRORS = 20;
+  localparam int TIMELINE            = 131072;
+  localparam int DOT_COUNT           = 2000;
+  localparam int FMA_COUNT           = 20000;
+  localparam int CORNER_COUNT        = 40320;
+  localparam int STICKY_COMBINATIONS = 30 * 7 * 2;
+  localparam int SWEEP_TRIALS        = 56;
+  localparam int SUM_BITS            = 384;
+  localparam int MAX_ERRORS          = 20;
 
   // ===========================================================================
   // Device under test
@@ -412,6 +416,9 @@ module lu_tile_tb;
           acc_record_ok[p][s] = 1'b0;
         end
 
+      if (timeline_end + 32 > TIMELINE)
+        abort($sformatf("timeline of %0d edges too long", timeline_end));
+
       for (int t = 0; t < timeline_end; t++) begin
         // operand registers, side 0 the A rows and side 1 the B columns
         for (int side = 0; side < 2; side++)
@@ -472,16 +479,14 @@ module lu_tile_tb;
           r  = pe / 2;
           c  = pe % 2;
           x  = op.slot + r + c;
-          // the tags enter the tile at edge slot+min(r,c) and a reset on any
-          // edge until stage 2 drops the op
+          // the tags enter the tile at edge slot+min(r,c), and a reset on any
+          // edge up to and including the write edge drops the op
           dropped = 1'b0;
-          for (int e = op.slot + ((r < c) ? r : c); e <= x + 2; e++)
+          for (int e = op.slot + ((r < c) ? r : c); e <= t; e++)
             if (edge_rst[e])
               dropped = 1'b1;
           if (dropped)
             continue;
-          if (edge_rst[t] && op.last)
-            abort($sformatf("swap of PE %0d on reset edge %0d", pe, t));
           for (int e = x; e <= x + 2; e++)
             if (!edge_pipe_en[e])
               abort($sformatf("op of PE %0d in flight at held edge %0d", pe, e));
@@ -536,6 +541,259 @@ module lu_tile_tb;
 
       for (int i = 0; i < record_c.size(); i++)
         record_checked.push_back(1'b0);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Reference accumulate
+    // -------------------------------------------------------------------------
+    // round_rne_fp32(acc + a * b) from the exact sum of the flushed operands.
+    // Generated operands keep every value inside the operating range.
+    function logic [31:0] reference_fma(logic [31:0] acc, logic [15:0] a, logic [15:0] b);
+      logic [SUM_BITS-1:0] acc_magnitude;
+      logic [SUM_BITS-1:0] product_magnitude;
+      logic [SUM_BITS-1:0] sum;
+      logic [SUM_BITS-1:0] kept;
+      logic [SUM_BITS-1:0] dropped;
+      logic [SUM_BITS-1:0] half;
+      logic [15:0]         product;
+      bit                  product_sign;
+      bit                  sign;
+      int                  acc_lsb;
+      int                  product_lsb;
+      int                  low;
+      int                  top;
+      int                  shift;
+      int                  biased;
+
+      // flushed operands and the exact product
+      product_sign      = a[15] ^ b[15];
+      acc_magnitude     = '0;
+      product_magnitude = '0;
+      acc_lsb           = 0;
+      product_lsb       = 0;
+      if (acc[30:23] != 8'd0) begin
+        acc_magnitude = SUM_BITS'({1'b1, acc[22:0]});
+        acc_lsb       = int'(acc[30:23]) - 150;
+      end
+      if (a[14:7] != 8'd0 && b[14:7] != 8'd0) begin
+        product     = 16'({1'b1, a[6:0]}) * 16'({1'b1, b[6:0]});
+        product_lsb = int'(a[14:7]) + int'(b[14:7]) - 268;
+        if (product_lsb + (product[15] ? 15 : 14) >= -126)
+          product_magnitude = SUM_BITS'(product);
+      end
+
+      if (acc_magnitude == '0 && product_magnitude == '0)
+        return {acc[31] & product_sign, 31'd0};
+      if (acc_magnitude == '0)
+        acc_lsb = product_lsb;
+      if (product_magnitude == '0)
+        product_lsb = acc_lsb;
+
+      // exact signed sum on the finer grid
+      low = (acc_lsb < product_lsb) ? acc_lsb : product_lsb;
+      if (acc_lsb - low > SUM_BITS - 32 || product_lsb - low > SUM_BITS - 32)
+        abort($sformatf("reference sum of %h and %h * %h too wide", acc, a, b));
+      acc_magnitude     = acc_magnitude << (acc_lsb - low);
+      product_magnitude = product_magnitude << (product_lsb - low);
+      if (acc[31] == product_sign) begin
+        sum  = acc_magnitude + product_magnitude;
+        sign = acc[31];
+      end else if (acc_magnitude >= product_magnitude) begin
+        sum  = acc_magnitude - product_magnitude;
+        sign = acc[31];
+      end else begin
+        sum  = product_magnitude - acc_magnitude;
+        sign = product_sign;
+      end
+      if (sum == '0)
+        return 32'h0;
+
+      // one rounding to 24 bits, nearest even
+      top = 0;
+      for (int i = SUM_BITS - 1; i >= 0; i--)
+        if (sum[i]) begin
+          top = i;
+          break;
+        end
+      if (top > 23) begin
+        shift   = top - 23;
+        kept    = sum >> shift;
+        dropped = sum & ((SUM_BITS'(1) << shift) - 1);
+        half    = SUM_BITS'(1) << (shift - 1);
+        if (dropped > half || (dropped == half && kept[0]))
+          kept = kept + 1;
+        if (kept[24]) begin
+          kept = kept >> 1;
+          shift++;
+        end
+        biased = low + shift + 150;
+      end else begin
+        kept   = sum << (23 - top);
+        biased = low - (23 - top) + 150;
+      end
+
+      // tiny results flush to a zero of the sum's sign
+      if (biased < 1)
+        return {sign, 31'd0};
+      if (biased >= 254)
+        abort($sformatf("reference sum of %h and %h * %h out of range", acc, a, b));
+      return {sign, 8'(biased), kept[22:0]};
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Accumulate corners
+    // -------------------------------------------------------------------------
+    // BF16 operand whose fraction has exactly zeros trailing zero bits
+    // (seven or more give a power of two)
+    function logic [15:0] bf16_operand(int low, int high, int zeros);
+      logic [6:0] fraction;
+      fraction = 7'($urandom);
+      if (zeros >= 7) begin
+        fraction = 7'd0;
+      end else begin
+        fraction        = fraction & (7'h7F << zeros);
+        fraction[zeros] = 1'b1;
+      end
+      return {1'($urandom), 8'($urandom_range(low, high)), fraction};
+    endfunction
+
+    // Exponent field and 16-bit significand of a normal product, as the
+    // multiply stage forms them
+    function void product_fields(logic [15:0] a, logic [15:0] b, output int field,
+                                 output logic [15:0] significand);
+      logic [15:0] raw;
+      raw         = 16'({1'b1, a[6:0]}) * 16'({1'b1, b[6:0]});
+      field       = int'(a[14:7]) + int'(b[14:7]) - 127 + int'(raw[15]);
+      significand = raw[15] ? raw : {raw[14:0], 1'b0};
+    endfunction
+
+    function int lowest_one(logic [31:0] value);
+      for (int i = 0; i < 32; i++)
+        if (value[i])
+          return i;
+      return 32;
+    endfunction
+
+    // Accumulator below the product by a shift of 1 to 30. Its lowest one p
+    // lies from six places below the last kept bit up to that bit, and the
+    // lost positions above p are clear, so that whether bit p counts as
+    // sticky decides the rounding whenever the bits around the guard
+    // position make it matter. In half the combinations the product is a
+    // power of two and the accumulator has the other sign: the difference
+    // then falls one binade and the sticky bit moves up to the round
+    // position. The combination of shift, p and binade comes from the
+    // caller, so every PE and accumulator meets each of them in turn.
+    function bit corner_acc_sticky(int combination, output logic [31:0] acc, output logic [15:0] a,
+                                   output logic [15:0] b);
+      logic [15:0] significand16;
+      logic [23:0] significand;
+      int          field;
+      int          p;
+      int          shift;
+      bit          binade;
+      shift  = 1 + combination % 30;
+      p      = shift - 6 + (combination / 30) % 7;
+      binade = (combination / 210) % 2 == 1;
+      if (p < 0)
+        p = 0;
+      if (p > 23)
+        p = 23;
+      a = bf16_operand(112, 142, binade ? 7 : $urandom_range(0, 7));
+      b = bf16_operand(112, 142, binade ? 7 : $urandom_range(0, 7));
+      product_fields(a, b, field, significand16);
+      significand = {1'b1, 23'($urandom)};
+      significand = significand & (24'hFFFFFF << p);
+      significand[p] = 1'b1;
+      for (int q = p + 1; q <= shift - 3 && q <= 22; q++)
+        significand[q] = 1'b0;
+      acc = {binade ? ~(a[15] ^ b[15]) : 1'($urandom), 8'(field - shift), significand[22:0]};
+      return field - shift >= 1;
+    endfunction
+
+    // Product below the accumulator, with the product's lowest one within
+    // three places of the top lost position. A quarter of the accumulators
+    // are powers of two of the other sign, for the same binade fall.
+    function bit corner_product_sticky(output logic [31:0] acc, output logic [15:0] a,
+                                       output logic [15:0] b);
+      logic [15:0] significand16;
+      int          field;
+      int          shift;
+      a = bf16_operand(112, 142, $urandom_range(0, 7));
+      b = bf16_operand(112, 142, $urandom_range(0, 7));
+      product_fields(a, b, field, significand16);
+      shift = lowest_one(32'(significand16)) + 8 + $urandom_range(0, 6);
+      if ($urandom_range(0, 3) == 0)
+        acc = {~(a[15] ^ b[15]), 8'(field + shift), 23'd0};
+      else
+        acc = {1'($urandom), 8'(field + shift), 23'($urandom)};
+      return field + shift <= 253;
+    endfunction
+
+    // Accumulator near the negated product, a few units or one power of two
+    // away in its own last place, so every normalisation depth occurs. A
+    // power-of-two product minus one unit leaves a single unit below the
+    // accumulator's last place.
+    function bit corner_cancellation(output logic [31:0] acc, output logic [15:0] a,
+                                     output logic [15:0] b);
+      logic [15:0] significand16;
+      logic [30:0] magnitude;
+      int          field;
+      longint      offset;
+      if ($urandom_range(0, 3) == 0) begin
+        a = bf16_operand(112, 142, 7);
+        b = bf16_operand(112, 142, 7);
+      end else begin
+        a = bf16_operand(112, 142, $urandom_range(0, 7));
+        b = bf16_operand(112, 142, $urandom_range(0, 7));
+      end
+      product_fields(a, b, field, significand16);
+      magnitude = {8'(field), significand16[14:0], 8'd0};
+      if ($urandom_range(0, 3) == 0)
+        offset = longint'($urandom_range(0, 6)) - 3;
+      else
+        offset = (longint'(1) << $urandom_range(0, 22)) * (($urandom_range(0, 1) == 0) ? -1 : 1);
+      magnitude = 31'(longint'(magnitude) + offset);
+      acc = {(a[15] ^ b[15]) ^ ($urandom_range(0, 9) != 0), magnitude};
+      return magnitude[30:23] >= 8'd1 && magnitude[30:23] <= 8'd253;
+    endfunction
+
+    // Any alignment within 40 binades either way
+    function bit corner_alignment(output logic [31:0] acc, output logic [15:0] a,
+                                  output logic [15:0] b);
+      logic [15:0] significand16;
+      int          field;
+      int          difference;
+      a = bf16_operand(100, 154, $urandom_range(0, 7));
+      b = bf16_operand(100, 154, $urandom_range(0, 7));
+      product_fields(a, b, field, significand16);
+      difference = $urandom_range(0, 80) - 40;
+      acc = {1'($urandom), 8'(field + difference), 23'($urandom)};
+      return field + difference >= 1 && field + difference <= 253;
+    endfunction
+
+    // Records of eight from one generator at a time, so that every PE and
+    // accumulator meets every kind; the accumulator sticky kind takes four
+    // turns in seven
+    function void add_corners(ref logic [95:0] records [$], input int count);
+      logic [31:0] acc;
+      logic [15:0] a;
+      logic [15:0] b;
+      bit          ok;
+      int          combination;
+      combination = 0;
+      for (int i = 0; i < count; i++) begin
+        do begin
+          case ((i / 8) % 7)
+            4:       ok = corner_product_sticky(acc, a, b);
+            5:       ok = corner_cancellation(acc, a, b);
+            6:       ok = corner_alignment(acc, a, b);
+            default: ok = corner_acc_sticky(combination, acc, a, b);
+          endcase
+        end while (!ok);
+        records.push_back({acc, a, b, reference_fma(acc, a, b)});
+        if ((i / 8) % 7 < 4 && i % 8 == 7)
+          combination = (combination + 1) % STICKY_COMBINATIONS;
+      end
     endfunction
 
     // -------------------------------------------------------------------------
@@ -690,6 +948,107 @@ module lu_tile_tb;
     endfunction
 
     // -------------------------------------------------------------------------
+    // Reset sweep
+    // -------------------------------------------------------------------------
+    // BF16 operand and FP32 value in a narrow band, so that any op on the
+    // value moves it
+    function logic [15:0] band_bf16();
+      return {1'($urandom), 8'($urandom_range(122, 132)), 7'($urandom)};
+    endfunction
+
+    function logic [31:0] band_fp32(logic [15:0] a, logic [15:0] b);
+      logic [15:0] significand16;
+      int          field;
+      product_fields(a, b, field, significand16);
+      return {1'($urandom), 8'(field + $urandom_range(0, 6) - 3), 23'($urandom)};
+    endfunction
+
+    function void make_band_silent(int s);
+      make_silent(s);
+      for (int lane = 0; lane < 2; lane++) begin
+        a_slot_data[lane][s] = band_bf16();
+        b_slot_data[lane][s] = band_bf16();
+      end
+    endfunction
+
+    function bit reset_within(int entry_edge, int write_edge, int reset_edge, int length);
+      return reset_edge <= write_edge && reset_edge + length - 1 >= entry_edge;
+    endfunction
+
+    // Every PE gets one single-op record on each accumulator, started from a
+    // value swapped in before, and a reset falls on one edge of the ops' life,
+    // from the entry edge to the last write edge, under every setting of the
+    // pipeline and accumulator enables. An op is dropped when the reset comes
+    // on or before its write edge, so its accumulator must come out of the
+    // next swap-only op unchanged, and nothing may write it after the reset.
+    // Returns the slot after the sweep and counts the results that must leave
+    // on d_out.
+    function int place_reset_sweep(int first, int trials, ref int expected);
+      logic [15:0] a [2];
+      logic [15:0] b [2];
+      logic [15:0] a_next [2];
+      logic [15:0] b_next [2];
+      logic [31:0] held [4][2];
+      logic [31:0] drains [4][2];
+      int          records [4];
+      int          slot;
+      int          burst;
+      int          reset_edge;
+      int          enables;
+      int          length;
+      bit          last;
+
+      slot = first;
+      for (int trial = 0; trial < trials; trial++) begin
+        burst      = slot + 16;
+        reset_edge = burst + trial % 7;
+        enables    = (trial / 7) % 4;
+
+        for (int lane = 0; lane < 2; lane++) begin
+          a[lane]      = band_bf16();
+          b[lane]      = band_bf16();
+          a_next[lane] = band_bf16();
+          b_next[lane] = band_bf16();
+        end
+        for (int pe = 0; pe < 4; pe++) begin
+          held[pe][0] = band_fp32(a[pe / 2], b[pe % 2]);
+          held[pe][1] = band_fp32(a_next[pe / 2], b_next[pe % 2]);
+        end
+        length = $urandom_range(1, 3);
+        random_values(drains);
+        open_timeline(slot, held, drains);
+        for (int s = burst - 4; s < burst + 12; s++)
+          make_band_silent(s);
+
+        // accumulator 0 at the burst slot, accumulator 1 one slot later
+        for (int s = 0; s < 2; s++) begin
+          last = 1'($urandom);
+          for (int pe = 0; pe < 4; pe++) begin
+            records[pe] = record_c.size();
+            record_c.push_back(held[pe][s]);
+            if (s == 0)
+              record_result.push_back(reference_fma(held[pe][s], a[pe / 2], b[pe % 2]));
+            else
+              record_result.push_back(reference_fma(held[pe][s], a_next[pe / 2], b_next[pe % 2]));
+            if (last && !reset_within(burst + s + ((pe / 2 < pe % 2) ? pe / 2 : pe % 2),
+                                      burst + s + pe / 2 + pe % 2 + 3, reset_edge, length))
+              expected++;
+          end
+          if (s == 0)
+            slot_full(burst, a, b, 0, 1'b1, last, records, 1'b1);
+          else
+            slot_full(burst + 1, a_next, b_next, 1, 1'b1, last, records, 1'b1);
+        end
+
+        place_reset(reset_edge, length);
+        edge_pipe_en[reset_edge] = enables[0];
+        edge_acc_en[reset_edge]  = enables[1];
+        slot = burst + 12;
+      end
+      return slot;
+    endfunction
+
+    // -------------------------------------------------------------------------
     // Test schedules
     // -------------------------------------------------------------------------
     // Dot products: eight records a pass, one per accumulator of every PE,
@@ -787,8 +1146,9 @@ module lu_tile_tb;
       timeline_end = close_timeline(slot + 17);
     endfunction
 
-    // Enables low after reset, no-op shifts, and passes cut by resets of one
-    // to three edges; returns the number of results that must be checked.
+    // Enables low after reset, no-op shifts, passes cut by resets of one to
+    // three edges, then the reset sweep; returns the number of results that
+    // must be checked.
     function int build_enables_reset(ref int cut_records [$]);
       pass_t       passes [$];
       logic [31:0] values [4][2];
@@ -838,7 +1198,11 @@ module lu_tile_tb;
           void'(passes.pop_front());
       end
       place_shifts(slot, slot + 3, passes[0].c, 1'b0);
-      timeline_end = slot + 10;
+
+      slot = place_reset_sweep(slot + 6, SWEEP_TRIALS, expected);
+      random_values(values);
+      place_shifts(slot, slot + 3, values, 1'b0);
+      timeline_end = close_timeline(slot + 6);
       return expected;
     endfunction
 
@@ -907,6 +1271,27 @@ module lu_tile_tb;
     end
     for (int i = 0; i < FMA_COUNT; i++)
       records.push_back(fma_vectors[i]);
+  endtask
+
+  // The bench's own accumulate must match the model on every file record
+  // before it predicts the corner records
+  task automatic check_reference(logic [95:0] records [$]);
+    logic [31:0] expected;
+    int          mismatches;
+    mismatches = 0;
+    foreach (records[i]) begin
+      expected = plan.reference_fma(records[i][95:64], records[i][63:48], records[i][47:32]);
+      if (expected !== records[i][31:0]) begin
+        mismatches++;
+        if (mismatches <= 5)
+          $display("BENCH FAIL reference: record %0d %h + %h * %h gives %h, file %h", i,
+                   records[i][95:64], records[i][63:48], records[i][47:32], expected, records[i][31:0]);
+      end
+    end
+    if (mismatches > 0)
+      fail($sformatf("reference differs from fma.hex on %0d records", mismatches));
+    else
+      $display("%s: reference matches fma.hex on %0d records", test_name, records.size());
   endtask
 
   // ===========================================================================
@@ -1051,9 +1436,11 @@ module lu_tile_tb;
       end
       "fma": begin
         load_fma(fma_records);
+        check_reference(fma_records);
+        plan.add_corners(fma_records, CORNER_COUNT);
         plan.build_fma(fma_records);
         run_timeline(0);
-        require_checked("fma.hex", FMA_COUNT, none);
+        require_checked("single-op", FMA_COUNT + CORNER_COUNT, none);
       end
       "passes": begin
         plan.build_passes(400);
