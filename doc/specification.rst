@@ -194,29 +194,39 @@ their planned sizes are listed below.
    ===================================================  ============================  =====  =======  ==================
    Unit                                                 Module                        Level  Planned  At first synthesis
    ===================================================  ============================  =====  =======  ==================
-   processing element (4 a tile)                        ``lu_pe``                     tile   5,000    \-
-   hop hold cells and tile clock gates                  ``lu_tile``                   tile   1,500    \-
-   recursion sequencer and core register decode         ``lu_sequencer``              top    2,000    \-
-   bank controller, SRAM wrapper (8), swap register     ``lu_bank``, ``lu_sram``      top    3,600    \-
-   A feeder (8 lanes, bank select, BF16, negate, skew)  ``lu_feed_a``                 top    2,800    \-
-   B feeder and C preload (8 lanes)                     ``lu_feed_b``                 top    2,000    \-
-   write-back (deskew, row packing, swap by address)    ``lu_writeback``              top    1,500    \-
-   pivot search and pivot flops (64 x 8 bits)           ``lu_pivot``                  top    1,300    \-
-   FP32 reciprocal and scale (one multiplier)           ``lu_recip``                  top    1,800    \-
-   streams and 5-entry store skid buffer                ``lu_stream``                 top    2,500    \-
-   ring node, registers and clock crossing              ``lu_ring``, ``lu_ring_cdc``  top    800      \-
-   spine, lane and capture registers                    ``lu_engine``                 top    1,200    \-
-   tile total                                                                         tile   21,500   \-
-   top total at synthesis                                                             top    19,500   \-
-   SRAM input hold cells after the clock tree                                         top    4,300    \-
+   processing element (4 a tile)                        ``lu_pe``                     tile   5,000    3,067 to 3,078
+   hop hold cells and tile clock gates                  ``lu_tile``                   tile   1,500    13
+   recursion sequencer and core register decode         ``lu_sequencer``              top    2,000    2,992
+   bank controller, SRAM wrapper (8), swap register     ``lu_bank``, ``lu_sram``      top    3,600    797
+   A feeder (8 lanes, bank select, BF16, negate, skew)  ``lu_feed_a``                 top    2,800    5,468
+   B feeder and C preload (8 lanes)                     ``lu_feed_b``                 top    2,000    6,691
+   write-back (deskew, row packing, swap by address)    ``lu_writeback``              top    1,500    7,124
+   pivot search and pivot flops (64 x 8 bits)           ``lu_pivot``                  top    1,300    3,495
+   FP32 reciprocal and scale (one multiplier)           ``lu_recip``                  top    1,800    5,770
+   streams and 5-entry store skid buffer                ``lu_stream``                 top    2,500    4,652
+   ring node, registers and clock crossing              ``lu_ring``, ``lu_ring_cdc``  top    800      1,135
+   spine, lane and capture registers                    ``lu_engine``                 top    1,200    37
+   tile total                                                                         tile   21,500   12,303
+   top total at synthesis                                                             top    19,500   38,161
+   SRAM input hold cells after the clock tree                                         top    4,300    not yet built
    ===================================================  ============================  =====  =======  ==================
 
-Measured figures are entered from runs/.
+The measured column counts mapped cells before the scan swap. The tile
+figure is from run tile-place-2 and the top's from run unit-count-1, a
+synthesis of the top with each unit kept as its own module (lu_engine
+counts its own cells only, since the lane and capture registers sit in the
+feeders). The first flat synthesis of the top (run engine-place-1) gave
+44,159 cells, before the stream's data registers were gated.
 
-The tile is planned below the 22,000 cells of the requirements. The top
-comes to about 23,800 cells after hold repair, above the 16,000 of the
-requirements, and the engine to about 368,000 placed cells. The first
-synthesis counts both levels, confirms ``COLUMNS`` and corrects the plan.
+The tile is planned below the 22,000 cells of the requirements and comes
+out at 12,303. The top was planned at about 23,800 cells after hold
+repair, above the 16,000 of the requirements, and comes out at 38,161
+before it. The reciprocal's shared 27 x 27 multiplier, the write-back's
+16-entry scaled-value buffer and lane merge, and the feeders' lane
+buffers are the main excess over the plan. The engine totals
+16 x 12,303 + 38,161 = 235,009 cells at synthesis, against the planned
+368,000. At 6 columns it would total about 184,000 (12 tiles, and a top estimated
+at 36,000 with two lanes fewer), further from the plan, so ``COLUMNS`` stays at 8.
 
 The PE has a multiply stage (8x8 significand product and exponent sum)
 followed by the two-stage accumulate loop. The reciprocal unit returns a
