@@ -17,6 +17,14 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_placement -timing_driven -routability_driven \
   -density $place_density -pad_left 1 -pad_right 1
 
+# Partial blockages only steer global placement. The legaliser reads them as
+# full blockages and cannot place the repair buffers in them, so they go now.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Buffers added here need their supply pins joined to the grid.
 global_connect
 

@@ -54,20 +54,22 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # --------------------------------------------------------------------------
-# Clock, reset, handshakes and scan, south edge east of the array
+# Clock, reset, handshakes and scan, south edge west of the array
 # --------------------------------------------------------------------------
 
+# The array stands against the east edge, so the control group ends 4 um
+# west of it, under the west strip that holds the sequencer.
 set controls {clk rst_n ld_valid ld_ready st_valid st_ready busy scan_en test_mode}
 for {set chain 0} {$chain < 10} {incr chain} {
   lappend controls scan_in\[$chain\] scan_out\[$chain\]
 }
-set x [expr {[dict get $column_right 3] + 4.0}]
+set x [expr {[dict get $column_left 0] - 4.0 - ([llength $controls] - 1) * 2 * $lane_pitch}]
+if {$x < $core_left} {
+  error "pins: the south control group runs past the core"
+}
 foreach pin $controls {
   place_edge_pin $pin M5 [clear_m5_track $x] 0
   set x [expr {$x + 2 * $lane_pitch}]
-}
-if {$x > $core_left + $core_width} {
-  error "pins: the south control group runs past the core"
 }
 
 # --------------------------------------------------------------------------
