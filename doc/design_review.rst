@@ -144,3 +144,79 @@ the fix.
      - medium
      - As O5.
      - As O5.
+
+2. Status of the checks
+=======================
+
+The state of each check is listed below with the run that gave it. The
+runs are described in runs/README.rst.
+
+.. list-table:: Check status
+   :header-rows: 1
+   :widths: 6 50 24
+
+   * - No.
+     - Result
+     - Run
+   * - O1
+     - Tile bench ``passes``: 400 back-to-back passes with a distinct C per
+       accumulator, 3,200 results checked one by one. Passes.
+     - ci-2
+   * - O2
+     - Pivot turnaround 16 cycles on every one of the 64 leaf columns of
+       the 256x64 panel, against 24.
+     - ci-2
+   * - O3
+     - Top bench ``full`` (256x64, every pivot off the diagonal) and
+       ``panels`` (64x16 among them) bit for bit against the model, with
+       the pivots and STATUS. Passes.
+     - ci-2
+   * - O4
+     - Workload run: ``schur_cycles`` 4,209 against 4,600 and
+       ``array_macs_per_cycle`` 64.
+     - ci-2
+   * - O5
+     - Not applicable: the first synthesis kept ``COLUMNS`` at 8, so the
+       transposed mapping was not built.
+     - unit-count-1
+   * - L1
+     - Four-state reset run with no unknown control output (XCHECK PASS).
+       The gate-level runs from random and all-ones starts are not run
+       yet, because no final netlist exists.
+     - ci-2
+   * - L2
+     - Top bench runs with each reset alone, both together, and sweeps of
+       the reset across every cycle of a core-register write. Pass.
+     - ci-2
+   * - L3
+     - Top bench ``pivot_rows`` with pivots in rows k, k+1, k+8 and the
+       last row. Passes. The turnaround of O2 includes the preload.
+     - ci-2
+   * - L4
+     - Top bench ``panels`` and ``schur_bp`` with random ``st_ready`` and
+       load gaps. Pass.
+     - ci-2
+   * - L5
+     - Top bench ``reset_ring`` with a flit on the third ``ring_clk``
+       edge after ``ring_rst_n`` rises. Passes.
+     - ci-2
+   * - B1
+     - Open. Flat timing at FF and the skew script need the clock trees
+       and routing, which are not built yet.
+     - none
+   * - B2
+     - Placed tile at SS: setup WNS +5.7 ps, TNS 0, against -62 ps.
+       Sign-off slack is open.
+     - tile-place-2
+   * - B3
+     - Tile 12,303 cells and top 38,161 at synthesis. The top is above
+       the requirements' 16,000 and the plan's 19,500 (listed in
+       signoff/pending). Hold cells after the tree are not counted yet.
+     - tile-place-2, unit-count-1
+   * - B4
+     - The top is placed with its SRAM pin channels. Its global route
+       and overflow map are not run yet.
+     - engine-place-0
+   * - B5
+     - As O5.
+     - unit-count-1

@@ -251,16 +251,24 @@ regions, north up, are given below.
    SRAM row         8 ``fakeram7_256x256`` along the north edge, bank 0 to the
                     west, each with a soft-blocked 8 um pin channel on its west
    north band       34 um between the array and the SRAM row
-   west strip       30 um west of the array, ring pins on the west edge
-   array            4x4 tiles ``u_tile_R_C`` with 10 um channels, origins on a
-                    0.192 um grid so that tile pins and bands fall on the
-                    top's tracks
+   west strip       87.3 um west of the array, holding the A feeder, pivot
+                    search, reciprocal and sequencer, ring pins on the west
+                    edge
+   array            4x4 tiles ``u_tile_R_C`` against the east edge with 10 um
+                    channels, origins on a 0.192 um grid so that tile pins
+                    and bands fall on the top's tracks
    south band       16 um under the array, stream pins on the south edge
    ===============  ===========================================================
 
 Load and store lane n sit on the south edge under PE column n, with their
 bits alternating. Clock, reset, handshakes and scan ports sit on the south
-edge east of the array. The engine routes M1 to M7. Its grid has M1 and M2
+edge west of the array. The registers that meet the array are fixed before
+global placement, found through the tile pins they serve: one A lane
+register a cell row beside each ``a_in`` pin of tile column 0, the B lane
+and C preload registers in four rows over tile row 0, the spine and store
+registers over each drain lane, and the drain capture under tile row 3.
+The channels between tiles carry 25% partial blockages during global
+placement only, because the legaliser reads them as full blockages. The engine routes M1 to M7. Its grid has M1 and M2
 rails, M5 and M6 straps over the standard cells, M7 straps over everything
 that land on the tiles' M6 supply pins, and an M8 and M9 mesh whose M9
 straps are the engine's supply pins. Each SRAM has sparse M5 straps to its

@@ -215,7 +215,7 @@ The measured column counts mapped cells before the scan swap. The tile
 figure is from run tile-place-2 and the top's from run unit-count-1, a
 synthesis of the top with each unit kept as its own module (lu_engine
 counts its own cells only, since the lane and capture registers sit in the
-feeders). The first flat synthesis of the top (run engine-place-1) gave
+feeders). The first flat synthesis of the top (run engine-place-0) gave
 44,159 cells, before the stream's data registers were gated.
 
 The tile is planned below the 22,000 cells of the requirements and comes

@@ -36,10 +36,12 @@ PANEL_CASES = [
     ("small",         8,  8, 1103),
     ("singular",     32, 16, 1104),
     ("pivot_rows",   64, 16, 1105),
+    ("full_plan",   256, 64, 1106),
 ]
 SCHUR_CASES = [
-    ("schur256", 256, 1201),
-    ("schur128", 128, 1202),
+    ("schur256",     256, 1201),
+    ("schur128",     128, 1202),
+    ("schur_cancel", 256, 1203),
 ]
 SEEDS = {"fma": 1001, "dot": 1002, "bf16": 1003, "recip": 1004, "scale": 1005}
 
@@ -49,6 +51,43 @@ SINGULAR_U_VALUE = 0x3F400000
 
 PIVOT_PLAN = ["k+1", "k", "k+8", "last", "k+1", "k+8", "k", "last",
               "k+8", "last", "k", "k+1", "last", "k+8", "k+1", "last"]
+
+FLUSH_ROWS_PER_COLUMN = 2
+FLUSH_MINIMUM = 24
+PLAN_SCALES = (1.0 / 3.0, 2.0 / 3.0, 0.25)
+
+CANCEL_TRIPLES = 10
+CANCEL_SPREAD = 13
+CANCEL_CYCLE = 4
+
+# Depth and value of the residual of each late group's power-of-two sums,
+# block 1 then block 2
+LATE_BITS = (((24, 1), (23, 3), (21, 3), (22, 1), (23, 1), (21, 5), (22, 3), (21, 7)),
+             ((24, 1), (23, 3), (22, 5), (21, 1), (22, 7), (21, 6), (20, 1), (20, 3)))
+CORNER_TRIES = 2000
+
+# Last-step rounding corners of the quiet rows: kind, larger operand,
+# effective subtraction, carry out of the larger operand's binade, distance
+# of the single one below the guard (0 for a tie, -d for any ones at d or
+# further, None for any), parity of the kept bits
+CORNERS = (
+    ("zero",  "product", True,  False, None, None),
+    ("round", "product", False, False, 0,    0),
+    ("round", "product", False, False, 0,    1),
+    ("round", "product", False, False, 1,    0),
+    ("round", "product", False, False, 2,    0),
+    ("round", "product", False, True,  1,    0),
+    ("round", "product", False, True,  1,    1),
+    ("round", "product", True,  False, 1,    0),
+    ("up",    "product", False, False, 0,    1),
+    ("round", "product", True,  False, 3,    0),
+    ("round", "product", False, False, 5,    0),
+    ("round", "acc",     True,  False, None, None),
+    ("round", "acc",     False, False, -2,   0),
+    ("round", "acc",     False, True,  -3,   0),
+    ("flush", "product", True,  False, 1,    None),
+    ("flush", "product", True,  False, 0,    None),
+)
 
 
 class CaseError(Exception):
@@ -457,29 +496,103 @@ def pivot_target(plan, column, rows):
     return rows - 1 if plan == "last" else column + offsets[plan]
 
 
-def pivot_rows_panel(rng, rows, width):
+def planned_product(rng, rows, width, flush_rows=None, scales=(1.0, 1.0, 1.0)):
     # P A = L U with |L| < 0.75 below a unit diagonal and |U[k][k]| in [1, 2),
     # so that the planned row holds the largest candidate of every column.
+    # The scales shrink L in the square part, L below it and U above the
+    # diagonal. Wide panels need them, because BF16 operand errors grow
+    # through the triangular solves and the later columns. A flush row keeps
+    # L at zero up to and including its column.
+    square_scale, below_scale, upper_scale = scales
     lower = [[0.0] * width for _ in range(rows)]
     upper = [[0.0] * width for _ in range(width)]
     for row in range(rows):
         for column in range(min(row, width)):
-            lower[row][column] = rng.uniform(-0.75, 0.75)
+            lower[row][column] = rng.uniform(-0.75, 0.75) * (square_scale if row < width else below_scale)
         if row < width:
             lower[row][row] = 1.0
     for row in range(width):
         upper[row][row] = rng.choice((-1, 1)) * rng.uniform(1.0, 2.0)
         for column in range(row + 1, width):
-            upper[row][column] = rng.uniform(-1.0, 1.0)
-    product = [[sum(lower[row][t] * upper[t][column] for t in range(min(row, column) + 1))
-                for column in range(width)] for row in range(rows)]
+            upper[row][column] = rng.uniform(-1.0, 1.0) * upper_scale
+    for row, column in (flush_rows or {}).items():
+        lower[row][:column + 1] = [0.0] * (column + 1)
+    return [[sum(lower[row][t] * upper[t][column] for t in range(min(row, column) + 1))
+             for column in range(width)] for row in range(rows)]
 
-    # apply the planned swaps in reverse to obtain A
-    targets = [pivot_target(plan, column, rows) for column, plan in enumerate(PIVOT_PLAN[:width])]
-    for column in reversed(range(width)):
+
+def apply_plan(product, targets):
+    # the planned swaps in reverse give A
+    for column in reversed(range(len(targets))):
         target = targets[column]
         product[column], product[target] = product[target], product[column]
-    return [[lu.f32_from_float(value) for value in row] for row in product], targets
+    return [[lu.f32_from_float(value) for value in row] for row in product]
+
+
+def pivot_rows_panel(rng, rows, width):
+    product = planned_product(rng, rows, width)
+    targets = [pivot_target(plan, column, rows) for column, plan in enumerate(PIVOT_PLAN[:width])]
+    return apply_plan(product, targets), targets
+
+
+def complement_target(rng, column, rows, reference):
+    # the row at or below the diagonal that differs from the reference pivot
+    # in the most index bits
+    distance = {row: bin(row ^ reference).count("1") for row in range(column, rows)}
+    best = max(distance.values())
+    return rng.choice([row for row, bits in distance.items() if bits == best])
+
+
+def full_plan_panel(rng, rows, width, reference):
+    # Pivot rows differ from the reference panel's in every index bit that
+    # the diagonal allows. Flush rows below the square part hold a value just
+    # above 2^-126 in their column and zeros to its left, so that no earlier
+    # update touches it and its multiplier lands on either side of the flush
+    # boundary.
+    targets = [complement_target(rng, column, rows, reference[column]) for column in range(width)]
+    flush_rows = {width + FLUSH_ROWS_PER_COLUMN * column + index: column
+                  for column in range(width) for index in range(FLUSH_ROWS_PER_COLUMN)}
+    product = planned_product(rng, rows, width, flush_rows, PLAN_SCALES)
+    for row, column in flush_rows.items():
+        pattern = (rng.getrandbits(1) << 31) | (1 << 23) | rng.getrandbits(23)
+        product[row][column] = lu.f32_to_float(pattern)
+    return apply_plan(product, targets), targets
+
+
+def scale_field(a, r):
+    """Biased exponent of round(a * r) before the flush, or None for a zero operand."""
+    _, significand_a, exponent_a = lu.f32_decode(a)
+    _, significand_r, exponent_r = lu.f32_decode(r)
+    if not significand_a or not significand_r:
+        return None
+    significand = significand_a * significand_r
+    shift = significand.bit_length() - lu.F32_SIGNIFICAND_BITS
+    kept = significand >> shift
+    dropped = significand & ((1 << shift) - 1)
+    half = 1 << (shift - 1)
+    if dropped > half or (dropped == half and kept & 1):
+        kept += 1
+    if kept >> lu.F32_SIGNIFICAND_BITS:
+        shift += 1
+    return exponent_a + exponent_r + shift + lu.F32_EXPONENT_OFFSET
+
+
+def scale_fields(trace):
+    """Biased exponents of every multiplier of a factor, from its search trace."""
+    fields = []
+    for column, candidates, pivot_row in trace:
+        pivot = candidates[pivot_row - column]
+        if f32_exponent_field(pivot) == 0:
+            continue
+        reciprocal = lu.recip(pivot)
+        for offset, value in enumerate(candidates):
+            if offset != pivot_row - column:
+                fields.append(scale_field(value, reciprocal))
+    return fields
+
+
+def f32_exponent_field(x):
+    return lu.f32_exponent(lu.f32_flush(x))
 
 
 def write_case(name, lines, digits):
@@ -496,19 +609,22 @@ def beat_lines(beats):
     return [f"{beat:064x}" for beat in beats]
 
 
-def panel_case(name, rows, width, seed):
+def panel_case(name, rows, width, seed, reference=None):
     rng = random.Random(seed)
     targets = None
     if name == "singular":
         panel = singular_panel(rng, rows, width)
     elif name == "pivot_rows":
         panel, targets = pivot_rows_panel(rng, rows, width)
+    elif name == "full_plan":
+        panel, targets = full_plan_panel(rng, rows, width, reference)
     else:
         panel = random_panel(rng, rows, width)
         if name == "full":
             sprinkle_specials(rng, panel, 12)
 
-    result, pivots, singular, first_singular = lu.factor(panel, rows, width)
+    trace = []
+    result, pivots, singular, first_singular = lu.factor(panel, rows, width, trace)
 
     # case checks
     off_diagonal = sum(1 for k, row in enumerate(pivots) if row != k)
@@ -526,6 +642,17 @@ def panel_case(name, rows, width, seed):
     if name == "pivot_rows":
         require(pivots == targets, f"pivot_rows: planned {targets}, factored {pivots}")
         note = "planned pivot rows k, k+1, k+8 and last, all confirmed"
+    if name == "full_plan":
+        require(pivots == targets, f"full_plan: planned {targets}, factored {pivots}")
+        require(not singular, "full_plan: unexpected zero pivot")
+        fields = scale_fields(trace)
+        flushed = sum(1 for field in fields if field == 0)
+        kept = sum(1 for field in fields if field == 1)
+        require(flushed >= FLUSH_MINIMUM and kept >= FLUSH_MINIMUM,
+                f"full_plan: {flushed} multipliers at biased exponent 0, {kept} at 1")
+        differing = sum(bin(row ^ other).count("1") for row, other in zip(pivots, reference))
+        note = (f"pivot rows differ from full's in {differing} of {8 * width} bits, "
+                f"{flushed} multipliers flushed at exponent 0")
 
     write_case(f"{name}_in", beat_lines(lu.panel_beats(panel, rows, width)), 64)
     write_case(f"{name}_out", beat_lines(lu.panel_beats(result, rows, width)), 64)
@@ -534,19 +661,300 @@ def panel_case(name, rows, width, seed):
     return pivots, lu.status_word(singular, first_singular), note
 
 
+def bf16_value(rng, field, fraction=None):
+    """FP32 pattern of a BF16 value of random sign."""
+    if fraction is None:
+        fraction = rng.getrandbits(7)
+    return ((rng.getrandbits(1) << 15) | (field << 7) | fraction) << 16
+
+
+def cancel_residual(rng, lead):
+    """Residual of random width and bit pattern whose leading bit has weight 2^lead."""
+    width = rng.randint(1, lu.F32_SIGNIFICAND_BITS)
+    top = 1 << (width - 1)
+    pick = rng.random()
+    if pick < 0.4:
+        significand = top | rng.getrandbits(width - 1)
+    elif pick < 0.7:
+        significand = top
+        for _ in range(rng.randint(0, 2)):
+            significand |= 1 << rng.randrange(width)
+    elif pick < 0.85:
+        significand = (top << 1) - 1
+    else:
+        significand = top | ((1 << rng.randint(0, width - 1)) - 1)
+    return significand, lead - width + 1
+
+
+def cancel_c(rng, l_operand, u_operand, last_bits=None):
+    # C = -P + f for the product P, so the accumulation leaves f and cancels
+    # every leading bit above it. A power-of-two product also takes residuals
+    # of the last few bits, where the sum falls below the accumulator's own
+    # significand, at the given depth and value or at random ones.
+    sign, significand, exponent = lu.bf16_product(l_operand, u_operand)
+    lead = lu.leading_exponent(significand, exponent)
+    while True:
+        if significand & (significand - 1) == 0 and (last_bits or rng.random() < 0.7):
+            depth, residual = last_bits or (rng.randint(21, 25), rng.randint(1, 7))
+            residual_sign = sign
+            residual_exponent = lead - depth - residual.bit_length() + 1
+        else:
+            residual, residual_exponent = cancel_residual(rng, lead - rng.randint(0, 26))
+            residual_sign = rng.getrandbits(1)
+        total, total_exponent = lu.exact_sum([(sign ^ 1, significand, exponent),
+                                              (residual_sign, residual, residual_exponent)])
+        value = exact_f32(int(total < 0), abs(total), total_exponent) if total else None
+        if value is not None:
+            return value
+        require(last_bits is None, f"schur_cancel: residual {last_bits} does not fit the accumulator")
+
+
+def sum_shape(accumulator, product):
+    """Rounding shape of accumulator + product: (larger, subtract, carry, lead, parity, guard, distances).
+
+    The distances are those of the ones below the guard bit, counted from it.
+    """
+    acc = lu.f32_decode(accumulator)
+    total, exponent = lu.exact_sum([acc, product])
+    magnitude = abs(total)
+    acc_lead = lu.leading_exponent(acc[1], acc[2])
+    product_lead = lu.leading_exponent(product[1], product[2])
+    acc_value = acc[1] << (acc[2] - exponent)
+    product_value = product[1] << (product[2] - exponent)
+    larger = "acc" if acc_value >= product_value else "product"
+    lead = lu.leading_exponent(magnitude, exponent) if magnitude else None
+    if not magnitude:
+        return larger, acc[0] != product[0], False, None, 0, 0, []
+    shift = magnitude.bit_length() - lu.F32_SIGNIFICAND_BITS
+    if shift <= 0:
+        return larger, acc[0] != product[0], lead > max(acc_lead, product_lead), lead, magnitude << -shift & 1, 0, []
+    below = magnitude & ((1 << (shift - 1)) - 1)
+    distances = [shift - 1 - position for position in range(shift - 1) if below >> position & 1]
+    return (larger, acc[0] != product[0], lead > max(acc_lead, product_lead), lead,
+            magnitude >> shift & 1, magnitude >> (shift - 1) & 1, distances)
+
+
+def corner_matches(shape, corner):
+    kind, larger, subtract, carry, distance, parity = corner
+    shape_larger, shape_subtract, shape_carry, lead, shape_parity, guard, distances = shape
+    if kind == "zero":
+        return lead is None
+    if lead is None or shape_larger != larger or shape_subtract != subtract:
+        return False
+    if kind == "flush":
+        return lead < lu.MIN_NORMAL_EXPONENT and (lead == lu.MIN_NORMAL_EXPONENT - 1) == (distance == 0)
+    if lead < lu.MIN_NORMAL_EXPONENT or shape_carry != carry or guard != 1:
+        return False
+    if kind == "up":
+        return shape_parity == 1 and not distances
+    if parity is not None and shape_parity != parity:
+        return False
+    if distance is None:
+        return bool(distances)
+    if distance <= 0:
+        return bool(distances) and min(distances) >= -distance if distance else not distances
+    return distances == [distance]
+
+
+def corner_value(rng, product, corner):
+    """Accumulator value whose sum with the product falls on the given rounding corner, or None."""
+    kind, larger, subtract, carry, distance, parity = corner
+    sign, significand, exponent = product
+    lead = lu.leading_exponent(significand, exponent)
+    if kind == "zero":
+        return lu.f32_round(sign ^ 1, significand, exponent)
+    for _ in range(CORNER_TRIES):
+        if larger == "acc":
+            # 24 bits some binades above the product, all ones for a carry
+            if carry:
+                acc_significand = (1 << 24) - 1 - rng.getrandbits(rng.randint(0, 8))
+            else:
+                acc_significand = (1 << 23) | rng.getrandbits(23)
+            value = exact_f32(sign ^ int(subtract), acc_significand, lead + rng.randint(2, 26) - 23)
+        else:
+            # the sum first: the product's bits moved by a few units, then
+            # the guard and at most one lower one
+            if kind == "flush":
+                top = lu.MIN_NORMAL_EXPONENT - 1 - (0 if distance == 0 else rng.randint(1, 3))
+                units = rng.randint(1 << (top - lead + 23), (1 << (top - lead + 24)) - 1)
+                target = (sign, units, lead - 23)
+            else:
+                low = distance or 0
+                if kind == "up":
+                    sum_lead = lead
+                    kept = (1 << 24) - 1
+                elif carry:
+                    sum_lead = lead + 1
+                    kept = (1 << 23) | rng.getrandbits(rng.randint(0, 20 - low))
+                else:
+                    sum_lead = lead - int(subtract and rng.random() < 0.25)
+                    base = (significand << exponent - sum_lead + 23) if exponent >= sum_lead - 23 \
+                        else significand >> (sum_lead - 23 - exponent)
+                    step = rng.getrandbits(rng.randint(0, 21 - low))
+                    kept = base - step if subtract else base + step
+                    if not (1 << 23) <= kept < (1 << 24):
+                        continue
+                if kind != "up":
+                    kept = kept & ~1 | parity
+                units = (kept << (low + 1)) | (1 << low) | int(low > 0)
+                target = (sign, units, sum_lead - 24 - low)
+            total, total_exponent = lu.exact_sum([target, (sign ^ 1, significand, exponent)])
+            value = exact_f32(int(total < 0), abs(total), total_exponent) if total else None
+        if value is not None and corner_matches(sum_shape(value, product), corner):
+            return value
+    return None
+
+
+def cancel_operands(rng, rows):
+    # Step 0 cancels C against the first product to a random depth. Steps 1
+    # to 30 form triples: a product near the accumulator, then X and -X from
+    # repeated L and negated U, where X lies 0 to 26 binades above it, so the
+    # second op cancels again. In two of every four row groups L is zero up
+    # to step 30, so C meets only the step 31 product and the sum is the
+    # result. Late rows cancel there as step 0 does elsewhere, because later
+    # steps would round away the last bits of a deep cancellation. In quiet
+    # rows one block of each pass holds zero accumulators and the other holds
+    # values that put the last sum on a chosen rounding corner, one corner per
+    # quiet pass and block, so every PE meets every corner.
+    depth = lu.SCHUR_DEPTH
+    width = lu.SCHUR_WIDTH
+    l_rows = [[0] * depth for _ in range(rows)]
+    u_rows = [[0] * width for _ in range(depth)]
+
+    # first products, a power of two in every other row group and block
+    for row in range(rows):
+        fraction = 0 if (row // 8) % 2 == 0 else None
+        l_rows[row][0] = bf16_value(rng, rng.randint(124, 130), fraction)
+    for column in range(width):
+        fraction = 0 if (column // 8) % 2 == 0 else None
+        u_rows[0][column] = bf16_value(rng, rng.randint(124, 130), fraction)
+
+    # triples
+    for triple in range(CANCEL_TRIPLES):
+        near, first, second = 3 * triple + 1, 3 * triple + 2, 3 * triple + 3
+        for row in range(rows):
+            base = rng.randint(117, 123)
+            l_rows[row][near] = bf16_value(rng, base)
+            l_rows[row][first] = bf16_value(rng, base + rng.randint(0, CANCEL_SPREAD))
+            l_rows[row][second] = l_rows[row][first]
+        for column in range(width):
+            base = rng.randint(117, 123)
+            u_rows[near][column] = bf16_value(rng, base)
+            u_rows[first][column] = bf16_value(rng, base + rng.randint(0, CANCEL_SPREAD))
+            u_rows[second][column] = u_rows[first][column] ^ lu.F32_SIGN
+
+    # last step, a power of two in blocks 1 and 2
+    for row in range(rows):
+        l_rows[row][depth - 1] = uniform_f32(rng, 1.0)
+    for column in range(width):
+        if column // 8 in (1, 2):
+            u_rows[depth - 1][column] = bf16_value(rng, rng.randint(126, 127), 0)
+        else:
+            u_rows[depth - 1][column] = lu.f32_from_float(rng.choice((-1, 1)) * rng.uniform(0.5, 1.0))
+
+    # late and quiet row groups; the last quiet one works near 2^-126
+    groups = rows // 8
+    late = []
+    quiet = {}
+    for group in range(groups):
+        rows_of_group = range(8 * group, 8 * group + 8)
+        if group % CANCEL_CYCLE == 1:
+            late += rows_of_group
+        elif group % CANCEL_CYCLE == CANCEL_CYCLE - 1:
+            quiet.update((row, group // CANCEL_CYCLE) for row in rows_of_group)
+    for row in late + list(quiet):
+        l_rows[row][:depth - 1] = [0] * (depth - 1)
+    for row in late:
+        l_rows[row][depth - 1] = bf16_value(rng, rng.randint(120, 127), 0)
+
+    c_rows = []
+    for row in range(rows):
+        step = depth - 1 if row in late else 0
+        l_operand = lu.bf16_negate(lu.f32_to_bf16(l_rows[row][step]))
+        if row not in quiet:
+            c_row = []
+            for column in range(width):
+                block = column // 8
+                last_bits = LATE_BITS[block - 1][row // (8 * CANCEL_CYCLE)] \
+                    if row in late and block in (1, 2) else None
+                c_row.append(cancel_c(rng, l_operand, lu.f32_to_bf16(u_rows[step][column]), last_bits))
+            c_rows.append(c_row)
+        else:
+            c_rows.append(quiet_c(rng, l_rows[row], u_rows[depth - 1], row, quiet[row], groups))
+    return l_rows, u_rows, c_rows, late, quiet
+
+
+def quiet_c(rng, l_row, u_last, row, index, groups):
+    # Some products have no bit pattern that reaches a corner, so the last L
+    # of the row is drawn again until every corner of the row is met.
+    field = 5 if index == groups // CANCEL_CYCLE - 1 else 122
+    while True:
+        l_row[-1] = bf16_value(rng, field)
+        last = lu.bf16_negate(lu.f32_to_bf16(l_row[-1]))
+        c_row = []
+        for column, u_value in enumerate(u_last):
+            block = column // 8
+            if block in (1, 2):
+                c_row.append((row % 2) << 31)
+            else:
+                corner = CORNERS[2 * index + int(block == 3)]
+                c_row.append(corner_value(rng, lu.bf16_product(last, lu.f32_to_bf16(u_value)), corner))
+        if None not in c_row:
+            return c_row
+
+
+def cancel_checks(l_rows, u_rows, c_rows, late, quiet):
+    # quiet and late accumulators up to step 30, corners of the last sums,
+    # and cancellations of 20 or more leading bits
+    depth = lu.SCHUR_DEPTH
+    u_columns = [[lu.f32_to_bf16(u_rows[t][column]) for t in range(depth)] for column in range(lu.SCHUR_WIDTH)]
+    deep = 0
+    for row, (l_row, c_row) in enumerate(zip(l_rows, c_rows)):
+        l_operands = [lu.bf16_negate(lu.f32_to_bf16(value)) for value in l_row]
+        for column, value in enumerate(c_row):
+            step = depth - 1 if row in late else 0
+            if row not in quiet:
+                result = lu.fma_acc(value, l_operands[step], u_columns[column][step])
+                if lu.f32_magnitude(result) and lu.f32_exponent(value) - lu.f32_exponent(result) >= 20:
+                    deep += 1
+                if row not in late:
+                    continue
+            partial = value
+            for t in range(depth - 1):
+                partial = lu.fma_acc(partial, l_operands[t], u_columns[column][t])
+            block = column // 8
+            if row in late:
+                require(partial == value, f"schur_cancel: row {row} column {column} changes before step 31")
+                continue
+            require((lu.f32_magnitude(partial) == 0) == (block in (1, 2)),
+                    f"schur_cancel: row {row} column {column} step 30 gives {partial:08x}")
+            if block not in (1, 2):
+                corner = CORNERS[2 * quiet[row] + int(block == 3)]
+                product = lu.bf16_product(l_operands[depth - 1], u_columns[column][depth - 1])
+                require(corner_matches(sum_shape(partial, product), corner),
+                        f"schur_cancel: row {row} column {column} misses the corner {corner}")
+    return deep
+
+
 def schur_case(name, rows, seed):
     rng = random.Random(seed)
-    l_rows = [[uniform_f32(rng, 1.0) for _ in range(lu.SCHUR_DEPTH)] for _ in range(rows)]
-    u_rows = [[uniform_f32(rng, 1.0) for _ in range(lu.SCHUR_WIDTH)] for _ in range(lu.SCHUR_DEPTH)]
-    c_rows = [[uniform_f32(rng, 4.0) for _ in range(lu.SCHUR_WIDTH)] for _ in range(rows)]
-    sprinkle_specials(rng, c_rows, 8)
+    if name == "schur_cancel":
+        l_rows, u_rows, c_rows, late, quiet = cancel_operands(rng, rows)
+        deep = cancel_checks(l_rows, u_rows, c_rows, late, quiet)
+        note = f"{deep} sums cancel 20 or more leading bits, {len(CORNERS)} last-step corners in every PE"
+    else:
+        l_rows = [[uniform_f32(rng, 1.0) for _ in range(lu.SCHUR_DEPTH)] for _ in range(rows)]
+        u_rows = [[uniform_f32(rng, 1.0) for _ in range(lu.SCHUR_WIDTH)] for _ in range(lu.SCHUR_DEPTH)]
+        c_rows = [[uniform_f32(rng, 4.0) for _ in range(lu.SCHUR_WIDTH)] for _ in range(rows)]
+        sprinkle_specials(rng, c_rows, 8)
+        note = f"{rows * lu.SCHUR_DEPTH * lu.SCHUR_WIDTH} MACs"
     result = lu.schur(l_rows, u_rows, c_rows)
 
     panel = lu.schur_panel(l_rows, u_rows, rows)
     write_case(f"{name}_lu", beat_lines(lu.panel_beats(panel, rows, 64)), 64)
     write_case(f"{name}_cin", beat_lines(lu.schur_beats(c_rows, rows)), 64)
     write_case(f"{name}_cout", beat_lines(lu.schur_beats(result, rows)), 64)
-    return f"{rows * lu.SCHUR_DEPTH * lu.SCHUR_WIDTH} MACs"
+    return note
 
 
 # ============================================================================
@@ -641,6 +1049,13 @@ listed below.
 
 {rst_table(("pivot row", "columns"), plan_rows)}
 
+The ``full_plan`` panel is built in the same way. The pivot row of each
+column is the row at or below the diagonal whose index differs from the
+``full`` panel's pivot in the most bits. Two rows below the square part are
+given to each column. They are zero to the left of that column and hold a
+value just above 2^-126 in it, so their multipliers fall on both sides of the
+flush boundary.
+
 3. Schur update cases
 ---------------------
 
@@ -648,10 +1063,24 @@ Each Schur case ``NAME`` has three files. ``NAME_lu.hex`` is a 64-column
 panel load of R rows with L in columns 0 to 31 and U in rows 0 to 31 of
 columns 32 to 63, the other rows of those columns being zero.
 ``NAME_cin.hex`` holds C and ``NAME_cout.hex`` the expected result, both in
-pass order. C contains a few signed zeros and subnormals. The cases are
-listed below.
+pass order. C of the random cases contains a few signed zeros and
+subnormals. The cases are listed below.
 
 {rst_table(("case", "rows x columns of C", "seed"), schur_rows)}
+
+The operands of ``schur_cancel`` are built to cancel and to round on the
+corners. In row groups 0 and 2 of every four, C is the negated first product
+plus a residual, so the first accumulation cancels every bit above the
+residual, down to the last bit for power-of-two products. Steps 1 to 30 form
+ten triples of a product near the accumulator followed by X and -X, with X
+up to 26 binades above the accumulator. In row groups 1 and 3, L is zero up
+to step 30, so C meets only the last product and their sum is the result.
+Group 1 cancels there in the same way. In group 3 the accumulators of
+block 1, and of block 2, stay exactly zero until step 31, while those of
+blocks 0 and 3 put the last sum on one of the rounding corners listed in
+``model/gen_cases.py``: an exact zero, ties of both parities, a single
+sticky one at several distances with and without a carry, a round-up into
+the next binade, and sums flushed below 2^-126. Every PE meets every corner.
 """
 
 
@@ -675,8 +1104,10 @@ def main():
         summary.append(f"{name + '.hex':<14} {len(lines):>6} records   {note}")
 
     panel_facts = {}
+    pivot_sets = {}
     for name, rows, width, seed in PANEL_CASES:
-        pivots, status, note = panel_case(name, rows, width, seed)
+        pivots, status, note = panel_case(name, rows, width, seed, pivot_sets.get("full"))
+        pivot_sets[name] = pivots
         panel_facts[name] = (status, note)
         summary.append(f"{name:<14} {rows:>3} x {width:<3}      STATUS {status:05x}; {note}")
         summary.append(f"{'':<14} pivots {' '.join(str(row) for row in pivots)}")

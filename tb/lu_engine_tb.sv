@@ -133,6 +133,10 @@ module lu_engine_tb;
   bit           ld_noise;
   int           ld_gap_percent;
   int           ld_count;
+  int           ld_taken;
+  int           ld_hold_base;
+  int           ld_hold_span;
+  int           ld_hold_left;
   int           last_ld_cycle;
   logic [255:0] st_expect [$];
   bit           st_armed;
@@ -175,7 +179,10 @@ module lu_engine_tb;
       // command random data may be offered that nothing must take
       if (ld_transfer || !ld_offering || !ld_armed || ld_beats.size() == 0) begin
         ld_offering = 1'b0;
-        if (ld_armed && ld_beats.size() > 0) begin
+        if (ld_armed && ld_beats.size() > 0 && ld_hold_left > 0) begin
+          ld_hold_left--;
+          ld_valid = 1'b0;
+        end else if (ld_armed && ld_beats.size() > 0) begin
           ld_offering = ($urandom_range(0, 99) >= ld_gap_percent);
           ld_valid    = ld_offering;
           ld_data     = ld_beats[0];
@@ -213,7 +220,10 @@ module lu_engine_tb;
           else begin
             void'(ld_beats.pop_front());
             ld_count++;
+            ld_taken++;
             last_ld_cycle = core_cycle;
+            if (ld_hold_span > 0 && ld_taken % 16 == 15)
+              ld_hold_left = ld_hold_base + (ld_taken / 16) % ld_hold_span;
           end
         end
         if (st_valid === 1'b1 && !(st_armed && st_expect.size() > 0))
@@ -460,6 +470,7 @@ module lu_engine_tb;
       "small":      begin panel.rows = 8;   panel.width = 8;  end
       "singular":   begin panel.rows = 32;  panel.width = 16; end
       "pivot_rows": begin panel.rows = 64;  panel.width = 16; end
+      "full_plan":  begin panel.rows = 256; panel.width = 64; end
       default:      begin panel.rows = 0;   panel.width = 0;  end
     endcase
     return panel;
@@ -583,11 +594,9 @@ module lu_engine_tb;
   endtask
 
   // Streamed Schur update of rows x 32; returns the busy cycles
-  task automatic run_schur(int rows, bit load_panel, output int cycles);
+  task automatic run_schur(string name, int rows, bit load_panel, output int cycles);
     logic [255:0] beats [$];
-    string        name;
     int           start;
-    name = $sformatf("schur%0d", rows);
     if (load_panel) begin
       read_beats({"tests/cases/", name, "_lu.hex"}, rows * 8, beats);
       load_beats({name, " L|U load"}, beats, rows, 64);
@@ -595,6 +604,7 @@ module lu_engine_tb;
     read_beats({"tests/cases/", name, "_cin.hex"}, rows * 4, beats);
     ld_beats = beats;
     ld_armed = 1'b1;
+    ld_taken = 0;
     read_beats({"tests/cases/", name, "_cout.hex"}, rows * 4, beats);
     st_expect = beats;
     st_armed  = 1'b1;
@@ -680,9 +690,12 @@ module lu_engine_tb;
   // ===========================================================================
   // Test programs
   // ===========================================================================
+  // The second panel's pivot rows differ from the first's in almost every
+  // index bit, and some of its multipliers fall just below 2^-126
   task automatic test_full();
-    watchdog_ns = $realtime + 260000.0;
+    watchdog_ns = $realtime + 520000.0;
     run_panel("full", 160000);
+    run_panel("full_plan", 160000);
   endtask
 
   task automatic test_panels();
@@ -701,8 +714,8 @@ module lu_engine_tb;
     int  cycles_128;
     real rate;
     watchdog_ns = $realtime + 25000.0;
-    run_schur(256, 1'b1, cycles_256);
-    run_schur(128, 1'b1, cycles_128);
+    run_schur("schur256", 256, 1'b1, cycles_256);
+    run_schur("schur128", 128, 1'b1, cycles_128);
     $display("FIGURE schur_cycles %0d", cycles_256);
     $display("FIGURE schur128_cycles %0d", cycles_128);
     if (cycles_256 <= cycles_128)
@@ -715,11 +728,25 @@ module lu_engine_tb;
 
   task automatic test_schur_backpressure();
     int cycles;
-    watchdog_ns = $realtime + 20000.0;
+    watchdog_ns = $realtime + 45000.0;
     ld_gap_percent = 35;
     st_gap_percent = 45;
-    run_schur(256, 1'b1, cycles);
+    run_schur("schur256", 256, 1'b1, cycles);
     $display("%s: 256-row update with back-pressure took %0d cycles", test_name, cycles);
+
+    // The last C beat of every pass comes late, by a delay that steps one
+    // cycle a pass through nine values, so the pass being fed waits before
+    // its last step for none to several cycles. A wait of one cycle puts a
+    // single bubble between the two accumulators' last ops, and the quiet
+    // row groups of this case meet it with one accumulator at zero and the
+    // other not.
+    ld_gap_percent = 0;
+    st_gap_percent = 0;
+    ld_hold_base   = 20;
+    ld_hold_span   = 9;
+    run_schur("schur_cancel", 256, 1'b1, cycles);
+    ld_hold_span   = 0;
+    $display("%s: cancelling update with late pass ends took %0d cycles", test_name, cycles);
   endtask
 
   // Registers, errors, overrun, forwarding under load and command rules
@@ -963,7 +990,7 @@ module lu_engine_tb;
     read_register(ADDR_STATUS, value);
     if (value != 20'h0)
       fail($sformatf("STATUS after core reset expected 0 seen %h", value));
-    run_schur(128, 1'b0, cycles);
+    run_schur("schur128", 128, 1'b0, cycles);
   endtask
 
   // Ring reset alone: flits in flight are lost, the core command goes on
@@ -1087,7 +1114,7 @@ module lu_engine_tb;
     pulse_reset(1'b1, 1'b1, RESET_NS);
     first_access_after_core_reset(small_beats, 8, 8);
     store_beats("small store", small_beats, 8, 8);
-    run_schur(128, 1'b1, cycles);
+    run_schur("schur128", 128, 1'b1, cycles);
 
     // in a factor
     read_beats("tests/cases/w16_in.hex", 128, beats);
@@ -1298,6 +1325,10 @@ module lu_engine_tb;
     ld_noise           = 1'b0;
     ld_gap_percent     = 0;
     ld_count           = 0;
+    ld_taken           = 0;
+    ld_hold_base       = 0;
+    ld_hold_span       = 0;
+    ld_hold_left       = 0;
     last_ld_cycle      = 0;
     st_armed           = 1'b0;
     st_gap_percent     = 0;

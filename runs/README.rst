@@ -1,0 +1,40 @@
+==================
+Twine-LU run table
+==================
+
+Every run that decided something is listed below, failed ones too, with
+the commit whose files it used. Runs on a tree with changes not yet
+committed name the commit they started from. Timing is at SS in ``func``
+with 5% OCV and 38 ps of setup uncertainty. Placement runs use ideal
+clocks, and hold is not repaired before the clock tree. Overflow and DRC
+are "not run" where the run stopped before global or detailed routing.
+
+.. table:: Runs
+
+   ==============  =======  =========  ==============  =========  =========  =========  ========  =======  =====================================  =====================
+   Run             Commit   Level      Stage reached   WNS        TNS        Hold WNS   Overflow  DRC      Area                                   Record
+   ==============  =======  =========  ==============  =========  =========  =========  ========  =======  =====================================  =====================
+   tile-place-1    2788f48  lu_tile    placement       +12.4 ps   0          -68.0 ps   not run   not run  51.5 x 51.3 um, 10,941 cells, 58.6%    tile_place_2.rst
+   tile-place-2    eb9cc51  lu_tile    placement       +5.7 ps    0          -68.0 ps   not run   not run  53.2 x 53.5 um, 12,096 cells, 58.2%    tile_place_2.rst
+   engine-place-0  0e84e51  lu_engine  placement       -284.0 ps  -19.82 ns  -134.1 ps  not run   not run  334.4 x 382.3 um, 42,240 cells, 59.8%  lu_engine_place_1.rst
+   engine-place-1  0e84e51  lu_engine  global place    -251.2 ps  -10.77 ns  not run    not run   not run  334.4 x 382.3 um                       lu_engine_place_1.rst
+   engine-place-2  0e84e51  lu_engine  global place    -87.2 ps   -5.44 ns   not run    not run   not run  334.4 x 382.3 um                       lu_engine_place_2.rst
+   engine-place-3  0e84e51  lu_engine  global route    -150.9 ps  -7.02 ns   not run    5,866     not run  334.4 x 382.3 um                       lu_engine_place_3.rst
+   engine-place-4  0e84e51  lu_engine  placement       -103.4 ps  -5.81 ns   -134.4 ps  not run   not run  334.4 x 382.3 um, 59.8%                lu_engine_place_4.rst
+   engine-place-5  052ab49  lu_engine  placement       -145.7 ps  -1.93 ns   -134.1 ps  5,590     not run  334.4 x 382.3 um, 39,419 cells, 59.5%  lu_engine_place_5.rst
+   unit-count-1    8595e03  lu_engine  synthesis       n/a        n/a        n/a        not run   not run  38,161 cells, 5,096 um2 of cells       this table
+   engine-mut-1    097f8d6  lu_engine  bench, mutants  n/a        n/a        n/a        n/a       n/a      bench fails on the Yosys reading       engine_mutants_1.rst
+   engine-mut-2    8595e03  lu_engine  bench, mutants  n/a        n/a        n/a        n/a       n/a      25 of 30 and 16 of 20 caught           engine_mutants_1.rst
+   ci-1            8595e03  both       CI              n/a        n/a        n/a        n/a       n/a      10 steps passed, 1 failed, 14 min      this table
+   ==============  =======  =========  ==============  =========  =========  =========  ========  =======  =====================================  =====================
+
+The engine-place runs 1 to 4 place the scan netlist of engine-place-0
+(RTL of commit 0e84e51) with the floorplan scripts as they stood at each
+run, so that only the floorplan changes between them. Only the scripts of
+the last of them were committed, in 052ab49. Run 5 places the RTL
+of commit e58f0ed with the floorplan scripts of commit 052ab49, and its
+overflow comes from a global route of its placement. unit-count-1 is a synthesis
+of the top with each unit kept as its own module, made only to count the
+units (doc/specification.rst, section 3). ci-1 ran ``.ci/run`` in a fresh
+clone: its one failure was the top's mutant bar (25 of 30 against 26),
+answered since by better tests in the top bench.
