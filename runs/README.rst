@@ -37,4 +37,19 @@ overflow comes from a global route of its placement. unit-count-1 is a synthesis
 of the top with each unit kept as its own module, made only to count the
 units (doc/specification.rst, section 3). ci-1 ran ``.ci/run`` in a fresh
 clone: its one failure was the top's mutant bar (25 of 30 against 26),
-answered since by better tests in the top bench.
+answered since by better tests in the top bench. The function runs below
+are ``signoff run --only`` runs outside CI.
+
+.. table:: Function runs
+
+   ============  ===================  ==============================================================================
+   Run           Commit               Result
+   ============  ===================  ==============================================================================
+   tile-mut-1    eb9cc51              tile bench 4 runs pass; mutants 30 of 30 and 20 of 20 (29 of 30 with --seed 2)
+   engine-mut-3  tree before 1302139  top mutants 28 of 30 and 18 of 20 (26 of 30 and 19 of 20 with --seed 2)
+   func-1        1302139              top bench 11 runs pass; schur_cycles 4,209, array_macs_per_cycle 64.00
+   ============  ===================  ==============================================================================
+
+engine-mut-3 ran on the working tree before commit 1302139, and the top
+bench changed once after it started, so its figures are not yet from the
+committed files. CI repeats the draw on every landing.
