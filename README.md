@@ -16,8 +16,8 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)) and the
 | Sustained array rate | 64 MACs a cycle | 64.00 | func-1, 1302139 |
 | Pivot turnaround, every leaf column of a 256x64 panel | at most 24 cycles | 16 cycles on all 64 columns | ci-1, 8595e03 |
 | Bench results against the model | bit-exact | tile 4 runs and top 11 runs pass | tile-mut-1, eb9cc51 and func-1, 1302139 |
-| Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control (29 of 30 with --seed 2) | tile-mut-1, eb9cc51 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 control (26 of 30 with --seed 2) | engine-mut-3, tree before 1302139 |
+| Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control (29 of 30 with --seed 2) | ci-2, 1302139; tile-mut-1, eb9cc51 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 control (28 of 30 and 19 of 20 with --seed 2) | ci-2 and engine-mut-3, 1302139 |
 | Core clock, tile placed at SS (ideal clocks) | WNS no worse than -62 ps at placement, 0 at sign-off | +5.7 ps, TNS 0 | tile-place-2, eb9cc51 |
 | Core clock, top placed at SS (ideal clocks) | 0 at sign-off | -145.7 ps, TNS -1.93 ns | engine-place-5, 052ab49 |
 | Hold at placement, before repair | 0 at sign-off | tile -68.0 ps, top -134.1 ps | tile-place-2, engine-place-5 |
@@ -57,7 +57,7 @@ The test command is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,mutants` on both levels, the four-state reset run, the pivot turnaround measurement and the planted failures of both, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. It takes about 15 minutes on 15 cores.
+It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,mutants` on both levels, the four-state reset run, the pivot turnaround measurement and the planted failures of both, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. It took 14 minutes on 15 cores in run ci-2.
 
 Other targets:
 
