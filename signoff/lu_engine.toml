@@ -1,6 +1,6 @@
 # lu_engine: sign-off configuration of the engine top
 
-include = "signoff/lu_engine.limits.toml"
+include = ["signoff/lu_engine.limits.toml", "signoff/lu_engine.function.toml"]
 design = "design.json"
 
 [files]

@@ -1,6 +1,6 @@
 # lu_tile: sign-off configuration of the systolic tile
 
-include = "signoff/lu_tile.limits.toml"
+include = ["signoff/lu_tile.limits.toml", "signoff/lu_tile.function.toml"]
 design = "designs/lu_tile.json"
 
 [files]

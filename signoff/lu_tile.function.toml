@@ -1,0 +1,3 @@
+# ==========================================================================
+# lu_tile.function.toml  Coverage exclusions and extra benches of lu_tile
+# ==========================================================================
