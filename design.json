@@ -64,7 +64,8 @@
       "+test=reset_both",
       "+test=sweep_core",
       "+test=sweep_ring",
-      "+test=sweep_both"
+      "+test=sweep_both",
+      "+test=stalls"
     ],
     "timescale": "1ns/1ps"
   },

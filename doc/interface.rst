@@ -61,7 +61,8 @@ PE columns 0 to 7, chains 8 and 9 the top core logic, and chain 10, on
 A beat is transferred on a rising ``clk`` edge at which valid and ready are
 both 1. A beat is one block row, eight FP32 values, with lane c in bits
 32c+31 to 32c holding column 8b+c of block b. The engine drives
-``ld_ready`` without regard to ``ld_valid`` in the same cycle. Once the
+``ld_ready`` from a register, without regard to ``ld_valid`` in the same
+cycle, and can take a beat every cycle. Once the
 engine raises ``st_valid``, it keeps ``st_valid`` and ``st_data`` stable
 until the beat is transferred.
 
@@ -97,10 +98,11 @@ n leave while pass n+1 computes.
 3.3 Back-pressure
 -----------------
 
-Either stream may stall at any beat. A low ``st_ready`` fills the 5-entry
-store skid buffer, after which bank reads and passes wait. A missing
-``ld_`` beat holds the pass that needs it. Back-pressure changes only the
-timing and ``busy``, never the data or the beat order.
+Either stream may stall at any beat and for any number of cycles. A low
+``st_ready`` fills the 5-entry store skid buffer, after which bank reads
+and passes wait. A missing ``ld_`` beat holds the pass that needs it.
+Back-pressure changes only the timing and ``busy``, never the data or the
+beat order.
 
 4. Ring
 =======
@@ -138,9 +140,11 @@ The node handles it by its destination and kind as follows.
 * A response or error flit for this node (kind 2 or 3) is consumed and
   ignored.
 
-Forwarding has priority on ``ring_out``. A response that is ready waits in
-a one-entry register for the first edge on which no flit for another node
-is taken. The node handles one request at a time. It is busy from the edge
+Forwarding has priority on ``ring_out``, so a flit for another node always
+leaves one cycle after it arrives. A response that is ready waits in a
+one-entry register for the first edge on which no flit for another node is
+taken. The node handles one request at a time, and the host must keep at
+most one request outstanding for each engine. It is busy from the edge
 that takes a request up to and including the edge that moves the response
 to ``ring_out``. A request for this node taken in that time is dropped
 without a response and sets ``RING_STATUS.overrun``.
@@ -278,8 +282,10 @@ as derived in the specification, section 7. ``ring_rst_n`` must be
 released from a ``ring_clk`` register of the ring's reset control, within
 the ring port budget, because the whole ring is reset together.
 
-No flit may reach the node before the third rising ``ring_clk`` edge after
-``ring_rst_n`` rises, and a flit presented for that edge is taken. After
+No flit may reach the node before the fourth rising ``ring_clk`` edge
+after ``ring_rst_n`` rises. The first stage of the node's two-stage reset
+synchronizer may miss the first edge, and a flit presented for the fourth
+edge is taken in either case. After
 ``rst_n`` rises, a core-register request taken on the fourth ``ring_clk``
 edge or later is handled. One taken earlier may be answered with error 4,
 and then it has no effect.
@@ -304,8 +310,9 @@ effect of each reset is given below.
                                     forwarding goes on
    ``ring_rst_n`` alone             flits in flight and a pending request are lost without a
                                     response, ``ring_out_valid`` goes to 0, ``ring_in`` is
-                                    ignored, ``RING_STATUS`` is cleared, and a running command
-                                    goes on to its end with its streams
+                                    ignored, ``RING_STATUS`` is cleared, a running command
+                                    goes on to its end with its streams, and the next
+                                    ``STATUS`` read returns the current value
    both                             both effects, and the engine is idle afterwards
    ===============================  ===============================================================
 
@@ -329,18 +336,22 @@ correct.
    ``COMMAND`` write while busy                error 2, the running command is not disturbed
    ring access during a core reset             core registers get error 4 and are not accessed, ring
                                                registers are answered, forwarding goes on
-   core reset while a core-register request    the normal response or error 4, so the order is free,
-   is in the crossing                          and a command it started is aborted either way
+   core reset while a core-register request    error 4 and never a success when the ring domain sees
+   is in the crossing                          the reset before the core's acknowledge, otherwise the
+                                               normal response. A success to a ``COMMAND`` write
+                                               means the command started and ``busy`` rose, and the
+                                               reset aborts it
    ring reset while a core-register request    no response, and the request takes effect if it had
-   is in the crossing                          reached the core, so the order is free
+   is in the crossing                          reached the core, so the order is free. The next
+                                               request is answered with current data
    request for this node while one is          dropped without a response, ``RING_STATUS.overrun``
    handled or its response waits               set until cleared by a write of 1
    own response and a flit to forward on the   the flit is forwarded first, and the response waits
    same cycle                                  for the first free cycle
    store stalled in mid-pass                   up to 5 beats wait in the skid buffer, bank reads stop
                                                against credits, no beat is lost, repeated or reordered
-   Schur update with back-pressure on ``ld_``  passes wait, results and their order are unchanged,
-   or ``st_``                                  ``busy`` lasts longer
+   Schur update with a stall of any length on  passes wait, results and their order are unchanged,
+   ``ld_`` or ``st_``                          ``busy`` lasts longer
    ``STATUS`` or ``PIVOT`` read while a        returns the current flops, so the order against the
    command runs                                running command is free
    ``COMMAND`` read while a command runs       returns the command word last written

@@ -139,6 +139,15 @@ update is derived below.
    requirement                                         4,600
    ==================================================  ===========
 
+A stall of any length on either stream, at any point of the update, only
+delays it. The last step of a pass, whose last tag swaps each accumulator
+with its drain register, waits until the 16 shifts of the previous phase
+are done. By then the previous results have left the chain for the store
+path and the next C has entered it. The chain shifts only when a store
+credit is free and, where C is due, the C beat is in the load stage. The
+results are bit-exact for any stall pattern, and without stalls the passes
+still run back to back.
+
 At 6 columns the update is mapped transposed. The 8 PE rows then hold 8
 columns of C and each PE column holds two rows of C, one per accumulator.
 A pass covers 12 rows by 8 columns, and 22 row groups by 4 column groups
@@ -165,22 +174,23 @@ column value is merged into each word there. The other banks swap rows k
 and p in the background through one shared holding register. The first
 column of a leaf has no update in flight, and its search reads the bank.
 
-The budget is given below. Later elements follow one a cycle, which matches
-the one-cycle skew between PE rows.
+The steps are given below in ``clk`` edges, as the RTL takes them. Later
+elements follow one a cycle, which matches the one-cycle skew between PE
+rows.
 
-.. table:: Pivot turnaround budget
+.. table:: Pivot turnaround
 
-   ===========================================================  ======
-   Step                                                         Cycles
-   ===========================================================  ======
-   search tail and index                                        3
-   pivot to the reciprocal unit                                 1
-   reciprocal (table, two Newton steps in fixed point, pack)    10
-   scale of the first element (FP32 multiply)                   3
-   BF16 conversion, negate, A lane register at the array edge   3
-   margin                                                       4
-   total                                                        24
-   ===========================================================  ======
+   ==============================================================  ======
+   Step                                                            Cycles
+   ==============================================================  ======
+   last compare of the search, pivot to the reciprocal unit        1
+   reciprocal (table, four multiplies of 3 cycles, pack)           13
+   scale of the first element (operand, products, sum, rounding)   4
+   BF16 conversion and negate, A lane register at the array edge   2
+   turnaround, the largest over the columns of a 256 x 64 panel    20
+   margin                                                          4
+   limit                                                           24
+   ==============================================================  ======
 
 3. Units and planned sizes
 ==========================
@@ -229,9 +239,12 @@ buffers are the main excess over the plan. The engine totals
 at 36,000 with two lanes fewer), further from the plan, so ``COLUMNS`` stays at 8.
 
 The PE has a multiply stage (8x8 significand product and exponent sum)
-followed by the two-stage accumulate loop. The reciprocal unit returns a
-reciprocal 10 cycles after its pivot and a scaled element 3 cycles after
-each operand, with one multiplier for the Newton steps and the scale.
+followed by the two-stage accumulate loop. The reciprocal unit has one
+multiplier for the Newton steps and the scale. A multiply takes three
+cycles: an operand register, three partial products of 27 x 9 bits, and
+their sum. The unit returns a reciprocal 13 cycles after its pivot and a
+scaled element 4 cycles after each operand, the last cycle packing or
+rounding the result.
 
 4. Formats and arithmetic
 =========================
@@ -364,6 +377,15 @@ two-flop ``lu_sync``, and the acknowledge and response return the same
 way. The constraints bound each crossing with a maximum delay that ignores
 clock latency, and exclude it from hold.
 
+The node answers a core register only after the core acknowledges it. Once
+the core reset is seen in the ring domain, the crossing answers the request
+in hand with error 4 and takes no acknowledge for it, so a request that
+meets a core reset is never answered with success. While its end is
+cleared by either reset, the core side acknowledges each request toggle
+with error 4 and drops the core's own answer, which keeps the toggles in
+step. A success response to a ``COMMAND`` write therefore means that the
+core accepted the command and ``busy`` rose.
+
 Each tile contains a complete clock tree. Skew is at most 80 ps among the
 registers of one tile and at most 100 ps between registers of different
 tiles, shared out as in section 12.2. The top's lane, feeder and capture
@@ -388,8 +410,12 @@ per tile row.
 Only control state is reset. All clock gates are enabled while their
 domain's reset is asserted, and the tiles force their ``col_ctrl`` clock
 enables on while ``rst`` is set, so the reset reaches the gated control
-registers. What each reset alone does at the ports is specified in the
-interface document.
+registers. Both ends of the crossing run on ``clk`` and ``ring_clk``
+without gates, so either reset clears them whatever the state of the
+gates. After a ring reset alone the core end holds the cleared request
+toggle as seen, so the next request starts a new handshake and a
+``STATUS`` read returns the current value. What each reset alone does at
+the ports is specified in the interface document.
 
 7.2 Minimum lengths
 -------------------
@@ -439,8 +465,10 @@ asserted together.
 
 After ``rst_n`` rises, the core synchronizer releases the core on the
 second clk edge and the tiles one cycle later. After ``ring_rst_n`` rises,
-the ring synchronizer releases the node on the second ``ring_clk`` edge, so
-the first flit is taken on the third edge. The ring has no back-pressure
+the ring synchronizer releases the node on the second ``ring_clk`` edge,
+or on the third when its first stage misses the first edge. A flit may
+therefore reach the node on the fourth edge at the earliest, and one
+presented for that edge is taken in both cases. The ring has no back-pressure
 and cannot refuse a flit, so the whole ring is reset together, and its
 reset control releases ``ring_rst_n`` from a ``ring_clk`` register.
 
@@ -596,8 +624,13 @@ The top routes on M1 to M7, and M8 and M9 carry power. The drain spine (8
 lanes of 32 bits) runs from the south band north over the array on M7 to
 the write-back, and it carries load beats north as well. The column
 broadcast runs down each tile column on M7 from the north band and carries
-``col_ctrl`` and store beats to the south band. Horizontal top wiring over
-a tile uses only the reserved M6 bands.
+``col_ctrl`` and store beats to the south band. Each tile takes
+``col_ctrl`` from its own drain shift and enable registers, which are
+placed beside its ``col_ctrl`` pins, because the tile's input budget leaves
+no time for a wire across the array. The write-back keeps its own copy of
+the drain shift in the south band, and each tile row has its own reset
+register. Horizontal top wiring over a tile uses only the reserved M6
+bands.
 
 11. Power and IR drop
 =====================
@@ -704,7 +737,10 @@ budgets are given below.
 
 Each input is driven by a BUFx4_ASAP7_75t_L (LVT) cell, and each output
 drives 5 fF. The stream registers sit in the south band next to their
-pins. The minimum input and output delay is 0.
+pins. ``ld_ready`` and ``st_valid`` come from registers and are gated only
+by the synchronized core reset. The load stage is a register with a skid
+register behind it, so it takes one beat a cycle although ``ld_ready`` is
+registered. The minimum input and output delay is 0.
 
 13. Verification and sign-off
 =============================

@@ -37,6 +37,7 @@ PANEL_CASES = [
     ("singular",     32, 16, 1104),
     ("pivot_rows",   64, 16, 1105),
     ("full_plan",   256, 64, 1106),
+    ("huge_pivot",   16,  8, 1107),
 ]
 SCHUR_CASES = [
     ("schur256",     256, 1201),
@@ -48,6 +49,11 @@ SEEDS = {"fma": 1001, "dot": 1002, "bf16": 1003, "recip": 1004, "scale": 1005}
 SINGULAR_SOURCE = 0
 SINGULAR_COLUMNS = (11, 13)
 SINGULAR_U_VALUE = 0x3F400000
+
+# Column and biased exponent of a planted largest entry: at 253 the
+# reciprocal is flushed to zero, at 252 it is the smallest normal
+HUGE_PIVOTS = ((0, 253), (2, 252))
+HUGE_COLUMN_1 = 0x3A800000
 
 PIVOT_PLAN = ["k+1", "k", "k+8", "last", "k+1", "k+8", "k", "last",
               "k+8", "last", "k", "k+1", "last", "k+8", "k+1", "last"]
@@ -491,6 +497,18 @@ def singular_panel(rng, rows, width):
     return panel
 
 
+def huge_pivot_panel(rng, rows, width):
+    # The column-2 row gets a small column-1 value, so that the column-1 swap
+    # leaves it below the diagonal. Fraction bit 22 is clear, so no BF16
+    # rounding of these values can reach 2^127.
+    panel = random_panel(rng, rows, width)
+    planted = rng.sample(range(HUGE_PIVOTS[1][0], rows), len(HUGE_PIVOTS))
+    for (column, exponent), row in zip(HUGE_PIVOTS, planted):
+        panel[row][column] = (rng.getrandbits(1) << 31) | (exponent << 23) | rng.getrandbits(22)
+    panel[planted[1]][1] = HUGE_COLUMN_1
+    return panel
+
+
 def pivot_target(plan, column, rows):
     offsets = {"k": 0, "k+1": 1, "k+8": 8}
     return rows - 1 if plan == "last" else column + offsets[plan]
@@ -618,6 +636,8 @@ def panel_case(name, rows, width, seed, reference=None):
         panel, targets = pivot_rows_panel(rng, rows, width)
     elif name == "full_plan":
         panel, targets = full_plan_panel(rng, rows, width, reference)
+    elif name == "huge_pivot":
+        panel = huge_pivot_panel(rng, rows, width)
     else:
         panel = random_panel(rng, rows, width)
         if name == "full":
@@ -653,6 +673,18 @@ def panel_case(name, rows, width, seed, reference=None):
         differing = sum(bin(row ^ other).count("1") for row, other in zip(pivots, reference))
         note = (f"pivot rows differ from full's in {differing} of {8 * width} bits, "
                 f"{flushed} multipliers flushed at exponent 0")
+
+    if name == "huge_pivot":
+        require(not singular, "huge_pivot: unexpected zero pivot")
+        pivot_fields = {column: f32_exponent_field(candidates[pivot_row - column])
+                        for column, candidates, pivot_row in trace}
+        reciprocal_fields = {column: f32_exponent_field(lu.recip(candidates[pivot_row - column]))
+                             for column, candidates, pivot_row in trace}
+        for column, exponent in HUGE_PIVOTS:
+            require(pivot_fields[column] == exponent, f"huge_pivot: column {column} pivot not the planted one")
+        require(reciprocal_fields[0] == 0 and reciprocal_fields[2] == 1,
+                f"huge_pivot: reciprocal exponents {reciprocal_fields[0]} and {reciprocal_fields[2]}")
+        note = "pivots at 2^126 (reciprocal flushed) and 2^125 (smallest normal reciprocal)"
 
     write_case(f"{name}_in", beat_lines(lu.panel_beats(panel, rows, width)), 64)
     write_case(f"{name}_out", beat_lines(lu.panel_beats(result, rows, width)), 64)
@@ -1055,6 +1087,11 @@ column is the row at or below the diagonal whose index differs from the
 given to each column. They are zero to the left of that column and hold a
 value just above 2^-126 in it, so their multipliers fall on both sides of the
 flush boundary.
+
+The ``huge_pivot`` panel plants the largest entry of column 0 at 2^126 or
+above, where the reciprocal is flushed to a zero of the pivot's sign and
+every multiplier of the column becomes zero, and that of column 2 one binade
+lower, where the reciprocal is the smallest normal.
 
 3. Schur update cases
 ---------------------

@@ -61,11 +61,19 @@ module lu_engine #(
   assign rst      = !core_reset_release;
   assign ring_rst = !ring_reset_release;
 
-  // One register stage a tile row
+  // One register stage a tile row. The rows' registers are equal, so they
+  // are kept, or synthesis merges them into one flop that drives every tile.
   logic [TILE_ROWS-1:0] tile_rst_q;
 
-  always_ff @(posedge clk) begin
-    tile_rst_q <= {TILE_ROWS{rst}};
+  for (genvar r = 0; r < TILE_ROWS; r++) begin : g_tile_reset
+    logic reset_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_q <= rst;
+    end
+
+    assign tile_rst_q[r] = reset_q;
   end
 
   // ==========================================================================
@@ -131,6 +139,7 @@ module lu_engine #(
   // ==========================================================================
 
   logic         load_enable;
+  logic [11:0]  load_beats;
   logic         load_valid;
   logic [255:0] load_data;
   logic         load_take;
@@ -149,6 +158,7 @@ module lu_engine #(
     .st_ready     (st_ready),
     .st_data      (st_data),
     .load_enable  (load_enable),
+    .load_beats   (load_beats),
     .load_valid   (load_valid),
     .load_data    (load_data),
     .load_take    (load_take),
@@ -230,6 +240,7 @@ module lu_engine #(
     .core_response_data   (core_response_data),
     .busy                 (busy),
     .load_enable          (load_enable),
+    .load_beats           (load_beats),
     .load_valid           (load_valid),
     .load_take            (load_take),
     .store_read           (store_read),
@@ -520,9 +531,9 @@ module lu_engine #(
   logic [3*COLUMNS-1:0]  b_lane_tag;
   logic [32*COLUMNS-1:0] drain_in;
   logic [32*COLUMNS-1:0] drain_out;
-  logic [3:0]   col_ctrl;
-  logic         shift_flag;
-  logic         push_flag;
+  logic [63:0]  col_ctrl;
+  logic         shift_next;
+  logic         push_next;
   logic [255:0] b_bus;
   logic [255:0] c_bus;
   logic [255:0] spine_data;
@@ -595,8 +606,8 @@ module lu_engine #(
     .lane_tag          (b_lane_tag),
     .drain_data        (drain_in),
     .col_ctrl          (col_ctrl),
-    .shift_flag        (shift_flag),
-    .push_flag         (push_flag)
+    .shift_next        (shift_next),
+    .push_next         (push_next)
   );
 
   lu_writeback u_writeback (
@@ -604,8 +615,8 @@ module lu_engine #(
     .rst               (rst),
     .scan_en            (scan_en),
     .drain_out         (drain_out),
-    .shift_flag        (shift_flag),
-    .push_flag         (push_flag),
+    .shift_next        (shift_next),
+    .push_next         (push_next),
     .load_take         (load_take),
     .load_data         (load_data),
     .store_read        (store_read),
@@ -759,7 +770,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (scan_in[1:0]),
     .scan_out   (chain_1_0),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[3:0]),
     .a_in_data  (a_lane_data[31:0]),
     .a_in_tag   (a_lane_tag[5:0]),
     .a_out_data (a_data_0_1),
@@ -779,7 +790,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (scan_in[3:2]),
     .scan_out   (chain_1_1),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[7:4]),
     .a_in_data  (a_data_0_1),
     .a_in_tag   (a_tag_0_1),
     .a_out_data (a_data_0_2),
@@ -799,7 +810,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (scan_in[5:4]),
     .scan_out   (chain_1_2),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[11:8]),
     .a_in_data  (a_data_0_2),
     .a_in_tag   (a_tag_0_2),
     .a_out_data (a_data_0_3),
@@ -819,7 +830,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (scan_in[7:6]),
     .scan_out   (chain_1_3),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[15:12]),
     .a_in_data  (a_data_0_3),
     .a_in_tag   (a_tag_0_3),
     .a_out_data (),
@@ -839,7 +850,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (chain_1_0),
     .scan_out   (chain_2_0),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[19:16]),
     .a_in_data  (a_lane_data[63:32]),
     .a_in_tag   (a_lane_tag[11:6]),
     .a_out_data (a_data_1_1),
@@ -859,7 +870,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (chain_1_1),
     .scan_out   (chain_2_1),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[23:20]),
     .a_in_data  (a_data_1_1),
     .a_in_tag   (a_tag_1_1),
     .a_out_data (a_data_1_2),
@@ -879,7 +890,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (chain_1_2),
     .scan_out   (chain_2_2),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[27:24]),
     .a_in_data  (a_data_1_2),
     .a_in_tag   (a_tag_1_2),
     .a_out_data (a_data_1_3),
@@ -899,7 +910,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (chain_1_3),
     .scan_out   (chain_2_3),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[31:28]),
     .a_in_data  (a_data_1_3),
     .a_in_tag   (a_tag_1_3),
     .a_out_data (),
@@ -919,7 +930,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (chain_2_0),
     .scan_out   (chain_3_0),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[35:32]),
     .a_in_data  (a_lane_data[95:64]),
     .a_in_tag   (a_lane_tag[17:12]),
     .a_out_data (a_data_2_1),
@@ -939,7 +950,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (chain_2_1),
     .scan_out   (chain_3_1),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[39:36]),
     .a_in_data  (a_data_2_1),
     .a_in_tag   (a_tag_2_1),
     .a_out_data (a_data_2_2),
@@ -959,7 +970,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (chain_2_2),
     .scan_out   (chain_3_2),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[43:40]),
     .a_in_data  (a_data_2_2),
     .a_in_tag   (a_tag_2_2),
     .a_out_data (a_data_2_3),
@@ -979,7 +990,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (chain_2_3),
     .scan_out   (chain_3_3),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[47:44]),
     .a_in_data  (a_data_2_3),
     .a_in_tag   (a_tag_2_3),
     .a_out_data (),
@@ -999,7 +1010,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (chain_3_0),
     .scan_out   (chain_4_0),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[51:48]),
     .a_in_data  (a_lane_data[127:96]),
     .a_in_tag   (a_lane_tag[23:18]),
     .a_out_data (a_data_3_1),
@@ -1019,7 +1030,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (chain_3_1),
     .scan_out   (chain_4_1),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[55:52]),
     .a_in_data  (a_data_3_1),
     .a_in_tag   (a_tag_3_1),
     .a_out_data (a_data_3_2),
@@ -1039,7 +1050,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (chain_3_2),
     .scan_out   (chain_4_2),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[59:56]),
     .a_in_data  (a_data_3_2),
     .a_in_tag   (a_tag_3_2),
     .a_out_data (a_data_3_3),
@@ -1059,7 +1070,7 @@ module lu_engine #(
     .test_mode  (test_mode),
     .scan_in    (chain_3_3),
     .scan_out   (chain_4_3),
-    .col_ctrl   (col_ctrl),
+    .col_ctrl   (col_ctrl[63:60]),
     .a_in_data  (a_data_3_3),
     .a_in_tag   (a_tag_3_3),
     .a_out_data (),

@@ -55,7 +55,8 @@ module lu_feed_a (
   // --------------------------------------------------------------------------
 
   // Stage s acts s cycles after the sequencer: lane p reads its word in
-  // stage p, loads its buffer in stage p+2 and drives its lane in stage p+3.
+  // stage p, converts it in stage p+2, and loads its buffer and drives its
+  // lane in stage p+3.
   logic [STAGES-1:0]      valid_s;
   logic [STAGES-1:0]      select_s;
   logic [STAGES-1:0]      last_s;
@@ -127,11 +128,27 @@ module lu_feed_a (
     end
   end
 
-  // The feeder sends -bf16(l)
+  // The feeder sends -bf16(l). The converted word is registered once ahead
+  // of the lane buffers, because the read, the rounding and the spread to
+  // eight buffers along the west strip do not fit one cycle together.
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       a_converted[16*c +: 16] = to_bf16(a_bus[32*c +: 32]) ^ 16'h8000;
     end
+  end
+
+  logic [127:0] converted_q;
+  logic         converted_clk;
+
+  lu_clock_gate u_gate_converted (
+    .clk         (clk),
+    .enable      ((|a_data_valid) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (converted_clk)
+  );
+
+  always_ff @(posedge converted_clk) begin
+    converted_q <= a_converted;
   end
 
   // --------------------------------------------------------------------------
@@ -147,7 +164,7 @@ module lu_feed_a (
   for (genvar p = 0; p < LANES; p++) begin : g_buffer
     lu_clock_gate u_gate_buffer (
       .clk         (clk),
-      .enable      (load_s[p+2] || rst),
+      .enable      (load_s[p+3] || rst),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk[p])
     );
@@ -156,13 +173,29 @@ module lu_feed_a (
     logic         word_valid_q;
 
     always_ff @(posedge buffer_clk[p]) begin
-      word_q       <= a_converted;
+      word_q       <= converted_q;
       word_valid_q <= pending_valid_q[p];
     end
 
     assign buffer[p]    = word_q;
-    assign row_valid[p] = word_valid_q;
+    assign row_valid[p] = load_s[p+3] ? pending_valid_q[p] : word_valid_q;
   end
+
+  // The first element of a word bypasses the buffer that it is loading.
+  // Only one lane loads at a time, so the lanes share one element select.
+  logic [2:0]  bypass_element;
+  logic [15:0] bypass_data;
+
+  always_comb begin
+    bypass_element = 3'd0;
+    for (int p = 0; p < LANES; p++) begin
+      if (load_s[p+3]) begin
+        bypass_element = element_s[p+3];
+      end
+    end
+  end
+
+  assign bypass_data = converted_q[16*bypass_element +: 16];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < LANES; p++) begin
@@ -211,7 +244,7 @@ module lu_feed_a (
         lane_data_q[p]   <= rank_data_q;
         lane_tag_q[p][1] <= rank_select_q;
       end else begin
-        lane_data_q[p]   <= buffer[p][16*element_s[p+3] +: 16];
+        lane_data_q[p]   <= load_s[p+3] ? bypass_data : buffer[p][16*element_s[p+3] +: 16];
         lane_tag_q[p][1] <= select_s[p+3];
       end
     end

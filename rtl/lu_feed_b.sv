@@ -49,9 +49,11 @@ module lu_feed_b (
   output logic [127:0]  lane_data,
   output logic [23:0]   lane_tag,
   output logic [255:0]  drain_data,
-  output logic [3:0]    col_ctrl,
-  output logic          shift_flag,
-  output logic          push_flag
+  output logic [63:0]   col_ctrl,
+
+  // Drain shift for the write-back, one cycle ahead of the array
+  output logic          shift_next,
+  output logic          push_next
 );
 
   localparam int LANES = 8;
@@ -194,23 +196,14 @@ module lu_feed_b (
   logic [2:1]   spine_s;
   logic [2:1]   push_s;
   logic [255:0] preload_q;
-  logic         shift_q;
-  logic         push_q;
-  logic [3:1]   enable_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      shift_s  <= '0;
-      push_s   <= '0;
-      shift_q  <= 1'b0;
-      push_q   <= 1'b0;
-      enable_q <= 3'b111;
+      shift_s <= '0;
+      push_s  <= '0;
     end else begin
-      shift_s  <= {shift_s[1], shift_request};
-      push_s   <= {push_s[1], shift_request && shift_push};
-      shift_q  <= shift_s[2];
-      push_q   <= push_s[2];
-      enable_q <= {3{array_enable}};
+      shift_s <= {shift_s[1], shift_request};
+      push_s  <= {push_s[1], shift_request && shift_push};
     end
   end
 
@@ -232,8 +225,40 @@ module lu_feed_b (
   end
 
   assign drain_data = preload_q;
-  assign col_ctrl   = {enable_q, shift_q};
-  assign shift_flag = shift_q;
-  assign push_flag  = push_q;
+  assign shift_next = shift_s[2];
+  assign push_next  = push_s[2];
+
+  // --------------------------------------------------------------------------
+  // Column broadcast
+  // --------------------------------------------------------------------------
+
+  // Every tile has its own shift and enable registers, placed at its col_ctrl
+  // pins, because one register cannot reach the far tiles within the tile's
+  // input budget. They are kept so that synthesis does not merge the copies.
+  for (genvar t = 0; t < 16; t++) begin : g_tile
+    logic shift_q;
+    logic enable_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        shift_q <= 1'b0;
+      end else begin
+        shift_q <= shift_s[2];
+      end
+    end
+
+    // Enables are forced on in reset so that the tiles clear their tags
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        enable_q <= 1'b1;
+      end else begin
+        enable_q <= array_enable;
+      end
+    end
+
+    assign col_ctrl[4*t +: 4] = {enable_q, enable_q, enable_q, shift_q};
+  end
 
 endmodule

@@ -35,17 +35,26 @@ module lu_recip (
   // Sequence
   // --------------------------------------------------------------------------
 
-  // One-hot step of the reciprocal: seed, then two Newton steps of two
-  // multiplies each, every multiply taking a partial and a final cycle
-  logic [8:0] step_q;
+  // Each multiply takes three cycles: operand, partial products and sum.
+  // The seed multiply starts with the pivot, the other three on steps 2, 5
+  // and 8, and step 11 packs the result.
+  logic [11:0] step_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      step_q <= 9'd0;
+      step_q <= 12'd0;
     end else begin
-      step_q <= {step_q[7:0], pivot_valid};
+      step_q <= {step_q[10:0], pivot_valid};
     end
   end
+
+  logic newton_update;
+  logic newton_product;
+  logic recip_pack;
+
+  assign newton_update  = step_q[2] | step_q[8];
+  assign newton_product = step_q[5];
+  assign recip_pack     = step_q[11];
 
   logic        pivot_sign_q;
   logic [7:0]  pivot_exponent_q;
@@ -60,63 +69,73 @@ module lu_recip (
   end
 
   // --------------------------------------------------------------------------
-  // Shared multiplier
+  // Operand stage
   // --------------------------------------------------------------------------
 
   // Newton multiplies: p = m * y, then y * (2 - p) as y * ~p + y
+  logic [52:0] product_q;
   logic [26:0] estimate_q;
-  logic [26:0] correction_q;
-  logic [26:0] multiplicand;
-  logic [26:0] multiplier;
-  logic        newton_product;
-  logic        newton_update;
+  logic [31:0] recip_data_q;
+  logic [26:0] multiplicand_q;
+  logic [26:0] multiplier_q;
+  logic [26:0] addend_q;
+  logic        operand_load;
 
-  logic [23:0] scale_significand_q;
-  logic [23:0] recip_significand;
+  assign operand_load = pivot_valid | newton_update | newton_product | scale_valid;
 
-  assign newton_product = step_q[1] | step_q[5];
-  assign newton_update  = step_q[3] | step_q[7];
-
-  always_comb begin
-    if (newton_product) begin
-      multiplicand = pivot_significand_q;
-      multiplier   = estimate_q;
-    end else if (newton_update) begin
-      multiplicand = estimate_q;
-      multiplier   = ~correction_q;
-    end else begin
-      multiplicand = {3'd0, recip_significand};
-      multiplier   = {3'd0, scale_significand_q};
+  always_ff @(posedge clk) begin
+    if (operand_load) begin
+      if (pivot_valid) begin
+        multiplicand_q <= {1'b1, pivot_data[22:0], 3'd0};
+        multiplier_q   <= {1'b0, SEED[8*pivot_data[22:16] +: 8], 18'd0};
+        addend_q       <= 27'd0;
+      end else if (newton_update) begin
+        multiplicand_q <= estimate_q;
+        multiplier_q   <= ~product_q[52:26];
+        addend_q       <= estimate_q;
+      end else if (newton_product) begin
+        multiplicand_q <= pivot_significand_q;
+        multiplier_q   <= product_q[52:26];
+        addend_q       <= 27'd0;
+      end else begin
+        multiplicand_q <= {4'd1, recip_data_q[22:0]};
+        multiplier_q   <= {4'd1, scale_data[22:0]};
+        addend_q       <= 27'd0;
+      end
     end
   end
 
-  // Partial cycle: the multiplier operand is split at bit 14 so that each
-  // half product and the final sum fit one cycle each
-  logic [40:0] partial_low_q;
-  logic [39:0] partial_high_q;
-
+  // y0 from the table, then y1 after the first update
   always_ff @(posedge clk) begin
-    partial_low_q  <= multiplicand * multiplier[13:0];
-    partial_high_q <= multiplicand * multiplier[26:14];
+    if (pivot_valid) begin
+      estimate_q <= {1'b0, SEED[8*pivot_data[22:16] +: 8], 18'd0};
+    end else if (newton_product) begin
+      estimate_q <= product_q[52:26];
+    end
   end
 
-  // Final cycle: sum of the halves, plus y for the update step
-  logic [52:0] addend;
-  logic [52:0] product;
+  // --------------------------------------------------------------------------
+  // Partial products and sum
+  // --------------------------------------------------------------------------
+
+  // The multiplier operand is split into three 9-bit slices, so that each
+  // partial product fits one cycle with margin
+  logic [35:0] partial_low_q;
+  logic [35:0] partial_middle_q;
+  logic [35:0] partial_high_q;
+  logic [26:0] partial_addend_q;
+
+  always_ff @(posedge clk) begin
+    partial_low_q    <= multiplicand_q * multiplier_q[8:0];
+    partial_middle_q <= multiplicand_q * multiplier_q[17:9];
+    partial_high_q   <= multiplicand_q * multiplier_q[26:18];
+    partial_addend_q <= addend_q;
+  end
 
   // Every operand pair keeps the sum below 2^53
-  assign addend  = (step_q[4] | step_q[8]) ? {26'd0, estimate_q} : 53'd0;
-  assign product = 53'({partial_high_q, 14'd0} + {13'd0, partial_low_q} + {1'b0, addend});
-
   always_ff @(posedge clk) begin
-    if (step_q[0]) begin
-      estimate_q <= {1'b0, SEED[8*pivot_significand_q[25:19] +: 8], 18'd0};
-    end else if (step_q[4]) begin
-      estimate_q <= product[52:26];
-    end
-    if (step_q[2] | step_q[6]) begin
-      correction_q <= product[52:26];
-    end
+    product_q <= 53'({partial_high_q, 18'd0} + {partial_middle_q, 9'd0} + {18'd0, partial_low_q}
+                   + {27'd0, partial_addend_q});
   end
 
   // --------------------------------------------------------------------------
@@ -129,71 +148,61 @@ module lu_recip (
   logic [9:0]  recip_exponent;
   logic        recip_zero;
 
-  assign recip_fraction = product[52] ? product[51:29] : (product[51] ? product[50:28] : product[49:27]);
-  assign recip_exponent = (product[52] ? 10'd254 : (product[51] ? 10'd253 : 10'd252)) - {2'b00, pivot_exponent_q};
+  assign recip_fraction = product_q[52] ? product_q[51:29] : (product_q[51] ? product_q[50:28] : product_q[49:27]);
+  assign recip_exponent = (product_q[52] ? 10'd254 : (product_q[51] ? 10'd253 : 10'd252)) - {2'b00, pivot_exponent_q};
 
   assign recip_zero = recip_exponent[9] | (recip_exponent == 10'd0);
 
-  logic        recip_valid_q;
-  logic [31:0] recip_data_q;
+  logic recip_valid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       recip_valid_q <= 1'b0;
     end else begin
-      recip_valid_q <= step_q[8];
+      recip_valid_q <= recip_pack;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_q[8]) begin
+    if (recip_pack) begin
       recip_data_q <= recip_zero ? {pivot_sign_q, 31'd0} : {pivot_sign_q, recip_exponent[7:0], recip_fraction};
     end
   end
 
-  assign recip_valid       = recip_valid_q;
-  assign recip_data        = recip_data_q;
-  assign recip_significand = {1'b1, recip_data_q[22:0]};
+  assign recip_valid = recip_valid_q;
+  assign recip_data  = recip_data_q;
 
   // --------------------------------------------------------------------------
   // Scale
   // --------------------------------------------------------------------------
 
-  logic       scale_valid_q;
-  logic       scale_sign_q;
-  logic [9:0] scale_exponent_q;
-  logic       scale_zero_q;
-
-  // Exponent sum and zero flag are taken with the operand
-  always_ff @(posedge clk) begin
-    if (scale_valid) begin
-      scale_significand_q <= {1'b1, scale_data[22:0]};
-      scale_sign_q        <= scale_data[31] ^ recip_data_q[31];
-      scale_exponent_q    <= {2'b00, scale_data[30:23]} + {2'b00, recip_data_q[30:23]} - 10'd127;
-      scale_zero_q        <= (scale_data[30:23] == 8'd0) | (recip_data_q[30:23] == 8'd0);
-    end
-  end
-
-  logic       partial_valid_q;
-  logic       partial_sign_q;
-  logic [9:0] partial_exponent_q;
-  logic       partial_zero_q;
-
-  always_ff @(posedge clk) begin
-    if (scale_valid_q) begin
-      partial_sign_q     <= scale_sign_q;
-      partial_exponent_q <= scale_exponent_q;
-      partial_zero_q     <= scale_zero_q;
-    end
-  end
+  // Sign, exponent sum and zero flag follow the significands down the
+  // multiplier, one register a stage
+  logic [3:1] scale_valid_s;
+  logic [3:1] scale_sign_s;
+  logic [9:0] scale_exponent_s [1:3];
+  logic [3:1] scale_zero_s;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scale_valid_q   <= 1'b0;
-      partial_valid_q <= 1'b0;
+      scale_valid_s <= '0;
     end else begin
-      scale_valid_q   <= scale_valid;
-      partial_valid_q <= scale_valid_q;
+      scale_valid_s <= {scale_valid_s[2:1], scale_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_valid) begin
+      scale_sign_s[1]     <= scale_data[31] ^ recip_data_q[31];
+      scale_exponent_s[1] <= {2'b00, scale_data[30:23]} + {2'b00, recip_data_q[30:23]} - 10'd127;
+      scale_zero_s[1]     <= (scale_data[30:23] == 8'd0) | (recip_data_q[30:23] == 8'd0);
+    end
+    for (int s = 2; s <= 3; s++) begin
+      if (scale_valid_s[s-1]) begin
+        scale_sign_s[s]     <= scale_sign_s[s-1];
+        scale_exponent_s[s] <= scale_exponent_s[s-1];
+        scale_zero_s[s]     <= scale_zero_s[s-1];
+      end
     end
   end
 
@@ -206,13 +215,13 @@ module lu_recip (
   logic [9:0]  scale_exponent;
   logic        scale_underflow;
 
-  assign scale_kept     = product[47] ? product[46:24] : product[45:23];
-  assign scale_guard    = product[47] ? product[23] : product[22];
-  assign scale_sticky   = product[47] ? (|product[22:0]) : (|product[21:0]);
+  assign scale_kept     = product_q[47] ? product_q[46:24] : product_q[45:23];
+  assign scale_guard    = product_q[47] ? product_q[23] : product_q[22];
+  assign scale_sticky   = product_q[47] ? (|product_q[22:0]) : (|product_q[21:0]);
   assign scale_round_up = scale_guard & (scale_sticky | scale_kept[0]);
   assign scale_rounded  = {1'b0, scale_kept} + {23'd0, scale_round_up};
 
-  assign scale_exponent  = partial_exponent_q + {9'd0, product[47]} + {9'd0, scale_rounded[23]};
+  assign scale_exponent  = scale_exponent_s[3] + {9'd0, product_q[47]} + {9'd0, scale_rounded[23]};
   assign scale_underflow = scale_exponent[9] | (scale_exponent == 10'd0);
 
   logic        scaled_valid_q;
@@ -222,16 +231,16 @@ module lu_recip (
     if (rst) begin
       scaled_valid_q <= 1'b0;
     end else begin
-      scaled_valid_q <= partial_valid_q;
+      scaled_valid_q <= scale_valid_s[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (partial_valid_q) begin
-      if (partial_zero_q | scale_underflow) begin
-        scaled_data_q <= {partial_sign_q, 31'd0};
+    if (scale_valid_s[3]) begin
+      if (scale_zero_s[3] | scale_underflow) begin
+        scaled_data_q <= {scale_sign_s[3], 31'd0};
       end else begin
-        scaled_data_q <= {partial_sign_q, scale_exponent[7:0], scale_rounded[22:0]};
+        scaled_data_q <= {scale_sign_s[3], scale_exponent[7:0], scale_rounded[22:0]};
       end
     end
   end

@@ -19,6 +19,7 @@ module lu_sequencer (
 
   // Streams
   output logic        load_enable,
+  output logic [11:0] load_beats,
   input  logic        load_valid,
   output logic        load_take,
   output logic        store_read,
@@ -126,19 +127,23 @@ module lu_sequencer (
   localparam logic [4:0] PASS_LOCK        = 5'd21;
 
   // Leaf pair period and its slots. The leaf bank is read for the scale in
-  // slots 0 to 15, read for C in slots 31 to 60 and written in slots 37 to 66,
+  // slots 0 to 15, read for C in slots 32 to 61 and written in slots 38 to 67,
   // with reads and writes on different cycles of each four-cycle frame.
-  localparam logic [6:0] PAIR_RANK_FIRST  = 7'd6;
+  // Rank-one ops start 7 slots after the first scale read, the latency of
+  // the read and the scale, and the last of their swaps is done before the
+  // first drain shift.
+  localparam logic [6:0] PAIR_RANK_FIRST  = 7'd7;
   localparam logic [6:0] PAIR_REREAD      = 7'd16;
   localparam logic [6:0] PAIR_PIVOT_WRITE = 7'd18;
-  localparam logic [6:0] PAIR_SHIFT_FIRST = 7'd31;
-  localparam logic [6:0] PAIR_WRITE_FIRST = 7'd37;
-  localparam logic [6:0] PAIR_SNOOP_LAST  = 7'd67;
-  localparam logic [6:0] PAIR_END         = 7'd67;
+  localparam logic [6:0] PAIR_SHIFT_FIRST = 7'd32;
+  localparam logic [6:0] PAIR_WRITE_FIRST = 7'd38;
+  localparam logic [6:0] PAIR_SNOOP_LAST  = 7'd68;
+  localparam logic [6:0] PAIR_END         = 7'd68;
 
-  // Cycles from the search result to the first scale read
-  localparam logic [2:0] TURN_PIVOT_LOAD = 3'd2;
-  localparam logic [2:0] TURN_END        = 3'd5;
+  // Cycles from the search result to the first scale read, so that the
+  // first scale operand meets the reciprocal 13 cycles after the pivot
+  localparam logic [3:0] TURN_PIVOT_LOAD = 4'd2;
+  localparam logic [3:0] TURN_END        = 4'd8;
 
   localparam logic [2:0] STORE_CREDITS = 3'd5;
 
@@ -236,14 +241,23 @@ module lu_sequencer (
 
   assign busy = busy_q;
 
-  // Command fields of the running command
+  // Command fields of the running command. The row count is registered
+  // with the command, because the row compares of the bank requests cannot
+  // also carry its adder.
   logic [1:0] opcode;
   logic [8:0] rows;
   logic [3:0] blocks;
   logic [1:0] width_code;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rows <= 9'd8;
+    end else if (start) begin
+      rows <= request_rows;
+    end
+  end
+
   assign opcode     = command_q[1:0];
-  assign rows       = {command_q[6:2], 3'b000} + 9'd8;
   assign width_code = command_q[8:7];
   assign blocks     = 4'd1 << width_code;
 
@@ -686,7 +700,7 @@ module lu_sequencer (
   logic [3:0]  pair_q;
   logic [6:0]  pair_slot_q;
   logic [8:0]  search_row_q;
-  logic [2:0]  turn_q;
+  logic [3:0]  turn_q;
   logic [4:0]  swap_slot_q;
   logic        swap_active_q;
   logic [2:0]  leaf_bank;
@@ -780,7 +794,7 @@ module lu_sequencer (
       pair_q       <= 4'd0;
       pair_slot_q  <= 7'd0;
       search_row_q <= 9'd0;
-      turn_q       <= 3'd0;
+      turn_q       <= 4'd0;
     end else if (leaf_start) begin
       leaf_state_q <= LEAF_PERIOD;
       dummy_q      <= 2'd2;
@@ -816,13 +830,13 @@ module lu_sequencer (
           end
         end
         LEAF_WAIT: begin
-          turn_q <= 3'd1;
+          turn_q <= 4'd1;
           if (search_done) begin
             leaf_state_q <= LEAF_TURN;
           end
         end
         default: begin
-          turn_q <= turn_q + 3'd1;
+          turn_q <= turn_q + 4'd1;
           if (turn_q == TURN_END) begin
             leaf_state_q <= LEAF_PERIOD;
             pair_slot_q  <= 7'd0;
@@ -1284,10 +1298,18 @@ module lu_sequencer (
   assign shift_from_spine = stream_mode_q && stream_active;
   assign shift_push       = stream_mode_q && stream_active ? need_push : push_q;
 
-  // A beat is owned once it sits in the load stage; no more are accepted
-  // than the command consumes.
-  assign load_enable = (load_active || (stream_active && stream_mode_q))
-                    && (take_count_q + {11'd0, load_valid} < stream_beats);
+  // The stream counts the beats that it accepts against load_beats, which
+  // is registered because it crosses the array to the south band. It reads
+  // 0 in the first cycle of a command, which only delays the first beat.
+  assign load_enable = load_active || (stream_active && stream_mode_q);
+
+  always_ff @(posedge clk) begin
+    if (rst || !load_enable) begin
+      load_beats <= 12'd0;
+    end else begin
+      load_beats <= stream_beats;
+    end
+  end
   assign load_take   = load_valid && ((load_active && (take_count_q != beat_total))
                                    || (stream_active && stream_mode_q && stream_shift && need_c));
 

@@ -17,6 +17,7 @@ module lu_stream (
   output logic [255:0] st_data,
 
   input  logic         load_enable,
+  input  logic [11:0]  load_beats,
   output logic         load_valid,
   output logic [255:0] load_data,
   input  logic         load_take,
@@ -30,40 +31,82 @@ module lu_stream (
   // Load stage
   // --------------------------------------------------------------------------
 
-  logic         load_valid_q;
-  logic [255:0] load_data_q;
+  // ld_ready comes from a register, so a beat may arrive in the cycle after
+  // the engine stopped taking them. The skid register holds that beat, and
+  // the stage runs one beat a cycle without a bubble. The beats of a command
+  // are counted here, beside the pins, so that ld_valid reaches no logic in
+  // the north band.
+  logic         ready_q;
+  logic         main_valid_q;
+  logic [255:0] main_data_q;
+  logic         skid_valid_q;
+  logic [255:0] skid_data_q;
+  logic [11:0]  accept_count_q;
   logic         load_accept;
+  logic         main_free;
+  logic         skid_valid_next;
+  logic         room_next;
 
-  assign ld_ready    = !rst && load_enable && (!load_valid_q || load_take);
+  assign ld_ready    = ready_q && !rst;
   assign load_accept = ld_valid && ld_ready;
+  assign main_free   = !main_valid_q || load_take;
+
+  assign skid_valid_next = main_free ? (skid_valid_q && load_accept) : (skid_valid_q || load_accept);
+  assign room_next       = load_accept ? (accept_count_q + 12'd1 < load_beats) : (accept_count_q < load_beats);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      load_valid_q <= 1'b0;
-    end else if (load_accept) begin
-      load_valid_q <= 1'b1;
-    end else if (load_take) begin
-      load_valid_q <= 1'b0;
+      ready_q      <= 1'b0;
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      ready_q      <= load_enable && room_next && !skid_valid_next;
+      skid_valid_q <= skid_valid_next;
+      if (main_free) begin
+        main_valid_q <= skid_valid_q || load_accept;
+      end
     end
   end
 
-  // Loading on ld_ready alone is safe, because the register is then empty
-  // or being taken. Like every gate of the engine, these also open in reset.
-  logic load_clk;
+  // The count restarts whenever no command takes beats
+  always_ff @(posedge clk) begin
+    if (rst || !load_enable) begin
+      accept_count_q <= 12'd0;
+    end else if (load_accept) begin
+      accept_count_q <= accept_count_q + 12'd1;
+    end
+  end
+
+  // The main register may load whenever it is free and the skid register
+  // whenever a beat may arrive behind a full main register. A register that
+  // loads no beat keeps its valid flag clear.
+  logic main_clk;
+  logic skid_clk;
 
   lu_clock_gate u_gate_load (
     .clk         (clk),
-    .enable      (ld_ready || rst),
+    .enable      (main_free || rst),
     .test_enable (scan_en),
-    .gated_clk   (load_clk)
+    .gated_clk   (main_clk)
   );
 
-  always_ff @(posedge load_clk) begin
-    load_data_q <= ld_data;
+  lu_clock_gate u_gate_skid (
+    .clk         (clk),
+    .enable      ((ready_q && main_valid_q) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data_q <= skid_valid_q ? skid_data_q : ld_data;
   end
 
-  assign load_valid = load_valid_q;
-  assign load_data  = load_data_q;
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= ld_data;
+  end
+
+  assign load_valid = main_valid_q;
+  assign load_data  = main_data_q;
 
   // --------------------------------------------------------------------------
   // Store skid buffer

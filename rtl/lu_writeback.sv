@@ -10,8 +10,8 @@ module lu_writeback (
 
   // South edge of the array
   input  logic [255:0] drain_out,
-  input  logic         shift_flag,
-  input  logic         push_flag,
+  input  logic         shift_next,
+  input  logic         push_next,
 
   // Streams
   input  logic         load_take,
@@ -47,6 +47,23 @@ module lu_writeback (
   // --------------------------------------------------------------------------
   // Drain capture and store path
   // --------------------------------------------------------------------------
+
+  // The drain shift is registered here, in the south band, beside the
+  // capture register that it steers. It equals the tiles' copies of the
+  // broadcast, so it is kept apart from them.
+  logic shift_flag;
+  logic push_flag;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shift_flag <= 1'b0;
+      push_flag  <= 1'b0;
+    end else begin
+      shift_flag <= shift_next;
+      push_flag  <= push_next;
+    end
+  end
 
   // Store beats come down the column broadcast into the capture register
   logic [3:1]   store_s;

@@ -1,11 +1,11 @@
 # ==========================================================================
-# checks.mk  Four-state reset run and pivot turnaround
+# checks.mk  Reset runs, pivot turnaround and first ring flit
 # ==========================================================================
 
 PYTHON     ?= python3
 CHECKS_LOG := build/checks
 
-.PHONY: xcheck turnaround xcheck-plant turnaround-limit checks-selftest
+.PHONY: xcheck turnaround reset-sync xcheck-plant turnaround-limit reset-sync-third checks-selftest
 
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
@@ -13,13 +13,17 @@ xcheck:
 turnaround:
 	$(PYTHON) scripts/turnaround.py
 
+reset-sync:
+	$(PYTHON) tests/reset_sync/run_seeds.py
+
 # --------------------------------------------------------------------------
 # Bad inputs
 # --------------------------------------------------------------------------
 
 # Each target passes only when its check fails for the planted reason: a
-# copy of rtl/ whose busy register has lost its reset, and a turnaround
-# limit of 10 cycles, below the measured figure.
+# copy of rtl/ whose busy register has lost its reset, a turnaround limit
+# of 10 cycles, below the measured figure, and a first ring flit on the
+# third edge, which is lost whenever the first synchronizer stage misses.
 xcheck-plant:
 	@mkdir -p $(CHECKS_LOG)
 	$(PYTHON) scripts/reset_xcheck.py --plant > $(CHECKS_LOG)/xcheck_plant.log; \
@@ -32,4 +36,11 @@ turnaround-limit:
 	  status=$$?; tail -n 4 $(CHECKS_LOG)/turnaround_limit.log; \
 	  test $$status -eq 1 && grep -q '^TURNAROUND problem column .* exceeds limit 10$$' $(CHECKS_LOG)/turnaround_limit.log
 
-checks-selftest: xcheck-plant turnaround-limit
+reset-sync-third:
+	@mkdir -p $(CHECKS_LOG)
+	$(PYTHON) tests/reset_sync/run_seeds.py --edge 3 --seeds 4 --build $(CHECKS_LOG)/reset_sync_third \
+	  > $(CHECKS_LOG)/reset_sync_third.log; \
+	  status=$$?; tail -n 3 $(CHECKS_LOG)/reset_sync_third.log; \
+	  test $$status -eq 1 && grep -q '^RESET_SYNC FAIL edge 3: flits lost' $(CHECKS_LOG)/reset_sync_third.log
+
+checks-selftest: xcheck-plant turnaround-limit reset-sync-third

@@ -156,6 +156,12 @@ module lu_engine_tb;
   bit           previous_stall;
   logic [255:0] previous_st_data;
   bit           first_ld_after_reset;
+  int           ld_stall_beat [$];
+  int           ld_stall_cycles [$];
+  int           st_stall_beat [$];
+  int           st_stall_cycles [$];
+  int           st_stall_left;
+  real          busy_rise_ns;
 
   function automatic logic [255:0] random256();
     return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
@@ -179,6 +185,10 @@ module lu_engine_tb;
       // command random data may be offered that nothing must take
       if (ld_transfer || !ld_offering || !ld_armed || ld_beats.size() == 0) begin
         ld_offering = 1'b0;
+        if (ld_armed && ld_stall_beat.size() > 0 && ld_taken == ld_stall_beat[0]) begin
+          void'(ld_stall_beat.pop_front());
+          ld_hold_left = ld_stall_cycles.pop_front();
+        end
         if (ld_armed && ld_beats.size() > 0 && ld_hold_left > 0) begin
           ld_hold_left--;
           ld_valid = 1'b0;
@@ -197,8 +207,16 @@ module lu_engine_tb;
         end
       end
 
-      // store stream
-      st_ready = ($urandom_range(0, 99) >= st_gap_percent);
+      // store stream, with stalls held from a given beat of the command
+      if (st_armed && st_stall_beat.size() > 0 && st_beat == st_stall_beat[0]) begin
+        void'(st_stall_beat.pop_front());
+        st_stall_left = st_stall_cycles.pop_front();
+      end
+      if (st_stall_left > 0) begin
+        st_stall_left--;
+        st_ready = 1'b0;
+      end else
+        st_ready = ($urandom_range(0, 99) >= st_gap_percent);
 
       #(period_ns / 2.0 - 0.02);
 
@@ -244,8 +262,10 @@ module lu_engine_tb;
 
       if (busy === 1'b1) begin
         busy_cycles++;
-        if (!previous_busy)
+        if (!previous_busy) begin
           busy_rises++;
+          busy_rise_ns = $realtime;
+        end
       end else if (previous_busy) begin
         busy_falls++;
         fall_cycle = core_cycle;
@@ -259,9 +279,10 @@ module lu_engine_tb;
   // ===========================================================================
   // Ring side
   // ===========================================================================
-  // The ring cannot refuse a flit, so the driver presents nothing until two
-  // edges after ring_rst_n rises: the third edge is the first that may carry
-  // a flit. Every flit for another node must come back one cycle later.
+  // The ring cannot refuse a flit, so the driver presents nothing until three
+  // edges after ring_rst_n rises. The fourth edge is the first that may carry
+  // a flit, because the first synchronizer stage may miss the first edge.
+  // Every flit for another node must come back one cycle later.
   logic [39:0] ring_tx [$];
   int          background_percent;
   int          ring_low_edges;
@@ -280,6 +301,14 @@ module lu_engine_tb;
   int          dropped_requests;
   int          lost_requests;
   int          forwarded;
+  logic [40:0] ring_script [$];
+  int          script_popped;
+  int          script_first_cycle;
+  int          poll_left;
+  logic [39:0] poll_flit;
+  int          response_count;
+  int          response_cycles [$];
+  logic [39:0] response_flits [$];
 
   function automatic logic [4:0] other_node();
     logic [4:0] id;
@@ -306,8 +335,20 @@ module lu_engine_tb;
 
       presented = 1'b0;
       flit      = {$urandom, 8'($urandom)};
-      if (ring_rst_n && ring_rise_edges >= 2) begin
-        if (ring_tx.size() > 0) begin
+      // a script entry holds {present, flit} for one cycle; a polling host
+      // sends its next request in the cycle its answer is on ring_out
+      if (ring_rst_n && ring_rise_edges >= 3) begin
+        if (ring_script.size() > 0) begin
+          {presented, flit} = ring_script.pop_front();
+          if (script_popped == 0)
+            script_first_cycle = ring_cycle;
+          script_popped++;
+        end else if (poll_left > 0 && ring_out_valid === 1'b1 &&
+                     !(previous_presented && previous_flit[39:35] != NODE)) begin
+          flit      = poll_flit;
+          presented = 1'b1;
+          poll_left--;
+        end else if (ring_tx.size() > 0) begin
           flit      = ring_tx.pop_front();
           presented = 1'b1;
         end else if ($urandom_range(0, 99) < background_percent) begin
@@ -336,6 +377,8 @@ module lu_engine_tb;
           lost_requests++;
         outstanding = 1'b0;
         ring_tx.delete();
+        ring_script.delete();
+        poll_left = 0;
       end
 
       if (ring_monitor) begin
@@ -359,6 +402,9 @@ module lu_engine_tb;
             response_kind  = ring_out_data[29:28];
             response_data  = ring_out_data[19:0];
             response_cycle = ring_cycle;
+            response_count++;
+            response_cycles.push_back(ring_cycle);
+            response_flits.push_back(ring_out_data);
           end
           outstanding = 1'b0;
         end
@@ -390,7 +436,8 @@ module lu_engine_tb;
   task automatic ring_idle();
     int waited;
     waited = 0;
-    while (outstanding || ring_tx.size() > 0 || !ring_rst_n || ring_rise_edges < 3) begin
+    while (outstanding || ring_tx.size() > 0 || ring_script.size() > 0 || poll_left > 0 || !ring_rst_n ||
+           ring_rise_edges < 4) begin
       @(negedge ring_clk);
       waited++;
       if (waited > 200) begin
@@ -471,6 +518,7 @@ module lu_engine_tb;
       "singular":   begin panel.rows = 32;  panel.width = 16; end
       "pivot_rows": begin panel.rows = 64;  panel.width = 16; end
       "full_plan":  begin panel.rows = 256; panel.width = 64; end
+      "huge_pivot": begin panel.rows = 16;  panel.width = 8;  end
       default:      begin panel.rows = 0;   panel.width = 0;  end
     endcase
     return panel;
@@ -707,6 +755,7 @@ module lu_engine_tb;
     run_panel("small", 8000);
     run_panel("singular", 20000);
     run_panel("pivot_rows", 20000);
+    run_panel("huge_pivot", 8000);
   endtask
 
   task automatic test_workload();
@@ -747,6 +796,302 @@ module lu_engine_tb;
     run_schur("schur_cancel", 256, 1'b1, cycles);
     ld_hold_span   = 0;
     $display("%s: cancelling update with late pass ends took %0d cycles", test_name, cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Long stream stalls in a Schur update
+  // ---------------------------------------------------------------------------
+  // One stall of 100 cycles a pass, starting from two beats before the pass's
+  // first beat to thirteen beats into it, so that every pass meets the stall
+  // at another point of its drain or of its C arrival.
+  task automatic stall_every_pass(bit store, int passes);
+    for (int pass = 0; pass < passes; pass++) begin
+      int beat;
+      beat = 16 * pass + pass % 16 - 2;
+      if (beat < 0)
+        beat = 0;
+      if (store) begin
+        st_stall_beat.push_back(beat);
+        st_stall_cycles.push_back(100);
+      end else begin
+        ld_stall_beat.push_back(beat);
+        ld_stall_cycles.push_back(100);
+      end
+    end
+  endtask
+
+  // Stalls placed by clk cycle: each starts 1 to 80 cycles after the end of
+  // the one before, in steps of 7, so that they meet every cycle of the
+  // 64-cycle pass schedule
+  task automatic stall_by_cycle(bit store, int count, int length);
+    fork
+      begin
+        for (int k = 0; k < count; k++) begin
+          repeat (1 + (k * 7) % 80) @(negedge clk);
+          if (!st_armed)
+            break;
+          if (store) begin
+            st_stall_left = length;
+            wait (st_stall_left == 0);
+          end else begin
+            ld_hold_left = length;
+            wait (ld_hold_left == 0);
+          end
+        end
+      end
+    join_none
+  endtask
+
+  task automatic test_stalls();
+    logic [255:0] beats [$];
+    int           cycles;
+    int           beat;
+    int           load_beat;
+    int           stall_cycles;
+    int           stall_count;
+
+    watchdog_ns = $realtime + 80000.0;
+    read_beats("tests/cases/schur256_lu.hex", 2048, beats);
+    load_beats("schur256 L|U load", beats, 256, 64);
+
+    // st_ready low for 100 cycles once a pass
+    stall_every_pass(1'b1, 64);
+    run_schur("schur256", 256, 1'b0, cycles);
+    $display("%s: schur256 with a 100-cycle store stall every pass took %0d cycles", test_name, cycles);
+    if (st_stall_beat.size() != 0)
+      fail($sformatf("%0d store stalls never reached", st_stall_beat.size()));
+
+    // ld_valid low for 100 cycles once a pass
+    stall_every_pass(1'b0, 64);
+    run_schur("schur256", 256, 1'b0, cycles);
+    $display("%s: schur256 with a 100-cycle load gap every pass took %0d cycles", test_name, cycles);
+    if (ld_stall_beat.size() != 0)
+      fail($sformatf("%0d load gaps never reached", ld_stall_beat.size()));
+
+    // stalls placed by cycle on each stream in turn
+    stall_by_cycle(1'b1, 40, 70);
+    run_schur("schur256", 256, 1'b0, cycles);
+    $display("%s: schur256 with 40 store stalls of 70 cycles placed by cycle took %0d cycles", test_name, cycles);
+    stall_by_cycle(1'b0, 40, 70);
+    run_schur("schur256", 256, 1'b0, cycles);
+    $display("%s: schur256 with 40 load gaps of 70 cycles placed by cycle took %0d cycles", test_name, cycles);
+    st_stall_left = 0;
+    ld_hold_left  = 0;
+
+    // both streams, random beats and lengths, on the cancelling operands
+    read_beats("tests/cases/schur_cancel_lu.hex", 2048, beats);
+    load_beats("schur_cancel L|U load", beats, 256, 64);
+    stall_cycles = 0;
+    stall_count  = 0;
+    beat         = 0;
+    load_beat    = 0;
+    forever begin
+      beat += $urandom_range(8, 48);
+      load_beat = beat + $urandom_range(0, 20) - 10;
+      if (beat > 1023 || load_beat > 1023)
+        break;
+      if (ld_stall_beat.size() > 0 && load_beat <= ld_stall_beat[$])
+        load_beat = ld_stall_beat[$] + 1;
+      st_stall_beat.push_back(beat);
+      st_stall_cycles.push_back($urandom_range(1, 120));
+      ld_stall_beat.push_back(load_beat);
+      ld_stall_cycles.push_back($urandom_range(1, 120));
+      stall_cycles += st_stall_cycles[$] + ld_stall_cycles[$];
+      stall_count++;
+    end
+    ld_gap_percent = 10;
+    st_gap_percent = 10;
+    run_schur("schur_cancel", 256, 1'b0, cycles);
+    $display("%s: schur_cancel with %0d stalls on each stream (%0d cycles in all) took %0d cycles", test_name,
+             stall_count, stall_cycles, cycles);
+    if (ld_stall_beat.size() != 0 || st_stall_beat.size() != 0)
+      fail($sformatf("%0d load and %0d store stalls never reached", ld_stall_beat.size(), st_stall_beat.size()));
+    ld_stall_beat.delete();
+    ld_stall_cycles.delete();
+    st_stall_beat.delete();
+    st_stall_cycles.delete();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Own answers against through flits
+  // ---------------------------------------------------------------------------
+  function automatic logic [40:0] request_cycle(logic [1:0] kind, logic [7:0] address, logic [19:0] data);
+    return {1'b1, make_flit(NODE, other_node(), kind, address, data)};
+  endfunction
+
+  function automatic logic [40:0] through_cycle();
+    return {1'b1, make_flit(other_node(), other_node(), 2'($urandom), 8'($urandom), 20'($urandom))};
+  endfunction
+
+  function automatic logic [40:0] quiet_cycle();
+    return {1'b0, 40'($urandom)};
+  endfunction
+
+  // Presents one flit or none a cycle from the first free cycle, then waits
+  // for every answer; answers are logged with their cycle
+  task automatic run_script(logic [40:0] entries [$]);
+    ring_idle();
+    response_cycles.delete();
+    response_flits.delete();
+    script_popped = 0;
+    ring_script   = entries;
+    wait (ring_script.size() == 0);
+    repeat (40) @(negedge ring_clk);
+  endtask
+
+  // Answers seen at these cycles after the script's first cycle, and no others
+  task automatic expect_answers(string what, int offsets [$]);
+    string seen;
+    bit    match;
+    seen = "";
+    foreach (response_cycles[i])
+      seen = {seen, $sformatf(" %0d", response_cycles[i] - script_first_cycle)};
+    match = (response_cycles.size() == offsets.size());
+    foreach (offsets[i])
+      if (match && response_cycles[i] - script_first_cycle != offsets[i])
+        match = 1'b0;
+    if (!match)
+      fail($sformatf("%s: answers at cycles%s, expected %p", what, seen, offsets));
+  endtask
+
+  task automatic expect_answer_data(string what, int index, logic [1:0] kind, logic [19:0] data);
+    if (index >= response_flits.size())
+      fail($sformatf("%s: answer %0d missing", what, index));
+    else if (response_flits[index][29:28] != kind || response_flits[index][19:0] != data)
+      fail($sformatf("%s: answer %0d is %h", what, index, response_flits[index]));
+  endtask
+
+  task automatic clear_overrun(string what);
+    logic [19:0] value;
+    read_register(ADDR_RING_STATUS, value);
+    if (value[0] != 1'b1)
+      fail($sformatf("%s: RING_STATUS overrun not set", what));
+    ring_send(KIND_WRITE, ADDR_RING_STATUS, 20'h1);
+    expect_reply("RING_STATUS write 1", KIND_RESPONSE, 20'h0);
+  endtask
+
+  task automatic test_ring_meet();
+    logic [40:0] script [$];
+    logic [19:0] value;
+    int          latency;
+    int          latency_min;
+    int          latency_max;
+    int          dropped_before;
+    int          allowed [$];
+
+    watchdog_ns = $realtime + 40000.0;
+    background_percent = 0;
+
+    // NODE_ID answer due on the second edge, behind 0 to 4 through flits
+    for (int count = 0; count <= 4; count++) begin
+      script = '{request_cycle(KIND_READ, ADDR_NODE_ID, 20'h0)};
+      repeat (count)
+        script.push_back(through_cycle());
+      run_script(script);
+      expect_answers($sformatf("NODE_ID read behind %0d through flits", count), '{2 + count});
+      expect_answer_data("NODE_ID read", 0, KIND_RESPONSE, 20'(NODE));
+    end
+
+    // the node is busy up to the edge that moves its answer out
+    dropped_before = dropped_requests;
+    run_script('{request_cycle(KIND_READ, ADDR_NODE_ID, 20'h0),
+                 request_cycle(KIND_READ, ADDR_RING_STATUS, 20'h0)});
+    expect_answers("second request on the answer's edge", '{2});
+    expect_answer_data("NODE_ID read", 0, KIND_RESPONSE, 20'(NODE));
+    if (dropped_requests != dropped_before + 1)
+      fail("request on the answer's edge not counted as dropped");
+    clear_overrun("request on the answer's edge");
+
+    run_script('{request_cycle(KIND_READ, ADDR_NODE_ID, 20'h0), quiet_cycle(),
+                 request_cycle(KIND_READ, ADDR_RING_STATUS, 20'h0)});
+    expect_answers("second request after the answer's edge", '{2, 4});
+    expect_answer_data("RING_STATUS read", 1, KIND_RESPONSE, 20'h0);
+
+    run_script('{request_cycle(KIND_READ, ADDR_NODE_ID, 20'h0), through_cycle(),
+                 request_cycle(KIND_READ, ADDR_RING_STATUS, 20'h0),
+                 request_cycle(KIND_READ, ADDR_RING_STATUS, 20'h0)});
+    expect_answers("requests around an answer held by a through flit", '{3, 5});
+    clear_overrun("request while the answer was held");
+
+    // STATUS latency across the crossing
+    latency_min = 1000;
+    latency_max = 0;
+    for (int i = 0; i < 6; i++) begin
+      run_script('{request_cycle(KIND_READ, ADDR_STATUS, 20'h0)});
+      if (response_cycles.size() != 1)
+        fail($sformatf("STATUS read: %0d answers", response_cycles.size()));
+      else begin
+        latency = response_cycles[0] - script_first_cycle;
+        latency_min = (latency < latency_min) ? latency : latency_min;
+        latency_max = (latency > latency_max) ? latency : latency_max;
+      end
+      repeat ($urandom_range(0, 3)) @(negedge clk);
+    end
+    $display("%s: STATUS answered after %0d to %0d ring cycles", test_name, latency_min, latency_max);
+    if (latency_max > 24)
+      fail($sformatf("STATUS answered after %0d ring cycles", latency_max));
+
+    // two through flits placed on the cycles where the STATUS answer is due
+    for (int due = latency_min - 2; due <= latency_max + 1; due++) begin
+      script = '{request_cycle(KIND_READ, ADDR_STATUS, 20'h0)};
+      for (int cycle = 1; cycle <= due; cycle++)
+        script.push_back(cycle >= due - 1 ? through_cycle() : quiet_cycle());
+      run_script(script);
+      allowed = '{};
+      for (int ready = latency_min; ready <= latency_max; ready++)
+        allowed.push_back((ready == due || ready == due + 1) ? due + 2 : ready);
+      if (response_cycles.size() != 1)
+        fail($sformatf("STATUS read met by through flits at %0d: %0d answers", due, response_cycles.size()));
+      else if (!((response_cycles[0] - script_first_cycle) inside {allowed}))
+        fail($sformatf("STATUS answer met by through flits at %0d and %0d left at %0d, expected one of %p", due,
+                       due + 1, response_cycles[0] - script_first_cycle, allowed));
+      expect_answer_data("STATUS read", 0, KIND_RESPONSE, 20'h0);
+    end
+
+    // a through flit on every cycle for 30 cycles holds the answer to the end
+    script = '{request_cycle(KIND_READ, ADDR_STATUS, 20'h0)};
+    repeat (30)
+      script.push_back(through_cycle());
+    run_script(script);
+    expect_answers("STATUS read behind 30 through flits", '{32});
+
+    // a second request at each cycle of the crossing is dropped
+    for (int cycle = 1; cycle < latency_min; cycle++) begin
+      dropped_before = dropped_requests;
+      script = '{request_cycle(KIND_READ, ADDR_STATUS, 20'h0)};
+      repeat (cycle - 1)
+        script.push_back(quiet_cycle());
+      script.push_back(request_cycle(KIND_READ, ADDR_NODE_ID, 20'h0));
+      run_script(script);
+      if (response_cycles.size() != 1 || dropped_requests != dropped_before + 1)
+        fail($sformatf("NODE_ID request %0d cycles into a STATUS read: %0d answers", cycle, response_cycles.size()));
+      expect_answer_data("STATUS read with a dropped request", 0, KIND_RESPONSE, 20'h0);
+      clear_overrun("request during the crossing");
+    end
+
+    // a host polling STATUS sends each request in the cycle its answer arrives
+    background_percent = 50;
+    for (int i = 0; i < 3; i++) begin
+      logic [7:0] address;
+      address = (i == 1) ? ADDR_NODE_ID : ADDR_STATUS;
+      ring_idle();
+      dropped_before = dropped_requests;
+      latency = response_count;
+      poll_flit = make_flit(NODE, other_node(), KIND_READ, address, 20'h0);
+      poll_left = 11;
+      ring_tx.push_back(poll_flit);
+      wait (poll_left == 0);
+      ring_idle();
+      if (response_count - latency != 12 || dropped_requests != dropped_before)
+        fail($sformatf("polling host: %0d answers to 12 requests, %0d dropped", response_count - latency,
+                       dropped_requests - dropped_before));
+    end
+    background_percent = 0;
+    read_register(ADDR_RING_STATUS, value);
+    if (value[0] != 1'b0)
+      fail("RING_STATUS overrun set by a polling host");
+    $display("%s: own answers met by through flits, dropped requests and polling hosts checked", test_name);
+    background_percent = 30;
   endtask
 
   // Registers, errors, overrun, forwarding under load and command rules
@@ -1022,15 +1367,15 @@ module lu_engine_tb;
     random_phase();
     pulse_reset(1'b0, 1'b1, RESET_NS);
 
-    // first flit on the third ring_clk edge after the reset
+    // first flit on the fourth ring_clk edge after the reset
     ring_tx.push_back(make_flit(NODE, other_node(), KIND_READ, ADDR_RING_STATUS, 20'h0));
     response_valid = 1'b0;
     wait (ring_tx.size() == 0);
-    if (ring_rise_edges != 2)
-      fail($sformatf("first flit not sent for the third edge (%0d)", ring_rise_edges + 1));
+    if (ring_rise_edges != 3)
+      fail($sformatf("first flit not sent for the fourth edge (%0d)", ring_rise_edges + 1));
     repeat (40) @(negedge ring_clk);
     if (!response_valid || response_kind != KIND_RESPONSE || response_data[0] != 1'b0)
-      fail("RING_STATUS read on the third edge after ring reset not answered with 0");
+      fail("RING_STATUS read on the fourth edge after ring reset not answered with 0");
     finish_command("w16 factor through ring reset", 20000);
     read_beats("tests/cases/w16_out.hex", 128, out_beats);
     store_beats("w16 store", out_beats, 64, 16);
@@ -1049,8 +1394,8 @@ module lu_engine_tb;
     flit = make_flit(other_node(), other_node(), 2'($urandom), 8'($urandom), 20'($urandom));
     ring_tx.push_back(flit);
     wait (ring_tx.size() == 0);
-    if (ring_rise_edges != 2)
-      fail($sformatf("first flit not sent for the third edge (%0d)", ring_rise_edges + 1));
+    if (ring_rise_edges != 3)
+      fail($sformatf("first flit not sent for the fourth edge (%0d)", ring_rise_edges + 1));
     finish_command("w16 store through ring reset", 20000);
     if (st_expect.size() != 0)
       fail($sformatf("store stopped by a ring reset with %0d beats left", st_expect.size()));
@@ -1069,17 +1414,147 @@ module lu_engine_tb;
     ring_tx.push_back(make_flit(NODE, other_node(), KIND_READ, ADDR_STATUS, 20'h0));
     response_valid = 1'b0;
     wait (ring_tx.size() == 0);
-    if (ring_rise_edges != 2)
-      fail($sformatf("first flit not sent for the third edge (%0d)", ring_rise_edges + 1));
+    if (ring_rise_edges != 3)
+      fail($sformatf("first flit not sent for the fourth edge (%0d)", ring_rise_edges + 1));
     repeat (40) @(negedge ring_clk);
     if (!response_valid || response_kind != KIND_RESPONSE || response_data[19:1] != 19'h0)
-      fail($sformatf("STATUS read on the third edge after ring reset: seen %0d kind %0d data %h",
+      fail($sformatf("STATUS read on the fourth edge after ring reset: seen %0d kind %0d data %h",
                      response_valid, response_kind, response_data));
     finish_command("w16 load through ring reset", 20000);
     if (ld_beats.size() != 0)
       fail($sformatf("load stopped by a ring reset with %0d beats left", ld_beats.size()));
     ld_armed = 1'b0;
     store_beats("w16 store of the load", beats, 64, 16);
+  endtask
+
+  // A ring reset with the core idle after a command write and a STATUS read:
+  // the next STATUS read must carry the current value and be answered once.
+  // Odd rounds add a PIVOT read, so both parities of crossings are met.
+  task automatic test_ring_reset_idle();
+    logic [255:0] beats [$];
+    logic [19:0]  value;
+    int           responses;
+
+    watchdog_ns = $realtime + 90000.0;
+    background_percent = 0;
+    ld_gap_percent = 0;
+    st_gap_percent = 0;
+    read_beats("tests/cases/singular_in.hex", 64, beats);
+    for (int round = 0; round < 6; round++) begin
+      load_beats("singular load", beats, 32, 16);
+      issue("singular factor", command_word(OP_FACTOR, 32, 16));
+      read_register(ADDR_STATUS, value);
+      if (value != 20'h1)
+        fail($sformatf("STATUS in the factor expected 00001 seen %h", value));
+      if (round % 2 == 1)
+        read_register(ADDR_PIVOT + 8'(round), value);
+      finish_command("singular factor", 20000);
+      repeat ($urandom_range(4, 40)) @(negedge ring_clk);
+      random_phase();
+
+      // the last two rounds reset the core instead, which clears STATUS
+      if (round < 4)
+        pulse_reset(1'b0, 1'b1, RESET_NS);
+      else begin
+        pulse_reset(1'b1, 1'b0, RESET_NS);
+        repeat (4) @(negedge ring_clk);
+      end
+      responses = response_count;
+      read_register(ADDR_STATUS, value);
+      repeat (40) @(negedge ring_clk);
+      if (value != (round < 4 ? 20'h0002e : 20'h0))
+        fail($sformatf("STATUS after the reset in round %0d seen %h", round, value));
+      if (response_count - responses != 1)
+        fail($sformatf("STATUS read after a reset answered %0d times", response_count - responses));
+    end
+    $display("%s: STATUS read after 4 ring resets and 2 core resets with the core idle, 3 with an odd count of crossings",
+             test_name);
+    background_percent = 30;
+  endtask
+
+  // First flit on the fourth ring_clk edge after ring_rst_n rises, with the
+  // release placed from 30 ps after an edge to 100 ps before the next
+  task automatic test_first_flit();
+    logic [255:0] beats [$];
+    logic [19:0]  status;
+    logic [19:0]  value;
+    logic [39:0]  flit;
+    real          phase_ns;
+    int           forwarded_before;
+    int           kind;
+
+    watchdog_ns = $realtime + 30000.0;
+    background_percent = 0;
+    read_beats("tests/cases/singular_out.hex", 64, beats);
+    beats = beats[0:7];
+    for (int step = 0; step < 12; step++) begin
+      kind = step % 5;
+      read_register(ADDR_STATUS, status);
+
+      // overrun set before the reset, which must clear it
+      if (kind == 0) begin
+        run_script('{request_cycle(KIND_READ, ADDR_NODE_ID, 20'h0), request_cycle(KIND_READ, ADDR_NODE_ID, 20'h0)});
+        read_register(ADDR_RING_STATUS, value);
+        if (value[0] != 1'b1)
+          fail("RING_STATUS overrun not set before the ring reset");
+      end
+
+      phase_ns = (step == 11) ? 9.9 : 0.03 + step * 0.9;
+      @(posedge ring_clk);
+      #(phase_ns + 0.05);
+      ring_rst_n = 1'b0;
+      #(RESET_NS);
+      ring_rst_n = 1'b1;
+
+      forwarded_before = forwarded;
+      response_valid   = 1'b0;
+      case (kind)
+        0: flit = make_flit(NODE, other_node(), KIND_READ, ADDR_RING_STATUS, 20'h0);
+        1: flit = make_flit(NODE, other_node(), KIND_READ, ADDR_NODE_ID, 20'h0);
+        2: flit = make_flit(NODE, other_node(), KIND_READ, ADDR_STATUS, 20'h0);
+        3: flit = make_flit(other_node(), other_node(), 2'($urandom), 8'($urandom), 20'($urandom));
+        default: begin
+          flit = make_flit(NODE, other_node(), KIND_WRITE, ADDR_COMMAND, command_word(OP_STORE, 8, 8));
+          st_expect     = beats;
+          st_armed      = 1'b1;
+          st_beat       = 0;
+          busy_allowed  = 1'b1;
+          command_rises = busy_rises;
+        end
+      endcase
+      ring_tx.push_back(flit);
+      wait (ring_tx.size() == 0);
+      if (ring_rise_edges != 3)
+        fail($sformatf("first flit not sent for the fourth edge (%0d)", ring_rise_edges + 1));
+      repeat (30) @(negedge ring_clk);
+
+      case (kind)
+        0: if (!response_valid || response_kind != KIND_RESPONSE || response_data != 20'h0)
+             fail($sformatf("RING_STATUS read on the fourth edge, release %0.2f ns after an edge: seen %0d %0d %h",
+                            phase_ns, response_valid, response_kind, response_data));
+        1: if (!response_valid || response_kind != KIND_RESPONSE || response_data != 20'(NODE))
+             fail($sformatf("NODE_ID read on the fourth edge, release %0.2f ns after an edge: seen %0d %0d %h",
+                            phase_ns, response_valid, response_kind, response_data));
+        2: if (!response_valid || response_kind != KIND_RESPONSE || response_data != status)
+             fail($sformatf("STATUS read on the fourth edge, release %0.2f ns after an edge: seen %0d %0d %h",
+                            phase_ns, response_valid, response_kind, response_data));
+        3: if (forwarded != forwarded_before + 1)
+             fail($sformatf("through flit on the fourth edge, release %0.2f ns after an edge, not forwarded",
+                            phase_ns));
+        default: begin
+          if (!response_valid || response_kind != KIND_RESPONSE)
+            fail($sformatf("COMMAND write on the fourth edge, release %0.2f ns after an edge: seen %0d %0d %h",
+                           phase_ns, response_valid, response_kind, response_data));
+          finish_command("store from the fourth edge", 2000);
+          if (st_expect.size() != 0)
+            fail($sformatf("store from the fourth edge left %0d beats", st_expect.size()));
+          st_armed = 1'b0;
+        end
+      endcase
+    end
+    $display("%s: first flit on the fourth edge after 12 ring resets released 0.03 to 9.9 ns after an edge",
+             test_name);
+    background_percent = 30;
   endtask
 
   // Both resets together at the minimum length
@@ -1126,11 +1601,11 @@ module lu_engine_tb;
     ring_tx.push_back(make_flit(NODE, other_node(), KIND_READ, ADDR_NODE_ID, 20'h0));
     response_valid = 1'b0;
     wait (ring_tx.size() == 0);
-    if (ring_rise_edges != 2)
-      fail($sformatf("first flit not sent for the third edge (%0d)", ring_rise_edges + 1));
+    if (ring_rise_edges != 3)
+      fail($sformatf("first flit not sent for the fourth edge (%0d)", ring_rise_edges + 1));
     repeat (20) @(negedge ring_clk);
     if (!response_valid || response_data[4:0] != NODE)
-      fail("NODE_ID read on the third edge after both resets not answered");
+      fail("NODE_ID read on the fourth edge after both resets not answered");
     read_register(ADDR_STATUS, value);
     if (value != 20'h0)
       fail($sformatf("STATUS after both resets expected 0 seen %h", value));
@@ -1224,7 +1699,7 @@ module lu_engine_tb;
     if (busy_rises - rises_before > 1)
       fail($sformatf("reset %0d at %0.2f ns: command ran %0d times", kind, offset_ns, busy_rises - rises_before));
     if (busy_rises > rises_after_release) begin
-      if (ring)
+      if (ring || offset_ns > 0.0)
         fail($sformatf("reset %0d at %0.2f ns: command started after the reset", kind, offset_ns));
       else if (!(response_valid && response_kind == KIND_RESPONSE))
         fail($sformatf("reset %0d at %0.2f ns: command started after the reset, answer kind %0d seen %0d",
@@ -1273,6 +1748,112 @@ module lu_engine_tb;
       end
     end
     repeat (4) @(negedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset before the core takes a COMMAND write
+  // ---------------------------------------------------------------------------
+  // rst_n falls at steps of half a clk cycle from the edge that takes the
+  // request to one cycle past the point where busy rose undisturbed. Unless
+  // busy rose before the reset, the answer must be error 4 or 5 and no command
+  // may run; a command may never start after the reset.
+  int take_success;
+  int take_error [8];
+  int take_started;
+
+  task automatic reset_before_take(real offset_ns);
+    int          rises_before;
+    int          rises_at_reset;
+    int          rises_after_release;
+    logic [19:0] value;
+
+    ring_idle();
+    st_expect      = sweep_beats;
+    st_armed       = 1'b1;
+    st_beat        = 0;
+    busy_allowed   = 1'b1;
+    rises_before   = busy_rises;
+    response_valid = 1'b0;
+    ring_tx.push_back(make_flit(NODE, other_node(), KIND_WRITE, ADDR_COMMAND, command_word(OP_STORE, 8, 8)));
+    wait (ring_tx.size() == 0);
+    #(RING_HALF + offset_ns);
+    fork
+      pulse_reset(1'b1, 1'b0, RESET_NS);
+    join_none
+    @(posedge clk);
+    rises_at_reset = busy_rises;
+    wait (rst_n == 1'b1);
+    rises_after_release = busy_rises;
+    st_expect    = sweep_beats;
+    st_armed     = 1'b1;
+    st_beat      = 0;
+    busy_allowed = 1'b1;
+    repeat (30) @(negedge ring_clk);
+    finish_idle(4000);
+
+    if (!response_valid)
+      fail($sformatf("reset %0.2f ns after the request: no answer", offset_ns));
+    else if (response_kind == KIND_ERROR && response_data != 20'd4 && response_data != 20'd5)
+      fail($sformatf("reset %0.2f ns after the request: error %0d", offset_ns, response_data));
+    else if (response_kind == KIND_RESPONSE && rises_at_reset == rises_before)
+      fail($sformatf("reset %0.2f ns after the request: answered with success, but busy never rose", offset_ns));
+    if (busy_rises != rises_after_release)
+      fail($sformatf("reset %0.2f ns after the request: a command started after the reset", offset_ns));
+
+    if (response_valid && response_kind == KIND_RESPONSE)
+      take_success++;
+    else if (response_valid)
+      take_error[response_data[2:0]]++;
+    if (rises_at_reset != rises_before)
+      take_started++;
+    st_armed     = 1'b0;
+    busy_allowed = 1'b0;
+    st_expect.delete();
+
+    store_beats("store after the reset", sweep_beats, 8, 8);
+    read_register(ADDR_STATUS, value);
+    if (value != 20'h0)
+      fail($sformatf("STATUS after a reset %0.2f ns into a COMMAND write: %h", offset_ns, value));
+  endtask
+
+  task automatic test_reset_before_take();
+    real take_ns;
+    real span_ns;
+    int  points;
+
+    read_beats("tests/cases/small_in.hex", 8, sweep_beats);
+    load_beats("small load", sweep_beats, 8, 8);
+
+    // undisturbed: from the edge that takes the request to busy
+    span_ns = 0.0;
+    for (int i = 0; i < 3; i++) begin
+      ring_idle();
+      st_expect    = sweep_beats;
+      st_armed     = 1'b1;
+      st_beat      = 0;
+      busy_allowed = 1'b1;
+      command_rises = busy_rises;
+      ring_tx.push_back(make_flit(NODE, other_node(), KIND_WRITE, ADDR_COMMAND, command_word(OP_STORE, 8, 8)));
+      wait (ring_tx.size() == 0);
+      take_ns = $realtime + RING_HALF;
+      wait (busy_rises != command_rises);
+      if (busy_rise_ns - take_ns > span_ns)
+        span_ns = busy_rise_ns - take_ns;
+      finish_command("store for the span", 2000);
+      st_armed = 1'b0;
+      repeat ($urandom_range(1, 7)) @(negedge clk);
+    end
+
+    take_success = 0;
+    take_started = 0;
+    for (int i = 0; i < 8; i++)
+      take_error[i] = 0;
+    points = int'((span_ns + period_ns) / (period_ns / 2.0)) + 1;
+    watchdog_ns = $realtime + points * 2000.0 + 10000.0;
+    for (int i = 0; i < points; i++)
+      reset_before_take(0.05 + i * period_ns / 2.0);
+    $display("%s: busy rose %0.2f ns after the request edge; %0d reset points before it: success %0d, error 4 %0d, error 5 %0d, busy rose first %0d",
+             test_name, span_ns, points, take_success, take_error[4], take_error[5], take_started);
   endtask
 
   task automatic test_reset_sweep(int kind);
@@ -1347,6 +1928,8 @@ module lu_engine_tb;
     previous_stall     = 1'b0;
     previous_st_data   = '0;
     first_ld_after_reset = 1'b0;
+    st_stall_left      = 0;
+    busy_rise_ns       = 0.0;
     background_percent = 0;
     ring_low_edges     = 0;
     ring_rise_edges    = 0;
@@ -1364,6 +1947,11 @@ module lu_engine_tb;
     dropped_requests   = 0;
     lost_requests      = 0;
     forwarded          = 0;
+    script_popped      = 0;
+    script_first_cycle = 0;
+    poll_left          = 0;
+    poll_flit          = '0;
+    response_count     = 0;
     command_rises      = 0;
     reply_seen         = 1'b0;
     reply_kind         = '0;
@@ -1386,14 +1974,25 @@ module lu_engine_tb;
 
     case (test_name)
       "workload":    test_workload();
+      "stalls":      test_stalls();
       "schur_bp":    test_schur_backpressure();
       "full":        test_full();
       "panels":      test_panels();
-      "ring":        test_ring();
+      "ring":        begin
+                       test_ring();
+                       test_ring_meet();
+                     end
       "reset_core":  test_reset_core();
-      "reset_ring":  test_reset_ring();
+      "reset_ring":  begin
+                       test_reset_ring();
+                       test_ring_reset_idle();
+                       test_first_flit();
+                     end
       "reset_both":  test_reset_both();
-      "sweep_core":  test_reset_sweep(0);
+      "sweep_core":  begin
+                       test_reset_sweep(0);
+                       test_reset_before_take();
+                     end
       "sweep_ring":  test_reset_sweep(1);
       "sweep_both":  test_reset_sweep(2);
       default:       fail($sformatf("unknown test %s", test_name));
