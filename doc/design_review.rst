@@ -102,7 +102,7 @@ the fix.
        reset were taken and dropped.
      - medium
      - The ring is reset as a whole, and no flit reaches the node before
-       the third ``ring_clk`` edge after ``ring_rst_n`` rises.
+       the fourth ``ring_clk`` edge after ``ring_rst_n`` rises (S5).
      - Top bench ring reset run with a flit on that edge.
    * - B1
      - An east-slice register at insertion I, the next tile's west-slice
@@ -144,6 +144,66 @@ the fix.
      - medium
      - As O5.
      - As O5.
+
+A second reading of the plan found the cases below. Each one was open in
+the plan as written, and the specification now states the rule that
+closes it. The design already followed each rule, so no RTL change was
+needed, and the check in the last column was added to show it.
+
+.. list-table:: Second review findings
+   :header-rows: 1
+   :widths: 5 40 8 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Rule
+     - Check
+   * - S1
+     - A 100-cycle ``st_ready`` stall as a drain starts, or a 100-cycle
+       gap in ``ld_valid``, could let the next last-k tag swap undrained
+       results or a missing C into the accumulators.
+     - high
+     - A stall of any length on either stream only delays a Schur
+       command. No tag swaps a drain register before its results have
+       left and its next C has arrived.
+     - Top bench ``stalls``: 100-cycle store stalls and load gaps in every
+       pass of a 256-row update, bit for bit against the model.
+   * - S2
+     - A node answer and a through flit could need ``ring_out`` in the
+       same cycle, and a second request to a busy node had no defined
+       outcome.
+     - medium
+     - Through flits always go first and the answer waits in a one-entry
+       register. One request is outstanding per engine, and a second is
+       dropped and sets ``RING_STATUS.overrun``.
+     - Top bench ``ring``: through flits timed to meet the answer, and
+       back-to-back requests from a polling host.
+   * - S3
+     - A core reset during a crossing cleared both toggles, which the
+       node could read as a completed acknowledge and answer success.
+     - high
+     - A request that sees the core reset before its acknowledge is
+       answered with error 4, never success.
+     - Top bench ``sweep_core``: a COMMAND write with ``rst_n`` asserted
+       in each cycle before the core takes it.
+   * - S4
+     - A ring reset alone could leave the core end of an idle, gated
+       crossing uncleared, so the next STATUS read returned stale data.
+     - high
+     - Either reset clears both ends of every crossing. The crossing
+       registers run on ungated clocks.
+     - Top bench ``reset_ring``: STATUS reads after ring resets with the
+       core idle.
+   * - S5
+     - With two synchronizer stages, a first stage that misses the first
+       ``ring_clk`` edge after ``ring_rst_n`` rises drops a flit sent on
+       the third edge.
+     - medium
+     - The first flit may reach the node on the fourth edge (synchronizer
+       depth plus two).
+     - Top bench ``reset_ring`` on the fourth edge, and ``make
+       reset-sync``, with a first stage that misses edges at random.
 
 2. Status of the checks
 =======================

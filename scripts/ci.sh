@@ -31,10 +31,10 @@ step() {
 step model_tests      python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 step vectors          sh -c 'python3 model/gen_cases.py && git diff --exit-code --stat tests/cases'
 
-# Sign-off: lock, design, benches and mutants at both levels
+# Sign-off: lock, design, benches, coverage and mutants at both levels
 step lock             signoff lock
-step tile_function    signoff run signoff/lu_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_lu_tile_function
-step engine_function  signoff run signoff/lu_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_lu_engine_function
+step tile_function    signoff run signoff/lu_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lu_tile_function
+step engine_function  signoff run signoff/lu_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lu_engine_function
 
 # Own checks
 step reset_xcheck     make xcheck

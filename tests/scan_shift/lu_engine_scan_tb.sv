@@ -1,0 +1,107 @@
+// ============================================================================
+// lu_engine_scan_tb.sv
+// Scan shift run of the lu_engine netlist
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module lu_engine_scan_tb;
+
+  localparam real PERIOD_NS     = 10.0;
+  localparam real RING_PHASE_NS = 3.0;
+  localparam int  CORE_CHAINS   = 10;
+  localparam int  RING_CHAIN    = 10;
+
+  logic          clk;
+  logic          ring_clk;
+  logic          rst_n;
+  logic          ring_rst_n;
+  logic          start;
+  logic [10:0]   scan_in;
+  logic [10:0]   scan_out;
+  logic [10:0]   done;
+  logic          ld_ready;
+  logic          st_valid;
+  logic [255:0]  st_data;
+  logic          ring_out_valid;
+  logic [39:0]   ring_out_data;
+  logic          busy;
+
+  lu_engine dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ld_valid       (1'b0),
+    .ld_ready       (ld_ready),
+    .ld_data        (256'd0),
+    .st_valid       (st_valid),
+    .st_ready       (1'b0),
+    .st_data        (st_data),
+    .ring_in_valid  (1'b0),
+    .ring_in_data   (40'd0),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_node_id   (5'd0),
+    .busy           (busy),
+    .scan_en        (1'b1),
+    .test_mode      (1'b1),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Chains
+  // --------------------------------------------------------------------------
+
+  // Array and core chains shift on clk, the ring chain on ring_clk
+  for (genvar chain = 0; chain < CORE_CHAINS; chain++) begin : g_core
+    scan_chain_check #(.CHAIN(chain)) u_chain (
+      .clk      (clk),
+      .start    (start),
+      .scan_in  (scan_in[chain]),
+      .scan_out (scan_out[chain]),
+      .done     (done[chain])
+    );
+  end
+
+  scan_chain_check #(.CHAIN(RING_CHAIN)) u_chain_ring (
+    .clk      (ring_clk),
+    .start    (start),
+    .scan_in  (scan_in[RING_CHAIN]),
+    .scan_out (scan_out[RING_CHAIN]),
+    .done     (done[RING_CHAIN])
+  );
+
+  // --------------------------------------------------------------------------
+  // Clocks and run
+  // --------------------------------------------------------------------------
+
+  // Both clocks run at the shift period, the ring clock at another phase
+  initial begin
+    clk = 1'b0;
+    forever #(PERIOD_NS / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(RING_PHASE_NS);
+    forever #(PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // The resets are pulsed once as a tester would, then held off
+  initial begin
+    start      = 1'b0;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    start = 1'b1;
+    wait (&done);
+    $display("SCAN RUN END");
+    $finish;
+  end
+
+endmodule
