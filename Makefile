@@ -5,6 +5,8 @@
 include flow/flow.mk
 include scripts/checks.mk
 -include scripts/ci.mk
+-include scripts/scan.mk
+-include scripts/signoff.mk
 
 .PHONY: ci model test
 
