@@ -65,6 +65,9 @@ def main():
         stop(f"verilator exited with {result.returncode}, see {build / 'build.log'}")
 
     # One run a seed
+    if args.edge < 4:
+        print(f"RESET_SYNC note: edge {args.edge} is earlier than the fourth, so flits must be lost "
+              f"whenever the first stage misses the release")
     lost_seeds = 0
     lost_trials = 0
     misses = 0
