@@ -53,7 +53,12 @@ set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 # Drivers and loads
 # --------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# A timing view is written with no driver on the clock ports, because the
+# model would add that cell's delay to every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+}
 set_load 5 [all_outputs]
 
 # --------------------------------------------------------------------------

@@ -41,7 +41,12 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # --------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# A timing view is written with no driver on the clock port, because the
+# model would add that cell's delay to every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 set_load 5 [all_outputs]
 
 # --------------------------------------------------------------------------

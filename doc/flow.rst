@@ -16,24 +16,41 @@ The stages and their databases are listed below.
 
 .. table:: Stages
 
-   ==================  =============================  ======================================
-   Stage               Script                         Output
-   ==================  =============================  ======================================
-   synthesis           ``flow/synth.tcl``             ``1_synth.v``
-   scan swap           ``flow/lib/scan.tcl``          ``2_1_scan.odb``
-   floorplan           ``flow/BLOCK/floorplan.tcl``   ``2_2_floorplan.odb``
-   pins                ``flow/BLOCK/pins.tcl``        ``2_3_pins.odb``
-   power grid          ``flow/BLOCK/pdn.tcl``         ``2_4_pdn.odb``
-   slices (tile)       ``flow/lu_tile/slices.tcl``    ``3_1_slices.odb``, ``slice_plan.csv``
-   global placement    ``flow/lib/global_place.tcl``  ``3_2_global_place.odb``
-   electrical repair   ``flow/lib/resize.tcl``        ``3_3_resize.odb``
-   detailed placement  ``flow/lib/detail_place.tcl``  ``3_place.odb``
-   placement report    ``flow/lib/report.tcl``        ``reports/3_place_*``
-   layout picture      ``flow/lib/image.tcl``         ``reports/3_place.png``
-   abstract (tile)     ``flow/lu_tile/abstract.tcl``  ``abstract.lef``, ``abstract.lib``
-   ==================  =============================  ======================================
+   ====================  ===============================  ==========================================
+   Stage                 Script                           Output
+   ====================  ===============================  ==========================================
+   synthesis             ``flow/synth.tcl``               ``1_synth.v``
+   scan swap             ``flow/lib/scan.tcl``            ``2_1_scan.odb``
+   floorplan             ``flow/BLOCK/floorplan.tcl``     ``2_2_floorplan.odb``
+   pins                  ``flow/BLOCK/pins.tcl``          ``2_3_pins.odb``
+   power grid            ``flow/BLOCK/pdn.tcl``           ``2_4_pdn.odb``
+   slices (tile)         ``flow/lu_tile/slices.tcl``      ``3_1_slices.odb``, ``slice_plan.csv``
+   global placement      ``flow/lib/global_place.tcl``    ``3_2_global_place.odb``
+   electrical repair     ``flow/lib/resize.tcl``          ``3_3_resize.odb``
+   detailed placement    ``flow/lib/detail_place.tcl``    ``3_place.odb``
+   placement report      ``flow/lib/report.tcl``          ``reports/3_place_*``
+   layout picture        ``flow/lib/image.tcl``           ``reports/3_place.png``
+   abstract (tile)       ``flow/lu_tile/abstract.tcl``    ``abstract.lef``, ``abstract.lib``
+   scan chains           ``flow/lib/scan_stitch.tcl``     ``4_1_scan_chains.odb``,
+                                                          ``reports/scan_chains.txt``
+   clock tree, repair    ``flow/lib/clock_tree.tcl``      ``4_2_cts.odb``, ``reports/4_cts_clock.txt``
+   global route, repair  ``flow/lib/global_route.tcl``    ``5_1_global_route.odb``,
+                                                          ``reports/5_1_congestion.txt``
+   fill                  ``flow/lib/fill.tcl``            ``5_2_fill.odb``
+   detailed route        ``flow/lib/detail_route.tcl``    ``5_3_route.odb``,
+                                                          ``reports/5_3_route_drc.rpt``
+   timing ECO            ``flow/lib/eco_timing.tcl``      ``5_4_eco.odb``, ``reports/5_4_eco_drc.rpt``
+   final database        ``flow/lib/final.tcl``           ``6_final.odb``, ``6_final.def``,
+                                                          ``6_final.v``
+   routed picture        ``flow/lib/route_image.tcl``     ``reports/6_final_route.png``
+   GDS                   KLayout ``def2stream.py``        ``6_final.gds``
+   tile abstract         ``flow/lu_tile/abstract.tcl``    ``6_final.lef``
+   tile timing views     ``flow/lib/timing_view.tcl``     ``views/lu_tile_CORNER.lib``, ``.spef``,
+                                                          ``reports/6_final_CORNER_timing.txt``
+   ====================  ===============================  ==========================================
 
-The targets are ``make tile-place``, ``make tile-abstract`` and ``make
+The targets are ``make tile-place``, ``make tile-abstract``, ``make
+tile-route``, ``make tile-gds``, ``make tile-views`` and ``make
 engine-place``, with ``-synth`` and ``-floorplan`` for the earlier stages.
 A stage is run again only when the content of one of its inputs changes:
 ``scripts/stamp.py`` keeps a SHA-256 digest of the inputs and the command
@@ -233,9 +250,10 @@ The budgets are given below. They are the Tcl variables at the head of
    ``shift``     5,000      -60        5,000       0
    ============  =========  =========  ==========  ==========
 
-Every input but the clock is driven by ``BUFx4_ASAP7_75t_L`` and every
-output loads 5 fF. The clock port has no driving cell, so the tile's
-timing views do not count one into every arc.
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads
+5 fF. The clock port loses its driving cell when the Tcl variable
+``::timing_view`` is set, which the abstract and view stages do, so the
+tile's timing views do not count the driver into every arc.
 
 6. Engine floorplan
 ===================
@@ -250,7 +268,7 @@ regions, north up, are given below.
    ===============  ===========================================================
    SRAM row         8 ``fakeram7_256x256`` along the north edge, bank 0 to the
                     west, each with a soft-blocked 8 um pin channel on its west
-   north band       34 um between the array and the SRAM row
+   north band       48 um between the array and the SRAM row
    west strip       87.3 um west of the array, holding the A feeder, pivot
                     search, reciprocal and sequencer, ring pins on the west
                     edge
@@ -266,14 +284,32 @@ edge west of the array. The registers that meet the array are fixed before
 global placement, found through the tile pins they serve: one A lane
 register a cell row beside each ``a_in`` pin of tile column 0, the B lane
 and C preload registers in four rows over tile row 0, the spine and store
-registers over each drain lane, and the drain capture under tile row 3.
+registers over each drain lane, the drain capture under tile row 3, and
+each tile's own drain shift and enable registers in the first row over its
+``col_ctrl`` pins.
+
 The channels between tiles carry 25% partial blockages during global
-placement only, because the legaliser reads them as full blockages. The engine routes M1 to M7. Its grid has M1 and M2
-rails, M5 and M6 straps over the standard cells, M7 straps over everything
-that land on the tiles' M6 supply pins, and an M8 and M9 mesh whose M9
-straps are the engine's supply pins. Each SRAM has sparse M5 straps to its
-M4 supply pins. M6 is blocked over the tiles while the grid is built, so
-that no core strap takes a reserved band.
+placement only, because the legaliser reads them as full blockages. The
+north band is 48 um high rather than the planned 34 um, because every
+bank's read and write buses cross it towards the west. In a global route
+of the placement with the layer reductions of section 9.4, stopped after
+three iterations, the 34 um band left 685 overflows at a placement density
+of 0.60 and 545 at 0.45, nearly all where the buses of banks 4 to 7 meet
+the write-back and the feeders. The 48 um band left 10 at 0.60.
+
+The engine routes M1 to M7. Its grid has M1 and M2 rails, M5 and M6 straps
+over the standard cells, M7 straps over everything that land on the tiles'
+M6 supply pins, and an M8 and M9 mesh whose M9 straps are the engine's
+supply pins. Each SRAM has sparse M5 straps to its M4 supply pins. M6 is
+blocked over the tiles while the grid is built, so that no core strap
+takes a reserved band. The grid script also writes the supply points of
+the IR analysis to ``build/lu_engine/reports/supply_points.toml``.
+
+The SRAM row stands against the north edge of the core, with its origin
+rounded down to a multiple of 0.048 um. The SRAM's M4 pins lie 0.06 um plus
+a multiple of 0.144 um above its origin, so every pin then falls on an M4
+track. With the origin half a track off, detailed routing stopped at once
+with DRT-0255, finding no access to the pins.
 
 7. Constraints
 ==============
@@ -305,3 +341,337 @@ The exceptions are listed below. Each has its reason in a comment above it.
 The placement stages leave ``scan_en`` and ``test_mode`` free, so that their
 nets are buffered and shift paths are repaired as well. The placement
 report is then read with the ``func`` constraints as written.
+
+8. Tile back end
+================
+
+The tile is finished from ``3_place.odb`` by the stages below, each on the
+database of the one before. Timing repair after placement loads the SS and
+FF corners in one session, uses LVT cells only, and keeps the functional
+case analysis on ``scan_en`` and ``test_mode``. The kit's scan flops time
+``SI`` in that mode too, so the chains get their hold repair while the
+scan enable, which no mode times as a signal, is left alone.
+
+8.1 Scan chains
+---------------
+
+``flow/lib/scan_stitch.tcl`` stitches the scan flops by their placed
+location. The core is cut into one vertical strip of equal flop count for
+each ``scan_in`` port, chain 0 to the west. Each strip is walked from north
+to south in bands of eight cell rows, and within a band the flops run
+alternately away from the middle of the die and back, where the chain
+ports sit. The first flop takes ``scan_in[n]`` on ``SI``, every later
+``SI`` takes the ``QN`` of the flop before it, and the buffer that drove
+the constant ``scan_out[n]`` of the RTL takes the ``QN`` of the last flop.
+``SDFH`` has no ``Q``, so each flop shifts in the inverse of the one before
+it. The ``TIELO`` cells that held ``SI`` low are removed. A chain never
+ends on the first stage of a synchroniser (the tile has none).
+
+The chain report ``build/lu_tile/reports/scan_chains.txt`` has one line a
+flop, with the columns given below, after three comment lines that start
+with ``#``.
+
+.. table:: Chain report columns
+
+   ==========  ===========================================================
+   Column      Content
+   ==========  ===========================================================
+   chain       chain number n, from ``scan_in[n]`` to ``scan_out[n]``
+   order       position in the chain, 0 next to ``scan_in[n]``
+   instance    flat instance name of the ``SDFH`` flop, without escapes
+   ==========  ===========================================================
+
+8.2 Clock tree and repair
+-------------------------
+
+Every input but the clock first gets a ``BUFx2_ASAP7_75t_L``, because the
+sign-off wants a buffer at each port, and the input hold budget is repaired
+behind it. The tree is built by ``clock_tree_synthesis`` from LVT buffers
+(``BUFx12`` root, ``BUFx4`` to ``BUFx12`` below it) with sink clusters of
+20 flops and 40 um at most, and the clock wires are estimated on M5. The
+six clock gates of the tile are sinks of the first level, so every gated
+branch is balanced with the others. The SDC is then read again with
+``::clock_tree_built`` set, so that the port budgets count from the mean
+arrival of the built tree.
+
+Setup is repaired with a margin of 25 ps and hold with 15 ps, after the
+tree and again on the global routes. The setup margin is there because
+the global-route estimate reads far worse than the placement estimate
+(-24 ps against +19 ps on the worst path). Repair on the global routes
+brought it to -10 ps, and the extracted parasitics of sign-off give
++16 ps. The 60 ps input hold budget takes about 510 ``HB4xp67`` delay
+cells. The kit bars every ``xp`` cell, so the four hold buffers
+``HB1xp67`` to ``HB4xp67`` are given back for repair.
+
+8.3 Routing
+-----------
+
+Signal nets route on M2 to M6 and the clock on M4 to M6, with the M6 bands
+kept as blockages. Every layer is reduced by 0.25 for global routing. The
+congestion report of the final global route is given below.
+
+.. table:: Global route usage
+
+   =====  ========  ======  =======  ========
+   Layer  Capacity  Demand  Usage    Overflow
+   =====  ========  ======  =======  ========
+   M2     78,471    33,974  43.3%    0
+   M3     105,871   48,865  46.2%    0
+   M4     81,060    7,631   9.4%     0
+   M5     78,221    7,382   9.4%     0
+   M6     32,642    0       0.0%     0
+   =====  ========  ======  =======  ========
+
+The map has no overflow and leaves M4 to M6 nearly free, so the stock
+reduction was kept. Signal wires hardly use M6, whose free tracks lie
+between the reserved bands and the supply straps. Setup and hold are repaired again on the global
+routes, and the changed nets are routed incrementally. Decap and filler
+cells (LVT and SLVT, largest first) then fill every row before detailed
+routing, because the decap cells carry M1 shapes that the router must see.
+Taps stay where the floorplan put them.
+
+8.4 Timing ECO
+--------------
+
+The routed tile is timed once more on parasitics extracted with the kit's
+rules (``extract_parasitics``, the SPEF read back for each corner), which
+is what the sign-off sees. Estimates before routing put more capacitance
+on short nets than the extraction finds, so hold at FF comes out lower
+than the repair aimed for. ``flow/lib/eco_timing.tcl`` puts a
+``BUFx2_ASAP7_75t_L`` in front of every register input whose FF hold slack
+is below the 15 ps margin, as long as its SS setup slack keeps the 25 ps
+margin after the 20 ps that the buffer costs there. Many failing paths
+start at ``rst``, and a buffer on the shared reset tree would take setup
+slack from the registers whose reset branch is longest, so the buffers go
+at the register inputs alone. The tile is then routed again from fresh
+guides with every signal wire removed, because the router could not
+complete the changed nets inside the old wiring (over 300,000 markers in
+its first pass, then a crash).
+
+8.5 Final database, GDS and views
+---------------------------------
+
+The final stage runs ``check_antennas`` (the kit has no antenna rules, so
+it finds nothing), stops if detailed routing left a violation, and writes
+``6_final.odb``, ``6_final.def`` and ``6_final.v``. The GDS is streamed by
+KLayout with the kit's ``def2stream.py`` and layer map, and the cells stay
+instances of the kit's own layouts. The technology file for KLayout is
+made in ``build/lu_tile/`` because its LEF paths count from the folder of
+the DEF.
+
+The hand-off views are listed below.
+
+.. table:: Tile hand-off views
+
+   ====================================  ==================================================
+   File                                  Content
+   ====================================  ==================================================
+   ``build/lu_tile/6_final.lef``         abstract with pins, obstructions and the M6 bands
+                                         free, as for ``abstract.lef``
+   ``build/lu_tile/6_final.gds``         layout, cells as instances
+   ``views/lu_tile_SS.lib``, ``_FF``,    Liberty model of one corner, from routed
+   ``_TT``                               parasitics
+   ``views/lu_tile_SS.spef``, ``_FF``,   parasitics extracted with the kit's rules (one rule
+   ``_TT``                               set serves every corner)
+   ``views/lu_tile.v``                   routed netlist
+   ``views/lu_tile.sdc``                 functional constraints
+   ====================================  ==================================================
+
+Each Liberty view is written in an OpenROAD session with its own corner
+alone, because with several corners loaded every view takes the slow
+clock to output. The session reads back the SPEF that it wrote, because in
+the OpenROAD build used the timer sees only pin capacitance straight after
+``extract_parasitics``.
+
+8.6 Results
+-----------
+
+The tile figures after routing are given below, with timing from
+``signoff run signoff/lu_tile.toml`` (extracted parasitics, 5% OCV).
+
+.. table:: Tile after routing
+
+   ===============================  ===========================================
+   Figure                           Value
+   ===============================  ===========================================
+   die, core                        55.67 x 55.62 um, 53.51 x 53.46 um
+   cells (without taps and fill)    13,307, of which 517 hold cells and 8 ECO
+                                    delay cells
+   cell area, utilization           1,651 um2, 58.3%
+   SLVT share                       9.5%
+   scan chains                      2 x 484 flops
+   clock insertion, skew            173 ps mean, 16 ps (sign-off figures)
+   setup WNS, func at SS            +16.0 ps (accumulate loop stage 1)
+   hold WNS, func and shift at FF   +14.8 ps (accumulator swap)
+   static IR drop                   0.39%
+   detailed route, DRC, LVS         0 violations, 0, clean
+   ===============================  ===========================================
+
+The ECO raised hold at FF from +13.5 ps to +14.8 ps with 8 delay cells,
+seven on scan hops (``QN`` to ``SI``) and one on a reset path to a drain
+register. The worst hold path left is the swap between the two
+accumulators of one processing element.
+
+9. Engine back end
+==================
+
+The engine is finished from ``3_place.odb`` by its own stages in
+``flow/lu_engine/``, driven by the rules of ``flow/lu_engine/stages.mk``.
+They are listed below.
+
+.. table:: Engine stages after placement
+
+   ====================  ===================================  ==========================================
+   Stage                 Script                               Output
+   ====================  ===================================  ==========================================
+   scan chains           ``scan_chains.tcl``                  ``4_1_scan_chains.odb``,
+                                                              ``reports/scan_chains.txt``
+   clock trees           ``clock.tcl``                        ``4_2_cts.odb``
+   clock report          ``clock_report.tcl``                 ``reports/4_clock.txt``
+   timing repair         ``repair.tcl``                       ``4_3_repair.odb``
+   global route          ``global_route.tcl``                 ``5_1_global_route.odb``,
+                                                              ``reports/5_1_*``
+   fill, detailed route  ``detail_route.tcl``                 ``5_3_route.odb``
+   final database        ``final.tcl``                        ``6_final.odb``, ``.def``, ``.v``,
+                                                              ``.spef``
+   GDS                   ``gds.py`` (KLayout)                 ``6_final.gds``
+   views                 ``abstract.tcl``, ``views.tcl``      ``views/``
+   ====================  ===================================  ==========================================
+
+The targets are ``make engine-cts``, ``make engine-route``, ``make
+engine-gds`` and ``make engine-views``. Repair loads the SS and FF corners
+in one session (``flow/lu_engine/corners.tcl``) and uses LVT cells only.
+The tile enters every corner by its own Liberty view and the SRAM by its
+typical view.
+
+9.1 Scan chains
+---------------
+
+``flow/lu_engine/scan_chains.tcl`` stitches the top's own scan flops after
+placement. Each flop is assigned to a clock by tracing its clock pin back
+through buffers and clock gates to ``clk`` or ``ring_clk``, and the two
+clocks never share a chain. The chains are given below.
+
+.. table:: Top scan chains
+
+   =====  ============  ============  ==================================
+   Chain  Input         Output        Flops
+   =====  ============  ============  ==================================
+   8      scan_in[8]    scan_out[8]   south half of the ``clk`` flops
+   9      scan_in[9]    scan_out[9]   north half of the ``clk`` flops
+   10     scan_in[10]   scan_out[10]  every ``ring_clk`` flop
+   =====  ============  ============  ==================================
+
+The ``clk`` flops are split at their median height into two chains whose
+lengths differ by one at most. Within a chain the flops are taken in
+horizontal bands of 5.4 um from south to north, west to east in even bands
+and back in odd ones. Stitching, tie removal and the report follow the
+tile (section 8.1), and the report is ``build/lu_engine/reports/scan_chains.txt``
+in the same columns. The array chains 0 to 7 run through the tile columns
+in the RTL and are not touched. The synchronisers keep plain flops with an
+asynchronous clear, so no chain can end on a first stage, and the script
+stops if it finds one among the scan flops.
+
+9.2 Clock trees
+---------------
+
+Each clock gets its own tree from ``clock_tree_synthesis``, with LVT
+buffers (``BUFx12`` root, ``BUFx4`` to ``BUFx12`` below), sink clusters of
+40 um at most and the clock wires estimated on M5. The tree builder puts
+the 16 tile clock pins on a macro tree and balances the registers to the
+tile pin arrival plus the tile's insertion delay (``max_clock_tree_path`` of
+the tile's SS view), so the lane, feeder and capture registers that meet a
+tile are clocked with the tile's own slices.
+
+The SRAM clock pins are taken off ``clk`` before the tree is built,
+because the tree builder would put them on the tiles' macro tree, well
+before the registers that feed them. Each SRAM then gets a ``BUFx8`` of its
+own beside its clock pin, fed from the net above the leaf of the register
+nearest to the pin. Hung on the leaf net itself, the pins lay 90 to 135 um
+from their drivers, with 460 ps of slew. The SDC is read again with
+``::clock_tree_built`` set before repair, so the port budgets count from
+the mean arrival of the built tree.
+
+The arrivals at SS on the placement estimate (``reports/4_clock.txt``) are
+given below.
+
+.. table:: Clock arrival at SS after the tree (ps)
+
+   ===================================  ======  ======  ======
+   Sinks                                Min     Max     Mean
+   ===================================  ======  ======  ======
+   16 tile clock pins                   693.3   769.3   731
+   tile pin plus insertion (174.7 ps)                   900.2
+   7,870 top registers on ``clk``       802.4   1125.7  911.9
+   ===================================  ======  ======  ======
+
+The mean register arrival lands on the tile pins plus the insertion, but
+the tile pins spread over 76 ps against the 20 ps of the budget, and the
+registers over 323 ps. The clock gates sit on the macro tree with the tile
+pins, and the branches behind two levels of gating arrive earliest.
+
+9.3 Timing repair
+-----------------
+
+``repair_design`` runs with ``scan_en`` and ``test_mode`` free, so their
+nets are buffered for shift as well. Setup is then repaired with the
+functional case analysis, because a free scan enable would be timed at the
+core clock from its port. Hold is repaired with ``scan_en`` free, which
+covers the shift paths from ``QN`` to ``SI``, with a margin of 10 ps. The
+hold buffers ``HB1xp67`` to ``HB4xp67`` are given back for repair, since
+every SRAM input needs about 50 ps of hold.
+
+9.4 Routing
+-----------
+
+Signal nets route on M2 to M7 and clock nets on M4 to M7. Over a tile the
+abstract leaves only the reserved M6 bands and M7 free. The global-route
+capacity of each layer is reduced by the amounts below. The standard cells
+fill about a tenth of the free core, so the lower layers keep the usual
+margin for pin access, while M6 and M7, which cross the tiles and carry the
+spine and the column broadcast, keep only a small one.
+
+.. table:: Global-route layer reduction
+
+   =====  =========
+   Layer  Reduction
+   =====  =========
+   M2     0.30
+   M3     0.20
+   M4     0.20
+   M5     0.20
+   M6     0.10
+   M7     0.10
+   =====  =========
+
+The stage stops if any overflow is left after 50 iterations, and writes
+the overflow in 20 um squares to ``reports/5_1_overflow_map.txt`` and a
+picture of the SRAM row to ``reports/5_1_sram_row.png``. With a flat 0.25
+on M2 to M7 and the 34 um north band, the first global route of the top
+left 5,590 overflows after three iterations, and a route to zero took 24
+extra iterations and 25 minutes. With the reductions above and the 48 um band
+the route is clear after five extra iterations, in about 70 seconds at 8
+threads. Every row is
+filled with decap and filler cells before detailed routing, so the router
+sees their shapes.
+
+9.5 GDS
+-------
+
+``flow/lu_engine/gds.py`` streams the DEF with the layer map of the
+platform's KLayout technology, reads the cell layouts of the kit and the
+tile's ``build/lu_tile/6_final.gds``, and keeps every cell as an instance.
+The tile's GDS carries its own copies of the kit cells, which are dropped
+for the ones already read, so each kit cell is defined once. The kit ships
+no layout for ``fakeram7_256x256``, so the SRAM stays an empty cell, and
+sign-off's decks treat it as a black box whose pins are compared.
+
+9.6 Views
+---------
+
+``make engine-views`` writes the hand-off views to ``build/lu_engine/views/``:
+the LEF abstract, the netlist, the SPEF, both SDC files and a Liberty view
+for each of SS, FF and TT. Each Liberty view is written in a session of its
+own with that corner alone, from the SDC with ``::timing_view`` set, which
+leaves the clock ports without a driving cell, so the model does not count
+one into every arc.

@@ -580,30 +580,39 @@ its planned slot.
 10.1 Regions
 ------------
 
-The top is about 340 x 430 um. Its regions, north up, are listed below.
+The top is 334.368 x 396.360 um, with a core margin of 2.16 um. Its
+regions, north up, are listed below.
 
 .. table:: Top regions
 
-   ==========  ===========  ==============================================================
-   Region      Size         Content
-   ==========  ===========  ==============================================================
-   SRAM row    84 um high   8 SRAMs on the north edge, each with a soft-blocked 8 um pin
-                            channel on its west side for pin escapes and first hold cells
-   north band  about 34 um  bank controllers, SRAM hold cells, B feeder and C preload
-                            above their tile columns, write-back, sequencer, and at the
-                            west end pivot search, reciprocal and A feeder head
-   west strip  about 30 um  A lane registers beside their tile pins, ring node, crossing
-   array       290 um       4 x 4 tiles, channels with repeaters and spine registers
-   south band  about 16 um  drain capture, load and store registers, skid buffer
-   ==========  ===========  ==============================================================
+   ==========  ========  ==============================================================
+   Region      Size      Content
+   ==========  ========  ==============================================================
+   SRAM row    84 um     8 SRAMs on the north edge, each with a soft-blocked 8 um pin
+                         channel on its west side for pin escapes and first hold cells
+   north band  48 um     bank controllers, SRAM hold cells, B feeder and C preload
+                         above their tile columns, write-back, sequencer, and at the
+                         west end pivot search, reciprocal and A feeder head
+   west strip  87.3 um   A lane registers beside their tile pins, A feeder, pivot
+                         search, reciprocal, sequencer, ring node and crossing
+   array       243.8 um  4 x 4 tiles against the east edge, channels with repeaters
+                         and the per-tile broadcast registers
+   south band  16 um     drain capture, load and store registers, skid buffer
+   ==========  ========  ==============================================================
 
-The SRAM row is 8 x (33.25 + 8) = 330 um wide. The array is
-4 x 65 + 3 x 10 = 290 um on each side, and 84 + 34 + 290 + 16 = 424 um of
-height leaves margin at the edges. The SRAMs are placed unrotated, with
-their pins facing their channels. The stream ports, ``clk``,
-``rst_n``, ``busy`` and the scan ports are placed on the south edge, and
-the ring ports, ``ring_clk``, ``ring_rst_n`` and ``ring_node_id`` on the
-west edge beside the ring node.
+The SRAM row is 8 x (33.25 + 8) = 330 um wide and sets the core width. The
+tile is 53.19 x 53.46 um, so the array is 4 x 53.19 + 3 x 10 = 242.8 um
+wide and 4 x 53.46 + 3 x 10 = 243.8 um high, and the west strip takes the
+87.3 um that the SRAM row leaves. The core height is
+84 + 48 + 243.8 + 16 = 391.8 um, rounded up to whole rows.
+
+The north band carries every bank's read and write buses west to the
+write-back and the feeders. At 34 um the first global route overflowed
+where the buses of banks 4 to 7 meet that logic, so it is 48 um high. The SRAMs are placed
+unrotated, with their pins facing their channels. The stream ports,
+``clk``, ``rst_n``, ``busy`` and the scan ports are placed on the south
+edge, and the ring ports, ``ring_clk``, ``ring_rst_n`` and
+``ring_node_id`` on the west edge beside the ring node.
 
 10.2 Channels and routing
 -------------------------
@@ -648,26 +657,43 @@ their drops add. The split is given below.
    sum                                                                3.0%
    =====  ==========================================================  =====
 
-The top grid has M8 and M9 meshes, M7 straps that land on the tile M6
-straps, and M5 straps over each SRAM down to its M4 power pins. Each SRAM
-is taken as 6 mW in the analysis.
+The top grid is given below. The M7 straps land on the tile M6 supply
+straps, and each SRAM has its own sparse M5 straps down to its M4 power
+pins, so its signal nets can still escape over the macro on M5 to M7. Each
+SRAM is taken as 6 mW in the analysis.
 
-The top analysis feeds the grid at points on the M9 straps at a 50 um
-pitch, the accelerator's bump pitch assumed for this engine. The top's
-power plan script lists these points, snapped to the nearest strap of each
-net, and the sign-off configuration reads them. The grid of points is
-given below.
+.. table:: Top power grid
+
+   =====  ===============================================  ==========  ========
+   Layer  Shape                                            Pitch (um)  Over
+   =====  ===============================================  ==========  ========
+   M1     0.018 um rails on the cell rows                  0.54        cells
+   M2     0.018 um rails on the cell rows                  0.54        cells
+   M5     VDD and VSS straps, 0.12 um, 0.072 um apart      10.8        cells
+   M5     VDD and VSS straps, 0.12 um, 0.072 um apart      8.0         SRAMs
+   M6     VDD and VSS straps, 0.288 um, 0.096 um apart     10.8        no tile
+   M7     VDD and VSS straps, 0.544 um, 0.384 um apart     10.8        all
+   M8     VDD and VSS straps, 1.6 um, 1.6 um apart         21.6        all
+   M9     VDD and VSS straps, 1.6 um, 1.6 um apart         21.6        all
+   =====  ===============================================  ==========  ========
+
+The top analysis feeds the grid from the accelerator's bumps, taken on a
+50 um pitch for this engine. Each point of the bump grid below is moved
+along x onto the centre of the nearest M9 strap of its net, at most
+10.8 um, so VDD and VSS points have their own x positions.
+``flow/lu_engine/pdn.tcl`` writes the moved points, and the sign-off
+configuration lists the same points as the sources of each net.
 
 .. table:: Supply points
 
    =======  =====  =========================  =========================
    Net      Layer  x (um)                     y (um)
    =======  =====  =========================  =========================
-   VDD      M9     25 to 325, 50 um pitch     25 to 425, 50 um pitch
-   VSS      M9     25 to 325, 50 um pitch     25 to 425, 50 um pitch
+   VDD      M9     25 to 325, 50 um pitch     25 to 375, 50 um pitch
+   VSS      M9     25 to 325, 50 um pitch     25 to 375, 50 um pitch
    =======  =====  =========================  =========================
 
-That is 7 by 9 points for each net.
+That is 7 by 8 points, 56 for each net.
 
 12. Timing budgets
 ==================

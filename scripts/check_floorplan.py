@@ -19,9 +19,11 @@ import tomllib
 
 # Pairs are a target and its tolerance. Utilization counts cells and taps
 # over the core, aspect is die width over height less one, and the M6
-# reservation is the band height over the die height.
+# reservation is the band height over the die height. The placed tile is
+# held to 58% less the back end's growth of 10% (flow/lu_tile/floorplan.tcl),
+# so that it lands at 58% once routed.
 TILE = {
-    "utilization_pct":       (58.0, 1.0),
+    "utilization_pct":       (round(58.0 / 1.10, 1), 1.0),
     "aspect_pct":            (0.0, 2.0),
     "reserved_layer":        "M6",
     "reserved_pct":          (100.0 / 3, 2.0),

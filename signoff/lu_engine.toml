@@ -3,6 +3,9 @@
 include = ["signoff/lu_engine.limits.toml", "signoff/lu_engine.function.toml"]
 design = "design.json"
 
+# Detailed routing checks and drc of the whole top outlast the stock time-outs.
+patience = 4
+
 [files]
 synth = "build/lu_engine/1_synth.v"
 odb   = "build/lu_engine/6_final.odb"
@@ -25,3 +28,131 @@ name = "lu_tile"
 lef  = "build/lu_tile/6_final.lef"
 gds  = "build/lu_tile/6_final.gds"
 lib  = { slow = "build/lu_tile/views/lu_tile_SS.lib", fast = "build/lu_tile/views/lu_tile_FF.lib", typical = "build/lu_tile/views/lu_tile_TT.lib" }
+
+# The RTL drives the top chains' scan_out low. The top chains are stitched
+# by placement (flow/lu_engine/scan_chains.tcl), so the comparison holds
+# scan_en low and leaves the chain ports out.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by placement after synthesis"
+
+# Supply points of the specification's IR analysis: a 50 um grid of bumps,
+# each moved onto the centre of the nearest M9 strap of its net. The list is
+# the one that flow/lu_engine/pdn.tcl writes to build/lu_engine/reports.
+[power]
+sources.VDD = [
+  ["M9", 32.360, 25.0],
+  ["M9", 75.560, 25.0],
+  ["M9", 118.760, 25.0],
+  ["M9", 183.560, 25.0],
+  ["M9", 226.760, 25.0],
+  ["M9", 269.960, 25.0],
+  ["M9", 313.160, 25.0],
+  ["M9", 32.360, 75.0],
+  ["M9", 75.560, 75.0],
+  ["M9", 118.760, 75.0],
+  ["M9", 183.560, 75.0],
+  ["M9", 226.760, 75.0],
+  ["M9", 269.960, 75.0],
+  ["M9", 313.160, 75.0],
+  ["M9", 32.360, 125.0],
+  ["M9", 75.560, 125.0],
+  ["M9", 118.760, 125.0],
+  ["M9", 183.560, 125.0],
+  ["M9", 226.760, 125.0],
+  ["M9", 269.960, 125.0],
+  ["M9", 313.160, 125.0],
+  ["M9", 32.360, 175.0],
+  ["M9", 75.560, 175.0],
+  ["M9", 118.760, 175.0],
+  ["M9", 183.560, 175.0],
+  ["M9", 226.760, 175.0],
+  ["M9", 269.960, 175.0],
+  ["M9", 313.160, 175.0],
+  ["M9", 32.360, 225.0],
+  ["M9", 75.560, 225.0],
+  ["M9", 118.760, 225.0],
+  ["M9", 183.560, 225.0],
+  ["M9", 226.760, 225.0],
+  ["M9", 269.960, 225.0],
+  ["M9", 313.160, 225.0],
+  ["M9", 32.360, 275.0],
+  ["M9", 75.560, 275.0],
+  ["M9", 118.760, 275.0],
+  ["M9", 183.560, 275.0],
+  ["M9", 226.760, 275.0],
+  ["M9", 269.960, 275.0],
+  ["M9", 313.160, 275.0],
+  ["M9", 32.360, 325.0],
+  ["M9", 75.560, 325.0],
+  ["M9", 118.760, 325.0],
+  ["M9", 183.560, 325.0],
+  ["M9", 226.760, 325.0],
+  ["M9", 269.960, 325.0],
+  ["M9", 313.160, 325.0],
+  ["M9", 32.360, 375.0],
+  ["M9", 75.560, 375.0],
+  ["M9", 118.760, 375.0],
+  ["M9", 183.560, 375.0],
+  ["M9", 226.760, 375.0],
+  ["M9", 269.960, 375.0],
+  ["M9", 313.160, 375.0]]
+sources.VSS = [
+  ["M9", 29.160, 25.0],
+  ["M9", 72.360, 25.0],
+  ["M9", 115.560, 25.0],
+  ["M9", 180.360, 25.0],
+  ["M9", 223.560, 25.0],
+  ["M9", 266.760, 25.0],
+  ["M9", 331.560, 25.0],
+  ["M9", 29.160, 75.0],
+  ["M9", 72.360, 75.0],
+  ["M9", 115.560, 75.0],
+  ["M9", 180.360, 75.0],
+  ["M9", 223.560, 75.0],
+  ["M9", 266.760, 75.0],
+  ["M9", 331.560, 75.0],
+  ["M9", 29.160, 125.0],
+  ["M9", 72.360, 125.0],
+  ["M9", 115.560, 125.0],
+  ["M9", 180.360, 125.0],
+  ["M9", 223.560, 125.0],
+  ["M9", 266.760, 125.0],
+  ["M9", 331.560, 125.0],
+  ["M9", 29.160, 175.0],
+  ["M9", 72.360, 175.0],
+  ["M9", 115.560, 175.0],
+  ["M9", 180.360, 175.0],
+  ["M9", 223.560, 175.0],
+  ["M9", 266.760, 175.0],
+  ["M9", 331.560, 175.0],
+  ["M9", 29.160, 225.0],
+  ["M9", 72.360, 225.0],
+  ["M9", 115.560, 225.0],
+  ["M9", 180.360, 225.0],
+  ["M9", 223.560, 225.0],
+  ["M9", 266.760, 225.0],
+  ["M9", 331.560, 225.0],
+  ["M9", 29.160, 275.0],
+  ["M9", 72.360, 275.0],
+  ["M9", 115.560, 275.0],
+  ["M9", 180.360, 275.0],
+  ["M9", 223.560, 275.0],
+  ["M9", 266.760, 275.0],
+  ["M9", 331.560, 275.0],
+  ["M9", 29.160, 325.0],
+  ["M9", 72.360, 325.0],
+  ["M9", 115.560, 325.0],
+  ["M9", 180.360, 325.0],
+  ["M9", 223.560, 325.0],
+  ["M9", 266.760, 325.0],
+  ["M9", 331.560, 325.0],
+  ["M9", 29.160, 375.0],
+  ["M9", 72.360, 375.0],
+  ["M9", 115.560, 375.0],
+  ["M9", 180.360, 375.0],
+  ["M9", 223.560, 375.0],
+  ["M9", 266.760, 375.0],
+  ["M9", 331.560, 375.0]]

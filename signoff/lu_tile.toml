@@ -35,3 +35,20 @@ output_ns = [0.0, 5.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# The RTL ties scan_out low. The chains are stitched by placement
+# (flow/lib/scan_stitch.tcl), so the comparison holds scan_en low and
+# leaves the chain ports out.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by placement after synthesis"
+
+# The plan gives every tile a test_mode port, which the top drives. The
+# tile's clock gates take their test enable from scan_en, so nothing in the
+# tile reads test_mode.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "port of the plan's tile interface that no tile logic reads; clock gate test enables use scan_en"

@@ -6,11 +6,18 @@ set top           lu_engine
 set sdc_func      constraints/lu_engine.func.sdc
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 
-# Macros: the tile from its own build, the SRAM from the kit
+# Macros: the tile from its routed build, with a view for each corner, and
+# the SRAM from the kit. The SRAM has a typical view only, which serves
+# every corner.
+set tile_lef     build/lu_tile/6_final.lef
+set tile_views   [dict create SS build/lu_tile/views/lu_tile_SS.lib \
+                   FF build/lu_tile/views/lu_tile_FF.lib TT build/lu_tile/views/lu_tile_TT.lib]
+set sram_lib     $platform_dir/lib/NLDM/fakeram7_256x256.lib
 set macros [list \
-  [dict create name lu_tile lef build/lu_tile/abstract.lef lib build/lu_tile/abstract.lib] \
+  [dict create name lu_tile lef $tile_lef lib [dict get $tile_views SS] \
+     lib_SS [dict get $tile_views SS] lib_FF [dict get $tile_views FF] lib_TT [dict get $tile_views TT]] \
   [dict create name fakeram7_256x256 lef $platform_dir/lef/fakeram7_256x256.lef \
-     lib $platform_dir/lib/NLDM/fakeram7_256x256.lib]]
+     lib $sram_lib lib_SS $sram_lib lib_FF $sram_lib lib_TT $sram_lib]]
 
 # Synthesis
 # The tile is hardened on its own, so the top reads its RTL as a black box.
@@ -29,3 +36,15 @@ set m5_strap_offset   0.3
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 set place_density  0.60
+
+# Clock tree and repair
+set setup_margin         0
+set setup_passes         100
+set hold_margin          10
+set hold_buffer_percent  20
+
+# Global routing. Cells fill a tenth of the free core, so the lower layers
+# keep their usual margin, while M6 and M7, which cross the tiles, keep
+# only a small one.
+set layer_adjustments {M2 0.30 M3 0.20 M4 0.20 M5 0.20 M6 0.10 M7 0.10}
+set congestion_iterations 50

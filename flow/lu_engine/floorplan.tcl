@@ -46,9 +46,13 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 # holds the A lane registers beside their tile pins and the A feeder, pivot
 # search, reciprocal and sequencer beside the array. Nothing leaves the
 # array eastwards.
+#
+# Every bank's read and write buses run west along the north band to the
+# write-back and the feeders. At 34 um the band overflowed where the buses
+# of banks 4 to 7 meet the logic, so it is 48 um high.
 set core_margin  2.16
 set south_band   16.0
-set north_band   34.0
+set north_band   48.0
 set channel      10.0
 set pin_channel  8.0
 set west_minimum 30.0
@@ -118,7 +122,10 @@ foreach inst $srams {
   }
   set x [expr {$core_margin + $bank * $sram_pitch + $pin_channel}]
   set x [expr {ceil($x / 0.054) * 0.054}]
-  set y [expr {$core_margin + $core_height - $sram_height}]
+  # The SRAM's M4 pins sit 0.06 um plus a multiple of 0.144 um above its
+  # origin, so the origin stays on a 0.048 um multiple and every pin on an
+  # M4 track. Half a track off, the router found no access to the pins.
+  set y [expr {floor(($core_margin + $core_height - $sram_height) / 0.048) * 0.048}]
   $inst setOrient R0
   $inst setLocation [microns $x] [microns $y]
   $inst setPlacementStatus FIRM
@@ -400,25 +407,25 @@ for {set tile_column 0} {$tile_column < 4} {incr tile_column} {
   incr placed [expr {[llength $registers] + [llength $spine]}]
 }
 
-# The column broadcast registers stand where the middle channels cross, the
-# centre of both the col_ctrl pins of every tile and the capture registers
-# that the drain shift steers in the south band.
-set west       [[$block findInst u_tile_1_1] getBBox]
-set east       [[$block findInst u_tile_1_2] getBBox]
-set south      [[$block findInst u_tile_2_1] getBBox]
-set centre_x   [expr {([$west xMax] + [$east xMin]) / 2}]
-set centre_row [expr {(([$west yMin] + [$south yMax]) / 2 - [$core yMin]) / $row_height}]
-set registers {}
-foreach pin [tile_pins [$block findInst u_tile_0_0] col_ctrl*] {
-  lappend registers [driving_register [lindex $pin 0]]
-}
-set index 0
-foreach register [lsort -unique $registers] {
-  set width [[$register getMaster] getWidth]
-  place_in_row $register [expr {$centre_row + $index / 2}] \
-    [expr {$centre_x - ($index % 2 == 0 ? $width : 0)}]
-  incr index
-  incr placed
+# Every tile has its own drain shift and enable registers, which stand in
+# the first row over its col_ctrl pins.
+foreach inst $tiles {
+  set box [$inst getBBox]
+  set row [expr {int(ceil(double([$box yMax] + [microns $halo_y] - [$core yMin]) / $row_height))}]
+  set registers {}
+  set pin_x {}
+  foreach pin [tile_pins $inst col_ctrl*] {
+    lappend registers [driving_register [lindex $pin 0]]
+    lappend pin_x [lindex $pin 1]
+  }
+  set centre_x [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
+  set index 0
+  foreach register [lsort -unique $registers] {
+    set width [[$register getMaster] getWidth]
+    place_in_row $register $row [expr {$centre_x - ($index % 2 == 0 ? $width : 0)}]
+    incr index
+    incr placed
+  }
 }
 puts "floorplan: $placed edge registers fixed beside the tile pins"
 

@@ -81,4 +81,44 @@ foreach obstruction $held {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# --------------------------------------------------------------------------
+# Supply points
+# --------------------------------------------------------------------------
+
+# The accelerator feeds the engine from bumps on a 50 um pitch. Each point
+# of that grid is moved onto the centre of the nearest M9 strap of each
+# net, and the list is written for the IR analysis of sign-off.
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set pitch 50.0
+set handle [open build/$block_name/reports/supply_points.toml w]
+puts $handle "# supply points of $top, written by flow/lu_engine/pdn.tcl"
+foreach net_name {VDD VSS} {
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set points {}
+  for {set y [expr {$pitch / 2}]} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $pitch}]} {
+    for {set x [expr {$pitch / 2}]} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $pitch}]} {
+      set best [lindex $centres 0]
+      foreach centre $centres {
+        if {abs($centre - $x) < abs($best - $x)} {
+          set best $centre
+        }
+      }
+      lappend points [format {["M9", %.3f, %.1f]} $best $y]
+    }
+  }
+  puts $handle "sources.$net_name = \[
+  [join $points ",
+  "]\]"
+  puts "pdn: [llength $points] supply points on the M9 straps of $net_name"
+}
+close $handle
+
 write_db $::env(OUT)

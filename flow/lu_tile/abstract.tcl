@@ -3,7 +3,6 @@
 # ==========================================================================
 
 source flow/lib/setup.tcl
-read_sdc $sdc_func
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -11,12 +10,21 @@ set die   [$block getDieArea]
 set lef   $::env(OUT)
 set lib   [file rootname $lef].lib
 
-# The model must not count the clock port's driving cell into every arc,
-# so the clock is given an ideal drive here.
-set_drive 0 [get_ports clk]
-
-estimate_parasitics -placement
-write_timing_model -library_name lu_tile_ss $lib
+# The placed abstract carries an SS model for the top's early runs. A
+# routed tile gets its views by corner from flow/lib/timing_view.tcl.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {!$routed} {
+  set ::timing_view 1
+  read_sdc $sdc_func
+  estimate_parasitics -placement
+  write_timing_model -library_name lu_tile_ss $lib
+}
 
 # --------------------------------------------------------------------------
 # Obstructions
@@ -76,4 +84,4 @@ puts -nonewline $handle [string range $text 0 [expr {$first - 1}]]
 puts -nonewline $handle $obstructions
 puts -nonewline $handle [string range $text $last end]
 close $handle
-puts "abstract: $lef and $lib"
+puts "abstract: $lef"

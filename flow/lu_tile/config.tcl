@@ -22,3 +22,21 @@ set m5_strap_offset   0.3
 set signal_layers  M2-M6
 set clock_layers   M4-M6
 set place_density  0.65
+
+# Clock tree
+set clock_wire_layer        M5
+set clock_root_buffer       BUFx12_ASAP7_75t_L
+set clock_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size      20
+set clock_cluster_diameter  40
+
+# Repair after the tree, in ps
+set setup_margin  25
+set hold_margin   15
+
+# Global route
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# Fill, largest first
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -17,15 +17,19 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-# Square core at 58% utilization. The row count is even so that both rail
+# Square core at 58% utilization once routed. The clock tree, the hold cells
+# of the 60 ps input budget and timing repair add about 10% to the scan
+# netlist's cell area (1,511 to 1,662 um2 with taps, run tile-full-1), so the
+# core is sized for that growth. The row count is even so that both rail
 # orientations end the core, and the margin is a whole number of rows and
 # sites.
-set utilization 0.58
+set utilization     0.58
+set back_end_growth 1.10
 set row_height  0.27
 set site_width  0.054
 set core_margin 1.08
 
-set side        [expr {sqrt($cell_area / $utilization)}]
+set side        [expr {sqrt($cell_area * $back_end_growth / $utilization)}]
 set rows        [expr {2 * round($side / $row_height / 2)}]
 set sites       [expr {round($side / $site_width)}]
 set core_width  [format %.3f [expr {$sites * $site_width}]]

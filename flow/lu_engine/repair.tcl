@@ -1,0 +1,63 @@
+# ==========================================================================
+# repair.tcl  lu_engine setup and hold repair at SS and FF
+# ==========================================================================
+
+source flow/lu_engine/corners.tcl
+
+# Port budgets follow the tree once it is built, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Electrical repair
+# --------------------------------------------------------------------------
+
+# Scan enable and test mode are left free here, so that their nets are
+# buffered for shift as well.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+
+# --------------------------------------------------------------------------
+# Setup
+# --------------------------------------------------------------------------
+
+# Setup is repaired in functional mode. With scan enable free, every scan
+# enable pin would be timed at the core clock from the port.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_worst_slack -max
+repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -repair_tns 100
+report_worst_slack -max
+
+# --------------------------------------------------------------------------
+# Hold
+# --------------------------------------------------------------------------
+
+# Hold is repaired with scan enable free, so the shift paths from QN to SI
+# are covered too. Sign-off times each corner in a session of its own and
+# hold at the top loses a few ps in flat timing, so it keeps a margin.
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
+  -max_buffer_percent $hold_buffer_percent
+report_worst_slack -min
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# --------------------------------------------------------------------------
+# Legalise
+# --------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Buffers added here need their supply pins joined to the grid.
+global_connect
+
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+write_db $::env(OUT)

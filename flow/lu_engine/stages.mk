@@ -1,0 +1,112 @@
+# ==========================================================================
+# stages.mk  lu_engine stages from scan chains to GDS
+# ==========================================================================
+
+ENGINE      := build/lu_engine
+ENGINE_SDC  := constraints/lu_engine.func.sdc
+ENGINE_LIBS := flow/lu_engine/corners.tcl
+
+# $(1) is the stage script. Explicit rules, so they take precedence over
+# the pattern rules of the tile. The tile's files enter by content only.
+define engine_stage
+$(STAMP) $@ --log $(ENGINE)/logs/$(notdir $(basename $@)).log \
+  --inputs $(filter-out FORCE,$^) $(1) $(VIEWS_lu_engine) flow/lib/setup.tcl flow/lu_engine/config.tcl \
+  -- env BLOCK=lu_engine DB_IN=$< OUT=$@ $(ROAD) $(1)
+endef
+
+# --------------------------------------------------------------------------
+# Scan, clock trees and repair
+# --------------------------------------------------------------------------
+
+$(ENGINE)/4_1_scan_chains.odb: $(ENGINE)/3_place.odb FORCE
+	$(call engine_stage,flow/lu_engine/scan_chains.tcl)
+
+$(ENGINE)/4_2_cts.odb: $(ENGINE)/4_1_scan_chains.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
+	$(call engine_stage,flow/lu_engine/clock.tcl)
+
+$(ENGINE)/reports/4_clock.txt: $(ENGINE)/4_2_cts.odb $(ENGINE_SDC) FORCE
+	$(call engine_stage,flow/lu_engine/clock_report.tcl)
+
+$(ENGINE)/4_3_repair.odb: $(ENGINE)/4_2_cts.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
+	$(call engine_stage,flow/lu_engine/repair.tcl)
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+$(ENGINE)/5_1_global_route.odb: $(ENGINE)/4_3_repair.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
+	$(call engine_stage,flow/lu_engine/global_route.tcl)
+
+$(ENGINE)/5_3_route.odb: $(ENGINE)/5_1_global_route.odb FORCE
+	$(call engine_stage,flow/lu_engine/detail_route.tcl)
+
+# The final stage writes the DEF, the netlist and the SPEF beside the
+# database.
+$(ENGINE)/6_final.odb: $(ENGINE)/5_3_route.odb $(ENGINE_SDC) FORCE
+	$(call engine_stage,flow/lu_engine/final.tcl)
+
+$(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb ;
+
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+
+# The kit has no layout for fakeram7_256x256, so it stays an empty cell.
+ENGINE_LEF := $(KIT_LEF) $(KIT)/lef/fakeram7_256x256.lef build/lu_tile/6_final.lef
+ENGINE_GDS := build/lu_tile/6_final.gds
+
+$(ENGINE)/6_final.gds: $(ENGINE)/6_final.def flow/lu_engine/gds.py FORCE
+	$(STAMP) $@ --log $(ENGINE)/logs/6_gds.log --inputs $(filter-out FORCE,$^) $(ENGINE_LEF) \
+	  $(ENGINE_GDS) $(KIT_GDS) -- \
+	  $(KLAYOUT) -zz -rd design_name=lu_engine -rd in_def=$< \
+	  -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd lef_files="$(abspath $(ENGINE_LEF))" \
+	  -rd cell_gds="$(KIT_GDS)" -rd block_gds="$(ENGINE_GDS)" \
+	  -rd allow_empty=fakeram7_256x256 -rd out_file=$@ -r flow/lu_engine/gds.py
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+.PHONY: engine-cts engine-route engine-gds
+
+engine-cts: $(ENGINE)/4_3_repair.odb $(ENGINE)/reports/4_clock.txt
+engine-route: $(ENGINE)/6_final.odb $(ENGINE)/reports/6_final_route.png
+engine-gds: $(ENGINE)/6_final.gds
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+ENGINE_VIEWS := $(ENGINE)/views/lu_engine.lef $(ENGINE)/views/lu_engine.v \
+                $(ENGINE)/views/lu_engine.spef $(ENGINE)/views/lu_engine.func.sdc \
+                $(ENGINE)/views/lu_engine.shift.sdc \
+                $(foreach corner,SS FF TT,$(ENGINE)/views/lu_engine_$(corner).lib)
+
+$(ENGINE)/views/lu_engine.lef: $(ENGINE)/6_final.odb FORCE
+	mkdir -p $(@D)
+	$(STAMP) $@ --log $(ENGINE)/logs/6_view_lef.log --inputs $(filter-out FORCE,$^) \
+	  flow/lu_engine/abstract.tcl -- env BLOCK=lu_engine DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/abstract.tcl
+
+# One session for each corner, so that each view has its own clock to
+# output.
+$(ENGINE)/views/lu_engine_%.lib: $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef $(ENGINE_SDC) \
+    $(ENGINE_LIBS) FORCE
+	mkdir -p $(@D)
+	$(STAMP) $@ --log $(ENGINE)/logs/6_view_$*.log --inputs $(filter-out FORCE,$^) \
+	  $(VIEWS_lu_engine) flow/lu_engine/views.tcl flow/lu_engine/config.tcl \
+	  -- env BLOCK=lu_engine CORNER=$* DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/views.tcl
+
+$(ENGINE)/views/lu_engine.v: $(ENGINE)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ENGINE)/views/lu_engine.spef: $(ENGINE)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ENGINE)/views/lu_engine.%.sdc: constraints/lu_engine.%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: engine-views
+engine-views: $(ENGINE_VIEWS)

@@ -1,0 +1,13 @@
+name,figure,value
+lu_tile,cell_area_um2,1651.21
+lu_tile,core_area_um2,2860.86
+lu_tile,die_area_um2,3096.59
+lu_tile,excepted_endpoints,0
+lu_tile,exceptions,4
+lu_tile,hold_slack_ns,0.014831
+lu_tile,period_ns,1.25
+lu_tile,power_mw,5.89816
+lu_tile,setup_slack_ns,0.016037
+lu_tile,synth_cells,12303
+lu_tile,timed_endpoints,4168
+lu_tile,wire_length_um,57507.6
