@@ -27,6 +27,9 @@ are "not run" where the run stopped before global or detailed routing.
    engine-mut-2    8595e03  lu_engine  bench, mutants  n/a        n/a        n/a        n/a       n/a      25 of 30 and 16 of 20 caught           engine_mutants_1.rst
    ci-1            8595e03  both       CI              n/a        n/a        n/a        n/a       n/a      10 steps passed, 1 failed, 14 min      this table
    ci-2            1302139  both       CI              n/a        n/a        n/a        n/a       n/a      11 steps passed, 0 failed, 14 min        this table
+   tile-full-1     2fa0978  lu_tile    sign-off        +3.4 ps    0          +8.6 ps    0         0        53.2 x 53.5 um, 13,293 cells, 63.5%    tile_full.rst
+   tile-full-2     2fa0978  lu_tile    sign-off        +3.4 ps    0          +8.6 ps    0         0        53.2 x 53.5 um, 13,293 cells, 63.5%    tile_full.rst
+   tile-full-3     15739ca  lu_tile    sign-off        +16.0 ps   0          +14.8 ps   0         0        55.7 x 55.6 um, 13,307 cells, 58.3%    tile_full.rst
    ==============  =======  =========  ==============  =========  =========  =========  ========  =======  =====================================  =====================
 
 The engine-place runs 1 to 4 place the scan netlist of engine-place-0
