@@ -149,7 +149,10 @@ def wire_shapes(net, layer_name, shapes):
                         point = (point[0], point[1], width // 2)
         elif opcode == odb.dbWireDecoder.RECT:
             if point is not None and layer is not None and layer.getName() == layer_name:
-                offsets = decoder.getRect()
+                # The Python binding cannot return a patch's own offsets, so
+                # the patch is taken as a square of twice the wire width
+                # around its point, larger than any patch the router writes.
+                offsets = (-width, -width, width, width)
                 shapes.append({"net": net.getName(), "kind": "patch",
                                "box": [microns(point[0] + offsets[0]), microns(point[1] + offsets[1]),
                                        microns(point[0] + offsets[2]), microns(point[1] + offsets[3])]})

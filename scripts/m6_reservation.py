@@ -111,6 +111,11 @@ def body():
             if not overlaps(box, macro["box"]):
                 continue
             over += 1
+            # Only the part over the tile counts, since a wire in a band may
+            # run on into the channels.
+            tile_box = macro["box"]
+            box = [max(box[0], tile_box[0]), max(box[1], tile_box[1]),
+                   min(box[2], tile_box[2]), min(box[3], tile_box[3])]
             if any(inside(box, row) for row in rows):
                 continue
             if any(inside(box, landing) for landing in landings):
