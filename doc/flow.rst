@@ -269,7 +269,7 @@ regions, north up, are given below.
    SRAM row         8 ``fakeram7_256x256`` along the north edge, bank 0 to the
                     west, each with a soft-blocked 8 um pin channel on its west
    north band       48 um between the array and the SRAM row
-   west strip       87.3 um west of the array, holding the A feeder, pivot
+   west strip       77.4 um west of the array, holding the A feeder, pivot
                     search, reciprocal and sequencer, ring pins on the west
                     edge
    array            4x4 tiles ``u_tile_R_C`` against the east edge with 10 um
@@ -600,15 +600,16 @@ given below.
    ===================================  ======  ======  ======
    Sinks                                Min     Max     Mean
    ===================================  ======  ======  ======
-   16 tile clock pins                   693.3   769.3   731
-   tile pin plus insertion (174.7 ps)                   900.2
-   7,870 top registers on ``clk``       802.4   1125.7  911.9
+   16 tile clock pins                   706.4   796.6   756.2
+   tile pin plus insertion (176.1 ps)                   932.3
+   7,870 top registers on ``clk``       771.5   1214.0  942.4
    ===================================  ======  ======  ======
 
-The mean register arrival lands on the tile pins plus the insertion, but
-the tile pins spread over 76 ps against the 20 ps of the budget, and the
-registers over 323 ps. The clock gates sit on the macro tree with the tile
-pins, and the branches behind two levels of gating arrive earliest.
+The mean register arrival lands within 10 ps of the tile pins plus the
+insertion, but the tile pins spread over 90 ps against the 20 ps of the
+budget, and the registers over 443 ps. The clock gates sit on the macro
+tree with the tile pins, and the branches behind two levels of gating
+arrive earliest.
 
 9.3 Timing repair
 -----------------
@@ -659,12 +660,15 @@ sees their shapes.
 -------
 
 ``flow/lu_engine/gds.py`` streams the DEF with the layer map of the
-platform's KLayout technology, reads the cell layouts of the kit and the
-tile's ``build/lu_tile/6_final.gds``, and keeps every cell as an instance.
-The tile's GDS carries its own copies of the kit cells, which are dropped
-for the ones already read, so each kit cell is defined once. The kit ships
-no layout for ``fakeram7_256x256``, so the SRAM stays an empty cell, and
-sign-off's decks treat it as a black box whose pins are compared.
+platform's KLayout technology and reads the cell layouts of the kit. The
+tile's ``build/lu_tile/6_final.gds`` is read into a layout of its own, and
+the tile cell of the top takes its shapes and instances, each mapped by
+name onto the kit cell already read, so every kit cell is defined once and
+the tile cell matches its own GDS shape for shape. A via of the tile whose
+name is taken by a via of other shapes is copied under a name of its own.
+Every cell stays an instance. The kit ships no layout for
+``fakeram7_256x256``, so the SRAM stays an empty cell, and sign-off's decks
+treat it as a black box whose pins are compared.
 
 9.6 Views
 ---------
@@ -675,3 +679,38 @@ for each of SS, FF and TT. Each Liberty view is written in a session of its
 own with that corner alone, from the SDC with ``::timing_view`` set, which
 leaves the clock ports without a driving cell, so the model does not count
 one into every arc.
+
+9.7 Results
+-----------
+
+The engine was built to GDS with ``make engine-route engine-gds`` on the
+routed tile of 55.674 x 55.62 um and checked with ``signoff run
+signoff/lu_engine.toml``. It is not signed off. The figures are given
+below, timing from sign-off with extracted parasitics.
+
+.. table:: Engine after routing
+
+   ==============================  ==============================================
+   Figure                          Value
+   ==============================  ==============================================
+   die                             334.368 x 405.000 um
+   standard cells                  48,395 (7,201 um2), fill and taps aside
+   global-route overflow           0, after 4 extra iterations
+   detailed-route violations       0, in 1,366 s at 8 threads
+   scan chains 8, 9, 10            3,935, 3,935 and 137 flops
+   tile clock pins (SS)            706 to 797 ps, 90 ps apart
+   setup WNS, ``func``             -332.7 ps SS, -30.9 ps TT, met at FF
+   hold WNS, ``func``              -13.1 ps SS, -24.9 ps TT, -41.3 ps FF
+   static IR drop                  3.19% VDD, 3.58% VSS, against 2.5%
+   clock skew, port registers      330 ps, and 175 ps against 62.5 ps at SS
+   power (TT workload)             172.6 mW
+   drc                             pass, 279 of 1,394 windows, stock rules aside
+   lvs                             pass, SRAM as a black box
+   ==============================  ==============================================
+
+The worst setup paths run from the SRAM reads to the A feeder's converted
+registers, and the worst hold paths from the write-back into the SRAM
+data inputs. Both follow from the spread of the register clock arrival
+(section 9.2). The worst IR drop is at the hold cells in the top row of
+the north band, just under bank 3 (148.9, 317.8 um), where the core grid
+stops at the SRAM halo. The open items stand in ``signoff/pending``.

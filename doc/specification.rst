@@ -515,6 +515,12 @@ rounded up on the row and track grid to about 65 x 65 um. The first
 synthesis sets the side from the measured cell area, keeping 58% and the
 square shape.
 
+The clock tree, the hold cells of the 60 ps input hold budget and timing
+repair add about 10% to the scan netlist's cell area, so the core is sized
+for 58% after routing. The synthesized tile gives a die of 55.674 x
+55.620 um (core 53.514 x 53.460 um) at 58.3% utilization once routed
+(run tile-full-3).
+
 Pins on opposite edges are matched, so bit n of ``a_out_data`` lies at the
 same height as bit n of ``a_in_data``, and likewise from north to south.
 Each PE row's A pins occupy the half of the west and east edges beside that
@@ -580,7 +586,7 @@ its planned slot.
 10.1 Regions
 ------------
 
-The top is 334.368 x 396.360 um, with a core margin of 2.16 um. Its
+The top is 334.368 x 405.000 um, with a core margin of 2.16 um. Its
 regions, north up, are listed below.
 
 .. table:: Top regions
@@ -593,18 +599,18 @@ regions, north up, are listed below.
    north band  48 um     bank controllers, SRAM hold cells, B feeder and C preload
                          above their tile columns, write-back, sequencer, and at the
                          west end pivot search, reciprocal and A feeder head
-   west strip  87.3 um   A lane registers beside their tile pins, A feeder, pivot
+   west strip  77.4 um   A lane registers beside their tile pins, A feeder, pivot
                          search, reciprocal, sequencer, ring node and crossing
-   array       243.8 um  4 x 4 tiles against the east edge, channels with repeaters
+   array       252.5 um  4 x 4 tiles against the east edge, channels with repeaters
                          and the per-tile broadcast registers
    south band  16 um     drain capture, load and store registers, skid buffer
    ==========  ========  ==============================================================
 
 The SRAM row is 8 x (33.25 + 8) = 330 um wide and sets the core width. The
-tile is 53.19 x 53.46 um, so the array is 4 x 53.19 + 3 x 10 = 242.8 um
-wide and 4 x 53.46 + 3 x 10 = 243.8 um high, and the west strip takes the
-87.3 um that the SRAM row leaves. The core height is
-84 + 48 + 243.8 + 16 = 391.8 um, rounded up to whole rows.
+tile is 55.674 x 55.62 um, so the array is 4 x 55.674 + 3 x 10 = 252.7 um
+wide and 4 x 55.62 + 3 x 10 = 252.5 um high, and the west strip takes the
+77.4 um that the SRAM row leaves. The core height is
+84 + 48 + 252.5 + 16 = 400.5 um, rounded up to whole rows.
 
 The north band carries every bank's read and write buses west to the
 write-back and the feeders. At 34 um the first global route overflowed

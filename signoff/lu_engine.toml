@@ -156,3 +156,39 @@ sources.VSS = [
   ["M9", 223.560, 375.0],
   ["M9", 266.760, 375.0],
   ["M9", 331.560, 375.0]]
+
+# Clock crossings of the ring node, as the specification's section on
+# clocks and resets describes them
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_cdc.acknowledge_toggle_q", "u_ring_cdc.request_toggle_q"]
+reason = "request and acknowledge toggles of the ring handshake, two-flop lu_sync in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_sync_ring_reset.stage_q"]
+reason = "ring reset pin, asserted asynchronously and released through its own lu_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_sync_core_reset.stage_q"]
+reason = "core reset pin, asserted asynchronously and released through its own lu_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_sync_core_reset.stage_q[1]", "u_sync_ring_reset.stage_q[1]"]
+reason = "each synchronised reset is synchronised again into the other domain, where it clears that end of the crossing"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_cdc.response_data_q", "u_ring_cdc.response_error_q"]
+to     = ["u_ring_cdc.response_data_ring_q", "u_ring_cdc.response_error_ring_q"]
+reason = "response held stable by the core until the ring side sees the synchronised acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_cdc.request_write_q", "u_ring_cdc.request_data_q", "u_ring_cdc.request_address_q"]
+to     = ["u_ring_cdc.core_request_write", "u_ring_cdc.core_request_data", "u_ring_cdc.core_request_address"]
+reason = "request held stable by the ring node until the core sees the synchronised request toggle"

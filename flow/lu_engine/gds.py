@@ -37,30 +37,43 @@ for cell in layout.each_cell():
 for name in cell_gds.split():
     layout.read(name)
 
-# The tile GDS holds its own copies of the kit cells. It is read with its
-# clashing names renamed, and every renamed kit cell is then swapped back
-# for the copy already read, so each kit cell is defined once. Vias keep
-# their own copies, since a name alone does not fix their shapes.
-known = {cell.name for cell in layout.each_cell()}
-block_options = pya.LoadLayoutOptions()
-block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.RenameCell
+# The tile GDS holds its own copies of the kit cells. It is read into a
+# layout of its own, and the tile's placeholder takes its shapes and its
+# instances, each mapped by name onto the cell already read, so each kit
+# cell is defined once. A via cell whose name is taken by a via of other
+# shapes is copied under a name of its own.
+def same_shapes(first_layout, first, second_layout, second):
+    for index in second_layout.layer_indexes():
+        info = second_layout.get_info(index)
+        mine = first_layout.find_layer(info)
+        theirs = pya.Region(second.begin_shapes_rec(index))
+        ours = pya.Region() if mine is None else pya.Region(first.begin_shapes_rec(mine))
+        if not (ours ^ theirs).is_empty():
+            return False
+    return True
+
+
 for name in block_gds.split():
-    before = {cell.cell_index() for cell in layout.each_cell()}
-    layout.read(name, block_options)
-    for cell in list(layout.each_cell()):
-        if cell.cell_index() in before:
+    block_layout = pya.Layout()
+    block_layout.read(name)
+    for block in block_layout.top_cells():
+        target = layout.cell(block.name)
+        if target is None:
             continue
-        match = re.fullmatch(r"(.+)\$\d+", cell.name)
-        if not match or match.group(1) not in known or match.group(1).startswith("VIA_"):
-            continue
-        original = layout.cell(match.group(1))
-        if original.is_empty() and original.child_cells() == 0:
-            # The block itself: its placeholder from the DEF takes the content.
-            original.copy_shapes(cell)
-            original.copy_instances(cell)
-        for parent in list(cell.each_parent_inst()):
-            parent.inst().cell_index = original.cell_index()
-        layout.delete_cell(cell.cell_index())
+        for index in block_layout.layer_indexes():
+            target.shapes(layout.layer(block_layout.get_info(index))).insert(block.shapes(index))
+        mapping = {}
+        for instance in block.each_inst():
+            child = block_layout.cell(instance.cell_index)
+            if child.cell_index() not in mapping:
+                existing = layout.cell(child.name)
+                if existing is None or not same_shapes(layout, existing, block_layout, child):
+                    existing = layout.create_cell(child.name if existing is None else f"{block.name}_{child.name}")
+                    existing.copy_tree(child)
+                mapping[child.cell_index()] = existing.cell_index()
+            array = instance.cell_inst.dup()
+            array.cell_index = mapping[child.cell_index()]
+            target.insert(array)
 
 # --------------------------------------------------------------------------
 # Top only, cells kept as instances
