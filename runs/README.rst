@@ -30,6 +30,11 @@ are "not run" where the run stopped before global or detailed routing.
    tile-full-1     2fa0978  lu_tile    sign-off        +3.4 ps    0          +8.6 ps    0         0        53.2 x 53.5 um, 13,293 cells, 63.5%    tile_full.rst
    tile-full-2     2fa0978  lu_tile    sign-off        +3.4 ps    0          +8.6 ps    0         0        53.2 x 53.5 um, 13,293 cells, 63.5%    tile_full.rst
    tile-full-3     15739ca  lu_tile    sign-off        +16.0 ps   0          +14.8 ps   0         0        55.7 x 55.6 um, 13,307 cells, 58.3%    tile_full.rst
+   engine-full-1   e8a96e8  lu_engine  sign-off        -332.7 ps  -29.2 ns   -41.3 ps   0         58,877   334.4 x 405.0 um, 48,395 cells, 60.2%  engine_full.rst
+   engine-lvs-1    e8a96e8  lu_engine  lvs, crossings  n/a        n/a        n/a        n/a       n/a      LVS clean, crossings pass              engine_full.rst
+   engine-drc-1    e8a96e8  lu_engine  drc             n/a        n/a        n/a        n/a       0        279 of 1,394 windows                   engine_full.rst
+   flat-1          e8a96e8  both       flat timing     -359.4 ps  -29.5 ns   -41.3 ps   n/a       n/a      skew across tiles 123.3 ps at SS       engine_full.rst
+   ci-3            15739ca  both       CI              n/a        n/a        n/a        n/a       n/a      11 steps passed, 0 failed, 13 min      this table
    ==============  =======  =========  ==============  =========  =========  =========  ========  =======  =====================================  =====================
 
 The engine-place runs 1 to 4 place the scan netlist of engine-place-0
@@ -53,7 +58,15 @@ are ``signoff run --only`` runs outside CI.
    tile-mut-1    eb9cc51              tile bench 4 runs pass; mutants 30 of 30 and 20 of 20 (29 of 30 with --seed 2)
    engine-mut-3  1302139              top mutants 28 of 30 and 18 of 20 (28 of 30 and 19 of 20 with --seed 2)
    func-1        1302139              top bench 11 runs pass; schur_cycles 4,209, array_macs_per_cycle 64.00
+   review-1      2fa0978, 43d9720     top bench with the stalls run and the second review cases: 12 runs pass on both RTLs
+   reset-sync-1  43d9720              first flit on the fourth edge taken in 800 of 800 trials; on the third, lost in 84 of 160
+   func-2        15739ca              coverage 100% of lines and branches at both levels; top mutants 29 of 30 and 18 of 20 (ci-3)
    ============  ===================  ==============================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they
-were committed. CI repeats the default draw on every landing (run ci-2).
+were committed. CI repeats the default draw on every landing (run ci-3).
+The top's three survivors of func-2 (lu_feed_b.sv line 206, lu_feed_a.sv
+line 243, lu_writeback.sv line 138) change only operands whose valid bit
+is clear, a redundant term of an AND, or data entries that are written
+before they are read. No test can show them at a port, and they stay
+listed.

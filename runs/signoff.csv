@@ -1,4 +1,10 @@
 name,figure,value
+lu_engine,cell_area_um2,7200.89
+lu_engine,core_area_um2,132244
+lu_engine,die_area_um2,135419
+lu_engine,hold_slack_ns,-0.041339
+lu_engine,period_ns,1.25
+lu_engine,setup_slack_ns,-0.332724
 lu_tile,cell_area_um2,1651.21
 lu_tile,core_area_um2,2860.86
 lu_tile,die_area_um2,3096.59
