@@ -68,5 +68,5 @@ were committed. CI repeats the default draw on every landing (run ci-3).
 The top's three survivors of func-2 (lu_feed_b.sv line 206, lu_feed_a.sv
 line 243, lu_writeback.sv line 138) change only operands whose valid bit
 is clear, a redundant term of an AND, or data entries that are written
-before they are read. No test can show them at a port, and they stay
-listed.
+before they are read. By a reading of the RTL, not by a proof, none of
+them reaches a port, and they stay listed as survivors.
