@@ -8,7 +8,10 @@ include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/signoff.mk
 
-.PHONY: ci model test
+.PHONY: ci model test views
+
+# Hand-off views of both levels, GDS included
+views: tile-gds tile-views engine-gds engine-views
 
 # Landing checks, as CI runs them
 ci:

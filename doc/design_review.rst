@@ -221,62 +221,74 @@ runs are described in runs/README.rst.
    * - O1
      - Tile bench ``passes``: 400 back-to-back passes with a distinct C per
        accumulator, 3,200 results checked one by one. Passes.
-     - ci-2
+     - ci-3
    * - O2
-     - Pivot turnaround 16 cycles on every one of the 64 leaf columns of
-       the 256x64 panel, against 24.
-     - ci-2
+     - Pivot turnaround 20 cycles on every one of the 64 leaf columns of
+       the 256x64 panel, against 24, with the reciprocal pipelined to 13
+       cycles.
+     - ci-3
    * - O3
      - Top bench ``full`` (256x64, every pivot off the diagonal) and
-       ``panels`` (64x16 among them) bit for bit against the model, with
-       the pivots and STATUS. Passes.
-     - ci-2
+       ``panels`` bit for bit against the model, with the pivots and
+       STATUS. Passes.
+     - ci-3
    * - O4
      - Workload run: ``schur_cycles`` 4,209 against 4,600 and
        ``array_macs_per_cycle`` 64.
-     - ci-2
+     - ci-3
    * - O5
      - Not applicable: the first synthesis kept ``COLUMNS`` at 8, so the
        transposed mapping was not built.
      - unit-count-1
    * - L1
      - Four-state reset run with no unknown control output (XCHECK PASS).
-       The gate-level runs from random and all-ones starts are not run
-       yet, because no final netlist exists.
-     - ci-2
+       Gate-level runs of every bench run on the synthesized and the final
+       netlists, from three random starts and from all ones: tile 8 of 8,
+       top 24 of 24. Pass.
+     - ci-3, tile-full-3, engine-full-1
    * - L2
      - Top bench runs with each reset alone, both together, and sweeps of
        the reset across every cycle of a core-register write. Pass.
-     - ci-2
+     - ci-3
    * - L3
      - Top bench ``pivot_rows`` with pivots in rows k, k+1, k+8 and the
        last row. Passes. The turnaround of O2 includes the preload.
-     - ci-2
+     - ci-3
    * - L4
-     - Top bench ``panels`` and ``schur_bp`` with random ``st_ready`` and
-       load gaps. Pass.
-     - ci-2
+     - Top bench ``panels``, ``schur_bp`` and ``stalls`` with random
+       ``st_ready``, 100-cycle stalls and load gaps. Pass.
+     - ci-3
    * - L5
-     - Top bench ``reset_ring`` with a flit on the third ``ring_clk``
-       edge after ``ring_rst_n`` rises. Passes.
-     - ci-2
+     - Top bench ``reset_ring`` with the first flit on the fourth
+       ``ring_clk`` edge, and ``make reset-sync`` with a first stage that
+       misses edges at random. Pass.
+     - ci-3, reset-sync-1
    * - B1
-     - Open. Flat timing at FF and the skew script need the clock trees
-       and routing, which are not built yet.
-     - none
+     - Open. Skew across tiles is 123.3 ps at SS and 84.2 ps at FF against
+       100 ps, and flat hold at FF is -41.3 ps, all of it in the top's
+       paths. Inside a tile the skew is 17.4 ps. The tile clock pins
+       arrive 90 ps apart against the 20 ps of the plan.
+     - flat-1
    * - B2
-     - Placed tile at SS: setup WNS +5.7 ps, TNS 0, against -62 ps.
-       Sign-off slack is open.
-     - tile-place-2
+     - Routed tile at SS: setup WNS +16.0 ps, TNS 0, at sign-off.
+     - tile-full-3
    * - B3
-     - Tile 12,303 cells and top 38,161 at synthesis. The top is above
-       the requirements' 16,000 and the plan's 19,500 (listed in
-       signoff/pending). Hold cells after the tree are not counted yet.
-     - tile-place-2, unit-count-1
+     - Open. Tile 12,303 cells at synthesis and 13,307 placed. Top 36,639
+       at synthesis and 48,395 placed, with 8,296 hold cells from the
+       top's clock spread, against the requirements' 16,000 (listed in
+       signoff/pending).
+     - tile-full-3, engine-full-1
    * - B4
-     - The top is placed with its SRAM pin channels. Its global route
-       and overflow map are not run yet.
-     - engine-place-0
+     - Global route of the routed top without overflow, after the north
+       band grew from 34 to 48 um. The overflow figures and the picture of
+       the SRAM row are in runs/engine_full.rst and
+       doc/images/lu_engine_sram_row.png.
+     - engine-full-1
    * - B5
      - As O5.
      - unit-count-1
+   * - S1 to S5
+     - Top bench ``stalls``, ``ring``, ``sweep_core`` and ``reset_ring``,
+       on the design before and after the RTL changes of this pass.
+       Pass.
+     - review-1, ci-3

@@ -121,7 +121,21 @@ cover the top's core logic on ``clk``, and chain 10 covers the ring node on
 1. The scan flops have only an inverting output, so data inverts at every
 flop of a chain, and the chain list of the views gives the order and
 length of each chain. The first stages of the synchronizers are not on any
-chain.
+chain. The chain lengths of the routed engine are given below (runs
+tile-full-3 and engine-full-1).
+
+.. table:: Scan chain lengths
+
+   ========  ======================================  =====
+   Chains    Content                                 Flops
+   ========  ======================================  =====
+   0 to 7    two tile chains of 484 in each of the   1,936
+             four tiles of a tile column
+   8         south half of the top's ``clk`` flops   3,935
+   9         north half of the top's ``clk`` flops   3,935
+   10        every ``ring_clk`` flop                 137
+   ========  ======================================  =====
+
 
 7. Power
 ========
