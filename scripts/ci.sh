@@ -39,6 +39,7 @@ step engine_function  signoff run signoff/lu_engine.toml --only lock,design,benc
 # Own checks
 step reset_xcheck     make xcheck
 step turnaround       make turnaround
+step reset_sync       make reset-sync
 step checks_selftest  make checks-selftest
 
 # Flow: tile through global placement, early sign-off, floorplan check
