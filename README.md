@@ -32,7 +32,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)) and the
 | M6 kept free for the top | one third of the tile's tracks | 290 of 869 tracks in 8 bands, none used by the tile | tile-full-3, 15739ca |
 | SLVT share | at most 32% of cells | tile 9.5%, top 2.1%, engine 8.1% | tile-full-3, engine-full-1 |
 | Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | tile-full-3, 15739ca |
-| Scan chains | every chain shifts | tile 2 chains of 484 pass; top not yet flushed | tile-full-3, 15739ca |
+| Scan chains | every chain shifts | all pass on the routed netlists: tile 2 chains of 484, top 8 of 1,936, 2 of 3,935 and 1 of 137 | scan-1, e8a96e8 |
 | Cells | tile 22,000, top 16,000 | tile 12,303 at synthesis (13,307 placed); top 36,639 at synthesis (48,395 placed, 8,296 hold cells) (open) | tile-full-3, engine-full-1 |
 
 ## What is closed and what is open
@@ -44,7 +44,7 @@ Closed:
 - A tile bench and a top bench written from the specification. Every run passes on RTL and on both netlists, coverage is 100% of lines and branches at both levels, and the mutant draws meet their bars.
 - The tile: scan stitching, clock tree, hold repair and a hold ECO, routing, fill, GDS and its views (LEF, Liberty at SS, TT and FF each from its own session, netlist, SPEF, SDC), and SIGNOFF PASS.
 - The top: scan stitching, clock trees, repair, routing without overflow or router violation, GDS with the tile merged, LVS clean and the views, with one whole sign-off run.
-- The project's own checks, each seen failing on a planted input: four-state reset run, pivot turnaround, first flit after a ring reset, floorplan and scan check, scan shift simulation, flat timing, skew, SLVT share, tile outline, channels, M6 reservation, slice placement and IR sum.
+- The project's own checks, each seen failing on a planted input: four-state reset run, pivot turnaround, first flit after a ring reset, floorplan and scan check, scan shift simulation (passing on both routed levels), flat timing, skew, SLVT share, tile outline, channels, M6 reservation, slice placement and IR sum.
 
 Open (each miss with its figure and cause is in signoff/pending):
 
@@ -52,7 +52,7 @@ Open (each miss with its figure and cause is in signoff/pending):
 - Clock slew at the SRAM clock buffers (514 ps against 320 ps), and 29 ring inputs without a buffer.
 - IR drop of the top, 3.19% and 3.58% against 2.5%, at the hold cells under bank 3, where the core straps stop at the SRAM halo.
 - The top's cell count, against the requirements' 16,000. The locked size bars (44,000 for the tile and 32,000 for the top, each times 1.5 at synthesis) are looser than the requirements' 22,000 and 16,000, so the size check passes and cannot carry the miss.
-- The scan shift simulation of the routed top, which `make scan-shift` runs once the top's chain report and final database are rebuilt, and `make signoff` as one run from a clean checkout, which has not been run.
+- `make signoff` as one run from a clean checkout, which has not been run. Its parts have each been run on their own (runs tile-full-3, engine-full-1, flat-1, scan-1).
 - Three mutant survivors of the top, which by a reading of the RTL change no port (runs/README.rst).
 
 ## Building and testing
