@@ -36,6 +36,7 @@ are "not run" where the run stopped before global or detailed routing.
    flat-1          e8a96e8  both       flat timing     -359.4 ps  -29.5 ns   -41.3 ps   n/a       n/a      skew across tiles 123.3 ps at SS       engine_full.rst
    ci-3            15739ca  both       CI              n/a        n/a        n/a        n/a       n/a      11 steps passed, 0 failed, 13 min      this table
    scan-1          e8a96e8  both       scan shift      n/a        n/a        n/a        n/a       n/a      13 chains of both levels shift         this table
+   ci-4            7ea4782  both       CI              n/a        n/a        n/a        n/a       n/a      12 steps passed, 0 failed, 13 min      this table
    ==============  =======  =========  ==============  =========  =========  =========  ========  =======  =====================================  =====================
 
 The engine-place runs 1 to 4 place the scan netlist of engine-place-0
