@@ -30,6 +30,7 @@ are "not run" where the run stopped before global or detailed routing.
    tile-full-1     2fa0978  lu_tile    sign-off        +3.4 ps    0          +8.6 ps    0         0        53.2 x 53.5 um, 13,293 cells, 63.5%    tile_full.rst
    tile-full-2     2fa0978  lu_tile    sign-off        +3.4 ps    0          +8.6 ps    0         0        53.2 x 53.5 um, 13,293 cells, 63.5%    tile_full.rst
    tile-full-3     15739ca  lu_tile    sign-off        +16.0 ps   0          +14.8 ps   0         0        55.7 x 55.6 um, 13,307 cells, 58.3%    tile_full.rst
+   tile-full-4     a7b3a99  lu_tile    sign-off        +16.0 ps   0          +14.8 ps   0         0        55.7 x 55.6 um, 13,307 cells, 58.3%    tile_full.rst
    engine-full-1   e8a96e8  lu_engine  sign-off        -332.7 ps  -29.2 ns   -41.3 ps   0         58,877   334.4 x 405.0 um, 48,395 cells, 60.2%  engine_full.rst
    engine-lvs-1    e8a96e8  lu_engine  lvs, crossings  n/a        n/a        n/a        n/a       n/a      LVS clean, crossings pass              engine_full.rst
    engine-drc-1    e8a96e8  lu_engine  drc             n/a        n/a        n/a        n/a       0        279 of 1,394 windows                   engine_full.rst

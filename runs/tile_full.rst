@@ -70,3 +70,8 @@ the routed netlist. Flat timing with the top, and the skew across tiles,
 wait for the routed top. The ECO reroutes every signal wire of the tile,
 because rerouting only the changed nets failed twice in detailed routing
 (361,713 markers in the first iteration, then a crash).
+
+tile-full-4 repeated the whole run on the same layout without
+--record and compared its figures with runs/signoff.csv::
+
+    SIGNOFF PASS lu_tile: 27 passed

@@ -19,7 +19,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)) and the
 | Coverage, both levels | 90% of lines and branches | 100% and 100% at each level | ci-3, 15739ca |
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | ci-3, 15739ca |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | ci-3, 15739ca |
-| Tile sign-off | SIGNOFF PASS | PASS: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes and all corners | tile-full-3, 15739ca |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 checks: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes and all corners | tile-full-3, 15739ca; tile-full-4, a7b3a99 |
 | Top setup, func | 0 or better | -332.7 ps at SS (TNS -29.2 ns), -30.9 ps at TT, +132.9 ps at FF (open) | engine-full-1, e8a96e8 |
 | Top hold, func and shift | 0 or better | -13.1 ps at SS, -41.3 ps at FF (open) | engine-full-1, e8a96e8 |
 | Flat timing of both levels | 0 or better | setup -359.4 ps at SS, hold -41.3 ps at FF (open) | flat-1, e8a96e8 |
