@@ -62,3 +62,8 @@ max = 4600
 [[goal]]
 figure = "bench_array_macs_per_cycle"
 min = 64
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 135500

@@ -22,3 +22,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# Outline at RTL freeze: 58% utilization of the placed cells and taps
+[[goal]]
+figure = "die_area_um2"
+max = 3112
