@@ -540,9 +540,9 @@ They are listed below.
 
 The targets are ``make engine-cts``, ``make engine-route``, ``make
 engine-gds`` and ``make engine-views``. Repair loads the SS and FF corners
-in one session (``flow/lu_engine/corners.tcl``) and uses LVT cells only.
-The tile enters every corner by its own Liberty view and the SRAM by its
-typical view.
+in one session (``flow/lib/corners.tcl``, shared with the tile) and uses
+LVT cells only. The tile enters every corner by its own Liberty view and
+the SRAM by its typical view.
 
 9.1 Scan chains
 ---------------

@@ -1,11 +1,12 @@
 # ==========================================================================
-# corners.tcl  Kit views by corner for the stages after placement
+# corners.tcl  Kit and macro views by corner after placement
 # ==========================================================================
 
-set block_name $::env(BLOCK)
-set macros     {}
+set block_name     $::env(BLOCK)
+set macros         {}
+set clock_rc_layer {}
 source flow/$block_name/config.tcl
-set platform   $::env(FLOW_HOME)/platforms/asap7
+set platform       $::env(FLOW_HOME)/platforms/asap7
 
 # --------------------------------------------------------------------------
 # Timing libraries
@@ -29,6 +30,9 @@ foreach corner $corners {
     }
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
+  foreach macro $macros {
+    read_liberty -corner $corner [dict get $macro lib_$corner]
+  }
 }
 
 # --------------------------------------------------------------------------
@@ -38,7 +42,12 @@ foreach corner $corners {
 read_db $::env(DB_IN)
 source $platform/setRC.tcl
 
-# Repairs use LVT cells only. The kit bars every xp cell, which takes the
-# hold buffers HB1xp67 to HB4xp67 too, so those are given back for hold.
+if {$clock_rc_layer ne ""} {
+  set_wire_rc -clock -layer $clock_rc_layer
+}
+
+# Repairs use LVT cells only, so the SLVT share never rises above the one
+# that synthesis leaves. The kit bars every xp cell, which takes the hold
+# buffers HB1xp67 to HB4xp67 too, so those are given back for hold.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_SL}]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

@@ -2,7 +2,7 @@
 # clock.tcl  lu_engine clock trees for clk and ring_clk
 # ==========================================================================
 
-source flow/lu_engine/corners.tcl
+source flow/lib/corners.tcl
 read_sdc $sdc_func
 
 set block [ord::get_db_block]

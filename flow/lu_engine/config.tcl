@@ -38,6 +38,9 @@ set clock_layers   M4-M7
 set place_density  0.60
 
 # Clock tree and repair
+# Clock wires are routed on M4 to M7, nearer M5 than the kit's estimate, so
+# unrouted clock wires are timed with the M5 RC.
+set clock_rc_layer       M5
 set setup_margin         0
 set setup_passes         100
 set hold_margin          10

@@ -2,7 +2,7 @@
 # global_route.tcl  lu_engine global route and congestion map
 # ==========================================================================
 
-source flow/lu_engine/corners.tcl
+source flow/lib/corners.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_func
 

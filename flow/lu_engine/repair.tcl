@@ -2,7 +2,7 @@
 # repair.tcl  lu_engine setup and hold repair at SS and FF
 # ==========================================================================
 
-source flow/lu_engine/corners.tcl
+source flow/lib/corners.tcl
 
 # Port budgets follow the tree once it is built, so the SDC is read again.
 set ::clock_tree_built 1

@@ -4,7 +4,7 @@
 
 ENGINE      := build/lu_engine
 ENGINE_SDC  := constraints/lu_engine.func.sdc
-ENGINE_LIBS := flow/lu_engine/corners.tcl
+ENGINE_LIBS := flow/lib/corners.tcl
 
 # $(1) is the stage script. Explicit rules, so they take precedence over
 # the pattern rules of the tile. The tile's files enter by content only.

@@ -2,7 +2,7 @@
 # views.tcl  lu_engine timing view of one corner
 # ==========================================================================
 
-source flow/lu_engine/corners.tcl
+source flow/lib/corners.tcl
 
 set corner $::env(CORNER)
 set views  [file dirname $::env(OUT)]
