@@ -1,202 +1,459 @@
-======================================================
-Twine-LU panel factorization engine: integration notes
-======================================================
+==========================================================
+Twine-LU panel factorization engine: integration datasheet
+==========================================================
 
 1. Design
 =========
 
-The engine ``lu_engine`` is a hardened block of about 340 x 430 um in
-ASAP7. It contains 16 instances of the hardened tile ``lu_tile`` and eight
-``fakeram7_256x256`` SRAMs. The block routes signals on M1 to M7 and
-carries power on M8 and M9. It runs its core at 800 MHz and its register
-ring at 100 MHz. Its ports, registers and protocols are specified in the
-Twine-LU interface document, and its design in the Twine-LU specification.
+``lu_engine`` factors FP32 panels of up to 256 rows by 64 columns with
+partial pivoting, and the accelerator places 32 of them. Each engine is a
+hardened ASAP7 block of 334.368 x 405.000 um that contains 16 instances
+of the hardened tile ``lu_tile`` and eight ``fakeram7_256x256`` SRAMs.
+The core runs on ``clk`` at 800 MHz and the register ring on ``ring_clk``
+at 100 MHz. Signals are routed on M1 to M7, and M8 and M9 carry the
+supply grid. Ports, registers and protocols are defined in the Twine-LU
+interface document, and the design in the Twine-LU specification.
 
-2. Views
-========
+The engine is not signed off. Its first full layout pass (run
+engine-full-1, commit e8a96e8) misses setup, hold, port-register skew,
+clock slew and IR drop, and the top is being laid out again with a new
+clock tree, grid and hold repair. Figures taken from a layout run are
+given in tables, each naming its run, so that they can be refreshed. The
+runs and their commits are listed in runs/README.rst. The SRAM has a
+typical Liberty view only and is counted at 6 mW in the power and IR
+analysis, so figures that depend on either are marked as estimates.
 
-The Makefile builds the views from a checkout with the installed tools
-(target ``views``). The views handed over are listed below.
+2. Hand-off views
+=================
 
-.. table:: Hand-off views
+``make views`` builds the views of both levels from a checkout with the
+installed tools. The engine's views are listed below.
 
-   ===================  =========================================  ==========================
-   View                 Content                                    Corners or modes
-   ===================  =========================================  ==========================
-   GDS                  ``lu_engine`` with the tiles, and          one
-                        ``lu_tile`` alone
-   LEF                  abstracts of ``lu_engine`` and             one
-                        ``lu_tile``, pins, obstructions, the
-                        tile's reserved M6 bands
-   Liberty              timing models of both levels               SS, TT, FF
-   netlist              final Verilog netlists of both levels,     one
-                        scan chains stitched
-   SPEF                 parasitics of both levels                  SS with maximum RC, FF
-                                                                   with minimum RC
-   SDC                  constraints of both levels                 ``func``, ``shift``
-   slice plan           planned slot of every slice register and   one
-                        its placement report
-   scan chains          order and length of each chain             one
-   ===================  =========================================  ==========================
+.. table:: Engine views
 
-The SRAMs appear in the GDS as references to ``fakeram7_256x256``. The kit
-ships that macro as an abstract, so its layout is not part of the
-hand-off. The SRAM timing in all views comes from a typical-only model
-with a 10% derate and is an estimate.
+   ========  ===========================================  ===============================================
+   View      File under ``build/lu_engine/``              Content
+   ========  ===========================================  ===============================================
+   GDS       ``6_final.gds``                              engine with the tile layout merged by name and
+                                                          each SRAM as a reference to an empty
+                                                          ``fakeram7_256x256`` cell, because the PDK
+                                                          has no layout for it
+   LEF       ``views/lu_engine.lef``                      abstract with signal pins, supply pins and
+                                                          obstructions
+   Liberty   ``views/lu_engine_SS.lib``, ``_TT.lib``,     timing model in ``func`` with the clock trees
+             ``_FF.lib``                                  inside, written in one session for each corner
+   netlist   ``views/lu_engine.v``                        final netlist with the scan chains stitched
+   SPEF      ``views/lu_engine.spef``                     extracted parasitics, one file for every
+                                                          corner because ASAP7 has one set of
+                                                          extraction rules
+   SDC       ``views/lu_engine.func.sdc``,                constraints of both modes
+             ``views/lu_engine.shift.sdc``
+   scan      ``reports/scan_chains.txt``                  order of the flops in chains 8 to 10
+   supply    ``reports/supply_points.toml``               supply points of the IR analysis
+   ========  ===========================================  ===============================================
 
-3. Pins
-=======
+The last two rows are reports of the layout flow. The Liberty views cover
+``func`` only, and port timing in ``shift`` is given by the budgets of
+section 5.1.
 
-Signal pins sit on two edges of the block, grouped as below. Power is
-reached only through the M9 straps (section 7).
+3. Physical interface
+=====================
 
-.. table:: Pin placement
+3.1 Outline and pins
+--------------------
 
-   =====  =====  =====  ==============================================================
-   Edge   Layer  Pins   Ports
-   =====  =====  =====  ==============================================================
-   south  M5     543    ``ld_valid``, ``ld_ready``, ``ld_data``, ``st_valid``,
-                        ``st_ready``, ``st_data``, ``clk``, ``rst_n``, ``busy``,
-                        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-   west   M4     89     ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
-                        ``ring_out_data``, ``ring_node_id``, ``ring_clk``,
-                        ``ring_rst_n``
-   =====  =====  =====  ==============================================================
+The outline is 334.368 x 405.000 um. All signal pins lie on the south and
+west edges, as given below (engine-full-1 LEF).
 
-The north and east edges have no signal pins. The SRAM row lines the north
-edge and the stream logic the south edge, so the accelerator's panel
-traffic should arrive from the south and its ring from the west.
+.. table:: Signal pins
+
+   =====  =====  ====  ==============  ==============================================================
+   Edge   Layer  Pins  Span (um)       Ports
+   =====  =====  ====  ==============  ==============================================================
+   south  M5     541   x 0 to 330.1    ``ld_valid``, ``ld_ready``, ``ld_data``, ``st_valid``,
+                                       ``st_ready``, ``st_data``, ``busy``, ``clk``, ``rst_n``,
+                                       ``scan_en``, ``test_mode``, ``scan_in[9:0]``,
+                                       ``scan_out[9:0]``
+   west   M4     91    y 0 to 94.3     ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+                                       ``ring_out_data``, ``ring_node_id``, ``ring_clk``,
+                                       ``ring_rst_n``, ``scan_in[10]``, ``scan_out[10]``
+   =====  =====  ====  ==============  ==============================================================
+
+The north and east edges have no signal pins. The stream registers line
+the south edge and the ring pins sit on the southern 94 um of the west
+edge beside the ring node, so panel traffic should arrive from the south
+and the ring from the west.
+
+3.2 Keep-outs and routing over the engine
+-----------------------------------------
+
+The abstract obstructs M1 to M9 over the whole block. No layer is free for
+accelerator wiring over the engine, and the only connections from above
+are to the supply pins on M9 (section 9). In the engine-full-1 abstract
+the obstruction stops 0.44 um short of the east edge and 0.95 um short of
+the north edge. These strips must be treated as part of the block. No
+halo around the engine has been derived, and DRC of the engine abutting
+accelerator cells has not been run.
 
 4. Clocks
 =========
 
-The clocks and the relationships that the engine assumes are given below.
+4.1 Clocks and modes
+--------------------
+
+The engine has two unrelated clocks, with the periods given below.
 
 .. table:: Clocks
 
-   ============  =======  =======  =============================================
-   Clock         func     shift    Source and relationship
-   ============  =======  =======  =============================================
-   ``clk``       800 MHz  100 MHz  accelerator core clock tree
-   ``ring_clk``  100 MHz  100 MHz  accelerator ring clock, unrelated to ``clk``
-   ============  =======  =======  =============================================
+   ============  ========  =========  ==========================================
+   Clock         ``func``  ``shift``  Reaches
+   ============  ========  =========  ==========================================
+   ``clk``       1.25 ns   10 ns      tiles, banks, feeders, streams, core logic
+   ``ring_clk``  10 ns     10 ns      ring node and its end of the crossing
+   ============  ========  =========  ==========================================
 
-No phase or frequency relationship between the two clocks is needed. In
-``func``, ``clk`` must run at least as fast as ``ring_clk``, so that a core
-register access finishes within the ring node's time-out of 16
-``ring_clk`` cycles. The engine's clock insertion delay is part of its
-Liberty view. The accelerator balances its clock at the engine's ``clk``
-pin against that view, because the port budgets are counted from the
-mean clock arrival at the engine's port registers.
+No phase or frequency relation between the two clocks is needed. In
+``func``, ``clk`` must run at least as fast as ``ring_clk``, so that a
+core register access completes within the ring node's time-out of 16
+``ring_clk`` cycles. Both clocks must run during every reset.
 
-5. Resets
-=========
+4.2 Clock insertion
+-------------------
 
-Both resets are active low and may be asserted at any time without regard
-to the clocks. The engine synchronizes each one internally. The sequencing
-rules are these:
+The port budgets count from the mean clock arrival at the engine's port
+registers. The accelerator registers that drive or capture engine ports
+must therefore be clocked at the engine's pin arrival plus that mean. The
+arrivals from sign-off's timing are given below, with the rising-edge
+clock tree paths of the Liberty views (run engine-full-1). The sign-off
+figures include the SDC's BUFx4_ASAP7_75t_L driver on the clock pin, and
+the Liberty figures exclude it.
 
-#. Hold each reset low for at least 40 ns (4 ``ring_clk`` cycles) with
-   both clocks running, at power-up and at any later reset.
-#. Reset the whole ring together, and release ``ring_rst_n`` from a
-   ``ring_clk`` register, within the 5 ns ring port budget.
-#. Present no flit to the engine before the third rising ``ring_clk``
-   edge after ``ring_rst_n`` rises. A flit for that edge is taken.
-#. Send core register requests (``COMMAND``, ``STATUS``, ``PIVOT``) from
-   the fourth ``ring_clk`` edge after ``rst_n`` rises. Earlier requests may
-   be answered with error 4.
+.. table:: Clock insertion by corner (ps, engine-full-1)
 
-Either reset may be asserted alone. A core reset aborts a running command
-and leaves the ring working, and a ring reset loses flits in flight and
-leaves a running command to finish.
+   ============  ======================================  ======  ======  ======
+   Clock         Figure                                  SS      TT      FF
+   ============  ======================================  ======  ======  ======
+   ``clk``       mean arrival at the port registers      735.5   556.8   455.8
+   ``clk``       shortest clock tree path (Liberty)      554.7   418.0   340.4
+   ``clk``       longest clock tree path (Liberty)       980.8   775.9   658.4
+   ``clk``       port register furthest from the mean    175.2   151.1   136.9
+   ``ring_clk``  mean arrival at the port registers      75.5    56.1    45.2
+   ``ring_clk``  shortest clock tree path (Liberty)      63.2    47.4    38.7
+   ``ring_clk``  longest clock tree path (Liberty)       71.5    53.9    44.2
+   ============  ======================================  ======  ======  ======
 
-6. Scan
-=======
+The budgets hold only while every port register stays within 62.5 ps of
+the mean, which engine-full-1 misses at all three corners. Until the
+engine closes, the accelerator must time its paths to the engine with the
+Liberty views.
 
-The engine has 11 scan chains on ``scan_in[10:0]`` and ``scan_out[10:0]``.
-Chains 0 to 7 run through the tiles, one per PE column. Chains 8 and 9
-cover the top's core logic on ``clk``, and chain 10 covers the ring node on
-``ring_clk``. For shift, both clocks run at 100 MHz with ``scan_en`` and
-``test_mode`` at 1. The clock gates are transparent while ``scan_en`` is
-1. The scan flops have only an inverting output, so data inverts at every
-flop of a chain, and the chain list of the views gives the order and
-length of each chain. The first stages of the synchronizers are not on any
-chain. The chain lengths of the routed engine are given below (runs
-tile-full-3 and engine-full-1).
+4.3 Clocks between engines
+--------------------------
 
-.. table:: Scan chain lengths
+No ``clk`` path runs from one engine to another, so ``clk`` need not be
+balanced between engines, only between each engine and the accelerator
+logic on its streams. ``ring_clk`` must be balanced between neighbouring
+engines, because each engine's ``ring_out`` drives the next engine's
+``ring_in`` directly. The permitted skew follows from the Liberty views,
+with the clock-to-output at a 5 fF load, and is derived below for a
+direct connection with no wire delay.
 
-   ========  ======================================  =====
-   Chains    Content                                 Flops
-   ========  ======================================  =====
-   0 to 7    two tile chains of 484 in each of the   1,936
-             four tiles of a tile column
-   8         south half of the top's ``clk`` flops   3,935
-   9         north half of the top's ``clk`` flops   3,935
-   10        every ``ring_clk`` flop                 137
-   ========  ======================================  =====
+.. table:: Ring hop between engines (ps, engine-full-1)
 
+   ================================================  ======  ======  ======
+   Item                                              SS      TT      FF
+   ================================================  ======  ======  ======
+   shortest ``ring_out_data`` clock-to-output        194.1   140.2   108.8
+   largest ``ring_in_data`` hold                     16.7    13.6    14.3
+   largest lag of the receiving ``ring_clk``         177.4   126.6   94.6
+   longest clock-to-output plus setup                649.8   454.2   346.1
+   largest lead of the receiving ``ring_clk``        9350    9546    9654
+   ================================================  ======  ======  ======
 
-7. Power
-========
+The ``ring_out_valid`` pair leaves more margin than the data pair and is
+not listed. The receiving engine's ``ring_clk`` pin must lag the sending
+engine's pin by less than the FF figure, before the accelerator's own
+uncertainty and OCV. Setup leaves more than 9 ns and does not constrain
+the ring.
 
-The engine has one supply pair, ``VDD`` and ``VSS``, with its pins on its
-M9 straps. The static drop of 3% per rail is counted from supply points on
-those straps at a 50 um pitch, which is the bump pitch assumed for this
-engine. The drop is shared out inside the engine as below.
-
-.. table:: IR drop share
-
-   ==========================================================  =====
-   Path                                                        Share
-   ==========================================================  =====
-   supply points to the tile pins and the top's cells          2.5%
-   tile power pins to the tile's cells                         0.5%
-   supply points to any cell of the engine                     3.0%
-   ==========================================================  =====
-
-The accelerator must deliver the nominal supply at those points, at the
-50 um pitch or denser. Any drop above the points belongs to the
-accelerator's budget. Each SRAM is counted at 6 mW. The engine's
-power on the sustained workload is reported with its sign-off run.
-
-8. Port timing
+5. Port timing
 ==============
 
-Port budgets count from the mean clock arrival at the engine's port
-registers. The budgets that the accelerator must meet are given below.
+5.1 Budgets
+-----------
+
+The engine's constraints set the budgets below. Input delay is the time
+from the clock edge to the input's arrival at the pin, and output delay is
+the time the accelerator needs after the pin. Both count from the mean
+arrival of section 4.2.
 
 .. table:: Port budgets
 
-   ============================  ============  ============  ===========
-   Ports                         Input delay   Output delay  Mode
-   ============================  ============  ============  ===========
-   ``ring_`` ports               0 to 5 ns     0 to 5 ns     ``func``
-   all other ports               0 to 0.56 ns  0 to 0.56 ns  ``func``
-   every port                    0 to 5 ns     0 to 5 ns     ``shift``
-   ============================  ============  ============  ===========
+   ===========================  ============  ============  =========
+   Ports                        Input delay   Output delay  Mode
+   ===========================  ============  ============  =========
+   ``ring_`` ports              0 to 5 ns     0 to 5 ns     ``func``
+   every other port             0 to 560 ps   0 to 560 ps   ``func``
+   every port                   0 to 5 ns     0 to 5 ns     ``shift``
+   ===========================  ============  ============  =========
 
-Input delay is the time from the clock edge to the input's arrival at the
-pin, and output delay the time that the accelerator needs after the pin.
-Each input is driven by a BUFx4_ASAP7_75t_L or a stronger driver, and each
-output sees at most 5 fF. The crossings between the two clocks and the
-reset inputs are bounded inside the engine and need no constraint outside.
+Each input must be driven by a BUFx4_ASAP7_75t_L or a stronger cell, and
+each output must see at most 5 fF. Setup uncertainty is 38 ps and hold
+uncertainty 8 ps on both clocks, with 5% OCV on cells and nets. The
+clock crossings and the reset inputs are bounded inside the engine and
+need no constraint from the accelerator. ``ring_node_id``, ``scan_en``
+and ``test_mode`` are static within a mode.
 
-9. Integrator's obligations
-===========================
+5.2 Liberty models
+------------------
+
+The Liberty views give the timing at each pin relative to the clock pin,
+with the engine's clock tree included. The input requirements are listed
+below as the largest value over the bits of each port.
+
+.. table:: Input requirements at the pin (ps, engine-full-1)
+
+   ===================  ============  ======  ======  ======  ======  ======  ======  =============
+   Port                 Clock         Setup                   Hold                    Capacitance
+   -------------------  ------------  ----------------------  ----------------------  -------------
+   \                    \             SS      TT      FF      SS      TT      FF      fF, largest
+   ===================  ============  ======  ======  ======  ======  ======  ======  =============
+   ``ld_valid``         ``clk``       -345.5  -272.1  -228.8  612.8   462.9   377.4   7.87
+   ``ld_data``          ``clk``       -171.0  -179.6  -173.8  506.7   394.1   327.5   1.40
+   ``st_ready``         ``clk``       150.8   53.5    4.2     484.2   381.8   339.3   7.59
+   ``ring_in_valid``    ``ring_clk``  282.6   195.3   148.3   10.3    9.8     11.5    4.97
+   ``ring_in_data``     ``ring_clk``  413.3   288.8   221.6   16.7    13.6    14.3    5.58
+   ``ring_node_id``     ``ring_clk``  428.2   299.7   230.5   13.0    10.6    12.4    6.96
+   ===================  ============  ======  ======  ======  ======  ======  ======  =============
+
+The clock pins load the accelerator's tree with at most 14.38 fF on
+``clk`` and 2.97 fF on ``ring_clk``. The clock-to-output delays at a
+5 fF load are given below.
+
+.. table:: Clock to output at 5 fF (ps, engine-full-1)
+
+   ===================  ============  ======  ======  ======  ======  ======  ======
+   Port                 Clock         Shortest                Longest
+   -------------------  ------------  ----------------------  ----------------------
+   \                    \             SS      TT      FF      SS      TT      FF
+   ===================  ============  ======  ======  ======  ======  ======  ======
+   ``busy``             ``clk``       1008.7  764.5   625.5   1012.3  766.5   627.1
+   ``ld_ready``         ``clk``       1248.2  973.5   815.2   1265.7  982.1   820.5
+   ``st_valid``         ``clk``       1276.3  985.9   816.5   1291.4  993.7   823.6
+   ``st_data``          ``clk``       899.2   670.9   541.2   1008.2  754.8   611.0
+   ``ring_out_valid``   ``ring_clk``  272.2   192.7   147.0   273.9   193.0   147.1
+   ``ring_out_data``    ``ring_clk``  194.1   140.2   108.8   236.5   165.4   124.5
+   ===================  ============  ======  ======  ======  ======  ======  ======
+
+The long delays on ``clk`` contain the engine's clock insertion of
+section 4.2. ``st_ready`` is the tightest input, and engine-full-1 misses
+its budget at TT (signoff/pending).
+
+6. Ring
+=======
+
+The engines are chained into a ring by connecting ``ring_out_valid`` and
+``ring_out_data`` of each engine to ``ring_in_valid`` and
+``ring_in_data`` of the next. Each engine forwards a flit for another
+node on the ``ring_clk`` edge after the one that took it, so every engine
+adds one cycle (10 ns) to a flit's trip around the ring. A response waits for an edge with no flit to
+forward, so through traffic can delay it without limit. The host must
+keep at most one request outstanding for each engine.
+
+``ring_node_id`` sets the 5-bit ring address of the engine. It must be
+static, unique on the ring and stable before ``ring_rst_n`` rises, and it
+can be read back from ``NODE_ID``. A response is addressed to the source
+of its request, and an engine consumes and drops any response addressed
+to its own ``ring_node_id``. The node that issues requests therefore needs
+an address that no engine on its ring uses. The 5-bit address leaves
+room for at most 31 engines besides that node, so the 32 engines need at
+least two rings.
+
+The ring has no back-pressure and cannot refuse a flit, so every engine
+on a ring must be reset together (section 7).
+
+7. Resets
+=========
+
+Both resets are active low and may be asserted at any time without
+regard to the clocks. The engine synchronizes each one in its own domain
+and into the other. The rules are listed below.
+
+.. table:: Reset rules
+
+   =====================================  ===============================================
+   Rule                                   Value
+   =====================================  ===============================================
+   shortest assertion of ``rst_n`` or     4 ``ring_clk`` cycles (40 ns, 32 ``clk``
+   ``ring_rst_n``, alone or together      cycles) with both clocks running
+   release of ``ring_rst_n``              from a ``ring_clk`` register of the ring's
+                                          reset control, within the 5 ns ring budget,
+                                          on every engine of the ring together
+   first flit after ``ring_rst_n`` rises  on the fourth rising ``ring_clk`` edge, and a
+                                          flit presented for that edge is taken
+   first core register request after      taken on the fourth rising ``ring_clk`` edge
+   ``rst_n`` rises                        or later, and an earlier one may be answered
+                                          with error 4
+   =====================================  ===============================================
+
+The 4-cycle length is derived in the specification, section 7.2, and the
+first-flit rule was met in 800 of 800 trials with a random synchronizer
+delay (run reset-sync-1). A core reset alone aborts a running command and
+leaves the ring working. A ring reset alone loses the flits in flight and
+lets a running command finish.
+
+8. Scan
+=======
+
+The engine has 11 scan chains. In ``shift`` both clocks run at 10 ns with
+``scan_en`` and ``test_mode`` at 1, and the clock gates are transparent.
+In ``func`` both are held at 0. The chains are listed below with their
+lengths in the routed netlists (run scan-1 on engine-full-1 and
+tile-full-3).
+
+.. table:: Scan chains
+
+   ========  ==================  ============  =====  ================================
+   Chain     Ports               Clock         Flops  Content
+   ========  ==================  ============  =====  ================================
+   0 to 7    ``scan_in[n]``,     ``clk``       1,936  PE column n, a chain of 484 in
+             ``scan_out[n]``                          each of the 4 tiles of its
+                                                      tile column
+   8         ``scan_in[8]``,     ``clk``       3,935  south half of the top's ``clk``
+             ``scan_out[8]``                          flops
+   9         ``scan_in[9]``,     ``clk``       3,935  north half of the top's ``clk``
+             ``scan_out[9]``                          flops
+   10        ``scan_in[10]``,    ``ring_clk``  137    every ``ring_clk`` flop
+             ``scan_out[10]``
+   ========  ==================  ============  =====  ================================
+
+The SDFH scan flops of ASAP7 have only an inverting output, and each flop
+takes the QN of the one before it. A flop therefore holds its chain's
+input inverted once for every flop ahead of it, and a bit at ``scan_in``
+appears at ``scan_out`` after as many shifts as the chain has flops,
+inverted when that number is odd. Chains 0 to 7 pass data true, and
+chains 8 to 10 invert it. The first stages of the synchronizers are not on
+any chain.
+
+9. Power
+========
+
+9.1 Supply pins and points
+--------------------------
+
+The engine has one supply pair, ``VDD`` and ``VSS``, at 0.70 V nominal
+(0.63 V at SS and 0.77 V at FF). Its pins are its M9 straps, given below
+(engine-full-1 LEF).
+
+.. table:: Supply pins
+
+   =======  =====  ======  ==========  ==========  ===================  ================
+   Net      Layer  Straps  Width (um)  Pitch (um)  First centre x (um)  y (um)
+   =======  =====  ======  ==========  ==========  ===================  ================
+   ``VDD``  M9     15      1.6         21.6        10.76                2.151 to 402.849
+   ``VSS``  M9     16      1.6         21.6        7.56                 2.151 to 402.849
+   =======  =====  ======  ==========  ==========  ===================  ================
+
+The IR analysis feeds each net at 56 supply points, taken from a bump grid
+of 50 um pitch (x 25 to 325 um, y 25 to 375 um) and moved along x onto
+the centre of the nearest M9 strap of the net, by at most 10.8 um. The
+accelerator must deliver the nominal supply at those points or at a
+denser set on the same straps. Any drop above the points belongs to the
+accelerator's budget.
+
+9.2 IR drop share
+-----------------
+
+The static drop limit of 3% per rail (21 mV) is shared between the levels,
+because their drops add. The limits and the measured drops are listed
+below. The top's drop is an estimate, because each SRAM is counted at
+6 mW.
+
+.. table:: Static IR drop
+
+   =====================================  =====  ======  ======  ======================
+   Path                                   Limit  VDD     VSS     Run
+   =====================================  =====  ======  ======  ======================
+   tile power pins to the tile's cells    0.5%   0.39%   0.35%   tile-full-3
+   supply points to the tile pins and     2.5%   3.19%   3.58%   engine-full-1
+   the top's cells
+   supply points to any cell              3.0%   3.57%   3.93%   tile-full-3 and
+                                                                 engine-full-1
+   =====================================  =====  ======  ======  ======================
+
+The engine exceeds its share and the sum in engine-full-1. The worst drop
+lies at the hold cells under SRAM bank 3, where the core straps stop at
+the SRAM halo.
+
+9.3 Power
+---------
+
+Sign-off's power check gives the figures below. They are estimates,
+because each SRAM is counted at 6 mW and the switching activity comes
+from a simulation without cell delays, which leaves out glitch power.
+
+.. table:: Power
+
+   ===========================================  ========  ==============
+   Part                                         mW        Run
+   ===========================================  ========  ==============
+   engine, total (about 0.25 A at 0.70 V)       172.6     engine-full-1
+   one tile                                     5.90      tile-full-3
+   16 tiles, as counted in the total            94.4      tile-full-3
+   8 SRAMs, as counted in the total             48.0      assumed
+   ===========================================  ========  ==============
+
+10. Runs and checks
+===================
+
+The figures of this datasheet come from the runs below.
+
+.. table:: Runs behind the figures
+
+   ==============  =======  ======================================================
+   Run             Commit   What it gave
+   ==============  =======  ======================================================
+   engine-full-1   e8a96e8  top layout, views, whole sign-off (SIGNOFF FAIL), IR
+                            drop, power, clock arrivals, Liberty figures
+   engine-lvs-1    e8a96e8  LVS clean and crossings passing on the merged GDS
+   engine-drc-1    e8a96e8  DRC clean on 279 of the 1,394 windows of the die
+   scan-1          e8a96e8  shift simulation of all 11 chains on the routed
+                            netlists
+   tile-full-3     15739ca  tile layout, views, IR drop, power (SIGNOFF PASS)
+   reset-sync-1    43d9720  first flit after a ring reset
+   ==============  =======  ======================================================
+
+The following have not been run or are not covered:
+
+* Liberty views in ``shift``.
+* SRAM timing at SS and FF. The typical view serves every corner with a
+  10% derate, so every path into or out of an SRAM is an estimate.
+* DRC on the other 1,115 windows of the top.
+* Any timing of two engines together. The ring hop limits of section 4.3
+  are derived from the views.
+* DRC of the engine abutting accelerator cells.
+* ``make signoff`` as one run from a clean checkout.
+
+The misses of engine-full-1 are listed in signoff/pending with their
+causes.
+
+11. Conditions of use
+=====================
 
 The engine works as specified only when the accelerator meets the
 following conditions.
 
-* ``ring_node_id`` is static, unique on the ring, and stable before
-  ``ring_rst_n`` rises.
-* The ring is reset as a whole, and no flit reaches the engine before the
-  third ``ring_clk`` edge after ``ring_rst_n`` rises.
-* ``clk`` and ``ring_clk`` run during every reset, and ``clk`` is at least
-  as fast as ``ring_clk`` in ``func``.
-* ``scan_en`` and ``test_mode`` are held at 0 in functional operation.
+* Every port meets the budgets, drivers and loads of section 5.1.
+* ``ring_clk`` of neighbouring engines meets section 4.3.
+* ``ring_node_id`` is static, unique on the ring and stable before
+  ``ring_rst_n`` rises, and the requesting node has an address of its
+  own.
+* Every engine of a ring is reset together, and the resets follow
+  section 7.
+* ``clk`` and ``ring_clk`` run during every reset, and ``clk`` is at
+  least as fast as ``ring_clk`` in ``func``.
+* ``scan_en`` and ``test_mode`` are held at 0 in ``func``.
 * The ``ld_`` source and the ``st_`` sink progress independently of each
-  other, as stated in the interface document, section 3.
-* The port budgets, drivers and loads of section 8 are met.
-* The supply reaches the M9 straps at the points of section 7.
-* No accelerator wiring crosses the engine, whose M1 to M9 are in use.
+  other, as the interface document requires in section 3.1.
+* The supply reaches the M9 straps at the points of section 9.1.
+* No accelerator wiring or cell lies over the engine (section 3.2).

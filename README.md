@@ -1,6 +1,6 @@
 # Twine-LU panel factorization engine
 
-Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivoting, for one of the 32 engines of an HPC accelerator. It is hardened in ASAP7 at 800 MHz in two levels: the systolic tile `lu_tile` (a 2x2 group of BF16-multiply, FP32-accumulate processing elements) is placed 16 times as a 4x4 array under the top `lu_engine`, which holds eight 256x256 SRAM banks, the recursion sequencer, pivot search, reciprocal, operand feeders, write-back, two 256-bit streams and a register ring on its own clock. The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), and the integration notes in [doc/integration.rst](doc/integration.rst).
+Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivoting, for one of the 32 engines of an HPC accelerator. It is hardened in ASAP7 at 800 MHz in two levels: the systolic tile `lu_tile` (a 2x2 group of BF16-multiply, FP32-accumulate processing elements) is placed 16 times as a 4x4 array under the top `lu_engine`, which holds eight 256x256 SRAM banks, the recursion sequencer, pivot search, reciprocal, operand feeders, write-back, two 256-bit streams and a register ring on its own clock. The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), and the integration datasheet in [doc/integration.rst](doc/integration.rst).
 
 ![Routed top, lu_engine](doc/images/lu_engine_route.png)
 
@@ -39,7 +39,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)) and the
 
 Closed:
 
-- The specification, the interface document, the integration notes and the review table (doc/), with the rules of the second review (stream stalls, ring collisions, a reset during a crossing, the first flit on the fourth edge) and their tests.
+- The specification, the interface document, the integration datasheet and the review table (doc/), with the rules of the second review (stream stalls, ring collisions, a reset during a crossing, the first flit on the fourth edge) and their tests.
 - The bit-exact reference model and its vectors, and the whole RTL at full size with `COLUMNS` = 8, frozen at 43d9720.
 - A tile bench and a top bench written from the specification. Every run passes on RTL and on both netlists, coverage is 100% of lines and branches at both levels, and the mutant draws meet their bars.
 - The tile: scan stitching, clock tree, hold repair and a hold ECO, routing, fill, GDS and its views (LEF, Liberty at SS, TT and FF each from its own session, netlist, SPEF, SDC), and SIGNOFF PASS.
@@ -93,5 +93,5 @@ Other targets:
 | flow/ | Tcl flow: Yosys script, shared stages (flow/lib/), per-block setup, floorplan, pins and power grid |
 | scripts/ | stage stamps, CI steps and the project's own checks |
 | signoff/ | sign-off configurations and the locked limits |
-| doc/ | specification, interface, integration notes, flow notes, design review |
+| doc/ | specification, interface, integration datasheet, flow notes, design review |
 | runs/ | table of runs and their records |
