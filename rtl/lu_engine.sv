@@ -516,6 +516,9 @@ module lu_engine #(
 
   // Every valid flag of these units is idle before busy falls, so they stop
   // with it. The B feeder stays on clk, because it drives col_ctrl down.
+  // datapath_clk clocks only the units' ungated registers. Their own gates
+  // take clk and AND busy into their enables, because the clock tree cannot
+  // balance a gate behind another gate.
   logic datapath_clk;
 
   lu_clock_gate u_gate_datapath (
@@ -545,30 +548,32 @@ module lu_engine #(
   logic [31:0]  scaled_data;
 
   lu_feed_a u_feed_a (
-    .clk            (datapath_clk),
-    .rst            (rst),
-    .scan_en         (scan_en),
-    .step_valid     (step_valid),
-    .step_select    (step_select),
-    .step_last      (step_last),
-    .step_operand   (step_a_operand),
-    .step_load      (step_load),
-    .step_element   (step_element),
-    .load_bank      (load_bank),
-    .load_row       (load_row),
-    .load_row_valid (load_row_valid),
-    .rank_valid     (rank_valid),
-    .rank_lane      (rank_lane),
-    .rank_select    (rank_select),
-    .rank_operand   (rank_operand),
-    .scaled_data    (scaled_data),
-    .a_read_valid   (a_read_valid),
-    .a_read_bank    (a_read_bank),
-    .a_read_address (a_read_address),
-    .read_data      (read_data),
-    .a_data_valid   (a_data_valid),
-    .lane_data      (a_lane_data),
-    .lane_tag       (a_lane_tag)
+    .clk              (datapath_clk),
+    .free_clk         (clk),
+    .datapath_enable  (busy),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .step_valid       (step_valid),
+    .step_select      (step_select),
+    .step_last        (step_last),
+    .step_operand     (step_a_operand),
+    .step_load        (step_load),
+    .step_element     (step_element),
+    .load_bank        (load_bank),
+    .load_row         (load_row),
+    .load_row_valid   (load_row_valid),
+    .rank_valid       (rank_valid),
+    .rank_lane        (rank_lane),
+    .rank_select      (rank_select),
+    .rank_operand     (rank_operand),
+    .scaled_data      (scaled_data),
+    .a_read_valid     (a_read_valid),
+    .a_read_bank      (a_read_bank),
+    .a_read_address   (a_read_address),
+    .read_data        (read_data),
+    .a_data_valid     (a_data_valid),
+    .lane_data        (a_lane_data),
+    .lane_tag         (a_lane_tag)
   );
 
   lu_feed_b u_feed_b (
@@ -612,6 +617,8 @@ module lu_engine #(
 
   lu_writeback u_writeback (
     .clk               (datapath_clk),
+    .free_clk          (clk),
+    .datapath_enable   (busy),
     .rst               (rst),
     .scan_en            (scan_en),
     .drain_out         (drain_out),
@@ -638,29 +645,31 @@ module lu_engine #(
   );
 
   lu_pivot u_pivot (
-    .clk            (datapath_clk),
-    .rst            (rst),
-    .scan_en         (scan_en),
-    .search_clear   (search_clear),
-    .search_valid   (search_valid),
-    .search_scale   (search_scale),
-    .search_last    (search_last),
-    .search_source  (search_source),
-    .search_lane    (search_lane),
-    .search_address (search_address),
-    .c_bus          (c_bus),
-    .write_data     (write_data),
-    .done           (search_done),
-    .best_address   (best_address),
-    .best_zero      (best_zero),
-    .pivot_valid    (pivot_valid),
-    .pivot_data     (pivot_data),
-    .scale_valid    (scale_valid),
-    .scale_data     (scale_data),
-    .record_valid   (record_valid),
-    .record_column  (record_column),
-    .read_index     (pivot_read_index),
-    .read_pivot     (pivot_read_data)
+    .clk              (datapath_clk),
+    .free_clk         (clk),
+    .datapath_enable  (busy),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .search_clear     (search_clear),
+    .search_valid     (search_valid),
+    .search_scale     (search_scale),
+    .search_last      (search_last),
+    .search_source    (search_source),
+    .search_lane      (search_lane),
+    .search_address   (search_address),
+    .c_bus            (c_bus),
+    .write_data       (write_data),
+    .done             (search_done),
+    .best_address     (best_address),
+    .best_zero        (best_zero),
+    .pivot_valid      (pivot_valid),
+    .pivot_data       (pivot_data),
+    .scale_valid      (scale_valid),
+    .scale_data       (scale_data),
+    .record_valid     (record_valid),
+    .record_column    (record_column),
+    .read_index       (pivot_read_index),
+    .read_pivot       (pivot_read_data)
   );
 
   lu_recip u_recip (

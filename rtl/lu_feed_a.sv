@@ -5,6 +5,8 @@
 
 module lu_feed_a (
   input  logic          clk,
+  input  logic          free_clk,
+  input  logic          datapath_enable,
   input  logic          rst,
   input  logic          scan_en,
 
@@ -141,8 +143,8 @@ module lu_feed_a (
   logic         converted_clk;
 
   lu_clock_gate u_gate_converted (
-    .clk         (clk),
-    .enable      ((|a_data_valid) || rst),
+    .clk         (free_clk),
+    .enable      (((|a_data_valid) && datapath_enable) || rst),
     .test_enable (scan_en),
     .gated_clk   (converted_clk)
   );
@@ -163,8 +165,8 @@ module lu_feed_a (
 
   for (genvar p = 0; p < LANES; p++) begin : g_buffer
     lu_clock_gate u_gate_buffer (
-      .clk         (clk),
-      .enable      (load_s[p+3] || rst),
+      .clk         (free_clk),
+      .enable      ((load_s[p+3] && datapath_enable) || rst),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk[p])
     );

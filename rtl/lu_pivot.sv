@@ -5,6 +5,8 @@
 
 module lu_pivot (
   input  logic         clk,
+  input  logic         free_clk,
+  input  logic         datapath_enable,
   input  logic         rst,
   input  logic         scan_en,
 
@@ -127,8 +129,8 @@ module lu_pivot (
 
   for (genvar g = 0; g < 8; g++) begin : g_pivots
     lu_clock_gate u_gate_pivots (
-      .clk         (clk),
-      .enable      ((record_valid && (record_column[5:3] == 3'(g))) || rst),
+      .clk         (free_clk),
+      .enable      ((record_valid && (record_column[5:3] == 3'(g)) && datapath_enable) || rst),
       .test_enable (scan_en),
       .gated_clk   (pivot_clk[g])
     );

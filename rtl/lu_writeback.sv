@@ -5,6 +5,8 @@
 
 module lu_writeback (
   input  logic         clk,
+  input  logic         free_clk,
+  input  logic         datapath_enable,
   input  logic         rst,
   input  logic         scan_en,
 
@@ -85,15 +87,15 @@ module lu_writeback (
   logic capture_clk;
 
   lu_clock_gate u_gate_store (
-    .clk         (clk),
-    .enable      (store_s[2] || rst),
+    .clk         (free_clk),
+    .enable      ((store_s[2] && datapath_enable) || rst),
     .test_enable (scan_en),
     .gated_clk   (store_clk)
   );
 
   lu_clock_gate u_gate_capture (
-    .clk         (clk),
-    .enable      (shift_flag || store_s[3] || rst),
+    .clk         (free_clk),
+    .enable      (((shift_flag || store_s[3]) && datapath_enable) || rst),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -134,8 +136,8 @@ module lu_writeback (
 
   for (genvar i = 0; i < 16; i++) begin : g_scaled
     lu_clock_gate u_gate_scaled (
-      .clk         (clk),
-      .enable      ((scaled_valid && (scaled_index == 4'(i))) || rst),
+      .clk         (free_clk),
+      .enable      ((scaled_valid && (scaled_index == 4'(i)) && datapath_enable) || rst),
       .test_enable (scan_en),
       .gated_clk   (scaled_clk[i])
     );
@@ -161,15 +163,15 @@ module lu_writeback (
   logic write_clk;
 
   lu_clock_gate u_gate_hold (
-    .clk         (clk),
-    .enable      (hold_load || rst),
+    .clk         (free_clk),
+    .enable      ((hold_load && datapath_enable) || rst),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
   lu_clock_gate u_gate_write (
-    .clk         (clk),
-    .enable      (write_load || rst),
+    .clk         (free_clk),
+    .enable      ((write_load && datapath_enable) || rst),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
