@@ -140,26 +140,37 @@ module lu_stream (
     end
   end
 
+  // The output gate opens on registered state alone, and st_ready only
+  // selects between the next beat and the held one, because a port input on
+  // a gate enable must arrive ahead of the gate's early clock. The queue
+  // holds beats only while st_valid_q is set, so st_valid_q and store_push
+  // cover every load.
   logic output_clk;
 
   lu_clock_gate u_gate_output (
     .clk         (clk),
-    .enable      (output_free || rst),
+    .enable      (st_valid_q || store_push || rst),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    st_data_q <= queue_empty ? store_data : queue_q[read_pointer_q];
+    if (output_free) begin
+      st_data_q <= queue_empty ? store_data : queue_q[read_pointer_q];
+    end
   end
 
-  // queue entries, one clock gate each
+  // Queue entries, one clock gate each. Every pushed beat is written at the
+  // write pointer, also one that goes straight to the output register, and
+  // only the pointers and the count follow st_ready. The entry at the write
+  // pointer is free whenever a beat arrives, because the five store credits
+  // cover the output register and all four entries.
   for (genvar i = 0; i < 4; i++) begin : g_queue
     logic entry_clk;
 
     lu_clock_gate u_gate_entry (
       .clk         (clk),
-      .enable      ((queue_push && (write_pointer_q == 2'(i))) || rst),
+      .enable      ((store_push && (write_pointer_q == 2'(i))) || rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
