@@ -388,10 +388,58 @@ core accepted the command and ``busy`` rose.
 
 Each tile contains a complete clock tree. Skew is at most 80 ps among the
 registers of one tile and at most 100 ps between registers of different
-tiles, shared out as in section 12.2. The top's lane, feeder and capture
-registers are balanced to the tile clock pin arrival plus the tile's
-insertion delay from its Liberty view. The SRAM clock pins are joined to
-the register tree after clock tree synthesis.
+tiles, shared out as in section 12.2.
+
+6.1 Top clock structure
+-----------------------
+
+The top's ``clk`` network is built by script in three branches that share
+one trunk. The trunk runs from the ``clk`` pin on the south edge through a
+root buffer and four buffers, north in the west strip and east along the
+channel between tile rows 1 and 2, to the centre channel of the array.
+Because every branch leaves from the trunk's end, the trunk is common to
+every launch and capture clock and no OCV counts on it. The branches are
+listed below.
+
+.. table:: Branches of ``clk`` at the top
+
+   ==============  =====================================================  ============================
+   Branch          Structure                                              Designed figure at SS
+   ==============  =====================================================  ============================
+   tile pins       binary H-tree of four levels, buffers placed at the    spread 20 ps
+                   geometric midpoints (array halves, halves of each
+                   half, row pairs, column pairs), every node in a
+                   channel, one leaf buffer above each tile's north edge
+   registers       tree builder from a tap at the trunk's end, every      mean at the tile pin mean
+                   top register behind at most one clock gate, gated      plus the tile's insertion,
+                   and free branches evened by the builder's latency      spread 60 ps in a region,
+                   balancing                                              62.5 ps at port registers
+   SRAM pins       binary tree under the north band from its own tap,     lead over the registers
+                   one leaf buffer at the foot of each SRAM's pin         given below
+                   channel driving the pin wire from its feeding end
+   ==============  =====================================================  ============================
+
+The tile's insertion is read from its Liberty view (``max_clock_tree_path``
+of ``clk``, 176.1 ps at SS for the tile of run tile-full-3). Where one
+branch arrives early, delay buffers are added in series right after the
+trunk's end, on that branch's input only. The delay is then shared by
+every register of the branch, because a delay per leaf is clock path that
+neighbouring registers do not share, and 5% OCV counts it on both sides of
+every short path.
+
+The SRAMs are clocked ahead of the registers by a designed lead of 150 ps
+at SS. The SRAM view is typical only, so its clock to output (218 ps) and
+its setup and hold (50 ps each) carry a 10% derate. The lead is taken from
+the write paths, which start at the bank controllers below the SRAM row
+and have setup to spare, and given to the read paths and to the hold of
+the SRAM inputs, which then need few hold cells. A read captured after
+less logic and wire than the lead, less the clock to output, needs hold
+cells on its capture side, which the hold repair adds.
+
+``ring_clk`` has its own tree from the tree builder, because it reaches
+only the ring node and its end of the crossing in the west strip. In
+``shift`` the same networks run at 10 ns with every clock gate forced on
+by ``scan_en``, so the balance of the gated branches holds in both modes.
 
 7. Resets
 =========

@@ -1,67 +1,135 @@
 # ==========================================================================
-# clock_report.tcl  Tile pin balance and register arrival at SS
+# clock_report.tcl  Clock arrivals by region, tile pins, SRAMs, slew
 # ==========================================================================
 
-source flow/lib/setup.tcl
+source flow/lib/corners.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_func
+set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Regions
+# --------------------------------------------------------------------------
+
+set array_west  1e9
+set array_south 1e9
+set array_north 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lu_tile"} {
+    set box [$inst getBBox]
+    set array_west  [expr {min($array_west,  [$box xMin] / double($dbu))}]
+    set array_south [expr {min($array_south, [$box yMin] / double($dbu))}]
+    set array_north [expr {max($array_north, [$box yMax] / double($dbu))}]
+  }
+}
+
+proc region_of {inst} {
+  set box [$inst getBBox]
+  set dbu [$::block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$y > $::array_north} { return north }
+  if {$y < $::array_south} { return south }
+  if {$x < $::array_west}  { return west }
+  return channels
+}
 
 # --------------------------------------------------------------------------
 # Arrivals
 # --------------------------------------------------------------------------
 
-# Every tile clock pin, and every top register of clk
-set tile_arrivals {}
-set register_arrivals {}
+# Clock pins of every sink, grouped: tile pins, SRAM pins, the top's
+# registers of clk by region, and those of ring_clk.
+array set groups {}
+set slew_worst 0
+set slew_pin   ""
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "lu_tile"} {
-    lappend tile_arrivals [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-  } elseif {[string match SDFH* $master]} {
-    set pin [get_pins [$inst getName]/CLK]
-    if {[get_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
-      lappend register_arrivals [get_property $pin arrival_max_rise]
+  switch -glob $master {
+    lu_tile          { set group tile_pins;  set name [$inst getName]/clk }
+    fakeram7_256x256 { set group sram_pins;  set name [$inst getName]/clk }
+    SDFH*            { set group registers;  set name [$inst getName]/CLK }
+    default          { continue }
+  }
+  set pin [get_pins $name]
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  if {$group eq "registers"} {
+    if {$clock eq "clk"} {
+      set group [region_of $inst]
+    } else {
+      set group $clock
+    }
+  }
+  lappend groups($group) [get_property $pin arrival_max_rise]
+
+  if {[string match SDFH* $master]} {
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_worst} {
+      set slew_worst $slew
+      set slew_pin   $name
     }
   }
 }
 
-# Tile insertion from its view, as the tree builder read it
-set tile_cell [get_lib_cells */lu_tile]
-set view [dict get [lindex $macros 0] lib]
+# Tile insertion from its view, the middle of its earliest and latest
+# register
+set view [dict get [lindex $macros 0] lib_[lindex $corners 0]]
 set handle [open $view]
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} [read $handle] -> insertion
+set text [read $handle]
 close $handle
-
-set tile_low      [tcl::mathfunc::min {*}$tile_arrivals]
-set tile_high     [tcl::mathfunc::max {*}$tile_arrivals]
-set tile_mean     [expr {[tcl::mathop::+ {*}$tile_arrivals] / [llength $tile_arrivals]}]
-set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set paths {}
+foreach kind {min max} {
+  set pattern [string map [list KIND $kind] \
+    {pin\("?clk"?\)\s*\{.*?KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)}]
+  if {![regexp $pattern $text -> value]} {
+    error "clock report: $view gives no ${kind}_clock_tree_path for clk"
+  }
+  lappend paths $value
+}
+set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 
 # --------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------
 
-set reports [file dirname $::env(OUT)]
-report_clock_latency -clock clk > $reports/4_clock_latency.rpt
-report_clock_latency -clock ring_clk >> $reports/4_clock_latency.rpt
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
 
 set handle [open $::env(OUT) w]
-puts $handle "# written by flow/lu_engine/clock_report.tcl, SS, placement parasitics"
+puts $handle "# written by flow/lu_engine/clock_report.tcl from [file tail $::env(DB_IN)],\
+  corner [lindex $corners 0], placement parasitics, ps"
+puts $handle [format "%-10s %6s %8s %8s %8s %8s" group pins mean min max spread]
+foreach group {tile_pins sram_pins north west south channels ring_clk} {
+  if {![info exists groups($group)]} {
+    error "clock report: no clock pins in group $group"
+  }
+  set values $groups($group)
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set line [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f" $group [llength $values] [mean $values] \
+    $low $high [expr {$high - $low}]]
+  puts $handle $line
+  puts "clock report: $line"
+}
+set all {}
+foreach group {north west south channels} {
+  lappend all {*}$groups($group)
+}
+set target [expr {[mean $groups(tile_pins)] + $insertion}]
 foreach {key value} [list \
-  tile_pins            [llength $tile_arrivals] \
-  tile_pin_min_ps      [format %.1f $tile_low] \
-  tile_pin_max_ps      [format %.1f $tile_high] \
-  tile_pin_skew_ps     [format %.1f [expr {$tile_high - $tile_low}]] \
-  tile_insertion_ps    [format %.1f $insertion] \
-  tile_register_ps     [format %.1f [expr {$tile_mean + $insertion}]] \
-  registers            [llength $register_arrivals] \
-  register_min_ps      [format %.1f [tcl::mathfunc::min {*}$register_arrivals]] \
-  register_max_ps      [format %.1f [tcl::mathfunc::max {*}$register_arrivals]] \
-  register_mean_ps     [format %.1f $register_mean]] {
+  tile_insertion_ps   [format %.1f $insertion] \
+  register_target_ps  [format %.1f $target] \
+  register_mean_ps    [format %.1f [mean $all]] \
+  register_spread_ps  [format %.1f [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]] \
+  sram_lead_ps        [format %.1f [expr {[mean $all] - [mean $groups(sram_pins)]}]] \
+  register_slew_ps    [format %.1f $slew_worst] \
+  register_slew_pin   $slew_pin] {
   puts $handle [format "%-20s %s" $key $value]
-  puts [format "%-20s %s" $key $value]
+  puts [format "clock report: %-20s %s" $key $value]
 }
 close $handle

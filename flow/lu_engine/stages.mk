@@ -18,14 +18,33 @@ endef
 # Scan, clock trees and repair
 # --------------------------------------------------------------------------
 
+# Placed timing with ideal clocks, the baseline that the tree is judged from
+$(ENGINE)/reports/3_ideal_timing.txt: $(ENGINE)/3_place.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
+	mkdir -p $(@D)
+	$(STAMP) $@ --log $@ --inputs $(filter-out FORCE,$^) flow/lu_engine/ideal_timing.tcl \
+	  $(VIEWS_lu_engine) flow/lib/setup.tcl flow/lu_engine/config.tcl \
+	  -- env BLOCK=lu_engine CORNER=SS DB_IN=$< $(ROAD) flow/lu_engine/ideal_timing.tcl
+
 $(ENGINE)/4_1_scan_chains.odb: $(ENGINE)/3_place.odb FORCE
 	$(call engine_stage,flow/lu_engine/scan_chains.tcl)
 
 $(ENGINE)/4_2_cts.odb: $(ENGINE)/4_1_scan_chains.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
 	$(call engine_stage,flow/lu_engine/clock.tcl)
 
-$(ENGINE)/reports/4_clock.txt: $(ENGINE)/4_2_cts.odb $(ENGINE_SDC) FORCE
-	$(call engine_stage,flow/lu_engine/clock_report.tcl)
+# Clock arrivals at SS, clock slew at TT, the tree's picture
+$(ENGINE)/reports/4_clock_%.txt: $(ENGINE)/4_2_cts.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
+	$(STAMP) $@ --log $(ENGINE)/logs/4_clock_$*.log --inputs $(filter-out FORCE,$^) flow/lu_engine/clock_report.tcl \
+	  $(VIEWS_lu_engine) flow/lib/setup.tcl flow/lu_engine/config.tcl \
+	  -- env BLOCK=lu_engine CORNER=$* DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/clock_report.tcl
+
+$(ENGINE)/reports/4_clock.png: $(ENGINE)/4_2_cts.odb FORCE
+	$(STAMP) $@ --log $(ENGINE)/logs/4_clock_image.log --inputs $(filter-out FORCE,$^) flow/lu_engine/clock_image.tcl \
+	  -- env DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/clock_image.tcl
+
+# Hold cells by cause after repair and after routing
+$(ENGINE)/reports/%_hold_cells.txt: $(ENGINE)/%.odb FORCE
+	$(STAMP) $@ --log $(ENGINE)/logs/$*_hold_cells.log --inputs $(filter-out FORCE,$^) flow/lu_engine/hold_report.tcl \
+	  -- env DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/hold_report.tcl
 
 $(ENGINE)/4_3_repair.odb: $(ENGINE)/4_2_cts.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
 	$(call engine_stage,flow/lu_engine/repair.tcl)
@@ -67,10 +86,12 @@ $(ENGINE)/6_final.gds: $(ENGINE)/6_final.def flow/lu_engine/gds.py FORCE
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: engine-cts engine-route engine-gds
+.PHONY: engine-ideal engine-cts engine-route engine-gds
 
-engine-cts: $(ENGINE)/4_3_repair.odb $(ENGINE)/reports/4_clock.txt
-engine-route: $(ENGINE)/6_final.odb $(ENGINE)/reports/6_final_route.png
+engine-ideal: $(ENGINE)/reports/3_ideal_timing.txt
+engine-cts: $(ENGINE)/4_3_repair.odb $(ENGINE)/reports/4_clock_SS.txt $(ENGINE)/reports/4_clock_TT.txt \
+  $(ENGINE)/reports/4_clock.png $(ENGINE)/reports/4_3_repair_hold_cells.txt
+engine-route: $(ENGINE)/6_final.odb $(ENGINE)/reports/6_final_route.png $(ENGINE)/reports/6_final_hold_cells.txt
 engine-gds: $(ENGINE)/6_final.gds
 
 # --------------------------------------------------------------------------
