@@ -27,7 +27,7 @@ ENGINE_SPEF    ?= $(ENGINE_RUN)/parasitics/{corner}.spef
 
 # Flow targets that take each level to GDS and its hand-off views
 SIGNOFF_TILE_TARGETS   ?= tile-route tile-gds tile-views
-SIGNOFF_ENGINE_TARGETS ?= engine-route engine-gds engine-views
+SIGNOFF_ENGINE_TARGETS ?= engine-ideal engine-cts engine-route engine-gds engine-views
 
 .PHONY: signoff own-checks own-flat-timing own-skew own-slvt own-outline own-channels own-m6 own-slices
 .PHONY: own-ir own-placed own-placed-views own-selftest own-plant-layout own-plant-flat own-plant-skew

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-4}
 TILE_TARGETS=${TILE_TARGETS:-tile-route tile-gds tile-views}
-ENGINE_TARGETS=${ENGINE_TARGETS:-engine-route engine-gds engine-views}
+ENGINE_TARGETS=${ENGINE_TARGETS:-engine-ideal engine-cts engine-route engine-gds engine-views}
 TILE_RUN=${TILE_RUN:-build/signoff/tile_full}
 ENGINE_RUN=${ENGINE_RUN:-build/signoff/engine_full}
 LOGS=build/own/signoff
@@ -42,13 +42,20 @@ step() {
 # --------------------------------------------------------------------------
 
 step tile_flow        make $TILE_TARGETS THREADS="$THREADS"
+
+# The tile's sign-off reads only the tile, so it runs beside the top's flow.
+step tile_signoff     signoff run signoff/lu_tile.toml --out "$TILE_RUN" > "$LOGS/tile_signoff.row" &
+tile_signoff=$!
 step engine_flow      make $ENGINE_TARGETS THREADS="$THREADS"
+wait $tile_signoff
+rows+=("$(cat "$LOGS/tile_signoff.row")")
+echo "${rows[-1]}"
+[[ ${rows[-1]} == "tile_signoff     PASS"* ]] || failed=$((failed + 1))
 
 # --------------------------------------------------------------------------
-# Sign-off of each level, whole
+# Sign-off of the top, whole
 # --------------------------------------------------------------------------
 
-step tile_signoff     signoff run signoff/lu_tile.toml --out "$TILE_RUN"
 step engine_signoff   signoff run signoff/lu_engine.toml --out "$ENGINE_RUN"
 
 # --------------------------------------------------------------------------
