@@ -27,8 +27,14 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
   -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+
+# Most of the drop lies in M8 and M9 next to the supply points. The M8 pitch
+# is a quarter of the 50 um bump pitch, so a VDD and VSS pair straddles every
+# bump row and takes the current off the M9 strap at the bump. Both straps
+# are at the 2.0 um maximum width of M8.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 8.84
+# The M9 straps keep their centres, so the supply points do not move.
+add_pdn_stripe -grid core -layer M9 -width 2.2 -spacing 1.0 -pitch 21.6 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -52,9 +58,11 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 # --------------------------------------------------------------------------
 
 # Sparse M5 straps reach the SRAM's M4 supply pins, so that its nets can
-# still escape over the macro on M5 to M7.
+# still escape over the macro on M5 to M7. The halo keeps the core M5 straps
+# out of the pin channels. It is zero on the south side, because a 2 um halo
+# there left the top five cell rows under each SRAM without an M5 strap.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_256x256 \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {2.0 0.0 2.0 2.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
