@@ -6,6 +6,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-4}
+# The tile was closed at four threads, and a run repeats exactly only at
+# the same count.
+TILE_THREADS=${TILE_THREADS:-4}
 TILE_TARGETS=${TILE_TARGETS:-tile-route tile-gds tile-views}
 ENGINE_TARGETS=${ENGINE_TARGETS:-engine-ideal engine-cts engine-route engine-gds engine-views}
 TILE_RUN=${TILE_RUN:-build/signoff/tile_full}
@@ -41,7 +44,7 @@ step() {
 # Levels to GDS, tile first
 # --------------------------------------------------------------------------
 
-step tile_flow        make $TILE_TARGETS THREADS="$THREADS"
+step tile_flow        make $TILE_TARGETS THREADS="$TILE_THREADS"
 
 # The tile's sign-off reads only the tile, so it runs beside the top's flow.
 step tile_signoff     signoff run signoff/lu_tile.toml --out "$TILE_RUN" > "$LOGS/tile_signoff.row" &
