@@ -205,6 +205,95 @@ needed, and the check in the last column was added to show it.
      - Top bench ``reset_ring`` on the fourth edge, and ``make
        reset-sync``, with a first stage that misses edges at random.
 
+The top's clock structure of specification section 6.1 was reviewed before
+its first run from the requirements and the specification's clocking
+sections only. The findings are listed below.
+
+.. list-table:: Clock structure review findings
+   :header-rows: 1
+   :widths: 5 40 8 30 30
+
+   * - No.
+     - Case
+     - Severity
+     - Action
+     - Check
+   * - C1
+     - The vertical hop between tile rows 1 and 2 shares only the trunk
+       and the first H-tree level. With 5% OCV on the rest of the H-tree
+       and the tile trees, it needs about 100 ps of hold at SS against the
+       tile's 60 ps input budget, and its skew reaches about 93 ps of the
+       100 ps limit.
+     - high
+     - The H-tree splits west and east first, so the row 1 to row 2 pairs
+       of one column share its first level. No change to the tile.
+     - Flat timing (make own-flat-timing), hold at SS and FF on the hops,
+       and skew across tiles from the flat run (make own-skew), at most
+       100 ps.
+   * - C2
+     - The register mean was set from the tile's latest register
+       (``max_clock_tree_path``), about 13 ps after the tile's mean.
+     - high
+     - The target is the tile pin mean plus the middle of
+       ``min_clock_tree_path`` and ``max_clock_tree_path``.
+     - Clock report after the tree (reports/4_clock_SS.txt), register
+       mean against the target.
+   * - C3
+     - A register behind two gates would arrive about 70 ps late, and
+       padding that is not shared adds OCV to the paths around it.
+     - high
+     - Every top register is behind at most one gate (RTL change), and
+       the branch delays sit at the root of each gate's subtree or region
+       buffer, never per leaf.
+     - Tree log of the clock stage (one gate level, branch delays by
+       root), clock report spread by region.
+   * - C4
+     - Nothing bounded the offset between regions or the spread of the
+       SRAM clock pins.
+     - high
+     - Every gate and region branch is evened to one mean, so the region
+       means lie together. The SRAM pins are one balanced branch.
+     - Clock report: region means and spreads, SRAM pin spread and lead.
+   * - C5
+     - With a 150 ps lead, the SRAM inputs need few hold cells, which
+       contradicts the 4,300 planned in specification section 5.
+     - medium
+     - The planned count stands as the plan's ceiling, and the hold cells
+       are reported by cause.
+     - Hold cell report by cause after repair and routing, cells on SRAM
+       inputs against 4,300.
+   * - C6
+     - The lead moves hold from the SRAM inputs to the read capture
+       registers (up to about 27 ps at SS with the early derate), and the
+       rule of section 6.1 for reads was stated wrongly.
+     - medium
+     - The rule is restated (a read needs hold cells where its wire and
+       logic are shorter than the lead less the early clock to output).
+     - Hold at SS and FF at sign-off, and hold cells on SRAM outputs in
+       the hold cell report.
+   * - C7
+     - In ``shift``, tile scan outputs into top registers and the chain
+       steps between tile rows are hold-bound paths across the H-tree.
+     - medium
+     - None before the run.
+     - Sign-off hold in ``shift`` at SS, TT and FF, flat timing in
+       ``shift``, and the scan shift simulation through every chain.
+   * - C8
+     - A port path has an ideal external launch, so its whole clock path
+       counts, and the integrator must know the insertion at the ports.
+     - medium
+     - The insertion at the port registers is stated per corner in the
+       integration datasheet.
+     - Sign-off port budgets, and the Liberty model's clock tree paths
+       against the routed top.
+   * - C9
+     - The scan capture cycle (``scan_en`` at 0, ``test_mode`` at 1) is
+       not a timed mode, and ``scan_en`` is held by case analysis in both
+       modes.
+     - low
+     - None in this pass.
+     - Open.
+
 2. Status of the checks
 =======================
 

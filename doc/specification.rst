@@ -432,9 +432,12 @@ at SS. The SRAM view is typical only, so its clock to output (218 ps) and
 its setup and hold (50 ps each) carry a 10% derate. The lead is taken from
 the write paths, which start at the bank controllers below the SRAM row
 and have setup to spare, and given to the read paths and to the hold of
-the SRAM inputs, which then need few hold cells. A read captured after
-less logic and wire than the lead, less the clock to output, needs hold
-cells on its capture side, which the hold repair adds.
+the SRAM inputs, which then need few hold cells. A read needs hold cells
+on its capture side where its wire and logic after the SRAM are shorter
+than the lead plus the capture register's hold and the OCV of the two
+branches, less the early clock to output (218 ps x 0.9). The hold repair
+adds them, and the hold cell report counts them apart from those on the
+SRAM inputs.
 
 ``ring_clk`` has its own tree from the tree builder, because it reaches
 only the ring node and its end of the crossing in the west strip. In
