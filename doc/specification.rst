@@ -410,19 +410,24 @@ listed below.
                    geometric midpoints (array halves, halves of each
                    half, row pairs, column pairs), every node in a
                    channel, one leaf buffer above each tile's north edge
-   registers       tree builder from a tap at the trunk's end, every      mean at the tile pin mean
-                   top register behind at most one clock gate, gated      plus the tile's insertion,
-                   and free branches evened by the builder's latency      spread 60 ps in a region,
-                   balancing                                              62.5 ps at port registers
+   registers       tree builder from a tap at the trunk's end, one        mean at the tile pin mean
+                   subtree for the free registers of each region and      plus the tile's insertion,
+                   one for each gate (split by region where it holds      spread 60 ps in a region,
+                   16 registers or more), every top register behind at    62.5 ps at port registers
+                   most one gate, the subtrees' means evened by delay
+                   buffers at their roots, a buffer beside each channel
+                   register
    SRAM pins       binary tree under the north band from its own tap,     lead over the registers
                    one leaf buffer at the foot of each SRAM's pin         given below
                    channel driving the pin wire from its feeding end
    ==============  =====================================================  ============================
 
-The tile's insertion is read from its Liberty view (``max_clock_tree_path``
-of ``clk``, 176.1 ps at SS for the tile of run tile-full-3). Where one
-branch arrives early, delay buffers are added in series right after the
-trunk's end, on that branch's input only. The delay is then shared by
+The tile's insertion is read from its Liberty view, as the middle of
+``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` (150.3 and
+176.1 ps at SS for the tile of run tile-full-3), because the top's
+registers meet the whole tile. Where one branch arrives early, delay
+buffers are added in series right after the trunk's end, on that branch's
+input only. The delay is then shared by
 every register of the branch, because a delay per leaf is clock path that
 neighbouring registers do not share, and 5% OCV counts it on both sides of
 every short path.

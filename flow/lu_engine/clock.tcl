@@ -180,6 +180,26 @@ foreach iterm [$root_net getITerms] {
   }
 }
 region_buffers $root_net free
+
+# The channel registers (column broadcast and tile reset) lie one or two
+# at each tile, up to 200 um apart, and a tree over them reached 218 ps of
+# slew at TT. Each gets a buffer of its own beside it.
+set channel_net [$block findNet clknet_free_channels]
+if {$channel_net ne "NULL"} {
+  set index 0
+  foreach iterm [$channel_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    set leaf [clock_net clknet_channel_[incr index]]
+    $iterm disconnect
+    $iterm connect $leaf
+    clock_buffer clkbuf_channel_$index BUFx4_ASAP7_75t_L [expr {$x + 2.0}] $y $channel_net $leaf
+  }
+  puts "clock: $index channel registers with a buffer each"
+}
+
 foreach net $gate_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -203,75 +223,9 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  -sink_clustering_buffer BUFx16f_ASAP7_75t_L \
   -apply_ndr none \
   -repair_clock_nets
-
-# --------------------------------------------------------------------------
-# Wide leaf nets
-# --------------------------------------------------------------------------
-
-# A leaf net whose registers spread wide, as the column broadcast and tile
-# reset registers in the channels do, gets one buffer for each 30 um square
-# of its registers, since its slew passed 200 ps at TT.
-set leaf_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sinks {}
-  set other 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks $iterm
-    } else {
-      incr other
-    }
-  }
-  if {$other == 0 && [llength $sinks] > 1} {
-    lappend leaf_nets [list $net $sinks]
-  }
-}
-set split_count 0
-foreach entry $leaf_nets {
-  lassign $entry net sinks
-  array unset squares
-  set low_x 1e9
-  set high_x 0
-  set low_y 1e9
-  set high_y 0
-  foreach iterm $sinks {
-    lassign [pin_centre $iterm] x y
-    set low_x [expr {min($low_x, $x)}]
-    set high_x [expr {max($high_x, $x)}]
-    set low_y [expr {min($low_y, $y)}]
-    set high_y [expr {max($high_y, $y)}]
-    lappend squares([expr {int($x / 30.0)}],[expr {int($y / 30.0)}]) $iterm
-  }
-  if {$high_x - $low_x + $high_y - $low_y < $clock_leaf_span || [array size squares] < 2} {
-    continue
-  }
-  foreach square [array names squares] {
-    set x 0.0
-    set y 0.0
-    foreach iterm $squares($square) {
-      lassign [pin_centre $iterm] pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-    }
-    set count [llength $squares($square)]
-    set branch [clock_net clknet_leaf_split_[incr split_count]]
-    foreach iterm $squares($square) {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    clock_buffer clkbuf_leaf_split_$split_count BUFx4_ASAP7_75t_L [expr {$x / $count}] [expr {$y / $count}] \
-      $net $branch
-  }
-}
-puts "clock: $split_count buffers on wide leaf nets"
 
 # --------------------------------------------------------------------------
 # Trunk

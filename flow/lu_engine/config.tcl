@@ -41,12 +41,11 @@ set place_density  0.60
 # Clock wires are routed on M4 to M7, nearer M5 than the kit's estimate, so
 # unrouted clock wires are timed with the M5 RC.
 set clock_rc_layer         M5
-set clock_cluster_size     20
-set clock_cluster_diameter 30
+set clock_cluster_size     16
+set clock_cluster_diameter 25
 set clock_delay_limit      32
 set clock_delay_unit       26
 set clock_split_minimum    16
-set clock_leaf_span        100
 set sram_clock_lead        150
 set setup_margin           0
 set setup_passes           100

@@ -15,7 +15,7 @@ proc kind {iterm} {
   switch -glob $master {
     fakeram7_256x256 { return sram }
     lu_tile          { return tile }
-    SDFH*            { return register }
+    SDFH*            { return [expr {[[$iterm getMTerm] getName] eq "SI" ? "scan" : "register"}] }
     default          { return logic }
   }
 }
@@ -83,6 +83,8 @@ foreach inst [$block getInsts] {
 
   if {"sram" in $sinks} {
     set cause "SRAM inputs"
+  } elseif {[lsort -unique $sinks] eq "scan"} {
+    set cause "scan shift paths"
   } elseif {$source eq "tile" && "tile" in $sinks} {
     set cause "tile hops"
   } elseif {"tile" in $sinks} {
