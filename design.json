@@ -48,7 +48,9 @@
     "files": [
       "tb/lu_engine_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -23,7 +23,9 @@
     "files": [
       "tb/lu_tile_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

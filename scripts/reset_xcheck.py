@@ -12,6 +12,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/reset_x/lu_engine_xcheck.sv"
+PORTS = ROOT / "tb/lu_engine_ports.svh"
 MODELS = [
     ROOT / "tb/models/ICGx1_ASAP7_75t_L.sv",
     ROOT / "tb/models/fakeram7_256x256.sv",
@@ -63,7 +64,7 @@ def main():
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             stop(NOT_RUN, f"{tool} not found")
-    for path in [BENCH, *MODELS]:
+    for path in [BENCH, PORTS, *MODELS]:
         if not path.is_file():
             stop(NOT_RUN, f"{path.relative_to(ROOT)} is missing")
 
@@ -75,7 +76,7 @@ def main():
     # Compile
     image = build / "lu_engine_xcheck.vvp"
     image.unlink(missing_ok=True)
-    command = ["iverilog", "-g2012", "-s", "lu_engine_xcheck", "-o", str(image),
+    command = ["iverilog", "-g2012", "-s", "lu_engine_xcheck", "-o", str(image), "-I", str(PORTS.parent),
                *map(str, sources), *map(str, MODELS), str(BENCH)]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)

@@ -17,6 +17,7 @@ BENCH_DIR = ROOT / "tests/scan_shift"
 CHECKER = BENCH_DIR / "scan_chain_check.sv"
 OWN_MODELS = BENCH_DIR / "models"
 SRAM_MODEL = ROOT / "tb/models/fakeram7_256x256.sv"
+PORTS_DIR = ROOT / "tb"
 
 KIT_FILES = [
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -202,7 +203,7 @@ def simulate(level, sources, lengths, work, args):
     binary = objects / f"V{top}"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-SPECIFYIGN", "--timescale", "1ns/1ps", "--x-initial", "unique",
-               "-j", str(args.jobs), "--top-module", top, "--Mdir", str(objects),
+               "-j", str(args.jobs), "--top-module", top, "--Mdir", str(objects), f"-I{PORTS_DIR}",
                *map(str, sources), str(CHECKER), str(bench)]
     build_log = work / "build.log"
     with build_log.open("w") as handle:

@@ -12,6 +12,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/turnaround/lu_turnaround_tb.sv"
+PORTS = ROOT / "tb/lu_engine_ports.svh"
 MODELS = [
     ROOT / "tb/models/ICGx1_ASAP7_75t_L.sv",
     ROOT / "tb/models/fakeram7_256x256.sv",
@@ -62,7 +63,7 @@ def main():
 
     if shutil.which("verilator") is None:
         stop(NOT_RUN, "verilator not found")
-    for path in [BENCH, PANEL, PIVOTS, *MODELS]:
+    for path in [BENCH, PORTS, PANEL, PIVOTS, *MODELS]:
         if not path.is_file():
             stop(NOT_RUN, f"{path.relative_to(ROOT)} is missing")
     sources = sorted((ROOT / "rtl").glob("*.sv"))
@@ -76,7 +77,7 @@ def main():
     binary = objects / "Vlu_turnaround_tb"
     command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "-Wno-fatal",
                "--timescale", "1ps/1ps", "--top-module", "lu_turnaround_tb", "-Mdir", str(objects),
-               *map(str, sources), *map(str, MODELS), str(BENCH)]
+               f"-I{PORTS.parent}", *map(str, sources), *map(str, MODELS), str(BENCH)]
     code, output = run(command, args.compile_timeout, build / "build.log")
     if code != 0 or not binary.is_file():
         print("\n".join(output.splitlines()[-30:]))

@@ -11,45 +11,12 @@ module lu_reset_sync_tb;
   localparam real        RING_PERIOD = 10.0;
   localparam real        RESET_NS    = 40.0;
 
-  logic          clk;
-  logic          rst_n;
-  logic          ring_clk;
-  logic          ring_rst_n;
-  logic          ld_valid;
-  logic          ld_ready;
-  logic [255:0]  ld_data;
-  logic          st_valid;
-  logic          st_ready;
-  logic [255:0]  st_data;
-  logic          ring_in_valid;
-  logic [39:0]   ring_in_data;
-  logic          ring_out_valid;
-  logic [39:0]   ring_out_data;
-  logic          busy;
-  logic [10:0]   scan_out;
+  `include "lu_engine_ports.svh"
 
-  lu_engine dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ld_valid       (ld_valid),
-    .ld_ready       (ld_ready),
-    .ld_data        (ld_data),
-    .st_valid       (st_valid),
-    .st_ready       (st_ready),
-    .st_data        (st_data),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data),
-    .ring_node_id   (NODE),
-    .busy           (busy),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
-    .scan_in        (11'b0),
-    .scan_out       (scan_out)
-  );
+  assign ring_node_id = NODE;
+  assign scan_en      = 1'b0;
+  assign test_mode    = 1'b0;
+  assign scan_in      = 11'b0;
 
   // ==========================================================================
   // Clocks

@@ -14,6 +14,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 HERE = ROOT / "tests/reset_sync"
 BENCH = HERE / "lu_reset_sync_tb.sv"
 SYNC_MODEL = HERE / "lu_sync.sv"
+PORTS = ROOT / "tb/lu_engine_ports.svh"
 MODELS = [
     ROOT / "tb/models/ICGx1_ASAP7_75t_L.sv",
     ROOT / "tb/models/fakeram7_256x256.sv",
@@ -46,7 +47,7 @@ def main():
     if shutil.which("verilator") is None:
         stop("verilator not found")
     sources = [path for path in sorted(args.rtl.resolve().glob("*.sv")) if path.name != "lu_sync.sv"]
-    for path in [BENCH, SYNC_MODEL, *MODELS]:
+    for path in [BENCH, SYNC_MODEL, PORTS, *MODELS]:
         if not path.is_file():
             stop(f"{path.relative_to(ROOT)} is missing")
 
@@ -56,7 +57,7 @@ def main():
         shutil.rmtree(objects)
     command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "-Wno-fatal", "-Wno-lint",
                "--timescale", "1ns/1ps", "--top-module", "lu_reset_sync_tb", "-Mdir", str(objects),
-               *map(str, sources), str(SYNC_MODEL), *map(str, MODELS), str(BENCH)]
+               f"-I{PORTS.parent}", *map(str, sources), str(SYNC_MODEL), *map(str, MODELS), str(BENCH)]
     result = subprocess.run(command, capture_output=True, text=True)
     (build / "build.log").write_text(result.stdout + result.stderr)
     binary = objects / "Vlu_reset_sync_tb"

@@ -12,43 +12,20 @@ module lu_engine_scan_tb;
   localparam int  CORE_CHAINS   = 10;
   localparam int  RING_CHAIN    = 10;
 
-  logic          clk;
-  logic          ring_clk;
-  logic          rst_n;
-  logic          ring_rst_n;
-  logic          start;
-  logic [10:0]   scan_in;
-  logic [10:0]   scan_out;
-  logic [10:0]   done;
-  logic          ld_ready;
-  logic          st_valid;
-  logic [255:0]  st_data;
-  logic          ring_out_valid;
-  logic [39:0]   ring_out_data;
-  logic          busy;
+  `include "lu_engine_ports.svh"
 
-  lu_engine dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ld_valid       (1'b0),
-    .ld_ready       (ld_ready),
-    .ld_data        (256'd0),
-    .st_valid       (st_valid),
-    .st_ready       (1'b0),
-    .st_data        (st_data),
-    .ring_in_valid  (1'b0),
-    .ring_in_data   (40'd0),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data),
-    .ring_node_id   (5'd0),
-    .busy           (busy),
-    .scan_en        (1'b1),
-    .test_mode      (1'b1),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+  logic          start;
+  logic [10:0]   done;
+
+  // Shift mode, with the streams and the ring quiet
+  assign ld_valid      = 1'b0;
+  assign ld_data       = 256'd0;
+  assign st_ready      = 1'b0;
+  assign ring_in_valid = 1'b0;
+  assign ring_in_data  = 40'd0;
+  assign ring_node_id  = 5'd0;
+  assign scan_en       = 1'b1;
+  assign test_mode     = 1'b1;
 
   // --------------------------------------------------------------------------
   // Chains

@@ -9,36 +9,21 @@ module lu_tile_scan_tb;
 
   localparam real PERIOD_NS = 10.0;
 
-  logic        clk;
-  logic        start;
-  logic [1:0]  scan_in;
-  logic [1:0]  scan_out;
-  logic [1:0]  done;
-  logic [31:0] a_out_data;
-  logic [5:0]  a_out_tag;
-  logic [31:0] b_out_data;
-  logic [5:0]  b_out_tag;
-  logic [63:0] d_out_data;
+  `include "lu_tile_ports.svh"
 
-  lu_tile dut (
-    .clk        (clk),
-    .rst        (1'b0),
-    .scan_en    (1'b1),
-    .test_mode  (1'b1),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out),
-    .col_ctrl   (4'b0000),
-    .a_in_data  (32'd0),
-    .a_in_tag   (6'd0),
-    .a_out_data (a_out_data),
-    .a_out_tag  (a_out_tag),
-    .b_in_data  (32'd0),
-    .b_in_tag   (6'd0),
-    .b_out_data (b_out_data),
-    .b_out_tag  (b_out_tag),
-    .d_in_data  (64'd0),
-    .d_out_data (d_out_data)
-  );
+  logic        start;
+  logic [1:0]  done;
+
+  // Shift mode, with every data input held low
+  assign rst       = 1'b0;
+  assign scan_en   = 1'b1;
+  assign test_mode = 1'b1;
+  assign col_ctrl  = 4'b0000;
+  assign a_in_data = 32'd0;
+  assign a_in_tag  = 6'd0;
+  assign b_in_data = 32'd0;
+  assign b_in_tag  = 6'd0;
+  assign d_in_data = 64'd0;
 
   // --------------------------------------------------------------------------
   // Chains

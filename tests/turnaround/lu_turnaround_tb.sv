@@ -53,8 +53,22 @@ module lu_turnaround_tb;
   // Clocks and ports
   // --------------------------------------------------------------------------
 
-  logic clk = 1'b0;
-  logic ring_clk = 1'b0;
+  `include "lu_engine_ports.svh"
+
+  initial begin
+    clk           = 1'b0;
+    ring_clk      = 1'b0;
+    rst_n         = 1'b0;
+    ring_rst_n    = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+  end
+
+  assign st_ready     = 1'b1;
+  assign ring_node_id = NODE;
+  assign scan_en      = 1'b0;
+  assign test_mode    = 1'b0;
+  assign scan_in      = 11'd0;
 
   always #(CLK_HALF) clk = !clk;
 
@@ -62,43 +76,6 @@ module lu_turnaround_tb;
     #(RING_PHASE);
     forever #(RING_HALF) ring_clk = !ring_clk;
   end
-
-  logic          rst_n = 1'b0;
-  logic          ring_rst_n = 1'b0;
-  logic          ld_valid;
-  logic          ld_ready;
-  logic [255:0]  ld_data;
-  logic          st_valid;
-  logic [255:0]  st_data;
-  logic          ring_in_valid = 1'b0;
-  logic [39:0]   ring_in_data = '0;
-  logic          ring_out_valid;
-  logic [39:0]   ring_out_data;
-  logic          busy;
-  logic [10:0]   scan_out;
-
-  lu_engine dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ld_valid       (ld_valid),
-    .ld_ready       (ld_ready),
-    .ld_data        (ld_data),
-    .st_valid       (st_valid),
-    .st_ready       (1'b1),
-    .st_data        (st_data),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data),
-    .ring_node_id   (NODE),
-    .busy           (busy),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
-    .scan_in        (11'd0),
-    .scan_out       (scan_out)
-  );
 
   // --------------------------------------------------------------------------
   // Panel load stream
