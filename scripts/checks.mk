@@ -1,11 +1,12 @@
 # ==========================================================================
-# checks.mk  Reset runs, pivot turnaround and first ring flit
+# checks.mk  Reset runs, turnaround, first ring flit, mutant proof
 # ==========================================================================
 
 PYTHON     ?= python3
 CHECKS_LOG := build/checks
 
 .PHONY: xcheck turnaround reset-sync xcheck-plant turnaround-limit reset-sync-third checks-selftest
+.PHONY: mutant-equiv mutant-equiv-plant
 
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
@@ -44,3 +45,18 @@ reset-sync-third:
 	  test $$status -eq 1 && grep -q '^RESET_SYNC FAIL edge 3: flits lost' $(CHECKS_LOG)/reset_sync_third.log
 
 checks-selftest: xcheck-plant turnaround-limit reset-sync-third
+
+# --------------------------------------------------------------------------
+# Mutant proofs
+# --------------------------------------------------------------------------
+
+# The plant changes the same line so that store_push differs, and the
+# target passes only when the proof finds that difference.
+mutant-equiv:
+	$(PYTHON) scripts/mutant_equiv.py feed_b_push
+
+mutant-equiv-plant:
+	@mkdir -p $(CHECKS_LOG)
+	$(PYTHON) scripts/mutant_equiv.py feed_b_push --plant > $(CHECKS_LOG)/mutant_equiv_plant.log; \
+	  status=$$?; cat $(CHECKS_LOG)/mutant_equiv_plant.log; \
+	  test $$status -eq 1 && grep -q '^EQUIV FAIL feed_b_push plant: outputs of lu_push_miter differ' $(CHECKS_LOG)/mutant_equiv_plant.log
