@@ -64,12 +64,17 @@ are ``signoff run --only`` runs outside CI.
    review-1      2fa0978, 43d9720     top bench with the stalls run and the second review cases: 12 runs pass on both RTLs
    reset-sync-1  43d9720              first flit on the fourth edge taken in 800 of 800 trials; on the third, lost in 84 of 160
    func-2        15739ca              coverage 100% of lines and branches at both levels; top mutants 29 of 30 and 18 of 20 (ci-3)
+   engine-mut-4  f327a74              top bench 12 runs pass; mutants 29 of 30 and 18 of 20, the three survivors of ci-3
+   equiv-1       f327a74              survivor lu_feed_b.sv line 206 proved equivalent by a formal miter; its plant fails
+   bench-ports   f327a74              port lists in tb/*_ports.svh (96c2edc): both benches pass, coverage 100% and 100% at both levels
    ============  ===================  ==============================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they
 were committed. CI repeats the default draw on every landing (run ci-3).
-The top's three survivors of func-2 (lu_feed_b.sv line 206, lu_feed_a.sv
-line 243, lu_writeback.sv line 138) change only operands whose valid bit
-is clear, a redundant term of an AND, or data entries that are written
-before they are read. By a reading of the RTL, not by a proof, none of
-them reaches a port, and they stay listed as survivors.
+Of the top's three survivors (lu_feed_b.sv line 206, lu_feed_a.sv line
+243, lu_writeback.sv line 138), the first is proved equivalent (run
+equiv-1). The other two change a lane operand whose valid and last bits
+are clear, or a scaled entry that is written again before it is read. By a
+reading of the RTL, not by a proof, neither reaches a port, and they stay
+survivors (engine_mutants_2.rst). equiv-1 ran on the tree of f327a74 with
+the miter not yet committed.

@@ -1,0 +1,113 @@
+=================================================
+lu_engine mutants, runs engine-mut-4 and equiv-1
+=================================================
+
+1. Draw
+=======
+
+``signoff run signoff/lu_engine.toml --only lock,design,bench,mutants``
+was run on the tree of commit f327a74 with its own output folder
+(build/signoff/bench_mutants, run engine-mut-4). The 12 bench runs pass,
+and the draw is the one of ci-3. Three mutants were replaced as proved by
+sign-off itself, and the same three survivors as in ci-3 remained::
+
+    note: survivor 11 (all): rtl/lu_feed_b.sv:206: u_feed_b.shift_request
+      stuck at 1 in 'shift_request && shift_push', in the logic of u_feed_b.push_s
+    note: survivor 102 (control): rtl/lu_feed_a.sv:243: 'rank_lane_q == 3'(p)'
+      stuck at 1, in the logic of u_feed_a.lane_data_q
+    note: survivor 107 (control): rtl/lu_writeback.sv:138: u_bank_0.rst stuck
+      at 0 in '(scaled_valid && (scaled_index == 4'(i))) || rst', in the logic
+      of u_writeback.g_scaled[13].u_gate_scaled.enable
+
+The bars are met with 29 of 30 mutants and 18 of 20 control mutants
+caught. Each survivor was then judged against the specification and the
+RTL. Survivor 11 is proved equivalent below, and the other two remain
+survivors.
+
+2. Survivor 11, B feeder push stage
+===================================
+
+The mutant loads ``push_s[1]`` from ``shift_push`` alone. ``push_next``
+has one load, ``push_flag`` in lu_writeback, which is used only in
+``push_q <= (shift_flag && push_flag) || store_s[3]``. ``shift_flag``
+follows ``shift_s`` through the same number of stages, and both
+pipelines clear on the same reset and are sampled on the same edges of
+``datapath_clk``. The AND with ``shift_flag`` therefore restores the term
+that the mutant drops, so ``store_push`` and every other output are
+unchanged.
+
+This is proved by scripts/mutant_equiv.py (``make mutant-equiv``). It
+copies rtl/lu_feed_b.sv with line 206 changed as in the mutant, and
+tests/mutant_equiv/lu_push_miter.sv places the RTL and the mutant copy
+side by side, each with lu_writeback and the datapath clock gate wired as
+in lu_engine and every other input free. The ICG cell takes its model
+from tb/models. The clock gates become logic of the formal clock, every
+register starts at zero, and ``abc pdr`` proves that no output of the
+miter ever differs (run equiv-1, 9 min). The same flow with the line
+changed to ``shift_request || shift_push`` (``make mutant-equiv-plant``)
+fails at step 7, which shows that the miter sees a change of that line.
+
+3. Survivors that remain
+========================
+
+Neither survivor changes a port in any run that the sequencer can make,
+so no bench run can catch them. A proof of either needs the sequencer
+and, for 102, the tiles in the miter, which was not attempted. Each stays
+a survivor for the reason given below.
+
+Survivor 102 writes the rank-one element into every lane register while
+``rank_valid_q`` is set, instead of only into lane ``rank_lane_q``. The
+tag bits are not in the changed logic, so the other lanes keep their
+tags, which carry neither the valid nor the last bit in that cycle. Rank
+elements are issued only in leaf periods, and A steps only in stream
+passes. A leaf ends 46 slots after its last rank element, and a stream
+engine run ends with a flush period of 54 slots without steps before the
+next leaf starts. The A lane pipeline is 11 stages long, so no valid A operand meets a rank element. A PE writes
+its accumulators only for a valid operation and swaps only on a last one,
+and the A outputs of tile column 3 are left open, so an A operand without
+those bits reaches no port.
+
+Survivor 107 keeps entry 13 of the scaled column closed while ``rst`` is
+set, so after a core reset it holds its old value instead of the value on
+``scaled_data``. That value is never merged. Each pair period writes
+entry i with the scale of row pair_base + i in slots 7 to 22, and merges
+entry i into row pair_base + i from slot 38 of the same period. The merge
+is loaded into the write register only when that row is below R and is
+not the pivot row, and in that case its scale was written in the same
+period. Swap and pivot writes, which also load the write register, fall
+outside the merge slots.
+
+4. Results
+==========
+
+The outcome of each survivor is given below.
+
+.. table:: Survivors of engine-mut-4
+
+   ========  ========================  ===============================  ==================  ========
+   Mutant    Place                     Test or proof                    Result              Run
+   ========  ========================  ===============================  ==================  ========
+   11        rtl/lu_feed_b.sv:206      formal miter, lu_push_miter      proved equivalent   equiv-1
+   102       rtl/lu_feed_a.sv:243      none, reached by no bench run    survivor            none
+   107       rtl/lu_writeback.sv:138   none, reached by no bench run    survivor            none
+   ========  ========================  ===============================  ==================  ========
+
+The proof is outside sign-off, so ``signoff run`` still counts mutant 11
+as a survivor. The figures before and after are given below.
+
+.. table:: Top mutants
+
+   ============================  =============  ======================
+   Figure                        ci-3           engine-mut-4, equiv-1
+   ============================  =============  ======================
+   bench runs passing            12 of 12       12 of 12
+   all mutants caught            29 of 30       29 of 30
+   control mutants caught        18 of 20       18 of 20
+   survivors proved equivalent   none           1 (mutant 11)
+   survivors judged by reading   3              2
+   ============================  =============  ======================
+
+The proof of mutant 11 leaves ``scan_en`` free, so it covers shift mode
+as well. It starts from zeros, as the mutant check of sign-off does, and a
+start from other states was not checked. The reasons for 102 and 107 rest
+on a reading of rtl/lu_sequencer.sv and have no proof.

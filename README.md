@@ -53,7 +53,7 @@ Open (each miss with its figure and cause is in signoff/pending):
 - IR drop of the top, 3.19% and 3.58% against 2.5%, at the hold cells under bank 3, where the core straps stop at the SRAM halo.
 - The top's cell count, against the requirements' 16,000. The locked size bars (44,000 for the tile and 32,000 for the top, each times 1.5 at synthesis) are looser than the requirements' 22,000 and 16,000, so the size check passes and cannot carry the miss.
 - `make signoff` as one run from a clean checkout, which has not been run. Its parts have each been run on their own (runs tile-full-3, engine-full-1, flat-1, scan-1).
-- Three mutant survivors of the top, which by a reading of the RTL change no port (runs/README.rst).
+- Two mutant survivors of the top (lu_feed_a.sv line 243, lu_writeback.sv line 138), which by a reading of the RTL change no port but have no proof. The third survivor of the draw, lu_feed_b.sv line 206, is proved equivalent by `make mutant-equiv` (runs/engine_mutants_2.rst).
 
 ## Building and testing
 
@@ -78,6 +78,7 @@ Other targets:
 | `make own-checks`, `make own-selftest` | the project's own sign-off scripts on the final databases, and their planted failures |
 | `make scan-shift`, `make scan-shift-selftest` | the scan shift simulation of the routed netlists, and its planted failure |
 | `make xcheck`, `make turnaround`, `make reset-sync` | the four-state reset run, the pivot turnaround measurement and the first flit after a ring reset |
+| `make mutant-equiv`, `make mutant-equiv-plant` | the formal proof of the top's survivor in lu_feed_b.sv, and its planted failure |
 
 `build/` holds every generated file and is never committed; a stage reruns when the content of its inputs changes.
 
@@ -86,9 +87,9 @@ Other targets:
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | tile and top testbenches, simulation models of the SRAM and clock gate |
+| tb/ | tile and top testbenches, their shared port lists, simulation models of the SRAM and clock gate |
 | model/ | bit-exact Python reference model and vector generator |
-| tests/ | model tests, generated vectors (tests/cases/), the reset and turnaround harnesses |
+| tests/ | model tests, generated vectors (tests/cases/), the reset, turnaround and scan harnesses, the mutant miter |
 | constraints/ | SDC by level and mode |
 | flow/ | Tcl flow: Yosys script, shared stages (flow/lib/), per-block setup, floorplan, pins and power grid |
 | scripts/ | stage stamps, CI steps and the project's own checks |
