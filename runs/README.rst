@@ -66,7 +66,9 @@ are ``signoff run --only`` runs outside CI.
    func-2        15739ca              coverage 100% of lines and branches at both levels; top mutants 29 of 30 and 18 of 20 (ci-3)
    engine-mut-4  f327a74              top bench 12 runs pass; mutants 29 of 30 and 18 of 20, the three survivors of ci-3
    equiv-1       f327a74              survivor lu_feed_b.sv line 206 proved equivalent by a formal miter; its plant fails
-   bench-ports   f327a74              port lists in tb/*_ports.svh (96c2edc): both benches pass, coverage 100% and 100% at both levels
+   bench-ports   f327a74              port lists in tb/*_ports.svh (5220021): both benches pass, coverage 100% and 100% at both levels
+   engine-mut-5  d282f63              after the clock gate change: bench 12 runs pass; mutants 29 of 30 and 19 of 20
+   equiv-2       d282f63              survivor lu_feed_b.sv line 206 proved equivalent again, miter with the new gate ports
    ============  ===================  ==============================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they
@@ -76,5 +78,10 @@ Of the top's three survivors (lu_feed_b.sv line 206, lu_feed_a.sv line
 equiv-1). The other two change a lane operand whose valid and last bits
 are clear, or a scaled entry that is written again before it is read. By a
 reading of the RTL, not by a proof, neither reaches a port, and they stay
-survivors (engine_mutants_2.rst). equiv-1 ran on the tree of f327a74 with
-the miter not yet committed.
+survivors (engine_mutants_2.rst). equiv-1 and bench-ports ran on the tree
+of f327a74 with the changes of f00e310 and 5220021 not yet committed, and
+bench-ports also covers the reset, turnaround and first-flit checks, their
+planted failures and the scan shift run. After the clock gate change
+(119ef09) the writeback survivor is no longer drawn, and lu_feed_a.sv line
+245 is the one survivor judged by reading (runs engine-mut-5, equiv-2).
+equiv-2 ran with the miter change not yet committed.

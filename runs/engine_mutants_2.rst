@@ -1,6 +1,6 @@
-=================================================
-lu_engine mutants, runs engine-mut-4 and equiv-1
-=================================================
+===========================================================
+lu_engine mutants, runs engine-mut-4, engine-mut-5, equiv-1
+===========================================================
 
 1. Draw
 =======
@@ -107,7 +107,40 @@ as a survivor. The figures before and after are given below.
    survivors judged by reading   3              2
    ============================  =============  ======================
 
-The proof of mutant 11 leaves ``scan_en`` free, so it covers shift mode
+5. After the clock gate change
+=============================
+
+Commits 119ef09 and 87971b7 give lu_feed_a, lu_writeback and lu_pivot a
+free clock and a datapath enable, and change the store queue gates of
+lu_stream. lu_push_miter now drives ``free_clk`` from ``clk`` and
+``datapath_enable`` from ``busy``, as lu_engine does. The same command
+on the tree of d282f63 (build/signoff/bench_mutants_gates, run
+engine-mut-5) passes the 12 bench runs and gives this draw::
+
+    note: survivor 11 (all): rtl/lu_feed_b.sv:206: u_feed_b.shift_request
+      stuck at 1 in 'shift_request && shift_push', in the logic of u_feed_b.push_s
+    note: survivor 102 (control): rtl/lu_feed_a.sv:245: 'rank_lane_q == 3'(p)'
+      stuck at 1, in the logic of u_feed_a.lane_data_q
+
+The writeback mutant is no longer drawn, because its gate enable now
+carries ``datapath_enable``. Mutant 107 of this draw is in the sequencer
+and is caught by the ring run. The proof of mutant 11 passes again on this
+RTL (run equiv-2, 9 min), and mutant 102 stays a survivor for the reason
+of section 3.
+
+.. table:: Draws before and after the clock gate change
+
+   ============================  ==============  ==============
+   Figure                        engine-mut-4    engine-mut-5
+   ============================  ==============  ==============
+   bench runs passing            12 of 12        12 of 12
+   all mutants caught            29 of 30        29 of 30
+   control mutants caught        18 of 20        19 of 20
+   survivors proved equivalent   1 (equiv-1)     1 (equiv-2)
+   survivors judged by reading   2               1
+   ============================  ==============  ==============
+
+The planted failure was run on the RTL of f327a74 only. The proof of mutant 11 leaves ``scan_en`` free, so it covers shift mode
 as well. It starts from zeros, as the mutant check of sign-off does, and a
 start from other states was not checked. The reasons for 102 and 107 rest
 on a reading of rtl/lu_sequencer.sv and have no proof.

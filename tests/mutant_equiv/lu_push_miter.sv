@@ -87,7 +87,9 @@ module lu_push_miter (
     end
 
     lu_writeback u_writeback (
-      .clk (datapath_clk),
+      .clk             (datapath_clk),
+      .free_clk        (clk),
+      .datapath_enable (busy),
       .*
     );
 

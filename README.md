@@ -53,7 +53,7 @@ Open (each miss with its figure and cause is in signoff/pending):
 - IR drop of the top, 3.19% and 3.58% against 2.5%, at the hold cells under bank 3, where the core straps stop at the SRAM halo.
 - The top's cell count, against the requirements' 16,000. The locked size bars (44,000 for the tile and 32,000 for the top, each times 1.5 at synthesis) are looser than the requirements' 22,000 and 16,000, so the size check passes and cannot carry the miss.
 - `make signoff` as one run from a clean checkout, which has not been run. Its parts have each been run on their own (runs tile-full-3, engine-full-1, flat-1, scan-1).
-- Two mutant survivors of the top (lu_feed_a.sv line 243, lu_writeback.sv line 138), which by a reading of the RTL change no port but have no proof. The third survivor of the draw, lu_feed_b.sv line 206, is proved equivalent by `make mutant-equiv` (runs/engine_mutants_2.rst).
+- One mutant survivor of the top (lu_feed_a.sv line 245), which by a reading of the RTL changes no port but has no proof. The other survivor of the draw, lu_feed_b.sv line 206, is proved equivalent by `make mutant-equiv` (runs/engine_mutants_2.rst, runs engine-mut-5 and equiv-2).
 
 ## Building and testing
 
