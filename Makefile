@@ -7,6 +7,7 @@ include scripts/checks.mk
 -include scripts/ci.mk
 -include scripts/scan.mk
 -include scripts/signoff.mk
+-include scripts/handoff.mk
 
 .PHONY: ci model test views
 

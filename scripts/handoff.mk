@@ -1,0 +1,76 @@
+# ==========================================================================
+# handoff.mk  Hand-off folders and committed views
+# ==========================================================================
+
+PYTHON  ?= python3
+HANDOFF := build/handoff
+RUN     ?=
+
+# Every stage file is taken as it stands, so that a hand-off never starts a
+# flow stage, and stale views are written again from the final databases.
+# Make still visits the prerequisites of a file given with -o, so each
+# stage is listed, not the final database alone.
+HANDOFF_FINALS := $(foreach level,lu_tile lu_engine,build/$(level)/6_final.odb build/$(level)/6_final.gds)
+HANDOFF_STAGES := $(foreach level,lu_tile lu_engine,$(wildcard build/$(level)/[1-5]_* \
+                    $(addprefix build/$(level)/,6_final.odb 6_final.def 6_final.v 6_final.gds 6_final.spef \
+                    klayout.lyt abstract.lef abstract.lib)))
+HANDOFF_KEEP   := $(addprefix -o ,$(HANDOFF_STAGES))
+
+TILE_OUT   := $(HANDOFF)/lu_tile
+ENGINE_OUT := $(HANDOFF)/lu_engine
+TILE_SPEFS := $(foreach corner,SS TT FF,build/lu_tile/views/lu_tile_$(corner).spef)
+
+.PHONY: handoff handoff-finals handoff-views views-commit
+
+handoff-finals:
+	@for file in $(HANDOFF_FINALS) build/lu_engine/6_final.v build/lu_engine/6_final.spef; do \
+	  test -f $$file || { echo "handoff: $$file is missing, build the level first"; exit 1; }; \
+	done
+	@test -n "$(RUN)" || { echo "handoff: name the run, as in make handoff RUN=handoff-1"; exit 1; }
+
+handoff-views: handoff-finals
+	$(MAKE) --no-print-directory $(HANDOFF_KEEP) tile-views engine-views
+
+# --------------------------------------------------------------------------
+# Hand-off folders
+# --------------------------------------------------------------------------
+
+handoff: handoff-views
+	$(MAKE) --no-print-directory own-slices
+	$(PYTHON) scripts/handoff_manifest.py lu_tile $(TILE_OUT) --run $(RUN) \
+	  lu_tile.gds=build/lu_tile/6_final.gds \
+	  lu_tile.lef=build/lu_tile/6_final.lef \
+	  $(foreach corner,SS TT FF,lu_tile_$(corner).lib=build/lu_tile/views/lu_tile_$(corner).lib) \
+	  lu_tile.v=build/lu_tile/6_final.v \
+	  lu_tile.spef=build/lu_tile/views/lu_tile_SS.spef \
+	  lu_tile.func.sdc=constraints/lu_tile.func.sdc \
+	  lu_tile.shift.sdc=constraints/lu_tile.shift.sdc \
+	  slice_plan.csv=build/lu_tile/slice_plan.csv \
+	  slice_report.csv=$(SLICE_REPORT) \
+	  --same-spef $(TILE_SPEFS)
+	$(PYTHON) scripts/handoff_manifest.py lu_engine $(ENGINE_OUT) --run $(RUN) \
+	  lu_engine.gds=build/lu_engine/6_final.gds \
+	  lu_engine.lef=build/lu_engine/views/lu_engine.lef \
+	  $(foreach corner,SS TT FF,lu_engine_$(corner).lib=build/lu_engine/views/lu_engine_$(corner).lib) \
+	  lu_engine.v=build/lu_engine/6_final.v \
+	  lu_engine.spef=build/lu_engine/6_final.spef \
+	  lu_engine.func.sdc=constraints/lu_engine.func.sdc \
+	  lu_engine.shift.sdc=constraints/lu_engine.shift.sdc
+
+# --------------------------------------------------------------------------
+# Committed views
+# --------------------------------------------------------------------------
+
+# The LEF and Liberty views of both levels are copied into views/ and
+# committed there, where sign-off compares them with the ones it rebuilt.
+views-commit: handoff-views
+	mkdir -p views/lu_tile views/lu_engine
+	cp build/lu_tile/6_final.lef views/lu_tile/lu_tile.lef
+	cp build/lu_engine/views/lu_engine.lef views/lu_engine/lu_engine.lef
+	for corner in SS TT FF; do \
+	  cp build/lu_tile/views/lu_tile_$$corner.lib views/lu_tile/; \
+	  cp build/lu_engine/views/lu_engine_$$corner.lib views/lu_engine/; \
+	done
+	git add views
+	git diff --cached --quiet -- views || git commit -q -m "Views of both levels rebuilt from the final databases, run $(RUN)" -- views
+	git log -1 --format='views-commit: %h %s' -- views
