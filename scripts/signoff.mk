@@ -30,8 +30,8 @@ SIGNOFF_TILE_TARGETS   ?= tile-route tile-gds tile-views
 SIGNOFF_ENGINE_TARGETS ?= engine-route engine-gds engine-views
 
 .PHONY: signoff own-checks own-flat-timing own-skew own-slvt own-outline own-channels own-m6 own-slices
-.PHONY: own-ir own-placed own-placed-views own-selftest own-plant-layout own-plant-flat own-plant-skew
-.PHONY: own-plant-ir own-plant-missing
+.PHONY: own-ir own-model-check own-placed own-placed-views own-selftest own-plant-layout own-plant-flat
+.PHONY: own-plant-skew own-plant-ir own-plant-model own-plant-missing
 
 # --------------------------------------------------------------------------
 # Own checks
@@ -71,10 +71,21 @@ own-slices:
 own-ir:
 	$(call own_check,ir_sum,--tile-report $(TILE_RUN)/report.json --engine-report $(ENGINE_RUN)/report.json)
 
+# Each level's Liberty models against its routed netlist, and the tile's
+# clock insertion against every copy in the flat run. Two sessions run at
+# once with two threads each.
+MODEL_WORK := $(OWN)/model_check
+
+own-model-check:
+	$(call own_check,model_check,--flat --flat-tile-netlist $(TILE_NETLIST) --flat-engine-netlist $(ENGINE_NETLIST) \
+	  --flat-tile-spef $(TILE_SPEF) --flat-engine-spef $(ENGINE_SPEF) --jobs 2 --threads 2 \
+	  --work $(MODEL_WORK))
+
 # Every own check, each run whatever the others give
 own-checks:
 	@status=0; \
-	for check in own-flat-timing own-skew own-slvt own-outline own-channels own-m6 own-slices own-ir; do \
+	for check in own-flat-timing own-skew own-slvt own-outline own-channels own-m6 own-slices own-ir \
+	  own-model-check; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -171,6 +182,15 @@ own-plant-ir:
 	$(call own_plant,ir_sum,--tile-report tests/cases/ir_bad_tile.json \
 	  --engine-report tests/cases/ir_bad_engine.json,^IR_SUM FAIL VDD 0\.480 \+ 2\.640 = 3\.120%)
 
+# The setup arc of one tile input is moved 100 ps in a copy of the SS
+# model, which must then give the worst deviation of the check.
+own-plant-model:
+	@mkdir -p $(SELFTEST)
+	$(PYTHON) scripts/plant_model.py build/lu_tile/views/lu_tile_SS.lib $(SELFTEST)/lu_tile_SS.lib \
+	  --pin 'a_in_data[31]' --timing-type setup_rising --delta-ps 100
+	$(call own_plant,model_check,--levels lu_tile --corners SS --model '$(SELFTEST)/{level}_{corner}.lib' \
+	  --work $(SELFTEST)/model_check,^MODEL_CHECK FAIL .* worst \+[0-9.]+ ps at lu_tile setup a_in_data\[31\] )
+
 # A missing input is a failure of its own (status 2), never a pass.
 own-plant-missing:
 	@mkdir -p $(SELFTEST)
@@ -181,7 +201,7 @@ own-plant-missing:
 
 own-selftest:
 	@status=0; \
-	for plant in own-plant-layout own-plant-flat own-plant-skew own-plant-ir own-plant-missing; do \
+	for plant in own-plant-layout own-plant-flat own-plant-skew own-plant-ir own-plant-model own-plant-missing; do \
 	  $(MAKE) --no-print-directory $$plant || { status=1; echo "$$plant: the planted fault was not caught"; }; \
 	done; \
 	exit $$status

@@ -63,6 +63,7 @@ step channels         make own-channels
 step m6_reservation   make own-m6
 step slice_placement  make own-slices
 step ir_sum           make own-ir TILE_RUN="$TILE_RUN" ENGINE_RUN="$ENGINE_RUN"
+step model_check      make own-model-check TILE_RUN="$TILE_RUN" ENGINE_RUN="$ENGINE_RUN"
 step turnaround       make turnaround
 step reset_xcheck     make xcheck
 step scan_shift       make scan-shift
