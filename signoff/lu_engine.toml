@@ -192,3 +192,75 @@ scheme = "qualified"
 from   = ["u_ring_cdc.request_write_q", "u_ring_cdc.request_data_q", "u_ring_cdc.request_address_q"]
 to     = ["u_ring_cdc.core_request_write", "u_ring_cdc.core_request_data", "u_ring_cdc.core_request_address"]
 reason = "request held stable by the ring node until the core sees the synchronised request toggle"
+
+# --------------------------------------------------------------------------
+# Committed views
+# --------------------------------------------------------------------------
+
+# make views-commit copies the views of the final database into views/.
+[[rebuilt]]
+committed = "views/lu_engine/lu_engine.lef"
+built     = "build/lu_engine/views/lu_engine.lef"
+
+[[rebuilt]]
+committed = "views/lu_engine/lu_engine_*.lib"
+built     = "build/lu_engine/views/lu_engine_*.lib"
+
+# --------------------------------------------------------------------------
+# Faults of the own checks
+# --------------------------------------------------------------------------
+
+[[fault]]
+name    = "four_state_reset"
+patch   = "tests/faults/busy_without_reset.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "pivot_turnaround"
+patch   = "tests/faults/turnaround_bar_cut.patch"
+command = "make turnaround"
+says    = "exceeds limit 10"
+
+[[fault]]
+name    = "first_ring_flit"
+patch   = "tests/faults/ring_reset_third_stage.patch"
+command = "make reset-sync"
+says    = "RESET_SYNC FAIL edge 4: flits lost"
+
+[[fault]]
+name    = "channels"
+build   = "openroad -python -no_splash -exit scripts/plant_layout.py tests/cases/layout_bad.json engine build/lu_engine/6_final.odb build/lu_engine/6_final.odb"
+command = "make own-channels"
+says    = "CHANNELS FAIL"
+needs   = ["build/lu_engine/6_final.odb"]
+
+# Flat timing, skew and the IR sum fail on the current top, so these three
+# can be seen to catch their fault only once the top passes, and they are
+# run for the release alone. The flat runs take several minutes.
+[[fault]]
+name    = "flat_timing"
+patch   = "tests/faults/flat_tile_slow.patch"
+command = "make own-flat-timing"
+says    = "FLAT_TIMING FAIL setup WNS"
+needs   = ["build/signoff/tile_full/layout/final.v", "build/signoff/engine_full/layout/final.v",
+           "build/signoff/tile_full/parasitics/SS.spef", "build/signoff/tile_full/parasitics/FF.spef",
+           "build/signoff/engine_full/parasitics/SS.spef", "build/signoff/engine_full/parasitics/FF.spef"]
+release = true
+
+[[fault]]
+name    = "clock_skew"
+patch   = "tests/faults/flat_tile_slow.patch"
+command = "make -k own-flat-timing own-skew"
+says    = "CLOCK_SKEW FAIL"
+needs   = ["build/signoff/tile_full/layout/final.v", "build/signoff/engine_full/layout/final.v",
+           "build/signoff/tile_full/parasitics/SS.spef", "build/signoff/tile_full/parasitics/FF.spef",
+           "build/signoff/engine_full/parasitics/SS.spef", "build/signoff/engine_full/parasitics/FF.spef"]
+release = true
+
+[[fault]]
+name    = "ir_sum"
+build   = "sh -c 'cp tests/cases/ir_bad_tile.json build/signoff/tile_full/report.json && cp tests/cases/ir_bad_engine.json build/signoff/engine_full/report.json'"
+command = "make own-ir"
+says    = "IR_SUM FAIL VDD 0.480 + 2.640"
+release = true
