@@ -714,3 +714,148 @@ data inputs. Both follow from the spread of the register clock arrival
 (section 9.2). The worst IR drop is at the hold cells in the top row of
 the north band, just under bank 3 (148.9, 317.8 um), where the core grid
 stops at the SRAM halo. The open items stand in ``signoff/pending``.
+
+10. Hand-off
+============
+
+10.1 Hand-off folders
+---------------------
+
+``make handoff RUN=name`` gathers the hand-off files of both levels from
+their final databases into ``build/handoff/lu_tile/`` and
+``build/handoff/lu_engine/``. It never starts a flow stage: every stage
+file is given to make with ``-o``, so only a view whose stamp is stale is
+written again. The tile's slice placement is measured again with ``make
+own-slices`` for its report. The files are listed below, with their
+sources under ``build/LEVEL/``.
+
+.. table:: Hand-off files
+
+   ==============================  ================================  ==================================
+   File                            lu_tile                           lu_engine
+   ==============================  ================================  ==================================
+   ``LEVEL.gds``                   ``6_final.gds``                   ``6_final.gds``, tile merged
+   ``LEVEL.lef``                   ``6_final.lef``                   ``views/lu_engine.lef``
+   ``LEVEL_SS.lib``, ``_TT``,      ``views/``                        ``views/``
+   ``_FF``
+   ``LEVEL.v``                     ``6_final.v``                     ``6_final.v``
+   ``LEVEL.spef``                  ``views/lu_tile_SS.spef``         ``6_final.spef``
+   ``LEVEL.func.sdc``,             ``constraints/``                  ``constraints/``
+   ``LEVEL.shift.sdc``
+   ``slice_plan.csv``              ``slice_plan.csv``                none
+   ``slice_report.csv``            ``build/own/slice_report.csv``    none
+   ``manifest.tsv``                ``scripts/handoff_manifest.py``   ``scripts/handoff_manifest.py``
+   ==============================  ================================  ==================================
+
+The final netlist holds the stitched scan chains, so it is also the
+netlist with scan, and no other is handed off. The tile's netlist lists
+its fill, decap and tap cells, and the top's leaves them out. Both levels
+are extracted with the kit's one rule file (``rcx_patterns.rules``), so a
+single SPEF serves SS, TT and FF. The tile's view stage writes one SPEF a
+corner, and the hand-off stops unless the three differ in their date line
+alone. The SDC files source ``/opt/signoff/sdc.tcl`` for their port
+reference.
+
+The manifest gives each file with its size, SHA-256, the run name, the
+commit of the checkout that built it (followed by ``-modified`` when
+tracked files differ from that commit), its source and a line on its
+content. Run handoff-2 gave 11 files for the tile and 9 for the top, each
+with its manifest.
+
+10.2 Committed views
+--------------------
+
+``make views-commit RUN=name`` copies the LEF and Liberty views of both
+levels into ``views/`` and commits that folder alone. The ``[[rebuilt]]``
+entries of both sign-off configurations compare the committed files with
+``build/lu_tile/6_final.lef``, ``build/lu_tile/views/lu_tile_*.lib``,
+``build/lu_engine/views/lu_engine.lef`` and
+``build/lu_engine/views/lu_engine_*.lib``. The views committed now are
+those of tile-full-3 and engine-full-1, and they must be written again
+from the release databases.
+
+10.3 Model check
+----------------
+
+``scripts/model_check.py`` (``make own-model-check``) times the Liberty
+model of each level at SS, TT and FF against the routed level. Two ``sta``
+sessions are run for each level and corner, both with the level's
+``func`` SDC read with ``::clock_tree_built`` and ``::timing_view`` set.
+The clock ports therefore have no driving cell, every other input is
+driven by ``BUFx4_ASAP7_75t_L``, every output loads 5 fF and the 5% OCV
+derates apply. The routed session reads the final netlist and its SPEF,
+and the top's session times each tile by the tile's model. The model
+session reads a netlist with one instance of the model, port for port.
+The figures of both sessions are defined below, for every arc that the
+model holds and for each data edge.
+
+.. table:: Model check figures
+
+   ================  ==========================================================
+   Figure            Definition
+   ================  ==========================================================
+   setup             longest data delay from the input port to a capture pin
+                     of the arc's clock, plus the setup check, less the capture
+                     clock delay from the clock port, worst over the port's
+                     paths
+   hold              capture clock delay plus the hold check, less the
+                     shortest data delay, worst over the port's paths
+   clock to output   latest arrival at the output port, counted from the clock
+                     edge at the clock port
+   output hold       earliest arrival at the output port, from the same edge
+   insertion         earliest and latest arrival of the rising clock edge at
+                     the registers of the clock, timed without derates
+   ================  ==========================================================
+
+The routed insertion is compared with the model's ``min_clock_tree_path``
+and ``max_clock_tree_path``, which ``write_timing_model`` writes without
+derates. Each model figure must lie within 5 ps or 2% of the routed
+figure, whichever is larger. An arc without a path in either session, a
+missing file or corner and a timing group that the script cannot read
+are failures.
+
+The tile's model is also held to the flat run, as ``make
+own-flat-timing`` reads it (sign-off's netlists and SPEF files of both
+levels). In each of the 16 copies, the insertion is counted from the
+arrival at the copy's clock root buffer (``clkbuf_0_clk/A``), and the
+routed tile's own delay from its clock port to that buffer is added. The
+port figures of the copies are not judged in the flat run.
+``make own-plant-model``, part of ``make own-selftest``, moves the setup
+arc of ``a_in_data[31]`` by 100 ps in a copy of the tile's SS model, and
+passes only when the check names that arc as its worst.
+
+10.4 Model check results
+------------------------
+
+Run model-check-1 (commit 5601127) judged the views of tile-full-3 and
+engine-full-1, in 12 minutes at 4 threads. The worst deviation of each kind, model less routed, is given below in ps.
+
+.. table:: Worst model deviation (ps), model-check-1
+
+   =========  ======  =======  =======  ===============  ===========  ==========  ====================
+   Level      Corner  Setup    Hold     Clock to output  Output hold  Insertion   Flat insertion
+   =========  ======  =======  =======  ===============  ===========  ==========  ====================
+   lu_tile    SS      -29.7    -25.5    +15.9            +41.7        0.0         -32.4 to -5.4
+   lu_tile    TT      -21.5    -17.9    +10.3            +27.8        0.0         -23.5 to -3.8
+   lu_tile    FF      -16.9    -13.7    +7.2             +20.6        0.0         -17.3 to -2.8
+   lu_engine  SS      -66.6    -63.2    +32.4            +320.3       +35.4       not judged
+   lu_engine  TT      -48.2    -50.7    +23.3            +269.7       +16.2       not judged
+   lu_engine  FF      -38.2    -46.7    +17.8            +240.3       +6.1        not judged
+   =========  ======  =======  =======  ===============  ===========  ==========  ====================
+
+The check fails on both levels. The setup and hold values of the models
+equal the routed figures timed without derates, within 0.01 ps in the
+tile at SS, so ``write_timing_model`` leaves the OCV derates out of them,
+and the parent takes a tile input as up to 30 ps easier to set up and
+25 ps easier to hold at SS than the tile needs. Clock to output is
+written with the late derate in it and is derated again by the parent.
+The model has one table for the late and the early analysis, so the
+earliest clock to output of a tile is seen up to 42 ps late at SS and
+21 ps late at FF, which makes hold at the tile outputs optimistic by as
+much in the top. In the top's model the clock spread of 443 ps
+(section 9.2) separates the late and early clock to output by up to
+320 ps. Each level's insertion matches its own routed figure, but in the
+flat run the copies see their clock with the top's slew, and their
+insertion is up to 32 ps longer at SS than the model's, which assumes an
+ideal edge at the clock port. The earliest insertion of the top misses by
+35 ps at SS, and the register that sets it was not looked into.

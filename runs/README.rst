@@ -55,16 +55,18 @@ are ``signoff run --only`` runs outside CI.
 
 .. table:: Function runs
 
-   ============  ===================  ==============================================================================
-   Run           Commit               Result
-   ============  ===================  ==============================================================================
-   tile-mut-1    eb9cc51              tile bench 4 runs pass; mutants 30 of 30 and 20 of 20 (29 of 30 with --seed 2)
-   engine-mut-3  1302139              top mutants 28 of 30 and 18 of 20 (28 of 30 and 19 of 20 with --seed 2)
-   func-1        1302139              top bench 11 runs pass; schur_cycles 4,209, array_macs_per_cycle 64.00
-   review-1      2fa0978, 43d9720     top bench with the stalls run and the second review cases: 12 runs pass on both RTLs
-   reset-sync-1  43d9720              first flit on the fourth edge taken in 800 of 800 trials; on the third, lost in 84 of 160
-   func-2        15739ca              coverage 100% of lines and branches at both levels; top mutants 29 of 30 and 18 of 20 (ci-3)
-   ============  ===================  ==============================================================================
+   ==============  ===================  ==============================================================================
+   Run             Commit               Result
+   ==============  ===================  ==============================================================================
+   tile-mut-1      eb9cc51              tile bench 4 runs pass; mutants 30 of 30 and 20 of 20 (29 of 30 with --seed 2)
+   engine-mut-3    1302139              top mutants 28 of 30 and 18 of 20 (28 of 30 and 19 of 20 with --seed 2)
+   func-1          1302139              top bench 11 runs pass; schur_cycles 4,209, array_macs_per_cycle 64.00
+   review-1        2fa0978, 43d9720     top bench with the stalls run and the second review cases: 12 runs pass on both RTLs
+   reset-sync-1    43d9720              first flit on the fourth edge taken in 800 of 800 trials; on the third, lost in 84 of 160
+   func-2          15739ca              coverage 100% of lines and branches at both levels; top mutants 29 of 30 and 18 of 20 (ci-3)
+   model-check-1   5601127              Liberty models against their routed levels: FAIL, 9,348 of 11,100 arcs outside 5 ps or 2% (doc/flow.rst, 10.4)
+   faults-1        5601127              ``signoff run --only faults,rebuilt``: tile 7 of 7 faults caught, top 4 of 4 outside the release, views equal (4 of 4 each)
+   ==============  ===================  ==============================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they
 were committed. CI repeats the default draw on every landing (run ci-3).

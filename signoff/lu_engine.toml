@@ -242,7 +242,7 @@ needs   = ["build/lu_engine/6_final.odb"]
 name    = "flat_timing"
 patch   = "tests/faults/flat_tile_slow.patch"
 command = "make own-flat-timing"
-says    = "FLAT_TIMING FAIL setup WNS"
+says    = "(func SS at u_tile_2_1/"
 needs   = ["build/signoff/tile_full/layout/final.v", "build/signoff/engine_full/layout/final.v",
            "build/signoff/tile_full/parasitics/SS.spef", "build/signoff/tile_full/parasitics/FF.spef",
            "build/signoff/engine_full/parasitics/SS.spef", "build/signoff/engine_full/parasitics/FF.spef"]
