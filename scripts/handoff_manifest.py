@@ -15,8 +15,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CORNERS = ("SS", "TT", "FF")
 
 
+# What a hand-off file holds, as the manifest says it
 def content(level, name):
-    """What a hand-off file holds, as the manifest says it."""
     if name.endswith(".gds"):
         return "layout, tile GDS merged by name" if level == "lu_engine" else "layout"
     if name.endswith(".lef"):
@@ -41,8 +41,8 @@ def content(level, name):
     sys.exit(f"handoff: no description of {name}")
 
 
+# True when SPEF files differ in their date line alone
 def same_extraction(paths):
-    """True when SPEF files differ in their date line alone."""
     bodies = set()
     for path in paths:
         lines = pathlib.Path(path).read_bytes().splitlines(keepends=True)

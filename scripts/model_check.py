@@ -18,6 +18,15 @@ LIMIT_PS = 5.0
 LIMIT_SHARE = 0.02
 LISTED = 12
 
+# A routed figure is timed by sta on the final netlist with its SPEF and the
+# level's func SDC, with no driving cell on the clocks. Setup at an input is
+# the longest data delay from the port to a capture pin plus the setup
+# check, less the capture clock delay, and hold is the capture clock delay
+# plus the hold check, less the shortest data delay. Clock to output is the
+# latest arrival at the output from the clock edge at the clock port, and
+# output hold the earliest. Insertion is the earliest and latest clock
+# arrival at the registers, without derates. A model figure is timed in the
+# same way through one instance of the model, and insertion is read from it.
 KINDS = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock_to_output"}
 TREE_KINDS = {"min_clock_tree_path": "insertion_min", "max_clock_tree_path": "insertion_max"}
 
@@ -50,8 +59,8 @@ LEVELS = {
 # Liberty model
 # --------------------------------------------------------------------------
 
+# Yields (name, body) of each brace group that opens with keyword
 def groups(text, keyword):
-    """Yields (name, body) of each brace group that opens with keyword."""
     for match in re.finditer(rf'\b{keyword}\s*\(\s*"?([^")]*)"?\s*\)\s*\{{', text):
         depth = 1
         index = match.end()
@@ -63,8 +72,8 @@ def groups(text, keyword):
         yield match.group(1), text[match.end():index - 1]
 
 
+# A scalar, or a load table read at the given load
 def table_value(body, name, load):
-    """A scalar, or a load table read at the given load."""
     match = re.search(rf'\b{name}\s*\(\s*(\w+)\s*\)\s*\{{([^}}]*)\}}', body)
     if not match:
         return None
@@ -81,8 +90,8 @@ def table_value(body, name, load):
     return values[0]
 
 
+# The ports of the model cell and every arc, {(kind, port, clock, edge): ps}
 def read_model(path, cell_name, load):
-    """The ports of the model cell and every arc, {(kind, port, clock, edge): ps}."""
     text = need_file(path, "Liberty model").read_text()
     bus_types = {name: (int(re.search(r"bit_from\s*:\s*(\d+)", body).group(1)),
                         int(re.search(r"bit_to\s*:\s*(\d+)", body).group(1)))
@@ -130,8 +139,8 @@ def read_model(path, cell_name, load):
     return ports, arcs
 
 
+# A netlist that holds one instance of the model, port for port
 def write_wrapper(path, cell_name, ports):
-    """A netlist that holds one instance of the model, port for port."""
     names = sorted(ports)
     lines = [f"module {cell_name}_model_check ({', '.join(names)});"]
     for name in names:
@@ -222,7 +231,7 @@ def allowed(routed):
     return max(LIMIT_PS, LIMIT_SHARE * abs(routed))
 
 
-def compare(rows, level, corner, against, arcs, measured, timed, offset=0.0):
+def compare(rows, level, corner, against, arcs, measured, timed):
     for key, value in sorted(arcs.items()):
         kind, port, clock, edge = key
         routed = measured.get(key, "missing")
@@ -232,7 +241,6 @@ def compare(rows, level, corner, against, arcs, measured, timed, offset=0.0):
         elif routed is None or model is None:
             problem = "no path"
         else:
-            routed += offset if kind.startswith("insertion") else 0.0
             problem = "" if abs(model - routed) <= allowed(routed) else "miss"
         rows.append({"level": level, "corner": corner, "against": against, "kind": kind, "port": port,
                      "clock": clock, "edge": edge,
@@ -336,7 +344,10 @@ def body():
         print(f"miss {row['level']} {row['corner']} {row['against']} {row['kind']} {row['port']} {row['clock']} "
               f"{row['edge']}: {figure}")
 
-    worst = max((row for row in rows if row["deviation_ps"] != ""), key=lambda row: abs(row["deviation_ps"]))
+    judged = [row for row in rows if row["deviation_ps"] != ""]
+    if not judged:
+        raise NotRun(f"no arc was measured in both sessions, logs in {options.work}")
+    worst = max(judged, key=lambda row: abs(row["deviation_ps"]))
     corners = ", ".join(options.corners)
     return verdict(NAME, not misses,
                    f"{len(misses)} of {len(rows)} arcs outside {LIMIT_PS:g} ps or {LIMIT_SHARE:.0%}"
