@@ -30,6 +30,8 @@ LISTED = 12
 KINDS = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock_to_output"}
 TREE_KINDS = {"min_clock_tree_path": "insertion_min", "max_clock_tree_path": "insertion_max"}
 
+# Hardened blocks, whose clock pins the insertion of a model leaves out
+MACROS = "lu_tile"
 FIGURE_LINE = re.compile(r"^model check: figure (\w+) (\S+) (\w+) (rise|fall) (none|-?[\d.]+)$")
 COPY_LINE = re.compile(r"^model check: copy (\S+) (\w+) (\S+) (\w+) (rise|fall) (none|-?[\d.]+)$")
 ROOT_LINE = re.compile(r"^model check: root (none|-?[\d.]+) (none|-?[\d.]+)$")
@@ -194,7 +196,8 @@ def level_sessions(options, level, corner):
     spef = setup["spef"].format(corner=corner)
     for path in (setup["netlist"], spef, *setup["sdc"], *blocks):
         need_file(path)
-    common = {"CORNER": corner, "SDC": " ".join(setup["sdc"]), "ARCS": listing, "ROOT": setup["root"]}
+    common = {"CORNER": corner, "SDC": " ".join(setup["sdc"]), "ARCS": listing, "ROOT": setup["root"],
+              "MACROS": MACROS}
     routed = session(options, f"{level}_{corner}_routed", dict(
         common, SESSION="routed", LIBS=" ".join(blocks), NETLISTS=setup["netlist"], TOP=level, SPEF=spef))
     timed = session(options, f"{level}_{corner}_model", dict(
@@ -206,6 +209,7 @@ def level_sessions(options, level, corner):
 def flat_session(options, corner):
     environment = {
         "CORNER": corner, "SESSION": "flat", "LIBS": "", "TOP": "lu_engine", "ROOT": LEVELS["lu_tile"]["root"],
+        "MACROS": MACROS,
         "NETLISTS": f"{options.flat_tile_netlist} {options.flat_engine_netlist}",
         "SPEF": options.flat_engine_spef.format(corner=corner),
         "TILE_SPEF": options.flat_tile_spef.format(corner=corner),

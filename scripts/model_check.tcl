@@ -185,7 +185,8 @@ if {$session ne "flat"} {
 # --------------------------------------------------------------------------
 
 # The insertion is taken without derates, because write_timing_model writes
-# the clock tree path of the model without them. A flat copy counts from
+# the clock tree path of the model without them. The tile clock pins are
+# left out, as the model leaves them out, and the SRAM clock pins count. A flat copy counts from
 # its clock root buffer, and the routed tile gives the wire to that buffer.
 if {$session ne "model"} {
   set_timing_derate -early 1.0
@@ -197,7 +198,12 @@ if {$session ne "model"} {
     if {$kind ne "insertion_max"} {
       continue
     }
-    set clock_registers [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {get_full_name $pin}]
+    set clock_registers {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ni $::env(MACROS)} {
+        lappend clock_registers [get_full_name $pin]
+      }
+    }
     if {$session eq "routed"} {
       lassign [insertion [get_pins $clock_registers] 0.0 0.0] early late
       puts "model check: figure insertion_min $port $clock rise $early"
