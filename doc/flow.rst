@@ -804,7 +804,9 @@ model holds and for each data edge.
                      edge at the clock port
    output hold       earliest arrival at the output port, from the same edge
    insertion         earliest and latest arrival of the rising clock edge at
-                     the registers of the clock, timed without derates
+                     the registers and SRAM clock pins of the clock, timed
+                     without derates (tile clock pins are left out, as the
+                     model leaves them out)
    ================  ==========================================================
 
 The routed insertion is compared with the model's ``min_clock_tree_path``
@@ -827,10 +829,10 @@ passes only when the check names that arc as its worst.
 10.4 Model check results
 ------------------------
 
-Run model-check-1 (commit 5601127) judged the views of tile-full-3 and
+Run model-check-2 (commit 5a20377) judged the views of tile-full-3 and
 engine-full-1, in 12 minutes at 4 threads. The worst deviation of each kind, model less routed, is given below in ps.
 
-.. table:: Worst model deviation (ps), model-check-1
+.. table:: Worst model deviation (ps), model-check-2
 
    =========  ======  =======  =======  ===============  ===========  ==========  ====================
    Level      Corner  Setup    Hold     Clock to output  Output hold  Insertion   Flat insertion
@@ -838,9 +840,9 @@ engine-full-1, in 12 minutes at 4 threads. The worst deviation of each kind, mod
    lu_tile    SS      -29.7    -25.5    +15.9            +41.7        0.0         -32.4 to -5.4
    lu_tile    TT      -21.5    -17.9    +10.3            +27.8        0.0         -23.5 to -3.8
    lu_tile    FF      -16.9    -13.7    +7.2             +20.6        0.0         -17.3 to -2.8
-   lu_engine  SS      -66.6    -63.2    +32.4            +320.3       +35.4       not judged
-   lu_engine  TT      -48.2    -50.7    +23.3            +269.7       +16.2       not judged
-   lu_engine  FF      -38.2    -46.7    +17.8            +240.3       +6.1        not judged
+   lu_engine  SS      -66.6    -63.2    +32.4            +320.3       0.0         not judged
+   lu_engine  TT      -48.2    -50.7    +23.3            +269.7       0.0         not judged
+   lu_engine  FF      -38.2    -46.7    +17.8            +240.3       0.0         not judged
    =========  ======  =======  =======  ===============  ===========  ==========  ====================
 
 The check fails on both levels. The setup and hold values of the models
@@ -852,10 +854,43 @@ written with the late derate in it and is derated again by the parent.
 The model has one table for the late and the early analysis, so the
 earliest clock to output of a tile is seen up to 42 ps late at SS and
 21 ps late at FF, which makes hold at the tile outputs optimistic by as
-much in the top. In the top's model the clock spread of 443 ps
-(section 9.2) separates the late and early clock to output by up to
-320 ps. Each level's insertion matches its own routed figure, but in the
+much in the top. The top's own model gives an earliest clock to output
+up to 320 ps later than the routed one (``ld_ready`` at SS), because of
+its clock spread of 443 ps (section 9.2). Each level's insertion matches its own routed figure, but in the
 flat run the copies see their clock with the top's slew, and their
 insertion is up to 32 ps longer at SS than the model's, which assumes an
-ideal edge at the clock port. The earliest insertion of the top misses by
-35 ps at SS, and the register that sets it was not looked into.
+ideal edge at the clock port.
+
+10.5 Planted faults
+-------------------
+
+Each of the project's own checks has a ``[[fault]]`` in the sign-off
+configuration of its level, which sign-off plants in a copy of the project
+and its build. The check must pass on the clean copy and fail on the
+planted one with the given text. The faults are listed below.
+
+.. table:: Planted faults
+
+   ===================  =========  =============================================  =======
+   Fault                Level      Bad input                                      Release
+   ===================  =========  =============================================  =======
+   slvt_share           lu_tile    ``layout_bad.json`` in the final tile          no
+   tile_outline         lu_tile    the same                                       no
+   m6_reservation       lu_tile    the same                                       no
+   slice_placement      lu_tile    the same                                       no
+   floorplan_and_scan   lu_tile    ``floorplan_bad.json`` in the placed tile      no
+   scan_shift           lu_tile    one SI in chain 1 moved two flops back         no
+   model_check          lu_tile    the SS insertion of the tile model +40 ps      no
+   four_state_reset     lu_engine  ``busy_q`` without its reset                   no
+   pivot_turnaround     lu_engine  the turnaround bar cut to 10 cycles            no
+   first_ring_flit      lu_engine  a third stage in the ring reset synchroniser   no
+   channels             lu_engine  ``layout_bad.json`` in the final top           no
+   flat_timing          lu_engine  every cell of ``u_tile_2_1`` 60% slower        yes
+   clock_skew           lu_engine  the same                                       yes
+   ir_sum               lu_engine  ``ir_bad_tile.json``, ``ir_bad_engine.json``   yes
+   ===================  =========  =============================================  =======
+
+The model check's fault judges the insertion alone, because the port arcs
+of the current views miss (section 10.4). Flat timing, skew and the IR sum
+fail on the current top without their fault, so those three faults can
+show a catch only once the top passes.

@@ -64,8 +64,11 @@ are ``signoff run --only`` runs outside CI.
    review-1        2fa0978, 43d9720     top bench with the stalls run and the second review cases: 12 runs pass on both RTLs
    reset-sync-1    43d9720              first flit on the fourth edge taken in 800 of 800 trials; on the third, lost in 84 of 160
    func-2          15739ca              coverage 100% of lines and branches at both levels; top mutants 29 of 30 and 18 of 20 (ci-3)
-   model-check-1   5601127              Liberty models against their routed levels: FAIL, 9,348 of 11,100 arcs outside 5 ps or 2% (doc/flow.rst, 10.4)
+   model-check-1   5601127              Liberty models against their routed levels: FAIL, 9,348 of 11,100 arcs outside 5 ps or 2%; the top's insertion counted the tile clock pins
+   model-check-2   5a20377              the same with the tile clock pins left out of the top's insertion: FAIL, 9,346 of 11,100 arcs (doc/flow.rst, 10.4)
    faults-1        5601127              ``signoff run --only faults,rebuilt``: tile 7 of 7 faults caught, top 4 of 4 outside the release, views equal (4 of 4 each)
+   handoff-2       3bd3a53              ``make handoff``: tile 11 files, top 9 files, each folder with its manifest
+   release-tile-1  3bd3a53              ``signoff run signoff/lu_tile.toml --release`` with the script edits of aed4b07: SIGNOFF PASS, 29 checks, faults 7 of 7, rebuilt 4 of 4
    ==============  ===================  ==============================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

@@ -55,7 +55,7 @@ Open (each miss with its figure and cause is in signoff/pending):
 - The top's cell count, against the requirements' 16,000. The locked size bars (44,000 for the tile and 32,000 for the top, each times 1.5 at synthesis) are looser than the requirements' 22,000 and 16,000, so the size check passes and cannot carry the miss.
 - `make signoff` as one run from a clean checkout, which has not been run. Its parts have each been run on their own (runs tile-full-3, engine-full-1, flat-1, scan-1).
 - Three mutant survivors of the top, which by a reading of the RTL change no port (runs/README.rst).
-- The Liberty models against their routed levels (run model-check-1, doc/flow.rst section 10.4). The models leave the OCV derates out of setup and hold and carry them twice in clock to output, so the top's timing at a tile port is up to 30 ps optimistic for setup and 42 ps for hold at SS. The faults of flat timing, skew and the IR sum fail on the current top without their fault, so they cannot be seen to catch it until the top passes.
+- The Liberty models against their routed levels (run model-check-2, doc/flow.rst section 10.4). The models leave the OCV derates out of setup and hold and carry them twice in clock to output, so the top's timing at a tile port is up to 30 ps optimistic for setup and 42 ps for hold at SS. The faults of flat timing, skew and the IR sum fail on the current top without their fault, so they cannot be seen to catch it until the top passes.
 
 ## Building and testing
 
