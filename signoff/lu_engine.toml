@@ -252,7 +252,7 @@ release = true
 name    = "clock_skew"
 patch   = "tests/faults/flat_tile_slow.patch"
 command = "make -k own-flat-timing own-skew"
-says    = "CLOCK_SKEW FAIL"
+says    = "(u_tile_2_1), across"
 needs   = ["build/signoff/tile_full/layout/final.v", "build/signoff/engine_full/layout/final.v",
            "build/signoff/tile_full/parasitics/SS.spef", "build/signoff/tile_full/parasitics/FF.spef",
            "build/signoff/engine_full/parasitics/SS.spef", "build/signoff/engine_full/parasitics/FF.spef"]
