@@ -845,21 +845,27 @@ engine-full-1, in 12 minutes at 4 threads. The worst deviation of each kind, mod
    lu_engine  FF      -38.2    -46.7    +17.8            +240.3       0.0         not judged
    =========  ======  =======  =======  ===============  ===========  ==========  ====================
 
-The check fails on both levels. The setup and hold values of the models
-equal the routed figures timed without derates, within 0.01 ps in the
-tile at SS, so ``write_timing_model`` leaves the OCV derates out of them,
-and the parent takes a tile input as up to 30 ps easier to set up and
-25 ps easier to hold at SS than the tile needs. Clock to output is
-written with the late derate in it and is derated again by the parent.
-The model has one table for the late and the early analysis, so the
-earliest clock to output of a tile is seen up to 42 ps late at SS and
-21 ps late at FF, which makes hold at the tile outputs optimistic by as
-much in the top. The top's own model gives an earliest clock to output
-up to 320 ps later than the routed one (``ld_ready`` at SS), because of
-its clock spread of 443 ps (section 9.2). Each level's insertion matches its own routed figure, but in the
-flat run the copies see their clock with the top's slew, and their
-insertion is up to 32 ps longer at SS than the model's, which assumes an
-ideal edge at the clock port.
+The check fails on both levels. In run model-trial-1 the setup and hold
+values of the tile's SS model equal the routed figures timed without
+derates, within 0.01 ps, so ``write_timing_model`` leaves the OCV derates
+out of them, and the parent takes a tile input as up to 30 ps easier to
+set up and 25 ps easier to hold at SS than the tile needs. Clock to
+output is written with the late derate in it (366.2 ps through the model
+without derates against 368.6 ps routed with them at ``scan_out[0]``),
+and the parent derates it again. The model has one table for the late
+and the early analysis, so the earliest clock to output of a tile is seen
+up to 42 ps late at SS and 21 ps late at FF, which makes hold at the tile
+outputs optimistic by as much in the top. The top's own model gives an
+earliest clock to output up to 320 ps later than the routed one
+(``ld_ready`` at SS), because of its clock spread of 443 ps (section
+9.2).
+
+Each level's insertion matches its own routed figure with no driving
+cell on the clock, and the FF views give the FF clock to output, so the
+view stages of both levels do leave the clock ports undriven and load one
+corner a session. In the flat run, however, the copies see their clock
+with the top's slew, and their insertion is up to 32 ps longer at SS than
+the model's, which assumes an ideal edge at the clock port.
 
 10.5 Planted faults
 -------------------
@@ -892,5 +898,6 @@ planted one with the given text. The faults are listed below.
 
 The model check's fault judges the insertion alone, because the port arcs
 of the current views miss (section 10.4). Flat timing, skew and the IR sum
-fail on the current top without their fault, so those three faults can
-show a catch only once the top passes.
+fail on the current top without their fault, so sign-off can count those
+three catches only once the top passes. Run flat-fault-1 planted the slow
+copy by hand, and both checks named ``u_tile_2_1`` as the faults expect.

@@ -64,6 +64,7 @@ are ``signoff run --only`` runs outside CI.
    review-1        2fa0978, 43d9720     top bench with the stalls run and the second review cases: 12 runs pass on both RTLs
    reset-sync-1    43d9720              first flit on the fourth edge taken in 800 of 800 trials; on the third, lost in 84 of 160
    func-2          15739ca              coverage 100% of lines and branches at both levels; top mutants 29 of 30 and 18 of 20 (ci-3)
+   model-trial-1   f327a74              tile SS sessions of the model check without derates: raw setup and hold within 0.01 ps of the routed figures; clock to output 366.2 ps through the model, 368.6 ps routed with derates (``scan_out[0]``)
    model-check-1   5601127              Liberty models against their routed levels: FAIL, 9,348 of 11,100 arcs outside 5 ps or 2%; the top's insertion counted the tile clock pins
    model-check-2   5a20377              the same with the tile clock pins left out of the top's insertion: FAIL, 9,346 of 11,100 arcs (doc/flow.rst, 10.4)
    faults-1        5601127              ``signoff run --only faults,rebuilt``: tile 7 of 7 faults caught, top 4 of 4 outside the release, views equal (4 of 4 each)
