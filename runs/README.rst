@@ -71,6 +71,7 @@ are ``signoff run --only`` runs outside CI.
    handoff-2       3bd3a53              ``make handoff``: tile 11 files, top 9 files, each folder with its manifest
    release-tile-1  3bd3a53              ``signoff run signoff/lu_tile.toml --release`` with the script edits of aed4b07: SIGNOFF PASS, 29 checks, faults 7 of 7, rebuilt 4 of 4
    flat-fault-1    b3da293              flat timing and skew with ``tests/faults/flat_tile_slow.patch``: setup WNS -640.9 ps at ``u_tile_2_1/u_pe_0_1/add_sum_q[26]/D``; skew across tiles 150.2 ps at SS, inside 23.7 ps (``u_tile_2_1``)
+   selftest-1      85c6ed3              ``make own-selftest``: 6 of 6 plants caught, the model plant as the worst arc (+83.8 ps, ``a_in_data[31]`` setup at SS), in 14 minutes
    ==============  ===================  ==============================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they
