@@ -55,21 +55,29 @@ are ``signoff run --only`` runs outside CI.
 
 .. table:: Function runs
 
-   ============  ===================  ==============================================================================
-   Run           Commit               Result
-   ============  ===================  ==============================================================================
-   tile-mut-1    eb9cc51              tile bench 4 runs pass; mutants 30 of 30 and 20 of 20 (29 of 30 with --seed 2)
-   engine-mut-3  1302139              top mutants 28 of 30 and 18 of 20 (28 of 30 and 19 of 20 with --seed 2)
-   func-1        1302139              top bench 11 runs pass; schur_cycles 4,209, array_macs_per_cycle 64.00
-   review-1      2fa0978, 43d9720     top bench with the stalls run and the second review cases: 12 runs pass on both RTLs
-   reset-sync-1  43d9720              first flit on the fourth edge taken in 800 of 800 trials; on the third, lost in 84 of 160
-   func-2        15739ca              coverage 100% of lines and branches at both levels; top mutants 29 of 30 and 18 of 20 (ci-3)
-   engine-mut-4  f327a74              top bench 12 runs pass; mutants 29 of 30 and 18 of 20, the three survivors of ci-3
-   equiv-1       f327a74              survivor lu_feed_b.sv line 206 proved equivalent by a formal miter; its plant fails
-   bench-ports   f327a74              port lists in tb/*_ports.svh (5220021): both benches pass, coverage 100% and 100% at both levels
-   engine-mut-5  d282f63              after the clock gate change: bench 12 runs pass; mutants 29 of 30 and 19 of 20
-   equiv-2       d282f63              survivor lu_feed_b.sv line 206 proved equivalent again, miter with the new gate ports
-   ============  ===================  ==============================================================================
+   ==============  ================  ========================================================================================================================================================================================================
+   Run             Commit            Result
+   ==============  ================  ========================================================================================================================================================================================================
+   tile-mut-1      eb9cc51           tile bench 4 runs pass; mutants 30 of 30 and 20 of 20 (29 of 30 with --seed 2)
+   engine-mut-3    1302139           top mutants 28 of 30 and 18 of 20 (28 of 30 and 19 of 20 with --seed 2)
+   func-1          1302139           top bench 11 runs pass; schur_cycles 4,209, array_macs_per_cycle 64.00
+   review-1        2fa0978, 43d9720  top bench with the stalls run and the second review cases: 12 runs pass on both RTLs
+   reset-sync-1    43d9720           first flit on the fourth edge taken in 800 of 800 trials; on the third, lost in 84 of 160
+   func-2          15739ca           coverage 100% of lines and branches at both levels; top mutants 29 of 30 and 18 of 20 (ci-3)
+   engine-mut-4    f327a74           top bench 12 runs pass; mutants 29 of 30 and 18 of 20, the three survivors of ci-3
+   equiv-1         f327a74           survivor lu_feed_b.sv line 206 proved equivalent by a formal miter; its plant fails
+   bench-ports     f327a74           port lists in tb/*_ports.svh (5220021): both benches pass, coverage 100% and 100% at both levels
+   engine-mut-5    d282f63           after the clock gate change: bench 12 runs pass; mutants 29 of 30 and 19 of 20
+   equiv-2         d282f63           survivor lu_feed_b.sv line 206 proved equivalent again, miter with the new gate ports
+   model-trial-1   f327a74           tile SS sessions of the model check without derates: raw setup and hold within 0.01 ps of the routed figures; clock to output 366.2 ps through the model, 368.6 ps routed with derates (``scan_out[0]``)
+   model-check-1   5601127           Liberty models against their routed levels: FAIL, 9,348 of 11,100 arcs outside 5 ps or 2%; the top's insertion counted the tile clock pins
+   model-check-2   5a20377           the same with the tile clock pins left out of the top's insertion: FAIL, 9,346 of 11,100 arcs (doc/flow.rst, 10.4)
+   faults-1        5601127           ``signoff run --only faults,rebuilt``: tile 7 of 7 faults caught, top 4 of 4 outside the release, views equal (4 of 4 each)
+   handoff-2       3bd3a53           ``make handoff``: tile 11 files, top 9 files, each folder with its manifest
+   release-tile-1  3bd3a53           ``signoff run signoff/lu_tile.toml --release`` with the script edits of aed4b07: SIGNOFF PASS, 29 checks, faults 7 of 7, rebuilt 4 of 4
+   flat-fault-1    b3da293           flat timing and skew with ``tests/faults/flat_tile_slow.patch``: setup WNS -640.9 ps at ``u_tile_2_1/u_pe_0_1/add_sum_q[26]/D``; skew across tiles 150.2 ps at SS, inside 23.7 ps (``u_tile_2_1``)
+   selftest-1      85c6ed3           ``make own-selftest``: 6 of 6 plants caught, the model plant as the worst arc (+83.8 ps, ``a_in_data[31]`` setup at SS), in 14 minutes
+   ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they
 were committed. CI repeats the default draw on every landing (run ci-3).
