@@ -66,9 +66,9 @@ are ``signoff run --only`` runs outside CI.
    func-2          15739ca           coverage 100% of lines and branches at both levels; top mutants 29 of 30 and 18 of 20 (ci-3)
    engine-mut-4    f327a74           top bench 12 runs pass; mutants 29 of 30 and 18 of 20, the three survivors of ci-3
    equiv-1         f327a74           survivor lu_feed_b.sv line 206 proved equivalent by a formal miter; its plant fails
-   bench-ports     f327a74           port lists in tb/*_ports.svh (5220021): both benches pass, coverage 100% and 100% at both levels
-   engine-mut-5    d282f63           after the clock gate change: bench 12 runs pass; mutants 29 of 30 and 19 of 20
-   equiv-2         d282f63           survivor lu_feed_b.sv line 206 proved equivalent again, miter with the new gate ports
+   bench-ports     f327a74           port lists in tb/*_ports.svh (c7e7d84): both benches pass, coverage 100% and 100% at both levels
+   engine-mut-5    43743fe           after the clock gate change: bench 12 runs pass; mutants 29 of 30 and 19 of 20
+   equiv-2         43743fe           survivor lu_feed_b.sv line 206 proved equivalent again, miter with the new gate ports
    model-trial-1   f327a74           tile SS sessions of the model check without derates: raw setup and hold within 0.01 ps of the routed figures; clock to output 366.2 ps through the model, 368.6 ps routed with derates (``scan_out[0]``)
    model-check-1   5601127           Liberty models against their routed levels: FAIL, 9,348 of 11,100 arcs outside 5 ps or 2%; the top's insertion counted the tile clock pins
    model-check-2   5a20377           the same with the tile clock pins left out of the top's insertion: FAIL, 9,346 of 11,100 arcs (doc/flow.rst, 10.4)
@@ -87,7 +87,7 @@ equiv-1). The other two change a lane operand whose valid and last bits
 are clear, or a scaled entry that is written again before it is read. By a
 reading of the RTL, not by a proof, neither reaches a port, and they stay
 survivors (engine_mutants_2.rst). equiv-1 and bench-ports ran on the tree
-of f327a74 with the changes of f00e310 and 5220021 not yet committed, and
+of f327a74 with the changes of 0abdbf4 and c7e7d84 not yet committed, and
 bench-ports also covers the reset, turnaround and first-flit checks, their
 planted failures and the scan shift run. After the clock gate change
 (119ef09) the writeback survivor is no longer drawn, and lu_feed_a.sv line

@@ -114,7 +114,7 @@ Commits 119ef09 and 87971b7 give lu_feed_a, lu_writeback and lu_pivot a
 free clock and a datapath enable, and change the store queue gates of
 lu_stream. lu_push_miter now drives ``free_clk`` from ``clk`` and
 ``datapath_enable`` from ``busy``, as lu_engine does. The same command
-on the tree of d282f63 (build/signoff/bench_mutants_gates, run
+on the tree of 43743fe (build/signoff/bench_mutants_gates, run
 engine-mut-5) passes the 12 bench runs and gives this draw::
 
     note: survivor 11 (all): rtl/lu_feed_b.sv:206: u_feed_b.shift_request
