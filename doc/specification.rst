@@ -721,8 +721,11 @@ their drops add. The split is given below.
 
 The top grid is given below. The M7 straps land on the tile M6 supply
 straps, and each SRAM has its own sparse M5 straps down to its M4 power
-pins, so its signal nets can still escape over the macro on M5 to M7. Each
-SRAM is taken as 6 mW in the analysis.
+pins, so its signal nets can still escape over the macro on M5 to M7. The
+core M5 straps keep 2 um from the west, east and north sides of an SRAM and
+run up to its south side, across every cell row under it. The M8 pitch is a
+quarter of the bump pitch, so a VDD and VSS pair straddles every row of
+supply points. Each SRAM is taken as 6 mW in the analysis.
 
 .. table:: Top power grid
 
@@ -735,8 +738,8 @@ SRAM is taken as 6 mW in the analysis.
    M5     VDD and VSS straps, 0.12 um, 0.072 um apart      8.0         SRAMs
    M6     VDD and VSS straps, 0.288 um, 0.096 um apart     10.8        no tile
    M7     VDD and VSS straps, 0.544 um, 0.384 um apart     10.8        all
-   M8     VDD and VSS straps, 1.6 um, 1.6 um apart         21.6        all
-   M9     VDD and VSS straps, 1.6 um, 1.6 um apart         21.6        all
+   M8     VDD and VSS straps, 2.0 um, 1.0 um apart         12.5        all
+   M9     VDD and VSS straps, 2.2 um, 1.0 um apart         21.6        all
    =====  ===============================================  ==========  ========
 
 The top analysis feeds the grid from the accelerator's bumps, taken on a

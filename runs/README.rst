@@ -38,6 +38,8 @@ are "not run" where the run stopped before global or detailed routing.
    ci-3            15739ca  both       CI              n/a        n/a        n/a        n/a       n/a      11 steps passed, 0 failed, 13 min      this table
    scan-1          e8a96e8  both       scan shift      n/a        n/a        n/a        n/a       n/a      13 chains of both levels shift         this table
    ci-4            7ea4782  both       CI              n/a        n/a        n/a        n/a       n/a      12 steps passed, 0 failed, 13 min      this table
+   engine-ir-1     f327a74  lu_engine  IR estimate     n/a        n/a        n/a        0         not run  IR 3.19% and 3.52% on the old grid     engine_ir.rst
+   engine-ir-2     0ebe6b0  lu_engine  placement       not run    not run    not run    0         not run  IR 1.64% and 1.62% on the new grid     engine_ir.rst
    ==============  =======  =========  ==============  =========  =========  =========  ========  =======  =====================================  =====================
 
 The engine-place runs 1 to 4 place the scan netlist of engine-place-0
