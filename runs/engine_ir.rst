@@ -184,6 +184,11 @@ stacks of the west strip pair.
    M7     2,159,578      2,159,485      0.00%
    =====  =============  =============  ======
 
+``scripts/check_floorplan.py`` passes its supply mesh and tile keep-out
+items on the engine-ir-2 placement (32 M8 straps of each net). Its
+``check_setup shift`` item fails there with 2,456 unconstrained endpoints,
+as it does on the engine-full-1 placement with the old grid.
+
 6. Open
 =======
 
