@@ -1,11 +1,12 @@
 # ==========================================================================
-# checks.mk  Reset runs, turnaround, first ring flit, mutant proof
+# checks.mk  Reset runs, turnaround, ring flit, gate and mutant proofs
 # ==========================================================================
 
 PYTHON     ?= python3
 CHECKS_LOG := build/checks
 
-.PHONY: xcheck turnaround reset-sync xcheck-plant turnaround-limit reset-sync-third checks-selftest
+.PHONY: xcheck turnaround reset-sync gate-equiv gate-audit xcheck-plant turnaround-limit reset-sync-third \
+        gate-equiv-plant checks-selftest
 .PHONY: mutant-equiv mutant-equiv-plant
 
 xcheck:
@@ -17,6 +18,17 @@ turnaround:
 reset-sync:
 	$(PYTHON) tests/reset_sync/run_seeds.py
 
+# The clock gate merge of 2c3c43a against the frozen RTL
+gate-equiv:
+	$(PYTHON) scripts/gate_equiv.py --gold 43d9720 --gate 2c3c43a --out build/gate_equiv
+
+gate-audit: build/lu_engine/1_synth.v build/lu_tile/1_synth.v
+	@mkdir -p $(CHECKS_LOG)
+	TILE_NETLIST=build/lu_tile/1_synth.v ENGINE_NETLIST=build/lu_engine/1_synth.v \
+	  sta -no_init -no_splash -exit scripts/gate_enable_audit.tcl > $(CHECKS_LOG)/gate_audit.log 2>&1; \
+	  status=$$?; grep '^gate enable audit' $(CHECKS_LOG)/gate_audit.log; \
+	  test $$status -eq 0 && grep -q '^gate enable audit: 0 of [0-9]* ports reach an enable' $(CHECKS_LOG)/gate_audit.log
+
 # --------------------------------------------------------------------------
 # Bad inputs
 # --------------------------------------------------------------------------
@@ -24,7 +36,8 @@ reset-sync:
 # Each target passes only when its check fails for the planted reason: a
 # copy of rtl/ whose busy register has lost its reset, a turnaround limit
 # of 10 cycles, below the measured figure, and a first ring flit on the
-# third edge, which is lost whenever the first synchronizer stage misses.
+# third edge, which is lost whenever the first synchronizer stage misses,
+# and a merged gate enable ORed with busy instead of ANDed.
 xcheck-plant:
 	@mkdir -p $(CHECKS_LOG)
 	$(PYTHON) scripts/reset_xcheck.py --plant > $(CHECKS_LOG)/xcheck_plant.log; \
@@ -44,7 +57,14 @@ reset-sync-third:
 	  status=$$?; tail -n 3 $(CHECKS_LOG)/reset_sync_third.log; \
 	  test $$status -eq 1 && grep -q '^RESET_SYNC FAIL edge 3: flits lost' $(CHECKS_LOG)/reset_sync_third.log
 
-checks-selftest: xcheck-plant turnaround-limit reset-sync-third
+gate-equiv-plant:
+	@mkdir -p $(CHECKS_LOG)
+	$(PYTHON) scripts/gate_equiv.py --gold 43d9720 --gate 2c3c43a --plant --out build/gate_equiv_plant \
+	  > $(CHECKS_LOG)/gate_equiv_plant.log; \
+	  status=$$?; tail -n 2 $(CHECKS_LOG)/gate_equiv_plant.log; \
+	  test $$status -eq 1 && grep -q '^GATE_EQUIV FAIL .* matched signals unproven' $(CHECKS_LOG)/gate_equiv_plant.log
+
+checks-selftest: xcheck-plant turnaround-limit reset-sync-third gate-equiv-plant
 
 # --------------------------------------------------------------------------
 # Mutant proofs

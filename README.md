@@ -65,7 +65,7 @@ The test command is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. It took 13 minutes on 15 cores in run ci-4 (commit 7ea4782).
+It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. It took 13 minutes on 15 cores in run ci-4 (commit 7ea4782).
 
 Other targets:
 
@@ -84,6 +84,7 @@ Other targets:
 | `make scan-shift`, `make scan-shift-selftest` | the scan shift simulation of the routed netlists, and its planted failure |
 | `make xcheck`, `make turnaround`, `make reset-sync` | the four-state reset run, the pivot turnaround measurement and the first flit after a ring reset |
 | `make mutant-equiv`, `make mutant-equiv-plant` | the formal proof of the top's survivor in lu_feed_b.sv, and its planted failure |
+| `make gate-equiv`, `make gate-audit` | the formal equivalence of the merged clock gates (2c3c43a) against the frozen RTL, and the check that no input port reaches a clock gate enable in the synthesized top |
 
 `build/` holds every generated file and is never committed; a stage reruns when the content of its inputs changes.
 
