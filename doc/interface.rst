@@ -64,7 +64,8 @@ both 1. A beat is one block row, eight FP32 values, with lane c in bits
 ``ld_ready`` from a register, without regard to ``ld_valid`` in the same
 cycle, and can take a beat every cycle. Once the
 engine raises ``st_valid``, it keeps ``st_valid`` and ``st_data`` stable
-until the beat is transferred.
+until the beat is transferred. ``st_data`` has no meaning while
+``st_valid`` is 0.
 
 ``ld_ready`` is 0 whenever no load or Schur command is waiting for a beat,
 and ``st_valid`` is 0 whenever no store or Schur result is ready. The two

@@ -555,8 +555,45 @@ are held at 1 by case analysis. In ``func`` both are held at 0.
 
 Clock gates are ``lu_clock_gate`` instances around ICG cells with their
 test enable on ``scan_en``. In a tile they gate the operand, accumulator
-and drain registers by the enables of ``col_ctrl``. At the top each unit
-has a gate of its own.
+and drain registers by the enables of ``col_ctrl``.
+
+At the top at most one gate stands between ``clk`` and any register,
+because the clock tree builder cannot balance a gated branch behind a
+second gate. With the units' gates behind ``u_gate_datapath``, run
+engine-full-1 spread the top's registers over 443 ps at SS. A unit's own
+gates therefore take ``clk`` and AND ``busy`` into their enables, and
+``u_gate_datapath`` clocks only the registers of the four datapath units
+that have no gate of their own. Every enable is ORed with ``rst``. The 46
+gates of the top are listed below.
+
+.. table:: Clock gates of the top
+
+   ===================================  ======  ============================================
+   Gate                                 Copies  Enable, besides ``rst``
+   ===================================  ======  ============================================
+   ``u_gate_datapath``                  1       ``busy``
+   ``u_feed_a.u_gate_converted``        1       any ``a_data_valid``, and ``busy``
+   ``u_feed_a.g_buffer.u_gate_buffer``  8       lane buffer load, and ``busy``
+   ``u_feed_b.u_gate_preload``          1       preload shift
+   ``u_writeback.u_gate_store``         1       store beat on the C bus, and ``busy``
+   ``u_writeback.u_gate_capture``       1       drain shift or store beat, and ``busy``
+   ``u_writeback.g_scaled``             16      scaled value at its index, and ``busy``
+   ``u_writeback.u_gate_hold``          1       swap hold load, and ``busy``
+   ``u_writeback.u_gate_write``         1       write data load, and ``busy``
+   ``u_pivot.g_pivots``                 8       pivot record in its group, and ``busy``
+   ``u_stream.u_gate_load``             1       main register free or taken
+   ``u_stream.u_gate_skid``             1       ``ld_ready`` register and main register full
+   ``u_stream.u_gate_output``           1       ``st_valid`` register or a store push
+   ``u_stream.g_queue.u_gate_entry``    4       store push at the write pointer
+   ===================================  ======  ============================================
+
+An enable must be settled before the gate's own clock edge, which arrives
+early because the gate sits at the root of its subtree. No input port
+therefore reaches a gate enable through logic. In the store path
+``st_ready`` drives only the output register's data select and the queue
+pointers (section 12.3). The asynchronous assertion of ``rst_n``, through
+the clear pin of its synchronizer, is the only way from a port to a gate
+enable, and it opens every gate.
 
 9. Floorplan of the tile
 ========================
@@ -833,6 +870,19 @@ by the synchronized core reset. The load stage is a register with a skid
 register behind it, so it takes one beat a cycle although ``ld_ready`` is
 registered. The minimum input and output delay is 0.
 
+The store skid buffer is the output register and a 4-entry queue behind
+it, 5 entries in all, and the sequencer holds 5 store credits. A credit is
+taken when a beat starts toward the buffer (a bank read of a store, or a
+drain shift that pushes a Schur result) and returned in the cycle after
+the beat leaves on ``st_``, so the buffer can never overflow. Every
+beat that reaches the buffer is written to the queue entry at the write
+pointer, which is free by the credit count, and only the pointers and the
+entry count follow ``st_ready``. The output register is gated by its own
+valid flag or an arriving beat, and ``st_ready`` selects between the next
+beat and the held one. The port input therefore reaches no gate enable,
+which was the worst flat path of run flat-1 (-359.4 ps at SS, from
+``st_ready`` to the enable of ``u_stream.g_queue[1].u_gate_entry``).
+
 13. Verification and sign-off
 =============================
 
@@ -874,11 +924,21 @@ Short scripts of the project cover the remaining targets, listed below.
    four-state reset simulation (Icarus)         no unknown control output
    flat timing across the hierarchy             no negative slack
    IR drop, tile plus top                       3% at most
+   clock gates between ``clk`` and a register   one at most
+   input ports reaching a gate enable           none
    ===========================================  ==========================
 
 The flat timing run reads the final netlist of each level and the
 parasitics of each tile instance, and is timed at SS for setup and at FF
 for hold. A check that cannot run counts as failed.
+
+The gate merge is checked by a formal equivalence of the top RTL against
+the frozen RTL. Each gated register is rewritten as a register on the root
+clock that loads when every gate on its clock path is enabled, which a
+separate proof on the ICG model shows for a register behind one gate or
+two. Registers and outputs are then matched by name and proved equal, with
+the tiles and SRAMs cut to ports. The enable audit times every input port
+of the synthesized top to every ICG enable pin, tiles included.
 
 14. Risks
 =========
