@@ -18,9 +18,9 @@ turnaround:
 reset-sync:
 	$(PYTHON) tests/reset_sync/run_seeds.py
 
-# The clock gate merge of 2c3c43a against the frozen RTL
+# The clock gate merge of 119ef09 against the frozen RTL
 gate-equiv:
-	$(PYTHON) scripts/gate_equiv.py --gold 43d9720 --gate 2c3c43a --out build/gate_equiv
+	$(PYTHON) scripts/gate_equiv.py --gold 43d9720 --gate 119ef09 --out build/gate_equiv
 
 gate-audit: build/lu_engine/1_synth.v build/lu_tile/1_synth.v
 	@mkdir -p $(CHECKS_LOG)
@@ -59,7 +59,7 @@ reset-sync-third:
 
 gate-equiv-plant:
 	@mkdir -p $(CHECKS_LOG)
-	$(PYTHON) scripts/gate_equiv.py --gold 43d9720 --gate 2c3c43a --plant --out build/gate_equiv_plant \
+	$(PYTHON) scripts/gate_equiv.py --gold 43d9720 --gate 119ef09 --plant --out build/gate_equiv_plant \
 	  > $(CHECKS_LOG)/gate_equiv_plant.log; \
 	  status=$$?; tail -n 2 $(CHECKS_LOG)/gate_equiv_plant.log; \
 	  test $$status -eq 1 && grep -q '^GATE_EQUIV FAIL .* matched signals unproven' $(CHECKS_LOG)/gate_equiv_plant.log

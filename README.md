@@ -84,7 +84,7 @@ Other targets:
 | `make scan-shift`, `make scan-shift-selftest` | the scan shift simulation of the routed netlists, and its planted failure |
 | `make xcheck`, `make turnaround`, `make reset-sync` | the four-state reset run, the pivot turnaround measurement and the first flit after a ring reset |
 | `make mutant-equiv`, `make mutant-equiv-plant` | the formal proof of the top's survivor in lu_feed_b.sv, and its planted failure |
-| `make gate-equiv`, `make gate-audit` | the formal equivalence of the merged clock gates (2c3c43a) against the frozen RTL, and the check that no input port reaches a clock gate enable in the synthesized top |
+| `make gate-equiv`, `make gate-audit` | the formal equivalence of the merged clock gates (119ef09) against the frozen RTL, and the check that no input port reaches a clock gate enable in the synthesized top |
 
 `build/` holds every generated file and is never committed; a stage reruns when the content of its inputs changes.
 
