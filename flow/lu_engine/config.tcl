@@ -41,8 +41,8 @@ set place_density  0.60
 # Clock wires are routed on M4 to M7, nearer M5 than the kit's estimate, so
 # unrouted clock wires are timed with the M5 RC.
 set clock_rc_layer         M5
-set clock_cluster_size     16
-set clock_cluster_diameter 25
+set clock_cluster_size     14
+set clock_cluster_diameter 20
 set clock_delay_limit      32
 set clock_delay_unit       26
 set clock_split_minimum    16

@@ -7,7 +7,7 @@ read_db $::env(DB_IN)
 set block [ord::get_db_block]
 
 proc is_hold {inst} {
-  return [regexp {^hold[0-9]+$} [$inst getName]]
+  return [regexp {^(hold|hold_port_|eco_hold_)[0-9]+$} [$inst getName]]
 }
 
 proc kind {iterm} {
@@ -81,7 +81,9 @@ foreach inst [$block getInsts] {
     set chain $next
   }
 
-  if {"sram" in $sinks} {
+  if {[string match hold_port_* [$head getName]]} {
+    set cause "input ports"
+  } elseif {"sram" in $sinks} {
     set cause "SRAM inputs"
   } elseif {[lsort -unique $sinks] eq "scan"} {
     set cause "scan shift paths"

@@ -39,6 +39,34 @@ report_worst_slack -max
 # hold at the top loses a few ps in flat timing, so it keeps a margin.
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_worst_slack -min
+
+# An input port that misses hold at one register gets its hold cells at
+# that register's input. Left to repair_timing, they went on the port's
+# net, ahead of every register that it reaches: the 256 store data
+# registers behind st_ready then missed setup by 220 ps.
+set port_inputs [all_inputs -no_clocks]
+set port_cells  0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set ends [find_timing_paths -path_delay min -from $port_inputs -slack_max $hold_margin \
+    -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set pins {}
+  foreach path_end $ends {
+    lappend pins [get_property $path_end endpoint]
+  }
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [list $pin] \
+      -buffer_name hold_port_$port_cells -net_name hold_port_net_$port_cells
+    incr port_cells
+  }
+}
+puts "repair: $port_cells hold cells at registers behind input ports"
+report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
   -max_buffer_percent $hold_buffer_percent
 report_worst_slack -min
