@@ -25,6 +25,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset $m5_strap_offset
+
+# The west strip rows end 1.08 um short of tile column 0, just where the M5
+# pattern puts its next VDD strap, so their last 10.8 um was fed from the
+# west only. One more pair stands 2.4 um west of the tile.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set tile_left [expr {[[[$block findInst u_tile_0_0] getBBox] xMin] / double($dbu)}]
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset [expr {$tile_left - $core_left - 2.4}] -number_of_straps 1
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset 2.7
 
@@ -70,7 +81,6 @@ add_pdn_connect -grid srams -layers {M5 M6}
 # The reserved M6 bands of a tile carry no obstruction in its abstract, so
 # the core M6 straps would run through them. M6 is blocked over every tile
 # while the grid is built, and freed again for the top's signal wiring.
-set block [ord::get_db_block]
 set m6    [[ord::get_db_tech] findLayer M6]
 set held  {}
 foreach inst [$block getInsts] {
@@ -96,7 +106,6 @@ check_power_grid -net VSS
 # The accelerator feeds the engine from bumps on a 50 um pitch. Each point
 # of that grid is moved onto the centre of the nearest M9 strap of each
 # net, and the list is written for the IR analysis of sign-off.
-set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set pitch 50.0
 set handle [open build/$block_name/reports/supply_points.toml w]
