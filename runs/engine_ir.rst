@@ -102,10 +102,9 @@ points written by ``pdn.tcl`` equal those of ``signoff/lu_engine.toml``
 (checked). The SRAM halo is zero on the south side only, so the core M5
 straps now run to y 317.8 and 318.1 um and cross every rail under the banks.
 The rows of the west strip end at x 78.19 um, 1.08 um short of tile column
-0, where the M5 pattern puts its next VDD strap, so their last 10.8 um is
-fed from the west only. One more M5 pair 2.4 um west of the tile was
-estimated (below), but it came after the flow of the full run full-2 was
-fixed, and it is not part of the grid. M5 to M7 over the SRAMs, the V6 and V8 cut pitches, the tile M6 to M7
+0, where the M5 pattern puts its next VDD strap, so their last 10.8 um was
+fed from the west only. One more M5 pair stands 2.4 um west of the tile.
+M5 to M7 over the SRAMs, the V6 and V8 cut pitches, the tile M6 to M7
 connection and the M6 bands over the tiles are unchanged.
 
 .. table:: Grid changes
@@ -113,7 +112,7 @@ connection and the M6 bands over the tiles are unchanged.
    ==========  =====================================  =====================================
    Item        Old                                    New
    ==========  =====================================  =====================================
-   M5          pattern of 10.8 um pitch               unchanged
+   M5          pattern of 10.8 um pitch               one more pair at x 76.90 and 77.09 um
    M8          1.6 um, 1.6 um apart, 21.6 um pitch    2.0 um, 1.0 um apart, 12.5 um pitch
    M9          1.6 um, 1.6 um apart, 21.6 um pitch    2.2 um, 1.0 um apart, 21.6 um pitch
    SRAM halo   2.0 um on every side                   2.0 um west, east and north, 0 south
@@ -143,12 +142,11 @@ matters more than its amount.
 The new grid was estimated on two databases in run engine-ir-2, as listed
 below. On the repaired database of engine-full-1, which matched sign-off on
 the old grid, the north band hold cells drop to 5.5 mV on VDD and 5.4 mV on
-VSS (from 22.3 and 24.6 mV), and bank 3 is the worst point on both
-nets with the west strip pair, followed by the east tiles. Without the pair,
-as in the grid of the flow, the same database gave 1.80% on VDD, at
-``wire14360`` on the east end of a west strip row. The pair takes that
-buffer from 12.6 to 3.4 mV. The figures of the table below are with the
-pair.
+VSS (from 22.3 and 24.6 mV), and bank 3 is now the worst point on both
+nets, followed by the east tiles. Without the west strip pair (commit
+0ebe6b0 alone) the same database gave 1.80% on VDD, at ``wire14360`` on the
+east end of a west strip row. The pair takes that buffer from 12.6 to
+3.4 mV.
 
 .. table:: Estimated drop, old and new grid
 
