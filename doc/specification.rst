@@ -228,10 +228,13 @@ counts its own cells only, since the lane and capture registers sit in the
 feeders). The first flat synthesis of the top (run engine-place-0) gave
 44,159 cells, before the stream's data registers were gated.
 
-The tile is planned below the 22,000 cells of the requirements and comes
-out at 12,303. The top was planned at about 23,800 cells after hold
-repair, above the 16,000 of the requirements, and comes out at 38,161
-before it. The reciprocal's shared 27 x 27 multiplier, the write-back's
+The requirements' cell counts (22,000 a tile, 16,000 for the top) are
+estimates. The planned sizes follow the trial synthesis, with ``COLUMNS``
+at 8: the tile at about 12,300 cells and the top at about 38,200 cells at
+synthesis, plus the SRAM input hold cells of the plan (about 4,300). The
+top measured 36,639 cells at synthesis on the frozen RTL (engine-full-1)
+and 36,851 after the one-gate-level and store-path changes (run rtl-1,
+yosys ``stat``). The tile comes out at 12,303. The reciprocal's shared 27 x 27 multiplier, the write-back's
 16-entry scaled-value buffer and lane merge, and the feeders' lane
 buffers are the main excess over the plan. The engine totals
 16 x 12,303 + 38,161 = 235,009 cells at synthesis, against the planned
