@@ -39,8 +39,24 @@ are "not run" where the run stopped before global or detailed routing.
    scan-1          e8a96e8  both       scan shift      n/a        n/a        n/a        n/a       n/a      13 chains of both levels shift         this table
    ci-4            7ea4782  both       CI              n/a        n/a        n/a        n/a       n/a      12 steps passed, 0 failed, 13 min      this table
    engine-ir-1     f327a74  lu_engine  IR estimate     n/a        n/a        n/a        0         not run  IR 3.19% and 3.52% on the old grid     engine_ir.rst
-   engine-ir-2     0ebe6b0  lu_engine  placement       not run    not run    not run    0         not run  IR 1.64% and 1.62% on the new grid     engine_ir.rst
+   engine-ir-2     6570505  lu_engine  placement       not run    not run    not run    0         not run  IR 1.64% and 1.62% on the new grid     engine_ir.rst
+   ideal-1         43d9720  lu_engine  placement       +4.9 ps    0          -6.9 ps    not run   not run  ideal clocks, engine-full-1 placement  engine_clock.rst
+   clock-trial-1   f327a74  lu_engine  clock tree      n/a        n/a        n/a        not run   not run  trials 1 to 8 of the tree script       engine_clock.rst
+   clock-trial-9   73bff35  lu_engine  clock tree      n/a        n/a        n/a        not run   not run  trials 9 to 11 of the tree script      engine_clock.rst
+   full-1          9220445  both       tile flow       n/a        n/a        n/a        n/a       n/a      make signoff, stopped for trial 9      this table
+   full-2          1cf7662  both       tile flow       n/a        n/a        n/a        n/a       n/a      make signoff, stopped for repair       this table
+   ideal-2         1cf7662  lu_engine  placement       +40.4 ps   0          -6.9 ps    not run   not run  ideal clocks, RTL of 87971b7           engine_clock.rst
+   engine-trial-1  1cf7662  lu_engine  repair          -224.2 ps  -45.6 ns   +10.0 ps   0         not run  5,675 hold cells                       engine_clock.rst
+   repair-trial-1  1cf7662  lu_engine  repair          -49.4 ps   -0.45 ns   +10.0 ps   not run   not run  7,438 hold cells                       engine_clock.rst
+   clock-trial-12  1cf7662  lu_engine  clock tree      n/a        n/a        n/a        not run   not run  leaves of 14 within 20 um              engine_clock.rst
    ==============  =======  =========  ==============  =========  =========  =========  ========  =======  =====================================  =====================
+
+Runs full-1 and full-2 are ``make signoff THREADS=8`` in fresh clones. Each
+was stopped during the tile's flow, full-1 when clock-trial-9 changed the
+tree and full-2 when engine-trial-1 showed the repair's port hold cells,
+so neither reached a verdict. engine-trial-1 is the top's flow of commit
+1cf7662 in the working build, and repair-trial-1 the repair of commit
+90f65ba on its tree.
 
 The engine-place runs 1 to 4 place the scan netlist of engine-place-0
 (RTL of commit 0e84e51) with the floorplan scripts as they stood at each
@@ -68,7 +84,7 @@ are ``signoff run --only`` runs outside CI.
    func-2          15739ca           coverage 100% of lines and branches at both levels; top mutants 29 of 30 and 18 of 20 (ci-3)
    engine-mut-4    f327a74           top bench 12 runs pass; mutants 29 of 30 and 18 of 20, the three survivors of ci-3
    equiv-1         f327a74           survivor lu_feed_b.sv line 206 proved equivalent by a formal miter; its plant fails
-   bench-ports     f327a74           port lists in tb/*_ports.svh (c7e7d84): both benches pass, coverage 100% and 100% at both levels
+   bench-ports     f327a74           port lists in ``tb/*_ports.svh`` (c7e7d84): both benches pass, coverage 100% and 100% at both levels
    engine-mut-5    43743fe           after the clock gate change: bench 12 runs pass; mutants 29 of 30 and 19 of 20
    equiv-2         43743fe           survivor lu_feed_b.sv line 206 proved equivalent again, miter with the new gate ports
    model-trial-1   f327a74           tile SS sessions of the model check without derates: raw setup and hold within 0.01 ps of the routed figures; clock to output 366.2 ps through the model, 368.6 ps routed with derates (``scan_out[0]``)

@@ -73,7 +73,16 @@ the placed top (runs clock-trial-1 to 8, SS, placement parasitics). Trials
    clock-trial-7  named nets, no builder balancing            381 ps, 1.0 ps   578 to 999 ps     604 branch delays needed,
                                                                                                  not kept
    clock-trial-8  trial 6 and wide leaf nets split            381 ps, 1.0 ps   1,008 to 1,136    kept
+   clock-trial-9  a buffer beside each channel register       823 ps, 1.0 ps   927 to 1,060      slew 159 ps at TT in the
+                  in place of the leaf splits                                                    load stage
+   clock-trial-10 leaves of 16 within 25 um on BUFx12f        823 ps, 1.0 ps   923 to 1,022      4 pins over 55 ps at TT
+   clock-trial-11 leaves on BUFx16f                           823 ps, 1.0 ps   922 to 1,024      59 ps at TT at most
+   clock-trial-12 leaves of 14 within 20 um                   797 ps, 1.0 ps   896 to 990        none over 55 ps, kept
    =============  ==========================================  ===============  ================  ============================
+
+Trials 9 to 12 ran on the placement of the RTL with one gate level and the
+store path change (commit 1cf7662 and its parents), and their tile pin
+figures include the shared delay that meets the registers.
 
 Splitting wide leaf nets from 60 um took 246 buffers and widened the north
 band's spread to 139 ps, so the bound is 100 um (27 buffers). The builder's
@@ -83,3 +92,37 @@ The structure is deep: the registers sit about 840 ps after the trunk's
 end, and the tile side needs about 560 ps of shared delay to meet them.
 That clock path is uncommon between top and tile registers, and 5% OCV
 counts on both sides of it.
+
+4. Repair
+=========
+
+The first repair on this tree (run engine-trial-1, commit 1cf7662) met hold
+with 5,675 cells and then missed setup by 224.2 ps (TNS -45.6 ns). The
+repair had put two HB4 cells on the ``st_ready`` net, ahead of the 256
+store data registers, to mend hold at ``st_valid_q`` and the queue counter
+at FF::
+
+    u_stream.queue_count_q[2]/D   669.3  647.4  -22.0 (VIOLATED)   FF, scan enable free
+    st_ready (in) -> hold15831 (HB4xp67) ... -> u_stream.st_data_q[130]/D   -221.0 ps at SS
+
+A port path starts from an ideal edge at the mean arrival, so the whole
+insertion of its capture register (about 600 ps at FF) is uncommon clock,
+and 5% OCV on each side asks for about 60 ps of hold on every input. The
+repair now puts the hold cells for input ports at the failing register's
+input. On the same tree that gave setup -49.4 ps and TNS -0.45 ns after
+repair, with 2,372 cells at port registers and 5,066 elsewhere (run
+repair-trial-1).
+
+.. table:: Repair on the tree of 1cf7662, SS, placement parasitics
+
+   ===============  ===========  ==========  ==========  ==========
+   Run              Setup WNS    Setup TNS   Hold WNS    Hold cells
+   ===============  ===========  ==========  ==========  ==========
+   engine-trial-1   -224.2 ps    -45.6 ns    +10.0 ps    5,675
+   repair-trial-1   -49.4 ps     -0.45 ns    +10.0 ps    7,438
+   ===============  ===========  ==========  ==========  ==========
+
+Of the 5,675 hold cells of engine-trial-1, 3,849 are on scan shift paths
+(QN to SI with no logic between registers of different branches), 162 on
+tile outputs into the top, none on the SRAM inputs and 1,664 on other top
+paths (reports/4_3_repair_hold_cells.txt).

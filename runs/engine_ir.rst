@@ -4,7 +4,7 @@ lu_engine power grid for IR, engine-ir
 
 Sign-off run engine-full-1 measured a static drop of 3.19% on VDD and 3.58%
 on VSS in the top, against the top's share of 2.5%. The top grid in
-``flow/lu_engine/pdn.tcl`` was rebuilt for it (commit 0ebe6b0, and the west
+``flow/lu_engine/pdn.tcl`` was rebuilt for it (commit 6570505, and the west
 strip pair of section 4 after it). The top was placed again from the
 floorplan with ``make build/lu_engine/3_place.odb THREADS=4``, on the
 netlist and scan database of engine-full-1 and the routed tile of
@@ -133,7 +133,7 @@ matters more than its amount.
    halo and 2.2 um M9 only                          2.81%   3.05%
    and M8 2.0 um, 25 um pitch, midway between rows  3.90%   3.51%
    and M8 2.0 um, 25 um pitch, on the rows          1.96%   1.96%
-   and M8 2.0 um, 12.5 um pitch (commit 0ebe6b0)    1.62%   1.61%
+   and M8 2.0 um, 12.5 um pitch (commit 6570505)    1.62%   1.61%
    ===============================================  ======  ======
 
 5. Results
@@ -144,7 +144,7 @@ below. On the repaired database of engine-full-1, which matched sign-off on
 the old grid, the north band hold cells drop to 5.5 mV on VDD and 5.4 mV on
 VSS (from 22.3 and 24.6 mV), and bank 3 is now the worst point on both
 nets, followed by the east tiles. Without the west strip pair (commit
-0ebe6b0 alone) the same database gave 1.80% on VDD, at ``wire14360`` on the
+6570505 alone) the same database gave 1.80% on VDD, at ``wire14360`` on the
 east end of a west strip row. The pair takes that buffer from 12.6 to
 3.4 mV.
 
