@@ -59,9 +59,13 @@ $(ENGINE)/5_1_global_route.odb: $(ENGINE)/4_3_repair.odb $(ENGINE_SDC) $(ENGINE_
 $(ENGINE)/5_3_route.odb: $(ENGINE)/5_1_global_route.odb FORCE
 	$(call engine_stage,flow/lu_engine/detail_route.tcl)
 
+# Hold ECO on the routed top, with its own extraction
+$(ENGINE)/5_4_eco.odb: $(ENGINE)/5_3_route.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
+	$(call engine_stage,flow/lu_engine/eco.tcl)
+
 # The final stage writes the DEF, the netlist and the SPEF beside the
 # database.
-$(ENGINE)/6_final.odb: $(ENGINE)/5_3_route.odb $(ENGINE_SDC) FORCE
+$(ENGINE)/6_final.odb: $(ENGINE)/5_4_eco.odb $(ENGINE_SDC) FORCE
 	$(call engine_stage,flow/lu_engine/final.tcl)
 
 $(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb ;

@@ -1,0 +1,128 @@
+# ==========================================================================
+# eco.tcl  lu_engine hold ECO on the routed top
+# ==========================================================================
+
+source flow/lib/corners.tcl
+
+set block   [ord::get_db_block]
+set reports build/$block_name/reports
+file mkdir $reports
+
+# --------------------------------------------------------------------------
+# Extracted parasitics
+# --------------------------------------------------------------------------
+
+# The SPEF is read back once for each corner, as sign-off reads it.
+set spef [file rootname $::env(OUT)].spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+report_worst_slack -max
+report_worst_slack -min
+
+# --------------------------------------------------------------------------
+# Edits
+# --------------------------------------------------------------------------
+
+set unchanged {}
+foreach inst [$block getInsts] {
+  lappend unchanged $inst
+}
+remove_fillers
+global_route -start_incremental
+
+# Hold is mended at each failing input alone, in both modes, where setup
+# can pay for the cell. With scan enable free the shift paths are timed
+# too.
+set delay_cell      HB1xp67_ASAP7_75t_L
+set delay_cost      40
+set eco_hold_margin 3
+set added           0
+foreach free {0 1} {
+  if {$free} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+      -group_path_count 2000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      break
+    }
+
+    # Path ends go stale with the first edit, so their pins are taken first.
+    set pins {}
+    foreach path_end $ends {
+      lappend pins [get_property $path_end endpoint]
+    }
+    foreach pin $pins {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup < $delay_cost} {
+        puts "eco: [get_full_name $pin] keeps hold [format %.1f [get_property $pin slack_min]] ps,\
+          setup [format %.1f $setup] ps"
+        continue
+      }
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+      incr added
+    }
+  }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "eco: $added delay cells at register and tile inputs"
+
+# Only the new cells move.
+foreach inst $unchanged {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# --------------------------------------------------------------------------
+# Route
+# --------------------------------------------------------------------------
+
+# Every net on a new cell loses its wires, so that the router takes it up
+# from fresh guides.
+foreach inst [$block getInsts] {
+  if {![string match eco_hold_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+
+set fill_cells {}
+foreach vt {L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
+
+write_db $::env(OUT)
