@@ -30,12 +30,13 @@ report_worst_slack -min
 # Edits
 # --------------------------------------------------------------------------
 
+# Fill comes out first, so that the cells kept in place are listed after
+# it. A handle to a removed filler crashes the session.
+remove_fillers
 set unchanged {}
 foreach inst [$block getInsts] {
-  lappend unchanged $inst
+  lappend unchanged [$inst getName]
 }
-remove_fillers
-global_route -start_incremental
 
 # Hold is mended at each failing input alone, in both modes, where setup
 # can pay for the cell. With scan enable free the shift paths are timed
@@ -80,16 +81,17 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "eco: $added delay cells at register and tile inputs"
 
 # Only the new cells move.
-foreach inst $unchanged {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+set locked {}
+foreach name $unchanged {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst $unchanged {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement
 
@@ -97,20 +99,21 @@ check_placement
 # Route
 # --------------------------------------------------------------------------
 
-# Every net on a new cell loses its wires, so that the router takes it up
-# from fresh guides.
-foreach inst [$block getInsts] {
-  if {![string match eco_hold_* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# An incremental route of the changed nets left the router with 1.8
+# million markers on wires it had not touched, as on the tile. Every
+# signal wire is therefore removed, and the top is routed again from fresh
+# guides with the settings of its global route stage.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file $reports/5_4_eco_congestion.rpt
 
 set fill_cells {}
 foreach vt {L SL} {
