@@ -38,6 +38,11 @@ foreach inst [$block getInsts] {
   lappend unchanged [$inst getName]
 }
 
+# Slew and capacitance on the extracted wires. A few buffers from
+# placement drive loads that routing took far away (447 ps of slew on
+# place11512 in run engine-trial-1, limit 320 ps).
+repair_design -slew_margin 10 -cap_margin 10
+
 # Hold is mended at each failing input alone, in both modes, where setup
 # can pay for the cell. With scan enable free the shift paths are timed
 # too.
