@@ -43,6 +43,32 @@ foreach inst [$block getInsts] {
 # place11512 in run engine-trial-1, limit 320 ps).
 repair_design -slew_margin 10 -cap_margin 10
 
+# Clock leaves whose registers see slow edges get the strongest buffer.
+# The limit is 60 ps at TT, about 75 ps at SS.
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  if {[get_property $pin slew_max] < 75} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]
+          && [[$driver getMaster] getName] ne "BUFx24_ASAP7_75t_L"} {
+        dict set leaf_drivers [$driver getName] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $leaf_drivers] {
+  replace_cell [get_cells $name] BUFx24_ASAP7_75t_L
+}
+puts "eco: [dict size $leaf_drivers] clock leaf buffers made BUFx24"
+
 # Hold is mended at each failing input alone, in both modes, where setup
 # can pay for the cell. With scan enable free the shift paths are timed
 # too.
@@ -88,6 +114,9 @@ puts "eco: $added delay cells at register and tile inputs"
 # Only the new cells move.
 set locked {}
 foreach name $unchanged {
+  if {[dict exists $leaf_drivers $name]} {
+    continue
+  }
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
