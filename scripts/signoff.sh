@@ -45,20 +45,15 @@ step() {
 # --------------------------------------------------------------------------
 
 step tile_flow        make $TILE_TARGETS THREADS="$TILE_THREADS"
-
-# The tile's sign-off reads only the tile, so it runs beside the top's flow.
-step tile_signoff     signoff run signoff/lu_tile.toml --out "$TILE_RUN" > "$LOGS/tile_signoff.row" &
-tile_signoff=$!
 step engine_flow      make $ENGINE_TARGETS THREADS="$THREADS"
-wait $tile_signoff
-rows+=("$(cat "$LOGS/tile_signoff.row")")
-echo "${rows[-1]}"
-[[ ${rows[-1]} == "tile_signoff     PASS"* ]] || failed=$((failed + 1))
 
 # --------------------------------------------------------------------------
-# Sign-off of the top, whole
+# Sign-off of each level, whole
 # --------------------------------------------------------------------------
 
+# The tile's faults of the SLVT share and the M6 reservation run their
+# clean checks on both levels, so the tile is judged once the top is built.
+step tile_signoff     signoff run signoff/lu_tile.toml --out "$TILE_RUN"
 step engine_signoff   signoff run signoff/lu_engine.toml --out "$ENGINE_RUN"
 
 # --------------------------------------------------------------------------
