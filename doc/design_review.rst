@@ -381,3 +381,45 @@ runs are described in runs/README.rst.
        on the design before and after the RTL changes of this pass.
        Pass.
      - review-1, ci-3
+   * - C1
+     - Flat timing with every tile's SPEF: hold at SS +9.2 ps. At FF no
+       tile-to-tile hop is among the 100 worst hold endpoints (worst
+       -19.4 ps, a top scan shift path), and 50 of them are drain outputs
+       of tile row 3 into the write-back capture (-10.9 ps at worst, open).
+       Skew across tiles 25.7 ps at SS and 16.1 ps at FF, inside a tile
+       17.4 ps.
+     - full-3
+   * - C2
+     - Register mean 893.3 ps against the target of 907.4 ps (tile pin
+       mean 744.2 ps plus 163.2 ps), at SS after the tree.
+     - full-3
+   * - C3
+     - 46 gates, none behind another (``make gate-equiv``, tree log).
+       Regions after the tree: north 81.7 ps, west 59.3 ps, south 71.1 ps,
+       channels 53.0 ps of spread at SS, against the 60 ps of the plan.
+       Open for the north and south bands.
+     - full-3, gate-equiv-1
+   * - C4
+     - Region means 886.4 to 896.6 ps at SS; SRAM pins spread 1.8 ps, lead
+       137.3 ps at SS and 81.6 ps at TT.
+     - full-3
+   * - C5
+     - 114 hold cells on SRAM inputs after routing, against the plan's
+       4,300.
+     - full-3
+   * - C6
+     - No SRAM read capture among the hold misses; the worst setup path is
+       a bank read (-123.7 ps at SS). Open with lu_engine:slack.
+     - full-3
+   * - C7
+     - Hold in ``shift`` +9.2 ps at SS, -9.3 ps at TT, -19.4 ps at FF, all
+       on top scan shift paths (open). The scan shift simulation of the
+       routed netlists is in the full run.
+     - full-3
+   * - C8
+     - Port registers within 27.8 ps of the mean; their insertion per
+       corner is in the top's Liberty views (views/).
+     - full-3
+   * - C9
+     - Open, not worked in this pass.
+     - none

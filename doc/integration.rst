@@ -14,12 +14,12 @@ at 100 MHz. Signals are routed on M1 to M7, and M8 and M9 carry the
 supply grid. Ports, registers and protocols are defined in the Twine-LU
 interface document, and the design in the Twine-LU specification.
 
-The engine is not signed off. Its first full layout pass (run
-engine-full-1, commit e8a96e8) misses setup, hold, port-register skew,
-clock slew and IR drop, and the top is being laid out again with a new
-clock tree, grid and hold repair. Figures taken from a layout run are
-given in tables, each naming its run, so that they can be refreshed. The
-runs and their commits are listed in runs/README.rst. The SRAM has a
+The engine is not signed off. In its clean run (run full-3, commit
+147d695) the top misses setup at SS by 123.7 ps on 60 bank-read paths,
+hold at TT and FF by up to 19.4 ps on scan shift paths, and the slew limit
+on 523 pins, while its clocks, port skew, IR drop, LVS and DRC pass.
+Figures taken from a layout run are given in tables, each naming its run.
+The runs and their commits are listed in runs/README.rst. The SRAM has a
 typical Liberty view only and is counted at 6 mW in the power and IR
 analysis, so figures that depend on either are marked as estimates.
 
@@ -120,32 +120,30 @@ core register access completes within the ring node's time-out of 16
 4.2 Clock insertion
 -------------------
 
-The port budgets count from the mean clock arrival at the engine's port
+The port budgets count from the mean clock arrival at the engine's
 registers. The accelerator registers that drive or capture engine ports
 must therefore be clocked at the engine's pin arrival plus that mean. The
-arrivals from sign-off's timing are given below, with the rising-edge
-clock tree paths of the Liberty views (run engine-full-1). The sign-off
-figures include the SDC's BUFx4_ASAP7_75t_L driver on the clock pin, and
-the Liberty figures exclude it.
+rising-edge clock tree paths of the Liberty views are given below (run
+full-3, views/lu_engine/), with sign-off's clock latency figure and the port
+register furthest from it at SS. The Liberty figures exclude the SDC's
+BUFx4_ASAP7_75t_L driver on the clock pin.
 
-.. table:: Clock insertion by corner (ps, engine-full-1)
+.. table:: Clock insertion by corner (ps, full-3)
 
    ============  ======================================  ======  ======  ======
    Clock         Figure                                  SS      TT      FF
    ============  ======================================  ======  ======  ======
-   ``clk``       mean arrival at the port registers      735.5   556.8   455.8
-   ``clk``       shortest clock tree path (Liberty)      554.7   418.0   340.4
-   ``clk``       longest clock tree path (Liberty)       980.8   775.9   658.4
-   ``clk``       port register furthest from the mean    175.2   151.1   136.9
-   ``ring_clk``  mean arrival at the port registers      75.5    56.1    45.2
-   ``ring_clk``  shortest clock tree path (Liberty)      63.2    47.4    38.7
-   ``ring_clk``  longest clock tree path (Liberty)       71.5    53.9    44.2
+   ``clk``       sign-off figure ``clock_latency_ns``    775.0   n/a     n/a
+   ``clk``       shortest clock tree path (Liberty)      612.8   490.2   418.6
+   ``clk``       longest clock tree path (Liberty)       862.7   682.9   578.1
+   ``clk``       port register furthest from the mean    27.8    n/a     n/a
+   ``ring_clk``  shortest clock tree path (Liberty)      61.1    45.8    37.2
+   ``ring_clk``  longest clock tree path (Liberty)       69.9    52.8    43.5
    ============  ======================================  ======  ======  ======
 
-The budgets hold only while every port register stays within 62.5 ps of
-the mean, which engine-full-1 misses at all three corners. Until the
-engine closes, the accelerator must time its paths to the engine with the
-Liberty views.
+Sign-off holds every register on a port path within 62.5 ps of the mean
+at every corner, and the engine passes that check in run full-3 (n/a marks
+figures that the run does not report per corner).
 
 4.3 Clocks between engines
 --------------------------
@@ -374,16 +372,15 @@ below. The top's drop is an estimate, because each SRAM is counted at
    =====================================  =====  ======  ======  ======================
    Path                                   Limit  VDD     VSS     Run
    =====================================  =====  ======  ======  ======================
-   tile power pins to the tile's cells    0.5%   0.39%   0.35%   tile-full-3
-   supply points to the tile pins and     2.5%   3.19%   3.58%   engine-full-1
+   tile power pins to the tile's cells    0.5%   0.39%   0.35%   full-3 (tile)
+   supply points to the tile pins and     2.5%   1.63%   1.61%   full-3
    the top's cells
-   supply points to any cell              3.0%   3.57%   3.93%   tile-full-3 and
-                                                                 engine-full-1
+   supply points to any cell              3.0%   2.01%   1.96%   full-3
    =====================================  =====  ======  ======  ======================
 
-The engine exceeds its share and the sum in engine-full-1. The worst drop
-lies at the hold cells under SRAM bank 3, where the core straps stop at
-the SRAM halo.
+The engine meets its share and the sum in run full-3, with the grid of
+runs/engine_ir.rst (M8 on the rows of supply points, wider M9, core M5
+carried up to the SRAM row).
 
 9.3 Power
 ---------
@@ -397,7 +394,7 @@ from a simulation without cell delays, which leaves out glitch power.
    ===========================================  ========  ==============
    Part                                         mW        Run
    ===========================================  ========  ==============
-   engine, total (about 0.25 A at 0.70 V)       172.6     engine-full-1
+   engine, total (about 0.25 A at 0.70 V)       174.3     full-3
    one tile                                     5.90      tile-full-3
    16 tiles, as counted in the total            94.4      tile-full-3
    8 SRAMs, as counted in the total             48.0      assumed
@@ -413,8 +410,11 @@ The figures of this datasheet come from the runs below.
    ==============  =======  ======================================================
    Run             Commit   What it gave
    ==============  =======  ======================================================
-   engine-full-1   e8a96e8  top layout, views, whole sign-off (SIGNOFF FAIL), IR
-                            drop, power, clock arrivals, Liberty figures
+   full-3          147d695  both levels from a clean checkout: top layout,
+                            views, sign-off (SIGNOFF FAIL), IR drop, power,
+                            clock insertion, Liberty figures
+   tile-full-5     147d695  the tile's sign-off in the clean run (SIGNOFF PASS)
+   engine-full-1   e8a96e8  first top layout; ring hop figures of section 4.3
    engine-lvs-1    e8a96e8  LVS clean and crossings passing on the merged GDS
    engine-drc-1    e8a96e8  DRC clean on 279 of the 1,394 windows of the die
    scan-1          e8a96e8  shift simulation of all 11 chains on the routed
@@ -432,9 +432,9 @@ The following have not been run or are not covered:
 * Any timing of two engines together. The ring hop limits of section 4.3
   are derived from the views.
 * DRC of the engine abutting accelerator cells.
-* ``make signoff`` as one run from a clean checkout.
+* The ring hop figures of section 4.3 from the views of run full-3.
 
-The misses of engine-full-1 are listed in signoff/pending with their
+The misses of run full-3 are listed in signoff/pending with their
 causes.
 
 11. Conditions of use
