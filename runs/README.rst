@@ -49,6 +49,10 @@ are "not run" where the run stopped before global or detailed routing.
    engine-trial-1  1cf7662  lu_engine  repair          -224.2 ps  -45.6 ns   +10.0 ps   0         not run  5,675 hold cells                       engine_clock.rst
    repair-trial-1  1cf7662  lu_engine  repair          -49.4 ps   -0.45 ns   +10.0 ps   not run   not run  7,438 hold cells                       engine_clock.rst
    clock-trial-12  1cf7662  lu_engine  clock tree      n/a        n/a        n/a        not run   not run  leaves of 14 within 20 um              engine_clock.rst
+   ci-5            8a16086  both       CI              n/a        n/a        n/a        n/a       n/a      12 steps passed, 0 failed, 16 min      this table
+   full-3          147d695  both       sign-off        -123.7 ps  -1.49 ns   -19.4 ps   0         0        334.4 x 405.0 um, 48,786 cells, 60.2%  full_3.rst
+   tile-full-5     147d695  lu_tile    sign-off        +16.0 ps   0          +14.8 ps   0         0        55.7 x 55.6 um, 13,307 cells, 58.3%    full_3.rst
+   ci-6            cd49951  both       CI              n/a        n/a        n/a        n/a       n/a      12 steps passed, 0 failed, 14 min      this table
    ==============  =======  =========  ==============  =========  =========  =========  ========  =======  =====================================  =====================
 
 Runs full-1 and full-2 are ``make signoff THREADS=8`` in fresh clones. Each
@@ -95,6 +99,9 @@ are ``signoff run --only`` runs outside CI.
    release-tile-1  3bd3a53           ``signoff run signoff/lu_tile.toml --release`` with the script edits of aed4b07: SIGNOFF PASS, 29 checks, faults 7 of 7, rebuilt 4 of 4
    flat-fault-1    b3da293           flat timing and skew with ``tests/faults/flat_tile_slow.patch``: setup WNS -640.9 ps at ``u_tile_2_1/u_pe_0_1/add_sum_q[26]/D``; skew across tiles 150.2 ps at SS, inside 23.7 ps (``u_tile_2_1``)
    selftest-1      85c6ed3           ``make own-selftest``: 6 of 6 plants caught, the model plant as the worst arc (+83.8 ps, ``a_in_data[31]`` setup at SS), in 14 minutes
+   rtl-1           87971b7           top bench 16 items pass, coverage 100% (1,175 lines, 535 branches), mutants 29 of 30 and 19 of 20; 36,851 cells at synthesis
+   gate-equiv-1    8df0cbe           ``make gate-equiv``: 14,615 matched signals of 119ef09 proved equal to 43d9720; its plant leaves 2,048 unproven
+   gate-audit-1    87971b7           no input port reaches a clock gate enable in the synthesized top (st_ready reached 5 before 87971b7)
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

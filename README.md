@@ -14,13 +14,13 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Unless
 |---|---|---|---|
 | Streamed Schur update, 256x32 by 32x32 | at most 4,600 cycles | 4,209 cycles | full-3 |
 | Sustained array rate | 64 MACs a cycle | 64.00 | full-3 |
-| Pivot turnaround, every leaf column of a 256x64 panel | at most 24 cycles | 20 cycles on all 64 columns | ci-5 |
+| Pivot turnaround, every leaf column of a 256x64 panel | at most 24 cycles | 20 cycles on all 64 columns | full-3 |
 | Bench results against the model | bit-exact | tile 7 and top 16 bench items pass on RTL; every top run passes on both netlists from three random starts and all ones | full-3 |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% at each level (top 1,175 lines, 535 branches) | full-3 |
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | full-3 |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivor lu_feed_b.sv:206 proved equivalent by `make mutant-equiv`, lu_feed_a.sv:245 open | full-3, equiv-2 |
 | Tile sign-off | SIGNOFF PASS | PASS, 29 checks: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners | tile-full-5 (full-3 clone) |
-| Top sign-off | SIGNOFF PASS | FAIL: electrical; open: slack (levels, rebuilt and record renewed after the run) | full-3 |
+| Top sign-off | SIGNOFF PASS | FAIL: electrical, levels (the tile's first run in the clone failed its faults before the top was built; its repeat passes); open: slack, rebuilt, record | full-3 |
 | Top setup, func | 0 or better | -123.7 ps at SS (TNS -1.49 ns, 60 endpoints), +104.4 ps at TT, +164.4 ps at FF; shift +383.1 ps at SS | full-3 |
 | Top hold, func and shift | 0 or better | +9.2 ps at SS, -9.3 ps at TT (2 endpoints), -19.4 ps at FF (55 endpoints) | full-3 |
 | Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | 27.8 ps, 56.0 ps (pass) | full-3 |
@@ -37,7 +37,9 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Unless
 | SLVT share | at most 32% of cells | tile 9.5%, top 2.6%, engine 8.2% | full-3 |
 | Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | full-3 |
 | Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 48,786 placed, 7,024 hold cells of which 114 on SRAM inputs | full-3 |
-| Liberty models against their routed levels | within 2% or 5 ps | fails (open, see doc/flow.rst section 10) | model-check-2 |
+| Liberty models against their routed levels | within 2% or 5 ps | 9,115 of 11,100 arcs outside (open, doc/flow.rst section 10) | full-3 |
+| Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 of 484, top 8 of 1,936, 2 of 3,935, 1 of 137 shift; XCHECK PASS | full-3 |
+| CI | green, aim at 20 minutes | 12 steps pass in 816 s | ci-6 (cd49951) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
@@ -62,6 +64,7 @@ Open (each in signoff/pending with its figure and cause):
 - 7,024 hold cells at the top against the plan's 4,300 (3,747 on scan shift paths and 2,194 behind input ports, both from the deep insertion).
 - The Liberty models against their routed levels: `write_timing_model` leaves the OCV derates out of setup and hold and carries them twice in clock to output.
 - The top's mutant survivor in lu_feed_a.sv line 245, with neither a test nor a proof.
+- The record figures of the top (runs/signoff.csv) are not renewed with `--record`, and the engine's `levels` check was not rerun after the tile's repeat.
 - Release 1.0 (`signoff run --release`, the tag) was not made, because the top is not signed off.
 
 ## Building and testing
