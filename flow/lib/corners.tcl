@@ -16,6 +16,8 @@ set platform       $::env(FLOW_HOME)/platforms/asap7
 # because with several corners every view takes the slow clock to output.
 if {[info exists ::env(CORNER)]} {
   set corners [list $::env(CORNER)]
+} elseif {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
 } else {
   set corners {SS FF}
 }

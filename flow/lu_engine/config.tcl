@@ -47,7 +47,11 @@ set clock_delay_limit      32
 set clock_delay_unit       26
 set clock_split_minimum    16
 set sram_clock_lead        150
-set setup_margin           0
+# Global and detailed routing took 47 and 25 ps of setup from the repaired
+# tree's figure in run full-3, so each repair ahead of them keeps a margin.
+set setup_margin           30
+set route_setup_margin     25
+set eco_setup_margin       10
 set setup_passes           100
 set hold_margin            10
 set hold_buffer_percent    20

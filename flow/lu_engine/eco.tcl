@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/lib/corners.tcl
+source flow/lu_engine/repair_lib.tcl
 
 set block   [ord::get_db_block]
 set reports build/$block_name/reports
@@ -33,10 +34,14 @@ report_worst_slack -min
 # Fill comes out first, so that the cells kept in place are listed after
 # it. A handle to a removed filler crashes the session.
 remove_fillers
-set unchanged {}
-foreach inst [$block getInsts] {
-  lappend unchanged [$inst getName]
-}
+set unchanged [instance_masters]
+
+# Setup on the extracted wires, with SLVT allowed as in the earlier
+# repairs. Without it the routed top missed by 125 ps at SS (run full-3).
+allow_slvt 1
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_passes -repair_tns 100
+allow_slvt 0
+report_worst_slack -max
 
 # Slew and capacitance on the extracted wires. A few buffers from
 # placement drive loads that routing took far away (447 ps of slew on
@@ -74,7 +79,7 @@ puts "eco: [dict size $leaf_drivers] clock leaf buffers made BUFx24"
 # too.
 set delay_cell      HB1xp67_ASAP7_75t_L
 set delay_cost      40
-set eco_hold_margin 3
+set eco_hold_margin 8
 set added           0
 foreach free {0 1} {
   if {$free} {
@@ -111,23 +116,8 @@ foreach free {0 1} {
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "eco: $added delay cells at register and tile inputs"
 
-# Only the new cells move.
-set locked {}
-foreach name $unchanged {
-  if {[dict exists $leaf_drivers $name]} {
-    continue
-  }
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+# Only the new and resized cells move.
+legalise_new_cells $unchanged
 
 # --------------------------------------------------------------------------
 # Route
@@ -148,6 +138,23 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $reports/5_4_eco_congestion.rpt
+
+# The new route lays some nets longer than the first: in run full-3, 523
+# pins ended over the slew limit after it. Slew and capacitance are
+# repaired again on these global routes, and the changed nets routed anew.
+estimate_parasitics -global_routing
+set unchanged [instance_masters]
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+legalise_new_cells $unchanged
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/5_4_eco_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 set fill_cells {}
 foreach vt {L SL} {

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/lib/corners.tcl
+source flow/lu_engine/repair_lib.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
@@ -50,6 +51,49 @@ close $handle
 set total [tcl::mathop::+ 0 {*}[dict values $overflow]]
 if {$total > 0} {
   error "global route: $total gcells of overflow left, see $reports/5_1_overflow_map.txt"
+}
+
+# --------------------------------------------------------------------------
+# Repair on the global routes
+# --------------------------------------------------------------------------
+
+# Routes over the tiles keep to the M6 bands and M7, so some nets run far
+# longer than placement estimated: the routed top of run full-3 had 443
+# slew misses that no earlier repair saw, and lost 47 ps of setup between
+# the repaired tree and global route. Slew, setup and hold are therefore
+# repaired here on the global routes, as on the tile, and only the nets
+# that change are routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+set unchanged [instance_masters]
+global_route -start_incremental
+
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+allow_slvt 1
+repair_timing -setup -setup_margin $route_setup_margin -max_passes $setup_passes -repair_tns 100
+allow_slvt 0
+
+# Hold with scan enable free, without giving up setup
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+legalise_new_cells $unchanged
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/5_1_congestion_repair.rpt
+global_connect
+if {[file exists $reports/5_1_congestion_repair.rpt]} {
+  set handle [open $reports/5_1_congestion_repair.rpt]
+  set text [read $handle]
+  close $handle
+  set left [llength [regexp -all -inline {overflow:\d+} $text]]
+  if {$left > 0} {
+    error "global route: $left gcells of overflow after the repair, see $reports/5_1_congestion_repair.rpt"
+  }
 }
 
 # --------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/lib/corners.tcl
+source flow/lu_engine/repair_lib.tcl
 
 # Port budgets follow the tree once it is built, so the SDC is read again.
 set ::clock_tree_built 1
@@ -25,9 +26,13 @@ repair_design
 
 # Setup is repaired in functional mode. With scan enable free, every scan
 # enable pin would be timed at the core clock from the port.
+# LVT alone left -37.8 ps at this stage and -123.7 ps at sign-off (run
+# full-3), so setup repair may swap cells to SLVT.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max
+allow_slvt 1
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -repair_tns 100
+allow_slvt 0
 report_worst_slack -max
 
 # --------------------------------------------------------------------------

@@ -6,12 +6,12 @@ ENGINE      := build/lu_engine
 ENGINE_SDC  := constraints/lu_engine.func.sdc
 ENGINE_LIBS := flow/lib/corners.tcl
 
-# $(1) is the stage script. Explicit rules, so they take precedence over
+# $(1) is the stage script, $(2) more of its environment. Explicit rules, so they take precedence over
 # the pattern rules of the tile. The tile's files enter by content only.
 define engine_stage
 $(STAMP) $@ --log $(ENGINE)/logs/$(notdir $(basename $@)).log \
   --inputs $(filter-out FORCE,$^) $(1) $(VIEWS_lu_engine) flow/lib/setup.tcl flow/lu_engine/config.tcl \
-  -- env BLOCK=lu_engine DB_IN=$< OUT=$@ $(ROAD) $(1)
+  -- env BLOCK=lu_engine $(2) DB_IN=$< OUT=$@ $(ROAD) $(1)
 endef
 
 # --------------------------------------------------------------------------
@@ -46,22 +46,23 @@ $(ENGINE)/reports/%_hold_cells.txt: $(ENGINE)/%.odb FORCE
 	$(STAMP) $@ --log $(ENGINE)/logs/$*_hold_cells.log --inputs $(filter-out FORCE,$^) flow/lu_engine/hold_report.tcl \
 	  -- env DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/hold_report.tcl
 
-$(ENGINE)/4_3_repair.odb: $(ENGINE)/4_2_cts.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
+$(ENGINE)/4_3_repair.odb: $(ENGINE)/4_2_cts.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/repair.tcl)
 
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
 
-$(ENGINE)/5_1_global_route.odb: $(ENGINE)/4_3_repair.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
+$(ENGINE)/5_1_global_route.odb: $(ENGINE)/4_3_repair.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/global_route.tcl)
 
 $(ENGINE)/5_3_route.odb: $(ENGINE)/5_1_global_route.odb FORCE
 	$(call engine_stage,flow/lu_engine/detail_route.tcl)
 
-# Hold ECO on the routed top, with its own extraction
-$(ENGINE)/5_4_eco.odb: $(ENGINE)/5_3_route.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
-	$(call engine_stage,flow/lu_engine/eco.tcl)
+# Setup, slew and hold ECO on the routed top, with its own extraction. It
+# times TT as well, where sign-off found two hold misses in run full-3.
+$(ENGINE)/5_4_eco.odb: $(ENGINE)/5_3_route.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
+	$(call engine_stage,flow/lu_engine/eco.tcl,CORNERS="SS TT FF")
 
 # The final stage writes the DEF, the netlist and the SPEF beside the
 # database.
