@@ -2,6 +2,9 @@
 # eco.tcl  lu_engine hold ECO on the routed top
 # ==========================================================================
 
+# Setup repair may swap gates to SLVT, the flavour that the specification
+# gives where timing needs it.
+set slvt_swap 1
 source flow/lib/corners.tcl
 source flow/lu_engine/repair_lib.tcl
 
@@ -38,9 +41,7 @@ set unchanged [instance_masters]
 
 # Setup on the extracted wires, with SLVT allowed as in the earlier
 # repairs. Without it the routed top missed by 125 ps at SS (run full-3).
-allow_slvt 1
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_passes -repair_tns 100
-allow_slvt 0
 report_worst_slack -max
 
 # Slew and capacitance on the extracted wires. A few buffers from

@@ -2,20 +2,6 @@
 # repair_lib.tcl  lu_engine procedures shared by repair, global route and ECO
 # ==========================================================================
 
-# Setup repair may swap a cell to its SLVT twin. The specification keeps
-# LVT as the base flavour and gives SLVT where timing needs it (at most 32%
-# of the engine's cells); outside setup repair every new or resized cell
-# stays LVT, so buffers, hold cells and slew repair add no SLVT.
-proc allow_slvt {allow} {
-  if {$allow} {
-    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    set_dont_use [get_lib_cells {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL SDF*_SL ICG*_SL
-      DFFHQx4*_SL DFFLQ*_SL BUF*_SL HB*_SL}]
-  } else {
-    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  }
-}
-
 # Cells present before an edit, and not resized by it, are locked while
 # the placer legalises the new and resized ones, then released. The list
 # comes from instance_masters before the edit.
