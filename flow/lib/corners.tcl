@@ -48,15 +48,8 @@ if {$clock_rc_layer ne ""} {
   set_wire_rc -clock -layer $clock_rc_layer
 }
 
-# Repairs add LVT cells only. A stage that sets slvt_swap before this file
-# lets setup repair swap a gate to its SLVT twin; the resizer plans that
-# move only if the SLVT cells are free when it first runs, so the buffers
-# alone are barred then. The kit bars every xp cell, which takes the hold
+# Repairs use LVT cells only, so the SLVT share never rises above the one
+# that synthesis leaves. The kit bars every xp cell, which takes the hold
 # buffers HB1xp67 to HB4xp67 too, so those are given back for hold.
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}]
-if {[info exists slvt_swap] && $slvt_swap} {
-  set_dont_use [get_lib_cells {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}]
-} else {
-  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-}
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_SL}]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

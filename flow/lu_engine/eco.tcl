@@ -1,10 +1,7 @@
 # ==========================================================================
-# eco.tcl  lu_engine hold ECO on the routed top
+# eco.tcl  lu_engine hold, slew and setup ECO on the routed top
 # ==========================================================================
 
-# Setup repair may swap gates to SLVT, the flavour that the specification
-# gives where timing needs it.
-set slvt_swap 1
 source flow/lib/corners.tcl
 source flow/lu_engine/repair_lib.tcl
 
@@ -39,42 +36,6 @@ report_worst_slack -min
 remove_fillers
 set unchanged [instance_masters]
 
-# Setup on the extracted wires, with SLVT allowed as in the earlier
-# repairs. Without it the routed top missed by 125 ps at SS (run full-3).
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_passes -repair_tns 100
-report_worst_slack -max
-
-# Slew and capacitance on the extracted wires. A few buffers from
-# placement drive loads that routing took far away (447 ps of slew on
-# place11512 in run engine-trial-1, limit 320 ps).
-repair_design -slew_margin 10 -cap_margin 10
-
-# Clock leaves whose registers see slow edges get the strongest buffer.
-# The limit is 60 ps at TT, about 75 ps at SS.
-set leaf_drivers {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set pin [get_pins [$inst getName]/CLK]
-  if {[get_property $pin slew_max] < 75} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      if {[string match BUF* [[$driver getMaster] getName]]
-          && [[$driver getMaster] getName] ne "BUFx24_ASAP7_75t_L"} {
-        dict set leaf_drivers [$driver getName] 1
-      }
-    }
-  }
-}
-foreach name [dict keys $leaf_drivers] {
-  replace_cell [get_cells $name] BUFx24_ASAP7_75t_L
-}
-puts "eco: [dict size $leaf_drivers] clock leaf buffers made BUFx24"
-
 # Hold is mended at each failing input alone, in both modes, where setup
 # can pay for the cell. With scan enable free the shift paths are timed
 # too.
@@ -82,13 +43,23 @@ set delay_cell      HB1xp67_ASAP7_75t_L
 set delay_cost      40
 set eco_hold_margin 8
 set added           0
+
+# The tile's views give its outputs a shortest clock to output 12 to 21 ps
+# later at FF than its routed netlist does (make own-model-check, run
+# full-3), and flat timing found 50 such paths short by up to 10.9 ps, so
+# paths from tile outputs keep a wider margin.
+set tile_outputs       [get_pins -of_objects [get_cells u_tile_*] -filter "direction == output"]
+set tile_output_margin 25
 foreach free {0 1} {
   if {$free} {
     unset_case_analysis [get_ports {scan_en test_mode}]
   }
   for {set pass 0} {$pass < 4} {incr pass} {
-    set ends [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
-      -group_path_count 2000 -endpoint_path_count 1]
+    set ends [concat \
+      [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+        -group_path_count 2000 -endpoint_path_count 1] \
+      [find_timing_paths -path_delay min -through $tile_outputs -slack_max $tile_output_margin \
+        -group_path_count 2000 -endpoint_path_count 1]]
     if {[llength $ends] == 0} {
       break
     }
@@ -98,7 +69,7 @@ foreach free {0 1} {
     foreach path_end $ends {
       lappend pins [get_property $path_end endpoint]
     }
-    foreach pin $pins {
+    foreach pin [lsort -unique $pins] {
       if {[get_property $pin is_port]} {
         continue
       }
@@ -143,12 +114,47 @@ global_route -allow_congestion -congestion_iterations $congestion_iterations \
 # The new route lays some nets longer than the first: in run full-3, 523
 # pins ended over the slew limit after it. Slew and capacitance are
 # repaired again on these global routes, and the changed nets routed anew.
+# Every resize waits for this point: on the routed database the router's
+# callback crashed the session at the first cell swap of repair_timing.
 estimate_parasitics -global_routing
 set unchanged [instance_masters]
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Clock leaves whose registers see slow edges get the strongest buffer.
+# The limit is 60 ps at TT, about 75 ps at SS.
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  if {[get_property $pin slew_max] < 75} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]
+          && [[$driver getMaster] getName] ne "BUFx24_ASAP7_75t_L"} {
+        dict set leaf_drivers [$driver getName] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $leaf_drivers] {
+  replace_cell [get_cells $name] BUFx24_ASAP7_75t_L
+}
+puts "eco: [dict size $leaf_drivers] clock leaf buffers made BUFx24"
+
+# Setup with SLVT allowed, as in the earlier repairs. Without it the routed
+# top missed by 125 ps at SS (run full-3).
+allow_slvt 1
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_passes -repair_tns 100
+allow_slvt 0
+
 legalise_new_cells $unchanged
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/5_4_eco_congestion_repair.rpt

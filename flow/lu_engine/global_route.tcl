@@ -2,9 +2,6 @@
 # global_route.tcl  lu_engine global route and congestion map
 # ==========================================================================
 
-# Setup repair may swap gates to SLVT, the flavour that the specification
-# gives where timing needs it.
-set slvt_swap 1
 source flow/lib/corners.tcl
 source flow/lu_engine/repair_lib.tcl
 set ::clock_tree_built 1
@@ -76,7 +73,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+allow_slvt 1
 repair_timing -setup -setup_margin $route_setup_margin -max_passes $setup_passes -repair_tns 100
+allow_slvt 0
 
 # Hold with scan enable free, without giving up setup
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -2,9 +2,6 @@
 # repair.tcl  lu_engine setup and hold repair at SS and FF
 # ==========================================================================
 
-# Setup repair may swap gates to SLVT, the flavour that the specification
-# gives where timing needs it.
-set slvt_swap 1
 source flow/lib/corners.tcl
 source flow/lu_engine/repair_lib.tcl
 
@@ -33,7 +30,9 @@ repair_design
 # full-3), so setup repair may swap cells to SLVT.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max
+allow_slvt 1
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes -repair_tns 100
+allow_slvt 0
 report_worst_slack -max
 
 # --------------------------------------------------------------------------
