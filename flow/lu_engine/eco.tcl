@@ -55,19 +55,20 @@ foreach free {0 1} {
     unset_case_analysis [get_ports {scan_en test_mode}]
   }
   for {set pass 0} {$pass < 4} {incr pass} {
-    set ends [concat \
-      [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
-        -group_path_count 2000 -endpoint_path_count 1] \
-      [find_timing_paths -path_delay min -through $tile_outputs -slack_max $tile_output_margin \
-        -group_path_count 2000 -endpoint_path_count 1]]
-    if {[llength $ends] == 0} {
-      break
-    }
 
-    # Path ends go stale with the first edit, so their pins are taken first.
+    # Path ends go stale with the next search or edit, so their pins are
+    # taken at once.
     set pins {}
-    foreach path_end $ends {
+    foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+        -group_path_count 2000 -endpoint_path_count 1] {
       lappend pins [get_property $path_end endpoint]
+    }
+    foreach path_end [find_timing_paths -path_delay min -through $tile_outputs \
+        -slack_max $tile_output_margin -group_path_count 2000 -endpoint_path_count 1] {
+      lappend pins [get_property $path_end endpoint]
+    }
+    if {[llength $pins] == 0} {
+      break
     }
     foreach pin [lsort -unique $pins] {
       if {[get_property $pin is_port]} {
@@ -85,6 +86,7 @@ foreach free {0 1} {
     }
   }
 }
+report_worst_slack -min
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "eco: $added delay cells at register and tile inputs"
 
