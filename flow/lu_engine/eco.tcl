@@ -36,58 +36,8 @@ report_worst_slack -min
 remove_fillers
 set unchanged [instance_masters]
 
-# Hold is mended at each failing input alone, in both modes, where setup
-# can pay for the cell. With scan enable free the shift paths are timed
-# too.
-set delay_cell      HB1xp67_ASAP7_75t_L
-set delay_cost      40
-set eco_hold_margin 8
-set added           0
-
-# The tile's views give its outputs a shortest clock to output 12 to 21 ps
-# later at FF than its routed netlist does (make own-model-check, run
-# full-3), and flat timing found 50 such paths short by up to 10.9 ps, so
-# paths from tile outputs keep a wider margin.
-set tile_outputs       [get_pins -of_objects [get_cells u_tile_*] -filter "direction == output"]
-set tile_output_margin 25
-foreach free {0 1} {
-  if {$free} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
-  }
-  for {set pass 0} {$pass < 4} {incr pass} {
-
-    # Path ends go stale with the next search or edit, so their pins are
-    # taken at once.
-    set pins {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
-        -group_path_count 2000 -endpoint_path_count 1] {
-      lappend pins [get_property $path_end endpoint]
-    }
-    foreach path_end [find_timing_paths -path_delay min -through $tile_outputs \
-        -slack_max $tile_output_margin -group_path_count 2000 -endpoint_path_count 1] {
-      lappend pins [get_property $path_end endpoint]
-    }
-    if {[llength $pins] == 0} {
-      break
-    }
-    foreach pin [lsort -unique $pins] {
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set setup [get_property $pin slack_max]
-      if {$setup < $delay_cost} {
-        puts "eco: [get_full_name $pin] keeps hold [format %.1f [get_property $pin slack_min]] ps,\
-          setup [format %.1f $setup] ps"
-        continue
-      }
-      insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
-        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-      incr added
-    }
-  }
-}
-report_worst_slack -min
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Hold on the extracted wires
+set added [insert_hold_cells 8 eco_hold]
 puts "eco: $added delay cells at register and tile inputs"
 
 # Only the new and resized cells move.

@@ -77,10 +77,8 @@ allow_slvt 1
 repair_timing -setup -setup_margin $route_setup_margin -max_passes $setup_passes -repair_tns 100
 allow_slvt 0
 
-# Hold with scan enable free, without giving up setup
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set added [insert_hold_cells $hold_margin route_hold]
+puts "global route: $added delay cells at register and tile inputs"
 
 legalise_new_cells $unchanged
 global_route -end_incremental -allow_congestion \

@@ -44,3 +44,59 @@ proc instance_masters {} {
   }
   return $masters
 }
+
+# Hold is mended at each failing input alone, in both modes, where setup
+# can pay for the cell. With scan enable free the shift paths are timed
+# too. Left to repair_timing, hold cells went on input port nets ahead of
+# every register there (st_ready's store data registers then missed setup
+# by 117 ps on the global routes). The tile's views give its outputs a
+# shortest clock to output 12 to 21 ps later at FF than its routed netlist
+# does (make own-model-check, run full-3), and flat timing found 50 such
+# paths short by up to 10.9 ps, so paths from tile outputs keep a wider
+# margin. Returns the number of cells added.
+proc insert_hold_cells {margin prefix} {
+  set delay_cell   HB1xp67_ASAP7_75t_L
+  set delay_cost   40
+  set tile_margin  [expr {$margin + 17}]
+  set tile_outputs [get_pins -of_objects [get_cells u_tile_*] -filter "direction == output"]
+  set added 0
+  foreach free {0 1} {
+    if {$free} {
+      unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    for {set pass 0} {$pass < 4} {incr pass} {
+
+      # Path ends go stale with the next search or edit, so their pins are
+      # taken at once.
+      set pins {}
+      foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+          -group_path_count 2000 -endpoint_path_count 1] {
+        lappend pins [get_property $path_end endpoint]
+      }
+      foreach path_end [find_timing_paths -path_delay min -through $tile_outputs \
+          -slack_max $tile_margin -group_path_count 2000 -endpoint_path_count 1] {
+        lappend pins [get_property $path_end endpoint]
+      }
+      if {[llength $pins] == 0} {
+        break
+      }
+      foreach pin [lsort -unique $pins] {
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup < $delay_cost} {
+          puts "hold: [get_full_name $pin] keeps [format %.1f [get_property $pin slack_min]] ps,\
+            setup [format %.1f $setup] ps"
+          continue
+        }
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+          -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+        incr added
+      }
+    }
+  }
+  report_worst_slack -min
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $added
+}
