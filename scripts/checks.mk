@@ -70,13 +70,27 @@ checks-selftest: xcheck-plant turnaround-limit reset-sync-third gate-equiv-plant
 # Mutant proofs
 # --------------------------------------------------------------------------
 
-# The plant changes the same line so that store_push differs, and the
-# target passes only when the proof finds that difference.
+# Each plant must fail its own check. The feed_b_push plant changes the
+# mutant's line so that store_push differs. The feed_a_rank plants issue a
+# rank element beside every step, send rank data to the mirrored lane and
+# write accumulator 0 without a valid operation.
 mutant-equiv:
-	$(PYTHON) scripts/mutant_equiv.py feed_b_push
+	$(PYTHON) scripts/mutant_equiv.py feed_b_push; first=$$?; \
+	  $(PYTHON) scripts/mutant_equiv.py feed_a_rank; second=$$?; \
+	  test $$first -eq 2 -o $$second -eq 2 && exit 2; test $$first -eq 0 -a $$second -eq 0 || exit 1
 
 mutant-equiv-plant:
 	@mkdir -p $(CHECKS_LOG)
 	$(PYTHON) scripts/mutant_equiv.py feed_b_push --plant > $(CHECKS_LOG)/mutant_equiv_plant.log; \
 	  status=$$?; cat $(CHECKS_LOG)/mutant_equiv_plant.log; \
-	  test $$status -eq 1 && grep -q '^EQUIV FAIL feed_b_push plant: outputs of lu_push_miter differ' $(CHECKS_LOG)/mutant_equiv_plant.log
+	  test $$status -eq 1 && grep -q '^EQUIV FAIL feed_b_push plant lu_push_miter: assertions of lu_push_miter fail' \
+	    $(CHECKS_LOG)/mutant_equiv_plant.log
+	$(PYTHON) scripts/mutant_equiv.py feed_a_rank --plant > $(CHECKS_LOG)/mutant_equiv_plant_rank.log; \
+	  status=$$?; cat $(CHECKS_LOG)/mutant_equiv_plant_rank.log; \
+	  test $$status -eq 1 \
+	    && grep -q '^EQUIV FAIL feed_a_rank plant lu_rank_gap: assertions of lu_rank_gap fail' \
+	      $(CHECKS_LOG)/mutant_equiv_plant_rank.log \
+	    && grep -q '^EQUIV FAIL feed_a_rank plant lu_rank_miter: assertions of lu_rank_miter fail' \
+	      $(CHECKS_LOG)/mutant_equiv_plant_rank.log \
+	    && grep -q '^EQUIV FAIL feed_a_rank plant lu_operand_miter: assertions of lu_operand_miter fail' \
+	      $(CHECKS_LOG)/mutant_equiv_plant_rank.log
