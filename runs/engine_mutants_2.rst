@@ -1,6 +1,6 @@
-===========================================================
-lu_engine mutants, runs engine-mut-4, engine-mut-5, equiv-1
-===========================================================
+======================================================================
+lu_engine mutants, runs engine-mut-4, engine-mut-5, equiv-1 to equiv-3
+======================================================================
 
 1. Draw
 =======
@@ -108,7 +108,7 @@ as a survivor. The figures before and after are given below.
    ============================  =============  ======================
 
 5. After the clock gate change
-=============================
+==============================
 
 Commits 119ef09 and 87971b7 give lu_feed_a, lu_writeback and lu_pivot a
 free clock and a datapath enable, and change the store queue gates of
@@ -144,3 +144,117 @@ The planted failure was run on the RTL of f327a74 only. The proof of mutant 11 l
 as well. It starts from zeros, as the mutant check of sign-off does, and a
 start from other states was not checked. The reasons for 102 and 107 rest
 on a reading of rtl/lu_sequencer.sv and have no proof.
+
+6. Survivor 102, A feeder rank lanes
+====================================
+
+In the Yosys reading, line 245 gives one compare cell for each lane p.
+Each cell enables both ``lane_data_q[p]`` and the select bit
+``lane_tag_q[p][1]``, which line 247 writes in the same branch. With the
+compare stuck at 1, every lane takes ``rank_data_q`` and
+``rank_select_q`` while ``rank_valid_q`` is set. The valid and last bits
+are written at line 260 under their own compare and do not change. The
+checks below replace the compare in the line as written, which changes
+all eight lanes at once. A lane's registers read only their own compare,
+so a mutant of one lane's cell changes that lane exactly as here and
+leaves the other lanes equal to the RTL. The checks cover it as well.
+
+A PE reads the A data only for a valid operation, and the select bit
+only for a valid or a last one (lu_pe.sv, lines 87 to 89 and 371 to
+375). The proof therefore uses one relation between two copies of an A
+lane, in which the valid and last bits are equal, the select bits are
+equal where either is set, and the data are equal where valid is set. It
+is made of three checks, each run by scripts/mutant_equiv.py with
+``abc pdr`` from a start of zeros, with ``scan_en`` and every input not
+named below left free.
+
+.. table:: Checks of survivor 102
+
+   ===========  ================  ==========================================  ===========================================
+   Check        Miter             Design                                      Proved in every cycle
+   ===========  ================  ==========================================  ===========================================
+   gap          lu_rank_gap       lu_sequencer driving lu_feed_a on the       ``rank_valid_q`` is clear while any of
+                                  top's datapath gate                         ``valid_q[10:3]`` is set
+   lanes        lu_rank_miter     lu_feed_a and its mutant with the same      the relation on each of the 8 A lanes, and
+                                  inputs on the datapath gate, the gap        equal bank read outputs
+                                  assumed on the RTL copy
+   operand      lu_operand_miter  two copies of lu_tile, with A lanes in the  equal B, drain and scan outputs, the
+                                  relation and every other input shared       relation on both east lanes, and the
+                                                                              relation on every PE register
+   ===========  ================  ==========================================  ===========================================
+
+A mutant lane differs from the RTL's only after an edge at which
+``rank_valid_q`` is set, and it then carries the valid and last bits
+that stage ``valid_q[p+3]`` held at that edge. The gap check shows that
+these stages are empty whenever a rank element is there. It needs the
+sequencer, because the gap comes from its slot schedule (section 3). The
+lanes check takes the gap as an assumption on its RTL copy, whose
+registers depend only on the shared inputs, so the two checks together
+prove the relation for the feeder as lu_engine drives it. The lanes
+check also proves the bank read outputs equal, so the banks return the
+same words to both copies.
+
+The operand check needs relations on the PE pipeline registers as well
+(operands, product and sum stages, accumulators and drain registers),
+which are asserted and proved with the outputs.
+
+Joining the checks into equality of the top's ports rests on a reading
+of rtl/lu_engine.sv. The A lanes reach only the west inputs of tile
+column 0, the east outputs of columns 0 to 2 reach only the next
+column's west inputs, and those of column 3 are left open. Every other
+tile input comes from a port, the B feeder, the tile above or the tile
+reset, none of which reads an A lane. Taken column by column, the
+operand check then gives equal B, drain and scan outputs at every tile,
+and no other unit reads the A feeder's lanes, so every port of lu_engine
+is equal in every cycle. A single proof of the top's ports was not
+attempted, since 64 PEs and both feeders are far beyond what ``abc pdr``
+closed here (the tile alone took 15 min).
+
+``make mutant-equiv`` now runs both mutants. Before the checks,
+mutant_equiv.py merges the cells that the two copies share
+(``opt_merge`` ahead of ``clk2fflogic``). The proof of mutant 11 took
+4 min with it, against 9 min in equiv-2. The run on the tree of 217d2c5
+(run equiv-3) took 21 min (1,239 s), one proof at a time, and gave::
+
+    EQUIV PASS feed_b_push mutant lu_push_miter: no assertion of lu_push_miter fails from a start of zeros (220 s)
+    EQUIV PASS feed_a_rank mutant lu_rank_gap: no assertion of lu_rank_gap fails from a start of zeros (81 s)
+    EQUIV PASS feed_a_rank mutant lu_rank_miter: no assertion of lu_rank_miter fails from a start of zeros (46 s)
+    EQUIV PASS feed_a_rank mutant lu_operand_miter: no assertion of lu_operand_miter fails from a start of zeros (892 s)
+
+Each of the four sby runs ended with ``engine_0 (abc pdr) returned PASS``
+and ``DONE (PASS, rc=0)``.
+
+``make mutant-equiv-plant`` runs each check with its plant, and each
+must fail. The plants are listed below with their results from the same
+tree, which took 3.4 min (204 s) together with the plant of mutant 11.
+
+.. table:: Plants of survivor 102
+
+   ===========  ======================  ==========================================  =======================  ====  ====
+   Check        Line                    Plant                                       Failed assertion         Step  Time
+   ===========  ======================  ==========================================  =======================  ====  ====
+   gap          lu_sequencer.sv:1203    ``rank_valid <= rank_next || step_next``    the gap                  135   37 s
+   lanes        lu_feed_a.sv:245        ``rank_lane_q == 3'(7 - p)``                lane select and data     3     4 s
+   operand      lu_pe.sv:372            ``write0`` without ``add_valid_q``          PE register relation     7     41 s
+   ===========  ======================  ==========================================  =======================  ====  ====
+
+The figures before and after are given below.
+
+.. table:: Survivors before and after equiv-3
+
+   ============================  ===================  =====================
+   Figure                        engine-mut-5         equiv-3
+   ============================  ===================  =====================
+   survivors proved equivalent   1 (mutant 11)        2 (mutants 11, 102)
+   survivors judged by reading   1                    none
+   ``make mutant-equiv``         9 min (equiv-2)      21 min
+   ============================  ===================  =====================
+
+Both proofs are outside sign-off, so ``signoff run`` still counts
+mutants 11 and 102 as survivors, and the draw was not run again. The
+checks start from zeros, as the mutant check of sign-off does. The step
+from the three checks to the ports of lu_engine is a reading of its
+wiring and was not checked by a tool. The operand plant is caught by the
+PE register relation. A bounded run of the same plant with only the
+output assertions reached 9 steps in 15 min without a result, so the
+output assertions alone were not seen to fail on it.

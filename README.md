@@ -18,7 +18,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Unless
 | Bench results against the model | bit-exact | tile 7 and top 16 bench items pass on RTL; every top run passes on both netlists from three random starts and all ones | full-3 |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% at each level (top 1,175 lines, 535 branches) | full-3 |
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | full-3 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivor lu_feed_b.sv:206 proved equivalent by `make mutant-equiv`, lu_feed_a.sv:245 open | full-3, equiv-2 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivors lu_feed_b.sv:206 and lu_feed_a.sv:245 proved equivalent by `make mutant-equiv`, the second with a reading of the array's wiring | full-3, equiv-3 |
 | Tile sign-off | SIGNOFF PASS | PASS, 29 checks: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners | tile-full-5 (full-3 clone) |
 | Top sign-off | SIGNOFF PASS | FAIL: electrical, levels (the tile's first run in the clone failed its faults before the top was built; its repeat passes); open: slack, rebuilt, record | full-3 |
 | Top setup, func | 0 or better | -123.7 ps at SS (TNS -1.49 ns, 60 endpoints), +104.4 ps at TT, +164.4 ps at FF; shift +383.1 ps at SS | full-3 |
@@ -49,7 +49,7 @@ Closed:
 
 - The specification, the interface document, the integration datasheet and the review table (doc/), with the rules of both earlier reviews and the nine findings of the clock structure review (C1 to C9).
 - The bit-exact reference model and its vectors, and the whole RTL at full size with `COLUMNS` = 8. The RTL was frozen at 43d9720 and changed twice since, each with its reason: one clock gate between `clk` and any top register (report engine-full-1, 119ef09, proved equal to the frozen RTL by `make gate-equiv`), and no input port on a clock gate enable (run flat-1, 87971b7).
-- Benches, coverage, mutants (one survivor proved equivalent), gate-level simulation and equivalence at both levels.
+- Benches, coverage, mutants (both survivors of the top proved equivalent outside sign-off), gate-level simulation and equivalence at both levels.
 - The top's clock structure by script (flow/lu_engine/clock.tcl, [runs/engine_clock.rst](runs/engine_clock.rst), picture doc/images/lu_engine_clock.png): trunk, H-tree to the tile pins within 1.0 ps, register branches per region and gate balanced at their roots, SRAM branch with a 137 ps lead. Port skew, clock slew and skew across tiles pass.
 - The top's power grid ([runs/engine_ir.rst](runs/engine_ir.rst)): IR drop 1.63% and 1.61% at the top and 2.01% and 1.96% with the tile.
 - A hold ECO stage on the routed top, hold cells counted by cause, port buffers on every port.
@@ -63,7 +63,6 @@ Open (each in signoff/pending with its figure and cause):
 - Slew and capacitance at the top: the ECO repairs slew before it routes the whole top again, and the new route leaves 523 pins over 320 ps. The repair must follow the last route.
 - 7,024 hold cells at the top against the plan's 4,300 (3,747 on scan shift paths and 2,194 behind input ports, both from the deep insertion).
 - The Liberty models against their routed levels: `write_timing_model` leaves the OCV derates out of setup and hold and carries them twice in clock to output.
-- The top's mutant survivor in lu_feed_a.sv line 245, with neither a test nor a proof.
 - The record figures of the top (runs/signoff.csv) are not renewed with `--record`, and the engine's `levels` check was not rerun after the tile's repeat.
 - Release 1.0 (`signoff run --release`, the tag) was not made, because the top is not signed off.
 
@@ -93,7 +92,7 @@ Other targets:
 | `make views-commit RUN=name` | copies the LEF and Liberty views of both levels into views/ and commits them |
 | `make scan-shift`, `make scan-shift-selftest` | the scan shift simulation of the routed netlists, and its planted failure |
 | `make xcheck`, `make turnaround`, `make reset-sync` | the four-state reset run, the pivot turnaround measurement and the first flit after a ring reset |
-| `make mutant-equiv`, `make mutant-equiv-plant` | the formal proof of the top's survivor in lu_feed_b.sv, and its planted failure |
+| `make mutant-equiv`, `make mutant-equiv-plant` | the formal proofs of the top's survivors in lu_feed_b.sv and lu_feed_a.sv, and their planted failures |
 | `make gate-equiv`, `make gate-audit` | the formal equivalence of the merged clock gates (119ef09) against the frozen RTL, and the check that no input port reaches a clock gate enable in the synthesized top |
 
 `build/` holds every generated file and is never committed; a stage reruns when the content of its inputs changes.
