@@ -102,7 +102,7 @@ are ``signoff run --only`` runs outside CI.
    rtl-1           87971b7           top bench 16 items pass, coverage 100% (1,175 lines, 535 branches), mutants 29 of 30 and 19 of 20; 36,851 cells at synthesis
    gate-equiv-1    8df0cbe           ``make gate-equiv``: 14,615 matched signals of 119ef09 proved equal to 43d9720; its plant leaves 2,048 unproven
    gate-audit-1    87971b7           no input port reaches a clock gate enable in the synthesized top (st_ready reached 5 before 87971b7)
-   equiv-3         217d2c5           survivor lu_feed_a.sv line 245 proved by three formal checks (sequencer gap, A lanes, tile operands) and a reading of the array's wiring, line 206 again, all four plants fail, 21 min
+   equiv-3         cc31233           survivor lu_feed_a.sv line 245 proved by three formal checks (sequencer gap, A lanes, tile operands) and a reading of the array's wiring, line 206 again, all four plants fail, 21 min
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

@@ -213,7 +213,7 @@ closed here (the tile alone took 15 min).
 ``make mutant-equiv`` now runs both mutants. Before the checks,
 mutant_equiv.py merges the cells that the two copies share
 (``opt_merge`` ahead of ``clk2fflogic``). The proof of mutant 11 took
-4 min with it, against 9 min in equiv-2. The run on the tree of 217d2c5
+4 min with it, against 9 min in equiv-2. The run on the tree of cc31233
 (run equiv-3) took 21 min (1,239 s), one proof at a time, and gave::
 
     EQUIV PASS feed_b_push mutant lu_push_miter: no assertion of lu_push_miter fails from a start of zeros (220 s)
