@@ -50,9 +50,11 @@ legalise_new_cells $unchanged
 # An incremental route of the changed nets left the router with 1.8
 # million markers on wires it had not touched, as on the tile. Every
 # signal wire is therefore removed, and the top is routed again from fresh
-# guides with the settings of its global route stage.
+# guides with the settings of its global route stage. Clock wires stay:
+# rerouted, the SRAM branch's long feed came out 56 ps slower at FF, and 80
+# SRAM inputs missed hold by up to 55 ps.
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
