@@ -40,6 +40,29 @@ set unchanged [instance_masters]
 set added [insert_hold_cells 8 eco_hold]
 puts "eco: $added delay cells at register and tile inputs"
 
+# Useful skew at the A feeder's conversion. The bank read data registers
+# under the north SRAM row are clocked about 140 ps after the conversion
+# registers at the west end, and their paths into u_feed_a.converted_q
+# missed setup by 70 to 124 ps at SS (runs full-3 and route-trial-1). The
+# conversion's paths onward had 480 ps of setup to spare and its inputs
+# 146 ps of hold at FF, so its clock gate is fed four buffers later, about
+# 95 ps at SS. The gate's clock net has no other load, and it is routed
+# again with the new ones.
+set skew_gate [$block findInst u_feed_a.u_gate_converted.u_icg]
+set skew_nets [list [[$skew_gate findITerm CLK] getNet]]
+for {set stage 0} {$stage < 4} {incr stage} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+    -load_pins [list [get_pins u_feed_a.u_gate_converted.u_icg/CLK]] \
+    -buffer_name clkbuf_skew_converted_$stage -net_name clknet_skew_converted_$stage
+  lappend skew_nets [[$skew_gate findITerm CLK] getNet]
+}
+foreach net $skew_nets {
+  $net setSigType CLOCK
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 # Only the new and resized cells move.
 legalise_new_cells $unchanged
 
