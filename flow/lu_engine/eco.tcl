@@ -97,7 +97,10 @@ estimate_parasitics -global_routing
 set unchanged [instance_masters]
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+# The detailed route still left 2-pin nets from placement buffers up to
+# 25% over the slew limit after a repair with 20% margin on these routes
+# (run route-trial-1), so the margin is wider here.
+repair_design -slew_margin 40 -cap_margin 30
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Clock leaves whose registers see slow edges get the strongest buffer.
