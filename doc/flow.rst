@@ -532,6 +532,7 @@ They are listed below.
    global route          ``global_route.tcl``                 ``5_1_global_route.odb``,
                                                               ``reports/5_1_*``
    fill, detailed route  ``detail_route.tcl``                 ``5_3_route.odb``
+   ECO                   ``eco.tcl``                          ``5_4_eco.odb``, ``5_4_eco.spef``
    final database        ``final.tcl``                        ``6_final.odb``, ``.def``, ``.v``,
                                                               ``.spef``
    GDS                   ``gds.py`` (KLayout)                 ``6_final.gds``
@@ -540,9 +541,11 @@ They are listed below.
 
 The targets are ``make engine-cts``, ``make engine-route``, ``make
 engine-gds`` and ``make engine-views``. Repair loads the SS and FF corners
-in one session (``flow/lib/corners.tcl``, shared with the tile) and uses
-LVT cells only. The tile enters every corner by its own Liberty view and
-the SRAM by its typical view.
+in one session (``flow/lib/corners.tcl``, shared with the tile), and the
+ECO adds TT. New cells are LVT, and setup repair may swap a gate to its
+SLVT twin (section 9.3). The tile enters every corner by its own Liberty
+view and the SRAM by its typical view. The procedures that the repair,
+route and ECO stages share are in ``flow/lu_engine/repair_lib.tcl``.
 
 9.1 Scan chains
 ---------------
@@ -575,52 +578,30 @@ stops if it finds one among the scan flops.
 9.2 Clock trees
 ---------------
 
-Each clock gets its own tree from ``clock_tree_synthesis``, with LVT
-buffers (``BUFx12`` root, ``BUFx4`` to ``BUFx12`` below), sink clusters of
-40 um at most and the clock wires estimated on M5. The tree builder puts
-the 16 tile clock pins on a macro tree and balances the registers to the
-tile pin arrival plus the tile's insertion delay (``max_clock_tree_path`` of
-the tile's SS view), so the lane, feeder and capture registers that meet a
-tile are clocked with the tile's own slices.
-
-The SRAM clock pins are taken off ``clk`` before the tree is built,
-because the tree builder would put them on the tiles' macro tree, well
-before the registers that feed them. Each SRAM then gets a ``BUFx8`` of its
-own beside its clock pin, fed from the net above the leaf of the register
-nearest to the pin. Hung on the leaf net itself, the pins lay 90 to 135 um
-from their drivers, with 460 ps of slew. The SDC is read again with
+``flow/lu_engine/clock.tcl`` builds the clock structure of the
+specification (section 6.1): a trunk from ``clk``, a four-level H-tree to
+the 16 tile clock pins, register branches per region and per clock gate
+balanced at their roots, and an SRAM branch with its own lead. The tree's
+trials and figures are recorded in ``runs/engine_clock.rst``, and its
+arrivals after the tree are written to ``reports/4_clock_SS.txt`` and
+``reports/4_clock_TT.txt``. The SDC is read again with
 ``::clock_tree_built`` set before repair, so the port budgets count from
-the mean arrival of the built tree.
-
-The arrivals at SS on the placement estimate (``reports/4_clock.txt``) are
-given below.
-
-.. table:: Clock arrival at SS after the tree (ps)
-
-   ===================================  ======  ======  ======
-   Sinks                                Min     Max     Mean
-   ===================================  ======  ======  ======
-   16 tile clock pins                   706.4   796.6   756.2
-   tile pin plus insertion (176.1 ps)                   932.3
-   7,870 top registers on ``clk``       771.5   1214.0  942.4
-   ===================================  ======  ======  ======
-
-The mean register arrival lands within 10 ps of the tile pins plus the
-insertion, but the tile pins spread over 90 ps against the 20 ps of the
-budget, and the registers over 443 ps. The clock gates sit on the macro
-tree with the tile pins, and the branches behind two levels of gating
-arrive earliest.
+the built tree.
 
 9.3 Timing repair
 -----------------
 
 ``repair_design`` runs with ``scan_en`` and ``test_mode`` free, so their
 nets are buffered for shift as well. Setup is then repaired with the
-functional case analysis, because a free scan enable would be timed at the
-core clock from its port. Hold is repaired with ``scan_en`` free, which
-covers the shift paths from ``QN`` to ``SI``, with a margin of 10 ps. The
-hold buffers ``HB1xp67`` to ``HB4xp67`` are given back for repair, since
-every SRAM input needs about 50 ps of hold.
+functional case analysis and a margin of 30 ps, because a free scan enable
+would be timed at the core clock from its port. Only for setup repair are
+the SLVT cells given back, buffers included, because the resizer plans
+its swap to SLVT only while SLVT buffers are free. Hold is repaired with
+``scan_en`` free, which covers the shift paths from ``QN`` to ``SI``, with a
+margin of 10 ps, and an input port that misses hold gets its cells at the
+register input rather than on the port's net. The hold buffers
+``HB1xp67`` to ``HB4xp67`` are given back for repair, since every SRAM
+input needs about 50 ps of hold.
 
 9.4 Routing
 -----------
@@ -652,11 +633,32 @@ on M2 to M7 and the 34 um north band, the first global route of the top
 left 5,590 overflows after three iterations, and a route to zero took 24
 extra iterations and 25 minutes. With the reductions above and the 48 um band
 the route is clear after five extra iterations, in about 70 seconds at 8
-threads. Every row is
+threads.
+
+Slew, setup (margin 25 ps, SLVT allowed) and hold are then repaired on
+the global routes, and only the changed nets are routed again. Hold cells
+go at the failing register or tile input (``insert_hold_cells``), with a
+wider margin behind tile outputs, because the tile's views give them a
+later shortest clock to output than its routed netlist. Every row is
 filled with decap and filler cells before detailed routing, so the router
 sees their shapes.
 
-9.5 GDS
+9.5 ECO
+-------
+
+``flow/lu_engine/eco.tcl`` extracts the routed top, reads the SPEF for SS,
+TT and FF, and inserts hold cells at the failing inputs with a margin of
+8 ps. It delays the clock gate of the A feeder's conversion by four
+buffers (about 95 ps at SS), because the bank read data registers are
+clocked about 140 ps after it and their paths into it missed setup, while
+its own outputs have 480 ps to spare. Every signal wire is then removed
+and the top routed again from fresh guides, the clock wires kept. Slew
+(40% margin) and setup are repaired on the new global routes before the
+detailed route, since a resize on the routed database crashed the session
+in the router's callback. The trials are recorded in
+``runs/engine_repair.rst``.
+
+9.6 GDS
 -------
 
 ``flow/lu_engine/gds.py`` streams the DEF with the layer map of the
@@ -670,7 +672,7 @@ Every cell stays an instance. The kit ships no layout for
 ``fakeram7_256x256``, so the SRAM stays an empty cell, and sign-off's decks
 treat it as a black box whose pins are compared.
 
-9.6 Views
+9.7 Views
 ---------
 
 ``make engine-views`` writes the hand-off views to ``build/lu_engine/views/``:
@@ -680,13 +682,13 @@ own with that corner alone, from the SDC with ``::timing_view`` set, which
 leaves the clock ports without a driving cell, so the model does not count
 one into every arc.
 
-9.7 Results
+9.8 Results
 -----------
 
-The engine was built to GDS with ``make engine-route engine-gds`` on the
-routed tile of 55.674 x 55.62 um and checked with ``signoff run
-signoff/lu_engine.toml``. It is not signed off. The figures are given
-below, timing from sign-off with extracted parasitics.
+The first build of the engine (run engine-full-1, before the clock
+structure, grid and repairs above) gave the figures below, timing from
+sign-off with extracted parasitics. The current figures are those of the
+README and of the clean run recorded in ``runs/``.
 
 .. table:: Engine after routing
 
@@ -710,8 +712,8 @@ below, timing from sign-off with extracted parasitics.
 
 The worst setup paths run from the SRAM reads to the A feeder's converted
 registers, and the worst hold paths from the write-back into the SRAM
-data inputs. Both follow from the spread of the register clock arrival
-(section 9.2). The worst IR drop is at the hold cells in the top row of
+data inputs. Both followed from the spread of the stock tree's register
+clock arrival. The worst IR drop is at the hold cells in the top row of
 the north band, just under bank 3 (148.9, 317.8 um), where the core grid
 stops at the SRAM halo. The open items stand in ``signoff/pending``.
 
