@@ -37,7 +37,7 @@ remove_fillers
 set unchanged [instance_masters]
 
 # Hold on the extracted wires
-set added [insert_hold_cells 8 eco_hold]
+set added [insert_hold_cells 20 eco_hold]
 puts "eco: $added delay cells at register and tile inputs"
 
 # Useful skew at the A feeder's conversion. The bank read data registers
@@ -73,11 +73,13 @@ legalise_new_cells $unchanged
 # An incremental route of the changed nets left the router with 1.8
 # million markers on wires it had not touched, as on the tile. Every
 # signal wire is therefore removed, and the top is routed again from fresh
-# guides with the settings of its global route stage. Clock wires stay:
-# rerouted, the SRAM branch's long feed came out 56 ps slower at FF, and 80
-# SRAM inputs missed hold by up to 55 ps.
+# guides with the settings of its global route stage. Clock nets are
+# routed again too: with their wires kept, the router stopped on 60 of
+# them (pin not visited, eco-trial-4). The new route moves clock arrivals
+# by up to 56 ps at FF (the SRAM branch's feed in eco-trial-3), so hold is
+# mended ahead of it with a margin of 20 ps.
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
