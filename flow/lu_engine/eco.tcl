@@ -74,8 +74,8 @@ legalise_new_cells $unchanged
 # million markers on wires it had not touched, as on the tile. Every
 # signal wire is therefore removed, and the top is routed again from fresh
 # guides with the settings of its global route stage. Clock nets are
-# routed again too: with their wires kept, the router stopped on 60 of
-# them (pin not visited, eco-trial-4). The new route moves clock arrivals
+# routed again too: with their wires kept, the router stopped on clock
+# nets whose pins it did not reach (eco-trial-4). The new route moves clock arrivals
 # by up to 56 ps at FF (the SRAM branch's feed in eco-trial-3), so hold is
 # mended ahead of it with a margin of 20 ps.
 foreach net [$block getNets] {
