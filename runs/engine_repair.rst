@@ -57,6 +57,9 @@ ran and what it showed.
                              cells at failing inputs, then detailed route, ECO   estimate that passes once extracted), hold -0.9 ps, 568 cells;
                                                                                  routed: -34.7 ps and -11.7 ps; after the ECO: setup -69.7 ps SS,
                                                                                  +140.1 ps TT, +190.9 ps FF, hold +0.4, +3.4 and -17.3 ps
+   eco-trial-4     89cb60b   ECO with useful skew at the conversion gate, clock  on the new global routes no setup miss (+18.9 ps); detailed route
+                             wires kept, signal wires routed again (on the       stopped with ``checkConnectivity`` errors, pins of clock nets not
+                             routed database of route-trial-1)                   visited (``clknet_leaf_12_u_stream.output_clk`` and others)
    ==============  ========  ==================================================  ==================================================================
 
 SLVT swap. The resizer puts its SLVT swap into the move list only when
@@ -77,8 +80,10 @@ SRAM clock after the ECO's route. In eco-trial-3 the SRAM branch's feed
 from the trunk end, a long single wire, came out 56 ps slower at FF after
 the ECO's second route (``clkbuf_sram_root`` 135.5 ps against 79.3 ps in
 full-3), so the SRAMs were clocked later than their data and 80 of their
-inputs missed hold. The ECO now removes signal wires only and keeps every
-clock wire.
+inputs missed hold. Keeping the clock wires through the second route
+(eco-trial-4) stopped the detailed router, so the ECO routes the clock
+nets again and mends hold ahead of the route with a margin of 20 ps
+instead of 8 ps.
 
 Conversion registers. With SLVT the bank read paths into
 ``u_feed_a.converted_q`` still missed by about 70 ps at SS. Their launch
@@ -100,6 +105,6 @@ on the global routes. The ECO's repair on its new global routes now keeps
 The trials were judged with OpenROAD's timer on the flow's SDC, not with
 ``signoff run``. The scan input paths into the tiles read about 70 ps short
 on global-route parasitics and pass after extraction, in full-3 and in
-route-trial-1. The ECO of commit 5a8e954 (useful skew, clock wires kept,
-wider slew margin) ran first in the clean run (full_4.rst) and in
-eco-trial-4.
+route-trial-1. The ECO of commit cb6dc1b (useful skew, 20 ps hold margin,
+40% slew margin) ran first in the clean run (full_4.rst) and, at the same
+time, on the routed database of route-trial-1 (eco-trial-5).
