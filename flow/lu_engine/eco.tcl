@@ -37,7 +37,7 @@ remove_fillers
 set unchanged [instance_masters]
 
 # Hold on the extracted wires
-set added [insert_hold_cells 20 eco_hold]
+set added [insert_hold_cells 12 eco_hold]
 puts "eco: $added delay cells at register and tile inputs"
 
 # Useful skew at the A feeder's conversion. The bank read data registers
@@ -75,9 +75,11 @@ legalise_new_cells $unchanged
 # signal wire is therefore removed, and the top is routed again from fresh
 # guides with the settings of its global route stage. Clock nets are
 # routed again too: with their wires kept, the router stopped on clock
-# nets whose pins it did not reach (eco-trial-4). The new route moves clock arrivals
-# by up to 56 ps at FF (the SRAM branch's feed in eco-trial-3), so hold is
-# mended ahead of it with a margin of 20 ps.
+# nets whose pins it did not reach (eco-trial-4). The new route moves clock
+# arrivals by up to 56 ps at FF (the SRAM branch's feed in eco-trial-3), so
+# hold is mended ahead of it with a margin of 12 ps, and 29 ps at SRAM
+# inputs and behind tile outputs. A margin of 20 ps everywhere took 4,872
+# cells and crashed the router's incremental update (eco-trial-5).
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -130,9 +132,15 @@ foreach name [dict keys $leaf_drivers] {
   replace_cell [get_cells $name] BUFx24_ASAP7_75t_L
 }
 puts "eco: [dict size $leaf_drivers] clock leaf buffers made BUFx24"
+legalise_new_cells $unchanged
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/5_4_eco_congestion_slew.rpt
 
 # Setup with SLVT allowed, as in the earlier repairs. Without it the routed
 # top missed by 125 ps at SS (run full-3).
+estimate_parasitics -global_routing
+set unchanged [instance_masters]
+global_route -start_incremental
 allow_slvt 1
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_passes -repair_tns 100
 allow_slvt 0
