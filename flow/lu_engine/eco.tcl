@@ -40,6 +40,28 @@ set unchanged [instance_masters]
 set added [insert_hold_cells 12 eco_hold]
 puts "eco: $added delay cells at register and tile inputs"
 
+# SRAM inputs keep the margin of tile outputs, because the SRAM clock moves
+# most when the top is routed again.
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_256x256" *] \
+  -filter "direction == input"]
+set sram_added 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -to $sram_inputs -slack_max 29 \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    lappend pins [get_property $path_end endpoint]
+  }
+  set pins [lsort -unique $pins]
+  foreach pin $pins {
+    if {[get_property $pin slack_max] >= 40} {
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] \
+        -buffer_name eco_sram_hold_$sram_added -net_name eco_sram_hold_net_$sram_added
+      incr sram_added
+    }
+  }
+}
+puts "eco: $sram_added delay cells at SRAM inputs"
+
 # Useful skew at the A feeder's conversion. The bank read data registers
 # under the north SRAM row are clocked about 140 ps after the conversion
 # registers at the west end, and their paths into u_feed_a.converted_q

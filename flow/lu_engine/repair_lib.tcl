@@ -53,16 +53,12 @@ proc instance_masters {} {
 # shortest clock to output 12 to 21 ps later at FF than its routed netlist
 # does (make own-model-check, run full-3), and flat timing found 50 such
 # paths short by up to 10.9 ps, so paths from tile outputs keep a wider
-# margin. So do SRAM inputs, whose clock moves most when the top is routed
-# again (section 2 of runs/engine_repair.rst). Returns the number of cells
-# added.
+# margin. Returns the number of cells added.
 proc insert_hold_cells {margin prefix} {
   set delay_cell   HB1xp67_ASAP7_75t_L
   set delay_cost   40
   set tile_margin  [expr {$margin + 17}]
   set tile_outputs [get_pins -of_objects [get_cells u_tile_*] -filter "direction == output"]
-  set sram_inputs  [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_256x256" *] \
-    -filter "direction == input"]
   set added 0
   foreach free {0 1} {
     if {$free} {
@@ -78,10 +74,6 @@ proc insert_hold_cells {margin prefix} {
         lappend pins [get_property $path_end endpoint]
       }
       foreach path_end [find_timing_paths -path_delay min -through $tile_outputs \
-          -slack_max $tile_margin -group_path_count 2000 -endpoint_path_count 1] {
-        lappend pins [get_property $path_end endpoint]
-      }
-      foreach path_end [find_timing_paths -path_delay min -to $sram_inputs \
           -slack_max $tile_margin -group_path_count 2000 -endpoint_path_count 1] {
         lappend pins [get_property $path_end endpoint]
       }
