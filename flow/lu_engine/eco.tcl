@@ -36,6 +36,31 @@ report_worst_slack -min
 remove_fillers
 set unchanged [instance_masters]
 
+# Useful skew at the A feeder's conversion. The bank read data registers
+# under the north SRAM row are clocked about 140 ps after the conversion
+# registers at the west end, and their paths into u_feed_a.converted_q
+# missed setup by 70 to 124 ps at SS (runs full-3 and route-trial-1). The
+# conversion's paths onward had 480 ps of setup to spare and its inputs
+# 146 ps of hold at FF, so its clock gate is fed four buffers later, about
+# 95 ps at SS. It comes ahead of the hold cells, which must see the later
+# capture on the scan inputs (46 of them missed by up to 52 ps at SS in run
+# full-4, where it came after). The gate's clock net has no other load, and it is routed
+# again with the new ones.
+set skew_gate [$block findInst u_feed_a.u_gate_converted.u_icg]
+set skew_nets [list [[$skew_gate findITerm CLK] getNet]]
+for {set stage 0} {$stage < 4} {incr stage} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+    -load_pins [list [get_pins u_feed_a.u_gate_converted.u_icg/CLK]] \
+    -buffer_name clkbuf_skew_converted_$stage -net_name clknet_skew_converted_$stage
+  lappend skew_nets [[$skew_gate findITerm CLK] getNet]
+}
+foreach net $skew_nets {
+  $net setSigType CLOCK
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 # Hold on the extracted wires
 set added [insert_hold_cells 12 eco_hold]
 puts "eco: $added delay cells at register and tile inputs"
@@ -61,29 +86,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 puts "eco: $sram_added delay cells at SRAM inputs"
-
-# Useful skew at the A feeder's conversion. The bank read data registers
-# under the north SRAM row are clocked about 140 ps after the conversion
-# registers at the west end, and their paths into u_feed_a.converted_q
-# missed setup by 70 to 124 ps at SS (runs full-3 and route-trial-1). The
-# conversion's paths onward had 480 ps of setup to spare and its inputs
-# 146 ps of hold at FF, so its clock gate is fed four buffers later, about
-# 95 ps at SS. The gate's clock net has no other load, and it is routed
-# again with the new ones.
-set skew_gate [$block findInst u_feed_a.u_gate_converted.u_icg]
-set skew_nets [list [[$skew_gate findITerm CLK] getNet]]
-for {set stage 0} {$stage < 4} {incr stage} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
-    -load_pins [list [get_pins u_feed_a.u_gate_converted.u_icg/CLK]] \
-    -buffer_name clkbuf_skew_converted_$stage -net_name clknet_skew_converted_$stage
-  lappend skew_nets [[$skew_gate findITerm CLK] getNet]
-}
-foreach net $skew_nets {
-  $net setSigType CLOCK
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 
 # Only the new and resized cells move.
 legalise_new_cells $unchanged
@@ -125,8 +127,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 # The detailed route still left 2-pin nets from placement buffers up to
 # 25% over the slew limit after a repair with 20% margin on these routes
-# (run route-trial-1), so the margin is wider here.
-repair_design -slew_margin 40 -cap_margin 30
+# (run route-trial-1), so the margin is wider here. Sixteen such nets were
+# still over it in run full-4, so long wires are split as well.
+repair_design -slew_margin 40 -cap_margin 30 -max_wire_length 120
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Clock leaves whose registers see slow edges get the strongest buffer.
