@@ -102,6 +102,16 @@ are ``signoff run --only`` runs outside CI.
    rtl-1           87971b7           top bench 16 items pass, coverage 100% (1,175 lines, 535 branches), mutants 29 of 30 and 19 of 20; 36,851 cells at synthesis
    gate-equiv-1    8df0cbe           ``make gate-equiv``: 14,615 matched signals of 119ef09 proved equal to 43d9720; its plant leaves 2,048 unproven
    gate-audit-1    87971b7           no input port reaches a clock gate enable in the synthesized top (st_ready reached 5 before 87971b7)
+   slvt-trial-1    62ac3f6           top repair stage with SLVT given back after the slew repair, SLVT buffers barred: 0 swaps, setup -36.1 ps after repair (engine_repair.rst)
+   slvt-trial-2    3dbf020           tile tree, four dont-use orders: SLVT swaps only while SLVT buffers are free (963 swaps), none otherwise
+   eco-trial-1     3dbf020           top ECO on full-3's routed database: crash at the first cell swap in the router's callback
+   eco-trial-2     35df933           the same with resizes after the new global route: crash on a stale path end
+   eco-trial-3     6dc4159           ECO at SS, TT, FF with hold cells at failing inputs: setup -90.9 ps SS, hold -54.8 ps FF on 80 SRAM inputs (SRAM feed 56 ps slower after the second route)
+   route-trial-1   35df933, 47046a7  repair stage with SLVT: +3.2 ps after setup, -27.5 ps after hold; repair on global routes, routed -34.7 ps and -11.7 ps; after its ECO -69.7 ps SS, hold -17.3 ps FF
+   eco-trial-4     89cb60b           ECO with clock wires kept: detailed route stopped on clock nets whose pins it did not reach
+   eco-trial-5     cb6dc1b           ECO with a 20 ps hold margin: 4,872 cells, crash in the router's incremental update (GRT-0228)
+   full-4          47046a7, 9b8d1fe  both levels from a clean checkout (ECO onward at 9b8d1fe): tile SIGNOFF PASS; top FAIL, setup -23.7 ps SS, hold -52.4 ps SS, 18 slew pins (full_4.rst)
+   eco-trial-6     173a1c9           ECO with the useful skew ahead of the hold cells and long wires split, on route-trial-1's routed database: slew and capacitance clean, setup -37.6 ps SS, hold -38.6 ps SS, -24.7 ps TT, -20.3 ps FF (OpenROAD, flow SDC)
    equiv-3         cc31233           survivor lu_feed_a.sv line 245 proved by three formal checks (sequencer gap, A lanes, tile operands) and a reading of the array's wiring, line 206 again, all four plants fail, 21 min
    ==============  ================  ========================================================================================================================================================================================================
 

@@ -99,6 +99,17 @@ placement buffers, up to 25% over the limit after a repair with 20% margin
 on the global routes. The ECO's repair on its new global routes now keeps
 40% of slew and 30% of capacitance in hand.
 
+After the clean run full-4 (runs/full_4.rst), eco-trial-6 ran the ECO of
+commit 173a1c9 on the routed database of route-trial-1: the useful skew
+ahead of the hold cells, and long wires split in the slew repair. Judged
+in OpenROAD with the flow's SDC, it left no slew or capacitance miss,
+setup -37.6 ps at SS, and hold -38.6 ps at SS, -24.7 ps at TT and -20.3 ps
+at FF, on scan inputs of ``u_writeback.spine_north_q`` and
+``u_feed_b.preload_q`` and on ``u_feed_b.head_data_q``. Hold still moves by
+up to about 40 ps between the ECO's extracted wires and its second route,
+so a hold pass on the final route, with an incremental route of the few
+nets it touches, is the next step.
+
 3. Not checked
 ==============
 

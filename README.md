@@ -4,11 +4,11 @@ Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivo
 
 ![Routed top, lu_engine](doc/images/lu_engine_route.png)
 
-The design is **not signed off**. In one `make signoff` from a clean checkout (run full-3, commit 147d695), the tile gives SIGNOFF PASS, and the top gives SIGNOFF FAIL: setup at SS misses by 123.7 ps on 60 bank-read paths, hold at FF by 19.4 ps on 55 scan shift paths, and 523 pins exceed the 320 ps slew limit after the ECO's second route. Its clock tree, port skew, clock slew, IR drop, skew across tiles, LVS and DRC now pass. Every miss stands in signoff/pending with its figure and cause.
+The design is **not signed off**. In the clean run full-4 (`make signoff` in a fresh clone, tile and top stages up to the detailed route at commit 47046a7, the top's ECO, final database, views and every check at 9b8d1fe), the tile gives SIGNOFF PASS and the top gives SIGNOFF FAIL: setup at SS misses by 23.7 ps on 3 paths, hold by 52.4 ps at SS (31 endpoints), 37.0 ps at TT and 35.7 ps at FF, mostly on the scan inputs of the A feeder's conversion registers, and 18 pins exceed the 320 ps slew limit at SS. Its clock tree, port skew, clock slew, capacitance, IR drop, skew across tiles, levels, LVS and DRC pass. Every miss stands in signoff/pending with its figure and cause.
 
 ## Targets and measured results
 
-Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Unless another run is named, the figure comes from run full-3: `make signoff THREADS=8` in a fresh clone, tile at commit d3e47d7 and every top stage and sign-off at commit 147d695 (runs/full_3.rst). Timing is at SS with 5% OCV unless a corner is named.
+Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Unless another run is named, the figure comes from run full-4 (runs/full_4.rst): `make signoff THREADS=8` in a fresh clone, the tile and the top's stages up to the detailed route at commit 47046a7, and the top's ECO, final database, views and every sign-off run and check at commit 9b8d1fe. Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same. Timing is at SS with 5% OCV unless a corner is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -19,26 +19,26 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Unless
 | Coverage, both levels | 90% of lines and branches | 100% and 100% at each level (top 1,175 lines, 535 branches) | full-3 |
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | full-3 |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivors lu_feed_b.sv:206 and lu_feed_a.sv:245 proved equivalent by `make mutant-equiv`, the second with a reading of the array's wiring | full-3, equiv-3 |
-| Tile sign-off | SIGNOFF PASS | PASS, 29 checks: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners | tile-full-5 (full-3 clone) |
-| Top sign-off | SIGNOFF PASS | FAIL: electrical, levels (the tile's first run in the clone failed its faults before the top was built; its repeat passes); open: slack, rebuilt, record | full-3 |
-| Top setup, func | 0 or better | -123.7 ps at SS (TNS -1.49 ns, 60 endpoints), +104.4 ps at TT, +164.4 ps at FF; shift +383.1 ps at SS | full-3 |
-| Top hold, func and shift | 0 or better | +9.2 ps at SS, -9.3 ps at TT (2 endpoints), -19.4 ps at FF (55 endpoints) | full-3 |
-| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | 27.8 ps, 56.0 ps (pass) | full-3 |
-| Tile pin balance | 20 ps at SS | 1.0 ps after the tree (placement parasitics) | full-3 |
-| Flat timing of both levels | 0 or better | setup -123.7 ps at SS, hold -19.4 ps at FF (TNS -1.96 ns and -0.50 ns over four sessions) | full-3 |
-| Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 25.7 ps across tiles at SS, 11.0 and 16.1 ps at FF | full-3 |
-| Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.63% and 1.61%, sum 2.01% and 1.96% | full-3 |
-| Slew and capacitance | Liberty's limits | 523 pins over 320 ps at SS (worst 866.6 ps), 87 drivers over their capacitance (open) | full-3 |
+| Tile sign-off | SIGNOFF PASS | PASS, 29 checks: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners | full-4 |
+| Top sign-off | SIGNOFF PASS | FAIL, 27 passed: failed rebuilt (views of full-3 committed then, now recommitted from full-4); open slack, electrical, record | full-4 |
+| Top setup, func | 0 or better | -23.7 ps at SS (TNS -37 ps, 3 endpoints), +143.6 ps at TT, +197.5 ps at FF; shift +956.9 ps at SS | full-4 |
+| Top hold, func and shift | 0 or better | -52.4 ps at SS (31 endpoints), -37.0 ps at TT (28), -35.7 ps at FF (74) | full-4 |
+| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | pass; clock slew 56.0 ps | full-4 |
+| Tile pin balance | 20 ps at SS | 1.0 ps after the tree (placement parasitics) | full-4 |
+| Flat timing of both levels | 0 or better | setup -23.7 ps at SS, hold -52.4 ps at SS (TNS -42.3 ps and -1.70 ns over four sessions) | full-4 |
+| Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 20.6 ps across tiles at SS, 11.0 and 13.1 ps at FF | full-4 |
+| Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.63% and 1.61%, sum 2.015% and 1.960% | full-4 |
+| Slew and capacitance | Liberty's limits | 18 pins over 320 ps at SS (worst 371.7 ps), 7 at TT, 3 at FF; no driver over its capacitance (open) | full-4 |
 | DRC and LVS | no marker beyond a stock block's, LVS clean | tile 0 and clean; top 0 beyond stock on 279 of 1,394 windows, LVS clean | full-3 |
-| Tile utilization and shape | 58%, near-square | 58.32%, 55.674 x 55.620 um | full-3 |
+| Tile utilization and shape | 58%, near-square | 58.32%, 55.674 x 55.620 um | full-4 |
 | Die areas | tile at most 3,112 um2, top at most 135,500 um2 | 3,096.6 um2 and 135,419 um2 | full-3 |
-| Channels between tiles | at most 12 um | 9.852 to 10.044 um | full-3 |
-| M6 kept free for the top | one third of the tile's tracks | 290 of 869 tracks in 8 bands, none used by the tile | full-3 |
-| SLVT share | at most 32% of cells | tile 9.5%, top 2.6%, engine 8.2% | full-3 |
-| Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | full-3 |
-| Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 48,786 placed, 7,024 hold cells of which 114 on SRAM inputs | full-3 |
-| Liberty models against their routed levels | within 2% or 5 ps | 9,115 of 11,100 arcs outside (open, doc/flow.rst section 10) | full-3 |
-| Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 of 484, top 8 of 1,936, 2 of 3,935, 1 of 137 shift; XCHECK PASS | full-3 |
+| Channels between tiles | at most 12 um | 9.852 to 10.044 um | full-4 |
+| M6 kept free for the top | one third of the tile's tracks | 290 of 869 tracks in 8 bands, none used by the tile | full-4 |
+| SLVT share | at most 32% of cells | tile 9.5%, top 3.2%, engine 8.3% | full-4 |
+| Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | full-4 |
+| Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 51,154 placed, 7,574 hold cells (4,080 scan shift, 2,196 input ports, 1,232 other, 66 tile outputs) | full-4 |
+| Liberty models against their routed levels | within 2% or 5 ps | 9,121 of 11,100 arcs outside, worst +211.7 ps (ld_ready output hold, SS) (open, doc/flow.rst section 10) | full-4 |
+| Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 of 484, top 8 of 1,936, 2 of 3,935, 1 of 137 shift; XCHECK PASS | full-4 |
 | CI | green, aim at 20 minutes | 12 steps pass in 816 s | ci-6 (cd49951) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
@@ -52,18 +52,18 @@ Closed:
 - Benches, coverage, mutants (both survivors of the top proved equivalent outside sign-off), gate-level simulation and equivalence at both levels.
 - The top's clock structure by script (flow/lu_engine/clock.tcl, [runs/engine_clock.rst](runs/engine_clock.rst), picture doc/images/lu_engine_clock.png): trunk, H-tree to the tile pins within 1.0 ps, register branches per region and gate balanced at their roots, SRAM branch with a 137 ps lead. Port skew, clock slew and skew across tiles pass.
 - The top's power grid ([runs/engine_ir.rst](runs/engine_ir.rst)): IR drop 1.63% and 1.61% at the top and 2.01% and 1.96% with the tile.
-- A hold ECO stage on the routed top, hold cells counted by cause, port buffers on every port.
-- The hand-off: `make handoff` with manifests, the committed LEF and Liberty views of both levels (views/, run full-3), the model check and a planted fault for each own check.
-- The tile: SIGNOFF PASS, repeated exactly in the clean run.
+- Setup repair with SLVT swaps at every repair stage, slew, setup and hold repair on the global routes, and an ECO on the routed top with hold cells at failing inputs and useful skew at the A feeder's conversion ([runs/engine_repair.rst](runs/engine_repair.rst)): top setup from -123.7 ps to -23.7 ps, slew misses from 523 to 18 pins, capacitance misses from 87 to 0. Hold cells counted by cause, port buffers on every port.
+- The hand-off: `make handoff` with manifests, the committed LEF and Liberty views of both levels (views/, run full-4), the model check and a planted fault for each own check.
+- The tile: SIGNOFF PASS, repeated exactly in the clean runs full-3 and full-4.
 
 Open (each in signoff/pending with its figure and cause):
 
-- Top setup at SS: -123.7 ps on 60 paths from the banks' read data registers to the A feeder's conversion. The whole clock insertion of the top's registers (about 890 ps at SS) is uncommon between register branches, so 5% OCV costs about 60 ps on such paths; a shallower register tree is the fix.
-- Top hold at TT and FF: -9.3 and -19.4 ps on scan shift paths that came with the ECO's second route.
-- Slew and capacitance at the top: the ECO repairs slew before it routes the whole top again, and the new route leaves 523 pins over 320 ps. The repair must follow the last route.
-- 7,024 hold cells at the top against the plan's 4,300 (3,747 on scan shift paths and 2,194 behind input ports, both from the deep insertion).
+- Top setup at SS: -23.7 ps on 3 paths into `u_feed_b.head_data_q`.
+- Top hold: -52.4 ps at SS, -37.0 ps at TT, -35.7 ps at FF. The ECO delayed the conversion gate's clock after it had placed its hold cells, so the scan inputs of those registers lost hold. Commit 173a1c9 puts the delay first; it ran on a trial database (eco-trial-6) and not yet in a full build.
+- Slew at the top: 18 pins over 320 ps at SS on 2-pin nets from placement buffers, after the ECO's second route. Commit 173a1c9 also splits long wires in that repair (not yet run in full).
+- 7,574 hold cells at the top against the plan's 4,300 (4,080 on scan shift paths and 2,196 behind input ports, both from the deep insertion).
 - The Liberty models against their routed levels: `write_timing_model` leaves the OCV derates out of setup and hold and carries them twice in clock to output.
-- The record figures of the top (runs/signoff.csv) are not renewed with `--record`, and the engine's `levels` check was not rerun after the tile's repeat.
+- The record figures of the top (runs/signoff.csv) are not renewed with `--record`, since the top still fails.
 - Release 1.0 (`signoff run --release`, the tag) was not made, because the top is not signed off.
 
 ## Building and testing
