@@ -112,6 +112,7 @@ are ``signoff run --only`` runs outside CI.
    eco-trial-5     cb6dc1b           ECO with a 20 ps hold margin: 4,872 cells, crash in the router's incremental update (GRT-0228)
    full-4          47046a7, 9b8d1fe  both levels from a clean checkout (ECO onward at 9b8d1fe): tile SIGNOFF PASS; top FAIL, setup -23.7 ps SS, hold -52.4 ps SS, 18 slew pins (full_4.rst)
    eco-trial-6     173a1c9           ECO with the useful skew ahead of the hold cells and long wires split, on route-trial-1's routed database: slew and capacitance clean, setup -37.6 ps SS, hold -38.6 ps SS, -24.7 ps TT, -20.3 ps FF (OpenROAD, flow SDC)
+   ci-7            0be21b3           ``bash .ci/run`` in a fresh clone with an empty HOME: 12 steps pass, 873 s of steps
    equiv-3         cc31233           survivor lu_feed_a.sv line 245 proved by three formal checks (sequencer gap, A lanes, tile operands) and a reading of the array's wiring, line 206 again, all four plants fail, 21 min
    ==============  ================  ========================================================================================================================================================================================================
 

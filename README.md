@@ -39,7 +39,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Unless
 | Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 51,154 placed, 7,574 hold cells (4,080 scan shift, 2,196 input ports, 1,232 other, 66 tile outputs) | full-4 |
 | Liberty models against their routed levels | within 2% or 5 ps | 9,121 of 11,100 arcs outside, worst +211.7 ps (ld_ready output hold, SS) (open, doc/flow.rst section 10) | full-4 |
 | Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 of 484, top 8 of 1,936, 2 of 3,935, 1 of 137 shift; XCHECK PASS | full-4 |
-| CI | green, aim at 20 minutes | 12 steps pass in 816 s | ci-6 (cd49951) |
+| CI | green, aim at 20 minutes | 12 steps pass, 873 s of steps | ci-7 (0be21b3) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
