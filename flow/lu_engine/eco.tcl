@@ -14,7 +14,7 @@ file mkdir $reports
 # --------------------------------------------------------------------------
 
 # The SPEF is read back once for each corner, as sign-off reads it.
-set spef [file rootname $::env(OUT)].spef
+set spef [file rootname $::env(OUT)]_in.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
@@ -59,6 +59,35 @@ foreach net $skew_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+
+# Useful skew at the B feeder's head registers. Their paths from the bank
+# read data registers under the north SRAM row, which are clocked up to
+# 70 ps after them on the same north subtree, run through a fanout of 69
+# and a ten-level carry chain, and missed setup by up to 23.7 ps at SS
+# (run full-4) and 37.6 ps (eco-trial-6). Their own paths onward had 778 ps
+# to spare (run full-4). The head registers whose data input has less than
+# 30 ps of setup slack are moved, leaf by leaf, behind two BUFx4, about
+# 48 ps at SS; the hold cells that follow see the later capture.
+set head_leaves [dict create]
+foreach pin [get_pins u_feed_b.head_data_q*/D] {
+  if {[get_property $pin slack_max] < 30} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set leaf [[$inst findITerm CLK] getNet]
+    dict lappend head_leaves [$leaf getName] [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
+  }
+}
+set head_group 0
+dict for {leaf clock_pins} $head_leaves {
+  for {set stage 0} {$stage < 2} {incr stage} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pins \
+      -buffer_name clkbuf_skew_head_${head_group}_$stage \
+      -net_name clknet_skew_head_${head_group}_$stage
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $clock_pins 0]]]
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+  }
+  puts "eco: [llength $clock_pins] head registers on $leaf clocked two buffers later"
+  incr head_group
 }
 
 # Hold on the extracted wires
@@ -162,7 +191,13 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/5_4_eco_congestion_slew.rpt
 
 # Setup with SLVT allowed, as in the earlier repairs. Without it the routed
-# top missed by 125 ps at SS (run full-3).
+# top missed by 125 ps at SS (run full-3). A second incremental block on
+# top of the slew repair's stopped the router inside repair_timing (GRT-0228,
+# an edge usage of 65535, after GRT-0304 on nets of the slew repair) in
+# eco-trial-5 and again in eco-trial-7 on the routed top of run full-4, so
+# the top is routed globally afresh first.
+global_route -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file $reports/5_4_eco_congestion_setup.rpt
 estimate_parasitics -global_routing
 set unchanged [instance_masters]
 global_route -start_incremental
@@ -192,3 +227,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
 
 write_db $::env(OUT)
+
+# The hold stage times this route on an extraction of its own, made once
+# the database is written, since extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef [file rootname $::env(OUT)].spef

@@ -64,9 +64,14 @@ $(ENGINE)/5_3_route.odb: $(ENGINE)/5_1_global_route.odb FORCE
 $(ENGINE)/5_4_eco.odb: $(ENGINE)/5_3_route.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/eco.tcl,CORNERS="SS TT FF")
 
+# Last hold pass on the ECO's route, which reroutes only the nets that its
+# delay cells cut. It reads the SPEF that the ECO writes beside its database.
+$(ENGINE)/5_5_hold.odb: $(ENGINE)/5_4_eco.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
+	$(call engine_stage,flow/lu_engine/hold.tcl,CORNERS="SS TT FF")
+
 # The final stage writes the DEF, the netlist and the SPEF beside the
 # database.
-$(ENGINE)/6_final.odb: $(ENGINE)/5_4_eco.odb $(ENGINE_SDC) FORCE
+$(ENGINE)/6_final.odb: $(ENGINE)/5_5_hold.odb $(ENGINE_SDC) FORCE
 	$(call engine_stage,flow/lu_engine/final.tcl)
 
 $(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb ;

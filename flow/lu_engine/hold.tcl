@@ -1,0 +1,194 @@
+# ==========================================================================
+# hold.tcl  lu_engine last hold pass on the routed top
+# ==========================================================================
+#
+# The ECO routes every signal wire again, which moves hold by up to 40 ps
+# (eco-trial-6), so the hold misses that sign-off sees are only known after
+# it. This stage times the ECO's routed database on the SPEF that the ECO
+# extracted after its route, with SS, TT and FF loaded and in both modes,
+# puts a delay cell at each input that still misses, and routes only the
+# nets that the cells cut: every other wire stays as the ECO left it.
+
+source flow/lib/corners.tcl
+source flow/lu_engine/repair_lib.tcl
+
+set block   [ord::get_db_block]
+set reports build/$block_name/reports
+file mkdir $reports
+
+# --------------------------------------------------------------------------
+# Timing on the ECO's extraction
+# --------------------------------------------------------------------------
+
+# Extraction on this database would drop the router's patches, so the SPEF
+# comes from the ECO stage, written after its database.
+set spef [file rootname $::env(DB_IN)].spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+# Setup in func, with scan enable held at 0; hold with it free, so that
+# shift paths count too.
+proc worst_slack {corner delay} {
+  set ends [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return none
+  }
+  return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+proc worst_slacks {label} {
+  foreach corner $::corners {
+    set setup [worst_slack $corner max]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set hold [worst_slack $corner min]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    puts "hold stage: $label $corner setup $setup hold $hold"
+  }
+}
+worst_slacks before
+
+# --------------------------------------------------------------------------
+# Delay cells
+# --------------------------------------------------------------------------
+
+# The cell at each failing input is the slowest that its setup slack can
+# pay for, with 10 ps left: HB1xp67 costs about 40 ps at SS, BUFx2 about
+# 15 ps. Inputs with less setup slack keep their miss and are listed. Paths
+# from tile outputs keep 17 ps more margin, as in the earlier hold repairs,
+# because the tile's views give a later clock to output than its netlist
+# does. Every cell is LVT. Scan enable is free, so shift paths are timed
+# together with functional ones.
+set hold_margin_route 6
+set delay_cells {HB1xp67_ASAP7_75t_L 50 BUFx2_ASAP7_75t_L 25}
+set tile_outputs [get_pins -of_objects [get_cells u_tile_*] -filter "direction == output"]
+
+remove_fillers
+set unchanged [instance_masters]
+global_route -start_incremental
+
+set touched {}
+set added   0
+set kept    {}
+unset_case_analysis [get_ports {scan_en test_mode}]
+for {set pass 0} {$pass < 6} {incr pass} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin_route \
+      -group_path_count 5000 -endpoint_path_count 1] {
+    lappend pins [get_property $path_end endpoint]
+  }
+  foreach path_end [find_timing_paths -path_delay min -through $tile_outputs \
+      -slack_max [expr {$hold_margin_route + 17}] -group_path_count 5000 -endpoint_path_count 1] {
+    lappend pins [get_property $path_end endpoint]
+  }
+  set pass_added 0
+  foreach pin [lsort -unique $pins] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set cell  ""
+    foreach {candidate cost} $delay_cells {
+      if {$setup >= $cost} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq ""} {
+      dict set kept [get_full_name $pin] [list [get_property $pin slack_min] $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend touched [[$iterm getNet] getName]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -buffer_name route_hold_$added -net_name route_hold_net_$added
+    lappend touched [[$iterm getNet] getName]
+    incr added
+    incr pass_added
+  }
+  puts "hold stage: pass $pass, [llength [lsort -unique $pins]] inputs, $pass_added cells"
+  if {$pass_added == 0} {
+    break
+  }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "hold stage: $added delay cells"
+dict for {name figures} $kept {
+  puts "hold stage: $name keeps hold [format %.1f [lindex $figures 0]] ps,\
+    setup [format %.1f [lindex $figures 1]] ps"
+}
+
+# Only the new cells move.
+legalise_new_cells $unchanged
+
+# --------------------------------------------------------------------------
+# Route the cut nets alone
+# --------------------------------------------------------------------------
+
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "hold stage: [llength $touched] nets routed again"
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/5_5_hold_congestion.rpt
+
+# The router can stop with DRT-1231 on a pin whose net was not touched,
+# once a delay cell stands beside it (trial-hold-1, a scan enable pin). That
+# net's wire is then removed as well and the route runs again.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+for {set try 0} {1} {incr try} {
+  if {![catch {tee -variable route_log {detailed_route -output_drc $reports/5_5_hold_drc.rpt -verbose 1}} error]} {
+    break
+  }
+  set blocked {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set cut  [string last / $pin]
+    set name [string range $pin 0 [expr {$cut - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "hold stage: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    dict set blocked [$net getName] $net
+  }
+  if {$try >= 3 || [dict size $blocked] == 0} {
+    error "hold stage: detailed route failed: $error"
+  }
+  dict for {name net} $blocked {
+    puts "hold stage: pin without access on $name, its wire is removed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+set fill_cells {}
+foreach vt {L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $::env(OUT)
+
+# The stage's own timing, on a new extraction made after the database is
+# written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set out_spef [file rootname $::env(OUT)].spef
+write_spef $out_spef
+foreach corner $corners {
+  read_spef -corner $corner $out_spef
+}
+worst_slacks after
