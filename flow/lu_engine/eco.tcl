@@ -145,19 +145,32 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $reports/5_4_eco_congestion.rpt
 
-# The new route lays some nets longer than the first: in run full-3, 523
-# pins ended over the slew limit after it. Slew and capacitance are
-# repaired again on these global routes, and the changed nets routed anew.
-# Every resize waits for this point: on the routed database the router's
-# callback crashed the session at the first cell swap of repair_timing.
+# One incremental block on the new global routes: setup first, then slew,
+# capacitance and the clock leaves. Every resize waits for this point: on
+# the routed database the router's callback crashed the session at the
+# first cell swap of repair_timing. With the slew repair in a block of its
+# own ahead of the setup repair, the router stopped inside repair_timing
+# (GRT-0228, an edge usage of 65535, after GRT-0304 on nets that the slew
+# repair had split) in eco-trial-5, eco-trial-7 and eco-trial-8, the last
+# with a fresh global route between the blocks; repair_timing never
+# stopped as the first edit of a block.
 estimate_parasitics -global_routing
 set unchanged [instance_masters]
 global_route -start_incremental
+
+# Setup with SLVT allowed, as in the earlier repairs. Without it the routed
+# top missed by 125 ps at SS (run full-3).
+allow_slvt 1
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_passes -repair_tns 100
+allow_slvt 0
+
+# The new route lays some nets longer than the first: in run full-3, 523
+# pins ended over the slew limit after it. The detailed route still left
+# 2-pin nets from placement buffers up to 25% over the slew limit after a
+# repair with 20% margin on these routes (run route-trial-1), so the margin
+# is wider here. Sixteen such nets were still over it in run full-4, so
+# long wires are split as well.
 unset_case_analysis [get_ports {scan_en test_mode}]
-# The detailed route still left 2-pin nets from placement buffers up to
-# 25% over the slew limit after a repair with 20% margin on these routes
-# (run route-trial-1), so the margin is wider here. Sixteen such nets were
-# still over it in run full-4, so long wires are split as well.
 repair_design -slew_margin 40 -cap_margin 30 -max_wire_length 120
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -186,24 +199,6 @@ foreach name [dict keys $leaf_drivers] {
   replace_cell [get_cells $name] BUFx24_ASAP7_75t_L
 }
 puts "eco: [dict size $leaf_drivers] clock leaf buffers made BUFx24"
-legalise_new_cells $unchanged
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/5_4_eco_congestion_slew.rpt
-
-# Setup with SLVT allowed, as in the earlier repairs. Without it the routed
-# top missed by 125 ps at SS (run full-3). A second incremental block on
-# top of the slew repair's stopped the router inside repair_timing (GRT-0228,
-# an edge usage of 65535, after GRT-0304 on nets of the slew repair) in
-# eco-trial-5 and again in eco-trial-7 on the routed top of run full-4, so
-# the top is routed globally afresh first.
-global_route -allow_congestion -congestion_iterations $congestion_iterations \
-  -congestion_report_file $reports/5_4_eco_congestion_setup.rpt
-estimate_parasitics -global_routing
-set unchanged [instance_masters]
-global_route -start_incremental
-allow_slvt 1
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_passes -repair_tns 100
-allow_slvt 0
 
 legalise_new_cells $unchanged
 global_route -end_incremental -allow_congestion \

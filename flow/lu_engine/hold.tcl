@@ -126,6 +126,44 @@ legalise_new_cells $unchanged
 # Route the cut nets alone
 # --------------------------------------------------------------------------
 
+# The router stopped with DRT-1231 on pins of cells beside the new ones
+# whose nets had kept their wires (trial-hold-1 and trial-hold-3, a scan
+# enable and a data input), and each retry routes the whole top again. So
+# the signal nets of every cell within 0.3 um of a new cell in its row are
+# routed again too. Clock nets keep their wires; a clock pin without access
+# would still come to the retry below.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reach 300
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  if {![string match route_hold_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set low  [expr {[$box xMin] - $reach}]
+  set high [expr {[$box xMax] + $reach}]
+  foreach other [dict get $rows [$box yMin]] {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box xMax] < $low || [$other_box xMin] > $high} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched [$net getName]
+        incr neighbour_nets
+      }
+    }
+  }
+}
+puts "hold stage: $neighbour_nets pins of neighbouring cells"
+
 set touched [lsort -unique $touched]
 foreach name $touched {
   set net [$block findNet $name]
