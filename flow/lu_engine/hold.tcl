@@ -180,7 +180,7 @@ global_route -end_incremental -allow_congestion \
 # net's wire is then removed as well and the route runs again.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 for {set try 0} {1} {incr try} {
-  if {![catch {tee -variable route_log {detailed_route -output_drc $reports/5_5_hold_drc.rpt -verbose 1}} error]} {
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $reports/5_5_hold_drc.rpt -verbose 1]} error]} {
     break
   }
   set blocked {}
