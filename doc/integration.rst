@@ -124,21 +124,30 @@ The port budgets count from the mean clock arrival at the engine's
 registers. The accelerator registers that drive or capture engine ports
 must therefore be clocked at the engine's pin arrival plus that mean. The
 rising-edge clock tree paths of the Liberty views are given below (run
-full-3, views/lu_engine/), with sign-off's clock latency figure and the port
-register furthest from it at SS. The Liberty figures exclude the SDC's
+full-4, views/lu_engine/). The Liberty figures exclude the SDC's
 BUFx4_ASAP7_75t_L driver on the clock pin.
 
-.. table:: Clock insertion by corner (ps, full-3)
+.. table:: Clock insertion by corner (ps, full-4)
+
+   ============  ======================================  ======  ======  ======
+   Clock         Figure                                  SS      TT      FF
+   ============  ======================================  ======  ======  ======
+   ``clk``       shortest clock tree path (Liberty)      615.9   491.9   418.9
+   ``clk``       longest clock tree path (Liberty)       875.0   670.2   568.6
+   ``ring_clk``  shortest clock tree path (Liberty)      61.4    46.1    37.4
+   ``ring_clk``  longest clock tree path (Liberty)       70.4    53.2    43.8
+   ============  ======================================  ======  ======  ======
+
+Sign-off's clock latency figure and the port register furthest from it
+are given below for SS (run full-3).
+
+.. table:: Clock insertion at sign-off (ps, full-3)
 
    ============  ======================================  ======  ======  ======
    Clock         Figure                                  SS      TT      FF
    ============  ======================================  ======  ======  ======
    ``clk``       sign-off figure ``clock_latency_ns``    775.0   n/a     n/a
-   ``clk``       shortest clock tree path (Liberty)      612.8   490.2   418.6
-   ``clk``       longest clock tree path (Liberty)       862.7   682.9   578.1
    ``clk``       port register furthest from the mean    27.8    n/a     n/a
-   ``ring_clk``  shortest clock tree path (Liberty)      61.1    45.8    37.2
-   ``ring_clk``  longest clock tree path (Liberty)       69.9    52.8    43.5
    ============  ======================================  ======  ======  ======
 
 Sign-off holds every register on a port path within 62.5 ps of the mean
@@ -156,16 +165,16 @@ engines, because each engine's ``ring_out`` drives the next engine's
 with the clock-to-output at a 5 fF load, and is derived below for a
 direct connection with no wire delay.
 
-.. table:: Ring hop between engines (ps, engine-full-1)
+.. table:: Ring hop between engines (ps, full-4)
 
    ================================================  ======  ======  ======
    Item                                              SS      TT      FF
    ================================================  ======  ======  ======
-   shortest ``ring_out_data`` clock-to-output        194.1   140.2   108.8
-   largest ``ring_in_data`` hold                     16.7    13.6    14.3
-   largest lag of the receiving ``ring_clk``         177.4   126.6   94.6
-   longest clock-to-output plus setup                649.8   454.2   346.1
-   largest lead of the receiving ``ring_clk``        9350    9546    9654
+   shortest ``ring_out_data`` clock-to-output        217.9   155.4   119.5
+   largest ``ring_in_data`` hold                     15.4    11.7    12.9
+   largest lag of the receiving ``ring_clk``         202.5   143.7   106.6
+   longest clock-to-output plus setup                769.8   537.7   410.6
+   largest lead of the receiving ``ring_clk``        9230    9462    9589
    ================================================  ======  ======  ======
 
 The ``ring_out_valid`` pair leaves more margin than the data pair and is
@@ -206,41 +215,43 @@ and ``test_mode`` are static within a mode.
 ------------------
 
 The Liberty views give the timing at each pin relative to the clock pin,
-with the engine's clock tree included. The input requirements are listed
+with the engine's clock tree included. The Liberty tables of sections 4.2,
+4.3 and 5.2 are written by ``make integration-tables`` from the committed
+views and constraints/lu_engine.func.sdc. The input requirements are listed
 below as the largest value over the bits of each port.
 
-.. table:: Input requirements at the pin (ps, engine-full-1)
+.. table:: Input requirements at the pin (ps, full-4)
 
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
    Port                 Clock         Setup                   Hold                    Capacitance
    -------------------  ------------  ----------------------  ----------------------  -------------
    \                    \             SS      TT      FF      SS      TT      FF      fF, largest
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
-   ``ld_valid``         ``clk``       -345.5  -272.1  -228.8  612.8   462.9   377.4   7.87
-   ``ld_data``          ``clk``       -171.0  -179.6  -173.8  506.7   394.1   327.5   1.40
-   ``st_ready``         ``clk``       150.8   53.5    4.2     484.2   381.8   339.3   7.59
-   ``ring_in_valid``    ``ring_clk``  282.6   195.3   148.3   10.3    9.8     11.5    4.97
-   ``ring_in_data``     ``ring_clk``  413.3   288.8   221.6   16.7    13.6    14.3    5.58
-   ``ring_node_id``     ``ring_clk``  428.2   299.7   230.5   13.0    10.6    12.4    6.96
+   ``ld_valid``         ``clk``       -452.6  -353.4  -293.6  611.2   469.5   387.6   3.00
+   ``ld_data``          ``clk``       -433.9  -367.0  -323.0  637.2   496.1   419.7   1.19
+   ``st_ready``         ``clk``       -269.9  -176.7  -117.6  625.2   483.9   405.6   12.43
+   ``ring_in_valid``    ``ring_clk``  379.3   262.4   199.9   -22.7   -12.6   -4.7    0.76
+   ``ring_in_data``     ``ring_clk``  511.7   356.4   273.0   15.4    11.7    12.9    1.05
+   ``ring_node_id``     ``ring_clk``  523.4   365.7   280.7   8.8     9.4     11.6    0.77
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
 
-The clock pins load the accelerator's tree with at most 14.38 fF on
-``clk`` and 2.97 fF on ``ring_clk``. The clock-to-output delays at a
-5 fF load are given below.
+In the engine-full-1 views the clock pins load the accelerator's tree
+with at most 14.38 fF on ``clk`` and 2.97 fF on ``ring_clk``. The
+clock-to-output delays at a 5 fF load are given below.
 
-.. table:: Clock to output at 5 fF (ps, engine-full-1)
+.. table:: Clock to output at 5 fF (ps, full-4)
 
    ===================  ============  ======  ======  ======  ======  ======  ======
    Port                 Clock         Shortest                Longest
    -------------------  ------------  ----------------------  ----------------------
    \                    \             SS      TT      FF      SS      TT      FF
    ===================  ============  ======  ======  ======  ======  ======  ======
-   ``busy``             ``clk``       1008.7  764.5   625.5   1012.3  766.5   627.1
-   ``ld_ready``         ``clk``       1248.2  973.5   815.2   1265.7  982.1   820.5
-   ``st_valid``         ``clk``       1276.3  985.9   816.5   1291.4  993.7   823.6
-   ``st_data``          ``clk``       899.2   670.9   541.2   1008.2  754.8   611.0
-   ``ring_out_valid``   ``ring_clk``  272.2   192.7   147.0   273.9   193.0   147.1
-   ``ring_out_data``    ``ring_clk``  194.1   140.2   108.8   236.5   165.4   124.5
+   ``busy``             ``clk``       1058.5  801.9   653.8   1065.9  809.0   659.7
+   ``ld_ready``         ``clk``       1191.5  918.0   760.5   1203.4  926.6   768.5
+   ``st_valid``         ``clk``       1169.8  892.8   734.0   1175.2  896.3   737.6
+   ``st_data``          ``clk``       911.3   688.1   559.8   1024.2  775.3   632.1
+   ``ring_out_valid``   ``ring_clk``  262.6   186.5   143.3   264.4   187.3   143.4
+   ``ring_out_data``    ``ring_clk``  217.9   155.4   119.5   258.1   181.3   137.7
    ===================  ============  ======  ======  ======  ======  ======  ======
 
 The long delays on ``clk`` contain the engine's clock insertion of
@@ -410,11 +421,13 @@ The figures of this datasheet come from the runs below.
    ==============  =======  ======================================================
    Run             Commit   What it gave
    ==============  =======  ======================================================
+   full-4          9b8d1fe  top views of the Liberty tables of sections 4.2,
+                            4.3 and 5.2
    full-3          147d695  both levels from a clean checkout: top layout,
                             views, sign-off (SIGNOFF FAIL), IR drop, power,
-                            clock insertion, Liberty figures
+                            clock insertion at sign-off
    tile-full-5     147d695  the tile's sign-off in the clean run (SIGNOFF PASS)
-   engine-full-1   e8a96e8  first top layout; ring hop figures of section 4.3
+   engine-full-1   e8a96e8  first top layout, clock pin capacitance
    engine-lvs-1    e8a96e8  LVS clean and crossings passing on the merged GDS
    engine-drc-1    e8a96e8  DRC clean on 279 of the 1,394 windows of the die
    scan-1          e8a96e8  shift simulation of all 11 chains on the routed
@@ -432,7 +445,6 @@ The following have not been run or are not covered:
 * Any timing of two engines together. The ring hop limits of section 4.3
   are derived from the views.
 * DRC of the engine abutting accelerator cells.
-* The ring hop figures of section 4.3 from the views of run full-3.
 
 The misses of run full-3 are listed in signoff/pending with their
 causes.

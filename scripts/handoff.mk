@@ -1,5 +1,5 @@
 # ==========================================================================
-# handoff.mk  Hand-off folders and committed views
+# handoff.mk  Hand-off folders, committed views and datasheet tables
 # ==========================================================================
 
 PYTHON  ?= python3
@@ -20,7 +20,7 @@ TILE_OUT   := $(HANDOFF)/lu_tile
 ENGINE_OUT := $(HANDOFF)/lu_engine
 TILE_SPEFS := $(foreach corner,SS TT FF,build/lu_tile/views/lu_tile_$(corner).spef)
 
-.PHONY: handoff handoff-finals handoff-views views-commit
+.PHONY: handoff handoff-finals handoff-views views-commit integration-tables integration-tables-plant
 
 handoff-finals:
 	@for file in $(HANDOFF_FINALS) build/lu_engine/6_final.v build/lu_engine/6_final.spef; do \
@@ -74,3 +74,32 @@ views-commit: handoff-views
 	git add views
 	git diff --cached --quiet -- views || git commit -q -m "Views of both levels rebuilt from the final databases, run $(RUN)" -- views
 	git log -1 --format='views-commit: %h %s' -- views
+
+# --------------------------------------------------------------------------
+# Datasheet tables
+# --------------------------------------------------------------------------
+
+# The Liberty tables of doc/integration.rst, from the committed top views.
+# VIEWS_RUN must name the run of the last views-commit of the top.
+VIEWS_RUN    ?= full-4
+TABLES       := build/own/integration_tables.rst
+TABLES_PLANT := build/own/selftest/integration_tables
+
+integration-tables:
+	$(PYTHON) scripts/integration_tables.py --run $(VIEWS_RUN) --out $(TABLES)
+	@echo "integration-tables: $(TABLES)"
+
+# One bit of ring_in_data loses its setup arc in a copy of the SS view. The
+# script must stop on that bit and print no table, rather than take the
+# largest setup of the other 39 bits.
+integration-tables-plant:
+	@mkdir -p $(TABLES_PLANT)
+	$(PYTHON) scripts/plant_model.py views/lu_engine/lu_engine_SS.lib $(TABLES_PLANT)/lu_engine_SS.lib \
+	  --pin 'ring_in_data[7]' --timing-type setup_rising --remove
+	cp views/lu_engine/lu_engine_TT.lib views/lu_engine/lu_engine_FF.lib $(TABLES_PLANT)/
+	@$(PYTHON) scripts/integration_tables.py --run plant --model '$(TABLES_PLANT)/lu_engine_{corner}.lib' \
+	  > $(TABLES_PLANT)/tables.rst 2> $(TABLES_PLANT)/tables.log; \
+	  status=$$?; cat $(TABLES_PLANT)/tables.log; \
+	  test $$status -eq 2 && test ! -s $(TABLES_PLANT)/tables.rst && \
+	  grep -q '^INTEGRATION_TABLES FAIL .*lu_engine_SS\.lib: pin ring_in_data\[7\] has no setup_rising arc$$' \
+	    $(TABLES_PLANT)/tables.log

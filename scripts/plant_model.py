@@ -11,12 +11,14 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description="Copy a Liberty model and add a delay to every value of one "
-                                                 "timing group of one pin.")
+                                                 "timing group of one pin, or remove that group.")
     parser.add_argument("source", type=pathlib.Path)
     parser.add_argument("target", type=pathlib.Path)
     parser.add_argument("--pin", required=True, help="pin that holds the arc, such as a_in_data[31]")
     parser.add_argument("--timing-type", required=True, help="timing_type of the arc, such as setup_rising")
-    parser.add_argument("--delta-ps", type=float, required=True, help="ps added to each value of the arc")
+    change = parser.add_mutually_exclusive_group(required=True)
+    change.add_argument("--delta-ps", type=float, help="ps added to each value of the arc")
+    change.add_argument("--remove", action="store_true", help="leave the arc out of the copy")
     options = parser.parse_args()
 
     text = options.source.read_text()
@@ -34,8 +36,13 @@ def main():
         numbers = [float(value) + options.delta_ps for value in values.group(1).split(",")]
         return 'values("' + ",".join(f"{number:.5f}" for number in numbers) + '")'
 
-    group = re.sub(r'values\("([^"]+)"\)', moved, found.group(0))
     options.target.parent.mkdir(parents=True, exist_ok=True)
+    if options.remove:
+        start = text.rfind("\n", 0, found.start()) + 1
+        options.target.write_text(text[:start] + text[found.end():].split("\n", 1)[1])
+        print(f"PLANT {options.target}: {options.timing_type} arc of {options.pin} removed")
+        return
+    group = re.sub(r'values\("([^"]+)"\)', moved, found.group(0))
     options.target.write_text(text[:found.start()] + group + text[found.end():])
     print(f"PLANT {options.target}: {options.timing_type} arc of {options.pin} moved by {options.delta_ps:+g} ps")
 

@@ -90,6 +90,7 @@ Other targets:
 | `make own-model-check` | each level's Liberty models timed against its routed netlist, and the tile's insertion against the flat run |
 | `make handoff RUN=name` | the hand-off folders build/handoff/lu_tile and build/handoff/lu_engine with their manifests, from the final databases |
 | `make views-commit RUN=name` | copies the LEF and Liberty views of both levels into views/ and commits them |
+| `make integration-tables`, `make integration-tables-plant` | the Liberty tables of doc/integration.rst from the committed top views, and their planted failure |
 | `make scan-shift`, `make scan-shift-selftest` | the scan shift simulation of the routed netlists, and its planted failure |
 | `make xcheck`, `make turnaround`, `make reset-sync` | the four-state reset run, the pivot turnaround measurement and the first flit after a ring reset |
 | `make mutant-equiv`, `make mutant-equiv-plant` | the formal proofs of the top's survivors in lu_feed_b.sv and lu_feed_a.sv, and their planted failures |
