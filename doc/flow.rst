@@ -533,6 +533,7 @@ They are listed below.
                                                               ``reports/5_1_*``
    fill, detailed route  ``detail_route.tcl``                 ``5_3_route.odb``
    ECO                   ``eco.tcl``                          ``5_4_eco.odb``, ``5_4_eco.spef``
+   hold                  ``hold.tcl``                         ``5_5_hold.odb``, ``5_5_hold.spef``
    final database        ``final.tcl``                        ``6_final.odb``, ``.def``, ``.v``,
                                                               ``.spef``
    GDS                   ``gds.py`` (KLayout)                 ``6_final.gds``
@@ -647,18 +648,41 @@ sees their shapes.
 -------
 
 ``flow/lu_engine/eco.tcl`` extracts the routed top, reads the SPEF for SS,
-TT and FF, and inserts hold cells at the failing inputs with a margin of
-8 ps. It delays the clock gate of the A feeder's conversion by four
-buffers (about 95 ps at SS), because the bank read data registers are
-clocked about 140 ps after it and their paths into it missed setup, while
-its own outputs have 480 ps to spare. Every signal wire is then removed
-and the top routed again from fresh guides, the clock wires kept. Slew
-(40% margin) and setup are repaired on the new global routes before the
-detailed route, since a resize on the routed database crashed the session
-in the router's callback. The trials are recorded in
-``runs/engine_repair.rst``.
+TT and FF, and adds useful skew first. The clock gate of the A feeder's
+conversion is fed four buffers later (about 95 ps at SS), because the bank
+read data registers are clocked about 140 ps after it and their paths into
+it missed setup, while its own outputs have 480 ps to spare. The B
+feeder's head registers whose data input has less than 30 ps of setup
+slack are clocked two buffers later (about 48 ps at SS), leaf by leaf, for
+the same reason. Hold cells then go at the failing inputs with a margin of
+12 ps, and 29 ps at SRAM inputs. Every signal and clock wire is removed and
+the top routed again from fresh guides. On the new global routes one
+incremental block repairs setup (SLVT allowed), then slew and capacitance
+(40% and 30% margin, wires over 120 um split) and the slow clock leaves,
+since a resize on the routed database crashed the session in the router's
+callback, and a slew block ahead of the setup block stopped the router.
+After the detailed route the ECO extracts its database again and writes
+``5_4_eco.spef``.
 
-9.6 GDS
+9.6 Hold stage
+--------------
+
+The ECO's second route moves hold by up to about 40 ps, so
+``flow/lu_engine/hold.tcl`` times its database again on ``5_4_eco.spef``
+with SS, TT and FF loaded and scan enable free. At each input within 6 ps
+of a hold miss (23 ps behind tile outputs) it puts ``HB1xp67``, or
+``BUFx2`` where the input has less than 50 ps of setup slack, in up to six
+passes, and lists any input whose setup can pay for neither. Only the
+nets that the new cells cut, and the signal nets of the cells within
+0.3 um of them in their row, lose their wires; the global router updates
+those nets alone and the detailed router routes them, every other wire
+staying as the ECO left it. Should the router still stop on a pin without
+an access point (DRT-1231), that pin's net is routed again too, up to
+three times. The stage then fills the rows, writes its database and times
+it on a new extraction. The trials of both stages are recorded in
+``runs/engine_repair.rst`` and ``runs/engine_hold.rst``.
+
+9.7 GDS
 -------
 
 ``flow/lu_engine/gds.py`` streams the DEF with the layer map of the
@@ -672,7 +696,7 @@ Every cell stays an instance. The kit ships no layout for
 ``fakeram7_256x256``, so the SRAM stays an empty cell, and sign-off's decks
 treat it as a black box whose pins are compared.
 
-9.7 Views
+9.8 Views
 ---------
 
 ``make engine-views`` writes the hand-off views to ``build/lu_engine/views/``:
@@ -682,7 +706,7 @@ own with that corner alone, from the SDC with ``::timing_view`` set, which
 leaves the clock ports without a driving cell, so the model does not count
 one into every arc.
 
-9.8 Results
+9.9 Results
 -----------
 
 The first build of the engine (run engine-full-1, before the clock
