@@ -50,6 +50,70 @@ proc worst_slacks {label} {
 worst_slacks before
 
 # --------------------------------------------------------------------------
+# Incremental route
+# --------------------------------------------------------------------------
+
+remove_fillers
+set unchanged [instance_masters]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set touched {}
+
+# --------------------------------------------------------------------------
+# Useful skew at the last setup misses
+# --------------------------------------------------------------------------
+
+# A register whose data input still misses setup is clocked one or two
+# BUFx4 later (each at least 20 ps at SS with one clock pin to drive), when
+# its data input has the hold slack and its output the setup slack to pay
+# for the move. The delay cells below then see the later capture.
+set skew_cell BUFx4_ASAP7_75t_L
+set skewed    0
+set late_pins {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+    -group_path_count 500 -endpoint_path_count 1] {
+  lappend late_pins [get_property $path_end endpoint]
+}
+foreach pin [lsort -unique $late_pins] {
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port]} {
+    puts "hold stage: setup miss at port $name"
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if {![string match SDFH* [get_property $cell ref_name]]} {
+    puts "hold stage: setup miss at $name, no register"
+    continue
+  }
+  set setup  [get_property $pin slack_max]
+  set stages [expr {int(ceil((5.0 - $setup) / 20.0))}]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set hold [get_property $pin slack_min]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set onward [get_property [get_pins [get_full_name $cell]/QN] slack_max]
+  if {$stages > 2 || $hold < 20 * $stages + 6 || $onward < 25 * $stages + 10} {
+    puts "hold stage: setup miss at $name kept, setup [format %.1f $setup],\
+      hold [format %.1f $hold], onward [format %.1f $onward] ps"
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  lappend touched [[[$inst findITerm CLK] getNet] getName]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell $skew_cell -load_pins [list [get_pins [get_full_name $cell]/CLK]] \
+      -buffer_name clkbuf_skew_route_${skewed}_$stage -net_name clknet_skew_route_${skewed}_$stage
+    set net [[$inst findITerm CLK] getNet]
+    $net setSigType CLOCK
+    lappend touched [$net getName]
+  }
+  puts "hold stage: $name clocked $stages buffers later, setup [format %.1f $setup] ps"
+  incr skewed
+}
+puts "hold stage: $skewed registers clocked later"
+
+# --------------------------------------------------------------------------
 # Delay cells
 # --------------------------------------------------------------------------
 
@@ -64,11 +128,6 @@ set hold_margin_route 6
 set delay_cells {HB1xp67_ASAP7_75t_L 50 BUFx2_ASAP7_75t_L 25}
 set tile_outputs [get_pins -of_objects [get_cells u_tile_*] -filter "direction == output"]
 
-remove_fillers
-set unchanged [instance_masters]
-global_route -start_incremental
-
-set touched {}
 set added   0
 set kept    {}
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -142,7 +201,7 @@ foreach inst [$block getInsts] {
 set reach 300
 set neighbour_nets 0
 foreach inst [$block getInsts] {
-  if {![string match route_hold_* [$inst getName]]} {
+  if {![string match route_hold_* [$inst getName]] && ![string match clkbuf_skew_route_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
