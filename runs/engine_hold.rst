@@ -67,12 +67,23 @@ registers' own paths onward had 778 ps to spare, and their inputs at least
    eco-trial-7      22792d0   the ECO of 173a1c9 on full-4's routed database      the slew repair split 1,709 long wires with 2,909 buffers; the
                                                                                   router stopped inside the setup repair's block (GRT-0228, edge
                                                                                   usage 65535, after GRT-0304 on nets of the slew repair)
-   eco-trial-8      852abff   head register skew (15 registers on 11 leaves),     the same stop in repair_timing, after a fresh global route between
+   eco-trial-8      22792d0   head register skew (15 registers on 11 leaves),     the same stop in repair_timing, after a fresh global route between
                               then a fresh global route between the slew block    the blocks
                               and the setup block
-   trial-hold-1     852abff   hold stage on full-4's ECO database: 268 cells in   the router stopped with DRT-1231 on a scan enable pin beside a
+   trial-hold-1     22792d0   hold stage on full-4's ECO database: 268 cells in   the router stopped with DRT-1231 on a scan enable pin beside a
                               five passes, 432 nets routed again                  new cell (``u_feed_b.skew_data_q[6][25]/SE``)
-   trial-hold-2     852abff   the same with a retry on DRT-1231                   stopped: its script file was replaced while it ran (STA-0341)
+   trial-hold-2     22792d0   the same with a retry on DRT-1231                   stopped: its script file was replaced while it ran (STA-0341)
    trial-hold-3     852abff   the same                                            first retry routed ``net4240`` again; a second pin stopped the
                                                                                   router after it (``_00523_``)
+   eco-trial-9      a1f77a2   setup, slew and clock leaf repair in one block,     no stop; 907 hold cells, 152 at SRAM inputs, 2,946 slew buffers;
+                              setup first (on full-4's routed database)           routed and extracted: setup -7.1 ps, hold -24.9 ps at SS,
+                                                                                  -13.4 ps at TT, -17.3 ps at FF
+   trial-hold-dry   2ac6fe3   hold stage with useful skew, stopped before its     3 head registers clocked later; 271 cells; before routing,
+                              route (on full-4's ECO database)                    setup +1.9 ps, hold +6.4, +10.4 and +6.0 ps
+   trial-hold-4     2ac6fe3   hold stage on the database of eco-trial-9           2 conversion registers clocked later, 170 cells, 2,514 nets
+                                                                                  routed again, one DRT-1231 retry; extracted: setup +9.8 ps,
+                                                                                  hold +8.8 ps at SS, +12.7 ps at TT, +5.8 ps at FF; the router
+                                                                                  ended with 187 markers against nets it was not given
+   clean-1          2ac6fe3   the 88 nets that trial-hold-4's markers name        see section 5
+                              routed again
    ===============  ========  ==================================================  ==================================================================

@@ -237,34 +237,74 @@ global_route -end_incremental -allow_congestion \
 # The router can stop with DRT-1231 on a pin whose net was not touched,
 # once a delay cell stands beside it (trial-hold-1, a scan enable pin). That
 # net's wire is then removed as well and the route runs again.
+proc route_cut_nets {markers} {
+  set block [ord::get_db_block]
+  for {set try 0} {1} {incr try} {
+    if {![catch {tee -variable route_log [list detailed_route -output_drc $markers -verbose 1]} error]} {
+      return
+    }
+    set blocked {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      set cut  [string last / $pin]
+      set name [string range $pin 0 [expr {$cut - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "hold stage: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+      dict set blocked [$net getName] $net
+    }
+    if {$try >= 3 || [dict size $blocked] == 0} {
+      error "hold stage: detailed route failed: $error"
+    }
+    dict for {name net} $blocked {
+      puts "hold stage: pin without access on $name, its wire is removed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
-for {set try 0} {1} {incr try} {
-  if {![catch {tee -variable route_log [list detailed_route -output_drc $reports/5_5_hold_drc.rpt -verbose 1]} error]} {
+route_cut_nets $reports/5_5_hold_drc.rpt
+
+# The router keeps the wires of nets that it was not given, so markers
+# against them stay (187 in trial-hold-4, shorts and end-of-line spacing
+# against untouched nets). Every net that a marker names is routed again.
+for {set round 0} {$round < 2} {incr round} {
+  set handle [open $reports/5_5_hold_drc.rpt]
+  set marked {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          dict set marked [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $handle
+  if {[dict size $marked] == 0} {
     break
   }
-  set blocked {}
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-    set cut  [string last / $pin]
-    set name [string range $pin 0 [expr {$cut - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
+  foreach name [dict keys $marked] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
     }
-    if {$inst eq "NULL"} {
-      error "hold stage: no instance for pin $pin"
+    if {$net eq "NULL"} {
+      error "hold stage: no net $name in the router's markers"
     }
-    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-    dict set blocked [$net getName] $net
-  }
-  if {$try >= 3 || [dict size $blocked] == 0} {
-    error "hold stage: detailed route failed: $error"
-  }
-  dict for {name net} $blocked {
-    puts "hold stage: pin without access on $name, its wire is removed"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  puts "hold stage: [dict size $marked] nets with markers routed again"
+  route_cut_nets $reports/5_5_hold_drc.rpt
 }
 
 set fill_cells {}
