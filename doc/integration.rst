@@ -124,18 +124,18 @@ The port budgets count from the mean clock arrival at the engine's
 registers. The accelerator registers that drive or capture engine ports
 must therefore be clocked at the engine's pin arrival plus that mean. The
 rising-edge clock tree paths of the Liberty views are given below (run
-full-4, views/lu_engine/). The Liberty figures exclude the SDC's
+top-final-1, views/lu_engine/). The Liberty figures exclude the SDC's
 BUFx4_ASAP7_75t_L driver on the clock pin.
 
-.. table:: Clock insertion by corner (ps, full-4)
+.. table:: Clock insertion by corner (ps, top-final-1)
 
    ============  ======================================  ======  ======  ======
    Clock         Figure                                  SS      TT      FF
    ============  ======================================  ======  ======  ======
-   ``clk``       shortest clock tree path (Liberty)      615.9   491.9   418.9
-   ``clk``       longest clock tree path (Liberty)       875.0   670.2   568.6
-   ``ring_clk``  shortest clock tree path (Liberty)      61.4    46.1    37.4
-   ``ring_clk``  longest clock tree path (Liberty)       70.4    53.2    43.8
+   ``clk``       shortest clock tree path (Liberty)      629.1   503.8   430.9
+   ``clk``       longest clock tree path (Liberty)       897.3   686.2   569.3
+   ``ring_clk``  shortest clock tree path (Liberty)      61.5    46.1    37.5
+   ``ring_clk``  longest clock tree path (Liberty)       70.3    52.9    43.5
    ============  ======================================  ======  ======  ======
 
 Sign-off's clock latency figure and the port register furthest from it
@@ -165,16 +165,16 @@ engines, because each engine's ``ring_out`` drives the next engine's
 with the clock-to-output at a 5 fF load, and is derived below for a
 direct connection with no wire delay.
 
-.. table:: Ring hop between engines (ps, full-4)
+.. table:: Ring hop between engines (ps, top-final-1)
 
    ================================================  ======  ======  ======
    Item                                              SS      TT      FF
    ================================================  ======  ======  ======
-   shortest ``ring_out_data`` clock-to-output        217.9   155.4   119.5
-   largest ``ring_in_data`` hold                     15.4    11.7    12.9
-   largest lag of the receiving ``ring_clk``         202.5   143.7   106.6
-   longest clock-to-output plus setup                769.8   537.7   410.6
-   largest lead of the receiving ``ring_clk``        9230    9462    9589
+   shortest ``ring_out_data`` clock-to-output        218.8   156.1   120.1
+   largest ``ring_in_data`` hold                     15.4    11.7    12.8
+   largest lag of the receiving ``ring_clk``         203.4   144.4   107.4
+   longest clock-to-output plus setup                769.3   537.4   410.3
+   largest lead of the receiving ``ring_clk``        9231    9463    9590
    ================================================  ======  ======  ======
 
 The ``ring_out_valid`` pair leaves more margin than the data pair and is
@@ -220,38 +220,38 @@ with the engine's clock tree included. The Liberty tables of sections 4.2,
 views and constraints/lu_engine.func.sdc. The input requirements are listed
 below as the largest value over the bits of each port.
 
-.. table:: Input requirements at the pin (ps, full-4)
+.. table:: Input requirements at the pin (ps, top-final-1)
 
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
    Port                 Clock         Setup                   Hold                    Capacitance
    -------------------  ------------  ----------------------  ----------------------  -------------
    \                    \             SS      TT      FF      SS      TT      FF      fF, largest
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
-   ``ld_valid``         ``clk``       -452.6  -353.4  -293.6  611.2   469.5   387.6   3.00
-   ``ld_data``          ``clk``       -433.9  -367.0  -323.0  637.2   496.1   419.7   1.19
-   ``st_ready``         ``clk``       -269.9  -176.7  -117.6  625.2   483.9   405.6   12.43
-   ``ring_in_valid``    ``ring_clk``  379.3   262.4   199.9   -22.7   -12.6   -4.7    0.76
-   ``ring_in_data``     ``ring_clk``  511.7   356.4   273.0   15.4    11.7    12.9    1.05
-   ``ring_node_id``     ``ring_clk``  523.4   365.7   280.7   8.8     9.4     11.6    0.77
+   ``ld_valid``         ``clk``       -450.4  -351.5  -292.0  607.1   466.6   385.5   3.00
+   ``ld_data``          ``clk``       -417.4  -353.1  -312.7  628.6   489.0   413.9   1.20
+   ``st_ready``         ``clk``       -255.8  -165.4  -106.3  609.9   473.9   399.0   6.17
+   ``ring_in_valid``    ``ring_clk``  380.2   263.0   200.2   -22.6   -12.6   -5.0    0.76
+   ``ring_in_data``     ``ring_clk``  511.4   356.2   272.7   15.4    11.7    12.8    1.05
+   ``ring_node_id``     ``ring_clk``  524.1   366.3   281.1   9.3     9.9     12.0    0.77
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
 
 In the engine-full-1 views the clock pins load the accelerator's tree
 with at most 14.38 fF on ``clk`` and 2.97 fF on ``ring_clk``. The
 clock-to-output delays at a 5 fF load are given below.
 
-.. table:: Clock to output at 5 fF (ps, full-4)
+.. table:: Clock to output at 5 fF (ps, top-final-1)
 
    ===================  ============  ======  ======  ======  ======  ======  ======
    Port                 Clock         Shortest                Longest
    -------------------  ------------  ----------------------  ----------------------
    \                    \             SS      TT      FF      SS      TT      FF
    ===================  ============  ======  ======  ======  ======  ======  ======
-   ``busy``             ``clk``       1058.5  801.9   653.8   1065.9  809.0   659.7
-   ``ld_ready``         ``clk``       1191.5  918.0   760.5   1203.4  926.6   768.5
-   ``st_valid``         ``clk``       1169.8  892.8   734.0   1175.2  896.3   737.6
-   ``st_data``          ``clk``       911.3   688.1   559.8   1024.2  775.3   632.1
-   ``ring_out_valid``   ``ring_clk``  262.6   186.5   143.3   264.4   187.3   143.4
-   ``ring_out_data``    ``ring_clk``  217.9   155.4   119.5   258.1   181.3   137.7
+   ``busy``             ``clk``       1070.9  807.4   656.3   1076.9  812.9   660.7
+   ``ld_ready``         ``clk``       1227.3  944.5   781.8   1238.8  950.6   787.0
+   ``st_valid``         ``clk``       1204.2  917.2   753.0   1208.2  917.9   753.8
+   ``st_data``          ``clk``       901.3   680.3   553.3   1017.5  770.4   628.7
+   ``ring_out_valid``   ``ring_clk``  261.5   185.8   142.7   263.2   186.5   142.7
+   ``ring_out_data``    ``ring_clk``  218.8   156.1   120.1   257.9   181.2   137.6
    ===================  ============  ======  ======  ======  ======  ======  ======
 
 The long delays on ``clk`` contain the engine's clock insertion of

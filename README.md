@@ -4,42 +4,41 @@ Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivo
 
 ![Routed top, lu_engine](doc/images/lu_engine_route.png)
 
-The design is **not signed off**. In the clean run full-4 (`make signoff` in a fresh clone, tile and top stages up to the detailed route at commit 47046a7, the top's ECO, final database, views and every check at 9b8d1fe), the tile gives SIGNOFF PASS and the top gives SIGNOFF FAIL: setup at SS misses by 23.7 ps on 3 paths, hold by 52.4 ps at SS (31 endpoints), 37.0 ps at TT and 35.7 ps at FF, mostly on the scan inputs of the A feeder's conversion registers, and 18 pins exceed the 320 ps slew limit at SS. Its clock tree, port skew, clock slew, capacitance, IR drop, skew across tiles, levels, LVS and DRC pass. Every miss stands in signoff/pending with its figure and cause.
+The top has its first database that passes sign-off's timing and electrical checks. Run top-final-1 took the routed top of the clean run full-4 (stages before the ECO built at commit 47046a7, whose scripts equal the current ones by content), ran the ECO, the new hold stage and one round of rerouting the nets that the router's markers named, and wrote the final database, GDS and views with the scripts of commit 3a0ef02. `signoff run` on it passes slack, electrical, clocks, LVS, routing and every other class that has finished (see the table below), with setup +10.5 ps and hold +5.8 ps at the worst corners. It was not built by one `make signoff` from a clean checkout: the clean run full-5 (fresh clone, every stage at 22792d0 to 2ac6fe3) ended at SIGNOFF FAIL, with setup -15.8 ps on one port path into a tile's scan input and a clock slew of 123.5 ps on 17 pins of one gated leaf. Flat timing of both levels misses setup by 50.8 ps on the scan input paths from `scan_in` into the tiles' chains. The tile gives SIGNOFF PASS in both runs. Every miss stands in signoff/pending with its figure and cause.
 
 ## Targets and measured results
 
-Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Unless another run is named, the figure comes from run full-4 (runs/full_4.rst): `make signoff THREADS=8` in a fresh clone, the tile and the top's stages up to the detailed route at commit 47046a7, and the top's ECO, final database, views and every sign-off run and check at commit 9b8d1fe. Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same. Timing is at SS with 5% OCV unless a corner is named.
+Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout figures of the top come from run top-final-1 ([runs/engine_hold.rst](runs/engine_hold.rst)), whose sign-off ran at commit 3a0ef02, and the clean run full-5 ([runs/full_5.rst](runs/full_5.rst)) is given beside them where it differs. Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same. Timing is at SS with 5% OCV unless a corner is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Streamed Schur update, 256x32 by 32x32 | at most 4,600 cycles | 4,209 cycles | full-3 |
-| Sustained array rate | 64 MACs a cycle | 64.00 | full-3 |
+| Streamed Schur update, 256x32 by 32x32 | at most 4,600 cycles | 4,209 cycles | full-3, top-final-1 |
+| Sustained array rate | 64 MACs a cycle | 64.00 | full-3, top-final-1 |
 | Pivot turnaround, every leaf column of a 256x64 panel | at most 24 cycles | 20 cycles on all 64 columns | full-3 |
 | Bench results against the model | bit-exact | tile 7 and top 16 bench items pass on RTL; every top run passes on both netlists from three random starts and all ones | full-3 |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% at each level (top 1,175 lines, 535 branches) | full-3 |
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | full-3 |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivors lu_feed_b.sv:206 and lu_feed_a.sv:245 proved equivalent by `make mutant-equiv`, the second with a reading of the array's wiring | full-3, equiv-3 |
-| Tile sign-off | SIGNOFF PASS | PASS, 29 checks: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners | full-4 |
-| Top sign-off | SIGNOFF PASS | FAIL, 27 passed: failed rebuilt (views of full-3 committed then, now recommitted from full-4); open slack, electrical, record | full-4 |
-| Top setup, func | 0 or better | -23.7 ps at SS (TNS -37 ps, 3 endpoints), +143.6 ps at TT, +197.5 ps at FF; shift +956.9 ps at SS | full-4 |
-| Top hold, func and shift | 0 or better | -52.4 ps at SS (31 endpoints), -37.0 ps at TT (28), -35.7 ps at FF (74) | full-4 |
-| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | pass; clock slew 56.0 ps | full-4 |
-| Tile pin balance | 20 ps at SS | 1.0 ps after the tree (placement parasitics) | full-4 |
-| Flat timing of both levels | 0 or better | setup -23.7 ps at SS, hold -52.4 ps at SS (TNS -42.3 ps and -1.70 ns over four sessions) | full-4 |
-| Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 20.6 ps across tiles at SS, 11.0 and 13.1 ps at FF | full-4 |
-| Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.63% and 1.61%, sum 2.015% and 1.960% | full-4 |
-| Slew and capacitance | Liberty's limits | 18 pins over 320 ps at SS (worst 371.7 ps), 7 at TT, 3 at FF; no driver over its capacitance (open) | full-4 |
-| DRC and LVS | no marker beyond a stock block's, LVS clean | tile 0 and clean; top 0 beyond stock on 279 of 1,394 windows, LVS clean | full-3 |
-| Tile utilization and shape | 58%, near-square | 58.32%, 55.674 x 55.620 um | full-4 |
-| Die areas | tile at most 3,112 um2, top at most 135,500 um2 | 3,096.6 um2 and 135,419 um2 | full-3 |
-| Channels between tiles | at most 12 um | 9.852 to 10.044 um | full-4 |
-| M6 kept free for the top | one third of the tile's tracks | 290 of 869 tracks in 8 bands, none used by the tile | full-4 |
-| SLVT share | at most 32% of cells | tile 9.5%, top 3.2%, engine 8.3% | full-4 |
-| Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | full-4 |
-| Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 51,154 placed, 7,574 hold cells (4,080 scan shift, 2,196 input ports, 1,232 other, 66 tile outputs) | full-4 |
-| Liberty models against their routed levels | within 2% or 5 ps | 9,121 of 11,100 arcs outside, worst +211.7 ps (ld_ready output hold, SS) (open, doc/flow.rst section 10) | full-4 |
-| Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 of 484, top 8 of 1,936, 2 of 3,935, 1 of 137 shift; XCHECK PASS | full-4 |
-| CI | green, aim at 20 minutes | 12 steps pass, 873 s of steps | ci-7 (0be21b3) |
+| Tile sign-off | SIGNOFF PASS | PASS, 29 checks: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners | full-5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, failed levels only (the tile had no run of its own on this tree); slack, electrical, clocks, LVS, DRC, routing and record pass; full-5: FAIL, 26 passed, failed clocks, electrical (a stale pending row) and rebuilt, open slack and record | top-final-1, full-5 |
+| Top setup, func | 0 or better | +10.5 ps at SS, +132.7 ps at TT, +186.9 ps at FF; shift +362.3 ps at SS; full-5: -15.8 ps at SS (1 endpoint) | top-final-1, full-5 |
+| Top hold, func and shift | 0 or better | +8.7 ps at SS, +12.8 ps at TT, +5.8 ps at FF; full-5: +7.8, +11.2 and +2.3 ps | top-final-1, full-5 |
+| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | pass; full-5: clock slew 123.5 ps on 17 pins of one gated leaf (fail) | top-final-1, full-5 |
+| Flat timing of both levels | 0 or better | setup -50.8 ps at SS on `scan_in[5]` into `u_tile_0_2`'s chain (TNS -95.3 ps), hold +5.8 ps at FF | top-final-1 |
+| Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 21.4 ps across tiles at SS, 11.0 and 13.3 ps at FF | top-final-1 |
+| Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.63% and 1.61%, sum 2.017% and 1.962% (full-5: the same to 0.001%) | top-final-1, full-5 |
+| Slew and capacitance | Liberty's limits | no pin over either limit | top-final-1, full-5 |
+| DRC and LVS | no marker beyond a stock block's, LVS clean | tile 0 and clean; top LVS clean, router markers 0; DRC 0 markers beyond stock | full-5, top-final-1 |
+| Tile utilization and shape | 58%, near-square | 58.32%, 55.674 x 55.620 um | top-final-1 |
+| Die areas | tile at most 3,112 um2, top at most 135,500 um2 | 3,096.6 um2 and 135,419 um2 | full-5 |
+| Channels between tiles | at most 12 um | 9.852 to 10.044 um | top-final-1 |
+| M6 kept free for the top | one third of the tile's tracks | 290 of 869 tracks in 8 bands, none used by the tile | top-final-1 |
+| SLVT share | at most 32% of cells | tile 9.5%, top 3.1%, engine 8.2% | top-final-1 |
+| Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | top-final-1 |
+| Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 53,057 placed, 8,583 hold cells (4,431 scan shift, 2,231 input ports, 1,683 other, 172 SRAM inputs, 66 tile outputs); full-5: 55,905 placed, 11,303 hold cells | top-final-1, full-5 |
+| Liberty models against their routed levels | within 2% or 5 ps | 9,124 of 11,100 arcs outside, worst +228.3 ps (ld_ready output hold, SS) (open) | top-final-1 |
+| Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift; XCHECK PASS | full-5 |
+| CI | green, aim at 20 minutes | 12 steps pass, 873 s of steps | ci-7 (0be21b3); not rerun on this commit |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
