@@ -4,7 +4,7 @@ Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivo
 
 ![Routed top, lu_engine](doc/images/lu_engine_route.png)
 
-The top has its first database that passes sign-off's timing and electrical checks. Run top-final-1 took the routed top of the clean run full-4 (stages before the ECO built at commit 47046a7, whose scripts equal the current ones by content), ran the ECO, the new hold stage and one round of rerouting the nets that the router's markers named, and wrote the final database, GDS and views with the scripts of commit 3a0ef02. `signoff run` on it passes slack, electrical, clocks, LVS, routing and every other class that has finished (see the table below), with setup +10.5 ps and hold +5.8 ps at the worst corners. It was not built by one `make signoff` from a clean checkout: the clean run full-5 (fresh clone, every stage at 22792d0 to 2ac6fe3) ended at SIGNOFF FAIL, with setup -15.8 ps on one port path into a tile's scan input and a clock slew of 123.5 ps on 17 pins of one gated leaf. Flat timing of both levels misses setup by 50.8 ps on the scan input paths from `scan_in` into the tiles' chains. The tile gives SIGNOFF PASS in both runs. Every miss stands in signoff/pending with its figure and cause.
+The top has its first database that passes sign-off's timing and electrical checks. Run top-final-1 took the routed top of the clean run full-4 (stages before the ECO built at commit 47046a7, whose scripts equal the current ones by content), ran the ECO, the new hold stage and one round of rerouting the nets that the router's markers named, and wrote the final database, GDS and views with the scripts of commit 3a0ef02. `signoff run` on it passes 30 checks (slack, electrical, clocks, levels, LVS, DRC, routing and the rest) and fails only record, whose power figure differs from the one its --record run wrote on the same database, with setup +10.5 ps and hold +5.8 ps at the worst corners. It was not built by one `make signoff` from a clean checkout: the clean run full-5 (fresh clone, every stage at 22792d0 to 2ac6fe3) ended at SIGNOFF FAIL, with setup -15.8 ps on one port path into a tile's scan input and a clock slew of 123.5 ps on 17 pins of one gated leaf. Flat timing of both levels misses setup by 50.8 ps on the scan input paths from `scan_in` into the tiles' chains. The tile gives SIGNOFF PASS in both runs. Every miss stands in signoff/pending with its figure and cause.
 
 ## Targets and measured results
 
@@ -20,7 +20,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | full-3 |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivors lu_feed_b.sv:206 and lu_feed_a.sv:245 proved equivalent by `make mutant-equiv`, the second with a reading of the array's wiring | full-3, equiv-3 |
 | Tile sign-off | SIGNOFF PASS | PASS, 29 checks: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners | full-5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, failed levels only (the tile had no run of its own on this tree); slack, electrical, clocks, LVS, DRC, routing and record pass; full-5: FAIL, 26 passed, failed clocks, electrical (a stale pending row) and rebuilt, open slack and record | top-final-1, full-5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 30 passed, failed record only (power_mw 174.57 against the 80.196 that the --record run wrote on the same database, open); slack, electrical, clocks, levels, LVS, DRC and routing pass; full-5: FAIL, 26 passed, failed clocks, electrical (a stale pending row) and rebuilt, open slack and record | top-final-1, full-5 |
 | Top setup, func | 0 or better | +10.5 ps at SS, +132.7 ps at TT, +186.9 ps at FF; shift +362.3 ps at SS; full-5: -15.8 ps at SS (1 endpoint) | top-final-1, full-5 |
 | Top hold, func and shift | 0 or better | +8.7 ps at SS, +12.8 ps at TT, +5.8 ps at FF; full-5: +7.8, +11.2 and +2.3 ps | top-final-1, full-5 |
 | Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | pass; full-5: clock slew 123.5 ps on 17 pins of one gated leaf (fail) | top-final-1, full-5 |
