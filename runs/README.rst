@@ -53,6 +53,8 @@ are "not run" where the run stopped before global or detailed routing.
    full-3          147d695  both       sign-off        -123.7 ps  -1.49 ns   -19.4 ps   0         0        334.4 x 405.0 um, 48,786 cells, 60.2%  full_3.rst
    tile-full-5     147d695  lu_tile    sign-off        +16.0 ps   0          +14.8 ps   0         0        55.7 x 55.6 um, 13,307 cells, 58.3%    full_3.rst
    ci-6            cd49951  both       CI              n/a        n/a        n/a        n/a       n/a      12 steps passed, 0 failed, 14 min      this table
+   full-5          2ac6fe3  both       sign-off        -15.8 ps   n/a        +2.3 ps    0         0        334.4 x 405.0 um, 55,905 cells         full_5.rst
+   top-final-1     3a0ef02  lu_engine  sign-off        +10.5 ps   0          +5.8 ps    0         0        334.4 x 405.0 um, 53,057 cells         engine_hold.rst
    ==============  =======  =========  ==============  =========  =========  =========  ========  =======  =====================================  =====================
 
 Runs full-1 and full-2 are ``make signoff THREADS=8`` in fresh clones. Each

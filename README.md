@@ -57,13 +57,13 @@ Closed:
 
 Open (each in signoff/pending with its figure and cause):
 
-- Top setup at SS: -23.7 ps on 3 paths into `u_feed_b.head_data_q`.
-- Top hold: -52.4 ps at SS, -37.0 ps at TT, -35.7 ps at FF. The ECO delayed the conversion gate's clock after it had placed its hold cells, so the scan inputs of those registers lost hold. Commit 173a1c9 puts the delay first; it ran on a trial database (eco-trial-6) and not yet in a full build.
-- Slew at the top: 18 pins over 320 ps at SS on 2-pin nets from placement buffers, after the ECO's second route. Commit 173a1c9 also splits long wires in that repair (not yet run in full).
-- 7,574 hold cells at the top against the plan's 4,300 (4,080 on scan shift paths and 2,196 behind input ports, both from the deep insertion).
-- The Liberty models against their routed levels: `write_timing_model` leaves the OCV derates out of setup and hold and carries them twice in clock to output.
-- The record figures of the top (runs/signoff.csv) are not renewed with `--record`, since the top still fails.
-- Release 1.0 (`signoff run --release`, the tag) was not made, because the top is not signed off.
+- One `make signoff` from a clean checkout with SIGNOFF PASS at both levels. The clean run full-5 missed setup by 15.8 ps on `scan_in[6]` into `u_tile_0_3`'s scan input and the clock slew limit on 17 pins of one gated leaf. The passing top database (top-final-1) was built from full-4's routed top by the stage scripts one at a time, not by make.
+- The top's record check: power_mw 174.57 against the 80.196 that the --record run wrote on the same database.
+- Flat timing: setup -50.8 ps on the scan input paths into the tiles' chains in func (top-final-1).
+- 8,583 hold cells at the top against the plan's 4,300.
+- The Liberty models against their routed levels (write_timing_model's derate handling), worst +228.3 ps.
+- Release 1.0 (`signoff run --release`, the tag) was not made.
+- The top's placement does not repeat between clean runs at 8 threads (full-4 and full-5 differ from placement on).
 
 ## Building and testing
 
