@@ -87,3 +87,32 @@ registers' own paths onward had 778 ps to spare, and their inputs at least
    clean-1          2ac6fe3   the 88 nets that trial-hold-4's markers name        see section 5
                               routed again
    ===============  ========  ==================================================  ==================================================================
+
+5. Run top-final-1
+==================
+
+The database of clean-1 (full-4's stages before the ECO, eco-trial-9,
+trial-hold-4 and its marker round, the scripts of 3a0ef02) went through
+``final.tcl``, the GDS and the views one script at a time, and through
+``signoff run`` at 3a0ef02. The router left no marker after clean-1.
+
+.. table:: Top-final-1 at sign-off
+
+   ======================  ==============================================
+   Figure                  Value
+   ======================  ==============================================
+   setup WNS func          +10.5 ps SS, +132.7 ps TT, +186.9 ps FF
+   setup WNS shift         +362.3 ps SS, +565.8 ps TT, +678.3 ps FF
+   hold WNS (both modes)   +8.7 ps SS, +12.8 ps TT, +5.8 ps FF
+   clock slew at TT        56.0 ps
+   slew, capacitance       no pin over either limit
+   cells placed            53,057, of which 8,583 hold cells
+   verdict                 SIGNOFF FAIL, 30 passed, failed record
+   ======================  ==============================================
+
+The first whole run failed levels, since the tile had no sign-off run of
+its own in that tree; after one, levels passed. The record check then
+failed on power_mw alone: the ``--record`` run had written 80.196 mW on the
+same database, and the next run measured 174.57 mW. The cause was not
+found. Flat timing fails by 50.8 ps on scan input paths into the tiles'
+chains, and the model check by 9,124 of 11,100 arcs.
