@@ -86,6 +86,17 @@ set_input_delay  {*}$core_clock -min $core_min $scan_inputs
 set_output_delay {*}$core_clock -max $core_max $scan_outputs
 set_output_delay {*}$core_clock -min $core_min $scan_outputs
 
+# In func, scan_en is held at 0, so every scan flop takes its D input and a
+# core scan input is never captured. The kit's scan flop gives its SI pin a
+# setup check with no condition on SE, so case analysis alone leaves these
+# paths timed against the 560 ps budget, which they only need in shift
+# (lu_engine.shift.sdc times them at the 10 ns shift period). Their setup is
+# not timed here; their hold stays timed in both modes. The top bench drives
+# every scan input at random on each falling clock edge while scan_en is 0,
+# and every run must stay bit-exact, on the RTL and on the netlists.
+set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
+  scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+
 # --------------------------------------------------------------------------
 # Ring clock ports
 # --------------------------------------------------------------------------

@@ -336,7 +336,21 @@ The exceptions are listed below. Each has its reason in a comment above it.
    ``rst_n`` and ``ring_rst_n`` to their       ``set_max_delay`` 1,250 ps,
    synchronisers                               ``-ignore_clock_latency``, no
                                                hold check
+   ``scan_in[9:0]`` in ``func``                no setup check; hold stays
+                                               timed
    ==========================================  ==============================
+
+In ``func``, ``scan_en`` is 0, so every scan flop takes its ``D`` input and
+a core scan input is never captured; the kit's scan flop nevertheless gives
+``SI`` a setup check with no condition on ``SE``, so case analysis alone
+would time ``scan_in[9:0]`` against the 560 ps stream budget. Those inputs
+are timed for setup in ``shift`` only, at the 10 ns shift period. The
+exception rests on a testbench check: the top bench changes every scan
+input at random on each falling edge of its clock while ``scan_en`` is 0,
+and every run must stay bit-exact, on the RTL and on both netlists
+(signoff's bench and gatesim checks). The setup misses that this removes
+were -15.8 ps at the top (run full-5) and -50.8 ps in the flat run
+(top-final-1), both from ``scan_in`` into a tile's first scan flop.
 
 The placement stages leave ``scan_en`` and ``test_mode`` free, so that their
 nets are buffered and shift paths are repaired as well. The placement

@@ -204,6 +204,10 @@ arrival of section 4.2.
    every port                   0 to 5 ns     0 to 5 ns     ``shift``
    ===========================  ============  ============  =========
 
+In ``func`` the engine times no setup from ``scan_in[9:0]``, since with
+``scan_en`` at 0 no scan input is captured; their hold is timed in both
+modes, and their setup in ``shift``.
+
 Each input must be driven by a BUFx4_ASAP7_75t_L or a stronger cell, and
 each output must see at most 5 fF. Setup uncertainty is 38 ps and hold
 uncertainty 8 ps on both clocks, with 5% OCV on cells and nets. The

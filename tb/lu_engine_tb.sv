@@ -235,6 +235,29 @@ module lu_engine_tb;
   end
 
   // ===========================================================================
+  // Scan inputs
+  // ===========================================================================
+  // scan_en is 0 in every run, so no scan input may reach a register: the
+  // functional constraints time no setup from scan_in[9:0]. Every scan input
+  // therefore changes at random on each falling edge of its clock, and every
+  // result must stay bit-exact.
+  initial begin : scan_noise_core
+    forever begin
+      @(negedge clk);
+      if (!scan_en)
+        scan_in[9:0] = 10'($urandom);
+    end
+  end
+
+  initial begin : scan_noise_ring
+    forever begin
+      @(negedge ring_clk);
+      if (!scan_en)
+        scan_in[10] = 1'($urandom);
+    end
+  end
+
+  // ===========================================================================
   // Ring side
   // ===========================================================================
   // The ring cannot refuse a flit, so the driver presents nothing until three

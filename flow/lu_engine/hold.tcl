@@ -190,7 +190,27 @@ legalise_new_cells $unchanged
 # enable and a data input), and each retry routes the whole top again. So
 # the signal nets of every cell within 0.3 um of a new cell in its row are
 # routed again too. Clock nets keep their wires; a clock pin without access
-# would still come to the retry below.
+# would still come to the retry below. A net counts as a clock net when the
+# database types it so, when it reaches a clock pin, or when a clock gate or
+# a clock buffer drives or loads it: the nets below the clock gates keep the
+# signal type, and routed again as signals they take the signal layers. The
+# clean run full-5 ended with 123.5 ps of clock slew on 17 register pins of
+# one gated leaf after this stage, against 56.0 ps in top-final-1.
+proc clock_like {net} {
+  if {[$net getSigType] ne "SIGNAL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set rows [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} {
@@ -214,7 +234,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && ![clock_like $net]} {
         lappend touched [$net getName]
         incr neighbour_nets
       }
@@ -329,3 +349,24 @@ foreach corner $corners {
   read_spef -corner $corner $out_spef
 }
 worst_slacks after
+
+# Clock slew at every register clock pin, the worst of the loaded corners
+# (SS): the limit is 60 ps at TT, about 75 ps at SS.
+set worst 0
+set worst_pin none
+set over 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  set slew [get_property $pin slew_max]
+  if {$slew > 75} {
+    incr over
+  }
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts "hold stage: clock slew worst [format %.1f $worst] ps at $worst_pin, $over pins over 75 ps"
