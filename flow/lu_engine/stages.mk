@@ -69,9 +69,14 @@ $(ENGINE)/5_4_eco.odb: $(ENGINE)/5_3_route.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow
 $(ENGINE)/5_5_hold.odb: $(ENGINE)/5_4_eco.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/hold.tcl,CORNERS="SS TT FF")
 
+# Markers that the hold stage's route leaves are cleared with the nets
+# around them. The stage reads the router's report beside the database.
+$(ENGINE)/5_6_clean.odb: $(ENGINE)/5_5_hold.odb FORCE
+	$(call engine_stage,flow/lu_engine/clean.tcl)
+
 # The final stage writes the DEF, the netlist and the SPEF beside the
 # database.
-$(ENGINE)/6_final.odb: $(ENGINE)/5_5_hold.odb $(ENGINE_SDC) FORCE
+$(ENGINE)/6_final.odb: $(ENGINE)/5_6_clean.odb $(ENGINE_SDC) FORCE
 	$(call engine_stage,flow/lu_engine/final.tcl)
 
 $(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb ;

@@ -1,0 +1,274 @@
+# ==========================================================================
+# clean.tcl  lu_engine router markers cleared after the hold stage
+# ==========================================================================
+#
+# The hold stage routes only the nets that its delay cells cut, and the
+# router can leave markers there that routing the marked nets again does
+# not clear (160 in run full-6, twice the same after two rounds). Each
+# round here takes the wires off the marked nets and off every signal net
+# of the cells around each marker, with a wider window each round, and
+# routes them again. Clock nets keep their wires unless a marker names one.
+
+source flow/lib/setup.tcl
+
+set block   [ord::get_db_block]
+set reports build/$block_name/reports
+set dbu     [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Markers and nets
+# --------------------------------------------------------------------------
+
+# One entry a marker: its box in database units and the nets it names
+proc read_markers {file} {
+  set markers {}
+  set nets {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> xl yl xh yh]} {
+      set box [lmap value [list $xl $yl $xh $yh] {expr {round($value * $::dbu)}}]
+      lappend markers [list $box $nets]
+    }
+  }
+  close $handle
+  return $markers
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "clean: no net $name in the router's markers"
+  }
+  return $net
+}
+
+# Gated leaves keep the signal type, so a clock net is also one that
+# reaches a clock pin or touches a clock gate or clock buffer.
+proc clock_like {net} {
+  if {[$net getSigType] ne "SIGNAL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Core cells in buckets of 10 um, for the search around each marker
+set bucket [expr {10 * $dbu}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
+}
+
+proc nets_near {box window} {
+  lassign $box xl yl xh yh
+  set reach [expr {round($window * $::dbu)}]
+  set xl [expr {$xl - $reach}]
+  set yl [expr {$yl - $reach}]
+  set xh [expr {$xh + $reach}]
+  set yh [expr {$yh + $reach}]
+  set found {}
+  for {set column [expr {$xl / $::bucket - 1}]} {$column <= $xh / $::bucket} {incr column} {
+    for {set row [expr {$yl / $::bucket - 1}]} {$row <= $yh / $::bucket} {incr row} {
+      if {![dict exists $::buckets "$column,$row"]} {
+        continue
+      }
+      foreach inst [dict get $::buckets "$column,$row"] {
+        set cell [$inst getBBox]
+        if {[$cell xMax] < $xl || [$cell xMin] > $xh || [$cell yMax] < $yl || [$cell yMin] > $yh} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![clock_like $net]} {
+            dict set found [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# --------------------------------------------------------------------------
+# Router retry
+# --------------------------------------------------------------------------
+
+# The router can stop with DRT-1231 on a pin beside the rerouted nets. That
+# pin's net loses its wire too and the route runs again.
+proc route_again {markers} {
+  for {set try 0} {1} {incr try} {
+    if {![catch {tee -variable route_log [list detailed_route -output_drc $markers -verbose 1]} error]} {
+      return
+    }
+    set blocked {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      set cut  [string last / $pin]
+      set inst [$::block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "clean: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+      dict set blocked [$net getName] $net
+    }
+    if {$try >= 3 || [dict size $blocked] == 0} {
+      error "clean: detailed route failed: $error"
+    }
+    dict for {name net} $blocked {
+      puts "clean: pin without access on $name, its wire is removed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
+# Far clock sinks
+# --------------------------------------------------------------------------
+
+# A register more than 40 um from its leaf buffer moves to the nearest leaf
+# of the same subtree. In run full-6, u_stream.skid_data_q[168] sat 140 um
+# from the rest of its leaf and saw 81 ps of clock slew at TT (limit 60).
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> subtree]} {
+    dict lappend leaves $subtree $inst
+  }
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+proc move_far_sinks {} {
+  set far_limit [expr {40 * $::dbu}]
+  set moved_nets [dict create]
+  foreach inst [$::block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [$driver getName] -> subtree]} {
+      continue
+    }
+    set here [centre $inst]
+    if {[distance $here [centre $driver]] <= $far_limit} {
+      continue
+    }
+    set nearest $driver
+    foreach leaf [dict get $::leaves $subtree] {
+      if {[distance $here [centre $leaf]] < [distance $here [centre $nearest]]} {
+        set nearest $leaf
+      }
+    }
+    if {$nearest eq $driver} {
+      continue
+    }
+    set target [[$nearest findITerm Y] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $target
+    dict set moved_nets [$net getName] $net
+    dict set moved_nets [$target getName] $target
+    puts "clean: [$inst getName] moved from [$driver getName] to [$nearest getName],\
+      [format %.1f [expr {[distance $here [centre $driver]] / double($::dbu)}]] um to\
+      [format %.1f [expr {[distance $here [centre $nearest]] / double($::dbu)}]] um"
+  }
+  return $moved_nets
+}
+
+# --------------------------------------------------------------------------
+# Routing rounds
+# --------------------------------------------------------------------------
+
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set source $reports/5_5_hold_drc.rpt
+set round  0
+foreach window {2.0 5.0 10.0} {
+  set markers [read_markers $source]
+  puts "clean: round $round, [llength $markers] markers"
+  if {[llength $markers] == 0 && $round > 0} {
+    break
+  }
+  set nets [dict create]
+  foreach marker $markers {
+    lassign $marker box names
+    foreach name $names {
+      set net [find_net $name]
+      dict set nets [$net getName] $net
+    }
+    set nets [dict merge $nets [nets_near $box $window]]
+  }
+  global_route -start_incremental
+  if {$round == 0} {
+    set nets [dict merge $nets [move_far_sinks]]
+  }
+  puts "clean: round $round, [dict size $nets] nets within $window um routed again"
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  set source $reports/5_6_clean_drc.rpt
+  route_again $source
+  incr round
+}
+set left [llength [read_markers $source]]
+puts "clean: $left markers left"
+
+# --------------------------------------------------------------------------
+# Fill and database
+# --------------------------------------------------------------------------
+
+set fill_cells {}
+foreach vt {L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $::env(OUT)
