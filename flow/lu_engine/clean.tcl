@@ -8,8 +8,11 @@
 # round here takes the wires off the marked nets and off every signal net
 # of the cells around each marker, with a wider window each round, and
 # routes them again. Clock nets keep their wires unless a marker names one.
+# Ahead of that, on the hold stage's own extraction, the last setup misses
+# get SLVT cells of the same footprint and slow load pins get a buffer.
 
-source flow/lib/setup.tcl
+source flow/lib/corners.tcl
+source flow/lu_engine/repair_lib.tcl
 
 set block   [ord::get_db_block]
 set reports build/$block_name/reports
@@ -213,7 +216,7 @@ proc move_far_sinks {} {
 }
 
 # --------------------------------------------------------------------------
-# Routing rounds
+# Setup and slew on the hold stage's extraction
 # --------------------------------------------------------------------------
 
 remove_fillers
@@ -221,6 +224,86 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -start_incremental
+
+set spef [file rootname $::env(DB_IN)].spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+# Paths within 3 ps of a setup miss take SLVT cells of the same footprint,
+# so no wire moves. In run full-6, st_ready to u_stream.st_data_q[17]/D
+# missed by 2.5 ps at SS after the hold stage.
+set swapped 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 3 -group_path_count 50 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell   [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_L $master] || [regexp {^(SDF|ICG|HB|DECAP|FILL|TAP)} $master]} {
+      continue
+    }
+    set faster [string map {_75t_L _75t_SL} $master]
+    if {[get_lib_cells -quiet */$faster] eq ""} {
+      continue
+    }
+    replace_cell $cell $faster
+    incr swapped
+  }
+}
+puts "clean: $swapped cells on the last setup paths made SLVT"
+
+# Load pins over 300 ps of slew (limit 320 ps) are driven from a new buffer
+# beside them. In run full-6, the hold stage's route left 29 loads of one
+# 102-pin net of the pivot search over the limit at FF.
+set slow [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  if {[get_property $pin slew_max] <= 300} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [clock_like [sta::sta_to_db_net $net]]} {
+    continue
+  }
+  dict lappend slow [get_full_name $net] $pin
+}
+set unchanged [instance_masters]
+set slew_nets [dict create]
+set split 0
+dict for {name pins} $slow {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    set x [expr {$x + [lindex $location 0]}]
+    set y [expr {$y + [lindex $location 1]}]
+  }
+  set net [sta::sta_to_db_net [get_nets $name]]
+  dict set slew_nets [$net getName] $net
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+    -buffer_name slew_split_$split -net_name slew_split_net_$split
+  set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  dict set slew_nets [$new_net getName] $new_net
+  puts "clean: [llength $pins] slow loads of $name driven from [$buffer getName]"
+  incr split
+}
+legalise_new_cells $unchanged
+
+# --------------------------------------------------------------------------
+# Routing rounds
+# --------------------------------------------------------------------------
 
 set source $reports/5_5_hold_drc.rpt
 set round  0
@@ -239,9 +322,10 @@ foreach window {2.0 5.0 10.0} {
     }
     set nets [dict merge $nets [nets_near $box $window]]
   }
-  global_route -start_incremental
   if {$round == 0} {
-    set nets [dict merge $nets [move_far_sinks]]
+    set nets [dict merge $nets [move_far_sinks] $slew_nets]
+  } else {
+    global_route -start_incremental
   }
   puts "clean: round $round, [dict size $nets] nets within $window um routed again"
   dict for {name net} $nets {

@@ -71,8 +71,8 @@ $(ENGINE)/5_5_hold.odb: $(ENGINE)/5_4_eco.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/
 
 # Markers that the hold stage's route leaves are cleared with the nets
 # around them. The stage reads the router's report beside the database.
-$(ENGINE)/5_6_clean.odb: $(ENGINE)/5_5_hold.odb FORCE
-	$(call engine_stage,flow/lu_engine/clean.tcl)
+$(ENGINE)/5_6_clean.odb: $(ENGINE)/5_5_hold.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
+	$(call engine_stage,flow/lu_engine/clean.tcl,CORNERS="SS FF")
 
 # The final stage writes the DEF, the netlist and the SPEF beside the
 # database.
