@@ -193,6 +193,17 @@ from   = ["u_ring_cdc.request_write_q", "u_ring_cdc.request_data_q", "u_ring_cdc
 to     = ["u_ring_cdc.core_request_write", "u_ring_cdc.core_request_data", "u_ring_cdc.core_request_address"]
 reason = "request held stable by the ring node until the core sees the synchronised request toggle"
 
+# In func the core scan inputs carry no setup check (lu_engine.func.sdc),
+# which makes them asynchronous here. scan_en is 0 in func, so the tiles'
+# first scan flops never capture them; the top bench drives them at random
+# in every run.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_tile_*_*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs in func: scan_en is 0, so the tiles' scan flops take D and never capture scan_in; the bench changes scan_in at random in every run"
+
 # --------------------------------------------------------------------------
 # Committed views
 # --------------------------------------------------------------------------
