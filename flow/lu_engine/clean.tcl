@@ -235,28 +235,80 @@ read_sdc $sdc_func
 
 # Paths within 3 ps of a setup miss take SLVT cells of the same footprint,
 # so no wire moves. In run full-6, st_ready to u_stream.st_data_q[17]/D
-# missed by 2.5 ps at SS after the hold stage.
-set swapped 0
+# missed by 2.5 ps at SS after the hold stage. A cell whose output also
+# carries a hold path with less than 15 ps to spare keeps its flavour: the
+# first buffer behind st_ready feeds write_pointer_q[0] as well, with 9 ps
+# of hold at FF.
+# Any timing query inside the loop over path points drops the paths, so
+# the output pins are collected first and judged after.
+set outputs {}
 foreach path_end [find_timing_paths -path_delay max -slack_max 3 -group_path_count 50 -endpoint_path_count 1] {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[get_property $pin is_port]} {
-      continue
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      lappend outputs [get_full_name $pin]
     }
-    set cell   [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {![string match *_ASAP7_75t_L $master] || [regexp {^(SDF|ICG|HB|DECAP|FILL|TAP)} $master]} {
-      continue
-    }
-    set faster [string map {_75t_L _75t_SL} $master]
-    if {[get_lib_cells -quiet */$faster] eq ""} {
-      continue
-    }
-    replace_cell $cell $faster
-    incr swapped
   }
 }
+set cells {}
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach name [lsort -unique $outputs] {
+  set pin [get_pins $name]
+  if {[get_property $pin slack_min] >= 15} {
+    lappend cells [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set swapped 0
+foreach name [lsort -unique $cells] {
+  set cell   [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {![string match *_ASAP7_75t_L $master] || [regexp {^(SDF|ICG|HB|DECAP|FILL|TAP)} $master]} {
+    continue
+  }
+  set faster [string map {_75t_L _75t_SL} $master]
+  if {[get_lib_cells -quiet */$faster] eq ""} {
+    continue
+  }
+  replace_cell $cell $faster
+  incr swapped
+}
 puts "clean: $swapped cells on the last setup paths made SLVT"
+
+# Flat timing counts the port budgets from the mean clock arrival of every
+# register, the tiles' included, which is about 11 ps later at FF than the
+# top's own mean. In run full-6 the hold paths from st_ready into
+# u_stream.write_pointer_q[0], queue_count_q[0] and st_valid_q held 9 to
+# 13 ps at the top and missed by up to 2.2 ps flat. Register inputs fed from
+# an input port with less than 15 ps of hold get a delay cell where setup
+# pays for it.
+set unchanged [instance_masters]
+set inputs [get_ports -quiet {ld_valid ld_data* st_ready ring_in_valid ring_in_data* ring_node_id*}]
+set port_pins {}
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach path_end [find_timing_paths -path_delay min -from $inputs -slack_max 15 -group_path_count 2000 \
+    -endpoint_path_count 1] {
+  lappend port_pins [get_full_name [get_property $path_end endpoint]]
+}
+set port_cells 0
+set port_nets [dict create]
+foreach name [lsort -unique $port_pins] {
+  set pin [get_pins $name]
+  if {[get_property $pin slack_max] < 60} {
+    puts "clean: $name keeps hold [format %.1f [get_property $pin slack_min]] ps"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set old_net [$iterm getNet]
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] \
+    -buffer_name clean_hold_$port_cells -net_name clean_hold_net_$port_cells
+  dict set port_nets [$old_net getName] $old_net
+  set new_net [$iterm getNet]
+  dict set port_nets [$new_net getName] $new_net
+  incr port_cells
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "clean: $port_cells delay cells at register inputs behind input ports"
 
 # Load pins over 300 ps of slew (limit 320 ps) are driven from a new buffer
 # beside them. In run full-6, the hold stage's route left 29 loads of one
@@ -272,7 +324,6 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   }
   dict lappend slow [get_full_name $net] $pin
 }
-set unchanged [instance_masters]
 set slew_nets [dict create]
 set split 0
 dict for {name pins} $slow {
@@ -323,7 +374,7 @@ foreach window {2.0 5.0 10.0} {
     set nets [dict merge $nets [nets_near $box $window]]
   }
   if {$round == 0} {
-    set nets [dict merge $nets [move_far_sinks] $slew_nets]
+    set nets [dict merge $nets [move_far_sinks] $slew_nets $port_nets]
   } else {
     global_route -start_incremental
   }
