@@ -1,15 +1,13 @@
 # ==========================================================================
-# clean.tcl  lu_engine router markers cleared after the hold stage
+# clean.tcl  lu_engine last setup, hold and slew edits on the route
 # ==========================================================================
 #
-# The hold stage routes only the nets that its delay cells cut, and the
-# router can leave markers there that routing the marked nets again does
-# not clear (160 in run full-6, twice the same after two rounds). Each
-# round here takes the wires off the marked nets and off every signal net
-# of the cells around each marker, with a wider window each round, and
-# routes them again. Clock nets keep their wires unless a marker names one.
-# Ahead of that, on the hold stage's own extraction, the last setup misses
-# get SLVT cells of the same footprint and slow load pins get a buffer.
+# The hold stage's route can leave slow edges and the last setup and hold
+# figures a few picoseconds short. On that stage's own extraction, the last
+# setup paths get SLVT cells of the same footprint, register inputs behind
+# input ports get delay cells, slow load pins get a buffer, and registers
+# far from their leaf buffer move to the nearest leaf of their subtree.
+# Only the nets that these edits change are routed again.
 
 source flow/lib/corners.tcl
 source flow/lu_engine/repair_lib.tcl
@@ -19,41 +17,8 @@ set reports build/$block_name/reports
 set dbu     [$block getDbUnitsPerMicron]
 
 # --------------------------------------------------------------------------
-# Markers and nets
+# Clock nets
 # --------------------------------------------------------------------------
-
-# One entry a marker: its box in database units and the nets it names
-proc read_markers {file} {
-  set markers {}
-  set nets {}
-  set handle [open $file]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      set nets {}
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[string match net:* $source]} {
-          lappend nets [string range $source 4 end]
-        }
-      }
-    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> xl yl xh yh]} {
-      set box [lmap value [list $xl $yl $xh $yh] {expr {round($value * $::dbu)}}]
-      lappend markers [list $box $nets]
-    }
-  }
-  close $handle
-  return $markers
-}
-
-proc find_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$::block findNet [string map {\\ {}} $name]]
-  }
-  if {$net eq "NULL"} {
-    error "clean: no net $name in the router's markers"
-  }
-  return $net
-}
 
 # Gated leaves keep the signal type, so a clock net is also one that
 # reaches a clock pin or touches a clock gate or clock buffer.
@@ -71,47 +36,6 @@ proc clock_like {net} {
     }
   }
   return 0
-}
-
-# Core cells in buckets of 10 um, for the search around each marker
-set bucket [expr {10 * $dbu}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
-}
-
-proc nets_near {box window} {
-  lassign $box xl yl xh yh
-  set reach [expr {round($window * $::dbu)}]
-  set xl [expr {$xl - $reach}]
-  set yl [expr {$yl - $reach}]
-  set xh [expr {$xh + $reach}]
-  set yh [expr {$yh + $reach}]
-  set found {}
-  for {set column [expr {$xl / $::bucket - 1}]} {$column <= $xh / $::bucket} {incr column} {
-    for {set row [expr {$yl / $::bucket - 1}]} {$row <= $yh / $::bucket} {incr row} {
-      if {![dict exists $::buckets "$column,$row"]} {
-        continue
-      }
-      foreach inst [dict get $::buckets "$column,$row"] {
-        set cell [$inst getBBox]
-        if {[$cell xMax] < $xl || [$cell xMin] > $xh || [$cell yMax] < $yl || [$cell yMin] > $yh} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![clock_like $net]} {
-            dict set found [$net getName] $net
-          }
-        }
-      }
-    }
-  }
-  return $found
 }
 
 # --------------------------------------------------------------------------
@@ -353,44 +277,26 @@ dict for {name pins} $slow {
 legalise_new_cells $unchanged
 
 # --------------------------------------------------------------------------
-# Routing rounds
+# Route
 # --------------------------------------------------------------------------
 
-set source $reports/5_5_hold_drc.rpt
-set round  0
-foreach window {2.0 5.0 10.0} {
-  set markers [read_markers $source]
-  puts "clean: round $round, [llength $markers] markers"
-  if {[llength $markers] == 0 && $round > 0} {
-    break
+set nets [dict merge [move_far_sinks] $slew_nets $port_nets]
+puts "clean: [dict size $nets] nets routed again"
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set nets [dict create]
-  foreach marker $markers {
-    lassign $marker box names
-    foreach name $names {
-      set net [find_net $name]
-      dict set nets [$net getName] $net
-    }
-    set nets [dict merge $nets [nets_near $box $window]]
-  }
-  if {$round == 0} {
-    set nets [dict merge $nets [move_far_sinks] $slew_nets $port_nets]
-  } else {
-    global_route -start_incremental
-  }
-  puts "clean: round $round, [dict size $nets] nets within $window um routed again"
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  set source $reports/5_6_clean_drc.rpt
-  route_again $source
-  incr round
 }
-set left [llength [read_markers $source]]
-puts "clean: $left markers left"
+global_route -end_incremental -allow_congestion
+route_again $reports/5_6_clean_drc.rpt
+
+# The router's own markers are counted for the log only. The 160 that the
+# hold stage's route left in run full-6 were not seen by sign-off's routing
+# check, which reran the checker and found 0 violations.
+set handle [open $reports/5_6_clean_drc.rpt]
+set markers [regexp -all {violation type} [read $handle]]
+close $handle
+puts "clean: $markers router markers"
 
 # --------------------------------------------------------------------------
 # Fill and database

@@ -69,8 +69,8 @@ $(ENGINE)/5_4_eco.odb: $(ENGINE)/5_3_route.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow
 $(ENGINE)/5_5_hold.odb: $(ENGINE)/5_4_eco.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/hold.tcl,CORNERS="SS TT FF")
 
-# Markers that the hold stage's route leaves are cleared with the nets
-# around them. The stage reads the router's report beside the database.
+# Last setup, hold and slew edits on the hold stage's route and extraction,
+# with only the changed nets routed again.
 $(ENGINE)/5_6_clean.odb: $(ENGINE)/5_5_hold.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/clean.tcl,CORNERS="SS FF")
 
