@@ -55,6 +55,7 @@ are "not run" where the run stopped before global or detailed routing.
    ci-6            cd49951  both       CI              n/a        n/a        n/a        n/a       n/a      12 steps passed, 0 failed, 14 min      this table
    full-5          2ac6fe3  both       sign-off        -15.8 ps   n/a        +2.3 ps    0         0        334.4 x 405.0 um, 55,905 cells         full_5.rst
    top-final-1     3a0ef02  lu_engine  sign-off        +10.5 ps   0          +5.8 ps    0         0        334.4 x 405.0 um, 53,057 cells         engine_hold.rst
+   full-6          e2f6caa  both       sign-off        -2.5 ps    -2.5 ps    +4.8 ps    0         160      334.4 x 405.0 um, 53,685 cells         full_6.rst
    ==============  =======  =========  ==============  =========  =========  =========  ========  =======  =====================================  =====================
 
 Runs full-1 and full-2 are ``make signoff THREADS=8`` in fresh clones. Each
@@ -116,6 +117,9 @@ are ``signoff run --only`` runs outside CI.
    eco-trial-6     173a1c9           ECO with the useful skew ahead of the hold cells and long wires split, on route-trial-1's routed database: slew and capacitance clean, setup -37.6 ps SS, hold -38.6 ps SS, -24.7 ps TT, -20.3 ps FF (OpenROAD, flow SDC)
    ci-7            0be21b3           ``bash .ci/run`` in a fresh clone with an empty HOME: 12 steps pass, 873 s of steps
    equiv-3         cc31233           survivor lu_feed_a.sv line 245 proved by three formal checks (sequencer gap, A lanes, tile operands) and a reading of the array's wiring, line 206 again, all four plants fail, 21 min
+   bench-noise-1   e2f6caa           top bench with every scan input driven at random on each falling edge while scan_en is 0: 16 of 16 items bit-exact on RTL (``signoff run --only bench``)
+   ci-8            e2f6caa           ``bash .ci/run`` in a fresh clone with an empty HOME: 12 steps pass, 1,008 s
+   crossings-1     6bd245f           ``signoff run --only crossings`` on full-6's top with the new entry for ``scan_in`` in func: pass
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

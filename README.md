@@ -4,7 +4,7 @@ Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivo
 
 ![Routed top, lu_engine](doc/images/lu_engine_route.png)
 
-The top has its first database that passes sign-off's timing and electrical checks. Run top-final-1 took the routed top of the clean run full-4 (stages before the ECO built at commit 47046a7, whose scripts equal the current ones by content), ran the ECO, the new hold stage and one round of rerouting the nets that the router's markers named, and wrote the final database, GDS and views with the scripts of commit 3a0ef02. `signoff run` on it passes 30 checks (slack, electrical, clocks, levels, LVS, DRC, routing and the rest) and fails only record, whose power figure differs from the one its --record run wrote on the same database, with setup +10.5 ps and hold +5.8 ps at the worst corners. It was not built by one `make signoff` from a clean checkout: the clean run full-5 (fresh clone, every stage at 22792d0 to 2ac6fe3) ended at SIGNOFF FAIL, with setup -15.8 ps on one port path into a tile's scan input and a clock slew of 123.5 ps on 17 pins of one gated leaf. Flat timing of both levels misses setup by 50.8 ps on the scan input paths from `scan_in` into the tiles' chains. The tile gives SIGNOFF PASS in both runs. Every miss stands in signoff/pending with its figure and cause.
+Neither level set is signed off as one clean run yet. The tile gives SIGNOFF PASS (29 checks) and repeats exactly between clean runs. The last clean run, full-6 (fresh clone, `make signoff THREADS=8` at commit e2f6caa, 17,394 s), ended with the top at SIGNOFF FAIL, 25 checks passed: setup -2.5 ps at SS on one `st_ready` path, one register clock pin at 81.0 ps of slew at TT, one pivot net with loads over the slew limit, a crossing entry missing for the new `scan_in` exception (added since, run crossings-1), and the views and record figures that by design still hold an earlier run's. A clean stage added after it (flow/lu_engine/clean.tcl, commits 816d4d6 to 074b7f2) swaps the last setup paths to SLVT, adds delay cells at port-fed register inputs, splits slow loads and moves 53 far registers to their nearest leaf; on full-6's hold database it routed 104 nets with 0 router markers, and its sign-off is recorded in [runs/full_6.rst](runs/full_6.rst). Routing, DRC, LVS, IR drop, power, levels, faults, skew, SLVT share, outline, channels, M6, slices, turnaround, the reset run and scan shift all pass in full-6. Every open item stands in signoff/pending with its figure and cause.
 
 ## Targets and measured results
 
@@ -20,11 +20,11 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | full-3 |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivors lu_feed_b.sv:206 and lu_feed_a.sv:245 proved equivalent by `make mutant-equiv`, the second with a reading of the array's wiring | full-3, equiv-3 |
 | Tile sign-off | SIGNOFF PASS | PASS, 29 checks: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners | full-5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 30 passed, failed record only (power_mw 174.57 against the 80.196 that the --record run wrote on the same database, open); slack, electrical, clocks, levels, LVS, DRC and routing pass; full-5: FAIL, 26 passed, failed clocks, electrical (a stale pending row) and rebuilt, open slack and record | top-final-1, full-5 |
-| Top setup, func | 0 or better | +10.5 ps at SS, +132.7 ps at TT, +186.9 ps at FF; shift +362.3 ps at SS; full-5: -15.8 ps at SS (1 endpoint) | top-final-1, full-5 |
-| Top hold, func and shift | 0 or better | +8.7 ps at SS, +12.8 ps at TT, +5.8 ps at FF; full-5: +7.8, +11.2 and +2.3 ps | top-final-1, full-5 |
-| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | pass; full-5: clock slew 123.5 ps on 17 pins of one gated leaf (fail) | top-final-1, full-5 |
-| Flat timing of both levels | 0 or better | setup -50.8 ps at SS on `scan_in[5]` into `u_tile_0_2`'s chain (TNS -95.3 ps), hold +5.8 ps at FF | top-final-1 |
+| Top sign-off | SIGNOFF PASS | full-6: SIGNOFF FAIL, 25 passed; failed crossings, slack, clocks, electrical, rebuilt; open record (top-final-1, not a clean run: 30 passed, record open) | full-6, top-final-1 |
+| Top setup, func | 0 or better | full-6: -2.5 ps at SS (2 endpoints, `st_ready` to `u_stream.st_data_q[17]`), +123.6 ps at TT, +185.3 ps at FF; shift +331.4 ps at SS | full-6 |
+| Top hold, func and shift | 0 or better | full-6: +7.2 ps at SS, +12.0 ps at TT, +4.8 ps at FF | full-6 |
+| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | full-6: port skew 39.4 ps; clock slew 81.0 ps on 1 of 8,015 pins (`u_stream.skid_data_q[168]/CLK`, fail) | full-6 |
+| Flat timing of both levels | 0 or better | full-6: setup -2.3 ps (func SS, `u_stream.st_data_q[17]`), hold -2.2 ps (func FF, `st_ready` into `u_stream.write_pointer_q[0]`) | full-6 |
 | Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 21.4 ps across tiles at SS, 11.0 and 13.3 ps at FF | top-final-1 |
 | Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.63% and 1.61%, sum 2.017% and 1.962% (full-5: the same to 0.001%) | top-final-1, full-5 |
 | Slew and capacitance | Liberty's limits | no pin over either limit | top-final-1, full-5 |
@@ -38,7 +38,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 53,057 placed, 8,583 hold cells (4,431 scan shift, 2,231 input ports, 1,683 other, 172 SRAM inputs, 66 tile outputs); full-5: 55,905 placed, 11,303 hold cells | top-final-1, full-5 |
 | Liberty models against their routed levels | within 2% or 5 ps | 9,124 of 11,100 arcs outside, worst +228.3 ps (ld_ready output hold, SS) (open) | top-final-1 |
 | Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift; XCHECK PASS | full-5 |
-| CI | green, aim at 20 minutes | 12 steps pass, 873 s of steps | ci-7 (0be21b3); not rerun on this commit |
+| CI | green, aim at 20 minutes | 12 steps pass, 1,008 s | ci-8 (e2f6caa) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
@@ -57,13 +57,13 @@ Closed:
 
 Open (each in signoff/pending with its figure and cause):
 
-- One `make signoff` from a clean checkout with SIGNOFF PASS at both levels. The clean run full-5 missed setup by 15.8 ps on `scan_in[6]` into `u_tile_0_3`'s scan input and the clock slew limit on 17 pins of one gated leaf. The passing top database (top-final-1) was built from full-4's routed top by the stage scripts one at a time, not by make.
-- The top's record check: power_mw 174.57 against the 80.196 that the --record run wrote on the same database.
-- Flat timing: setup -50.8 ps on the scan input paths into the tiles' chains in func (top-final-1).
-- 8,583 hold cells at the top against the plan's 4,300.
-- The Liberty models against their routed levels (write_timing_model's derate handling), worst +228.3 ps.
-- Release 1.0 (`signoff run --release`, the tag) was not made.
-- The top's placement does not repeat between clean runs at 8 threads (full-4 and full-5 differ from placement on).
+- One `make signoff` from a clean checkout with SIGNOFF PASS at both levels. The clean run full-6 ended with the top at SIGNOFF FAIL (setup -2.5 ps, one clock pin at 81.0 ps, one slow pivot net, the `scan_in` crossing entry since added, views and record of an earlier run). The clean stage that answers these has run only on full-6's hold database, not in a clean run.
+- The top's record and committed views: runs/signoff.csv and views/lu_engine keep the figures and views of earlier runs (full-4, top-final-1), so both fail until a run's own are committed. The earlier power mismatch (80.196 against 174.57 mW) was the sixteen tiles' 5.898 mW each, left out of that --record run.
+- Flat timing: setup -2.3 ps and hold -2.2 ps in full-6, both on `st_ready` paths; flat timing counts port budgets from the mean arrival of every register, tiles included, about 11 ps later at FF than the top's own mean.
+- 9,141 hold cells at the top in full-6 against the plan's 4,300.
+- The Liberty models against their routed levels (write_timing_model's derate handling): 9,072 of 11,040 arcs outside, worst +257.9 ps (full-6).
+- Release 1.0 (`make handoff` on the final databases, `signoff run --release`, the tag) was not made.
+- The top's placement does not repeat between clean runs at 8 threads (full-4, full-5 and full-6 differ from placement on).
 
 ## Building and testing
 
