@@ -91,6 +91,24 @@ than 40 um from its leaf buffer to the nearest leaf of the same subtree.
 On full-6's hold database it moved 53 registers, most of them in the
 stream unit (``u_stream.skid_data_q[168]`` from 140.6 um to 3.1 um).
 
+Its first two versions also ripped up every signal net within 2 to 10 um
+of each of the hold stage's 160 router markers (5,579 nets in round 0,
+over 20 minutes a round). Since sign-off's own routing check found 0
+violations on the hold database, commit 074b7f2 dropped that and routes
+only the nets that the edits change. Run clean-1 (copy of full-6's build
+in a second clone, ``make engine-route engine-gds engine-views
+THREADS=12`` at 074b7f2, 1,317 s) made 20 SLVT swaps, 19 delay cells at
+port-fed register inputs, one 34-load split of ``net9350`` and the 53
+moves, routed 104 nets and left 0 router markers. The top's views of that
+database are committed. Its sign-off (build/signoff/engine_clean) was
+started at 10:02 and had not finished when this record was written; its
+verdict is not known here.
+
+The SS summary in reports of the final stage (6_final.log, worst setup
++141.3 ps and hold -115.6 ps) is the same in full-6 and clean-1 and does
+not match sign-off's figures on the same database; that report was not
+looked into.
+
 4. Top sign-off of the hold database
 ====================================
 
