@@ -100,9 +100,31 @@ in a second clone, ``make engine-route engine-gds engine-views
 THREADS=12`` at 074b7f2, 1,317 s) made 20 SLVT swaps, 19 delay cells at
 port-fed register inputs, one 34-load split of ``net9350`` and the 53
 moves, routed 104 nets and left 0 router markers. The top's views of that
-database are committed. Its sign-off (build/signoff/engine_clean) was
-started at 10:02 and had not finished when this record was written; its
-verdict is not known here.
+database are committed. Its sign-off (``signoff run`` on that database, 1,358 s, with these views
+in place and full-6's tile run) gave SIGNOFF FAIL, 29 passed, failed slack
+only, record open:
+
+.. table:: Top sign-off, full-6 and clean-1
+
+   ==========================  =======================  ============================================
+   Figure                      full-6                   clean-1
+   ==========================  =======================  ============================================
+   setup WNS func SS, TT, FF   -2.5, +123.6, +185.3 ps  +7.6, +127.9, +186.8 ps
+   setup WNS shift SS          +331.4 ps                +331.8 ps
+   hold WNS SS, TT, FF         +7.2, +12.0, +4.8 ps     -5.6, -7.6, -9.2 ps (1, 2 and 14 endpoints,
+                                                        TNS at FF -57.4 ps), both modes
+   clock slew at TT            81.0 ps                  36.3 ps
+   slew over the limit         29 pins at FF            none
+   crossings, rebuilt          fail                     pass
+   cells placed                53,685                   53,705
+   ==========================  =======================  ============================================
+
+The new hold misses start at registers that the stage moved to a nearer
+leaf (worst ``u_stream.main_data_q[101]/QN`` to
+``u_stream.g_queue[2].entry_q[105]/SI``): their clock now arrives earlier,
+and the stage moved them after its hold cells were chosen, without timing
+the moves. The stage needs the moves first and its hold pass after them,
+on a timing update; that was not done in this session.
 
 The SS summary in reports of the final stage (6_final.log, worst setup
 +141.3 ps and hold -115.6 ps) is the same in full-6 and clean-1 and does

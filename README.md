@@ -4,7 +4,7 @@ Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivo
 
 ![Routed top, lu_engine](doc/images/lu_engine_route.png)
 
-Neither level set is signed off as one clean run yet. The tile gives SIGNOFF PASS (29 checks) and repeats exactly between clean runs. The last clean run, full-6 (fresh clone, `make signoff THREADS=8` at commit e2f6caa, 17,394 s), ended with the top at SIGNOFF FAIL, 25 checks passed: setup -2.5 ps at SS on one `st_ready` path, one register clock pin at 81.0 ps of slew at TT, one pivot net with loads over the slew limit, a crossing entry missing for the new `scan_in` exception (added since, run crossings-1), and the views and record figures that by design still hold an earlier run's. A clean stage added after it (flow/lu_engine/clean.tcl, commits 816d4d6 to 074b7f2) swaps the last setup paths to SLVT, adds delay cells at port-fed register inputs, splits slow loads and moves 53 far registers to their nearest leaf; on full-6's hold database it routed 104 nets with 0 router markers, and its sign-off is recorded in [runs/full_6.rst](runs/full_6.rst). Routing, DRC, LVS, IR drop, power, levels, faults, skew, SLVT share, outline, channels, M6, slices, turnaround, the reset run and scan shift all pass in full-6. Every open item stands in signoff/pending with its figure and cause.
+Neither level set is signed off as one clean run yet. The tile gives SIGNOFF PASS (29 checks) and repeats exactly between clean runs. The last clean run, full-6 (fresh clone, `make signoff THREADS=8` at commit e2f6caa, 17,394 s), ended with the top at SIGNOFF FAIL, 25 checks passed: setup -2.5 ps at SS on one `st_ready` path, one register clock pin at 81.0 ps of slew at TT, one pivot net with loads over the slew limit, a crossing entry missing for the new `scan_in` exception (added since, run crossings-1), and the views and record figures that by design still hold an earlier run's. A clean stage added after it (flow/lu_engine/clean.tcl, commits 816d4d6 to 074b7f2) swaps the last setup paths to SLVT, adds delay cells at port-fed register inputs, splits slow loads and moves 53 far registers to their nearest leaf; on full-6's hold database (run clean-1) the top then passed 29 sign-off checks with setup +7.6 ps, clock slew 36.3 ps and no slew miss, and failed slack alone: hold -9.2 ps at FF on 14 endpoints behind registers the stage moved after choosing its hold cells ([runs/full_6.rst](runs/full_6.rst)). Routing, DRC, LVS, IR drop, power, levels, faults, skew, SLVT share, outline, channels, M6, slices, turnaround, the reset run and scan shift all pass in full-6. Every open item stands in signoff/pending with its figure and cause.
 
 ## Targets and measured results
 
