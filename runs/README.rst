@@ -119,6 +119,7 @@ are ``signoff run --only`` runs outside CI.
    equiv-3         cc31233           survivor lu_feed_a.sv line 245 proved by three formal checks (sequencer gap, A lanes, tile operands) and a reading of the array's wiring, line 206 again, all four plants fail, 21 min
    bench-noise-1   e2f6caa           top bench with every scan input driven at random on each falling edge while scan_en is 0: 16 of 16 items bit-exact on RTL (``signoff run --only bench``)
    ci-8            e2f6caa           ``bash .ci/run`` in a fresh clone with an empty HOME: 12 steps pass, 1,008 s
+   ci-9            b51cd87           ``bash .ci/run`` in a fresh clone with an empty HOME: 12 steps pass, 934 s
    crossings-1     6bd245f           ``signoff run --only crossings`` on full-6's top with the new entry for ``scan_in`` in func: pass
    clean-1         074b7f2           clean stage on full-6's hold database in a second clone, then final, GDS and views (THREADS=12, 1,317 s): 20 SLVT swaps, 19 port hold cells, 1 slow net split, 53 far registers moved, 104 nets routed, 0 router markers; top SIGNOFF FAIL, 29 passed, failed slack only (hold -9.2 ps at FF, 14 endpoints, behind moved registers), setup +7.6 ps, clock slew 36.3 ps
    ==============  ================  ========================================================================================================================================================================================================
