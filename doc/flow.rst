@@ -548,6 +548,8 @@ They are listed below.
    fill, detailed route  ``detail_route.tcl``                 ``5_3_route.odb``
    ECO                   ``eco.tcl``                          ``5_4_eco.odb``, ``5_4_eco.spef``
    hold                  ``hold.tcl``                         ``5_5_hold.odb``, ``5_5_hold.spef``
+   far clock sinks       ``sinks.tcl``                        ``5_6_sinks.odb``, ``5_6_sinks.spef``
+   clean                 ``clean.tcl``                        ``5_7_clean.odb``, ``5_7_clean.spef``
    final database        ``final.tcl``                        ``6_final.odb``, ``.def``, ``.v``,
                                                               ``.spef``
    GDS                   ``gds.py`` (KLayout)                 ``6_final.gds``
@@ -696,7 +698,41 @@ three times. The stage then fills the rows, writes its database and times
 it on a new extraction. The trials of both stages are recorded in
 ``runs/engine_repair.rst`` and ``runs/engine_hold.rst``.
 
-9.7 GDS
+9.7 Far clock sinks
+-------------------
+
+A register far from its leaf buffer sees a slow clock edge: in run full-6
+``u_stream.skid_data_q[168]`` sat 140.6 um from its leaf and read 81.0 ps
+of clock slew at TT (limit 60 ps). ``flow/lu_engine/sinks.tcl`` moves every
+register that lies more than 40 um from its leaf buffer to the nearest
+leaf of the same subtree, so that no register changes gate or branch.
+Only the old and new leaf nets are routed again. The stage writes its
+database, extracts it and reports its worst slacks and register clock
+slew. It is a stage of its own because each move changes the clock
+arrival of the register and of the other sinks of both leaves, so hold
+must be judged after it: in run clean-1 the moves came after the last
+hold cells, and ``u_stream.main_data_q[101]``, moved from 53.4 um to
+5.2 um of its leaf, left its successor 9.2 ps short of hold at FF.
+
+9.8 Clean stage
+---------------
+
+``flow/lu_engine/clean.tcl`` times the sink stage's database on its
+extraction with SS, TT and FF loaded. Cells on setup paths within 3 ps of
+a miss take their SLVT twin of the same footprint, unless their output
+carries a hold path with less than 15 ps to spare. Every register input
+within 7 ps of a hold miss (24 ps behind tile outputs, 15 ps behind input
+ports), in both modes, gets ``HB1xp67``, or ``BUFx2`` where its setup slack
+is under 50 ps, in up to four passes, and any input whose setup can pay
+for neither is listed. The 15 ps behind input ports cover flat timing,
+which counts the port budgets from the mean arrival of every register,
+the tiles' included. Load pins over 300 ps of slew get a ``BUFx6f`` at the
+mean of their locations. Only the nets that these edits change are routed
+again, with the retry of section 9.6 for DRT-1231. The stage writes its
+database and reports its timing on a new extraction. The procedures that
+the two stages share are in ``flow/lu_engine/route_lib.tcl``.
+
+9.9 GDS
 -------
 
 ``flow/lu_engine/gds.py`` streams the DEF with the layer map of the
@@ -710,8 +746,8 @@ Every cell stays an instance. The kit ships no layout for
 ``fakeram7_256x256``, so the SRAM stays an empty cell, and sign-off's decks
 treat it as a black box whose pins are compared.
 
-9.8 Views
----------
+9.10 Views
+----------
 
 ``make engine-views`` writes the hand-off views to ``build/lu_engine/views/``:
 the LEF abstract, the netlist, the SPEF, both SDC files and a Liberty view
@@ -720,8 +756,8 @@ own with that corner alone, from the SDC with ``::timing_view`` set, which
 leaves the clock ports without a driving cell, so the model does not count
 one into every arc.
 
-9.9 Results
------------
+9.11 Results
+------------
 
 The first build of the engine (run engine-full-1, before the clock
 structure, grid and repairs above) gave the figures below, timing from

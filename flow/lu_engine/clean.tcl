@@ -2,153 +2,26 @@
 # clean.tcl  lu_engine last setup, hold and slew edits on the route
 # ==========================================================================
 #
-# The hold stage's route can leave slow edges and the last setup and hold
-# figures a few picoseconds short. On that stage's own extraction, the last
-# setup paths get SLVT cells of the same footprint, register inputs behind
-# input ports get delay cells, slow load pins get a buffer, and registers
-# far from their leaf buffer move to the nearest leaf of their subtree.
-# Only the nets that these edits change are routed again.
+# The routes of the hold stage and of the sink stage can leave slow edges
+# and the last setup and hold figures a few picoseconds short. On the sink
+# stage's own extraction, the last setup paths get SLVT cells of the same
+# footprint, every register input short of its hold margin gets a delay
+# cell where setup pays for it, and slow load pins get a buffer. Only the
+# nets that these edits change are routed again.
 
 source flow/lib/corners.tcl
 source flow/lu_engine/repair_lib.tcl
+source flow/lu_engine/route_lib.tcl
 
 set block   [ord::get_db_block]
 set reports build/$block_name/reports
-set dbu     [$block getDbUnitsPerMicron]
+file mkdir $reports
 
 # --------------------------------------------------------------------------
-# Clock nets
+# Setup on the sink stage's extraction
 # --------------------------------------------------------------------------
 
-# Gated leaves keep the signal type, so a clock net is also one that
-# reaches a clock pin or touches a clock gate or clock buffer.
-proc clock_like {net} {
-  if {[$net getSigType] ne "SIGNAL"} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      return 1
-    }
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# --------------------------------------------------------------------------
-# Router retry
-# --------------------------------------------------------------------------
-
-# The router can stop with DRT-1231 on a pin beside the rerouted nets. That
-# pin's net loses its wire too and the route runs again.
-proc route_again {markers} {
-  for {set try 0} {1} {incr try} {
-    if {![catch {tee -variable route_log [list detailed_route -output_drc $markers -verbose 1]} error]} {
-      return
-    }
-    set blocked {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-      set cut  [string last / $pin]
-      set inst [$::block findInst [string range $pin 0 [expr {$cut - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$::block findInst [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]]
-      }
-      if {$inst eq "NULL"} {
-        error "clean: no instance for pin $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-      dict set blocked [$net getName] $net
-    }
-    if {$try >= 3 || [dict size $blocked] == 0} {
-      error "clean: detailed route failed: $error"
-    }
-    dict for {name net} $blocked {
-      puts "clean: pin without access on $name, its wire is removed"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-
-# --------------------------------------------------------------------------
-# Far clock sinks
-# --------------------------------------------------------------------------
-
-# A register more than 40 um from its leaf buffer moves to the nearest leaf
-# of the same subtree. In run full-6, u_stream.skid_data_q[168] sat 140 um
-# from the rest of its leaf and saw 81 ps of clock slew at TT (limit 60).
-set leaves [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> subtree]} {
-    dict lappend leaves $subtree $inst
-  }
-}
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc distance {first second} {
-  lassign $first x1 y1
-  lassign $second x2 y2
-  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
-}
-proc move_far_sinks {} {
-  set far_limit [expr {40 * $::dbu}]
-  set moved_nets [dict create]
-  foreach inst [$::block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [$driver getName] -> subtree]} {
-      continue
-    }
-    set here [centre $inst]
-    if {[distance $here [centre $driver]] <= $far_limit} {
-      continue
-    }
-    set nearest $driver
-    foreach leaf [dict get $::leaves $subtree] {
-      if {[distance $here [centre $leaf]] < [distance $here [centre $nearest]]} {
-        set nearest $leaf
-      }
-    }
-    if {$nearest eq $driver} {
-      continue
-    }
-    set target [[$nearest findITerm Y] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $target
-    dict set moved_nets [$net getName] $net
-    dict set moved_nets [$target getName] $target
-    puts "clean: [$inst getName] moved from [$driver getName] to [$nearest getName],\
-      [format %.1f [expr {[distance $here [centre $driver]] / double($::dbu)}]] um to\
-      [format %.1f [expr {[distance $here [centre $nearest]] / double($::dbu)}]] um"
-  }
-  return $moved_nets
-}
-
-# --------------------------------------------------------------------------
-# Setup and slew on the hold stage's extraction
-# --------------------------------------------------------------------------
-
-remove_fillers
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+open_route
 
 set spef [file rootname $::env(DB_IN)].spef
 foreach corner $corners {
@@ -183,6 +56,7 @@ foreach name [lsort -unique $outputs] {
   }
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+worst_slacks clean before
 set swapped 0
 foreach name [lsort -unique $cells] {
   set cell   [get_cells $name]
@@ -199,40 +73,89 @@ foreach name [lsort -unique $cells] {
 }
 puts "clean: $swapped cells on the last setup paths made SLVT"
 
+# --------------------------------------------------------------------------
+# Hold
+# --------------------------------------------------------------------------
+
+# Every register input short of its margin, in both modes (scan enable
+# free) and at every loaded corner, gets the slowest delay cell that its
+# setup slack pays for with 10 ps left: HB1xp67 costs about 40 ps at SS,
+# BUFx2 about 15 ps. The margin is 7 ps, 1 ps above the hold stage's.
+# Paths from tile outputs keep 17 ps more, as in the hold stage, because
+# the tile's views give a later clock to output than its netlist does.
 # Flat timing counts the port budgets from the mean clock arrival of every
 # register, the tiles' included, which is about 11 ps later at FF than the
-# top's own mean. In run full-6 the hold paths from st_ready into
+# top's own mean: in run full-6 the hold paths from st_ready into
 # u_stream.write_pointer_q[0], queue_count_q[0] and st_valid_q held 9 to
-# 13 ps at the top and missed by up to 2.2 ps flat. Register inputs fed from
-# an input port with less than 15 ps of hold get a delay cell where setup
-# pays for it.
-set unchanged [instance_masters]
-set inputs [get_ports -quiet {ld_valid ld_data* st_ready ring_in_valid ring_in_data* ring_node_id*}]
-set port_pins {}
+# 13 ps at the top and missed by up to 2.2 ps flat. So paths from input
+# ports keep 15 ps. Inputs with less setup slack keep their miss and are
+# listed.
+set unchanged    [instance_masters]
+set hold_margin  7
+set delay_cells  {HB1xp67_ASAP7_75t_L 50 BUFx2_ASAP7_75t_L 25}
+set tile_outputs [get_pins -of_objects [get_cells u_tile_*] -filter "direction == output"]
+set inputs       [get_ports -quiet {ld_valid ld_data* st_ready ring_in_valid ring_in_data* ring_node_id*}]
+set hold_nets    [dict create]
+set hold_cells   0
+set kept         [dict create]
 unset_case_analysis [get_ports {scan_en test_mode}]
-foreach path_end [find_timing_paths -path_delay min -from $inputs -slack_max 15 -group_path_count 2000 \
-    -endpoint_path_count 1] {
-  lappend port_pins [get_full_name [get_property $path_end endpoint]]
-}
-set port_cells 0
-set port_nets [dict create]
-foreach name [lsort -unique $port_pins] {
-  set pin [get_pins $name]
-  if {[get_property $pin slack_max] < 60} {
-    puts "clean: $name keeps hold [format %.1f [get_property $pin slack_min]] ps"
-    continue
+for {set pass 0} {$pass < 4} {incr pass} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+      -group_path_count 5000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [get_property $path_end endpoint]]
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set old_net [$iterm getNet]
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] \
-    -buffer_name clean_hold_$port_cells -net_name clean_hold_net_$port_cells
-  dict set port_nets [$old_net getName] $old_net
-  set new_net [$iterm getNet]
-  dict set port_nets [$new_net getName] $new_net
-  incr port_cells
+  foreach path_end [find_timing_paths -path_delay min -through $tile_outputs \
+      -slack_max [expr {$hold_margin + 17}] -group_path_count 5000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [get_property $path_end endpoint]]
+  }
+  foreach path_end [find_timing_paths -path_delay min -from $inputs -slack_max 15 \
+      -group_path_count 5000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [get_property $path_end endpoint]]
+  }
+  set pass_cells 0
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [dict exists $kept $name]} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set cell  ""
+    foreach {candidate cost} $delay_cells {
+      if {$setup >= $cost} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq ""} {
+      dict set kept $name [list [get_property $pin slack_min] $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set old_net [$iterm getNet]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -buffer_name clean_hold_$hold_cells -net_name clean_hold_net_$hold_cells
+    dict set hold_nets [$old_net getName] $old_net
+    set new_net [$iterm getNet]
+    dict set hold_nets [$new_net getName] $new_net
+    incr hold_cells
+    incr pass_cells
+  }
+  puts "clean: hold pass $pass, [llength [lsort -unique $pins]] inputs, $pass_cells cells"
+  if {$pass_cells == 0} {
+    break
+  }
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-puts "clean: $port_cells delay cells at register inputs behind input ports"
+puts "clean: $hold_cells delay cells"
+dict for {name figures} $kept {
+  puts "clean: $name keeps hold [format %.1f [lindex $figures 0]] ps,\
+    setup [format %.1f [lindex $figures 1]] ps"
+}
+
+# --------------------------------------------------------------------------
+# Slew
+# --------------------------------------------------------------------------
 
 # Load pins over 300 ps of slew (limit 320 ps) are driven from a new buffer
 # beside them. In run full-6, the hold stage's route left 29 loads of one
@@ -277,39 +200,12 @@ dict for {name pins} $slow {
 legalise_new_cells $unchanged
 
 # --------------------------------------------------------------------------
-# Route
+# Route, database and own timing
 # --------------------------------------------------------------------------
 
-set nets [dict merge [move_far_sinks] $slew_nets $port_nets]
-puts "clean: [dict size $nets] nets routed again"
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -allow_congestion
-route_again $reports/5_6_clean_drc.rpt
-
-# The router's own markers are counted for the log only. The 160 that the
-# hold stage's route left in run full-6 were not seen by sign-off's routing
-# check, which reran the checker and found 0 violations.
-set handle [open $reports/5_6_clean_drc.rpt]
-set markers [regexp -all {violation type} [read $handle]]
-close $handle
-puts "clean: $markers router markers"
-
-# --------------------------------------------------------------------------
-# Fill and database
-# --------------------------------------------------------------------------
-
-set fill_cells {}
-foreach vt {L SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
-
-write_db $::env(OUT)
+close_route [dict merge $slew_nets $hold_nets] $reports/5_7_clean_drc.rpt clean
+extract_and_read
+set ::clock_tree_built 1
+read_sdc $sdc_func
+worst_slacks clean after
+clock_slew_report clean

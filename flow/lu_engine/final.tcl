@@ -30,6 +30,7 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out.spef
+read_spef $out.spef
 
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -7,7 +7,7 @@ read_db $::env(DB_IN)
 set block [ord::get_db_block]
 
 proc is_hold {inst} {
-  return [regexp {^(hold|hold_port_|eco_hold_|eco_sram_hold_|route_hold_)[0-9]+$} [$inst getName]]
+  return [regexp {^(hold|hold_port_|eco_hold_|eco_sram_hold_|route_hold_|clean_hold_)[0-9]+$} [$inst getName]]
 }
 
 proc kind {iterm} {

@@ -69,14 +69,21 @@ $(ENGINE)/5_4_eco.odb: $(ENGINE)/5_3_route.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow
 $(ENGINE)/5_5_hold.odb: $(ENGINE)/5_4_eco.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/hold.tcl,CORNERS="SS TT FF")
 
-# Last setup, hold and slew edits on the hold stage's route and extraction,
+# Registers far from their leaf buffer move to the nearest leaf of their
+# subtree, with only the changed clock nets routed again and a new
+# extraction beside the database.
+$(ENGINE)/5_6_sinks.odb: $(ENGINE)/5_5_hold.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/route_lib.tcl FORCE
+	$(call engine_stage,flow/lu_engine/sinks.tcl,CORNERS="SS TT FF")
+
+# Last setup, hold and slew edits on the sink stage's route and extraction,
 # with only the changed nets routed again.
-$(ENGINE)/5_6_clean.odb: $(ENGINE)/5_5_hold.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
-	$(call engine_stage,flow/lu_engine/clean.tcl,CORNERS="SS FF")
+$(ENGINE)/5_7_clean.odb: $(ENGINE)/5_6_sinks.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl \
+  flow/lu_engine/route_lib.tcl FORCE
+	$(call engine_stage,flow/lu_engine/clean.tcl,CORNERS="SS TT FF")
 
 # The final stage writes the DEF, the netlist and the SPEF beside the
 # database.
-$(ENGINE)/6_final.odb: $(ENGINE)/5_6_clean.odb $(ENGINE_SDC) FORCE
+$(ENGINE)/6_final.odb: $(ENGINE)/5_7_clean.odb $(ENGINE_SDC) FORCE
 	$(call engine_stage,flow/lu_engine/final.tcl)
 
 $(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb ;

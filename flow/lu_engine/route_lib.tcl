@@ -1,0 +1,165 @@
+# ==========================================================================
+# route_lib.tcl  lu_engine procedures of the stages that edit the route
+# ==========================================================================
+#
+# Shared by the sink stage (sinks.tcl) and the clean stage (clean.tcl).
+# Each of them opens an incremental route, edits, routes only the nets that
+# its edits change, fills, writes its database, and then times it on an
+# extraction of its own.
+
+# --------------------------------------------------------------------------
+# Clock nets
+# --------------------------------------------------------------------------
+
+# Gated leaves keep the signal type, so a clock net is also one that
+# reaches a clock pin or touches a clock gate or clock buffer.
+proc clock_like {net} {
+  if {[$net getSigType] ne "SIGNAL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# --------------------------------------------------------------------------
+# Incremental route
+# --------------------------------------------------------------------------
+
+proc open_route {} {
+  remove_fillers
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+}
+
+# The router can stop with DRT-1231 on a pin beside the rerouted nets. That
+# pin's net loses its wire too and the route runs again.
+proc route_again {markers label} {
+  set block [ord::get_db_block]
+  for {set try 0} {1} {incr try} {
+    if {![catch {tee -variable route_log [list detailed_route -output_drc $markers -verbose 1]} error]} {
+      return
+    }
+    set blocked {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      set cut  [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "$label: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+      dict set blocked [$net getName] $net
+    }
+    if {$try >= 3 || [dict size $blocked] == 0} {
+      error "$label: detailed route failed: $error"
+    }
+    dict for {name net} $blocked {
+      puts "$label: pin without access on $name, its wire is removed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+# Routes the nets of the dict (name to net) again, counts the router's own
+# markers for the log, fills, and writes the database. The router's markers
+# are not sign-off's: the 160 that the hold stage left in run full-6 were
+# not seen by sign-off's routing check, which found 0 violations.
+proc close_route {nets markers label} {
+  puts "$label: [dict size $nets] nets routed again"
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  route_again $markers $label
+  set handle [open $markers]
+  set count [regexp -all {violation type} [read $handle]]
+  close $handle
+  puts "$label: $count router markers"
+
+  set fill_cells {}
+  foreach vt {L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${name}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  write_db $::env(OUT)
+}
+
+# --------------------------------------------------------------------------
+# Own timing after the database
+# --------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so it runs once the database is
+# written. The SPEF lies beside the database, for the next stage, and is
+# read back once for each loaded corner, as sign-off reads it.
+proc extract_and_read {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set spef [file rootname $::env(OUT)].spef
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Setup in func, with scan enable held at 0; hold with it free, so that
+# shift paths count too.
+proc worst_slack {corner delay} {
+  set ends [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return none
+  }
+  return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+proc worst_slacks {label when} {
+  foreach corner $::corners {
+    set setup [worst_slack $corner max]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set hold [worst_slack $corner min]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    puts "$label: $when $corner setup $setup hold $hold"
+  }
+}
+
+# Clock slew at every register clock pin, the worst of the loaded corners:
+# the limit is 60 ps at TT, about 75 ps at SS.
+proc clock_slew_report {label} {
+  set worst 0
+  set worst_pin none
+  set over 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    set slew [get_property $pin slew_max]
+    if {$slew > 75} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts "$label: clock slew worst [format %.1f $worst] ps at $worst_pin, $over pins over 75 ps"
+}
