@@ -2,19 +2,19 @@ name,figure,value
 lu_engine,bench_array_macs_per_cycle,64
 lu_engine,bench_schur128_cycles,2161
 lu_engine,bench_schur_cycles,4209
-lu_engine,cell_area_um2,7696.01
+lu_engine,cell_area_um2,7739.95
 lu_engine,core_area_um2,132244
 lu_engine,die_area_um2,135419
-lu_engine,excepted_endpoints,152
-lu_engine,exceptions,16
-lu_engine,hold_slack_ns,0.005802
+lu_engine,excepted_endpoints,162
+lu_engine,exceptions,17
+lu_engine,hold_slack_ns,0.006273
 lu_engine,max_delays_ns,1.25
 lu_engine,period_ns,1.25
-lu_engine,power_mw,80.1964
-lu_engine,setup_slack_ns,0.010489
+lu_engine,power_mw,174.594
+lu_engine,setup_slack_ns,0.006835
 lu_engine,synth_cells,36851
-lu_engine,timed_endpoints,41724
-lu_engine,wire_length_um,942484
+lu_engine,timed_endpoints,41714
+lu_engine,wire_length_um,949108
 lu_tile,cell_area_um2,1651.21
 lu_tile,core_area_um2,2860.86
 lu_tile,die_area_um2,3096.59
