@@ -105,7 +105,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       -group_path_count 2000 -endpoint_path_count 1] {
     lappend pins [get_property $path_end endpoint]
   }
-  set pins [lsort -unique $pins]
+  set pins [sort_pins $pins]
   foreach pin $pins {
     if {[get_property $pin slack_max] >= 40} {
       insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] \

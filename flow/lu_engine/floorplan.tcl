@@ -419,8 +419,14 @@ foreach inst $tiles {
     lappend pin_x [lindex $pin 1]
   }
   set centre_x [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
+  # By name: the objects' own strings are addresses, which differ from run
+  # to run.
+  set named [dict create]
+  foreach register $registers {
+    dict set named [$register getName] $register
+  }
   set index 0
-  foreach register [lsort -unique $registers] {
+  foreach register [lmap name [lsort [dict keys $named]] {dict get $named $name}] {
     set width [[$register getMaster] getWidth]
     place_in_row $register $row [expr {$centre_x - ($index % 2 == 0 ? $width : 0)}]
     incr index

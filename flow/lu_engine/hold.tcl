@@ -77,7 +77,7 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
     -group_path_count 500 -endpoint_path_count 1] {
   lappend late_pins [get_property $path_end endpoint]
 }
-foreach pin [lsort -unique $late_pins] {
+foreach pin [sort_pins $late_pins] {
   set name [get_full_name $pin]
   if {[get_property $pin is_port]} {
     puts "hold stage: setup miss at port $name"
@@ -142,7 +142,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     lappend pins [get_property $path_end endpoint]
   }
   set pass_added 0
-  foreach pin [lsort -unique $pins] {
+  foreach pin [sort_pins $pins] {
     if {[get_property $pin is_port]} {
       continue
     }

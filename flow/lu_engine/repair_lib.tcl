@@ -36,6 +36,22 @@ proc legalise_new_cells {before} {
   check_placement
 }
 
+# Timing pins in the order of their names, each once. A plain lsort of the
+# pin objects sorts by their addresses, which differ from run to run, so
+# the delay cells took other names and places in each run: the top did not
+# repeat between clean runs at the same thread count.
+proc sort_pins {pins} {
+  set named [dict create]
+  foreach pin $pins {
+    dict set named [get_full_name $pin] $pin
+  }
+  set sorted {}
+  foreach name [lsort [dict keys $named]] {
+    lappend sorted [dict get $named $name]
+  }
+  return $sorted
+}
+
 # Each instance's master by name, for legalise_new_cells
 proc instance_masters {} {
   set masters [dict create]
@@ -80,7 +96,7 @@ proc insert_hold_cells {margin prefix} {
       if {[llength $pins] == 0} {
         break
       }
-      foreach pin [lsort -unique $pins] {
+      foreach pin [sort_pins $pins] {
         if {[get_property $pin is_port]} {
           continue
         }
