@@ -14,14 +14,31 @@ at 100 MHz. Signals are routed on M1 to M7, and M8 and M9 carry the
 supply grid. Ports, registers and protocols are defined in the Twine-LU
 interface document, and the design in the Twine-LU specification.
 
-The engine is not signed off. In its clean run (run full-3, commit
-147d695) the top misses setup at SS by 123.7 ps on 60 bank-read paths,
-hold at TT and FF by up to 19.4 ps on scan shift paths, and the slew limit
-on 523 pins, while its clocks, port skew, IR drop, LVS and DRC pass.
+The current layout of the engine is run clean-2 (commit 2dada85). Its
+database is the routed top of the clean run full-6, taken through the
+later clean-up stages in a copy of that build. Sign-off of that database
+gives SIGNOFF PASS with 31 checks passed (run final-2, once the record
+was renewed from clean-2 in run record-2).
+
+In run clean-2 the top meets setup at SS by 6.8 ps and hold by 6.3, 9.4
+and 7.0 ps at SS, TT and FF. Its clock slew is 36.3 ps at TT, no pin
+exceeds its slew or capacitance limit, and LVS and DRC pass. Flat timing
+of both levels passes with 7.4 ps of setup slack and 4.2 ps of hold slack
+(own check, run clean-2).
+
+The Liberty views carry a known error. They differ from the timing of
+their routed levels by more than 5 ps or 2% on 9,075 of 11,040 arcs, and
+by up to +257.9 ps on the output hold of ``ld_ready`` at SS (own model
+check, run clean-2). The error comes from the way write_timing_model
+handles the OCV derates. The tables of sections 4.2, 4.3 and 5.2 are
+derived from these views and inherit the error, so integration must not
+take them as exact.
+
 Figures taken from a layout run are given in tables, each naming its run.
 The runs and their commits are listed in runs/README.rst. The SRAM has a
-typical Liberty view only and is counted at 6 mW in the power and IR
-analysis, so figures that depend on either are marked as estimates.
+typical Liberty view only and is counted with an assumed 6 mW in the
+power and IR analysis, so figures that depend on either are marked as
+estimates.
 
 2. Hand-off views
 =================
@@ -63,34 +80,34 @@ section 5.1.
 --------------------
 
 The outline is 334.368 x 405.000 um. All signal pins lie on the south and
-west edges, as given below (engine-full-1 LEF).
+west edges, as given below (clean-2 LEF, views/lu_engine/lu_engine.lef).
 
 .. table:: Signal pins
 
-   =====  =====  ====  ==============  ==============================================================
-   Edge   Layer  Pins  Span (um)       Ports
-   =====  =====  ====  ==============  ==============================================================
-   south  M5     541   x 0 to 330.1    ``ld_valid``, ``ld_ready``, ``ld_data``, ``st_valid``,
-                                       ``st_ready``, ``st_data``, ``busy``, ``clk``, ``rst_n``,
-                                       ``scan_en``, ``test_mode``, ``scan_in[9:0]``,
-                                       ``scan_out[9:0]``
-   west   M4     91    y 0 to 94.3     ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
-                                       ``ring_out_data``, ``ring_node_id``, ``ring_clk``,
-                                       ``ring_rst_n``, ``scan_in[10]``, ``scan_out[10]``
-   =====  =====  ====  ==============  ==============================================================
+   =====  =====  ====  ===============  ==============================================================
+   Edge   Layer  Pins  Span (um)        Ports
+   =====  =====  ====  ===============  ==============================================================
+   south  M5     541   x 53.8 to 330.2  ``ld_valid``, ``ld_ready``, ``ld_data``, ``st_valid``,
+                                        ``st_ready``, ``st_data``, ``busy``, ``clk``, ``rst_n``,
+                                        ``scan_en``, ``test_mode``, ``scan_in[9:0]``,
+                                        ``scan_out[9:0]``
+   west   M4     91    y 68.4 to 94.3   ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+                                        ``ring_out_data``, ``ring_node_id``, ``ring_clk``,
+                                        ``ring_rst_n``, ``scan_in[10]``, ``scan_out[10]``
+   =====  =====  ====  ===============  ==============================================================
 
 The north and east edges have no signal pins. The stream registers line
-the south edge and the ring pins sit on the southern 94 um of the west
-edge beside the ring node, so panel traffic should arrive from the south
-and the ring from the west.
+the south edge and the ring pins sit between y 68.4 and 94.3 um on the
+west edge beside the ring node, so panel traffic should arrive from the
+south and the ring from the west.
 
 3.2 Keep-outs and routing over the engine
 -----------------------------------------
 
 The abstract obstructs M1 to M9 over the whole block. No layer is free for
 accelerator wiring over the engine, and the only connections from above
-are to the supply pins on M9 (section 9). In the engine-full-1 abstract
-the obstruction stops 0.44 um short of the east edge and 0.95 um short of
+are to the supply pins on M9 (section 9). In the clean-2 abstract the
+obstruction stops 0.157 um short of the east edge and 1.373 um short of
 the north edge. These strips must be treated as part of the block. No
 halo around the engine has been derived, and DRC of the engine abutting
 accelerator cells has not been run.
@@ -124,35 +141,38 @@ The port budgets count from the mean clock arrival at the engine's
 registers. The accelerator registers that drive or capture engine ports
 must therefore be clocked at the engine's pin arrival plus that mean. The
 rising-edge clock tree paths of the Liberty views are given below (run
-top-final-1, views/lu_engine/). The Liberty figures exclude the SDC's
+clean-2, views/lu_engine/). The Liberty figures exclude the SDC's
 BUFx4_ASAP7_75t_L driver on the clock pin.
 
-.. table:: Clock insertion by corner (ps, top-final-1)
+.. table:: Clock insertion by corner (ps, clean-2)
 
    ============  ======================================  ======  ======  ======
    Clock         Figure                                  SS      TT      FF
    ============  ======================================  ======  ======  ======
-   ``clk``       shortest clock tree path (Liberty)      629.1   503.8   430.9
-   ``clk``       longest clock tree path (Liberty)       897.3   686.2   569.3
-   ``ring_clk``  shortest clock tree path (Liberty)      61.5    46.1    37.5
-   ``ring_clk``  longest clock tree path (Liberty)       70.3    52.9    43.5
+   ``clk``       shortest clock tree path (Liberty)      625.5   500.6   427.5
+   ``clk``       longest clock tree path (Liberty)       913.2   706.6   605.8
+   ``ring_clk``  shortest clock tree path (Liberty)      63.5    47.3    38.2
+   ``ring_clk``  longest clock tree path (Liberty)       74.5    56.5    46.7
    ============  ======================================  ======  ======  ======
 
-Sign-off's clock latency figure and the port register furthest from it
-are given below for SS (run full-3).
+Sign-off's mean clock arrival at the registers and the port register
+furthest from it are given below (run clean-2).
 
-.. table:: Clock insertion at sign-off (ps, full-3)
+.. table:: Clock insertion at sign-off (ps, clean-2)
 
    ============  ======================================  ======  ======  ======
    Clock         Figure                                  SS      TT      FF
    ============  ======================================  ======  ======  ======
-   ``clk``       sign-off figure ``clock_latency_ns``    775.0   n/a     n/a
-   ``clk``       port register furthest from the mean    27.8    n/a     n/a
+   ``clk``       mean register clock arrival             804.2   621.9   517.5
+   ``clk``       port register furthest from the mean    40.0    36.2    33.3
+   ``ring_clk``  mean register clock arrival             77.2    57.2    46.1
+   ``ring_clk``  port register furthest from the mean    2.7     2.7     2.8
    ============  ======================================  ======  ======  ======
 
-Sign-off holds every register on a port path within 62.5 ps of the mean
-at every corner, and the engine passes that check in run full-3 (n/a marks
-figures that the run does not report per corner).
+Sign-off holds every ``clk`` register on a port path within 62.5 ps of
+the mean in ``func``, and within 0.5 ns on ``ring_clk`` and in ``shift``.
+The engine passes that check at every corner in run clean-2, and the
+furthest ``clk`` register is ``u_stream.main_data_q[98]`` at each corner.
 
 4.3 Clocks between engines
 --------------------------
@@ -165,16 +185,16 @@ engines, because each engine's ``ring_out`` drives the next engine's
 with the clock-to-output at a 5 fF load, and is derived below for a
 direct connection with no wire delay.
 
-.. table:: Ring hop between engines (ps, top-final-1)
+.. table:: Ring hop between engines (ps, clean-2)
 
    ================================================  ======  ======  ======
    Item                                              SS      TT      FF
    ================================================  ======  ======  ======
-   shortest ``ring_out_data`` clock-to-output        218.8   156.1   120.1
-   largest ``ring_in_data`` hold                     15.4    11.7    12.8
-   largest lag of the receiving ``ring_clk``         203.4   144.4   107.4
-   longest clock-to-output plus setup                769.3   537.4   410.3
-   largest lead of the receiving ``ring_clk``        9231    9463    9590
+   shortest ``ring_out_data`` clock-to-output        217.7   155.0   119.2
+   largest ``ring_in_data`` hold                     0.6     3.7     7.0
+   largest lag of the receiving ``ring_clk``         217.1   151.3   112.2
+   longest clock-to-output plus setup                730.1   509.7   389.1
+   largest lead of the receiving ``ring_clk``        9270    9490    9611
    ================================================  ======  ======  ======
 
 The ``ring_out_valid`` pair leaves more margin than the data pair and is
@@ -220,47 +240,49 @@ and ``test_mode`` are static within a mode.
 
 The Liberty views give the timing at each pin relative to the clock pin,
 with the engine's clock tree included. The Liberty tables of sections 4.2,
-4.3 and 5.2 are written by ``make integration-tables`` from the committed
-views and constraints/lu_engine.func.sdc. The input requirements are listed
+4.3 and 5.2 are written by ``make integration-tables VIEWS_RUN=clean-2``
+from the committed views and constraints/lu_engine.func.sdc, and they
+carry the model error given in section 1. The input requirements are listed
 below as the largest value over the bits of each port.
 
-.. table:: Input requirements at the pin (ps, top-final-1)
+.. table:: Input requirements at the pin (ps, clean-2)
 
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
    Port                 Clock         Setup                   Hold                    Capacitance
    -------------------  ------------  ----------------------  ----------------------  -------------
    \                    \             SS      TT      FF      SS      TT      FF      fF, largest
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
-   ``ld_valid``         ``clk``       -450.4  -351.5  -292.0  607.1   466.6   385.5   3.00
-   ``ld_data``          ``clk``       -417.4  -353.1  -312.7  628.6   489.0   413.9   1.20
-   ``st_ready``         ``clk``       -255.8  -165.4  -106.3  609.9   473.9   399.0   6.17
-   ``ring_in_valid``    ``ring_clk``  380.2   263.0   200.2   -22.6   -12.6   -5.0    0.76
-   ``ring_in_data``     ``ring_clk``  511.4   356.2   272.7   15.4    11.7    12.8    1.05
-   ``ring_node_id``     ``ring_clk``  524.1   366.3   281.1   9.3     9.9     12.0    0.77
+   ``ld_valid``         ``clk``       -428.5  -343.1  -292.2  629.9   491.0   410.7   3.03
+   ``ld_data``          ``clk``       -328.3  -294.2  -267.7  604.9   481.3   411.0   1.28
+   ``st_ready``         ``clk``       -272.3  -184.1  -126.2  623.1   494.3   421.9   6.74
+   ``ring_in_valid``    ``ring_clk``  343.3   236.8   180.3   -21.3   -12.2   -5.2    0.76
+   ``ring_in_data``     ``ring_clk``  474.2   329.7   252.4   0.6     3.7     7.0     1.02
+   ``ring_node_id``     ``ring_clk``  485.8   338.7   259.8   -6.2    0.3     5.3     0.77
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
 
-In the engine-full-1 views the clock pins load the accelerator's tree
-with at most 14.38 fF on ``clk`` and 2.97 fF on ``ring_clk``. The
+In the clean-2 views the clock pins load the accelerator's tree
+with at most 2.90 fF on ``clk`` and 2.86 fF on ``ring_clk`` (FF). The
 clock-to-output delays at a 5 fF load are given below.
 
-.. table:: Clock to output at 5 fF (ps, top-final-1)
+.. table:: Clock to output at 5 fF (ps, clean-2)
 
    ===================  ============  ======  ======  ======  ======  ======  ======
    Port                 Clock         Shortest                Longest
    -------------------  ------------  ----------------------  ----------------------
    \                    \             SS      TT      FF      SS      TT      FF
    ===================  ============  ======  ======  ======  ======  ======  ======
-   ``busy``             ``clk``       1070.9  807.4   656.3   1076.9  812.9   660.7
-   ``ld_ready``         ``clk``       1227.3  944.5   781.8   1238.8  950.6   787.0
-   ``st_valid``         ``clk``       1204.2  917.2   753.0   1208.2  917.9   753.8
-   ``st_data``          ``clk``       901.3   680.3   553.3   1017.5  770.4   628.7
-   ``ring_out_valid``   ``ring_clk``  261.5   185.8   142.7   263.2   186.5   142.7
-   ``ring_out_data``    ``ring_clk``  218.8   156.1   120.1   257.9   181.2   137.6
+   ``busy``             ``clk``       1185.4  900.3   735.9   1198.1  909.3   743.4
+   ``ld_ready``         ``clk``       1307.8  1000.6  824.2   1315.4  1006.0  829.8
+   ``st_valid``         ``clk``       1261.7  953.4   776.9   1264.1  954.9   777.5
+   ``st_data``          ``clk``       938.9   710.4   579.5   1059.1  802.0   654.9
+   ``ring_out_valid``   ``ring_clk``  293.1   209.4   160.9   306.8   214.3   163.0
+   ``ring_out_data``    ``ring_clk``  217.7   155.0   119.2   255.8   180.1   136.7
    ===================  ============  ======  ======  ======  ======  ======  ======
 
 The long delays on ``clk`` contain the engine's clock insertion of
-section 4.2. ``st_ready`` is the tightest input, and engine-full-1 misses
-its budget at TT (signoff/pending).
+section 4.2. ``st_ready`` is the tightest input. Its path to
+``u_stream.st_data_q[247]`` is the engine's worst setup path in run
+clean-2, with 6.8 ps of slack at SS.
 
 6. Ring
 =======
@@ -356,15 +378,15 @@ any chain.
 
 The engine has one supply pair, ``VDD`` and ``VSS``, at 0.70 V nominal
 (0.63 V at SS and 0.77 V at FF). Its pins are its M9 straps, given below
-(engine-full-1 LEF).
+(clean-2 LEF).
 
 .. table:: Supply pins
 
    =======  =====  ======  ==========  ==========  ===================  ================
    Net      Layer  Straps  Width (um)  Pitch (um)  First centre x (um)  y (um)
    =======  =====  ======  ==========  ==========  ===================  ================
-   ``VDD``  M9     15      1.6         21.6        10.76                2.151 to 402.849
-   ``VSS``  M9     16      1.6         21.6        7.56                 2.151 to 402.849
+   ``VDD``  M9     15      2.2         21.6        10.76                2.151 to 402.849
+   ``VSS``  M9     16      2.2         21.6        7.56                 2.151 to 402.849
    =======  =====  ======  ==========  ==========  ===================  ================
 
 The IR analysis feeds each net at 56 supply points, taken from a bump grid
@@ -379,40 +401,44 @@ accelerator's budget.
 
 The static drop limit of 3% per rail (21 mV) is shared between the levels,
 because their drops add. The limits and the measured drops are listed
-below. The top's drop is an estimate, because each SRAM is counted at
-6 mW.
+below. The top's drop is an estimate, because the SRAM power is
+assumed.
 
 .. table:: Static IR drop
 
    =====================================  =====  ======  ======  ======================
    Path                                   Limit  VDD     VSS     Run
    =====================================  =====  ======  ======  ======================
-   tile power pins to the tile's cells    0.5%   0.39%   0.35%   full-3 (tile)
-   supply points to the tile pins and     2.5%   1.63%   1.61%   full-3
+   tile power pins to the tile's cells    0.5%   0.388%  0.348%  full-6 (tile)
+   supply points to the tile pins and     2.5%   1.627%  1.613%  clean-2
    the top's cells
-   supply points to any cell              3.0%   2.01%   1.96%   full-3
+   supply points to any cell              3.0%   2.015%  1.961%  clean-2 (own check)
    =====================================  =====  ======  ======  ======================
 
-The engine meets its share and the sum in run full-3, with the grid of
+The engine meets its share and the sum in run clean-2, with the grid of
 runs/engine_ir.rst (M8 on the rows of supply points, wider M9, core M5
-carried up to the SRAM row).
+carried up to the SRAM row). The top's worst drop on both rails is at the
+SRAM of ``u_bank_3``, at (150.5, 360.7) um.
 
 9.3 Power
 ---------
 
-Sign-off's power check gives the figures below. They are estimates,
-because each SRAM is counted at 6 mW and the switching activity comes
-from a simulation without cell delays, which leaves out glitch power.
+Sign-off's power check gives the figures below, at TT in ``func``. They
+are estimates, because the SRAM power is assumed and the switching
+activity comes from a simulation without cell delays, which leaves out
+glitch power. Each SRAM is counted at 6 mW on top of the 2.3 mW that its
+typical Liberty view gives.
 
 .. table:: Power
 
    ===========================================  ========  ==============
    Part                                         mW        Run
    ===========================================  ========  ==============
-   engine, total (about 0.25 A at 0.70 V)       174.3     full-3
-   one tile                                     5.90      tile-full-3
-   16 tiles, as counted in the total            94.4      tile-full-3
-   8 SRAMs, as counted in the total             48.0      assumed
+   engine, total (about 0.25 A at 0.70 V)       174.6     clean-2
+   top's own cells                              13.7      clean-2
+   one tile                                     5.898     full-6 (tile)
+   16 tiles, as counted in the total            94.4      full-6 (tile)
+   8 SRAMs, as counted in the total             66.6      clean-2
    ===========================================  ========  ==============
 
 10. Runs and checks
@@ -425,18 +451,15 @@ The figures of this datasheet come from the runs below.
    ==============  =======  ======================================================
    Run             Commit   What it gave
    ==============  =======  ======================================================
-   full-4          9b8d1fe  top views of the Liberty tables of sections 4.2,
-                            4.3 and 5.2
-   full-3          147d695  both levels from a clean checkout: top layout,
-                            views, sign-off (SIGNOFF FAIL), IR drop, power,
-                            clock insertion at sign-off
-   tile-full-5     147d695  the tile's sign-off in the clean run (SIGNOFF PASS)
+   clean-2         2dada85  top views, layout figures and the Liberty tables,
+                            sign-off, LVS, DRC on 279 of the 1,394 windows of
+                            the die, IR drop, power, own checks
+   full-6          8bbd746  tile layout, IR drop and power, and the routed top
+                            (at e2f6caa) that clean-2 continues
    engine-full-1   e8a96e8  first top layout, clock pin capacitance
-   engine-lvs-1    e8a96e8  LVS clean and crossings passing on the merged GDS
-   engine-drc-1    e8a96e8  DRC clean on 279 of the 1,394 windows of the die
    scan-1          e8a96e8  shift simulation of all 11 chains on the routed
                             netlists
-   tile-full-3     15739ca  tile layout, views, IR drop, power (SIGNOFF PASS)
+   tile-full-3     15739ca  routed tile netlist of the scan chains
    reset-sync-1    43d9720  first flit after a ring reset
    ==============  =======  ======================================================
 
@@ -449,9 +472,6 @@ The following have not been run or are not covered:
 * Any timing of two engines together. The ring hop limits of section 4.3
   are derived from the views.
 * DRC of the engine abutting accelerator cells.
-
-The misses of run full-3 are listed in signoff/pending with their
-causes.
 
 11. Conditions of use
 =====================

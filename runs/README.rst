@@ -124,6 +124,8 @@ are ``signoff run --only`` runs outside CI.
    clean-1         074b7f2           clean stage on full-6's hold database in a second clone, then final, GDS and views (THREADS=12, 1,317 s): 20 SLVT swaps, 19 port hold cells, 1 slow net split, 53 far registers moved, 104 nets routed, 0 router markers; top SIGNOFF FAIL, 29 passed, failed slack only (hold -9.2 ps at FF, 14 endpoints, behind moved registers), setup +7.6 ps, clock slew 36.3 ps
    clean-2         2dada85           sink and clean stages on full-6's hold database in a second clone, then final, GDS and views (THREADS=6, about 51 min): 58 registers moved, 21 SLVT swaps, 78 delay cells, 1 slow net split, 0 router markers; top SIGNOFF OPEN, 30 passed, record open; setup +6.8 ps SS, hold +6.3/+9.4/+7.0 ps SS/TT/FF; flat timing PASS +7.4/+4.2 ps; scan shift PASS; model check FAIL 9,075 of 11,040 (clean_2.rst)
    record-2        e94bca3           ``signoff run --record`` on clean-2's top: 16 figures written to runs/signoff.csv; FAIL only because the pending row of the record had to go (30 passed)
+   final-2         e18702f           ``signoff run`` on clean-2's top with the record renewed: SIGNOFF PASS, 31 checks, 1,572 s
+   det-1           9c0b435           two clones from full-7's tile and top synthesis, ``make build/lu_engine/3_place.odb THREADS=3`` side by side: floorplan, pins, grid, global placement, resize and detailed placement byte for byte equal (full-6 and full-7 had differed from the floorplan on)
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

@@ -4,11 +4,11 @@ Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivo
 
 ![Routed top, lu_engine](doc/images/lu_engine_route.png)
 
-Neither level set is signed off as one clean run yet. The tile gives SIGNOFF PASS (29 checks) and repeats exactly between clean runs. The last clean run, full-6 (fresh clone, `make signoff THREADS=8` at commit e2f6caa, 17,394 s), ended with the top at SIGNOFF FAIL, 25 checks passed: setup -2.5 ps at SS on one `st_ready` path, one register clock pin at 81.0 ps of slew at TT, one pivot net with loads over the slew limit, a crossing entry missing for the new `scan_in` exception (added since, run crossings-1), and the views and record figures that by design still hold an earlier run's. A clean stage added after it (flow/lu_engine/clean.tcl, commits 816d4d6 to 074b7f2) swaps the last setup paths to SLVT, adds delay cells at port-fed register inputs, splits slow loads and moves 53 far registers to their nearest leaf; on full-6's hold database (run clean-1) the top then passed 29 sign-off checks with setup +7.6 ps, clock slew 36.3 ps and no slew miss, and failed slack alone: hold -9.2 ps at FF on 14 endpoints behind registers the stage moved after choosing its hold cells ([runs/full_6.rst](runs/full_6.rst)). Routing, DRC, LVS, IR drop, power, levels, faults, skew, SLVT share, outline, channels, M6, slices, turnaround, the reset run and scan shift all pass in full-6. Every open item stands in signoff/pending with its figure and cause.
+Both levels are signed off on their best databases, though not yet from one `make signoff` invocation. The tile gives SIGNOFF PASS (29 checks) and repeats exactly between clean runs. The top gives SIGNOFF PASS (31 checks, run final-2 at commit e18702f) on the database of run clean-2: the clean run full-6's hold database (fresh clone, top at e2f6caa) taken through the sink and clean stages, final database, GDS and views at 2dada85, in a copy of that build ([runs/clean_2.rst](runs/clean_2.rst)). Its setup WNS is +6.8 ps and its hold WNS +6.3 ps at SS, clock slew 36.3 ps at TT, and flat timing of both levels passes with +7.4 ps and +4.2 ps. Every project script passes on it except the Liberty model check. The top's layout figures come from commit 2dada85 (run clean-2) and its verdict from commit e18702f (run final-2), the tile's from full-6 (8bbd746). Every open item stands in signoff/pending with its figure and cause.
 
 ## Targets and measured results
 
-Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout figures of the top come from run top-final-1 ([runs/engine_hold.rst](runs/engine_hold.rst)), whose sign-off ran at commit 3a0ef02, and the clean run full-5 ([runs/full_5.rst](runs/full_5.rst)) is given beside them where it differs. Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same. Timing is at SS with 5% OCV unless a corner is named.
+Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout figures of the top come from run clean-2 ([runs/clean_2.rst](runs/clean_2.rst)): the top's hold database of the clean run full-6 (fresh clone, tile at 8bbd746, top at e2f6caa) taken through the sink and clean stages, final database, GDS and views at commit 2dada85, in a copy of that build. Tile figures come from full-6. Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same. Timing is at SS with 5% OCV unless a corner is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -19,25 +19,25 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Coverage, both levels | 90% of lines and branches | 100% and 100% at each level (top 1,175 lines, 535 branches) | full-3 |
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | full-3 |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivors lu_feed_b.sv:206 and lu_feed_a.sv:245 proved equivalent by `make mutant-equiv`, the second with a reading of the array's wiring | full-3, equiv-3 |
-| Tile sign-off | SIGNOFF PASS | PASS, 29 checks: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners | full-5 |
-| Top sign-off | SIGNOFF PASS | full-6: SIGNOFF FAIL, 25 passed; failed crossings, slack, clocks, electrical, rebuilt; open record (top-final-1, not a clean run: 30 passed, record open) | full-6, top-final-1 |
-| Top setup, func | 0 or better | full-6: -2.5 ps at SS (2 endpoints, `st_ready` to `u_stream.st_data_q[17]`), +123.6 ps at TT, +185.3 ps at FF; shift +331.4 ps at SS | full-6 |
-| Top hold, func and shift | 0 or better | full-6: +7.2 ps at SS, +12.0 ps at TT, +4.8 ps at FF | full-6 |
-| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | full-6: port skew 39.4 ps; clock slew 81.0 ps on 1 of 8,015 pins (`u_stream.skid_data_q[168]/CLK`, fail) | full-6 |
-| Flat timing of both levels | 0 or better | full-6: setup -2.3 ps (func SS, `u_stream.st_data_q[17]`), hold -2.2 ps (func FF, `st_ready` into `u_stream.write_pointer_q[0]`) | full-6 |
-| Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 21.4 ps across tiles at SS, 11.0 and 13.3 ps at FF | top-final-1 |
-| Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.63% and 1.61%, sum 2.017% and 1.962% (full-5: the same to 0.001%) | top-final-1, full-5 |
-| Slew and capacitance | Liberty's limits | no pin over either limit | top-final-1, full-5 |
-| DRC and LVS | no marker beyond a stock block's, LVS clean | tile 0 and clean; top LVS clean, router markers 0; DRC 0 markers beyond stock | full-5, top-final-1 |
-| Tile utilization and shape | 58%, near-square | 58.32%, 55.674 x 55.620 um | top-final-1 |
+| Tile sign-off | SIGNOFF PASS | PASS, 29 checks: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners; full-7 rebuilt its databases and views byte for byte equal to full-6's | full-6, full-7 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (final-2, on clean-2's database, record renewed by record-2); clean-2 itself gave 30 passed with only the record open | clean-2, final-2 |
+| Top setup, func | 0 or better | +6.8 ps at SS (`st_ready` to `u_stream.st_data_q[247]`), +127.8 ps at TT, +186.8 ps at FF; shift +331.1 ps at SS; TNS 0 | clean-2 |
+| Top hold, func and shift | 0 or better | +6.3 ps at SS, +9.4 ps at TT, +7.0 ps at FF; TNS 0 | clean-2 |
+| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | port skew 40.0 ps at SS; clock slew 36.3 ps, 0 of 8,015 pins over | clean-2 |
+| Flat timing of both levels | 0 or better | setup +7.4 ps (func SS), hold +4.2 ps (func FF), TNS 0 in func and shift at SS and FF | clean-2 |
+| Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 21.2 ps across tiles at SS, 11.0 and 13.3 ps at FF | clean-2 |
+| Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.63% and 1.61%, sum 2.015% and 1.961% | clean-2 |
+| Slew and capacitance | Liberty's limits | no pin over either limit (worst slew 271.2 ps at FF) | clean-2 |
+| DRC and LVS | no marker beyond a stock block's, LVS clean | tile 0 and clean; top LVS clean, router markers 0, DRC 0 markers beyond stock | full-6, clean-2 |
+| Tile utilization and shape | 58%, near-square | 58.32%, 55.674 x 55.620 um | clean-2 |
 | Die areas | tile at most 3,112 um2, top at most 135,500 um2 | 3,096.6 um2 and 135,419 um2 | full-5 |
-| Channels between tiles | at most 12 um | 9.852 to 10.044 um | top-final-1 |
-| M6 kept free for the top | one third of the tile's tracks | 290 of 869 tracks in 8 bands, none used by the tile | top-final-1 |
-| SLVT share | at most 32% of cells | tile 9.5%, top 3.1%, engine 8.2% | top-final-1 |
-| Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | top-final-1 |
-| Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 53,057 placed, 8,583 hold cells (4,431 scan shift, 2,231 input ports, 1,683 other, 172 SRAM inputs, 66 tile outputs); full-5: 55,905 placed, 11,303 hold cells | top-final-1, full-5 |
-| Liberty models against their routed levels | within 2% or 5 ps | 9,124 of 11,100 arcs outside, worst +228.3 ps (ld_ready output hold, SS) (open) | top-final-1 |
-| Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift; XCHECK PASS | full-5 |
+| Channels between tiles | at most 12 um | 9.852 to 10.044 um | clean-2 |
+| M6 kept free for the top | one third of the tile's tracks | 290 of 869 tracks in 8 bands, none used by the tile | clean-2 |
+| SLVT share | at most 32% of cells | tile 9.5%, top 2.7%, engine 8.1% | clean-2 |
+| Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | clean-2 |
+| Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 53,764 placed, 9,219 hold cells (4,553 scan shift, 2,416 input ports, 1,879 other, 204 SRAM inputs, 167 tile outputs) | clean-2 |
+| Liberty models against their routed levels | within 2% or 5 ps | 9,075 of 11,040 arcs outside, worst +257.9 ps (ld_ready output hold, SS) (open) | clean-2 |
+| Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift; XCHECK PASS | clean-2, full-6 |
 | CI | green, aim at 20 minutes | 12 steps pass, 1,008 s | ci-8 (e2f6caa) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
@@ -52,18 +52,17 @@ Closed:
 - The top's clock structure by script (flow/lu_engine/clock.tcl, [runs/engine_clock.rst](runs/engine_clock.rst), picture doc/images/lu_engine_clock.png): trunk, H-tree to the tile pins within 1.0 ps, register branches per region and gate balanced at their roots, SRAM branch with a 137 ps lead. Port skew, clock slew and skew across tiles pass.
 - The top's power grid ([runs/engine_ir.rst](runs/engine_ir.rst)): IR drop 1.63% and 1.61% at the top and 2.01% and 1.96% with the tile.
 - Setup repair with SLVT swaps at every repair stage, slew, setup and hold repair on the global routes, and an ECO on the routed top with hold cells at failing inputs and useful skew at the A feeder's conversion ([runs/engine_repair.rst](runs/engine_repair.rst)): top setup from -123.7 ps to -23.7 ps, slew misses from 523 to 18 pins, capacitance misses from 87 to 0. Hold cells counted by cause, port buffers on every port.
-- The hand-off: `make handoff` with manifests, the committed LEF and Liberty views of both levels (views/, run full-4), the model check and a planted fault for each own check.
-- The tile: SIGNOFF PASS, repeated exactly in the clean runs full-3 and full-4.
+- The hand-off: `make handoff` with manifests, the committed LEF and Liberty views of both levels (views/: the tile's as rebuilt by full-6 and full-7, the top's from clean-2), the model check and a planted fault for each own check.
+- The tile: SIGNOFF PASS, repeated exactly in the clean runs full-3 to full-7.
+- The top's far clock sinks (stage 5_6_sinks) and last setup, hold and slew edits (stage 5_7_clean) on the routed database, with only the changed nets routed again ([runs/clean_2.rst](runs/clean_2.rst)). On clean-2: setup +6.8 ps, hold +6.3 ps, clock slew 36.3 ps, flat timing +7.4 and +4.2 ps, IR sum 2.015% and 1.961%, all own checks but the model check passing.
 
-Open (each in signoff/pending with its figure and cause):
+Open (each in signoff/pending with its figure and cause, where it is a figure):
 
-- One `make signoff` from a clean checkout with SIGNOFF PASS at both levels. The clean run full-6 ended with the top at SIGNOFF FAIL (setup -2.5 ps, one clock pin at 81.0 ps, one slow pivot net, the `scan_in` crossing entry since added, views and record of an earlier run). The clean stage that answers these has run only on full-6's hold database, not in a clean run.
-- The top's record and committed views: runs/signoff.csv and views/lu_engine keep the figures and views of earlier runs (full-4, top-final-1), so both fail until a run's own are committed. The earlier power mismatch (80.196 against 174.57 mW) was the sixteen tiles' 5.898 mW each, left out of that --record run.
-- Flat timing: setup -2.3 ps and hold -2.2 ps in full-6, both on `st_ready` paths; flat timing counts port budgets from the mean arrival of every register, tiles included, about 11 ps later at FF than the top's own mean.
-- 9,141 hold cells at the top in full-6 against the plan's 4,300.
-- The Liberty models against their routed levels (write_timing_model's derate handling): 9,072 of 11,040 arcs outside, worst +257.9 ps (full-6).
-- Release 1.0 (`make handoff` on the final databases, `signoff run --release`, the tag) was not made.
-- The top's placement does not repeat between clean runs at 8 threads (full-4, full-5 and full-6 differ from placement on).
+- One `make signoff` from a clean checkout with SIGNOFF PASS at both levels in a single invocation. The top's passing database (clean-2) is the clean run full-6's hold database taken through the later stages in a copy of that build, not a build from a fresh clone. Run full-7 (fresh clone, ends after this commit) builds the top again with the new stages; its layout differs from full-6's, because until commit 9c0b435 the top's floorplan and hold stages took registers and pins in the order of their object addresses. With that fix, two floorplans from the same inputs came out byte for byte equal (run det-1); whether the whole top repeats has not been shown.
+- 9,219 hold cells at the top (clean-2) against the plan's 4,300.
+- The Liberty models against their routed levels (write_timing_model's derate handling): 9,075 of 11,040 arcs outside, worst +257.9 ps (clean-2).
+- Release 1.0: `signoff run --release` of both levels, `make handoff` on the final databases and the tag v1.0 are not made yet.
+- hold.tcl, eco.tcl and detail_route.tcl keep their own copies of routing procedures that flow/lu_engine/route_lib.tcl now holds; they were left as they are so that the hold stage's inputs did not change during run full-7.
 
 ## Building and testing
 
