@@ -61,7 +61,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   foreach path_end $ends {
     lappend pins [get_property $path_end endpoint]
   }
-  foreach pin $pins {
+  foreach pin [sort_pins $pins] {
     if {[get_property $pin is_port]} {
       continue
     }
@@ -81,8 +81,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Legalise
 # --------------------------------------------------------------------------
 
+# No mirroring pass: in run det-1 it flipped two hold cells differently in
+# two runs from the same database, and the top did not repeat.
 detailed_placement
-optimize_mirroring
 check_placement
 
 # Buffers added here need their supply pins joined to the grid.
