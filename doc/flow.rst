@@ -563,6 +563,11 @@ ECO adds TT. New cells are LVT, and setup repair may swap a gate to its
 SLVT twin (section 9.3). The tile enters every corner by its own Liberty
 view and the SRAM by its typical view. The procedures that the repair,
 route and ECO stages share are in ``flow/lu_engine/repair_lib.tcl``.
+The stages take registers and timing pins in the order of their names,
+and the repair stage runs no mirroring pass, so that a build repeats
+exactly at a fixed thread count. Two builds from the same inputs were
+equal from the floorplan through global routing (run det-1); detailed
+routing and the later stages were not compared.
 
 9.1 Scan chains
 ---------------

@@ -125,7 +125,9 @@ are ``signoff run --only`` runs outside CI.
    clean-2         2dada85           sink and clean stages on full-6's hold database in a second clone, then final, GDS and views (THREADS=6, about 51 min): 58 registers moved, 21 SLVT swaps, 78 delay cells, 1 slow net split, 0 router markers; top SIGNOFF OPEN, 30 passed, record open; setup +6.8 ps SS, hold +6.3/+9.4/+7.0 ps SS/TT/FF; flat timing PASS +7.4/+4.2 ps; scan shift PASS; model check FAIL 9,075 of 11,040 (clean_2.rst)
    record-2        e94bca3           ``signoff run --record`` on clean-2's top: 16 figures written to runs/signoff.csv; FAIL only because the pending row of the record had to go (30 passed)
    final-2         e18702f           ``signoff run`` on clean-2's top with the record renewed: SIGNOFF PASS, 31 checks, 1,572 s
-   det-1           9c0b435           two clones from full-7's tile and top synthesis, ``make build/lu_engine/3_place.odb THREADS=3`` side by side: floorplan, pins, grid, global placement, resize and detailed placement byte for byte equal (full-6 and full-7 had differed from the floorplan on)
+   det-1           9c0b435, 60ec9e3  two clones from full-7's tile and top synthesis, side by side at THREADS=3: floorplan to clock tree byte for byte equal at 9c0b435, repair stage different (two hold cells mirrored apart by optimize_mirroring); at 60ec9e3 the repair stage and global route (THREADS=2) equal; detailed route not compared (one clone stopped by the kernel's out-of-memory killer, the other then stopped)
+   ci-10           60ec9e3           ``bash .ci/run`` in a fresh clone with an empty HOME: 12 steps pass, 1,298 s of steps on a loaded machine
+   full-7          0fe5a74, e94bca3  both levels from a clean checkout (full_7.rst): tile SIGNOFF PASS, databases and views equal to full-6's; top SIGNOFF FAIL on rebuilt (other layout than clean-2's views) and clock slew 77.9 ps at TT on two synchronizer clock pins in u_ring_cdc; slack passes (setup +6.7 ps SS, hold +7.1 ps FF in the stage's own report)
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they
