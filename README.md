@@ -38,7 +38,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 53,764 placed, 9,219 hold cells (4,553 scan shift, 2,416 input ports, 1,879 other, 204 SRAM inputs, 167 tile outputs) | clean-2 |
 | Liberty models against their routed levels | within 2% or 5 ps | 9,075 of 11,040 arcs outside, worst +257.9 ps (ld_ready output hold, SS) (open) | clean-2 |
 | Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift; XCHECK PASS | clean-2, full-6 |
-| CI | green, aim at 20 minutes | 12 steps pass, 1,008 s | ci-8 (e2f6caa) |
+| CI | green, aim at 20 minutes | 12 steps pass, 1,298 s of steps on a machine running other jobs | ci-10 (60ec9e3) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
@@ -58,10 +58,11 @@ Closed:
 
 Open (each in signoff/pending with its figure and cause, where it is a figure):
 
-- One `make signoff` from a clean checkout with SIGNOFF PASS at both levels in a single invocation. The top's passing database (clean-2) is the clean run full-6's hold database taken through the later stages in a copy of that build, not a build from a fresh clone. Run full-7 (fresh clone, ends after this commit) builds the top again with the new stages; its layout differs from full-6's, because until commit 9c0b435 the top's floorplan and hold stages took registers and pins in the order of their object addresses. With that fix, two floorplans from the same inputs came out byte for byte equal (run det-1); whether the whole top repeats has not been shown.
+- One `make signoff` from a clean checkout with SIGNOFF PASS at both levels in a single invocation. The top's passing database (clean-2) is the clean run full-6's hold database taken through the later stages in a copy of that build. The fresh-clone run full-7 ([runs/full_7.rst](runs/full_7.rst)) gave the tile SIGNOFF PASS again and the top SIGNOFF FAIL with 28 checks passed: its timing passes (setup +6.7 ps, hold +7.1 ps at FF), but two synchronizer clock pins in `u_ring_cdc`, far from their clock buffer, read 77.9 ps of clock slew at TT (limit 60), and its views differ from the committed ones of clean-2. Its layout differs from full-6's because the top did not repeat between runs. Commits 9c0b435 and 60ec9e3 remove the causes found; two builds from the same inputs were then equal through global routing (run det-1), and the later stages were not compared.
 - 9,219 hold cells at the top (clean-2) against the plan's 4,300.
 - The Liberty models against their routed levels (write_timing_model's derate handling): 9,075 of 11,040 arcs outside, worst +257.9 ps (clean-2).
-- Release 1.0: `signoff run --release` of both levels, `make handoff` on the final databases and the tag v1.0 are not made yet.
+- Release 1.0: `make handoff` ran on the final databases and the tile passed `signoff run --release` (run release-1, [runs/release_1.rst](runs/release_1.rst)); the top's --release run had not finished at this commit, so the tag v1.0 is not made.
+- The sink stage moves, and its clock slew report reads, only scan flops hanging on a leaf buffer. The clock-domain synchronizer flops (DFFHQNx1, no scan) on small branches such as `clknet_1_1_0_clk_regs` are neither moved nor reported, which is how full-7's two clock slew misses passed the flow unseen.
 - hold.tcl, eco.tcl and detail_route.tcl keep their own copies of routing procedures that flow/lu_engine/route_lib.tcl now holds; they were left as they are so that the hold stage's inputs did not change during run full-7.
 
 ## Building and testing
@@ -72,7 +73,7 @@ The test command is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. It took 13 minutes on 15 cores in run ci-4 (commit 7ea4782).
+It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-10 (commit 60ec9e3) its steps took 1,298 s on 15 cores shared with other jobs.
 
 Other targets:
 
