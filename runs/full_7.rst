@@ -23,7 +23,15 @@ were up to date by content and were not run again.
    top flow, sinks to views    2,575    pass
    tile sign-off               374      SIGNOFF PASS, 29 checks
    top sign-off                3,455    SIGNOFF FAIL, 28 passed: failed clocks, rebuilt; open record
-   own checks                  n/a      still running when this record was written
+   flat timing                 617      PASS: setup +6.1 ps (func SS), hold +7.1 ps (func FF), TNS 0
+   skew, SLVT, outline,        72       pass (skew inside a tile 17.4 ps, across tiles 23.1 ps at SS;
+   channels, M6, slices, IR             SLVT 9.5%, 2.4%, 8.0%; IR sum 2.017% and 1.963%)
+   model check                 813      FAIL, 9,064 of 11,040 arcs outside 5 ps or 2%, worst +229.4 ps
+                                        (``ld_ready`` output hold, SS)
+   turnaround, reset run,      272      pass (20 cycles; 11 top chains and 2 tile chains shift)
+   scan shift
+   whole ``make signoff``      8,182    2 of 16 steps not passed (top sign-off, model check); run
+                                        18,881 s from the clone
    ==========================  =======  ==================================================================
 
 The machine also ran runs clean-2, final-2, the release runs and CI

@@ -40,20 +40,34 @@ project:
    =========  ============================================================================
    lu_tile    SIGNOFF PASS, 29 checks; lock, frozen, macros, antenna and levels not
               applicable
-   lu_engine  not finished when this record was written (rtl, 1,958 s, and every check
-              before it passed)
+   lu_engine  SIGNOFF FAIL, 30 passed, failed faults: the flat timing and skew faults
+              could not run (below); every other check and the record pass
    =========  ============================================================================
 
 The clone lies outside the workspace that holds the locked limits, so the
 lock check was not applicable in these runs; ``signoff lock`` passes in
 the project's own checkout and in CI (run ci-10).
 
-A first --release run of the top, in the build folder of clean-2 (22 GB,
-with six sign-off runs of 3 GB each), failed its faults check: the
-fault-free copies of the flat timing and skew faults lacked
-``build/signoff/tile_full/layout/final.v``, although the faults name it
-under ``needs``, because the project was over 3 GB and the command copies
-larger built files only on demand. The layout fault ``channels``, whose
-``needs`` names ``build/lu_engine/6_final.odb``, had its file. The smaller
-clone above avoids the copy limit. Why ``needs`` did not bring the file
-into the fault-free copy was not found.
+Both --release runs of the top failed only their faults check, on the
+two faults that are run for the release alone (flat timing and skew). In
+each, the fault-free copy of the project lacked
+``build/signoff/tile_full/layout/final.v``, so the command failed without
+the fault and the fault could not be judged:
+
+.. code-block:: text
+
+   error flat_timing: the command fails without the fault: make: *** [scripts/signoff.mk:49: own-flat-timing] Error 2
+   FLAT_TIMING FAIL not run: file build/signoff/tile_full/layout/final.v is missing
+
+The faults name that file under ``needs``. The first run, in the build
+folder of clean-2 (22 GB), noted that the project was over 3 GB and that
+its copies lacked larger built files. The second, in the 1.6 GB clone,
+printed no such note and still lacked the file, while the ``channels``
+fault of the same run had ``build/lu_engine/6_final.odb`` from its
+``needs``. Files of other sign-off runs under build/signoff/ appear to be
+left out of the copies whatever ``needs`` says. This is recorded as a
+limit of the command (tool), not settled. The project's own planted
+failures of the two checks (``make own-plant-flat`` and ``make
+own-plant-skew``) stand in for them; their results are in section 4.
+No pending row is kept for the item, because an ordinary run does not run
+these faults and would reject the row.

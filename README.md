@@ -61,7 +61,7 @@ Open (each in signoff/pending with its figure and cause, where it is a figure):
 - One `make signoff` from a clean checkout with SIGNOFF PASS at both levels in a single invocation. The top's passing database (clean-2) is the clean run full-6's hold database taken through the later stages in a copy of that build. The fresh-clone run full-7 ([runs/full_7.rst](runs/full_7.rst)) gave the tile SIGNOFF PASS again and the top SIGNOFF FAIL with 28 checks passed: its timing passes (setup +6.7 ps, hold +7.1 ps at FF), but two synchronizer clock pins in `u_ring_cdc`, far from their clock buffer, read 77.9 ps of clock slew at TT (limit 60), and its views differ from the committed ones of clean-2. Its layout differs from full-6's because the top did not repeat between runs. Commits 9c0b435 and 60ec9e3 remove the causes found; two builds from the same inputs were then equal through global routing (run det-1), and the later stages were not compared.
 - 9,219 hold cells at the top (clean-2) against the plan's 4,300.
 - The Liberty models against their routed levels (write_timing_model's derate handling): 9,075 of 11,040 arcs outside, worst +257.9 ps (clean-2).
-- Release 1.0: `make handoff` ran on the final databases and the tile passed `signoff run --release` (run release-1, [runs/release_1.rst](runs/release_1.rst)); the top's --release run had not finished at this commit, so the tag v1.0 is not made.
+- Release 1.0 and the tag v1.0. `make handoff` ran on the final databases and the tile passed `signoff run --release` (run release-1). The top's --release run passed 30 checks and failed faults only: the flat timing and skew faults, run for the release alone, could not run because the command's fault-free copy of the project lacked `build/signoff/tile_full/layout/final.v`, which those faults name under `needs` ([runs/release_1.rst](runs/release_1.rst)). This is taken as a limit of `signoff` (tool), not settled. The own planted failures `make own-plant-flat` and `make own-plant-skew` stand in for these two faults. No pending row holds it, since an ordinary run does not run these faults and would reject the row.
 - The sink stage moves, and its clock slew report reads, only scan flops hanging on a leaf buffer. The clock-domain synchronizer flops (DFFHQNx1, no scan) on small branches such as `clknet_1_1_0_clk_regs` are neither moved nor reported, which is how full-7's two clock slew misses passed the flow unseen.
 - hold.tcl, eco.tcl and detail_route.tcl keep their own copies of routing procedures that flow/lu_engine/route_lib.tcl now holds; they were left as they are so that the hold stage's inputs did not change during run full-7.
 
