@@ -129,7 +129,7 @@ are ``signoff run --only`` runs outside CI.
    ci-10           60ec9e3           ``bash .ci/run`` in a fresh clone with an empty HOME: 12 steps pass, 1,298 s of steps on a loaded machine
    full-7          0fe5a74, e94bca3  both levels from a clean checkout (full_7.rst): tile SIGNOFF PASS, databases and views equal to full-6's; top SIGNOFF FAIL on rebuilt (other layout than clean-2's views) and clock slew 77.9 ps at TT on two synchronizer clock pins in u_ring_cdc; slack passes (setup +6.7 ps SS, hold +7.1 ps FF in the stage's own report)
    handoff-3       9c0b435           ``make handoff RUN=release-1`` on the tile of full-6 and the top of clean-2: tile 11 files, top 9 files, views equal to the committed ones (release_1.rst)
-   release-1       60ec9e3           ``signoff run --release`` of both levels in a slim clone of the final databases: tile SIGNOFF PASS, 29 checks; top see release_1.rst; an earlier top attempt in clean-2's 22 GB build failed its faults check on files missing from the fault-free copies
+   release-1       60ec9e3           ``signoff run --release`` of both levels in a slim clone of the final databases: tile SIGNOFF PASS, 29 checks; top SIGNOFF FAIL, 30 passed, faults failed because the flat timing and skew faults' fault-free copy lacked a file their needs name (also in a first attempt in clean-2's 22 GB build); own-plant-flat and own-plant-skew fail as planted
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

@@ -71,3 +71,21 @@ failures of the two checks (``make own-plant-flat`` and ``make
 own-plant-skew``) stand in for them; their results are in section 4.
 No pending row is kept for the item, because an ordinary run does not run
 these faults and would reject the row.
+
+4. Own planted failures of flat timing and skew
+===============================================
+
+Both targets ran in the release clone on clean-2's top and full-6's tile
+(run release-1). Each passes only when its check fails on the planted
+input, for the planted reason, and both did:
+
+.. table:: Planted failures, run release-1
+
+   ======================  =================================================================
+   Target                  Check line
+   ======================  =================================================================
+   make own-plant-flat     FLAT_TIMING FAIL setup WNS -640.9 ps (func SS at
+                           ``u_tile_2_1/u_pe_0_1/add_sum_q[26]/D``)
+   make own-plant-skew     CLOCK_SKEW FAIL SS inside 217.4 ps (``u_tile_2_1``), across
+                           221.2 ps
+   ======================  =================================================================
