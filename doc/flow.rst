@@ -719,6 +719,16 @@ must be judged after it: in run clean-1 the moves came after the last
 hold cells, and ``u_stream.main_data_q[101]``, moved from 53.4 um to
 5.2 um of its leaf, left its successor 9.2 ps short of hold at FF.
 
+Every register and latch counts, whatever its cell, and so does a sink of
+a buffer above the leaves. In run full-7 the two synchronizer stages
+``u_ring_cdc.u_sync_request.stage_q[0]`` and
+``u_ring_cdc.u_sync_ring_reset.stage_q[0]`` (``DFFHQNx1``, not scan) hung
+90.2 um and 51.7 um from ``clkbuf_1_1_0_clk_regs`` and read 77.9 ps at TT.
+Their subtree, ``clk_regs``, holds four registers and has no leaf buffer,
+so a far register with no nearer leaf gets a ``BUFx4`` of its own beside
+it, shared by the far registers of the same net within 20 um. The
+stage's slew report reads the clock pin of every register and latch.
+
 9.8 Clean stage
 ---------------
 

@@ -246,27 +246,26 @@ command = "make own-channels"
 says    = "CHANNELS FAIL"
 needs   = ["build/lu_engine/6_final.odb"]
 
-# Flat timing, skew and the IR sum fail on the current top, so these three
-# can be seen to catch their fault only once the top passes, and they are
-# run for the release alone. The flat runs take several minutes.
+# Flat timing, skew and the IR sum are run for the release alone, since the
+# flat runs take several minutes. The two flat faults read the flow's
+# netlists and extractions: in run release-1 their fault-free copies did
+# not receive the files under build/signoff that their needs named.
 [[fault]]
 name    = "flat_timing"
 patch   = "tests/faults/flat_tile_slow.patch"
-command = "make own-flat-timing"
+command = "make own-flat-timing TILE_NETLIST=build/lu_tile/6_final.v TILE_SPEF=build/lu_tile/views/lu_tile_{corner}.spef ENGINE_NETLIST=build/lu_engine/6_final.v ENGINE_SPEF=build/lu_engine/6_final.spef"
 says    = "(func SS at u_tile_2_1/"
-needs   = ["build/signoff/tile_full/layout/final.v", "build/signoff/engine_full/layout/final.v",
-           "build/signoff/tile_full/parasitics/SS.spef", "build/signoff/tile_full/parasitics/FF.spef",
-           "build/signoff/engine_full/parasitics/SS.spef", "build/signoff/engine_full/parasitics/FF.spef"]
+needs   = ["build/lu_tile/6_final.v", "build/lu_tile/views/lu_tile_SS.spef", "build/lu_tile/views/lu_tile_FF.spef",
+           "build/lu_engine/6_final.v", "build/lu_engine/6_final.spef"]
 release = true
 
 [[fault]]
 name    = "clock_skew"
 patch   = "tests/faults/flat_tile_slow.patch"
-command = "make -k own-flat-timing own-skew"
+command = "make -k own-flat-timing own-skew TILE_NETLIST=build/lu_tile/6_final.v TILE_SPEF=build/lu_tile/views/lu_tile_{corner}.spef ENGINE_NETLIST=build/lu_engine/6_final.v ENGINE_SPEF=build/lu_engine/6_final.spef"
 says    = "(u_tile_2_1), across"
-needs   = ["build/signoff/tile_full/layout/final.v", "build/signoff/engine_full/layout/final.v",
-           "build/signoff/tile_full/parasitics/SS.spef", "build/signoff/tile_full/parasitics/FF.spef",
-           "build/signoff/engine_full/parasitics/SS.spef", "build/signoff/engine_full/parasitics/FF.spef"]
+needs   = ["build/lu_tile/6_final.v", "build/lu_tile/views/lu_tile_SS.spef", "build/lu_tile/views/lu_tile_FF.spef",
+           "build/lu_engine/6_final.v", "build/lu_engine/6_final.spef"]
 release = true
 
 [[fault]]

@@ -141,17 +141,37 @@ proc worst_slacks {label when} {
   }
 }
 
+# The clock input of a register or latch: any cell pin of clock type that
+# is not on a clock gate or a block. Empty for every other instance. In run
+# full-7 the two misses of clock slew were DFFHQN synchronizer stages,
+# which a test for scan flops alone did not see.
+proc register_clock_pin {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Clock slew at every register clock pin, the worst of the loaded corners:
 # the limit is 60 ps at TT, about 75 ps at SS.
 proc clock_slew_report {label} {
   set worst 0
   set worst_pin none
   set over 0
+  set pins 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    set iterm [register_clock_pin $inst]
+    if {$iterm eq "" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set pin [get_pins [$inst getName]/CLK]
+    incr pins
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     set slew [get_property $pin slew_max]
     if {$slew > 75} {
       incr over
@@ -161,5 +181,8 @@ proc clock_slew_report {label} {
       set worst_pin [get_full_name $pin]
     }
   }
-  puts "$label: clock slew worst [format %.1f $worst] ps at $worst_pin, $over pins over 75 ps"
+  if {$pins == 0} {
+    error "$label: no register clock pin found"
+  }
+  puts "$label: clock slew worst [format %.1f $worst] ps at $worst_pin, $over of $pins pins over 75 ps"
 }

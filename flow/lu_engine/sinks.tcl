@@ -2,9 +2,17 @@
 # sinks.tcl  lu_engine far clock sinks moved to their nearest leaf
 # ==========================================================================
 #
-# A register more than 40 um from its leaf buffer moves to the nearest leaf
-# of the same subtree. In run full-6, u_stream.skid_data_q[168] sat 140 um
-# from the rest of its leaf and saw 81 ps of clock slew at TT (limit 60).
+# A register more than 40 um from the clock buffer that drives it moves to
+# the nearest leaf of the same subtree. In run full-6,
+# u_stream.skid_data_q[168] sat 140 um from the rest of its leaf and saw
+# 81 ps of clock slew at TT (limit 60). In run full-7, two synchronizer
+# stages (DFFHQN, u_ring_cdc.u_sync_request.stage_q[0] and
+# u_sync_ring_reset.stage_q[0]) hung 90 and 52 um from a buffer of the
+# tree's second level, clkbuf_1_1_0_clk_regs, and saw 77.9 ps: so every
+# register and latch counts, on a leaf or on any other buffer of the tree.
+# That small subtree has no leaves, so a far register with no nearer leaf
+# gets a buffer of its own beside it, shared by the far registers of the
+# same net within 20 um; it adds a buffer's delay to their clock.
 # Each move changes the clock arrival of the register and of its old and
 # new leaf's other sinks: in run clean-1, where the moves came after the
 # last hold cells, u_stream.main_data_q[101] moved from 53 um to 5 um of
@@ -13,6 +21,7 @@
 # it times and mends hold on that extraction.
 
 source flow/lib/corners.tcl
+source flow/lu_engine/repair_lib.tcl
 source flow/lu_engine/route_lib.tcl
 
 set block   [ord::get_db_block]
@@ -20,7 +29,10 @@ set reports build/$block_name/reports
 set dbu     [$block getDbUnitsPerMicron]
 file mkdir $reports
 
-# Leaf buffers by subtree; a leaf's name ends in its subtree's clock net.
+# Leaf buffers by subtree; a tree buffer's name ends in its subtree's clock
+# net: clkbuf_leaf_<n>_<net> for a leaf, clkbuf_<level>_<i>_<j>_<net> or
+# clkbuf_<level>_<i>__f_<net> for the levels above it.
+set tree_buffer {^clkbuf_(?:leaf_\d+|\d+_\d+(?:_\d+|__f))_(.+)$}
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> subtree]} {
@@ -38,14 +50,16 @@ proc distance {first second} {
 }
 
 open_route
-set far_limit [expr {40 * $dbu}]
+set unchanged  [instance_masters]
+set far_limit  [expr {40 * $dbu}]
 set moved_nets [dict create]
 set moved 0
+set lonely [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  set clock_pin [register_clock_pin $inst]
+  if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} {
     continue
   }
-  set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
   set driver ""
   foreach iterm [$net getITerms] {
@@ -53,7 +67,7 @@ foreach inst [$block getInsts] {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [$driver getName] -> subtree]} {
+  if {$driver eq "" || ![regexp $tree_buffer [$driver getName] -> subtree]} {
     continue
   }
   set here [centre $inst]
@@ -61,12 +75,18 @@ foreach inst [$block getInsts] {
     continue
   }
   set nearest $driver
-  foreach leaf [dict get $leaves $subtree] {
-    if {[distance $here [centre $leaf]] < [distance $here [centre $nearest]]} {
-      set nearest $leaf
+  if {[dict exists $leaves $subtree]} {
+    foreach leaf [dict get $leaves $subtree] {
+      if {[distance $here [centre $leaf]] < [distance $here [centre $nearest]]} {
+        set nearest $leaf
+      }
     }
   }
   if {$nearest eq $driver} {
+    dict lappend lonely [$net getName] $inst
+    puts "sinks: [$inst getName] lies\
+      [format %.1f [expr {[distance $here [centre $driver]] / double($dbu)}]] um from\
+      [$driver getName], with no nearer leaf"
     continue
   }
   set target [[$nearest findITerm Y] getNet]
@@ -80,6 +100,55 @@ foreach inst [$block getInsts] {
     [format %.1f [expr {[distance $here [centre $nearest]] / double($dbu)}]] um"
 }
 puts "sinks: $moved registers moved"
+
+# Far registers with no nearer leaf: one buffer beside each group.
+set near_limit [expr {20 * $dbu}]
+set buffered 0
+dict for {name insts} $lonely {
+  set net [$block findNet $name]
+  while {[llength $insts] > 0} {
+    set first [lindex $insts 0]
+    set group {}
+    set rest  {}
+    foreach inst $insts {
+      if {[distance [centre $inst] [centre $first]] <= $near_limit} {
+        lappend group $inst
+      } else {
+        lappend rest $inst
+      }
+    }
+    set insts $rest
+    set pins {}
+    set x 0
+    set y 0
+    foreach inst $group {
+      set iterm [register_clock_pin $inst]
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lassign [centre $inst] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+      -buffer_name sink_buffer_$buffered -net_name sink_buffer_net_$buffered
+    set new_net [[register_clock_pin $first] getNet]
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    dict set moved_nets $name $net
+    dict set moved_nets [$new_net getName] $new_net
+    puts "sinks: [llength $group] far registers of $name ([$first getName] first)\
+      driven from [$buffer getName]"
+    incr buffered
+  }
+}
+puts "sinks: $buffered buffers beside far registers"
+if {$buffered > 0} {
+  legalise_new_cells $unchanged
+}
 
 close_route $moved_nets $reports/5_6_sinks_drc.rpt sinks
 

@@ -72,7 +72,8 @@ $(ENGINE)/5_5_hold.odb: $(ENGINE)/5_4_eco.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/
 # Registers far from their leaf buffer move to the nearest leaf of their
 # subtree, with only the changed clock nets routed again and a new
 # extraction beside the database.
-$(ENGINE)/5_6_sinks.odb: $(ENGINE)/5_5_hold.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/route_lib.tcl FORCE
+$(ENGINE)/5_6_sinks.odb: $(ENGINE)/5_5_hold.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl \
+  flow/lu_engine/route_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/sinks.tcl,CORNERS="SS TT FF")
 
 # Last setup, hold and slew edits on the sink stage's route and extraction,
