@@ -872,11 +872,12 @@ from the release databases.
 model of each level at SS, TT and FF against the routed level. Two ``sta``
 sessions are run for each level and corner, both with the level's
 ``func`` SDC read with ``::clock_tree_built`` and ``::timing_view`` set.
-The clock ports therefore have no driving cell, every other input is
-driven by ``BUFx4_ASAP7_75t_L``, every output loads 5 fF and the 5% OCV
-derates apply. The routed session reads the final netlist and its SPEF,
-and the top's session times each tile by the tile's model. The model
-session reads a netlist with one instance of the model, port for port.
+The SDC's driving cells are left out, so no port has a driver, every
+output loads 5 fF and the 5% OCV derates apply. The routed session reads
+the final netlist and its SPEF, and the top's session times each tile by
+the tile's model. The model session reads a netlist with one instance of
+the model, port for port, and the model's min view with ``read_liberty
+-min`` where one lies beside it.
 The figures of both sessions are defined below, for every arc that the
 model holds and for each data edge.
 
@@ -957,6 +958,39 @@ view stages of both levels do leave the clock ports undriven and load one
 corner a session. In the flat run, however, the copies see their clock
 with the top's slew, and their insertion is up to 32 ps longer at SS than
 the model's, which assumes an ideal edge at the clock port.
+
+The causes were then traced port by port on full-7's databases (run
+model-fix-1), and the old account above is right only in part.
+``write_timing_model`` ignores ``set_timing_derate`` altogether: a view
+written with the derates reset is byte-equal to one written with them,
+and the setup and hold values equal the routed figures without derates
+(0.00 ps on all 588 tile arcs at SS). Clock to output carries no derate
+either. Its excess comes from the output load, which the writer counts
+into the arrival at the port and again in its load table (``a_out_data[5]``
+of the tile: 378.5 ps routed at 5.3 fF, 391.0 ps from the table). The
+input driving cell is counted twice in the same way (17 ps at
+``scan_in[7]``, an 11.8 fF pin). The view has one clock to output arc, the
+latest path, so the earliest arrival is read through it (the top's
+``ld_ready`` is latest from ``u_sync_core_reset.stage_q[1]`` and earliest
+from ``u_stream.ready_q``).
+
+The top's views are now written from the SDC without its driving cells,
+with the outputs unloaded and the SPEF read again after ``set_load 0``,
+since the timer keeps the nets that it reduced with the SDC load.
+``flow/lib/view_ports.tcl`` then rewrites every setup and hold value with
+the derated figure, timed as the check times it, because the level above
+derates a view's delays but not its checks, and writes a min view per
+corner (``lu_engine_SS_min.lib``) whose clock to output tables are moved
+early by the port's spread between latest and earliest arrival without
+derates. On full-7's databases the top's views so written have 0 of 7,470
+arcs outside the limit, worst -0.5 ps (``st_data[155]`` clock to output),
+against 5,596 outside before. The tile's views still come from the old
+writer, because a new tile view changes the inputs of every top stage:
+with them the check gives 3,468 arcs outside, all of the tile, worst
++41.7 ps (run model-fix-1). Note that the setup and hold values now
+agree with the check by construction, since both come from the same
+timing of the routed level. The min views keep the late path's transition
+tables.
 
 10.5 Planted faults
 -------------------

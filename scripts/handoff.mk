@@ -52,6 +52,7 @@ handoff: handoff-views
 	  lu_engine.gds=build/lu_engine/6_final.gds \
 	  lu_engine.lef=build/lu_engine/views/lu_engine.lef \
 	  $(foreach corner,SS TT FF,lu_engine_$(corner).lib=build/lu_engine/views/lu_engine_$(corner).lib) \
+	  $(foreach corner,SS TT FF,lu_engine_$(corner)_min.lib=build/lu_engine/views/lu_engine_$(corner)_min.lib) \
 	  lu_engine.v=build/lu_engine/6_final.v \
 	  lu_engine.spef=build/lu_engine/6_final.spef \
 	  lu_engine.func.sdc=constraints/lu_engine.func.sdc \
@@ -69,7 +70,8 @@ views-commit: handoff-views
 	cp build/lu_engine/views/lu_engine.lef views/lu_engine/lu_engine.lef
 	for corner in SS TT FF; do \
 	  cp build/lu_tile/views/lu_tile_$$corner.lib views/lu_tile/; \
-	  cp build/lu_engine/views/lu_engine_$$corner.lib views/lu_engine/; \
+	  cp build/lu_engine/views/lu_engine_$$corner.lib build/lu_engine/views/lu_engine_$${corner}_min.lib \
+	    views/lu_engine/; \
 	done
 	git add views
 	git diff --cached --quiet -- views || git commit -q -m "Views of both levels rebuilt from the final databases, run $(RUN)" -- views

@@ -19,14 +19,15 @@ LIMIT_SHARE = 0.02
 LISTED = 12
 
 # A routed figure is timed by sta on the final netlist with its SPEF and the
-# level's func SDC, with no driving cell on the clocks. Setup at an input is
+# level's func SDC, with no driving cell on the inputs. Setup at an input is
 # the longest data delay from the port to a capture pin plus the setup
 # check, less the capture clock delay, and hold is the capture clock delay
 # plus the hold check, less the shortest data delay. Clock to output is the
 # latest arrival at the output from the clock edge at the clock port, and
 # output hold the earliest. Insertion is the earliest and latest clock
 # arrival at the registers, without derates. A model figure is timed in the
-# same way through one instance of the model, and insertion is read from it.
+# same way through one instance of the model, with its min view for the
+# earliest clock to output, and insertion is read from it.
 KINDS = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock_to_output"}
 TREE_KINDS = {"min_clock_tree_path": "insertion_min", "max_clock_tree_path": "insertion_max"}
 
@@ -154,6 +155,12 @@ def write_wrapper(path, cell_name, ports):
     path.write_text("\n".join(lines) + "\n")
 
 
+# The min view beside a view, with the earliest clock to output
+def min_view(path):
+    path = pathlib.Path(path)
+    return path.with_name(f"{path.stem}_min{path.suffix}")
+
+
 # --------------------------------------------------------------------------
 # Sessions
 # --------------------------------------------------------------------------
@@ -162,6 +169,7 @@ def session(options, label, environment):
     log = options.work / f"{label}.log"
     command = [os.environ.get("STA", "sta"), "-no_init", "-no_splash", "-exit", "-threads", str(options.threads),
                "scripts/model_check.tcl"]
+    environment = dict(environment, SCRATCH=options.work / label)
     output = run(command, log, options.timeout, {key: str(value) for key, value in environment.items()})
     lines = [line.strip() for line in output.splitlines()]
     if "model check: done" not in lines:
@@ -193,16 +201,19 @@ def level_sessions(options, level, corner):
     listing.write_text("".join(f"{' '.join(key)}\n" for key in sorted(arcs)))
 
     blocks = [block.format(corner=corner) for block in setup["blocks"]]
+    block_mins = [str(min_view(block)) for block in blocks if min_view(block).exists()]
+    model_mins = [str(min_view(model))] if min_view(model).exists() else []
     spef = setup["spef"].format(corner=corner)
     for path in (setup["netlist"], spef, *setup["sdc"], *blocks):
         need_file(path)
     common = {"CORNER": corner, "SDC": " ".join(setup["sdc"]), "ARCS": listing, "ROOT": setup["root"],
               "MACROS": MACROS}
     routed = session(options, f"{level}_{corner}_routed", dict(
-        common, SESSION="routed", LIBS=" ".join(blocks), NETLISTS=setup["netlist"], TOP=level, SPEF=spef))
+        common, SESSION="routed", LIBS=" ".join(blocks), MIN_LIBS=" ".join(block_mins), NETLISTS=setup["netlist"],
+        TOP=level, SPEF=spef))
     timed = session(options, f"{level}_{corner}_model", dict(
-        common, SESSION="model", LIBS=" ".join(blocks + [str(model)]), NETLISTS=wrapper,
-        TOP=f"{level}_model_check"))
+        common, SESSION="model", LIBS=" ".join(blocks + [str(model)]), MIN_LIBS=" ".join(block_mins + model_mins),
+        NETLISTS=wrapper, TOP=f"{level}_model_check"))
     return {"level": level, "corner": corner, "model": str(model), "arcs": arcs, "routed": routed, "timed": timed}
 
 
@@ -213,7 +224,7 @@ def flat_session(options, corner):
         "NETLISTS": f"{options.flat_tile_netlist} {options.flat_engine_netlist}",
         "SPEF": options.flat_engine_spef.format(corner=corner),
         "TILE_SPEF": options.flat_tile_spef.format(corner=corner),
-        "SDC": " ".join(LEVELS["lu_engine"]["sdc"]),
+        "SDC": " ".join(LEVELS["lu_engine"]["sdc"]), "MIN_LIBS": "",
     }
     for path in (options.flat_tile_netlist, options.flat_engine_netlist, environment["SPEF"],
                  environment["TILE_SPEF"]):

@@ -35,6 +35,11 @@ read_liberty $lib_dir/fakeram7_256x256.lib
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
+
+# A min view carries the earliest clock to output of a block or model.
+foreach lib $::env(MIN_LIBS) {
+  read_liberty -min $lib
+}
 puts "model check: libraries read"
 
 # --------------------------------------------------------------------------
@@ -64,12 +69,12 @@ puts "model check: netlist read"
 # Constraints
 # --------------------------------------------------------------------------
 
-# The clock ports have no driving cell with ::timing_view set, as in the
-# sessions that wrote the views.
+# No port has a driving cell, as in the sessions that wrote the views.
+source flow/lib/view_ports.tcl
 set ::clock_tree_built 1
 set ::timing_view      1
 foreach sdc $::env(SDC) {
-  read_sdc $sdc
+  read_sdc_undriven $sdc $::env(SCRATCH)_[file tail $sdc]
 }
 puts "model check: constraints read"
 

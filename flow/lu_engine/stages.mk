@@ -132,12 +132,13 @@ $(ENGINE)/views/lu_engine.lef: $(ENGINE)/6_final.odb FORCE
 	  flow/lu_engine/abstract.tcl -- env BLOCK=lu_engine DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/abstract.tcl
 
 # One session for each corner, so that each view has its own clock to
-# output.
+# output. The corner's min view, with the earliest clock to output, is
+# written beside it.
 $(ENGINE)/views/lu_engine_%.lib: $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef $(ENGINE_SDC) \
     $(ENGINE_LIBS) FORCE
 	mkdir -p $(@D)
 	$(STAMP) $@ --log $(ENGINE)/logs/6_view_$*.log --inputs $(filter-out FORCE,$^) \
-	  $(VIEWS_lu_engine) flow/lu_engine/views.tcl flow/lu_engine/config.tcl \
+	  $(VIEWS_lu_engine) flow/lu_engine/views.tcl flow/lib/view_ports.tcl flow/lu_engine/config.tcl \
 	  -- env BLOCK=lu_engine CORNER=$* DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/views.tcl
 
 $(ENGINE)/views/lu_engine.v: $(ENGINE)/6_final.v
