@@ -131,7 +131,7 @@ are ``signoff run --only`` runs outside CI.
    handoff-3       9c0b435           ``make handoff RUN=release-1`` on the tile of full-6 and the top of clean-2: tile 11 files, top 9 files, views equal to the committed ones (release_1.rst)
    release-1       60ec9e3           ``signoff run --release`` of both levels in a slim clone of the final databases: tile SIGNOFF PASS, 29 checks; top SIGNOFF FAIL, 30 passed, faults failed because the flat timing and skew faults' fault-free copy lacked a file their needs name (also in a first attempt in clean-2's 22 GB build); own-plant-flat and own-plant-skew fail as planted
    sink-fix-1      69a09f3           the new sink stage on a copy of full-7's hold database, then the clean stage: the two far synchronizer stages of ``clknet_1_1_0_clk_regs`` each get a ``BUFx4`` beside them, 75 registers moved as in full-7; clock slew report over all 8,015 register clock pins, worst 72.2 ps at SS, none over 75 ps; clean stage after it: setup +6.7 ps SS, hold +8.8, +11.8, +7.1 ps at SS, TT, FF, 94 delay cells
-   relfault-1      69a09f3           ``signoff run --only faults`` in release-1's slim clone (60ec9e3, with this commit's configuration)'s databases with the flat timing and skew faults made ordinary for the run (``release = true`` taken out of that copy's configuration) and reading the flow's netlists and extractions: 6 of 6 faults pass, 1,010 s
+   relfault-1      69a09f3           ``signoff run --only faults`` in release-1's slim clone (60ec9e3, with this commit's configuration) on its databases, with the flat timing and skew faults made ordinary for the run (``release = true`` taken out of that copy's configuration) and reading the flow's netlists and extractions: 6 of 6 faults pass, 1,010 s
    model-fix-1     d6b34a1           top views written again from full-7's final database with undriven and unloaded ports, derated checks and min views, then ``scripts/model_check.py`` on them with full-7's tile views: top 0 of 7,470 arcs outside, worst -0.5 ps; tile 3,468 outside (old writer), worst +41.7 ps; the tile's planted setup arc is still named worst (+87.1 ps)
    ==============  ================  ========================================================================================================================================================================================================
 
