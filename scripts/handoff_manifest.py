@@ -22,8 +22,15 @@ def content(level, name):
     if name.endswith(".lef"):
         return "abstract"
     match = re.fullmatch(rf"{level}_(SS|TT|FF)\.lib", name)
+    if match and level == "lu_engine":
+        return (f"timing model at {match.group(1)} in func mode, one corner a session, undriven and unloaded "
+                "ports, setup and hold with the OCV derates, delays without them")
     if match:
         return f"timing model at {match.group(1)} in func mode, one corner a session, no clock driving cell"
+    match = re.fullmatch(rf"{level}_(SS|TT|FF)_min\.lib", name)
+    if match:
+        return (f"min timing model at {match.group(1)}, read with read_liberty -min: the earliest clock to "
+                "output of each output")
     if name.endswith(".v"):
         cells = "with" if level == "lu_tile" else "without"
         return (f"final routed netlist {cells} fill, decap and tap cells. It holds the stitched scan chains, "
