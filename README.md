@@ -4,7 +4,7 @@ Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivo
 
 ![Routed top, lu_engine](doc/images/lu_engine_route.png)
 
-Both levels are signed off on their best databases, though not yet from one `make signoff` invocation. The tile gives SIGNOFF PASS (29 checks) and repeats exactly between clean runs. The top gives SIGNOFF PASS (31 checks, run final-2 at commit e18702f) on the database of run clean-2: the clean run full-6's hold database (fresh clone, top at e2f6caa) taken through the sink and clean stages, final database, GDS and views at 2dada85, in a copy of that build ([runs/clean_2.rst](runs/clean_2.rst)). Its setup WNS is +6.8 ps and its hold WNS +6.3 ps at SS, clock slew 36.3 ps at TT, and flat timing of both levels passes with +7.4 ps and +4.2 ps. Every project script passes on it except the Liberty model check. The top's layout figures come from commit 2dada85 (run clean-2) and its verdict from commit e18702f (run final-2), the tile's from full-6 (8bbd746). Every open item stands in signoff/pending with its figure and cause.
+Both levels are signed off from one `make signoff` in a clean checkout (run full-8, [runs/full_8.rst](runs/full_8.rst)): the tile gives SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, with the top's committed views equal to the ones the run rebuilt. The run started at commit d7bd4d0, ran its top stages after the hold stage and every sign-off step at 54ccab3 to 0c607fd (0c607fd adds the views that its own flow step wrote, and no flow input changed), and its hand-off at c6b3d9f. The top's setup WNS is +10.2 ps and its hold WNS +7.0 ps (FF), clock slew 36.6 ps at TT. The Liberty model check still fails on the tile's views, whose writer was not changed because the tile's views are inputs of every top stage. Every open item stands in signoff/pending with its figure and cause.
 
 ## Targets and measured results
 
