@@ -133,6 +133,10 @@ are ``signoff run --only`` runs outside CI.
    sink-fix-1      69a09f3           the new sink stage on a copy of full-7's hold database, then the clean stage: the two far synchronizer stages of ``clknet_1_1_0_clk_regs`` each get a ``BUFx4`` beside them, 75 registers moved as in full-7; clock slew report over all 8,015 register clock pins, worst 72.2 ps at SS, none over 75 ps; clean stage after it: setup +6.7 ps SS, hold +8.8, +11.8, +7.1 ps at SS, TT, FF, 94 delay cells
    relfault-1      69a09f3           ``signoff run --only faults`` in release-1's slim clone (60ec9e3, with this commit's configuration) on its databases, with the flat timing and skew faults made ordinary for the run (``release = true`` taken out of that copy's configuration) and reading the flow's netlists and extractions: 6 of 6 faults pass, 1,010 s
    model-fix-1     d6b34a1           top views written again from full-7's final database with undriven and unloaded ports, derated checks and min views, then ``scripts/model_check.py`` on them with full-7's tile views: top 0 of 7,470 arcs outside, worst -0.5 ps; tile 3,468 outside (old writer), worst +41.7 ps; the tile's planted setup arc is still named worst (+87.1 ps)
+   ci-11           d6b34a1           ``bash .ci/run`` in a fresh clone with an empty HOME: 12 steps pass, 1,068 s of steps on a machine running other jobs
+   full-8          d7bd4d0, 54ccab3  both levels from a clean checkout (full_8.rst), views committed from its own flow step as 0c607fd before its sign-off steps: tile SIGNOFF PASS, 29 checks, equal to full-7; top SIGNOFF PASS, 31 checks (setup +10.2 ps SS, hold +7.0 ps FF, clock slew 36.6 ps TT, rebuilt and record pass); every own check passes except the model check (3,468 tile arcs outside; the top 0)
+   handoff-4       c6b3d9f           ``make handoff RUN=release-2`` on full-8's databases: tile 11 files, top 12 files with the min views
+   release-2       c6b3d9f           ``signoff run --release`` of both levels in full-8's clone: tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks, faults 7 of 7 with the release faults; tagged v1.0
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

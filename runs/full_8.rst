@@ -29,6 +29,15 @@ adds the manifest's description of the min views, was pulled before
    top flow, sinks to views    3,507    pass
    tile sign-off               299      SIGNOFF PASS, 29 checks
    top sign-off                2,699    SIGNOFF PASS, 31 checks (rebuilt and record included)
+   flat timing                 475      PASS: setup +10.2 ps (func SS), hold +7.0 ps (func FF), TNS 0
+   skew, SLVT, outline,        41       pass (skew inside a tile 17.4 ps, across tiles 24.3 ps at SS;
+   channels, M6, slices, IR             SLVT 9.5%, 2.4%, 8.0%; IR sum 2.016% and 1.961%)
+   model check                 590      FAIL, 3,468 of 11,040 arcs outside 5 ps or 2%, all of the tile;
+                                        the top 0 (worst -0.6 ps)
+   turnaround, reset run,      223      pass (20 cycles; 11 top chains and 2 tile chains shift)
+   scan shift
+   whole ``make signoff``      7,840    1 of 16 steps not passed (model check); run 22,617 s from the
+                                        clone
    ==========================  =======  ==================================================================
 
 2. The top
@@ -69,3 +78,35 @@ clean-2's record (record-2); it was not renewed from this run.
 The two synchronizer stages that failed clock slew in full-7 hang on
 ``clknet_1_1__leaf_clk_regs`` in this layout and were each given a
 ``BUFx4`` by the sink stage.
+
+The model check fails on the tile's views alone. Its worst arcs are the
+tile's output hold at ``a_out_data[5]``: +41.7 ps at SS, +27.8 ps at TT
+and +20.6 ps at FF. The top's views, written by the new writer (section
+10.4 of doc/flow.rst), have no arc outside the limit at any corner, worst
+-0.6 ps (``st_data[81]`` clock to output). The tile's writer was left
+unchanged, because the tile's views are inputs of every top stage.
+
+Cells placed at the top: 54,316. Hold cells by cause are listed above.
+
+3. Release
+==========
+
+``make handoff RUN=release-2`` ran in the clone at c6b3d9f: 11 files for
+the tile and 12 for the top (the top's three min views added), each with
+its manifest. ``signoff run --release`` then ran on each level in the same
+clone, with its own output folder, beside the last own checks of
+``make signoff``.
+
+.. table:: Release runs, run release-2 (commit c6b3d9f)
+
+   =========  ===================================================================  =======
+   Level      Verdict                                                              Seconds
+   =========  ===================================================================  =======
+   lu_tile    SIGNOFF PASS, 29 checks; faults 7 of 7                               about 730
+   lu_engine  SIGNOFF PASS, 31 checks; faults 7 of 7, the flat timing, skew and    about 3,620
+              IR sum faults of the release included
+   =========  ===================================================================  =======
+
+Lock was not applicable in the clone, which lies outside the workspace
+that holds the locked limits; ``signoff lock`` passes in the project
+checkout and in CI. Commit c6b3d9f is tagged ``v1.0``.
