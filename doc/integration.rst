@@ -14,25 +14,38 @@ at 100 MHz. Signals are routed on M1 to M7, and M8 and M9 carry the
 supply grid. Ports, registers and protocols are defined in the Twine-LU
 interface document, and the design in the Twine-LU specification.
 
-The current layout of the engine is run clean-2 (commit 2dada85). Its
-database is the routed top of the clean run full-6, taken through the
-later clean-up stages in a copy of that build. Sign-off of that database
-gives SIGNOFF PASS with 31 checks passed (run final-2, once the record
-was renewed from clean-2 in run record-2).
+The current layout of the engine is run full-8, release 1.0 (commit
+c6b3d9f, tag v1.0). Both levels were built in it from a clean checkout,
+the flow at commit 54ccab3, and the top's views were committed from its
+flow step as 0c607fd. Sign-off gives SIGNOFF PASS with 31 checks passed
+on the top and 29 on the tile (run full-8), and again with the release
+faults in run release-2 at c6b3d9f.
 
-In run clean-2 the top meets setup at SS by 6.8 ps and hold by 6.3, 9.4
-and 7.0 ps at SS, TT and FF. Its clock slew is 36.3 ps at TT, no pin
-exceeds its slew or capacitance limit, and LVS and DRC pass. Flat timing
-of both levels passes with 7.4 ps of setup slack and 4.2 ps of hold slack
-(own check, run clean-2).
+In run full-8 the top meets setup at SS by 10.2 ps (202.8 ps at TT,
+276.9 ps at FF and 394.4 ps at SS in ``shift``) and hold by 7.3, 12.9 and
+7.0 ps at SS, TT and FF. Its clock slew is 36.6 ps at TT, no pin exceeds
+its slew or capacitance limit, and LVS and DRC pass. Flat timing of both
+levels, an own check, passes with 10.2 ps of setup slack at SS and 7.0 ps
+of hold slack at FF in ``func`` (run full-8).
 
-The Liberty views carry a known error. They differ from the timing of
-their routed levels by more than 5 ps or 2% on 9,075 of 11,040 arcs, and
-by up to +257.9 ps on the output hold of ``ld_ready`` at SS (own model
-check, run clean-2). The error comes from the way write_timing_model
-handles the OCV derates. The tables of sections 4.2, 4.3 and 5.2 are
-derived from these views and inherit the error, so integration must not
-take them as exact.
+The top's Liberty views are written with no driving cell on any port and
+with the outputs unloaded. Their setup and hold values include the 5% OCV
+derates and their delays do not, because the level above derates the
+delays itself. Each corner also has a min view (``lu_engine_SS_min.lib``
+and so on) that holds the earliest clock to output. Each view must be read
+together with its min view, the latter with ``read_liberty -min``. Without
+it, a timer takes the earliest clock to output from the latest path, and
+hold at the accelerator is optimistic. Read in this way, the views lie
+within 5 ps or 2% of the routed top on all 7,470 arcs, at worst -0.6 ps
+on the clock to output of ``st_data[81]`` (own model check, run full-8).
+
+The tile's views are still written by the old writer. They differ from
+the routed tile by more than 5 ps or 2% on 3,468 arcs, by up to +41.7 ps
+on the output hold of ``a_out_data[5]`` at SS (+27.8 ps at TT, +20.6 ps
+at FF, run full-8). The tile is wholly inside the engine, so this error
+matters only to timing within the engine, where the flat timing above
+covers it. The tables of sections 4.2, 4.3 and 5.2 come from the top's
+views.
 
 Figures taken from a layout run are given in tables, each naming its run.
 The runs and their commits are listed in runs/README.rst. The SRAM has a
@@ -58,7 +71,10 @@ installed tools. The engine's views are listed below.
    LEF       ``views/lu_engine.lef``                      abstract with signal pins, supply pins and
                                                           obstructions
    Liberty   ``views/lu_engine_SS.lib``, ``_TT.lib``,     timing model in ``func`` with the clock trees
-             ``_FF.lib``                                  inside, written in one session for each corner
+             ``_FF.lib``, and the min views               inside, written in one session for each
+             ``views/lu_engine_SS_min.lib``,              corner, and a min view per corner with the
+             ``_TT_min.lib``, ``_FF_min.lib``             earliest clock to output
+                                                          (``read_liberty -min``)
    netlist   ``views/lu_engine.v``                        final netlist with the scan chains stitched
    SPEF      ``views/lu_engine.spef``                     extracted parasitics, one file for every
                                                           corner because ASAP7 has one set of
@@ -80,7 +96,7 @@ section 5.1.
 --------------------
 
 The outline is 334.368 x 405.000 um. All signal pins lie on the south and
-west edges, as given below (clean-2 LEF, views/lu_engine/lu_engine.lef).
+west edges, as given below (full-8 LEF, views/lu_engine/lu_engine.lef).
 
 .. table:: Signal pins
 
@@ -106,8 +122,8 @@ south and the ring from the west.
 
 The abstract obstructs M1 to M9 over the whole block. No layer is free for
 accelerator wiring over the engine, and the only connections from above
-are to the supply pins on M9 (section 9). In the clean-2 abstract the
-obstruction stops 0.157 um short of the east edge and 1.373 um short of
+are to the supply pins on M9 (section 9). In the full-8 abstract the
+obstruction stops 0.223 um short of the east edge and 1.285 um short of
 the north edge. These strips must be treated as part of the block. No
 halo around the engine has been derived, and DRC of the engine abutting
 accelerator cells has not been run.
@@ -141,38 +157,38 @@ The port budgets count from the mean clock arrival at the engine's
 registers. The accelerator registers that drive or capture engine ports
 must therefore be clocked at the engine's pin arrival plus that mean. The
 rising-edge clock tree paths of the Liberty views are given below (run
-clean-2, views/lu_engine/). The Liberty figures exclude the SDC's
-BUFx4_ASAP7_75t_L driver on the clock pin.
+full-8, views/lu_engine/). The views have no driving cell on the clock
+pin, so these figures exclude the SDC's BUFx4_ASAP7_75t_L driver.
 
-.. table:: Clock insertion by corner (ps, clean-2)
+.. table:: Clock insertion by corner (ps, full-8)
 
    ============  ======================================  ======  ======  ======
    Clock         Figure                                  SS      TT      FF
    ============  ======================================  ======  ======  ======
-   ``clk``       shortest clock tree path (Liberty)      625.5   500.6   427.5
-   ``clk``       longest clock tree path (Liberty)       913.2   706.6   605.8
-   ``ring_clk``  shortest clock tree path (Liberty)      63.5    47.3    38.2
-   ``ring_clk``  longest clock tree path (Liberty)       74.5    56.5    46.7
+   ``clk``       shortest clock tree path (Liberty)      604.1   484.7   415.0
+   ``clk``       longest clock tree path (Liberty)       891.2   687.5   583.4
+   ``ring_clk``  shortest clock tree path (Liberty)      63.1    47.1    38.2
+   ``ring_clk``  longest clock tree path (Liberty)       72.2    54.3    44.5
    ============  ======================================  ======  ======  ======
 
 Sign-off's mean clock arrival at the registers and the port register
-furthest from it are given below (run clean-2).
+furthest from it are given below (run full-8).
 
-.. table:: Clock insertion at sign-off (ps, clean-2)
+.. table:: Clock insertion at sign-off (ps, full-8)
 
    ============  ======================================  ======  ======  ======
    Clock         Figure                                  SS      TT      FF
    ============  ======================================  ======  ======  ======
-   ``clk``       mean register clock arrival             804.2   621.9   517.5
-   ``clk``       port register furthest from the mean    40.0    36.2    33.3
-   ``ring_clk``  mean register clock arrival             77.2    57.2    46.1
-   ``ring_clk``  port register furthest from the mean    2.7     2.7     2.8
+   ``clk``       mean register clock arrival             766.7   593.7   494.6
+   ``clk``       port register furthest from the mean    46.6    37.3    31.3
+   ``ring_clk``  mean register clock arrival             76.5    56.6    45.5
+   ``ring_clk``  port register furthest from the mean    1.9     1.9     2.0
    ============  ======================================  ======  ======  ======
 
 Sign-off holds every ``clk`` register on a port path within 62.5 ps of
 the mean in ``func``, and within 0.5 ns on ``ring_clk`` and in ``shift``.
-The engine passes that check at every corner in run clean-2, and the
-furthest ``clk`` register is ``u_stream.main_data_q[98]`` at each corner.
+The engine passes that check at every corner in run full-8, and the
+furthest ``clk`` register is ``u_stream.main_data_q[97]`` at each corner.
 
 4.3 Clocks between engines
 --------------------------
@@ -185,23 +201,28 @@ engines, because each engine's ``ring_out`` drives the next engine's
 with the clock-to-output at a 5 fF load, and is derived below for a
 direct connection with no wire delay.
 
-.. table:: Ring hop between engines (ps, clean-2)
+.. table:: Ring hop between engines (ps, full-8)
 
    ================================================  ======  ======  ======
    Item                                              SS      TT      FF
    ================================================  ======  ======  ======
-   shortest ``ring_out_data`` clock-to-output        217.7   155.0   119.2
-   largest ``ring_in_data`` hold                     0.6     3.7     7.0
-   largest lag of the receiving ``ring_clk``         217.1   151.3   112.2
-   longest clock-to-output plus setup                730.1   509.7   389.1
-   largest lead of the receiving ``ring_clk``        9270    9490    9611
+   shortest ``ring_out_data`` clock-to-output        211.3   150.8   116.3
+   largest ``ring_in_data`` hold                     8.7     8.3     11.9
+   largest lag of the receiving ``ring_clk``         202.7   142.5   104.4
+   longest clock-to-output plus setup                751.9   523.9   399.0
+   largest lead of the receiving ``ring_clk``        9248    9476    9601
    ================================================  ======  ======  ======
 
-The ``ring_out_valid`` pair leaves more margin than the data pair and is
-not listed. The receiving engine's ``ring_clk`` pin must lag the sending
-engine's pin by less than the FF figure, before the accelerator's own
-uncertainty and OCV. Setup leaves more than 9 ns and does not constrain
-the ring.
+``make integration-tables`` reads the main views only, so both
+clock-to-output rows above are taken from the latest path. Read from the
+min views by the same script, the shortest ``ring_out_data``
+clock-to-output is 199.4, 143.0 and 111.0 ps at SS, TT and FF, and the
+largest lag falls to 190.8, 134.7 and 99.0 ps (run full-8). The
+``ring_out_valid`` pair leaves more margin than the data pair in both
+readings and is not listed. The receiving engine's ``ring_clk`` pin must
+lag the sending engine's pin by less than 99.0 ps, the FF figure of the
+min views, before the accelerator's own uncertainty and OCV. Setup leaves
+more than 9 ns and does not constrain the ring.
 
 5. Port timing
 ==============
@@ -240,49 +261,71 @@ and ``test_mode`` are static within a mode.
 
 The Liberty views give the timing at each pin relative to the clock pin,
 with the engine's clock tree included. The Liberty tables of sections 4.2,
-4.3 and 5.2 are written by ``make integration-tables VIEWS_RUN=clean-2``
-from the committed views and constraints/lu_engine.func.sdc, and they
-carry the model error given in section 1. The input requirements are listed
-below as the largest value over the bits of each port.
+4.3 and 5.2 are written by ``make integration-tables VIEWS_RUN=full-8``
+from the committed views and constraints/lu_engine.func.sdc, and the
+views agree with the routed top as given in section 1. The input
+requirements are listed below as the largest value over the bits of each
+port. The min views hold the same setup and hold values.
 
-.. table:: Input requirements at the pin (ps, clean-2)
+.. table:: Input requirements at the pin (ps, full-8)
 
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
    Port                 Clock         Setup                   Hold                    Capacitance
    -------------------  ------------  ----------------------  ----------------------  -------------
    \                    \             SS      TT      FF      SS      TT      FF      fF, largest
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
-   ``ld_valid``         ``clk``       -428.5  -343.1  -292.2  629.9   491.0   410.7   3.03
-   ``ld_data``          ``clk``       -328.3  -294.2  -267.7  604.9   481.3   411.0   1.28
-   ``st_ready``         ``clk``       -272.3  -184.1  -126.2  623.1   494.3   421.9   6.74
-   ``ring_in_valid``    ``ring_clk``  343.3   236.8   180.3   -21.3   -12.2   -5.2    0.76
-   ``ring_in_data``     ``ring_clk``  474.2   329.7   252.4   0.6     3.7     7.0     1.02
-   ``ring_node_id``     ``ring_clk``  485.8   338.7   259.8   -6.2    0.3     5.3     0.77
+   ``ld_valid``         ``clk``       -350.1  -276.4  -231.5  635.7   488.5   404.8   2.91
+   ``ld_data``          ``clk``       -267.1  -252.2  -239.1  595.8   474.2   404.7   1.30
+   ``st_ready``         ``clk``       -226.0  -182.4  -150.9  654.7   504.7   423.1   0.78
+   ``ring_in_valid``    ``ring_clk``  385.3   263.7   197.3   -9.6    -3.2    2.8     0.76
+   ``ring_in_data``     ``ring_clk``  508.8   352.9   268.9   8.7     8.3     11.9    0.96
+   ``ring_node_id``     ``ring_clk``  523.6   363.2   277.3   3.8     7.2     10.7    0.77
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
 
-In the clean-2 views the clock pins load the accelerator's tree
-with at most 2.90 fF on ``clk`` and 2.86 fF on ``ring_clk`` (FF). The
-clock-to-output delays at a 5 fF load are given below.
+In the full-8 views the clock pins load the accelerator's tree with at
+most 2.90 fF on ``clk`` and 3.05 fF on ``ring_clk`` (FF). The
+clock-to-output delays at a 5 fF load are given below, both read from the
+main views.
 
-.. table:: Clock to output at 5 fF (ps, clean-2)
+.. table:: Clock to output at 5 fF (ps, full-8)
 
    ===================  ============  ======  ======  ======  ======  ======  ======
    Port                 Clock         Shortest                Longest
    -------------------  ------------  ----------------------  ----------------------
    \                    \             SS      TT      FF      SS      TT      FF
    ===================  ============  ======  ======  ======  ======  ======  ======
-   ``busy``             ``clk``       1185.4  900.3   735.9   1198.1  909.3   743.4
-   ``ld_ready``         ``clk``       1307.8  1000.6  824.2   1315.4  1006.0  829.8
-   ``st_valid``         ``clk``       1261.7  953.4   776.9   1264.1  954.9   777.5
-   ``st_data``          ``clk``       938.9   710.4   579.5   1059.1  802.0   654.9
-   ``ring_out_valid``   ``ring_clk``  293.1   209.4   160.9   306.8   214.3   163.0
-   ``ring_out_data``    ``ring_clk``  217.7   155.0   119.2   255.8   180.1   136.7
+   ``busy``             ``clk``       1106.9  833.0   676.4   1118.9  839.3   680.7
+   ``ld_ready``         ``clk``       1228.0  933.4   764.8   1229.4  934.5   766.5
+   ``st_valid``         ``clk``       1164.8  883.1   722.9   1169.6  885.3   724.7
+   ``st_data``          ``clk``       876.2   665.9   545.4   988.6   749.7   615.3
+   ``ring_out_valid``   ``ring_clk``  269.7   192.5   147.4   278.9   195.9   149.1
+   ``ring_out_data``    ``ring_clk``  211.3   150.8   116.3   243.1   171.0   130.1
    ===================  ============  ======  ======  ======  ======  ======  ======
+
+The earliest clock to output, which the accelerator's hold checks need,
+is held by the min views and is given below at the same load, as the
+shortest over the bits of each port. It was read with
+``scripts/integration_tables.py --model`` pointed at the min views.
+
+.. table:: Earliest clock to output at 5 fF, min views (ps, full-8)
+
+   ===================  ============  ======  ======  ======
+   Port                 Clock         SS      TT      FF
+   ===================  ============  ======  ======  ======
+   ``busy``             ``clk``       1068.8  805.4   654.6
+   ``ld_ready``         ``clk``       945.8   721.5   594.3
+   ``st_valid``         ``clk``       966.9   736.0   603.4
+   ``st_data``          ``clk``       843.4   642.0   526.8
+   ``ring_out_valid``   ``ring_clk``  189.3   134.3   103.1
+   ``ring_out_data``    ``ring_clk``  199.4   143.0   111.0
+   ===================  ============  ======  ======  ======
 
 The long delays on ``clk`` contain the engine's clock insertion of
 section 4.2. ``st_ready`` is the tightest input. Its path to
-``u_stream.st_data_q[247]`` is the engine's worst setup path in run
-clean-2, with 6.8 ps of slack at SS.
+``u_stream.st_data_q[15]`` is the engine's worst setup path at TT and FF
+in run full-8, with 202.8 and 276.9 ps of slack. At SS the worst setup
+path lies inside the engine (``u_bank_7.data_bus_q[2]`` to
+``u_feed_b.head_data_q[1][30]``, 10.2 ps).
 
 6. Ring
 =======
@@ -344,7 +387,7 @@ The engine has 11 scan chains. In ``shift`` both clocks run at 10 ns with
 ``scan_en`` and ``test_mode`` at 1, and the clock gates are transparent.
 In ``func`` both are held at 0. The chains are listed below with their
 lengths in the routed netlists (run scan-1 on engine-full-1 and
-tile-full-3).
+tile-full-3). The scan shift check of run full-8 finds the same lengths.
 
 .. table:: Scan chains
 
@@ -378,7 +421,7 @@ any chain.
 
 The engine has one supply pair, ``VDD`` and ``VSS``, at 0.70 V nominal
 (0.63 V at SS and 0.77 V at FF). Its pins are its M9 straps, given below
-(clean-2 LEF).
+(full-8 LEF).
 
 .. table:: Supply pins
 
@@ -409,13 +452,13 @@ assumed.
    =====================================  =====  ======  ======  ======================
    Path                                   Limit  VDD     VSS     Run
    =====================================  =====  ======  ======  ======================
-   tile power pins to the tile's cells    0.5%   0.388%  0.348%  full-6 (tile)
-   supply points to the tile pins and     2.5%   1.627%  1.613%  clean-2
+   tile power pins to the tile's cells    0.5%   0.388%  0.348%  full-8 (tile)
+   supply points to the tile pins and     2.5%   1.627%  1.613%  full-8
    the top's cells
-   supply points to any cell              3.0%   2.015%  1.961%  clean-2 (own check)
+   supply points to any cell              3.0%   2.016%  1.961%  full-8 (own check)
    =====================================  =====  ======  ======  ======================
 
-The engine meets its share and the sum in run clean-2, with the grid of
+The engine meets its share and the sum in run full-8, with the grid of
 runs/engine_ir.rst (M8 on the rows of supply points, wider M9, core M5
 carried up to the SRAM row). The top's worst drop on both rails is at the
 SRAM of ``u_bank_3``, at (150.5, 360.7) um.
@@ -434,11 +477,11 @@ typical Liberty view gives.
    ===========================================  ========  ==============
    Part                                         mW        Run
    ===========================================  ========  ==============
-   engine, total (about 0.25 A at 0.70 V)       174.6     clean-2
-   top's own cells                              13.7      clean-2
-   one tile                                     5.898     full-6 (tile)
-   16 tiles, as counted in the total            94.4      full-6 (tile)
-   8 SRAMs, as counted in the total             66.6      clean-2
+   engine, total (about 0.25 A at 0.70 V)       174.6     full-8
+   top's own cells                              13.6      full-8
+   one tile                                     5.898     full-8 (tile)
+   16 tiles, as counted in the total            94.4      full-8 (tile)
+   8 SRAMs, as counted in the total             66.6      full-8
    ===========================================  ========  ==============
 
 10. Runs and checks
@@ -451,12 +494,13 @@ The figures of this datasheet come from the runs below.
    ==============  =======  ======================================================
    Run             Commit   What it gave
    ==============  =======  ======================================================
-   clean-2         2dada85  top views, layout figures and the Liberty tables,
+   full-8          54ccab3  layout of both levels (the tile equal to full-6's),
+                            top views (committed as 0c607fd), Liberty tables,
                             sign-off, LVS, DRC on 279 of the 1,394 windows of
                             the die, IR drop, power, own checks
-   full-6          8bbd746  tile layout, IR drop and power, and the routed top
-                            (at e2f6caa) that clean-2 continues
-   engine-full-1   e8a96e8  first top layout, clock pin capacitance
+   release-2       c6b3d9f  hand-off with the min views, sign-off with the
+                            release faults, tag v1.0
+   engine-full-1   e8a96e8  first top layout, routed netlist of scan-1
    scan-1          e8a96e8  shift simulation of all 11 chains on the routed
                             netlists
    tile-full-3     15739ca  routed tile netlist of the scan chains

@@ -82,42 +82,10 @@ puts "model check: constraints read"
 # Figures
 # --------------------------------------------------------------------------
 
-# Setup at an input is the data delay from the port to the capture pin plus
-# the check, less the capture clock delay, and hold is the reverse. The
-# worst path end gives both, whatever input delay the SDC gave the port.
-proc input_figure {port clock edge side} {
-  set worst ""
-  foreach path_end [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $side \
-                      -group_path_count 1 -endpoint_path_count 1] {
-    if {[$path_end is_output_delay] || [$path_end is_unconstrained]} {
-      continue
-    }
-    set delay [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]
-    if {$side eq "max"} {
-      set figure [expr {$delay + [$path_end margin] - [$path_end target_clk_delay]}]
-    } else {
-      set figure [expr {[$path_end target_clk_delay] + [$path_end margin] - $delay}]
-    }
-    if {$worst eq "" || $figure > $worst} {
-      set worst $figure
-    }
-  }
-  return $worst
-}
-
-# Clock to output counts from the clock edge at the clock port, which every
-# clock of both levels has at 0.
-proc output_figure {port clock edge side} {
-  set worst ""
-  foreach path_end [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $side \
-                      -group_path_count 1 -endpoint_path_count 1] {
-    set figure [$path_end data_arrival_time]
-    if {$worst eq "" || ($side eq "max" && $figure > $worst) || ($side eq "min" && $figure < $worst)} {
-      set worst $figure
-    }
-  }
-  return $worst
-}
+# Setup and hold at an input and the arrival at an output are timed by
+# input_check and output_arrival of flow/lib/view_ports.tcl, as the view
+# writer times them. Clock to output counts from the clock edge at the
+# clock port, which every clock of both levels has at 0.
 
 # Early or late arrival of the rising clock edge at a pin
 proc clock_arrival {pin side} {
@@ -175,10 +143,10 @@ if {$session ne "flat"} {
   foreach arc $arcs {
     lassign $arc kind port clock edge
     switch $kind {
-      setup           { set value [input_figure [get_ports $port] $clock $edge max] }
-      hold            { set value [input_figure [get_ports $port] $clock $edge min] }
-      clock_to_output { set value [output_figure [get_ports $port] $clock $edge max] }
-      output_hold     { set value [output_figure [get_ports $port] $clock $edge min] }
+      setup           { set value [input_check [get_ports $port] $clock $edge max] }
+      hold            { set value [input_check [get_ports $port] $clock $edge min] }
+      clock_to_output { set value [output_arrival [get_ports $port] $clock $edge max] }
+      output_hold     { set value [output_arrival [get_ports $port] $clock $edge min] }
       default         { continue }
     }
     puts "model check: figure $kind $port $clock $edge [picoseconds $value]"

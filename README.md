@@ -62,6 +62,7 @@ Closed:
 Open (each in signoff/pending with its figure and cause, where it is a figure):
 
 - The tile's Liberty views still come from the old writer: 3,468 tile arcs lie outside 5 ps or 2%, worst +41.7 ps (output hold at `a_out_data[5]`, SS), so the model check fails in full-8. The same writer change applied to the tile changes the inputs of every top stage and needs a new clean run. The top's flow times the tiles by these views. The flat timing of both levels, which reads the tile's netlist and SPEF, passes with +10.2 ps and +7.0 ps.
+- `make integration-tables` reads only the top's main views, so the shortest clock to output in its tables of doc/integration.rst comes from the latest path. Section 5.2 gives the min views' figures in a table of their own, written by the same script pointed at the min views, and section 4.3 takes the ring hop limit from them (99.0 ps at FF against the generated table's 104.4 ps).
 - 9,603 hold cells at the top (full-8) against the plan's 4,300, of which 14 are at SRAM inputs.
 - The record in runs/signoff.csv holds clean-2's figures (record-2). Full-8's figures lie within its 2%, and it was not renewed from full-8.
 - hold.tcl, eco.tcl and detail_route.tcl keep their own copies of routing procedures that flow/lu_engine/route_lib.tcl holds; they were left as they are so that the inputs of the stages up to the hold stage did not change during the release run.
