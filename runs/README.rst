@@ -137,6 +137,7 @@ are ``signoff run --only`` runs outside CI.
    full-8          d7bd4d0, 54ccab3  both levels from a clean checkout (full_8.rst), views committed from its own flow step as 0c607fd before its sign-off steps: tile SIGNOFF PASS, 29 checks, equal to full-7; top SIGNOFF PASS, 31 checks (setup +10.2 ps SS, hold +7.0 ps FF, clock slew 36.6 ps TT, rebuilt and record pass); every own check passes except the model check (3,468 tile arcs outside; the top 0)
    handoff-4       c6b3d9f           ``make handoff RUN=release-2`` on full-8's databases: tile 11 files, top 12 files with the min views
    release-2       c6b3d9f           ``signoff run --release`` of both levels in full-8's clone: tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks, faults 7 of 7 with the release faults; tagged v1.0
+   ci-12           6cefa65           ``bash .ci/run`` in a fresh clone with an empty HOME: 12 steps pass, 833 s of steps
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

@@ -38,7 +38,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 54,316 placed, 9,603 hold cells (4,922 scan shift, 2,821 other, 1,694 input ports, 152 tile outputs, 14 SRAM inputs) | full-8 |
 | Liberty models against their routed levels | within 2% or 5 ps | top 0 of 7,470 arcs outside (worst -0.6 ps); tile 3,468 of 3,570 outside, worst +41.7 ps at SS, +27.8 ps at TT, +20.6 ps at FF (`a_out_data[5]` output hold) (open) | full-8 |
 | Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift; XCHECK PASS | full-8 |
-| CI | green, aim at 20 minutes | 12 steps pass, 1,068 s of steps on a machine running other jobs | ci-11 (d6b34a1) |
+| CI | green, aim at 20 minutes | 12 steps pass, 833 s of steps | ci-12 (6cefa65) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
@@ -76,7 +76,7 @@ The test command is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-11 (commit d6b34a1) its steps took 1,068 s on 15 cores shared with other jobs.
+It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-12 (commit 6cefa65) its steps took 833 s. Later commits change a script that CI does not run (scripts/model_check.tcl) and documents.
 
 Other targets:
 
