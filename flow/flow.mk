@@ -28,7 +28,8 @@ SDC_lu_engine   := constraints/lu_engine.func.sdc
 # prerequisites, so a top build never rebuilds the tile.
 VIEWS_lu_tile   :=
 VIEWS_lu_engine := build/lu_tile/6_final.lef \
-                   $(foreach corner,SS FF TT,build/lu_tile/views/lu_tile_$(corner).lib)
+                   $(foreach corner,SS FF TT,build/lu_tile/views/lu_tile_$(corner).lib \
+                     build/lu_tile/views/lu_tile_$(corner)_min.lib)
 
 # Last stage ahead of global placement
 PREPLACE_lu_tile   := 3_1_slices.odb
@@ -169,11 +170,11 @@ build/lu_tile/6_final.lef: build/lu_tile/6_final.odb FORCE
 	  -- env BLOCK=lu_tile DB_IN=$< OUT=$@ $(ROAD) flow/lu_tile/abstract.tcl
 
 # One session for each corner, so that each view has its own clock to
-# output. The SPEF of the corner is written beside its view.
+# output. The SPEF and the min view of the corner are written beside it.
 build/lu_tile/views/lu_tile_%.lib: build/lu_tile/6_final.odb $(SDC_lu_tile) flow/lib/corners.tcl \
     flow/lib/clock_report.tcl FORCE
 	$(STAMP) $@ --log build/lu_tile/logs/6_view_$*.log --inputs $(filter-out FORCE,$^) \
-	  flow/lib/timing_view.tcl flow/lu_tile/config.tcl \
+	  flow/lib/timing_view.tcl flow/lib/view_ports.tcl flow/lu_tile/config.tcl \
 	  -- env BLOCK=lu_tile CORNER=$* DB_IN=$< OUT=$@ $(ROAD) flow/lib/timing_view.tcl
 
 build/lu_tile/views/lu_tile.v: build/lu_tile/6_final.v

@@ -41,6 +41,7 @@ handoff: handoff-views
 	  lu_tile.gds=build/lu_tile/6_final.gds \
 	  lu_tile.lef=build/lu_tile/6_final.lef \
 	  $(foreach corner,SS TT FF,lu_tile_$(corner).lib=build/lu_tile/views/lu_tile_$(corner).lib) \
+	  $(foreach corner,SS TT FF,lu_tile_$(corner)_min.lib=build/lu_tile/views/lu_tile_$(corner)_min.lib) \
 	  lu_tile.v=build/lu_tile/6_final.v \
 	  lu_tile.spef=build/lu_tile/views/lu_tile_SS.spef \
 	  lu_tile.func.sdc=constraints/lu_tile.func.sdc \
@@ -69,7 +70,7 @@ views-commit: handoff-views
 	cp build/lu_tile/6_final.lef views/lu_tile/lu_tile.lef
 	cp build/lu_engine/views/lu_engine.lef views/lu_engine/lu_engine.lef
 	for corner in SS TT FF; do \
-	  cp build/lu_tile/views/lu_tile_$$corner.lib views/lu_tile/; \
+	  cp build/lu_tile/views/lu_tile_$$corner.lib build/lu_tile/views/lu_tile_$${corner}_min.lib views/lu_tile/; \
 	  cp build/lu_engine/views/lu_engine_$$corner.lib build/lu_engine/views/lu_engine_$${corner}_min.lib \
 	    views/lu_engine/; \
 	done
@@ -83,7 +84,7 @@ views-commit: handoff-views
 
 # The Liberty tables of doc/integration.rst, from the committed top views.
 # VIEWS_RUN must name the run of the last views-commit of the top.
-VIEWS_RUN    ?= full-4
+VIEWS_RUN    ?= full-8
 TABLES       := build/own/integration_tables.rst
 TABLES_PLANT := build/own/selftest/integration_tables
 
@@ -91,17 +92,36 @@ integration-tables:
 	$(PYTHON) scripts/integration_tables.py --run $(VIEWS_RUN) --out $(TABLES)
 	@echo "integration-tables: $(TABLES)"
 
+# Runs the script on the views in $(1) and passes only if it stops with a
+# message ending in $(2) and prints no table.
+define tables_stop
+@$(PYTHON) scripts/integration_tables.py --run plant --model '$(1)/lu_engine_{corner}.lib' \
+  > $(1)/tables.rst 2> $(1)/tables.log; \
+  status=$$?; cat $(1)/tables.log; \
+  test $$status -eq 2 && test ! -s $(1)/tables.rst && \
+  grep -q '^INTEGRATION_TABLES FAIL .*$(2)$$' $(1)/tables.log
+endef
+
 # One bit of ring_in_data loses its setup arc in a copy of the SS view. The
 # script must stop on that bit and print no table, rather than take the
 # largest setup of the other 39 bits.
+#
+# The shortest clock to output is read from the min views alone. The script
+# must stop when the SS min view is missing, and when one ring_out_data bit
+# of the FF min view has lost its clock to output arc, rather than take the
+# figure from the main view.
 integration-tables-plant:
-	@mkdir -p $(TABLES_PLANT)
+	@mkdir -p $(TABLES_PLANT) $(TABLES_PLANT)/min
 	$(PYTHON) scripts/plant_model.py views/lu_engine/lu_engine_SS.lib $(TABLES_PLANT)/lu_engine_SS.lib \
 	  --pin 'ring_in_data[7]' --timing-type setup_rising --remove
-	cp views/lu_engine/lu_engine_TT.lib views/lu_engine/lu_engine_FF.lib $(TABLES_PLANT)/
-	@$(PYTHON) scripts/integration_tables.py --run plant --model '$(TABLES_PLANT)/lu_engine_{corner}.lib' \
-	  > $(TABLES_PLANT)/tables.rst 2> $(TABLES_PLANT)/tables.log; \
-	  status=$$?; cat $(TABLES_PLANT)/tables.log; \
-	  test $$status -eq 2 && test ! -s $(TABLES_PLANT)/tables.rst && \
-	  grep -q '^INTEGRATION_TABLES FAIL .*lu_engine_SS\.lib: pin ring_in_data\[7\] has no setup_rising arc$$' \
-	    $(TABLES_PLANT)/tables.log
+	cp views/lu_engine/lu_engine_TT.lib views/lu_engine/lu_engine_FF.lib \
+	  $(foreach corner,SS TT FF,views/lu_engine/lu_engine_$(corner)_min.lib) $(TABLES_PLANT)/
+	$(call tables_stop,$(TABLES_PLANT),lu_engine_SS\.lib: pin ring_in_data\[7\] has no setup_rising arc)
+	cp $(foreach corner,SS TT FF,views/lu_engine/lu_engine_$(corner).lib) \
+	  views/lu_engine/lu_engine_TT_min.lib views/lu_engine/lu_engine_FF_min.lib $(TABLES_PLANT)/min/
+	rm -f $(TABLES_PLANT)/min/lu_engine_SS_min.lib
+	$(call tables_stop,$(TABLES_PLANT)/min,Liberty view .*/lu_engine_SS_min\.lib is missing)
+	cp views/lu_engine/lu_engine_SS_min.lib $(TABLES_PLANT)/min/
+	$(PYTHON) scripts/plant_model.py views/lu_engine/lu_engine_FF_min.lib \
+	  $(TABLES_PLANT)/min/lu_engine_FF_min.lib --pin 'ring_out_data[7]' --timing-type rising_edge --remove
+	$(call tables_stop,$(TABLES_PLANT)/min,lu_engine_FF_min\.lib: pin ring_out_data\[7\] has no rising_edge arc)

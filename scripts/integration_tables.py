@@ -325,6 +325,15 @@ class View:
         return self.arc_values(clock, timing_type, ("cell_rise",))[0]
 
 
+def same_ports(view, min_view):
+    for first, second in ((view, min_view), (min_view, view)):
+        absent = [bit for port, bits in first.ports.items() for bit in bits
+                  if bit not in second.ports.get(port, ())]
+        if absent:
+            more = f" ({len(absent) - 1} more)" if len(absent) > 1 else ""
+            raise Unreadable(f"{second.path}: pin {absent[0]} is missing but is in {first.path}{more}")
+
+
 def interpolate(index, values, point):
     # Outside the index the end segment is extended, as an STA tool does.
     if len(index) == 1:
@@ -399,6 +408,17 @@ def clock_to_output(view, port, pick):
     return port_extreme(view, port, "rising_edge", ("cell_rise", "cell_fall"), pick)
 
 
+def earliest(view, min_view, port):
+    # The min view is written as the main view less a spread of zero or more
+    # on each arc, so a figure above the main view's marks a stale or swapped file.
+    early = clock_to_output(min_view, port, min)
+    late = clock_to_output(view, port, min)
+    if early > late + 0.001:
+        raise Unreadable(f"{min_view.path}: earliest clock to output of {port} is {early:.1f} ps, "
+                         f"later than the {late:.1f} ps of {view.path}")
+    return early
+
+
 def clock_of(views, port, timing_types):
     clocks = {view.related(port, timing_type) for view in views for timing_type in timing_types}
     if len(clocks) != 1:
@@ -448,8 +468,9 @@ def literal(name):
     return f"``{name}``"
 
 
-def build(views, periods, load, run):
+def build(views, min_views, periods, load, run):
     corners = [views[corner] for corner in CORNERS]
+    min_corners = [min_views[corner] for corner in CORNERS]
     corner_header = [(corner, 1) for corner in CORNERS]
     tables = []
 
@@ -464,12 +485,13 @@ def build(views, periods, load, run):
     # Ring hop, from one engine's ring_out_data straight into the next one's ring_in_data
     if RING_CLOCK not in periods:
         raise Unreadable(f"the constraints create no clock {RING_CLOCK}")
-    for port, timing_types in ((RING_INPUT, ("setup_rising", "hold_rising")), (RING_OUTPUT, ("rising_edge",))):
-        if clock_of(corners, port, timing_types) != RING_CLOCK:
+    for port, checked, timing_types in ((RING_INPUT, corners, ("setup_rising", "hold_rising")),
+                                        (RING_OUTPUT, corners + min_corners, ("rising_edge",))):
+        if clock_of(checked, port, timing_types) != RING_CLOCK:
             raise Unreadable(f"port {port} is not timed to {RING_CLOCK}")
     hop = {"shortest": [], "hold": [], "lag": [], "longest": [], "lead": []}
-    for view in corners:
-        shortest = clock_to_output(view, RING_OUTPUT, min)
+    for view, min_view in zip(corners, min_corners):
+        shortest = earliest(view, min_view, RING_OUTPUT)
         longest = clock_to_output(view, RING_OUTPUT, max) + setup(view, RING_INPUT)
         hop["shortest"].append(tenth(shortest))
         hop["hold"].append(tenth(hold(view, RING_INPUT)))
@@ -500,9 +522,9 @@ def build(views, periods, load, run):
 
     rows = []
     for port in OUTPUT_PORTS:
-        clock = clock_of(corners, port, ("rising_edge",))
+        clock = clock_of(corners + min_corners, port, ("rising_edge",))
         rows.append([literal(port), literal(clock)]
-                    + [tenth(clock_to_output(view, port, min)) for view in corners]
+                    + [tenth(earliest(view, min_view, port)) for view, min_view in zip(corners, min_corners)]
                     + [tenth(clock_to_output(view, port, max)) for view in corners])
     tables.append(table(f"Clock to output at {load:g} fF (ps, {run})", [19, 12] + [6] * 6,
                         [[("Port", 1), ("Clock", 1), ("Shortest", 3), ("Longest", 3)],
@@ -514,11 +536,18 @@ def main():
     parser = argparse.ArgumentParser(description="Print the Liberty tables of the integration datasheet.")
     parser.add_argument("--model", default=str(ROOT / "views/lu_engine/lu_engine_{corner}.lib"),
                         help="Liberty view of each corner, {corner} standing for SS, TT and FF")
+    parser.add_argument("--min-model",
+                        help="min view of each corner, by default the --model path with _min before .lib")
     parser.add_argument("--sdc", type=pathlib.Path, default=ROOT / "constraints/lu_engine.func.sdc")
     parser.add_argument("--run", required=True, help="run that wrote the views, named in each title")
     parser.add_argument("--transition", type=float, help="input transition in ps for tables that vary with it")
     parser.add_argument("--out", type=pathlib.Path, help="file for the tables instead of standard output")
     options = parser.parse_args()
+    min_model = options.min_model
+    if min_model is None:
+        min_model = re.sub(r"\.lib$", "_min.lib", options.model)
+        if min_model == options.model:
+            parser.error("--model does not end in .lib, so --min-model must be given")
 
     try:
         periods, load, transition = read_sdc(options.sdc)
@@ -526,7 +555,11 @@ def main():
             transition = options.transition
         views = {corner: View(pathlib.Path(options.model.format(corner=corner)), load, transition)
                  for corner in CORNERS}
-        text = build(views, periods, load, options.run)
+        min_views = {corner: View(pathlib.Path(min_model.format(corner=corner)), load, transition)
+                     for corner in CORNERS}
+        for corner in CORNERS:
+            same_ports(views[corner], min_views[corner])
+        text = build(views, min_views, periods, load, options.run)
     except Unreadable as error:
         print(f"{NAME} FAIL {error}", file=sys.stderr)
         return 2

@@ -34,6 +34,10 @@ foreach corner $corners {
   }
   foreach macro $macros {
     read_liberty -corner $corner [dict get $macro lib_$corner]
+    # A block's min view holds its earliest clock to output, for hold.
+    if {[dict exists $macro min_$corner]} {
+      read_liberty -corner $corner -min [dict get $macro min_$corner]
+    }
   }
 }
 

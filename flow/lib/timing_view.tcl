@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/lib/corners.tcl
+source flow/lib/view_ports.tcl
 
 set corner  $::env(CORNER)
 set views   [file dirname $::env(OUT)]
@@ -15,19 +16,12 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/${top}_$corner.spef
 read_spef $views/${top}_$corner.spef
 
-# The view is written with no driver on the clock port, because the model
-# would count that cell into every arc.
+# The view is written with no driver on its ports, because the level above
+# drives them with its own cells and the model would count this one into
+# every arc a second time. The corner report below is timed the same way.
 set ::clock_tree_built 1
 set ::timing_view      1
-read_sdc $sdc_func
-write_timing_model -library_name ${top}_$corner $::env(OUT).body
-set handle [open $::env(OUT) w]
-puts $handle "/* $top $corner timing view, written by flow/lib/timing_view.tcl */"
-set body [open $::env(OUT).body]
-fcopy $body $handle
-close $body
-close $handle
-file delete $::env(OUT).body
+read_sdc_undriven $sdc_func $::env(OUT).sdc
 
 # --------------------------------------------------------------------------
 # Corner report
@@ -44,4 +38,21 @@ tee -file $summary -append {report_clock_skew -digits 1}
 
 source flow/lib/clock_report.tcl
 write_clock_report $reports/6_final_${corner}_clock.txt [file dirname $views]/slice_plan.csv
+
+# --------------------------------------------------------------------------
+# View
+# --------------------------------------------------------------------------
+
+# write_timing_model adds the load of its table to the arrival at the port,
+# so the outputs are written unloaded. The SPEF is read again, because the
+# timer keeps the reduced nets that it made with the SDC load.
+set_load 0 [all_outputs]
+read_spef $views/${top}_$corner.spef
+write_timing_model -library_name ${top}_$corner $::env(OUT).body
+
+# The max view takes the derated checks and the latest clock to output, the
+# min view beside it the earliest (flow/lib/view_ports.tcl).
+write_port_views $::env(OUT).body $::env(OUT) [file rootname $::env(OUT)]_min.lib \
+  "/* $top $corner timing view, written by flow/lib/timing_view.tcl */"
+file delete $::env(OUT).body
 puts "timing view: $::env(OUT)"

@@ -6,8 +6,8 @@ set top           lu_engine
 set sdc_func      constraints/lu_engine.func.sdc
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 
-# Macros: the tile from its routed build, with a view for each corner, and
-# the SRAM from the kit. The SRAM has a typical view only, which serves
+# Macros: the tile from its routed build, with a view and a min view (its
+# earliest clock to output) for each corner, and the SRAM from the kit. The SRAM has a typical view only, which serves
 # every corner.
 set tile_lef     build/lu_tile/6_final.lef
 set tile_views   [dict create SS build/lu_tile/views/lu_tile_SS.lib \
@@ -15,7 +15,9 @@ set tile_views   [dict create SS build/lu_tile/views/lu_tile_SS.lib \
 set sram_lib     $platform_dir/lib/NLDM/fakeram7_256x256.lib
 set macros [list \
   [dict create name lu_tile lef $tile_lef lib [dict get $tile_views SS] \
-     lib_SS [dict get $tile_views SS] lib_FF [dict get $tile_views FF] lib_TT [dict get $tile_views TT]] \
+     lib_SS [dict get $tile_views SS] lib_FF [dict get $tile_views FF] lib_TT [dict get $tile_views TT] \
+     min_SS build/lu_tile/views/lu_tile_SS_min.lib min_FF build/lu_tile/views/lu_tile_FF_min.lib \
+     min_TT build/lu_tile/views/lu_tile_TT_min.lib] \
   [dict create name fakeram7_256x256 lef $platform_dir/lef/fakeram7_256x256.lef \
      lib $sram_lib lib_SS $sram_lib lib_FF $sram_lib lib_TT $sram_lib]]
 
