@@ -252,8 +252,9 @@ The budgets are given below. They are the Tcl variables at the head of
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads
 5 fF. The clock port loses its driving cell when the Tcl variable
-``::timing_view`` is set, which the abstract and view stages do, so the
-tile's timing views do not count the driver into every arc.
+``::timing_view`` is set, which the abstract stage does. The view stage
+reads the SDC with no driving cell at all and unloads the outputs
+(section 8.5), so the tile's timing views count neither into their arcs.
 
 6. Engine floorplan
 ===================
@@ -485,6 +486,8 @@ The hand-off views are listed below.
    ``build/lu_tile/6_final.gds``         layout, cells as instances
    ``views/lu_tile_SS.lib``, ``_FF``,    Liberty model of one corner, from routed
    ``_TT``                               parasitics
+   ``views/lu_tile_SS_min.lib``,         the same model with the earliest clock to
+   ``_FF``, ``_TT``                      output, read with ``-min``
    ``views/lu_tile_SS.spef``, ``_FF``,   parasitics extracted with the kit's rules (one rule
    ``_TT``                               set serves every corner)
    ``views/lu_tile.v``                   routed netlist
@@ -495,7 +498,12 @@ Each Liberty view is written in an OpenROAD session with its own corner
 alone, because with several corners loaded every view takes the slow
 clock to output. The session reads back the SPEF that it wrote, because in
 the OpenROAD build used the timer sees only pin capacitance straight after
-``extract_parasitics``.
+``extract_parasitics``. The model is written from undriven and unloaded
+ports, and its setup and hold values are then rewritten with the derated
+figures, with a min view beside it, in the same way as the top's views
+(section 10.4). The top's flow reads each tile min view with
+``read_liberty -min`` for its corner, so hold behind tile outputs is
+repaired against the earliest clock to output.
 
 8.6 Results
 -----------
@@ -660,8 +668,9 @@ threads.
 Slew, setup (margin 25 ps, SLVT allowed) and hold are then repaired on
 the global routes, and only the changed nets are routed again. Hold cells
 go at the failing register or tile input (``insert_hold_cells``), with a
-wider margin behind tile outputs, because the tile's views give them a
-later shortest clock to output than its routed netlist. Every row is
+wider margin behind tile outputs. The margin dates from tile views that
+gave a later shortest clock to output than the routed tile, and it was
+kept when the min views came in. Every row is
 filled with decap and filler cells before detailed routing, so the router
 sees their shapes.
 
@@ -984,10 +993,12 @@ corner (``lu_engine_SS_min.lib``) whose clock to output tables are moved
 early by the port's spread between latest and earliest arrival without
 derates. On full-7's databases the top's views so written have 0 of 7,470
 arcs outside the limit, worst -0.5 ps (``st_data[155]`` clock to output),
-against 5,596 outside before. The tile's views still come from the old
-writer, because a new tile view changes the inputs of every top stage:
-with them the check gives 3,468 arcs outside, all of the tile, worst
-+41.7 ps (run model-fix-1). Note that the setup and hold values now
+against 5,596 outside before. With the tile's views still from the old
+writer the check gave 3,468 arcs outside, all of the tile, worst +41.7 ps
+(runs model-fix-1 and full-8). The tile's view stage now writes its views
+in the same way. Rewritten from full-8's tile database, they have 0 of
+3,570 arcs outside, worst -2.4 ps (the flat insertion of ``u_tile_0_0``
+at SS, run model-fix-2). Note that the setup and hold values now
 agree with the check by construction, since both come from the same
 timing of the routed level. The min views keep the late path's transition
 tables.
