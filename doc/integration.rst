@@ -21,6 +21,11 @@ flow step as 0c607fd. Sign-off gives SIGNOFF PASS with 31 checks passed
 on the top and 29 on the tile (run full-8), and again with the release
 faults in run release-2 at c6b3d9f.
 
+Run full-9 built both levels again at commit 7766c5c, and its flow step
+committed the top's views as 4080ae6. The Liberty tables of sections 4.2,
+4.3 and 5.2 are read from those views. The sign-off figures below are
+still those of full-8.
+
 In run full-8 the top meets setup at SS by 10.2 ps (202.8 ps at TT,
 276.9 ps at FF and 394.4 ps at SS in ``shift``) and hold by 7.3, 12.9 and
 7.0 ps at SS, TT and FF. Its clock slew is 36.6 ps at TT, no pin exceeds
@@ -39,13 +44,15 @@ hold at the accelerator is optimistic. Read in this way, the views lie
 within 5 ps or 2% of the routed top on all 7,470 arcs, at worst -0.6 ps
 on the clock to output of ``st_data[81]`` (own model check, run full-8).
 
-The tile's views are still written by the old writer. They differ from
-the routed tile by more than 5 ps or 2% on 3,468 arcs, by up to +41.7 ps
-on the output hold of ``a_out_data[5]`` at SS (+27.8 ps at TT, +20.6 ps
-at FF, run full-8). The tile is wholly inside the engine, so this error
-matters only to timing within the engine, where the flat timing above
-covers it. The tables of sections 4.2, 4.3 and 5.2 come from the top's
-views.
+The tile's views are written in the same way, with a min view per corner
+(``lu_tile_SS_min.lib`` and so on), and the top's flow reads the tile's
+min views with ``read_liberty -min`` for hold. Written from full-8's tile
+database, they lie within 5 ps or 2% of the routed tile on all 3,570
+arcs, at worst -2.4 ps on the flat insertion of ``u_tile_0_0`` at SS
+(run model-fix-2). The tile views of run full-9 are byte-equal to them.
+The tile is wholly inside the engine, so its views matter only to timing
+within the engine, which the flat timing above also covers. The tables of
+sections 4.2, 4.3 and 5.2 come from the top's views.
 
 Figures taken from a layout run are given in tables, each naming its run.
 The runs and their commits are listed in runs/README.rst. The SRAM has a
@@ -157,18 +164,18 @@ The port budgets count from the mean clock arrival at the engine's
 registers. The accelerator registers that drive or capture engine ports
 must therefore be clocked at the engine's pin arrival plus that mean. The
 rising-edge clock tree paths of the Liberty views are given below (run
-full-8, views/lu_engine/). The views have no driving cell on the clock
+full-9, views/lu_engine/). The views have no driving cell on the clock
 pin, so these figures exclude the SDC's BUFx4_ASAP7_75t_L driver.
 
-.. table:: Clock insertion by corner (ps, full-8)
+.. table:: Clock insertion by corner (ps, full-9)
 
    ============  ======================================  ======  ======  ======
    Clock         Figure                                  SS      TT      FF
    ============  ======================================  ======  ======  ======
-   ``clk``       shortest clock tree path (Liberty)      604.1   484.7   415.0
-   ``clk``       longest clock tree path (Liberty)       891.2   687.5   583.4
-   ``ring_clk``  shortest clock tree path (Liberty)      63.1    47.1    38.2
-   ``ring_clk``  longest clock tree path (Liberty)       72.2    54.3    44.5
+   ``clk``       shortest clock tree path (Liberty)      644.8   523.2   452.1
+   ``clk``       longest clock tree path (Liberty)       904.1   700.7   600.0
+   ``ring_clk``  shortest clock tree path (Liberty)      63.2    47.2    38.3
+   ``ring_clk``  longest clock tree path (Liberty)       72.0    54.2    44.4
    ============  ======================================  ======  ======  ======
 
 Sign-off's mean clock arrival at the registers and the port register
@@ -197,32 +204,28 @@ No ``clk`` path runs from one engine to another, so ``clk`` need not be
 balanced between engines, only between each engine and the accelerator
 logic on its streams. ``ring_clk`` must be balanced between neighbouring
 engines, because each engine's ``ring_out`` drives the next engine's
-``ring_in`` directly. The permitted skew follows from the Liberty views,
-with the clock-to-output at a 5 fF load, and is derived below for a
-direct connection with no wire delay.
+``ring_in`` directly. The permitted skew follows from the Liberty views at
+a 5 fF load and is derived below for a direct connection with no wire
+delay. The shortest clock-to-output is read from the min views, and the
+longest clock-to-output, setup and hold from the main views.
 
-.. table:: Ring hop between engines (ps, full-8)
+.. table:: Ring hop between engines (ps, full-9)
 
    ================================================  ======  ======  ======
    Item                                              SS      TT      FF
    ================================================  ======  ======  ======
-   shortest ``ring_out_data`` clock-to-output        211.3   150.8   116.3
-   largest ``ring_in_data`` hold                     8.7     8.3     11.9
-   largest lag of the receiving ``ring_clk``         202.7   142.5   104.4
-   longest clock-to-output plus setup                751.9   523.9   399.0
-   largest lead of the receiving ``ring_clk``        9248    9476    9601
+   shortest ``ring_out_data`` clock-to-output        200.1   143.4   111.1
+   largest ``ring_in_data`` hold                     9.4     8.9     12.0
+   largest lag of the receiving ``ring_clk``         190.7   134.5   99.1
+   longest clock-to-output plus setup                751.9   524.4   399.6
+   largest lead of the receiving ``ring_clk``        9248    9476    9600
    ================================================  ======  ======  ======
 
-``make integration-tables`` reads the main views only, so both
-clock-to-output rows above are taken from the latest path. Read from the
-min views by the same script, the shortest ``ring_out_data``
-clock-to-output is 199.4, 143.0 and 111.0 ps at SS, TT and FF, and the
-largest lag falls to 190.8, 134.7 and 99.0 ps (run full-8). The
-``ring_out_valid`` pair leaves more margin than the data pair in both
-readings and is not listed. The receiving engine's ``ring_clk`` pin must
-lag the sending engine's pin by less than 99.0 ps, the FF figure of the
-min views, before the accelerator's own uncertainty and OCV. Setup leaves
-more than 9 ns and does not constrain the ring.
+The ``ring_out_valid`` pair allows a larger lag at every corner (100.1 ps
+at FF) and a larger lead, so it is not listed. The receiving engine's
+``ring_clk`` pin must lag the sending engine's pin by less than 99.1 ps,
+the FF figure, before the accelerator's own uncertainty and OCV. Setup
+leaves more than 9 ns and does not constrain the ring.
 
 5. Port timing
 ==============
@@ -261,64 +264,48 @@ and ``test_mode`` are static within a mode.
 
 The Liberty views give the timing at each pin relative to the clock pin,
 with the engine's clock tree included. The Liberty tables of sections 4.2,
-4.3 and 5.2 are written by ``make integration-tables VIEWS_RUN=full-8``
-from the committed views and constraints/lu_engine.func.sdc, and the
-views agree with the routed top as given in section 1. The input
+4.3 and 5.2 are written by ``make integration-tables VIEWS_RUN=full-9``
+from the committed views, their min views and
+constraints/lu_engine.func.sdc. Every shortest clock to output is read
+from the min views, and every other figure from the main views. The input
 requirements are listed below as the largest value over the bits of each
 port. The min views hold the same setup and hold values.
 
-.. table:: Input requirements at the pin (ps, full-8)
+.. table:: Input requirements at the pin (ps, full-9)
 
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
    Port                 Clock         Setup                   Hold                    Capacitance
    -------------------  ------------  ----------------------  ----------------------  -------------
    \                    \             SS      TT      FF      SS      TT      FF      fF, largest
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
-   ``ld_valid``         ``clk``       -350.1  -276.4  -231.5  635.7   488.5   404.8   2.91
-   ``ld_data``          ``clk``       -267.1  -252.2  -239.1  595.8   474.2   404.7   1.30
-   ``st_ready``         ``clk``       -226.0  -182.4  -150.9  654.7   504.7   423.1   0.78
-   ``ring_in_valid``    ``ring_clk``  385.3   263.7   197.3   -9.6    -3.2    2.8     0.76
-   ``ring_in_data``     ``ring_clk``  508.8   352.9   268.9   8.7     8.3     11.9    0.96
-   ``ring_node_id``     ``ring_clk``  523.6   363.2   277.3   3.8     7.2     10.7    0.77
+   ``ld_valid``         ``clk``       -355.0  -279.6  -234.1  642.0   492.9   408.3   2.91
+   ``ld_data``          ``clk``       -281.0  -262.9  -247.2  605.8   482.6   412.1   1.25
+   ``st_ready``         ``clk``       -210.1  -171.9  -139.9  653.8   503.4   425.1   0.78
+   ``ring_in_valid``    ``ring_clk``  386.0   264.4   198.2   -9.6    -3.2    2.8     0.76
+   ``ring_in_data``     ``ring_clk``  508.3   353.1   269.3   9.4     8.9     12.0    1.01
+   ``ring_node_id``     ``ring_clk``  523.1   363.5   277.7   3.4     6.6     10.1    0.77
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
 
-In the full-8 views the clock pins load the accelerator's tree with at
+In the full-9 views the clock pins load the accelerator's tree with at
 most 2.90 fF on ``clk`` and 3.05 fF on ``ring_clk`` (FF). The
-clock-to-output delays at a 5 fF load are given below, both read from the
-main views.
+clock-to-output delays at a 5 fF load are given below as the shortest and
+longest over the bits of each port. The shortest figures come from the
+min views and are the ones that the accelerator's hold checks need.
 
-.. table:: Clock to output at 5 fF (ps, full-8)
+.. table:: Clock to output at 5 fF (ps, full-9)
 
    ===================  ============  ======  ======  ======  ======  ======  ======
    Port                 Clock         Shortest                Longest
    -------------------  ------------  ----------------------  ----------------------
    \                    \             SS      TT      FF      SS      TT      FF
    ===================  ============  ======  ======  ======  ======  ======  ======
-   ``busy``             ``clk``       1106.9  833.0   676.4   1118.9  839.3   680.7
-   ``ld_ready``         ``clk``       1228.0  933.4   764.8   1229.4  934.5   766.5
-   ``st_valid``         ``clk``       1164.8  883.1   722.9   1169.6  885.3   724.7
-   ``st_data``          ``clk``       876.2   665.9   545.4   988.6   749.7   615.3
-   ``ring_out_valid``   ``ring_clk``  269.7   192.5   147.4   278.9   195.9   149.1
-   ``ring_out_data``    ``ring_clk``  211.3   150.8   116.3   243.1   171.0   130.1
+   ``busy``             ``clk``       1082.1  814.6   661.8   1132.3  848.8   687.9
+   ``ld_ready``         ``clk``       951.1   724.5   596.5   1216.5  924.0   757.4
+   ``st_valid``         ``clk``       992.5   754.7   618.3   1167.3  882.0   720.9
+   ``st_data``          ``clk``       852.3   649.5   533.3   990.7   754.0   621.4
+   ``ring_out_valid``   ``ring_clk``  188.8   134.1   102.9   277.8   195.1   148.6
+   ``ring_out_data``    ``ring_clk``  200.1   143.4   111.1   243.6   171.3   130.3
    ===================  ============  ======  ======  ======  ======  ======  ======
-
-The earliest clock to output, which the accelerator's hold checks need,
-is held by the min views and is given below at the same load, as the
-shortest over the bits of each port. It was read with
-``scripts/integration_tables.py --model`` pointed at the min views.
-
-.. table:: Earliest clock to output at 5 fF, min views (ps, full-8)
-
-   ===================  ============  ======  ======  ======
-   Port                 Clock         SS      TT      FF
-   ===================  ============  ======  ======  ======
-   ``busy``             ``clk``       1068.8  805.4   654.6
-   ``ld_ready``         ``clk``       945.8   721.5   594.3
-   ``st_valid``         ``clk``       966.9   736.0   603.4
-   ``st_data``          ``clk``       843.4   642.0   526.8
-   ``ring_out_valid``   ``ring_clk``  189.3   134.3   103.1
-   ``ring_out_data``    ``ring_clk``  199.4   143.0   111.0
-   ===================  ============  ======  ======  ======
 
 The long delays on ``clk`` contain the engine's clock insertion of
 section 4.2. ``st_ready`` is the tightest input. Its path to
@@ -494,10 +481,13 @@ The figures of this datasheet come from the runs below.
    ==============  =======  ======================================================
    Run             Commit   What it gave
    ==============  =======  ======================================================
+   full-9          7766c5c  layout of both levels with the new tile views, top
+                            views (committed as 4080ae6), Liberty tables
    full-8          54ccab3  layout of both levels (the tile equal to full-6's),
-                            top views (committed as 0c607fd), Liberty tables,
+                            top views of release 1.0 (committed as 0c607fd),
                             sign-off, LVS, DRC on 279 of the 1,394 windows of
                             the die, IR drop, power, own checks
+   model-fix-2     7766c5c  tile views from full-8's tile database, model check
    release-2       c6b3d9f  hand-off with the min views, sign-off with the
                             release faults, tag v1.0
    engine-full-1   e8a96e8  first top layout, routed netlist of scan-1
