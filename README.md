@@ -4,11 +4,11 @@ Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivo
 
 ![Routed top, lu_engine](doc/images/lu_engine_route.png)
 
-Both levels are signed off from one `make signoff` in a clean checkout (run full-8, [runs/full_8.rst](runs/full_8.rst)): the tile gives SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, with the top's committed views equal to the ones the run rebuilt. The run started at commit d7bd4d0, ran its top stages after the hold stage and every sign-off step at 54ccab3 to 0c607fd (0c607fd adds the views that its own flow step wrote, and no flow input changed), and its hand-off at c6b3d9f. Release 1.0 is that commit, tagged v1.0: `signoff run --release` gives SIGNOFF PASS at both levels there (run release-2). The top's setup WNS is +10.2 ps and its hold WNS +7.0 ps (FF), clock slew 36.6 ps at TT. The Liberty model check still fails on the tile's views, whose writer was not changed because the tile's views are inputs of every top stage. Every open item stands in signoff/pending with its figure and cause.
+Both levels are signed off from one `make signoff` in a clean checkout (run full-9, [runs/full_9.rst](runs/full_9.rst)). The tile gives SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, and all 16 steps pass, the project's own checks included. The run started at commit 7766c5c and ran its sign-off steps at 4080ae6, which adds the top's views that its own flow step wrote (no flow input changed). The top's setup WNS is +20.2 ps at SS and its hold WNS +7.0 ps at FF, with clock slew 36.1 ps at TT. Every Liberty view of both levels now lies within 5 ps or 2% of its routed level. The tile also passes `signoff run --release` at 4080ae6 (run release-3); the top's --release run at that commit had not finished when this was written, so no new release is tagged. Release 1.0 (tag v1.0, commit c6b3d9f, runs full-8 and release-2) holds the tile's older views. The open items are listed below and in signoff/pending.
 
 ## Targets and measured results
 
-Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout and sign-off figures of both levels come from run full-8 ([runs/full_8.rst](runs/full_8.rst)), the clean `make signoff` of release 1.0 (tag v1.0, commit c6b3d9f), and the release verdicts from run release-2 at that commit. Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same, and sign-off's own bench and mutant checks passed again in full-8. Timing is at SS with 5% OCV unless a corner is named.
+Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout and sign-off figures of both levels come from run full-9 ([runs/full_9.rst](runs/full_9.rst)), the clean `make signoff` at commits 7766c5c and 4080ae6, and the tile's release verdict from run release-3 at 4080ae6. Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same, and sign-off's own bench and mutant checks passed again in full-9. Timing is at SS with 5% OCV unless a corner is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -19,26 +19,26 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Coverage, both levels | 90% of lines and branches | 100% and 100% at each level (top 1,175 lines, 535 branches) | full-3 |
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | full-3 |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivors lu_feed_b.sv:206 and lu_feed_a.sv:245 proved equivalent by `make mutant-equiv`, the second with a reading of the array's wiring | full-3, equiv-3 |
-| Tile sign-off | SIGNOFF PASS | PASS, 29 checks, and PASS with --release: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners; databases and views byte for byte equal to full-6 and full-7 | full-8, release-2 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in the clean `make signoff` (rebuilt and record pass), and PASS with --release (faults 7 of 7) | full-8, release-2 |
-| Top setup, func | 0 or better | +10.2 ps at SS (`u_bank_7.data_bus_q[2]` to `u_feed_b.head_data_q[1][30]`), +202.8 ps at TT, +276.9 ps at FF; shift +394.4 ps at SS; TNS 0 | full-8 |
-| Top hold, func and shift | 0 or better | +7.3 ps at SS, +12.9 ps at TT, +7.0 ps at FF; TNS 0 | full-8 |
-| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | port skew 46.6 ps at SS; clock slew 36.6 ps, 0 of 8,015 pins over | full-8 |
-| Flat timing of both levels | 0 or better | setup +10.2 ps (func SS), hold +7.0 ps (func FF), TNS 0 in func and shift at SS and FF | full-8 |
-| Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 24.3 ps across tiles at SS, 11.0 and 15.0 ps at FF | full-8 |
-| Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.63% and 1.61%, sum 2.016% and 1.961% | full-8 |
-| Slew and capacitance | Liberty's limits | no pin over either limit (worst slew 297.8 ps at FF) | full-8 |
-| DRC and LVS | no marker beyond a stock block's, LVS clean | tile 0 and clean; top LVS clean, routing 0 violations, DRC 0 markers beyond stock | full-8 |
-| Tile utilization and shape | 58%, near-square | 58.32%, 55.674 x 55.620 um | full-8 |
-| Die areas | tile at most 3,112 um2, top at most 135,500 um2 | 3,096.6 um2 and 135,419 um2 | full-8 |
-| Channels between tiles | at most 12 um | 9.852 to 10.044 um | full-8 |
-| M6 kept free for the top | one third of the tile's tracks | 290 of 869 tracks in 8 bands, none used by the tile | full-8 |
-| SLVT share | at most 32% of cells | tile 9.5%, top 2.4%, engine 8.0% | full-8 |
-| Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | full-8 |
-| Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 54,316 placed, 9,603 hold cells (4,922 scan shift, 2,821 other, 1,694 input ports, 152 tile outputs, 14 SRAM inputs) | full-8 |
-| Liberty models against their routed levels | within 2% or 5 ps | top 0 of 7,470 arcs outside (worst -0.6 ps); tile 3,468 of 3,570 outside, worst +41.7 ps at SS, +27.8 ps at TT, +20.6 ps at FF (`a_out_data[5]` output hold) (open) | full-8 |
-| Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift; XCHECK PASS | full-8 |
-| CI | green, aim at 20 minutes | 12 steps pass, 833 s of steps | ci-12 (6cefa65) |
+| Tile sign-off | SIGNOFF PASS | PASS, 29 checks, and PASS with --release: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners; database byte for byte equal to full-6 to full-8, views equal to the committed ones | full-9, release-3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in the clean `make signoff` (rebuilt and record pass), its --release run not finished | full-9, release-3 |
+| Top setup, func | 0 or better | +20.2 ps at SS (`u_bank_5.data_bus_q[1]` to `u_feed_b.head_data_q[1][14]`), +184.8 ps at TT, +258.2 ps at FF; shift +386.5 ps at SS; TNS 0 | full-9 |
+| Top hold, func and shift | 0 or better | +11.3 ps at SS, +9.8 ps at TT, +7.0 ps at FF; TNS 0 | full-9 |
+| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | port skew 49.9 ps at SS; clock slew 36.1 ps, 0 of 8,015 pins over | full-9 |
+| Flat timing of both levels | 0 or better | setup +16.0 ps (func SS), hold +7.0 ps (func FF), TNS 0 in func and shift at SS and FF | full-9 |
+| Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 24.3 ps across tiles at SS, 11.0 and 15.2 ps at FF | full-9 |
+| Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.63% and 1.61%, sum 2.016% and 1.961% | full-9 |
+| Slew and capacitance | Liberty's limits | no pin over either limit (worst slew 273.9 ps at SS) | full-9 |
+| DRC and LVS | no marker beyond a stock block's, LVS clean | tile 0 and clean; top LVS clean, routing 0 violations, DRC 0 markers beyond stock | full-9 |
+| Tile utilization and shape | 58%, near-square | 58.32%, 55.674 x 55.620 um | full-9 |
+| Die areas | tile at most 3,112 um2, top at most 135,500 um2 | 3,096.6 um2 and 135,419 um2 | full-9 |
+| Channels between tiles | at most 12 um | 9.852 to 10.044 um | full-9 |
+| M6 kept free for the top | one third of the tile's tracks | 290 of 869 tracks in 8 bands, none used by the tile | full-9 |
+| SLVT share | at most 32% of cells | tile 9.5%, top 2.4%, engine 8.0% | full-9 |
+| Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | full-9 |
+| Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 54,447 placed, 9,752 hold cells (5,001 scan shift, 2,781 other, 1,694 input ports, 256 tile outputs, 20 SRAM inputs) | full-9 |
+| Liberty models against their routed levels | within 2% or 5 ps | 0 of 11,040 arcs outside: top worst -0.7 ps (`ring_out_data[1]` clock to output), tile worst -2.4 ps (flat insertion of `u_tile_0_0` at SS) | full-9 |
+| Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift; XCHECK PASS | full-9 |
+| CI | green, aim at 20 minutes | 12 steps pass, 1,220 s of steps on 7 cores beside a layout run (833 s alone in ci-12) | ci-13 (562fef1) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
@@ -52,21 +52,20 @@ Closed:
 - The top's clock structure by script (flow/lu_engine/clock.tcl, [runs/engine_clock.rst](runs/engine_clock.rst), picture doc/images/lu_engine_clock.png): trunk, H-tree to the tile pins within 1.0 ps, register branches per region and gate balanced at their roots, SRAM branch with a 137 ps lead. Port skew, clock slew and skew across tiles pass.
 - The top's power grid ([runs/engine_ir.rst](runs/engine_ir.rst)): IR drop 1.63% and 1.61% at the top and 2.01% and 1.96% with the tile.
 - Setup repair with SLVT swaps at every repair stage, slew, setup and hold repair on the global routes, and an ECO on the routed top with hold cells at failing inputs and useful skew at the A feeder's conversion ([runs/engine_repair.rst](runs/engine_repair.rst)): top setup from -123.7 ps to -23.7 ps, slew misses from 523 to 18 pins, capacitance misses from 87 to 0. Hold cells counted by cause, port buffers on every port.
-- The hand-off: `make handoff` with manifests (run release-2: tile 11 files, top 12 with its min views), the committed LEF and Liberty views of both levels (views/, the top's from full-8), the model check and a planted fault for each own check.
-- The tile: SIGNOFF PASS, repeated exactly in the clean runs full-3 to full-8.
-- The top's far clock sinks (stage 5_6_sinks), now for every register and latch on any tree buffer, with a buffer beside far registers that have no nearer leaf, and the last setup, hold and slew edits (stage 5_7_clean), with only the changed nets routed again. Full-7's two synchronizer clock pins at 77.9 ps are buffered in full-8, where the worst clock slew is 36.6 ps.
-- One `make signoff` from a clean checkout with SIGNOFF PASS at both levels (full-8). The top's views were committed from that run's own flow step (0c607fd) before its sign-off steps, with no flow input changed.
-- Release 1.0: `make handoff` and `signoff run --release` on each level (release-2) give SIGNOFF PASS at both levels, the top's release faults included. Commit c6b3d9f is tagged v1.0.
-- The top's Liberty views ([doc/flow.rst](doc/flow.rst), section 10.4): `write_timing_model` ignores the SDC's derates, counts the output load and the input driver twice and writes only the latest clock to output. The top's views are written from undriven and unloaded ports, with derated setup and hold and a min view per corner, and none of their 7,470 arcs lies outside the limit (full-8).
+- The hand-off: `make handoff` with manifests (run release-3: tile 14 files and top 12, each with its min views), the committed LEF and Liberty views of both levels (views/, the top's from full-9, the tile's written from full-8's tile database and equal to full-9's), the model check and a planted fault for each own check.
+- The tile: SIGNOFF PASS, its database repeated exactly in the clean runs full-3 to full-9.
+- The top's far clock sinks (stage 5_6_sinks), for every register and latch on any tree buffer, with a buffer beside far registers that have no nearer leaf, and the last setup, hold and slew edits (stage 5_7_clean), with only the changed nets routed again. Full-7's two synchronizer clock pins at 77.9 ps are buffered since full-8, and the worst clock slew is 36.1 ps in full-9.
+- The Liberty views of both levels ([doc/flow.rst](doc/flow.rst), section 10.4): `write_timing_model` ignores the SDC's derates, counts the output load and the input driver twice and writes only the latest clock to output. Both levels' views are now written from undriven and unloaded ports, with derated setup and hold and a min view per corner, which the top's flow reads for the tiles' hold. None of the 11,040 arcs lies outside the limit (full-9). `make integration-tables` takes every shortest clock to output from the min views, and the ring hop limit is 99.1 ps at FF.
+- One `make signoff` from a clean checkout with SIGNOFF PASS at both levels and all 16 steps passing (full-9, 17,809 s from the clone). The top's views were committed from that run's own flow step (4080ae6) before its sign-off steps, with no flow input changed.
+- Release 1.0: `signoff run --release` on each level (release-2) gave SIGNOFF PASS at both levels. Commit c6b3d9f is tagged v1.0. It holds the tile's views from the old writer.
 
 Open (each in signoff/pending with its figure and cause, where it is a figure):
 
-- The tile's Liberty views still come from the old writer: 3,468 tile arcs lie outside 5 ps or 2%, worst +41.7 ps (output hold at `a_out_data[5]`, SS), so the model check fails in full-8. The same writer change applied to the tile changes the inputs of every top stage and needs a new clean run. The top's flow times the tiles by these views. The flat timing of both levels, which reads the tile's netlist and SPEF, passes with +10.2 ps and +7.0 ps.
-- `make integration-tables` reads only the top's main views, so the shortest clock to output in its tables of doc/integration.rst comes from the latest path. Section 5.2 gives the min views' figures in a table of their own, written by the same script pointed at the min views, and section 4.3 takes the ring hop limit from them (99.0 ps at FF against the generated table's 104.4 ps).
-- 9,603 hold cells at the top (full-8) against the plan's 4,300, of which 14 are at SRAM inputs.
-- The record in runs/signoff.csv holds clean-2's figures (record-2). Full-8's figures lie within its 2%, and it was not renewed from full-8.
-- hold.tcl, eco.tcl and detail_route.tcl keep their own copies of routing procedures that flow/lu_engine/route_lib.tcl holds; they were left as they are so that the inputs of the stages up to the hold stage did not change during the release run.
-- `make signoff` took 6.3 hours from a fresh clone in full-8 (top hold stage 76 minutes, ECO 64 minutes).
+- 9,752 hold cells at the top (full-9) against the plan's 4,300, of which 20 are at SRAM inputs.
+- The record in runs/signoff.csv holds clean-2's figures (record-2). Full-9's figures lie within its 2%, and it was not renewed.
+- hold.tcl, eco.tcl and detail_route.tcl keep their own copies of routing procedures that flow/lu_engine/route_lib.tcl holds. Folding them changes the inputs of every top stage from the ECO on, so it waits for a run that changes those inputs anyway.
+- `make signoff` took 4.9 hours from a fresh clone in full-9 (17,809 s, 14 minutes of it waiting for the views commit; ECO 61 minutes, detailed route 24 minutes, hold stage 21 minutes), against 6.3 hours in full-8.
+- The min views keep the latest path's transition tables, and their derated setup and hold figures agree with the model check by construction, since both are timed on the same routed level.
 
 ## Building and testing
 
@@ -76,7 +75,7 @@ The test command is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-12 (commit 6cefa65) its steps took 833 s. Later commits change a script that CI does not run (scripts/model_check.tcl) and documents.
+It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-13 (commit 562fef1) its steps took 1,220 s on 7 cores beside a layout run (833 s alone in ci-12). Later commits change views, the hand-off make file, sign-off's pending list and documents.
 
 Other targets:
 
