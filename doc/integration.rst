@@ -14,24 +14,23 @@ at 100 MHz. Signals are routed on M1 to M7, and M8 and M9 carry the
 supply grid. Ports, registers and protocols are defined in the Twine-LU
 interface document, and the design in the Twine-LU specification.
 
-The current layout of the engine is run full-8, release 1.0 (commit
-c6b3d9f, tag v1.0). Both levels were built in it from a clean checkout,
-the flow at commit 54ccab3, and the top's views were committed from its
-flow step as 0c607fd. Sign-off gives SIGNOFF PASS with 31 checks passed
-on the top and 29 on the tile (run full-8), and again with the release
-faults in run release-2 at c6b3d9f.
+The current layout of the engine is run full-9. Both levels were built
+in it from a clean checkout of commit 7766c5c, and the top's views were
+committed from its flow step as 4080ae6. The Liberty tables of sections
+4.2, 4.3 and 5.2 are read from those views. Sign-off at 4080ae6 gives
+SIGNOFF PASS with 31 checks passed on the top and 29 on the tile.
 
-Run full-9 built both levels again at commit 7766c5c, and its flow step
-committed the top's views as 4080ae6. The Liberty tables of sections 4.2,
-4.3 and 5.2 are read from those views. The sign-off figures below are
-still those of full-8.
+Release 1.0 (commit c6b3d9f, tag v1.0) holds the layout of run full-8,
+which was built with the flow at commit 54ccab3 and whose top views were
+committed as 0c607fd. It passed sign-off in that run and again with the
+release faults in run release-2.
 
-In run full-8 the top meets setup at SS by 10.2 ps (202.8 ps at TT,
-276.9 ps at FF and 394.4 ps at SS in ``shift``) and hold by 7.3, 12.9 and
-7.0 ps at SS, TT and FF. Its clock slew is 36.6 ps at TT, no pin exceeds
+In run full-9 the top meets setup at SS by 20.2 ps (184.8 ps at TT,
+258.2 ps at FF and 386.5 ps at SS in ``shift``) and hold by 11.3, 9.8 and
+7.0 ps at SS, TT and FF. Its clock slew is 36.1 ps at TT, no pin exceeds
 its slew or capacitance limit, and LVS and DRC pass. Flat timing of both
-levels, an own check, passes with 10.2 ps of setup slack at SS and 7.0 ps
-of hold slack at FF in ``func`` (run full-8).
+levels, an own check, passes with 16.0 ps of setup slack at SS and 7.0 ps
+of hold slack at FF in ``func`` (run full-9).
 
 The top's Liberty views are written with no driving cell on any port and
 with the outputs unloaded. Their setup and hold values include the 5% OCV
@@ -41,15 +40,17 @@ and so on) that holds the earliest clock to output. Each view must be read
 together with its min view, the latter with ``read_liberty -min``. Without
 it, a timer takes the earliest clock to output from the latest path, and
 hold at the accelerator is optimistic. Read in this way, the views lie
-within 5 ps or 2% of the routed top on all 7,470 arcs, at worst -0.6 ps
-on the clock to output of ``st_data[81]`` (own model check, run full-8).
+within 5 ps or 2% of the routed top on all 7,470 arcs, at worst -0.7 ps
+on the clock to output of ``ring_out_data[1]`` (own model check, run
+full-9).
 
 The tile's views are written in the same way, with a min view per corner
 (``lu_tile_SS_min.lib`` and so on), and the top's flow reads the tile's
-min views with ``read_liberty -min`` for hold. Written from full-8's tile
-database, they lie within 5 ps or 2% of the routed tile on all 3,570
-arcs, at worst -2.4 ps on the flat insertion of ``u_tile_0_0`` at SS
-(run model-fix-2). The tile views of run full-9 are byte-equal to them.
+min views with ``read_liberty -min`` for hold. They were first written
+from full-8's tile database in run model-fix-2, and the tile views of run
+full-9 are byte-equal to them. In full-9 they lie within 5 ps or 2% of
+the routed tile on all 3,570 arcs, at worst -2.4 ps on the flat insertion
+of ``u_tile_0_0`` at SS (own model check).
 The tile is wholly inside the engine, so its views matter only to timing
 within the engine, which the flat timing above also covers. The tables of
 sections 4.2, 4.3 and 5.2 come from the top's views.
@@ -103,7 +104,7 @@ section 5.1.
 --------------------
 
 The outline is 334.368 x 405.000 um. All signal pins lie on the south and
-west edges, as given below (full-8 LEF, views/lu_engine/lu_engine.lef).
+west edges, as given below (full-9 LEF, views/lu_engine/lu_engine.lef).
 
 .. table:: Signal pins
 
@@ -129,8 +130,8 @@ south and the ring from the west.
 
 The abstract obstructs M1 to M9 over the whole block. No layer is free for
 accelerator wiring over the engine, and the only connections from above
-are to the supply pins on M9 (section 9). In the full-8 abstract the
-obstruction stops 0.223 um short of the east edge and 1.285 um short of
+are to the supply pins on M9 (section 9). In the full-9 abstract the
+obstruction stops 0.121 um short of the east edge and 1.285 um short of
 the north edge. These strips must be treated as part of the block. No
 halo around the engine has been derived, and DRC of the engine abutting
 accelerator cells has not been run.
@@ -179,23 +180,24 @@ pin, so these figures exclude the SDC's BUFx4_ASAP7_75t_L driver.
    ============  ======================================  ======  ======  ======
 
 Sign-off's mean clock arrival at the registers and the port register
-furthest from it are given below (run full-8).
+furthest from it are given below (run full-9).
 
-.. table:: Clock insertion at sign-off (ps, full-8)
+.. table:: Clock insertion at sign-off (ps, full-9)
 
    ============  ======================================  ======  ======  ======
    Clock         Figure                                  SS      TT      FF
    ============  ======================================  ======  ======  ======
-   ``clk``       mean register clock arrival             766.7   593.7   494.6
-   ``clk``       port register furthest from the mean    46.6    37.3    31.3
+   ``clk``       mean register clock arrival             774.9   600.6   500.7
+   ``clk``       port register furthest from the mean    49.9    40.0    33.9
    ``ring_clk``  mean register clock arrival             76.5    56.6    45.5
-   ``ring_clk``  port register furthest from the mean    1.9     1.9     2.0
+   ``ring_clk``  port register furthest from the mean    1.8     1.9     1.9
    ============  ======================================  ======  ======  ======
 
 Sign-off holds every ``clk`` register on a port path within 62.5 ps of
 the mean in ``func``, and within 0.5 ns on ``ring_clk`` and in ``shift``.
-The engine passes that check at every corner in run full-8, and the
-furthest ``clk`` register is ``u_stream.main_data_q[97]`` at each corner.
+The engine passes that check at every corner in run full-9. The
+furthest ``clk`` register is ``u_stream.main_data_q[97]`` at SS and TT
+and ``u_stream.accept_count_q[6]`` at FF.
 
 4.3 Clocks between engines
 --------------------------
@@ -310,9 +312,9 @@ min views and are the ones that the accelerator's hold checks need.
 The long delays on ``clk`` contain the engine's clock insertion of
 section 4.2. ``st_ready`` is the tightest input. Its path to
 ``u_stream.st_data_q[15]`` is the engine's worst setup path at TT and FF
-in run full-8, with 202.8 and 276.9 ps of slack. At SS the worst setup
-path lies inside the engine (``u_bank_7.data_bus_q[2]`` to
-``u_feed_b.head_data_q[1][30]``, 10.2 ps).
+in run full-9, with 184.8 and 258.2 ps of slack. At SS the worst setup
+path lies inside the engine (``u_bank_5.data_bus_q[1]`` to
+``u_feed_b.head_data_q[1][14]``, 20.2 ps).
 
 6. Ring
 =======
@@ -374,7 +376,7 @@ The engine has 11 scan chains. In ``shift`` both clocks run at 10 ns with
 ``scan_en`` and ``test_mode`` at 1, and the clock gates are transparent.
 In ``func`` both are held at 0. The chains are listed below with their
 lengths in the routed netlists (run scan-1 on engine-full-1 and
-tile-full-3). The scan shift check of run full-8 finds the same lengths.
+tile-full-3). The scan shift check of run full-9 finds the same lengths.
 
 .. table:: Scan chains
 
@@ -408,7 +410,7 @@ any chain.
 
 The engine has one supply pair, ``VDD`` and ``VSS``, at 0.70 V nominal
 (0.63 V at SS and 0.77 V at FF). Its pins are its M9 straps, given below
-(full-8 LEF).
+(full-9 LEF).
 
 .. table:: Supply pins
 
@@ -439,13 +441,13 @@ assumed.
    =====================================  =====  ======  ======  ======================
    Path                                   Limit  VDD     VSS     Run
    =====================================  =====  ======  ======  ======================
-   tile power pins to the tile's cells    0.5%   0.388%  0.348%  full-8 (tile)
-   supply points to the tile pins and     2.5%   1.627%  1.613%  full-8
+   tile power pins to the tile's cells    0.5%   0.388%  0.348%  full-9 (tile)
+   supply points to the tile pins and     2.5%   1.628%  1.613%  full-9
    the top's cells
-   supply points to any cell              3.0%   2.016%  1.961%  full-8 (own check)
+   supply points to any cell              3.0%   2.016%  1.961%  full-9 (own check)
    =====================================  =====  ======  ======  ======================
 
-The engine meets its share and the sum in run full-8, with the grid of
+The engine meets its share and the sum in run full-9, with the grid of
 runs/engine_ir.rst (M8 on the rows of supply points, wider M9, core M5
 carried up to the SRAM row). The top's worst drop on both rails is at the
 SRAM of ``u_bank_3``, at (150.5, 360.7) um.
@@ -464,11 +466,11 @@ typical Liberty view gives.
    ===========================================  ========  ==============
    Part                                         mW        Run
    ===========================================  ========  ==============
-   engine, total (about 0.25 A at 0.70 V)       174.6     full-8
-   top's own cells                              13.6      full-8
-   one tile                                     5.898     full-8 (tile)
-   16 tiles, as counted in the total            94.4      full-8 (tile)
-   8 SRAMs, as counted in the total             66.6      full-8
+   engine, total (about 0.25 A at 0.70 V)       174.6     full-9
+   top's own cells                              13.6      full-9
+   one tile                                     5.898     full-9 (tile)
+   16 tiles, as counted in the total            94.4      full-9 (tile)
+   8 SRAMs, as counted in the total             66.6      full-9
    ===========================================  ========  ==============
 
 10. Runs and checks
@@ -482,12 +484,12 @@ The figures of this datasheet come from the runs below.
    Run             Commit   What it gave
    ==============  =======  ======================================================
    full-9          7766c5c  layout of both levels with the new tile views, top
-                            views (committed as 4080ae6), Liberty tables
+                            views (committed as 4080ae6), Liberty tables,
+                            sign-off at 4080ae6, LVS, DRC on 279 of the 1,394
+                            windows of the die, IR drop, power, own checks
    full-8          54ccab3  layout of both levels (the tile equal to full-6's),
-                            top views of release 1.0 (committed as 0c607fd),
-                            sign-off, LVS, DRC on 279 of the 1,394 windows of
-                            the die, IR drop, power, own checks
-   model-fix-2     7766c5c  tile views from full-8's tile database, model check
+                            top views of release 1.0 (committed as 0c607fd)
+   model-fix-2     7766c5c  tile views from full-8's tile database
    release-2       c6b3d9f  hand-off with the min views, sign-off with the
                             release faults, tag v1.0
    engine-full-1   e8a96e8  first top layout, routed netlist of scan-1
