@@ -18,7 +18,9 @@ The current layout of the engine is run full-9. Both levels were built
 in it from a clean checkout of commit 7766c5c, and the top's views were
 committed from its flow step as 4080ae6. The Liberty tables of sections
 4.2, 4.3 and 5.2 are read from those views. Sign-off at 4080ae6 gives
-SIGNOFF PASS with 31 checks passed on the top and 29 on the tile.
+SIGNOFF PASS with 31 checks passed on the top and 29 on the tile. This
+layout is release 1.1 (commit 4080ae6, tag v1.1), which also passes with
+the release faults (run release-3).
 
 Release 1.0 (commit c6b3d9f, tag v1.0) holds the layout of run full-8,
 which was built with the flow at commit 54ccab3 and whose top views were
@@ -487,6 +489,8 @@ The figures of this datasheet come from the runs below.
                             views (committed as 4080ae6), Liberty tables,
                             sign-off at 4080ae6, LVS, DRC on 279 of the 1,394
                             windows of the die, IR drop, power, own checks
+   release-3       4080ae6  hand-off folders and ``signoff run --release`` of
+                            both levels (release 1.1)
    full-8          54ccab3  layout of both levels (the tile equal to full-6's),
                             top views of release 1.0 (committed as 0c607fd)
    model-fix-2     7766c5c  tile views from full-8's tile database

@@ -141,7 +141,8 @@ are ``signoff run --only`` runs outside CI.
    model-fix-2     7766c5c           tile views written again from full-8's tile database by the new tile view stage, then ``scripts/model_check.py --levels lu_tile --flat`` on them: 0 of 3,570 arcs outside, worst -2.4 ps (flat insertion of ``u_tile_0_0`` at SS)
    full-9          7766c5c, 4080ae6  both levels from a clean checkout (full_9.rst), top views committed from its own flow step as 4080ae6 before its sign-off steps: tile SIGNOFF PASS, 29 checks, views equal to the committed ones; top SIGNOFF PASS, 31 checks (setup +20.2 ps SS, hold +7.0 ps FF, clock slew 36.1 ps TT, rebuilt and record pass); all 16 steps of ``make signoff`` pass, model check 0 of 11,040 arcs outside
    ci-13           562fef1           ``bash .ci/run`` in a fresh clone with an empty HOME, held to 7 cores beside full-9: 12 steps pass, 1,220 s of steps
-   release-3       4080ae6           ``make handoff RUN=release-3`` (tile 14 files with its min views, top 12) and ``signoff run --release`` of both levels in full-9's clone: tile SIGNOFF PASS, 29 checks; top not finished when this was written
+   release-3       4080ae6           ``make handoff RUN=release-3`` (tile 14 files with its min views, top 12) and ``signoff run --release`` of both levels in full-9's clone: tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks, faults 7 of 7 with the release faults; tagged v1.1
+   ci-14           46062e3           ``bash .ci/run`` in a fresh clone with an empty HOME, held to 7 cores, partly beside release-3: 12 steps pass, 1,222 s of steps
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

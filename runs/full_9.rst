@@ -137,9 +137,10 @@ clone, each with its own output folder.
    Level      Verdict                                                              Seconds
    =========  ===================================================================  =======
    lu_tile    SIGNOFF PASS, 29 checks                                              about 420
-   lu_engine  not finished when this was written
+   lu_engine  SIGNOFF PASS, 31 checks; faults 7 of 7, the flat timing, skew and    about 2,580
+              IR sum faults of the release included
    =========  ===================================================================  =======
 
 Lock is not applicable in the clone, which lies outside the workspace
 that holds the locked limits. ``signoff lock`` passes in the project
-checkout and in CI.
+checkout and in CI. Commit 4080ae6 is tagged ``v1.1``.

@@ -4,11 +4,11 @@ Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivo
 
 ![Routed top, lu_engine](doc/images/lu_engine_route.png)
 
-Both levels are signed off from one `make signoff` in a clean checkout (run full-9, [runs/full_9.rst](runs/full_9.rst)). The tile gives SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, and all 16 steps pass, the project's own checks included. The run started at commit 7766c5c and ran its sign-off steps at 4080ae6, which adds the top's views that its own flow step wrote (no flow input changed). The top's setup WNS is +20.2 ps at SS and its hold WNS +7.0 ps at FF, with clock slew 36.1 ps at TT. Every Liberty view of both levels now lies within 5 ps or 2% of its routed level. The tile also passes `signoff run --release` at 4080ae6 (run release-3); the top's --release run at that commit had not finished when this was written, so no new release is tagged. Release 1.0 (tag v1.0, commit c6b3d9f, runs full-8 and release-2) holds the tile's older views. The open items are listed below and in signoff/pending.
+Both levels are signed off from one `make signoff` in a clean checkout (run full-9, [runs/full_9.rst](runs/full_9.rst)). The tile gives SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, and all 16 steps pass, the project's own checks included. The run started at commit 7766c5c and ran its sign-off steps at 4080ae6, which adds the top's views that its own flow step wrote (no flow input changed). The top's setup WNS is +20.2 ps at SS and its hold WNS +7.0 ps at FF, with clock slew 36.1 ps at TT. Every Liberty view of both levels now lies within 5 ps or 2% of its routed level. Release 1.1 is commit 4080ae6, tagged v1.1: `signoff run --release` gives SIGNOFF PASS at both levels there, the top's seven faults included (run release-3). Release 1.0 (tag v1.0, commit c6b3d9f, runs full-8 and release-2) holds the tile's older views. The open items are listed below and in signoff/pending.
 
 ## Targets and measured results
 
-Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout and sign-off figures of both levels come from run full-9 ([runs/full_9.rst](runs/full_9.rst)), the clean `make signoff` at commits 7766c5c and 4080ae6, and the tile's release verdict from run release-3 at 4080ae6. Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same, and sign-off's own bench and mutant checks passed again in full-9. Timing is at SS with 5% OCV unless a corner is named.
+Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout and sign-off figures of both levels come from run full-9 ([runs/full_9.rst](runs/full_9.rst)), the clean `make signoff` at commits 7766c5c and 4080ae6, and the release verdicts from run release-3 at that commit (tag v1.1). Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same, and sign-off's own bench and mutant checks passed again in full-9. Timing is at SS with 5% OCV unless a corner is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -20,7 +20,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | full-3 |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivors lu_feed_b.sv:206 and lu_feed_a.sv:245 proved equivalent by `make mutant-equiv`, the second with a reading of the array's wiring | full-3, equiv-3 |
 | Tile sign-off | SIGNOFF PASS | PASS, 29 checks, and PASS with --release: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners; database byte for byte equal to full-6 to full-8, views equal to the committed ones | full-9, release-3 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in the clean `make signoff` (rebuilt and record pass), its --release run not finished | full-9, release-3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in the clean `make signoff` (rebuilt and record pass), PASS with --release (faults 7 of 7) | full-9, release-3 |
 | Top setup, func | 0 or better | +20.2 ps at SS (`u_bank_5.data_bus_q[1]` to `u_feed_b.head_data_q[1][14]`), +184.8 ps at TT, +258.2 ps at FF; shift +386.5 ps at SS; TNS 0 | full-9 |
 | Top hold, func and shift | 0 or better | +11.3 ps at SS, +9.8 ps at TT, +7.0 ps at FF; TNS 0 | full-9 |
 | Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | port skew 49.9 ps at SS; clock slew 36.1 ps, 0 of 8,015 pins over | full-9 |
@@ -38,7 +38,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 54,447 placed, 9,752 hold cells (5,001 scan shift, 2,781 other, 1,694 input ports, 256 tile outputs, 20 SRAM inputs) | full-9 |
 | Liberty models against their routed levels | within 2% or 5 ps | 0 of 11,040 arcs outside: top worst -0.7 ps (`ring_out_data[1]` clock to output), tile worst -2.4 ps (flat insertion of `u_tile_0_0` at SS) | full-9 |
 | Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift; XCHECK PASS | full-9 |
-| CI | green, aim at 20 minutes | 12 steps pass, 1,220 s of steps on 7 cores beside a layout run (833 s alone in ci-12) | ci-13 (562fef1) |
+| CI | green, aim at 20 minutes | 12 steps pass, 1,222 s of steps on 7 cores beside a release run (833 s alone in ci-12) | ci-14 (46062e3) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
@@ -57,6 +57,7 @@ Closed:
 - The top's far clock sinks (stage 5_6_sinks), for every register and latch on any tree buffer, with a buffer beside far registers that have no nearer leaf, and the last setup, hold and slew edits (stage 5_7_clean), with only the changed nets routed again. Full-7's two synchronizer clock pins at 77.9 ps are buffered since full-8, and the worst clock slew is 36.1 ps in full-9.
 - The Liberty views of both levels ([doc/flow.rst](doc/flow.rst), section 10.4): `write_timing_model` ignores the SDC's derates, counts the output load and the input driver twice and writes only the latest clock to output. Both levels' views are now written from undriven and unloaded ports, with derated setup and hold and a min view per corner, which the top's flow reads for the tiles' hold. None of the 11,040 arcs lies outside the limit (full-9). `make integration-tables` takes every shortest clock to output from the min views, and the ring hop limit is 99.1 ps at FF.
 - One `make signoff` from a clean checkout with SIGNOFF PASS at both levels and all 16 steps passing (full-9, 17,809 s from the clone). The top's views were committed from that run's own flow step (4080ae6) before its sign-off steps, with no flow input changed.
+- Release 1.1: `make handoff` and `signoff run --release` on each level (release-3) give SIGNOFF PASS at both levels, the top's release faults included. Commit 4080ae6 is tagged v1.1.
 - Release 1.0: `signoff run --release` on each level (release-2) gave SIGNOFF PASS at both levels. Commit c6b3d9f is tagged v1.0. It holds the tile's views from the old writer.
 
 Open (each in signoff/pending with its figure and cause, where it is a figure):
@@ -75,7 +76,7 @@ The test command is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-13 (commit 562fef1) its steps took 1,220 s on 7 cores beside a layout run (833 s alone in ci-12). Later commits change views, the hand-off make file, sign-off's pending list and documents.
+It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-14 (commit 46062e3) its steps took 1,222 s on 7 cores beside a release run (833 s alone in ci-12). Later commits change only documents.
 
 Other targets:
 
