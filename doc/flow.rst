@@ -998,7 +998,11 @@ writer the check gave 3,468 arcs outside, all of the tile, worst +41.7 ps
 (runs model-fix-1 and full-8). The tile's view stage now writes its views
 in the same way. Rewritten from full-8's tile database, they have 0 of
 3,570 arcs outside, worst -2.4 ps (the flat insertion of ``u_tile_0_0``
-at SS, run model-fix-2). Note that the setup and hold values now
+at SS, run model-fix-2). In the clean run full-9, whose tile views are
+byte-equal to those and whose top was built against them, the check gives
+0 of 11,040 arcs outside, worst -2.4 ps for the tile and -0.7 ps for the
+top (``ring_out_data[1]`` clock to output). Note that the setup and hold
+values now
 agree with the check by construction, since both come from the same
 timing of the routed level. The min views keep the late path's transition
 tables.
