@@ -89,8 +89,8 @@ installed tools. The engine's views are listed below.
    SPEF      ``views/lu_engine.spef``                     extracted parasitics, one file for every
                                                           corner because ASAP7 has one set of
                                                           extraction rules
-   SDC       ``views/lu_engine.func.sdc``,                constraints of both modes
-             ``views/lu_engine.shift.sdc``
+   SDC       ``views/lu_engine.func.sdc``,                constraints of both modes, which need the
+             ``views/lu_engine.shift.sdc``                sign-off helper (section 2.1)
    scan      ``reports/scan_chains.txt``                  order of the flops in chains 8 to 10
    supply    ``reports/supply_points.toml``               supply points of the IR analysis
    ========  ===========================================  ===============================================
@@ -98,6 +98,74 @@ installed tools. The engine's views are listed below.
 The last two rows are reports of the layout flow. The Liberty views cover
 ``func`` only, and port timing in ``shift`` is given by the budgets of
 section 5.1.
+
+2.1 Standalone constraints
+--------------------------
+
+The constraints in constraints/ count each port budget from the register
+nearest the mean clock arrival, which the sign-off helper
+``/opt/signoff/sdc.tcl`` finds on the routed level while the SDC is read.
+A site without the helper reads the standalone SDCs that ``make handoff``
+puts in build/handoff/lu_engine and build/handoff/lu_tile. In these, each
+call of the helper is replaced by the register that it returned, given as
+a plain ``-reference_pin`` for each corner. ``scripts/handoff_sdc.py``
+finds the registers on each level's final database and SPEF, in one
+openroad session for each mode and corner, as sign-off times them. The
+flow's SDCs are kept beside them, renamed, as the record that the
+standalone ones were written from. The SDC files of the engine's folder
+are listed below, and the tile's folder holds the same four with
+``lu_tile`` in their names.
+
+.. table:: Hand-off constraints
+
+   =========  ===========================  =====================================
+   Mode       Standalone                   Flow's, which sources the helper
+   =========  ===========================  =====================================
+   ``func``   ``lu_engine.func.sdc``       ``lu_engine.func.signoff.sdc``
+   ``shift``  ``lu_engine.shift.sdc``      ``lu_engine.shift.signoff.sdc``
+   =========  ===========================  =====================================
+
+The registers differ between corners, so the Tcl variable ``corner`` must
+be set to SS, TT or FF before a standalone SDC is read, and each session
+times one corner. A file read without it stops with an error. As in the
+flow, the clocks are propagated only when ``clock_tree_built`` is set to 1
+first. The registers found on the databases of run full-9 are listed
+below. They are the same in ``func`` and ``shift``, and equal to the ones
+that sign-off chose in that run.
+
+.. table:: Reference registers (full-9)
+
+   ===========  ============  ====================================  ===============================  ===========================
+   Level        Clock         SS                                    TT                               FF
+   ===========  ============  ====================================  ===============================  ===========================
+   lu_engine    ``clk``       ``u_stream.g_queue[3].entry_q[237]``  ``u_feed_a.lane_data_q[1][12]``  ``u_stream.skid_data_q[20]``
+   lu_engine    ``ring_clk``  ``u_ring.request_source_q[2]``        ``u_ring.request_source_q[2]``   ``u_ring.slot_q[31]``
+   lu_tile      ``clk``       ``u_pe_0_1/add_exponent_q[2]``        ``u_pe_0_1/b_data_q[5]``         ``u_pe_0_1/b_data_q[15]``
+   ===========  ============  ====================================  ===============================  ===========================
+
+In ``shift`` the clock gates have their SE pins held at 1 by ``test_mode``.
+With the kit's SEQ Liberty, OpenSTA passes no clock edge through such a
+gate, so every register behind a gate is untimed, the reference registers
+included, and the tile's ports are left unconstrained. Sign-off reads the
+gates' clock arcs without their ``when`` condition
+(``(ENA) + (!ENA * SE)``), and ``shift`` must be timed with SEQ views
+changed in the same way. The script writes such copies into its work
+folders. ``func`` gives the same figures with either.
+
+``make handoff-sdc-check`` times both hand-off folders in each mode and
+corner twice, in sta with the standalone SDC and in openroad with the
+flow's SDC, on the same netlist, SPEF and Liberty views (the tile's with
+their min views). The sta session refuses to source any file under
+/opt/signoff. The flow's SDC is read in openroad, because the helper
+leaves the macros out of the mean only where it finds their LEF. In sta
+alone it counts the clock pins of the 16 tiles and 8 SRAMs as well, and
+picks ``u_stream.g_queue[3].entry_q[91]`` for ``clk`` at SS. The worst
+setup and hold slack and the worst slack of the paths from the inputs and
+to the outputs must agree within 0.05 ps. On full-9's databases all 12
+modes and corners of both levels agree to 0.0001 ps, with the slack
+figures of section 1. ``make handoff-sdc-plant`` runs the check on a copy
+of the tile's folder with the flow's SDCs in place of the standalone ones,
+and passes only when every standalone session stops at the helper.
 
 3. Physical interface
 =====================

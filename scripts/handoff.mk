@@ -21,6 +21,7 @@ ENGINE_OUT := $(HANDOFF)/lu_engine
 TILE_SPEFS := $(foreach corner,SS TT FF,build/lu_tile/views/lu_tile_$(corner).spef)
 
 .PHONY: handoff handoff-finals handoff-views views-commit integration-tables integration-tables-plant
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-plant
 
 handoff-finals:
 	@for file in $(HANDOFF_FINALS) build/lu_engine/6_final.v build/lu_engine/6_final.spef; do \
@@ -32,10 +33,63 @@ handoff-views: handoff-finals
 	$(MAKE) --no-print-directory $(HANDOFF_KEEP) tile-views engine-views
 
 # --------------------------------------------------------------------------
+# Standalone SDCs
+# --------------------------------------------------------------------------
+
+# The flow's SDCs source the sign-off helper for the port reference. Each
+# level's standalone pair has the helper's registers written out for each
+# corner, resolved on its final database.
+HANDOFF_SDC := $(PYTHON) scripts/handoff_sdc.py
+TILE_SDC    := build/lu_tile/handoff_sdc
+ENGINE_SDC  := build/lu_engine/handoff_sdc
+SDC_CHECK   := build/own/handoff_sdc
+SDC_PLANT   := build/own/selftest/handoff_sdc
+
+$(TILE_SDC)/lu_tile.func.sdc: build/lu_tile/6_final.odb $(TILE_SPEFS) constraints/lu_tile.func.sdc \
+    constraints/lu_tile.shift.sdc signoff/lu_tile.toml scripts/handoff_sdc.py scripts/handoff_sdc.tcl FORCE
+	$(STAMP) $@ --log build/lu_tile/logs/handoff_sdc.log --inputs $(filter-out FORCE,$^) -- \
+	  $(HANDOFF_SDC) write $(TILE_SDC) --level lu_tile --database $< \
+	  --spef 'build/lu_tile/views/lu_tile_{corner}.spef' --work $(TILE_SDC)/work
+
+$(ENGINE_SDC)/lu_engine.func.sdc: build/lu_engine/6_final.odb build/lu_engine/6_final.spef \
+    constraints/lu_engine.func.sdc constraints/lu_engine.shift.sdc signoff/lu_engine.toml \
+    scripts/handoff_sdc.py scripts/handoff_sdc.tcl FORCE
+	$(STAMP) $@ --log build/lu_engine/logs/handoff_sdc.log --inputs $(filter-out FORCE,$^) $(VIEWS_lu_engine) -- \
+	  $(HANDOFF_SDC) write $(ENGINE_SDC) --level lu_engine --tile-views build/lu_tile/views --database $< \
+	  --spef build/lu_engine/6_final.spef --work $(ENGINE_SDC)/work
+
+$(TILE_SDC)/lu_tile.shift.sdc: $(TILE_SDC)/lu_tile.func.sdc ;
+$(ENGINE_SDC)/lu_engine.shift.sdc: $(ENGINE_SDC)/lu_engine.func.sdc ;
+
+handoff-sdc: handoff-views
+	$(MAKE) --no-print-directory $(HANDOFF_KEEP) $(TILE_SDC)/lu_tile.func.sdc $(ENGINE_SDC)/lu_engine.func.sdc
+
+# Both levels' folders are timed with the standalone SDCs in sta and with
+# the flow's in openroad, each mode and corner, and the worst slacks must
+# agree. Both levels run even when the first fails.
+handoff-sdc-check:
+	$(HANDOFF_SDC) check $(TILE_OUT) --level lu_tile --work $(SDC_CHECK)/lu_tile; tile=$$?; \
+	  $(HANDOFF_SDC) check $(ENGINE_OUT) --level lu_engine --tile-views $(TILE_OUT) --work $(SDC_CHECK)/lu_engine; \
+	  engine=$$?; test $$tile -eq 0 -a $$engine -eq 0
+
+# A copy of the tile's folder holds the flow's SDCs in place of the
+# standalone ones. The check must fail on every mode and corner, each
+# standalone session stopping where the SDC sources the helper.
+handoff-sdc-plant:
+	rm -rf $(SDC_PLANT)
+	mkdir -p $(SDC_PLANT)/lu_tile
+	ln -s $(abspath $(TILE_OUT)/lu_tile.v $(TILE_OUT)/lu_tile.spef) $(SDC_PLANT)/lu_tile/
+	cp constraints/lu_tile.func.sdc constraints/lu_tile.shift.sdc $(SDC_PLANT)/lu_tile/
+	@$(HANDOFF_SDC) check $(SDC_PLANT)/lu_tile --level lu_tile --work $(SDC_PLANT)/work > $(SDC_PLANT)/check.log; \
+	  status=$$?; cat $(SDC_PLANT)/check.log; \
+	  test $$status -eq 1 && test $$(grep -c '^HANDOFF_SDC FAIL lu_tile [a-z]* [SFT]*: standalone session.* sources /opt/signoff/sdc\.tcl' \
+	  $(SDC_PLANT)/check.log) -eq 6
+
+# --------------------------------------------------------------------------
 # Hand-off folders
 # --------------------------------------------------------------------------
 
-handoff: handoff-views
+handoff: handoff-sdc
 	$(MAKE) --no-print-directory own-slices
 	$(PYTHON) scripts/handoff_manifest.py lu_tile $(TILE_OUT) --run $(RUN) \
 	  lu_tile.gds=build/lu_tile/6_final.gds \
@@ -44,8 +98,10 @@ handoff: handoff-views
 	  $(foreach corner,SS TT FF,lu_tile_$(corner)_min.lib=build/lu_tile/views/lu_tile_$(corner)_min.lib) \
 	  lu_tile.v=build/lu_tile/6_final.v \
 	  lu_tile.spef=build/lu_tile/views/lu_tile_SS.spef \
-	  lu_tile.func.sdc=constraints/lu_tile.func.sdc \
-	  lu_tile.shift.sdc=constraints/lu_tile.shift.sdc \
+	  lu_tile.func.sdc=$(TILE_SDC)/lu_tile.func.sdc \
+	  lu_tile.shift.sdc=$(TILE_SDC)/lu_tile.shift.sdc \
+	  lu_tile.func.signoff.sdc=constraints/lu_tile.func.sdc \
+	  lu_tile.shift.signoff.sdc=constraints/lu_tile.shift.sdc \
 	  slice_plan.csv=build/lu_tile/slice_plan.csv \
 	  slice_report.csv=$(SLICE_REPORT) \
 	  --same-spef $(TILE_SPEFS)
@@ -56,8 +112,10 @@ handoff: handoff-views
 	  $(foreach corner,SS TT FF,lu_engine_$(corner)_min.lib=build/lu_engine/views/lu_engine_$(corner)_min.lib) \
 	  lu_engine.v=build/lu_engine/6_final.v \
 	  lu_engine.spef=build/lu_engine/6_final.spef \
-	  lu_engine.func.sdc=constraints/lu_engine.func.sdc \
-	  lu_engine.shift.sdc=constraints/lu_engine.shift.sdc
+	  lu_engine.func.sdc=$(ENGINE_SDC)/lu_engine.func.sdc \
+	  lu_engine.shift.sdc=$(ENGINE_SDC)/lu_engine.shift.sdc \
+	  lu_engine.func.signoff.sdc=constraints/lu_engine.func.sdc \
+	  lu_engine.shift.signoff.sdc=constraints/lu_engine.shift.sdc
 
 # --------------------------------------------------------------------------
 # Committed views

@@ -39,8 +39,13 @@ def content(level, name):
         return "parasitics valid for SS, TT and FF, one extraction with the kit's single rule file"
     match = re.fullmatch(rf"{level}\.(func|shift)\.sdc", name)
     if match:
-        return (f"constraints of the {match.group(1)} mode, which source the sign-off helper "
-                "/opt/signoff/sdc.tcl for the port reference")
+        return (f"constraints of the {match.group(1)} mode, standalone: each port delay counts from the register "
+                "nearest the mean clock arrival, written out for each corner, so the Tcl variable corner is set "
+                "to SS, TT or FF before the file is read")
+    match = re.fullmatch(rf"{level}\.(func|shift)\.signoff\.sdc", name)
+    if match:
+        return (f"constraints of the {match.group(1)} mode as the flow and sign-off read them, which source the "
+                "sign-off helper /opt/signoff/sdc.tcl for the port reference")
     if name == "slice_plan.csv":
         return "every slice register with its planned slot (lower-left corner in um)"
     if name == "slice_report.csv":
