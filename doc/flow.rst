@@ -560,6 +560,7 @@ They are listed below.
    clean                 ``clean.tcl``                        ``5_7_clean.odb``, ``5_7_clean.spef``
    final database        ``final.tcl``                        ``6_final.odb``, ``.def``, ``.v``,
                                                               ``.spef``
+   routed picture        ``route_image.tcl``                  ``reports/6_final_route.png``
    GDS                   ``gds.py`` (KLayout)                 ``6_final.gds``
    views                 ``abstract.tcl``, ``views.tcl``      ``views/``
    ====================  ===================================  ==========================================
@@ -571,11 +572,20 @@ ECO adds TT. New cells are LVT, and setup repair may swap a gate to its
 SLVT twin (section 9.3). The tile enters every corner by its own Liberty
 view and the SRAM by its typical view. The procedures that the repair,
 route and ECO stages share are in ``flow/lu_engine/repair_lib.tcl``.
+Those of the stages from the detailed route to the clean stage, for
+fill, rerouting, extraction and their timing reports, are in
+``flow/lu_engine/route_lib.tcl``.
 The stages take registers and timing pins in the order of their names,
 and the repair stage runs no mirroring pass, so that a build repeats
 exactly at a fixed thread count. Two builds from the same inputs were
 equal from the floorplan through global routing (run det-1); detailed
 routing and the later stages were not compared.
+
+The routed picture (800 pixels wide) hides the supply nets, M1, M8, M9,
+the fill cells and the macros' own pins and obstructions, so that the
+SRAMs, the tiles, the channels and the cells of the west strip show. The
+wiring and the cells are drawn apart, and the wiring is dimmed and laid
+over the cells, because the north band's wires would hide them.
 
 9.1 Scan chains
 ---------------
@@ -753,8 +763,7 @@ which counts the port budgets from the mean arrival of every register,
 the tiles' included. Load pins over 300 ps of slew get a ``BUFx6f`` at the
 mean of their locations. Only the nets that these edits change are routed
 again, with the retry of section 9.6 for DRT-1231. The stage writes its
-database and reports its timing on a new extraction. The procedures that
-the two stages share are in ``flow/lu_engine/route_lib.tcl``.
+database and reports its timing on a new extraction.
 
 9.9 GDS
 -------

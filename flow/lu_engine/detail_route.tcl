@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/lib/setup.tcl
+source flow/lu_engine/route_lib.tcl
 
 set reports build/$block_name/reports
 file mkdir $reports
@@ -12,15 +13,8 @@ file mkdir $reports
 # --------------------------------------------------------------------------
 
 # Every row is filled before routing, so the router sees the decap cells'
-# shapes and no wire has to move for them afterwards. Each flavour needs
-# fill of its own implant beside its cells.
-set fill_cells {}
-foreach vt {L SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
+# shapes and no wire has to move for them afterwards.
+place_fill
 check_placement
 global_connect
 

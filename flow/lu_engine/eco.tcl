@@ -4,6 +4,7 @@
 
 source flow/lib/corners.tcl
 source flow/lu_engine/repair_lib.tcl
+source flow/lu_engine/route_lib.tcl
 
 set block   [ord::get_db_block]
 set reports build/$block_name/reports
@@ -13,15 +14,7 @@ file mkdir $reports
 # Extracted parasitics
 # --------------------------------------------------------------------------
 
-# The SPEF is read back once for each corner, as sign-off reads it.
-set spef [file rootname $::env(OUT)]_in.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
-
+extract_and_read [file rootname $::env(OUT)]_in.spef
 set ::clock_tree_built 1
 read_sdc $sdc_func
 report_worst_slack -max
@@ -138,10 +131,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+routing_settings
 global_route -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $reports/5_4_eco_congestion.rpt
 
@@ -208,13 +198,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-set fill_cells {}
-foreach vt {L SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
+place_fill
 global_connect
 check_placement
 
@@ -225,5 +209,4 @@ write_db $::env(OUT)
 
 # The hold stage times this route on an extraction of its own, made once
 # the database is written, since extraction drops the router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef [file rootname $::env(OUT)].spef
+write_extraction [file rootname $::env(OUT)].spef

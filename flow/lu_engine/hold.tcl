@@ -11,6 +11,7 @@
 
 source flow/lib/corners.tcl
 source flow/lu_engine/repair_lib.tcl
+source flow/lu_engine/route_lib.tcl
 
 set block   [ord::get_db_block]
 set reports build/$block_name/reports
@@ -28,38 +29,14 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_sdc $sdc_func
-
-# Setup in func, with scan enable held at 0; hold with it free, so that
-# shift paths count too.
-proc worst_slack {corner delay} {
-  set ends [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack]
-  if {[llength $ends] == 0} {
-    return none
-  }
-  return [format %.1f [get_property [lindex $ends 0] slack]]
-}
-proc worst_slacks {label} {
-  foreach corner $::corners {
-    set setup [worst_slack $corner max]
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    set hold [worst_slack $corner min]
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    puts "hold stage: $label $corner setup $setup hold $hold"
-  }
-}
-worst_slacks before
+worst_slacks "hold stage" before
 
 # --------------------------------------------------------------------------
 # Incremental route
 # --------------------------------------------------------------------------
 
-remove_fillers
+open_route
 set unchanged [instance_masters]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 set touched {}
 
 # --------------------------------------------------------------------------
@@ -189,28 +166,11 @@ legalise_new_cells $unchanged
 # whose nets had kept their wires (trial-hold-1 and trial-hold-3, a scan
 # enable and a data input), and each retry routes the whole top again. So
 # the signal nets of every cell within 0.3 um of a new cell in its row are
-# routed again too. Clock nets keep their wires; a clock pin without access
-# would still come to the retry below. A net counts as a clock net when the
-# database types it so, when it reaches a clock pin, or when a clock gate or
-# a clock buffer drives or loads it: the nets below the clock gates keep the
-# signal type, and routed again as signals they take the signal layers. The
-# clean run full-5 ended with 123.5 ps of clock slew on 17 register pins of
-# one gated leaf after this stage, against 56.0 ps in top-final-1.
-proc clock_like {net} {
-  if {[$net getSigType] ne "SIGNAL"} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      return 1
-    }
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
+# routed again too. Clock nets (clock_like) keep their wires; a clock pin
+# without access would still come to the retry below. Routed again as
+# signals, the gated leaves would take the signal layers: the clean run
+# full-5 ended with 123.5 ps of clock slew on 17 register pins of one gated
+# leaf after this stage, against 56.0 ps in top-final-1.
 set rows [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} {
@@ -243,54 +203,19 @@ foreach inst [$block getInsts] {
 }
 puts "hold stage: $neighbour_nets pins of neighbouring cells"
 
-set touched [lsort -unique $touched]
-foreach name $touched {
+set cut_nets [dict create]
+foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$net ne "NULL"} {
+    dict set cut_nets $name $net
   }
 }
-puts "hold stage: [llength $touched] nets routed again"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/5_5_hold_congestion.rpt
+release_nets $cut_nets "hold stage" $reports/5_5_hold_congestion.rpt
 
-# The router can stop with DRT-1231 on a pin whose net was not touched,
-# once a delay cell stands beside it (trial-hold-1, a scan enable pin). That
-# net's wire is then removed as well and the route runs again.
-proc route_cut_nets {markers} {
-  set block [ord::get_db_block]
-  for {set try 0} {1} {incr try} {
-    if {![catch {tee -variable route_log [list detailed_route -output_drc $markers -verbose 1]} error]} {
-      return
-    }
-    set blocked {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-      set cut  [string last / $pin]
-      set name [string range $pin 0 [expr {$cut - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-      }
-      if {$inst eq "NULL"} {
-        error "hold stage: no instance for pin $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-      dict set blocked [$net getName] $net
-    }
-    if {$try >= 3 || [dict size $blocked] == 0} {
-      error "hold stage: detailed route failed: $error"
-    }
-    dict for {name net} $blocked {
-      puts "hold stage: pin without access on $name, its wire is removed"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-
+# A pin without access (DRT-1231) whose net was not touched, as a scan
+# enable pin beside a delay cell in trial-hold-1, loses its net's wire too.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-route_cut_nets $reports/5_5_hold_drc.rpt
+route_again $reports/5_5_hold_drc.rpt "hold stage"
 
 # The router keeps the wires of nets that it was not given, so markers
 # against them stay (187 in trial-hold-4, shorts and end-of-line spacing
@@ -324,49 +249,17 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
   puts "hold stage: [dict size $marked] nets with markers routed again"
-  route_cut_nets $reports/5_5_hold_drc.rpt
+  route_again $reports/5_5_hold_drc.rpt "hold stage"
 }
 
-set fill_cells {}
-foreach vt {L SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
+fill_and_write
 
-write_db $::env(OUT)
+# --------------------------------------------------------------------------
+# Own timing on a new extraction
+# --------------------------------------------------------------------------
 
-# The stage's own timing, on a new extraction made after the database is
-# written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set out_spef [file rootname $::env(OUT)].spef
-write_spef $out_spef
-foreach corner $corners {
-  read_spef -corner $corner $out_spef
-}
-worst_slacks after
+extract_and_read
+worst_slacks "hold stage" after
 
-# Clock slew at every register clock pin, the worst of the loaded corners
-# (SS): the limit is 60 ps at TT, about 75 ps at SS.
-set worst 0
-set worst_pin none
-set over 0
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set pin [get_pins [$inst getName]/CLK]
-  set slew [get_property $pin slew_max]
-  if {$slew > 75} {
-    incr over
-  }
-  if {$slew > $worst} {
-    set worst $slew
-    set worst_pin [get_full_name $pin]
-  }
-}
-puts "hold stage: clock slew worst [format %.1f $worst] ps at $worst_pin, $over pins over 75 ps"
+# Clock slew at the scan flops
+clock_slew_report "hold stage" SDFH*

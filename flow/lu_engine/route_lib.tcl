@@ -1,11 +1,6 @@
 # ==========================================================================
 # route_lib.tcl  lu_engine procedures of the stages that edit the route
 # ==========================================================================
-#
-# Shared by the sink stage (sinks.tcl) and the clean stage (clean.tcl).
-# Each of them opens an incremental route, edits, routes only the nets that
-# its edits change, fills, writes its database, and then times it on an
-# extraction of its own.
 
 # --------------------------------------------------------------------------
 # Clock nets
@@ -33,12 +28,16 @@ proc clock_like {net} {
 # Incremental route
 # --------------------------------------------------------------------------
 
-proc open_route {} {
-  remove_fillers
+proc routing_settings {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   foreach {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+}
+
+proc open_route {} {
+  remove_fillers
+  routing_settings
   global_route -start_incremental
 }
 
@@ -75,24 +74,24 @@ proc route_again {markers label} {
   }
 }
 
-# Routes the nets of the dict (name to net) again, counts the router's own
-# markers for the log, fills, and writes the database. The router's markers
-# are not sign-off's: the 160 that the hold stage left in run full-6 were
-# not seen by sign-off's routing check, which found 0 violations.
-proc close_route {nets markers label} {
+# The nets of the dict (name to net) lose their wires, and the global
+# router updates them alone.
+proc release_nets {nets label {congestion_report ""}} {
   puts "$label: [dict size $nets] nets routed again"
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -allow_congestion
-  route_again $markers $label
-  set handle [open $markers]
-  set count [regexp -all {violation type} [read $handle]]
-  close $handle
-  puts "$label: $count router markers"
+  set options {}
+  if {$congestion_report ne ""} {
+    lappend options -congestion_report_file $congestion_report
+  }
+  global_route -end_incremental -allow_congestion {*}$options
+}
 
+# Each flavour needs fill of its own implant beside its cells.
+proc place_fill {} {
   set fill_cells {}
   foreach vt {L SL} {
     foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -100,23 +99,46 @@ proc close_route {nets markers label} {
     }
   }
   filler_placement $fill_cells
+}
+
+proc fill_and_write {} {
+  place_fill
   global_connect
   check_placement
   write_db $::env(OUT)
+}
+
+# The router's markers are counted for the log alone. They are not
+# sign-off's: the 160 that the hold stage left in run full-6 were not seen
+# by sign-off's routing check, which found 0 violations.
+proc close_route {nets markers label} {
+  release_nets $nets $label
+  route_again $markers $label
+  set handle [open $markers]
+  set count [regexp -all {violation type} [read $handle]]
+  close $handle
+  puts "$label: $count router markers"
+  fill_and_write
 }
 
 # --------------------------------------------------------------------------
 # Own timing after the database
 # --------------------------------------------------------------------------
 
+proc write_extraction {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+}
+
 # Extraction drops the router's patches, so it runs once the database is
 # written. The SPEF lies beside the database, for the next stage, and is
 # read back once for each loaded corner, as sign-off reads it.
-proc extract_and_read {} {
+proc extract_and_read {{spef ""}} {
+  if {$spef eq ""} {
+    set spef [file rootname $::env(OUT)].spef
+  }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  set spef [file rootname $::env(OUT)].spef
-  write_spef $spef
+  write_extraction $spef
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
@@ -158,14 +180,18 @@ proc register_clock_pin {inst} {
   return ""
 }
 
-# Clock slew at every register clock pin, the worst of the loaded corners:
-# the limit is 60 ps at TT, about 75 ps at SS.
-proc clock_slew_report {label} {
+# Clock slew at every register clock pin, or at those of the masters that
+# match the pattern, the worst of the loaded corners: the limit is 60 ps at
+# TT, about 75 ps at SS.
+proc clock_slew_report {label {masters *}} {
   set worst 0
   set worst_pin none
   set over 0
   set pins 0
   foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $masters [[$inst getMaster] getName]]} {
+      continue
+    }
     set iterm [register_clock_pin $inst]
     if {$iterm eq "" || [$iterm getNet] eq "NULL"} {
       continue

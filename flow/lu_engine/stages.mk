@@ -56,17 +56,19 @@ $(ENGINE)/4_3_repair.odb: $(ENGINE)/4_2_cts.odb $(ENGINE_SDC) $(ENGINE_LIBS) flo
 $(ENGINE)/5_1_global_route.odb: $(ENGINE)/4_3_repair.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/global_route.tcl)
 
-$(ENGINE)/5_3_route.odb: $(ENGINE)/5_1_global_route.odb FORCE
+$(ENGINE)/5_3_route.odb: $(ENGINE)/5_1_global_route.odb flow/lu_engine/route_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/detail_route.tcl)
 
 # Setup, slew and hold ECO on the routed top, with its own extraction. It
 # times TT as well, where sign-off found two hold misses in run full-3.
-$(ENGINE)/5_4_eco.odb: $(ENGINE)/5_3_route.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
+$(ENGINE)/5_4_eco.odb: $(ENGINE)/5_3_route.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl \
+  flow/lu_engine/route_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/eco.tcl,CORNERS="SS TT FF")
 
 # Last hold pass on the ECO's route, which reroutes only the nets that its
 # delay cells cut. It reads the SPEF that the ECO writes beside its database.
-$(ENGINE)/5_5_hold.odb: $(ENGINE)/5_4_eco.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
+$(ENGINE)/5_5_hold.odb: $(ENGINE)/5_4_eco.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl \
+  flow/lu_engine/route_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/hold.tcl,CORNERS="SS TT FF")
 
 # Registers far from their leaf buffer move to the nearest leaf of their
@@ -88,6 +90,11 @@ $(ENGINE)/6_final.odb: $(ENGINE)/5_7_clean.odb $(ENGINE_SDC) FORCE
 	$(call engine_stage,flow/lu_engine/final.tcl)
 
 $(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb ;
+
+# Routed picture without the power grid, in place of flow/lib/route_image.tcl
+$(ENGINE)/reports/6_final_route.png: $(ENGINE)/6_final.odb FORCE
+	$(STAMP) $@ --log $(ENGINE)/logs/6_final_route.log --inputs $(filter-out FORCE,$^) flow/lu_engine/route_image.tcl \
+	  -- env DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/route_image.tcl
 
 # --------------------------------------------------------------------------
 # GDS

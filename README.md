@@ -2,7 +2,9 @@
 
 Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivoting, for one of the 32 engines of an HPC accelerator. It is hardened in ASAP7 at 800 MHz in two levels: the systolic tile `lu_tile` (a 2x2 group of BF16-multiply, FP32-accumulate processing elements) is placed 16 times as a 4x4 array under the top `lu_engine`, which holds eight 256x256 SRAM banks, the recursion sequencer, pivot search, reciprocal, operand feeders, write-back, two 256-bit streams and a register ring on its own clock. The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), and the integration datasheet in [doc/integration.rst](doc/integration.rst).
 
-![Routed top, lu_engine](doc/images/lu_engine_route.png)
+![Routed top, lu_engine, run full-9](doc/images/lu_engine_route.png)
+
+*The routed top of run full-9 with its power grid hidden: the eight SRAM banks along the north edge, the 16 tiles with their channels, and the cells of the west strip and the north band under their dimmed wiring.*
 
 Both levels are signed off from one `make signoff` in a clean checkout (run full-9, [runs/full_9.rst](runs/full_9.rst)). The tile gives SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, and all 16 steps pass, the project's own checks included. The run started at commit 7766c5c and ran its sign-off steps at 4080ae6, which adds the top's views that its own flow step wrote (no flow input changed). The top's setup WNS is +20.2 ps at SS and its hold WNS +7.0 ps at FF, with clock slew 36.1 ps at TT. Every Liberty view of both levels now lies within 5 ps or 2% of its routed level. Release 1.1 is commit 4080ae6, tagged v1.1: `signoff run --release` gives SIGNOFF PASS at both levels there, the top's seven faults included (run release-3). Release 1.0 (tag v1.0, commit c6b3d9f, runs full-8 and release-2) holds the tile's older views. The open items are listed below and in signoff/pending.
 
@@ -21,7 +23,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivors lu_feed_b.sv:206 and lu_feed_a.sv:245 proved equivalent by `make mutant-equiv`, the second with a reading of the array's wiring | full-3, equiv-3 |
 | Tile sign-off | SIGNOFF PASS | PASS, 29 checks, and PASS with --release: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners; database byte for byte equal to full-6 to full-8, views equal to the committed ones | full-9, release-3 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in the clean `make signoff` (rebuilt and record pass), PASS with --release (faults 7 of 7) | full-9, release-3 |
-| Top setup, func | 0 or better | +20.2 ps at SS (`u_bank_5.data_bus_q[1]` to `u_feed_b.head_data_q[1][14]`), +184.8 ps at TT, +258.2 ps at FF; shift +386.5 ps at SS; TNS 0 | full-9 |
+| Top setup, func | 0 or better | +20.2 ps at SS (`u_bank_5.data_bus_q[1]` to `u_feed_b.head_data_q[1][14]`), an estimate, since it rests on an SRAM read path timed on the SRAM's typical view with a 10% derate; +184.8 ps at TT, +258.2 ps at FF; shift +386.5 ps at SS; TNS 0 | full-9 |
 | Top hold, func and shift | 0 or better | +11.3 ps at SS, +9.8 ps at TT, +7.0 ps at FF; TNS 0 | full-9 |
 | Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | port skew 49.9 ps at SS; clock slew 36.1 ps, 0 of 8,015 pins over | full-9 |
 | Flat timing of both levels | 0 or better | setup +16.0 ps (func SS), hold +7.0 ps (func FF), TNS 0 in func and shift at SS and FF | full-9 |
