@@ -143,6 +143,7 @@ are ``signoff run --only`` runs outside CI.
    ci-13           562fef1           ``bash .ci/run`` in a fresh clone with an empty HOME, held to 7 cores beside full-9: 12 steps pass, 1,220 s of steps
    release-3       4080ae6           ``make handoff RUN=release-3`` (tile 14 files with its min views, top 12) and ``signoff run --release`` of both levels in full-9's clone: tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks, faults 7 of 7 with the release faults; tagged v1.1
    ci-14           46062e3           ``bash .ci/run`` in a fresh clone with an empty HOME, held to 7 cores, partly beside release-3: 12 steps pass, 1,222 s of steps
+   baseline-1      b77c5d5           ``flow/lu_engine/clock_anatomy.tcl`` on full-9's ``4_2_cts.odb``, ``4_3_repair.odb`` and ``6_final.odb`` (baseline_1.rst): register mean 869.1 ps, tile pins 717.8 ps with 340.7 ps of tile-side delay, SRAM lead 139.2 ps at SS; 1,674 clock cells, 385.82 um2; clock power 5.36 of 174.56 mW; 4,369 of 5,336 scan link hold cells on links between gates
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

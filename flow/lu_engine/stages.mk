@@ -46,6 +46,15 @@ $(ENGINE)/reports/%_hold_cells.txt: $(ENGINE)/%.odb FORCE
 	$(STAMP) $@ --log $(ENGINE)/logs/$*_hold_cells.log --inputs $(filter-out FORCE,$^) flow/lu_engine/hold_report.tcl \
 	  -- env DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/hold_report.tcl
 
+# Clock tree by part and scan links by clock class, at SS, for any top
+# database from the clock stage on. A routed database is timed on the SPEF
+# beside it and fails without one.
+$(ENGINE)/reports/%_clock_anatomy.txt: $(ENGINE)/%.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
+	$(STAMP) $@ --log $(ENGINE)/logs/$*_clock_anatomy.log --inputs $(filter-out FORCE,$^) \
+	  $(wildcard $(ENGINE)/$*.spef) $(ENGINE)/reports/scan_chains.txt flow/lu_engine/clock_anatomy.tcl \
+	  $(VIEWS_lu_engine) flow/lib/setup.tcl flow/lu_engine/config.tcl \
+	  -- env BLOCK=lu_engine CORNER=SS DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/clock_anatomy.tcl
+
 $(ENGINE)/4_3_repair.odb: $(ENGINE)/4_2_cts.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/repair.tcl)
 
