@@ -590,30 +590,63 @@ over the cells, because the north band's wires would hide them.
 9.1 Scan chains
 ---------------
 
-``flow/lu_engine/scan_chains.tcl`` stitches the top's own scan flops after
-placement. Each flop is assigned to a clock by tracing its clock pin back
-through buffers and clock gates to ``clk`` or ``ring_clk``, and the two
-clocks never share a chain. The chains are given below.
+``flow/lu_engine/scan_chains.tcl`` stitches the top's own scan flops once
+the clock trees are built, and writes ``4_2_scan_chains.odb``. Each clock
+tree is walked depth first from its port, through buffers, inverters and
+clock gates (``CLK`` to ``GCLK``), and a flop joins the chains of the clock
+whose tree reaches it, so the two clocks never share a chain. The chains
+are given below, with their lengths in a build from the placed top of run
+full-9 (``3_place.odb``, then ``clock.tcl`` and this stage).
 
 .. table:: Top scan chains
 
-   =====  ============  ============  ==================================
-   Chain  Input         Output        Flops
-   =====  ============  ============  ==================================
-   8      scan_in[8]    scan_out[8]   south half of the ``clk`` flops
-   9      scan_in[9]    scan_out[9]   north half of the ``clk`` flops
-   10     scan_in[10]   scan_out[10]  every ``ring_clk`` flop
-   =====  ============  ============  ==================================
+   =====  ============  ============  ======================================  ======
+   Chain  Input         Output        Flops                                   Length
+   =====  ============  ============  ======================================  ======
+   8      scan_in[8]    scan_out[8]   first half of the ``clk`` tree order    3,935
+   9      scan_in[9]    scan_out[9]   second half of the ``clk`` tree order   3,935
+   10     scan_in[10]   scan_out[10]  every ``ring_clk`` flop                 137
+   =====  ============  ============  ======================================  ======
 
-The ``clk`` flops are split at their median height into two chains whose
-lengths differ by one at most. Within a chain the flops are taken in
-horizontal bands of 5.4 um from south to north, west to east in even bands
-and back in odd ones. Stitching, tie removal and the report follow the
-tile (section 8.1), and the report is ``build/lu_engine/reports/scan_chains.txt``
-in the same columns. The array chains 0 to 7 run through the tile columns
-in the RTL and are not touched. The synchronisers keep plain flops with an
-asynchronous clear, so no chain can end on a first stage, and the script
-stops if it finds one among the scan flops.
+The flops on one leaf buffer follow each other, each taking the nearest
+remaining flop of its leaf, and the leaves follow the depth-first order,
+so a link between two leaves is made where their clock paths part latest.
+At each node the walk goes next to the leaf or subtree that holds the flop
+nearest to the last one, starting from ``scan_in[8]`` for ``clk`` and
+``scan_in[10]`` for ``ring_clk``. The ``clk`` order is cut in the middle,
+so the two core chains differ in length by one at most. A link inside one
+leaf has almost no clock skew and needs no hold cell in shift. Ordered by
+location, the chains took 3,840 scan shift hold cells in the repair stage
+of run full-9, and 167 in the same stage of the build above.
+
+When the clock stage buffers the ports, ``scan_in[8]`` to ``scan_in[10]``
+have no load and ``scan_out[8]`` to ``scan_out[10]`` are driven from a tie,
+and ``buffer_ports`` passes over both. The stage therefore adds the same
+``BUFx4`` port buffer to each of these ports beside its pin and legalises
+it. The buffer that drove the constant ``scan_out[n]`` of the RTL takes the
+``QN`` of the last flop, and the ``TIELO`` cells left without a load are
+removed, as in the tile (section 8.1). The array chains 0 to 7 run through
+the tile columns in the RTL and are not touched. The synchronisers keep
+plain flops with an asynchronous clear, so no chain can end on a first
+stage, and the script stops if it finds one among the scan flops.
+
+The report ``build/lu_engine/reports/scan_chains.txt`` has the tile's
+columns. Its comment lines add, for each chain, the flops, the links and
+the links that change leaf buffer, region subtree or clock gate. A flop's
+leaf is its clock net, its gate the nearest clock gate above it (or the
+port), and its region the lowest cell above its leaf buffer that drives a
+single load, which is a region buffer, a delay buffer ahead of one, or the
+gate itself. The counts of the same build are given below.
+
+.. table:: Links that change part of the clock tree
+
+   =====  =====  ====  ======  ====
+   Chain  Links  Leaf  Region  Gate
+   =====  =====  ====  ======  ====
+   8      3,934  292   13      12
+   9      3,934  426   67      38
+   10     136    15    0       0
+   =====  =====  ====  ======  ====
 
 9.2 Clock trees
 ---------------

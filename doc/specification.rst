@@ -396,44 +396,73 @@ tiles, shared out as in section 12.2.
 6.1 Top clock structure
 -----------------------
 
-The top's ``clk`` network is built by script in three branches that share
-one trunk. The trunk runs from the ``clk`` pin on the south edge through a
-root buffer and four buffers, north in the west strip and east along the
-channel between tile rows 1 and 2, to the centre channel of the array.
-Because every branch leaves from the trunk's end, the trunk is common to
-every launch and capture clock and no OCV counts on it. The branches are
-listed below.
+The top's ``clk`` network is built by script. A root buffer at the ``clk``
+pin on the south edge drives a trunk of four buffers, north in the west
+strip and east along the channel between tile rows 1 and 2, to the centre
+channel of the array. The trunk ends in a binary H-tree to the 16 tile
+pins. Every other sink hangs on a branch, and each branch is fed from the
+point of the trunk or H-tree whose arrival suits it. The parts are listed
+below with their designed figures at SS.
 
-.. table:: Branches of ``clk`` at the top
+.. table:: Parts of ``clk`` at the top
 
-   ==============  =====================================================  ============================
-   Branch          Structure                                              Designed figure at SS
-   ==============  =====================================================  ============================
-   tile pins       binary H-tree of four levels, buffers placed at the    spread 20 ps
-                   geometric midpoints (array halves, halves of each
-                   half, row pairs, column pairs), every node in a
-                   channel, one leaf buffer above each tile's north edge
-   registers       tree builder from a tap at the trunk's end, one        mean at the tile pin mean
-                   subtree for the free registers of each region and      plus the tile's insertion,
-                   one for each gate (split by region where it holds      spread 60 ps in a region,
-                   16 registers or more), every top register behind at    62.5 ps at port registers
-                   most one gate, the subtrees' means evened by delay
-                   buffers at their roots, a buffer beside each channel
-                   register
-   SRAM pins       binary tree under the north band from its own tap,     lead over the registers
-                   one leaf buffer at the foot of each SRAM's pin         given below
-                   channel driving the pin wire from its feeding end
-   ==============  =====================================================  ============================
+   ===============  ====================================================  =============================
+   Part             Structure                                             Designed figure at SS
+   ===============  ====================================================  =============================
+   tile pins        trunk, then an H-tree of four levels with buffers     spread 20 ps, tile-side
+                    at the geometric midpoints (array halves, halves      delay A at most 100 ps
+                    of each half, row pairs, column pairs), every node
+                    in a channel, one leaf buffer above each tile's
+                    north edge, behind A ps of shared delay at the
+                    H-tree's centre
+   register         one per clock gate and one for the free registers     branch means at the
+   branches         of each region, with a region buffer at the           register target below,
+                    centroid of each region that a gate's registers       spread 60 ps in a region,
+                    reach and a subtree from the tree builder below       62.5 ps at port registers
+                    it, every register behind at most one gate
+   channel          a buffer beside each channel register, the buffers    within the spread of the
+                    of one tile row and array half on one branch          tile registers beside them
+   SRAM pins        a buffer at the foot of each SRAM's pin channel,      lead of 150 ps over the
+                    one buffer for each half of the SRAM row, and the     register target
+                    root between them, fed from the trunk's corner in
+                    the west strip
+   feeds            a tap buffer beside the tap point, repeaters at       none
+                    most 60 um apart along an L that keeps out of the
+                    macros, and a delay chain at each branch root
+   ===============  ====================================================  =============================
 
-The tile's insertion is read from its Liberty view, as the middle of
-``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` (150.3 and
-176.1 ps at SS for the tile of run tile-full-3), because the top's
-registers meet the whole tile. Where one branch arrives early, delay
-buffers are added in series right after the trunk's end, on that branch's
-input only. The delay is then shared by
-every register of the branch, because a delay per leaf is clock path that
-neighbouring registers do not share, and 5% OCV counts it on both sides of
-every short path.
+A branch's root is a clock gate, a region buffer, a row of channel
+buffers or the SRAM tree's root. Its feed leaves from the latest trunk or
+H-tree buffer input from which it still arrives in time for its target.
+Neighbouring roots on one tap share a feed, and the delay that a root
+still needs is a chain of buffers right at its input. That delay is
+shared by every register of the branch, because a delay per leaf is clock
+path that neighbouring registers do not share, and 5% OCV counts it on
+both sides of every short path. Region branches under one gate are evened
+by delay buffers at their region buffers first. The tree builder is used
+only below the roots, and it does not balance the branches against each
+other.
+
+The register target is the tile pin mean plus the tile's insertion. The
+tile's insertion is read from its Liberty view, as the middle of
+``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``
+(163.2 ps at SS), because the top's registers meet the whole tile. With
+the H-tree's own arrival H at the tile pins and the tile-side delay A,
+
+   register target = H + A + 163.2 ps.
+
+The trunk and H-tree give H = 376.9 ps at SS (run clock-trial-1). The
+north band lies farthest from an early point of the tree. Its deepest
+branch, the north part of ``u_gate_datapath`` with its gate and 827
+registers, has 306 ps of insertion, and its free branch 190 ps. Both are
+reached in time from the trunk or the H-tree at A = 0, so the north band
+alone would allow a target of 540 ps. The SRAM branch binds instead. Its
+feed leaves the trunk at the west strip corner (89 ps) and runs 265 um to
+the root in the north band, and the pins arrive at 469.8 ps at the
+earliest. With the lead of 150 ps the target is at least 620 ps, so A is
+about 80 ps, three delay buffers of about 26 ps. The taps' load on the
+H-tree adds 9 ps. The register target is therefore 633 ps at SS (at most
+650 ps), and the registers' mean after the tree is 635 ps.
 
 The SRAMs are clocked ahead of the registers by a designed lead of 150 ps
 at SS. The SRAM view is typical only, so its clock to output (218 ps) and
@@ -537,7 +566,10 @@ reset control releases ``ring_rst_n`` from a ``ring_clk`` register.
 The design is full scan. Flops are mapped to DFFHQN cells by synthesis and
 swapped for SDFH cells of the same drive and threshold voltage before
 placement. SDFH cells have only a QN output, so data inverts at every scan
-flop. Placement orders the chains, and the flow stitches them. A chain
+flop. The tile's chains are ordered by placement. The top's chains are
+stitched after the clock tree, in the order of a depth-first walk of the
+tree, so that the flops of one leaf buffer follow each other and a link
+between branches is made where their clock paths part latest. A chain
 never starts or ends on the first stage of a synchronizer, and those first
 stages are not scan flops.
 

@@ -82,7 +82,8 @@ foreach net [$block getNets] {
   switch -glob $name {
     clk_trunk - clknet_trunk_* - clk - clknet_delay_* { set colour black; set stroke 2.5 }
     clknet_htree_* - clknet_tile_*                    { set colour "#c00000"; set stroke 2.0 }
-    clknet_sram_*                                     { set colour "#0050c0"; set stroke 2.0 }
+    clknet_sram_* - clknet_tap_sram                   { set colour "#0050c0"; set stroke 2.0 }
+    clknet_tap_* - clknet_feed_* - clknet_chain_*     { set colour "#8000a0"; set stroke 1.5 }
     ring_clk*                                         { set colour "#b07000"; set stroke 1.0 }
     default                                           { set colour "#208020"; set stroke 0.8 }
   }

@@ -51,6 +51,38 @@ report_worst_slack -min
 # registers behind st_ready then missed setup by 220 ps.
 set port_inputs [all_inputs -no_clocks]
 set port_cells  0
+
+# A port whose paths miss hold and have setup to spare gets its delay
+# cells once, behind its port buffer, ahead of the registers that it
+# reaches. Each ld_data bit reaches the stream's main and skid registers,
+# and a cell at each register took 1,829 cells in clock-trial-9.
+set block [ord::get_db_block]
+set port_names {}
+foreach port $port_inputs {
+  lappend port_names [get_full_name $port]
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set inserted 0
+  foreach name [lsort $port_names] {
+    set port [get_ports $name]
+    if {[get_property $port slack_min] >= $hold_margin || [get_property $port slack_max] < 150} {
+      continue
+    }
+    set loads [[[$block findBTerm $name] getNet] getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -buffer_name hold_port_$port_cells -net_name hold_port_net_$port_cells
+    incr port_cells
+    incr inserted
+  }
+  if {$inserted == 0} {
+    break
+  }
+}
+puts "repair: $port_cells hold cells behind input port buffers"
 for {set pass 0} {$pass < 4} {incr pass} {
   set ends [find_timing_paths -path_delay min -from $port_inputs -slack_max $hold_margin \
     -group_path_count 1000 -endpoint_path_count 1]
