@@ -223,9 +223,6 @@ proc region_buffers {net prefix} {
     lappend members([region_of $x $y]) $iterm
   }
   foreach region [lsort [array names members]] {
-    if {$prefix ne "free" && [llength $members($region)] < $::clock_split_minimum} {
-      continue
-    }
     if {$prefix eq "free" && $region eq "channels"} {
       set ::channel_registers $members($region)
       foreach iterm $members($region) {
@@ -637,13 +634,26 @@ proc delay_at {iterm count} {
       $source $net
   }
 }
-foreach gate $gates {
-  set regions {}
-  foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
-    if {[regexp {^clkbuf_u_} [[$iterm getInst] getName]]} {
-      lappend regions $iterm
+
+# Region buffers below a net, through the builder's buffers above them
+proc region_inputs {net} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^clkbuf_u_} [$inst getName]]} {
+      lappend found $iterm
+    } elseif {![is_register $inst] && ![is_gate $inst] && [$inst findITerm Y] ne "NULL"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[region_inputs $output]
+      }
     }
   }
+  return $found
+}
+
+foreach gate $gates {
+  set regions [region_inputs [[$gate findITerm GCLK] getNet]]
   if {[llength $regions] < 2} {
     continue
   }
@@ -935,7 +945,7 @@ proc level_passes {count} {
       set error [expr {[branch_mean $branch] - $target}]
       if {[dict get $branch kind] eq "sram"} {
         set error [expr {$error + $sram_clock_lead}]
-        set step [expr {abs($error) < 0.7 * $clock_delay_unit ? 0 : int(round($error / $clock_delay_unit))}]
+        set step [expr {int(round($error / $clock_delay_unit))}]
         set new [expr {max(0, $level - $step)}]
       } else {
         set error_fast [expr {([branch_mean_fast $branch] - $target_fast) / $fast_ratio}]
@@ -1101,6 +1111,9 @@ while {[llength $level_nets] > 0} {
   set level_nets $next
 }
 puts "clock: $dummies dummy tap loads on the H-tree"
+
+set late [level_passes 4]
+
 
 # --------------------------------------------------------------------------
 # Result

@@ -45,10 +45,8 @@ set place_density  0.60
 set clock_rc_layer         M5
 set clock_cluster_size     14
 set clock_cluster_diameter 20
-set clock_delay_limit      32
 set clock_delay_unit       26
-set clock_split_minimum    16
-set sram_clock_lead        150
+set sram_clock_lead        145
 # Global and detailed routing took 47 and 25 ps of setup from the repaired
 # tree's figure in run full-3, so each repair ahead of them keeps a margin.
 set setup_margin           30
