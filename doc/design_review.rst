@@ -294,6 +294,147 @@ sections only. The findings are listed below.
      - None in this pass.
      - Open.
 
+The arrival-fed clock structure of release 1.2 (specification section 6.1)
+was reviewed twice before its full run. The first review worked the
+budgets of the change from the requirements, the specification and the
+signed-off top's clock records, and its findings went into the structure
+before the first trial.
+
+.. list-table:: Review of the clock depth change
+   :header-rows: 1
+   :widths: 5 40 8 30 30
+
+   * - No.
+     - Case
+     - Severity
+     - Action
+     - Check
+   * - D1
+     - The baseline mixed trial and signed-off figures. In the signed-off
+       top the tile pins arrive at 718 ps with about 337 ps of tile-side
+       delay, and the registers sit about 640 ps after the trunk's end. A
+       register mean of 600 ps would leave at most 56 ps of tile-side
+       delay.
+     - high
+     - Baseline measured on the signed-off databases. The target is
+       written as H + A + 163.2 ps with A at most 100 ps, and fixed by a
+       trial of the north band branch.
+     - Baseline record, clock trial of the north band branch.
+   * - D2
+     - Feeding the channel registers from the nearest point, without
+       delay, puts the drain shift register beside a tile about 115 ps
+       ahead of that tile's registers, about 75 ps short of hold at SS.
+     - medium
+     - Branches are taken by arrival, and a channel branch carries a
+       shared delay chain at its root.
+     - Flat hold at SS and FF, hold cells at tile inputs by cause.
+   * - D3
+     - The SRAM lead was not derived again. A branch from the trunk's end
+       reaches the SRAM pins too late for a lead of 140 to 150 ps.
+     - medium
+     - The SRAM branch is fed from the trunk's corner in the west strip,
+       with a two-level tree, and the tile-side delay follows from its
+       lead.
+     - SRAM lead in the clock report, hold cells on SRAM inputs.
+   * - D4
+     - Without root delays the subtree means lay 117 to 420 ps apart in
+       the trials, and port registers of one region sit behind a gate and
+       on the free branch.
+     - medium
+     - Shared delay at region and gate roots stays. Only delay per leaf
+       and long tile-side delay are ruled out.
+     - Port register skew and region spread in the clock report.
+
+The second review was made by a reviewer with only the requirements and
+the specification's clocking, scan, floorplan and budget sections, on
+the concrete cases of the structure: a west strip register across a tile
+hop, a channel register beside a tile, stream port registers behind a
+gate and on the free branch, an SRAM read, and shift mode. Its findings
+are listed below.
+
+.. list-table:: Independent review of the arrival-fed clock
+   :header-rows: 1
+   :widths: 5 40 8 30 30
+
+   * - No.
+     - Case
+     - Severity
+     - Action
+     - Check
+   * - R1
+     - The tile's 60 ps input hold budget is spent on skew (40 ps of slice
+       insertion and 20 ps of pin balance), so a tile-to-tile hop has no
+       room for OCV on the part of the H-tree that the two tiles do not
+       share, nor for hold uncertainty. About -13 ps on neighbours and
+       -29 ps across the array centre were estimated at SS.
+     - high
+     - The tile is not changed in this release. The tile pins are kept
+       balanced by dummy tap loads on every H-tree level, and the hops
+       are judged flat.
+     - Flat hold at SS and FF on every hop (``make own-flat-timing``),
+       skew across tiles (``make own-skew``).
+   * - R2
+     - A west strip lane register into a west-column tile can see about
+       58 ps of skew and 45 ps of OCV from a trunk-corner tap, more than
+       the tile's input budget.
+     - high
+     - The top's hold repair times the tile inputs on the tile's view
+       and repairs these paths at the top.
+     - Flat hold into the west-column tiles, hold cells by cause.
+   * - R3
+     - "Within the spread of the tile registers" lets a channel register
+       sit up to 80 ps early of a tile register.
+     - medium
+     - Each channel branch is aimed at the register target, the tile pin
+       mean plus 163.2 ps, like every other branch.
+     - Channel register arrivals in the clock report, flat hold on the
+       ``col_ctrl`` and row reset pins.
+   * - R4
+     - Port registers sit on four branches, each within half a delay
+       buffer of the target, so their skew can reach about 71 ps against
+       62.5 ps. Output hold may need delay.
+     - medium
+     - None beyond the balance of the branches.
+     - Sign-off port skew and port budgets at SS and FF.
+   * - R5
+     - The SRAM feed shares only the trunk up to the west strip corner
+       with the bank logic, so OCV on the rest (about 47 ps) falls on
+       every read and SRAM input.
+     - medium
+     - None in this release. The hold repair pays for it, and its cells
+       are counted by cause.
+     - Hold cells on SRAM inputs and on read paths.
+   * - R6
+     - The taps load particular H-tree nodes and skew the tile pins.
+     - medium
+     - Every net of one H-tree level carries as many tap inputs as the
+       most loaded one, with buffers that drive nothing where no feed
+       leaves.
+     - Tile pin spread in the clock report.
+   * - R7
+     - The tap choice depends on the target, the target on the tile-side
+       delay and the taps' load, and balance at SS alone says nothing of
+       FF, where wire-heavy feeds keep their delay and buffer chains lose
+       about half.
+     - medium
+     - The structure is built by a fixed procedure with ordered loops,
+       and each branch's chain is chosen against its SS and FF errors at
+       once.
+     - Two builds compared byte for byte, branch means at SS and FF, SRAM
+       lead at SS and TT.
+   * - R8
+     - The specification's figures did not close, and it gave no SRAM
+       pin target.
+     - low
+     - The figures are restated from the trial that fixed them.
+     - Clock report after the tree.
+   * - R9
+     - The SRAM view is typical only, so the 10% derate may understate
+       the SS clock to output.
+     - low
+     - SRAM figures stay marked as estimates.
+     - None possible without a slow SRAM view.
+
 2. Status of the checks
 =======================
 

@@ -546,10 +546,12 @@ They are listed below.
    ====================  ===================================  ==========================================
    Stage                 Script                               Output
    ====================  ===================================  ==========================================
-   scan chains           ``scan_chains.tcl``                  ``4_1_scan_chains.odb``,
+   clock trees           ``clock.tcl``                        ``4_1_cts.odb``
+   scan chains           ``scan_chains.tcl``                  ``4_2_scan_chains.odb``,
                                                               ``reports/scan_chains.txt``
-   clock trees           ``clock.tcl``                        ``4_2_cts.odb``
-   clock report          ``clock_report.tcl``                 ``reports/4_clock.txt``
+   clock report          ``clock_report.tcl``                 ``reports/4_clock_SS.txt``,
+                                                              ``reports/4_clock_TT.txt``
+   clock anatomy         ``clock_anatomy.tcl``                ``reports/<stage>_clock_anatomy.txt``
    timing repair         ``repair.tcl``                       ``4_3_repair.odb``
    global route          ``global_route.tcl``                 ``5_1_global_route.odb``,
                                                               ``reports/5_1_*``
@@ -652,14 +654,48 @@ gate itself. The counts of the same build are given below.
 ---------------
 
 ``flow/lu_engine/clock.tcl`` builds the clock structure of the
-specification (section 6.1): a trunk from ``clk``, a four-level H-tree to
-the 16 tile clock pins, register branches per region and per clock gate
-balanced at their roots, and an SRAM branch with its own lead. The tree's
-trials and figures are recorded in ``runs/engine_clock.rst``, and its
-arrivals after the tree are written to ``reports/4_clock_SS.txt`` and
-``reports/4_clock_TT.txt``. The SDC is read again with
-``::clock_tree_built`` set before repair, so the port budgets count from
-the built tree.
+specification (section 6.1) in ``4_1_cts.odb``. Its steps are listed
+below in the order in which they run.
+
+.. table:: Steps of the top's clock stage
+
+   ==============  ===============================================================
+   Step            Work
+   ==============  ===============================================================
+   regions         a region buffer at the centroid of the free registers of each
+                   region, and of each gate's registers in each region; the 27
+                   channel registers get a buffer each; gates move to the middle
+                   of their region buffers when they lie 20 um or more away
+   subtrees        ``clock_tree_synthesis -clk_nets`` on the region and gate nets
+                   and ``ring_clk`` only, so the builder balances nothing above
+                   the roots; its wire buffers on the port net are taken out
+   trunk, H-tree   root buffer, four trunk buffers and the H-tree, as before
+   SRAM tree       a leaf buffer per SRAM, one buffer per half of the row, a root
+   insertion       every root fed at once from the trunk's end through a probe,
+                   regions under one gate evened by delay buffers, each branch's
+                   insertion measured
+   SRAM feed       from the trunk's corner in the west strip; its earliest pin
+                   arrival and the lead set the tile-side delay
+   taps            each branch fed from the latest trunk or H-tree buffer input
+                   that reaches it in time, estimated at 52 ps plus 0.61 ps/um
+                   of feed; roots within 30 um on one tap share a feed
+   chains          each root's own delay chain of ``BUFx4``, moved up or down
+                   until the larger of its SS error and its FF error (scaled by
+                   1/0.55) is least; a late root with no chain is fed again from
+                   an earlier point
+   H-tree loads    dummy tap inputs, so that every net of one level carries as
+                   many as the most loaded one, then four more balance passes
+   ==============  ===============================================================
+
+The chains are balanced against the FF error too, because a feed's wire
+keeps its delay between corners while a buffer loses about half of it.
+In run clock-route-1, which was balanced at SS alone, the write-back's
+capture registers came 63 ps before the spine registers at FF and the
+hold cells on that path cost 131 ps of setup. The figures of each trial
+are in ``runs/clock_trial.rst``, and the arrivals after the tree are
+written to ``reports/4_clock_SS.txt`` and ``reports/4_clock_TT.txt``. The
+SDC is read again with ``::clock_tree_built`` set before repair, so the
+port budgets count from the built tree.
 
 9.3 Timing repair
 -----------------
@@ -671,8 +707,10 @@ would be timed at the core clock from its port. Only for setup repair are
 the SLVT cells given back, buffers included, because the resizer plans
 its swap to SLVT only while SLVT buffers are free. Hold is repaired with
 ``scan_en`` free, which covers the shift paths from ``QN`` to ``SI``, with a
-margin of 10 ps, and an input port that misses hold gets its cells at the
-register input rather than on the port's net. The hold buffers
+margin of 10 ps. An input port whose paths miss hold and have 150 ps of
+setup to spare gets ``HB4xp67`` cells behind its port buffer, shared by
+every register that it reaches. Any other input port that misses hold
+gets its cells at the register input rather than on the port's net. The hold buffers
 ``HB1xp67`` to ``HB4xp67`` are given back for repair, since every SRAM
 input needs about 50 ps of hold.
 

@@ -422,7 +422,7 @@ below with their designed figures at SS.
                     it, every register behind at most one gate
    channel          a buffer beside each channel register, the buffers    within the spread of the
                     of one tile row and array half on one branch          tile registers beside them
-   SRAM pins        a buffer at the foot of each SRAM's pin channel,      lead of 150 ps over the
+   SRAM pins        a buffer at the foot of each SRAM's pin channel,      lead of 145 ps over the
                     one buffer for each half of the SRAM row, and the     register target
                     root between them, fed from the trunk's corner in
                     the west strip
@@ -451,20 +451,22 @@ the H-tree's own arrival H at the tile pins and the tile-side delay A,
 
    register target = H + A + 163.2 ps.
 
-The trunk and H-tree give H = 376.9 ps at SS (run clock-trial-1). The
+The trunk and H-tree give H = 376.9 ps at SS (run clock-trial-2). The
 north band lies farthest from an early point of the tree. Its deepest
-branch, the north part of ``u_gate_datapath`` with its gate and 827
-registers, has 306 ps of insertion, and its free branch 190 ps. Both are
-reached in time from the trunk or the H-tree at A = 0, so the north band
-alone would allow a target of 540 ps. The SRAM branch binds instead. Its
-feed leaves the trunk at the west strip corner (89 ps) and runs 265 um to
-the root in the north band, and the pins arrive at 469.8 ps at the
-earliest. With the lead of 150 ps the target is at least 620 ps, so A is
-about 80 ps, three delay buffers of about 26 ps. The taps' load on the
-H-tree adds 9 ps. The register target is therefore 633 ps at SS (at most
-650 ps), and the registers' mean after the tree is 635 ps.
+branch, ``u_gate_datapath`` with its north and west registers, has
+306 ps of insertion, and its free branch 190 ps. Both are reached in time
+from the trunk or the H-tree at A = 0, so the north band alone would
+allow a target of 540 ps. The SRAM branch binds instead. Its feed leaves
+the trunk at the west strip corner (89 ps) and runs 265 um to the root in
+the north band, and the pins arrive at 469.8 ps at the earliest. With the
+lead of 145 ps the target is at least 615 ps, so A is about 75 ps, three
+delay buffers of about 26 ps. The taps' load on the H-tree adds 9 ps. The
+register target is therefore 634.4 ps at SS (at most 650 ps), the
+registers' mean after the tree 640.7 ps and the SRAM pins' mean
+498.3 ps, one chain buffer later than their earliest (run
+clock-trial-11).
 
-The SRAMs are clocked ahead of the registers by a designed lead of 150 ps
+The SRAMs are clocked ahead of the registers by a designed lead of 145 ps
 at SS. The SRAM view is typical only, so its clock to output (218 ps) and
 its setup and hold (50 ps each) carry a 10% derate. The lead is taken from
 the write paths, which start at the bank controllers below the SRAM row

@@ -1,0 +1,132 @@
+=======================================
+Runs clock-trial-1 to clock-trial-11
+=======================================
+
+The top's register clock was built again on the placed top of run full-9
+(``3_place.odb``, unchanged since), to bring the register mean from
+869 ps at SS down to the tile pin arrival plus the tile's insertion with
+little delay on the tile side. Each trial ran ``flow/lu_engine/clock.tcl``
+alone at 4 threads, in 1 to 3.5 minutes, and the trials that were carried
+on ran the tree-ordered scan chains and the repair stage after it. Trials
+1 to 8 ran on uncommitted trees from b77c5d5. Trial 9 is the clock stage
+of 438ffca and trial 11 that of 6cfd160. Arrivals are at SS with
+placement parasitics, as the clock stage reports them.
+
+1. Cause
+========
+
+In full-9 the tree builder balanced every gate and region subtree under
+one tap at the trunk's end and filled the difference with 135 delay
+buffers, so the registers sat about 640 ps after the trunk's end. The tile
+side then needed 341 ps of delay to meet them (run baseline-1). In the new
+structure the builder only builds the subtrees below each branch root, and
+each root is fed from the latest trunk or H-tree point that reaches it in
+time.
+
+2. North band and the register target
+=====================================
+
+The north band lies farthest from an early point of the tree, so its
+branches were measured first (clock-trial-2). Their insertion from the
+root input to the registers' mean, and the feeds planned for them at a
+target of 540 ps (the H-tree's own 376.9 ps plus 163.2 ps), are given
+below.
+
+.. table:: North band branches, clock-trial-2
+
+   ====================================  =========  =========  ================  ===========
+   Branch                                Registers  Insertion  Feed from         Reaches by
+   ====================================  =========  =========  ================  ===========
+   ``clkbuf_free_north``                 787        189.6 ps   ``htree_29``,     348.4 ps,
+                                                               237.8 ps          needs 350.5
+   ``u_gate_datapath`` (north and west)  1,090      305.6 ps   ``trunk_3``,      192.5 ps,
+                                                               128.6 ps          needs 234.5
+   write-back gates (16 ``g_scaled``)    32 each    170 to     ``htree_14`` or   in time
+                                                    188 ps     ``htree_29``
+   ====================================  =========  =========  ================  ===========
+
+The north band alone would allow a target of 540 ps with no tile-side
+delay. The SRAM branch binds instead. Fed from the trunk's corner in the
+west strip (89 ps), its pins arrive at 469.8 ps at the earliest with the
+two-level SRAM tree, so the lead of 145 ps puts the target at 615 ps or
+later. Three delay buffers of about 26 ps on the tile side, and the taps'
+load on the H-tree, put the tile pins at 471.2 ps and the target at
+634.4 ps.
+
+3. Trials
+=========
+
+The trials and what each changed are listed below. Spread is the range of
+register arrivals in a region.
+
+.. table:: Clock trials on full-9's placement
+
+   =====  ==========================================  ======  ======  ======  ======  ======  ======  ======
+   Trial  Change                                      Tile    Reg.    SRAM    North   South   West    Tile
+                                                      pins    mean    lead    spread  spread  spread  delays
+   =====  ==========================================  ======  ======  ======  ======  ======  ======  ======
+   1      feeds from the trunk and H-tree, shared     506.3   675.1   154.7   157.4   81.9    105.2   4
+          delay ladders; builder's wire buffers on
+          the port net hid 44 roots
+   2      wire buffers taken out, 50 roots            507.0   677.7   157.3   148.6   80.5    130.0   4
+   3      SRAM tree of two levels, small tap buffers  464.0   644.5   169.2   129.6   100.9   124.5   3
+   4      feed model fitted to a first build, plus    515.8   680.0   151.8   200.8   56.1    153.0   5
+          its worst error: too cautious
+   5      a delay chain of its own for each branch    540.5   709.5   154.3   116.8   77.4    93.7    6
+          (shared ladders swung), fitted model
+   6      SRAM feed from the trunk's corner, fixed    518.7   686.8   162.7   120.1   77.7    94.3    5
+          feed model, late branches fed again
+   7      half-buffer dead band on the chains         467.4   629.7   159.7   134.5   63.9    87.4    3
+   8      a region buffer also for single-region      469.5   635.4   163.0   134.5   76.5    95.3    3
+          gates
+   9      gates moved to their registers, chains      471.2   639.1   169.1   113.1   53.6    77.5    3
+          balanced at SS and FF, dummy tap loads
+   10     region branches under one gate evened       471.2   636.4   166.5   132.9   53.6    98.2    3
+          through the builder's buffers
+   11     region buffer for every region of a gate,   471.2   640.7   142.4   95.3    54.7    59.6    3
+          lead 145 ps, dummies before the last
+          balance passes
+   =====  ==========================================  ======  ======  ======  ======  ======  ======  ======
+
+The clock stage of trial 8 went on to the repair stage as run
+clock-route-1, which was stopped in global routing. Its hold repair left
+setup at -131.2 ps (TNS -13.6 ns) on 195 ``u_writeback.spine_south_q`` endpoints. The cause was
+a hold cell on their data input, needed for paths from
+``u_writeback.capture_q``, which arrived 63 ps before the spine registers
+at FF although both branches met the target at SS. The capture gate sat
+in the west strip and fed its south band registers through four wire
+buffers, and the spine's feed came from the array centre. Moving each
+gate to its registers and balancing the chains at SS and FF (trial 9)
+left setup at +32.6 ps and TNS 0 after the repair.
+
+4. Hold cells after the repair stage
+====================================
+
+The hold cells that the repair stage inserted are counted below by cause
+(``flow/lu_engine/hold_report.tcl``), with full-9's for comparison. In
+trial 9b and later the repair puts a shared delay cell behind the port
+buffer of each input port whose paths miss hold and have setup to spare,
+instead of a cell at each register behind it.
+
+.. table:: Hold cells after repair
+
+   =============================  ======  ==============  ========  =========  =========
+   Cause                          full-9  clock-route-1   trial 9   trial 9b   trial 11
+   =============================  ======  ==============  ========  =========  =========
+   input ports                    1,691   1,750           1,829     545        582
+   other top paths                1,447   1,246           346       600        597
+   scan shift paths               3,840   152             157       148        137
+   tile outputs into the top      256     0               0         0          52
+   total                          7,234   3,148           2,332     1,293      1,368
+   setup WNS after repair         -32.7   -131.2          +32.6     +32.6      +32.6
+   =============================  ======  ==============  ========  =========  =========
+
+Two builds of the clock stage from the same placement, at 4 and 8
+threads, gave byte-equal databases (trial 9 and the clock stage of run
+clock-route-2).
+
+5. Not checked here
+===================
+
+The trials used placement parasitics only. Routing, the ECO and hold
+stages, flat timing, port skew and sign-off were left to the routed runs.

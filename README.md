@@ -86,7 +86,7 @@ Other targets:
 |---|---|
 | `make model` | writes the bench vectors in tests/cases/ from model/gen_cases.py |
 | `make tile-place`, `make engine-place` | synthesis, scan swap, floorplan, pins, power grid, slices (tile), global and detailed placement, reports and picture |
-| `make tile-route`, `make engine-route` | scan stitching, clock tree, repair, global and detailed route, the tile's hold ECO, fill, final database |
+| `make tile-route`, `make engine-route` | scan stitching and clock tree (the top stitches its chains after the tree), repair, global and detailed route, the tile's hold ECO, fill, final database |
 | `make tile-gds`, `make engine-gds` | GDS of each level, the top with the tile merged |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` on each, then the project's own checks (takes hours, outside CI) |
