@@ -231,6 +231,9 @@ proc side_of {name} {
   if {![info exists ::below($name)]} {
     return none
   }
+  if {[string match clkbuf_delay_* $name]} {
+    return tile
+  }
   set kinds [lsort [dict keys $::below($name)]]
   switch -- $kinds {
     tile     { return tile }
@@ -377,6 +380,12 @@ foreach name [cells_of shared_delay] {
     lappend chain [lindex $children([lindex $chain end]) 0]
   }
   set side  [side_of [lindex $chain end]]
+
+  # The chain ahead of the H-tree's centre delays the tile pins, even where
+  # register branches are fed from the H-tree below it.
+  if {"clkbuf_htree_centre" in $children([lindex $chain end])} {
+    set side tile
+  }
   set start [arrival $input($name)]
   set end   [arrival $output([lindex $chain end])]
   lappend delay_rows [format "%-34s %6d %9.1f %9.1f %9.1f" "shared delay, $side side" [llength $chain] \
