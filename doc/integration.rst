@@ -445,8 +445,10 @@ lets a running command finish.
 The engine has 11 scan chains. In ``shift`` both clocks run at 10 ns with
 ``scan_en`` and ``test_mode`` at 1, and the clock gates are transparent.
 In ``func`` both are held at 0. The chains are listed below with their
-lengths in the routed netlists (run scan-1 on engine-full-1 and
-tile-full-3). The scan shift check of run full-9 finds the same lengths.
+lengths. The top's chains 8 and 9 are stitched after its clock tree, in
+the order of a depth-first walk of the tree, and split in the middle of
+that order. The lengths are those of the routed netlists of run full-9
+and of the repair stage of run clock-route-2.
 
 .. table:: Scan chains
 
@@ -456,10 +458,10 @@ tile-full-3). The scan shift check of run full-9 finds the same lengths.
    0 to 7    ``scan_in[n]``,     ``clk``       1,936  PE column n, a chain of 484 in
              ``scan_out[n]``                          each of the 4 tiles of its
                                                       tile column
-   8         ``scan_in[8]``,     ``clk``       3,935  south half of the top's ``clk``
-             ``scan_out[8]``                          flops
-   9         ``scan_in[9]``,     ``clk``       3,935  north half of the top's ``clk``
-             ``scan_out[9]``                          flops
+   8         ``scan_in[8]``,     ``clk``       3,935  first half of the top's ``clk``
+             ``scan_out[8]``                          flops in the tree's order
+   9         ``scan_in[9]``,     ``clk``       3,935  second half of the top's ``clk``
+             ``scan_out[9]``                          flops in the tree's order
    10        ``scan_in[10]``,    ``ring_clk``  137    every ``ring_clk`` flop
              ``scan_out[10]``
    ========  ==================  ============  =====  ================================
@@ -471,6 +473,11 @@ appears at ``scan_out`` after as many shifts as the chain has flops,
 inverted when that number is odd. Chains 0 to 7 pass data true, and
 chains 8 to 10 invert it. The first stages of the synchronizers are not on
 any chain.
+
+The longest chains hold 3,935 flops, so one pattern takes 3,935 shift
+cycles of 10 ns, 39.35 us, to load the next pattern while the last one
+is unloaded, plus its capture cycle. The array chains (1,936 flops) and
+chain 10 finish earlier and are padded at their inputs.
 
 9. Power
 ========

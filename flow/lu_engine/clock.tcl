@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/lib/corners.tcl
+source flow/lu_engine/clock_lib.tcl
 read_sdc $sdc_func
 
 set block [ord::get_db_block]
@@ -693,38 +694,11 @@ foreach branch $branches {
 odb::dbInst_destroy $probe
 odb::dbNet_destroy $probe_net
 
-# The tile's own insertion, from its view: the middle of its earliest and
-# latest register, because the top's registers meet the whole tile.
-set view [dict get [lindex $macros 0] lib_SS]
-set handle [open $view]
-set text [read $handle]
-close $handle
-set paths {}
-foreach kind {min max} {
-  set pattern [string map [list KIND $kind] \
-    {pin\("?clk"?\)\s*\{.*?KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)}]
-  if {![regexp $pattern $text -> value]} {
-    error "clock: $view gives no ${kind}_clock_tree_path for clk"
-  }
-  lappend paths $value
-}
-set tile_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+# The tile's own insertion at SS, and at FF early derated as the
+# branches' early arrivals are
+set tile_insertion [view_insertion [dict get [lindex $macros 0] lib_SS]]
 puts [format "clock: tile insertion %.1f ps at SS" $tile_insertion]
-
-# The same at FF, early derated as the branches' early arrivals are
-set handle [open [dict get [lindex $macros 0] lib_FF]]
-set text [read $handle]
-close $handle
-set paths {}
-foreach kind {min max} {
-  set pattern [string map [list KIND $kind] \
-    {pin\("?clk"?\)\s*\{.*?KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)}]
-  if {![regexp $pattern $text -> value]} {
-    error "clock: the FF view gives no ${kind}_clock_tree_path for clk"
-  }
-  lappend paths $value
-}
-set tile_insertion_fast [expr {0.95 * ([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+set tile_insertion_fast [expr {0.95 * [view_insertion [dict get [lindex $macros 0] lib_FF]]}]
 puts [format "clock: tile insertion %.1f ps at FF, early" $tile_insertion_fast]
 
 # --------------------------------------------------------------------------

@@ -75,22 +75,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tile insertion from its view, the middle of its earliest and latest
-# register
-set view [dict get [lindex $macros 0] lib_[lindex $corners 0]]
-set handle [open $view]
-set text [read $handle]
-close $handle
-set paths {}
-foreach kind {min max} {
-  set pattern [string map [list KIND $kind] \
-    {pin\("?clk"?\)\s*\{.*?KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)}]
-  if {![regexp $pattern $text -> value]} {
-    error "clock report: $view gives no ${kind}_clock_tree_path for clk"
-  }
-  lappend paths $value
-}
-set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+# Tile insertion from its view
+source flow/lu_engine/clock_lib.tcl
+set insertion [view_insertion [dict get [lindex $macros 0] lib_[lindex $corners 0]]]
 
 # --------------------------------------------------------------------------
 # Report

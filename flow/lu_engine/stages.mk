@@ -25,7 +25,7 @@ $(ENGINE)/reports/3_ideal_timing.txt: $(ENGINE)/3_place.odb $(ENGINE_SDC) $(ENGI
 	  $(VIEWS_lu_engine) flow/lib/setup.tcl flow/lu_engine/config.tcl \
 	  -- env BLOCK=lu_engine CORNER=SS DB_IN=$< $(ROAD) flow/lu_engine/ideal_timing.tcl
 
-$(ENGINE)/4_1_cts.odb: $(ENGINE)/3_place.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
+$(ENGINE)/4_1_cts.odb: $(ENGINE)/3_place.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/clock_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/clock.tcl)
 
 # The scan chains follow the tree, so they are stitched after it.
@@ -33,7 +33,7 @@ $(ENGINE)/4_2_scan_chains.odb: $(ENGINE)/4_1_cts.odb FORCE
 	$(call engine_stage,flow/lu_engine/scan_chains.tcl)
 
 # Clock arrivals at SS, clock slew at TT, the tree's picture
-$(ENGINE)/reports/4_clock_%.txt: $(ENGINE)/4_1_cts.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
+$(ENGINE)/reports/4_clock_%.txt: $(ENGINE)/4_1_cts.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/clock_lib.tcl FORCE
 	$(STAMP) $@ --log $(ENGINE)/logs/4_clock_$*.log --inputs $(filter-out FORCE,$^) flow/lu_engine/clock_report.tcl \
 	  $(VIEWS_lu_engine) flow/lib/setup.tcl flow/lu_engine/config.tcl \
 	  -- env BLOCK=lu_engine CORNER=$* DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/clock_report.tcl
