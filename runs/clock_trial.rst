@@ -125,7 +125,37 @@ Two builds of the clock stage from the same placement, at 4 and 8
 threads, gave byte-equal databases (trial 9 and the clock stage of run
 clock-route-2).
 
-5. Not checked here
+5. Tree of trial 11
+===================
+
+The tree of trial 11, which run clock-route-2 built again byte for byte,
+is drawn in doc/images/lu_engine_clock_arrival.png: trunk in black,
+H-tree in red, feeds, taps and root chains in purple, SRAM branch in blue
+and the subtrees below the roots in green. Its clock report at SS
+(``reports/4_clock_SS.txt``, placement parasitics, registers of ``clk``
+with SDFH cells only) reads:
+
+.. code-block:: text
+
+   group        pins     mean      min      max   spread
+   tile_pins      16    471.2    467.7    474.8      7.1
+   sram_pins       8    498.3    495.3    501.3      5.9
+   north        3876    636.7    600.5    695.8     95.3
+   west         1655    636.7    604.7    651.0     46.4
+   south        2312    650.2    630.3    685.0     54.7
+   channels       27    645.8    643.5    649.5      6.0
+   ring_clk      137     90.3     89.1     91.4      2.3
+   tile_insertion_ps    163.2
+   register_target_ps   634.4
+   register_mean_ps     640.7
+   sram_lead_ps         142.4
+
+At TT the register mean is 495.4 ps against a target of 489.9 ps and the
+SRAM lead 87.3 ps. The north band keeps the 95 ps of spread that full-9
+had, against the 60 ps of the plan, mostly within ``u_gate_datapath``'s
+827 north registers (600.5 to 695.8 ps).
+
+6. Not checked here
 ===================
 
 The trials used placement parasitics only. Routing, the ECO and hold
