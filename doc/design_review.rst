@@ -568,31 +568,31 @@ runs are described in runs/README.rst.
      - Baseline of full-9 in run baseline-1: tile pins 717.8 ps with
        340.7 ps of tile-side delay, H-tree's own arrival 377.2 ps,
        register mean 869.1 ps. North band branches at up to 306 ps of
-       insertion are reached in time at A = 0 (clock-trial-2). The SRAM
+       insertion are reached in time at A = 0 (arrival-2). The SRAM
        branch sets A at three buffers, 81.7 ps, and the register mean is
-       640.7 ps against a target of 634.4 ps (clock-trial-11).
-     - baseline-1, clock-trial-2, clock-trial-11
+       640.7 ps against a target of 634.4 ps (arrival-11).
+     - baseline-1, arrival-2, arrival-11
    * - D2
      - Channel registers at 643.5 to 649.5 ps at SS after the tree, with
        the target at 634.4 ps. Flat hold on the routed top is not yet
        run.
-     - clock-trial-11
+     - arrival-11
    * - D3
      - SRAM lead 142.4 ps at SS and 87.3 ps at TT after the tree
-       (full-9: 139.2 and 81.6 ps). The ECO of clock-route-2 put 408
+       (full-9: 139.2 and 81.6 ps). The ECO of arr-route-2 put 408
        delay cells on SRAM inputs within its 29 ps margin, against 2 in
        full-9's. Open.
-     - clock-trial-11, clock-route-2
+     - arrival-11, arr-route-2
    * - D4
      - Spread after the tree at SS: north 95.3 ps, west 46.4 ps, south
        54.7 ps, channels 6.0 ps. The north band keeps full-9's 95 ps,
        against 60 ps, in ``u_gate_datapath``'s north registers. Port
        skew on the routed top is not yet measured.
-     - clock-trial-11
+     - arrival-11
    * - R1
      - Tile pin spread 7.1 ps at SS (full-9: 1.0 ps). Flat hold on the
        hops is not yet run on the routed top.
-     - clock-trial-11
+     - arrival-11
    * - R2, R3
      - Not yet run: flat hold into the west-column tiles and on the
        ``col_ctrl`` and row reset pins.
@@ -602,23 +602,23 @@ runs are described in runs/README.rst.
        top.
      - none
    * - R5
-     - As D3: 408 SRAM input cells in the ECO of clock-route-2. Open.
-     - clock-route-2
+     - As D3: 408 SRAM input cells in the ECO of arr-route-2. Open.
+     - arr-route-2
    * - R6
      - 14 dummy tap loads. Tile pin spread 7.1 ps at SS and 6.9 ps at TT.
-     - clock-trial-11
+     - arrival-11
    * - R7
      - The clock stage at 4 and 8 threads gave byte-equal databases
-       (clock-trial-11 at 4 threads, its repeat clock-trial-12 after the
+       (arrival-11 at 4 threads, its repeat arrival-12 after the
        tile insertion was moved into ``clock_lib.tcl``, and the clock
-       stage of clock-route-2 at 8 threads). Chains are chosen against SS
+       stage of arr-route-2 at 8 threads). Chains are chosen against SS
        and FF errors, and the
-       capture to spine hold case of clock-route-1 left setup at +32.6 ps
-       after repair in clock-trial-9.
-     - clock-trial-9, clock-trial-11, clock-trial-12, clock-route-2
+       capture to spine hold case of arr-route-1 left setup at +32.6 ps
+       after repair in arrival-9.
+     - arrival-9, arrival-11, arrival-12, arr-route-2
    * - R8
-     - Specification section 6.1 restated from clock-trial-11.
-     - clock-trial-11
+     - Specification section 6.1 restated from arrival-11.
+     - arrival-11
    * - R9
      - Unchanged: SRAM figures are estimates.
      - none

@@ -689,10 +689,10 @@ below in the order in which they run.
 
 The chains are balanced against the FF error too, because a feed's wire
 keeps its delay between corners while a buffer loses about half of it.
-In run clock-route-1, which was balanced at SS alone, the write-back's
+In run arr-route-1, which was balanced at SS alone, the write-back's
 capture registers came 63 ps before the spine registers at FF and the
 hold cells on that path cost 131 ps of setup. The figures of each trial
-are in ``runs/clock_trial.rst``, and the arrivals after the tree are
+are in ``runs/arrival_trials.rst``, and the arrivals after the tree are
 written to ``reports/4_clock_SS.txt`` and ``reports/4_clock_TT.txt``. The
 SDC is read again with ``::clock_tree_built`` set before repair, so the
 port budgets count from the built tree.

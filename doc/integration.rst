@@ -448,7 +448,7 @@ In ``func`` both are held at 0. The chains are listed below with their
 lengths. The top's chains 8 and 9 are stitched after its clock tree, in
 the order of a depth-first walk of the tree, and split in the middle of
 that order. The lengths are those of the routed netlists of run full-9
-and of the repair stage of run clock-route-2.
+and of the repair stage of run arr-route-2.
 
 .. table:: Scan chains
 

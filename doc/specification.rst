@@ -451,7 +451,7 @@ the H-tree's own arrival H at the tile pins and the tile-side delay A,
 
    register target = H + A + 163.2 ps.
 
-The trunk and H-tree give H = 376.9 ps at SS (run clock-trial-2). The
+The trunk and H-tree give H = 376.9 ps at SS (run arrival-2). The
 north band lies farthest from an early point of the tree. Its deepest
 branch, ``u_gate_datapath`` with its north and west registers, has
 306 ps of insertion, and its free branch 190 ps. Both are reached in time
@@ -464,7 +464,7 @@ delay buffers of about 26 ps. The taps' load on the H-tree adds 9 ps. The
 register target is therefore 634.4 ps at SS (at most 650 ps), the
 registers' mean after the tree 640.7 ps and the SRAM pins' mean
 498.3 ps, one chain buffer later than their earliest (run
-clock-trial-11).
+arrival-11).
 
 The SRAMs are clocked ahead of the registers by a designed lead of 145 ps
 at SS. The SRAM view is typical only, so its clock to output (218 ps) and

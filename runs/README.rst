@@ -144,6 +144,9 @@ are ``signoff run --only`` runs outside CI.
    release-3       4080ae6           ``make handoff RUN=release-3`` (tile 14 files with its min views, top 12) and ``signoff run --release`` of both levels in full-9's clone: tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks, faults 7 of 7 with the release faults; tagged v1.1
    ci-14           46062e3           ``bash .ci/run`` in a fresh clone with an empty HOME, held to 7 cores, partly beside release-3: 12 steps pass, 1,222 s of steps
    baseline-1      b77c5d5           ``flow/lu_engine/clock_anatomy.tcl`` on full-9's ``4_2_cts.odb``, ``4_3_repair.odb`` and ``6_final.odb`` (baseline_1.rst): register mean 869.1 ps, tile pins 717.8 ps with 340.7 ps of tile-side delay, SRAM lead 139.2 ps at SS; 1,674 clock cells, 385.82 um2; clock power 5.36 of 174.56 mW; 4,369 of 5,336 scan link hold cells on links between gates
+   arrival-1       2fd1e36           arrival-1 to arrival-12, trials of the arrival-fed top clock on full-9's ``3_place.odb`` (arrival_trials.rst), trials 1 to 8 on uncommitted trees from b77c5d5; trial 11 (6cfd160): register mean 640.7 ps against 634.4 ps at SS, tile-side delay 81.7 ps, SRAM lead 142.4 ps, north spread 95.3 ps; trial 12 (2fd1e36) byte-equal to trial 11
+   arr-route-1     b77c5d5           trial 8's clock, tree-ordered scan chains and the repair stage on full-9's placement: 3,148 hold cells after repair, setup -131.2 ps after hold repair (capture to spine registers 63 ps apart at FF); stopped in global routing
+   arr-route-2     6cfd160           the top from full-9's ``3_place.odb`` through the final stage with the flow of 6cfd160 (clock stage byte-equal to trial 11): 1,368 hold cells after repair (7,234 in full-9), setup +32.6 ps, TNS 0; global route 0 overflow; detailed route 0 violations; ECO 713 register and 408 SRAM input cells
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

@@ -1,6 +1,6 @@
-=======================================
-Runs clock-trial-1 to clock-trial-11
-=======================================
+============================
+Runs arrival-1 to arrival-12
+============================
 
 The top's register clock was built again on the placed top of run full-9
 (``3_place.odb``, unchanged since), to bring the register mean from
@@ -27,12 +27,12 @@ time.
 =====================================
 
 The north band lies farthest from an early point of the tree, so its
-branches were measured first (clock-trial-2). Their insertion from the
+branches were measured first (arrival-2). Their insertion from the
 root input to the registers' mean, and the feeds planned for them at a
 target of 540 ps (the H-tree's own 376.9 ps plus 163.2 ps), are given
 below.
 
-.. table:: North band branches, clock-trial-2
+.. table:: North band branches, arrival-2
 
    ====================================  =========  =========  ================  ===========
    Branch                                Registers  Insertion  Feed from         Reaches by
@@ -89,7 +89,7 @@ register arrivals in a region.
    =====  ==========================================  ======  ======  ======  ======  ======  ======  ======
 
 The clock stage of trial 8 went on to the repair stage as run
-clock-route-1, which was stopped in global routing. Its hold repair left
+arr-route-1, which was stopped in global routing. Its hold repair left
 setup at -131.2 ps (TNS -13.6 ns) on 195 ``u_writeback.spine_south_q`` endpoints. The cause was
 a hold cell on their data input, needed for paths from
 ``u_writeback.capture_q``, which arrived 63 ps before the spine registers
@@ -111,7 +111,7 @@ instead of a cell at each register behind it.
 .. table:: Hold cells after repair
 
    =============================  ======  ==============  ========  =========  =========
-   Cause                          full-9  clock-route-1   trial 9   trial 9b   trial 11
+   Cause                          full-9  arr-route-1     trial 9   trial 9b   trial 11
    =============================  ======  ==============  ========  =========  =========
    input ports                    1,691   1,750           1,829     545        582
    other top paths                1,447   1,246           346       600        597
@@ -123,12 +123,12 @@ instead of a cell at each register behind it.
 
 Two builds of the clock stage from the same placement, at 4 and 8
 threads, gave byte-equal databases (trial 9 and the clock stage of run
-clock-route-2).
+arr-route-2).
 
 5. Tree of trial 11
 ===================
 
-The tree of trial 11, which run clock-route-2 built again byte for byte,
+The tree of trial 11, which run arr-route-2 built again byte for byte,
 is drawn in doc/images/lu_engine_clock_arrival.png: trunk in black,
 H-tree in red, feeds, taps and root chains in purple, SRAM branch in blue
 and the subtrees below the roots in green. Its clock report at SS

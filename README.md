@@ -64,10 +64,10 @@ Closed:
 
 In progress for release 1.2, on the flow of the current commit and not yet signed off:
 
-- The top's register clock is fed by arrival (specification section 6.1, [runs/clock_trial.rst](runs/clock_trial.rst)): every gate and region branch is fed from the latest trunk or H-tree point that reaches it in time, with its own root delay chain balanced at SS and FF, and the builder builds only the subtrees below the roots. On full-9's placement the register mean is 640.7 ps at SS (869.1 ps in full-9) against a target of 634.4 ps, the tile side carries 81.7 ps of delay (340.7 ps), the SRAM lead is 142.4 ps (139.2 ps), and the clock tree has 1,594 cells and 367.4 um2 (1,660 and 383.9 um2), by `make build/lu_engine/reports/<stage>_clock_anatomy.txt` (run baseline-1 for full-9).
+- The top's register clock is fed by arrival (specification section 6.1, [runs/arrival_trials.rst](runs/arrival_trials.rst)): every gate and region branch is fed from the latest trunk or H-tree point that reaches it in time, with its own root delay chain balanced at SS and FF, and the builder builds only the subtrees below the roots. On full-9's placement the register mean is 640.7 ps at SS (869.1 ps in full-9) against a target of 634.4 ps, the tile side carries 81.7 ps of delay (340.7 ps), the SRAM lead is 142.4 ps (139.2 ps), and the clock tree has 1,594 cells and 367.4 um2 (1,660 and 383.9 um2), by `make build/lu_engine/reports/<stage>_clock_anatomy.txt` (run baseline-1 for full-9).
 - The top's scan chains 8 to 10 are stitched after the tree, in its depth-first order. 7,272 of the 8,004 links join flops of one leaf buffer and 48 join different gates (3,672 in full-9).
 - The repair stage shares one delay cell behind each input port buffer where all its paths miss hold and setup allows, instead of a cell at each register behind the port.
-- Hold cells after the repair stage: 1,368 (full-9: 7,234), with setup +32.6 ps and TNS 0 (run clock-route-2). The routed count and sign-off follow from the run of release 1.2.
+- Hold cells after the repair stage: 1,368 (full-9: 7,234), with setup +32.6 ps and TNS 0 (run arr-route-2). The routed count and sign-off follow from the run of release 1.2.
 - The hand-off folders carry SDCs that stand alone, with the sign-off helper's reference registers written out for each corner (`make handoff-sdc-check`, doc/integration.rst section 2.1).
 - The routing procedures of hold.tcl, eco.tcl and detail_route.tcl are folded into flow/lu_engine/route_lib.tcl.
 
