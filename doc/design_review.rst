@@ -579,9 +579,9 @@ runs are described in runs/README.rst.
      - arrival-11
    * - D3
      - SRAM lead 142.4 ps at SS and 87.3 ps at TT after the tree
-       (full-9: 139.2 and 81.6 ps). The ECO of arr-route-2 put 408
-       delay cells on SRAM inputs within its 29 ps margin, against 2 in
-       full-9's. Open.
+       (full-9: 139.2 and 81.6 ps), and 43.4 ps at FF (41.8 ps). After the
+       ECO of arr-route-2, 574 hold cells stand on SRAM inputs, 408 of them
+       from its 29 ps SRAM margin, against 2 in full-9's. Open.
      - arrival-11, arr-route-2
    * - D4
      - Spread after the tree at SS: north 95.3 ps, west 46.4 ps, south
@@ -602,7 +602,7 @@ runs are described in runs/README.rst.
        top.
      - none
    * - R5
-     - As D3: 408 SRAM input cells in the ECO of arr-route-2. Open.
+     - As D3: 574 SRAM input cells after the ECO of arr-route-2. Open.
      - arr-route-2
    * - R6
      - 14 dummy tap loads. Tile pin spread 7.1 ps at SS and 6.9 ps at TT.
