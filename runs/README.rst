@@ -147,7 +147,7 @@ are ``signoff run --only`` runs outside CI.
    arrival-1       2fd1e36           arrival-1 to arrival-12, trials of the arrival-fed top clock on full-9's ``3_place.odb`` (arrival_trials.rst), trials 1 to 8 on uncommitted trees from b77c5d5; trial 11 (6cfd160): register mean 640.7 ps against 634.4 ps at SS, tile-side delay 81.7 ps, SRAM lead 142.4 ps, north spread 95.3 ps; trial 12 (2fd1e36) byte-equal to trial 11
    arr-route-1     b77c5d5           trial 8's clock, tree-ordered scan chains and the repair stage on full-9's placement: 3,148 hold cells after repair, setup -131.2 ps after hold repair (capture to spine registers 63 ps apart at FF); stopped in global routing
    arr-route-2     6cfd160           the top from full-9's ``3_place.odb`` through the final stage with the flow of 6cfd160 (clock stage byte-equal to trial 11): 1,368 hold cells after repair (7,234 in full-9), setup +32.6 ps, TNS 0; global route 0 overflow; detailed route 0 violations; ECO 713 register and 408 SRAM input cells, 2,924 hold cells after the ECO (9,399 in full-9), setup +22.8 ps; the hold stage (49 cells) stayed at 1,451 router markers for 62 detailed route iterations after a DRT-1231 retry, and was stopped in its marker rounds
-   arr-route-3     aab9f69           arr-route-2's ECO database through the hold stage with a fallback, not committed, that removes every signal wire and routes the top again when over 200 markers are left: the same DRT-1231 retry and 1,451 markers, and after the full route again 1,451 markers, every one at a place that the first route also marked; stopped. The stage's database written just before its detailed route and routed in a fresh session stops with DRT-1231 on the same pin (``u_recip.scaled_data_q[6]/SE``), although no cell of the stage stands within 1 um of it
+   arr-route-3     aab9f69           arr-route-2's ECO database through the hold stage with a fallback, not committed, that removes every signal wire and routes the top again when over 200 markers are left: the same DRT-1231 retry and 1,451 markers, and after the full route again 1,451 markers, every one at a place that the first route also marked; stopped. The stage's database written just before its detailed route and routed in a fresh session stops with DRT-1231 on the same pin (``u_recip.scaled_data_q[6]/SE``), although the nearest new cell of the stage stands 9.5 um from it
    ci-15           3a8b9ca           ``bash .ci/run`` in a fresh clone with an empty HOME, held to 7 cores beside arr-route-2: 12 steps pass (the four-state reset run among them), 1,178 s of steps
    ==============  ================  ========================================================================================================================================================================================================
 
