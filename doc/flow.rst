@@ -787,10 +787,21 @@ passes, and lists any input whose setup can pay for neither. Only the
 nets that the new cells cut, and the signal nets of the cells within
 0.3 um of them in their row, lose their wires; the global router updates
 those nets alone and the detailed router routes them, every other wire
-staying as the ECO left it. Should the router still stop on a pin without
-an access point (DRT-1231), that pin's net is routed again too, up to
-three times. The stage then fills the rows, writes its database and times
-it on a new extraction. The trials of both stages are recorded in
+staying as the ECO left it. The router can still stop on a pin without an
+access point (DRT-1231) on a net that no edit touched: a fresh session's
+route of run arr-route-2's ECO database, with no edit at all, stopped so
+on ``u_recip.scaled_data_q[6]/SE`` (run arr-route-4). A second
+``detailed_route`` in the same session does not read the design again and
+starts from the stopped route; in arr-route-2 it kept that route's 1,451
+markers for 62 iterations. So the stage writes such a net to
+``5_5_hold.odb.blocked`` and stops, and make runs it again in a new
+session (``engine_route_stage`` in ``flow/lu_engine/stages.mk``, up to
+three sessions), which releases the listed nets together with its own.
+Markers left by the first session's route send their nets to a second
+session in the same way; a later session's markers are counted in the
+log. With the net of that pin released, the route of arr-route-4's second
+session passed its first iteration. The stage then fills the rows, writes
+its database and times it on a new extraction. The trials of both stages are recorded in
 ``runs/engine_repair.rst`` and ``runs/engine_hold.rst``.
 
 9.7 Far clock sinks
@@ -833,7 +844,8 @@ for neither is listed. The 15 ps behind input ports cover flat timing,
 which counts the port budgets from the mean arrival of every register,
 the tiles' included. Load pins over 300 ps of slew get a ``BUFx6f`` at the
 mean of their locations. Only the nets that these edits change are routed
-again, with the retry of section 9.6 for DRT-1231. The stage writes its
+again, with the new sessions of section 9.6 for DRT-1231 and markers; the
+sink stage does the same. The stage writes its
 database and reports its timing on a new extraction.
 
 9.9 GDS

@@ -167,7 +167,7 @@ legalise_new_cells $unchanged
 # enable and a data input), and each retry routes the whole top again. So
 # the signal nets of every cell within 0.3 um of a new cell in its row are
 # routed again too. Clock nets (clock_like) keep their wires; a clock pin
-# without access would still come to the retry below. Routed again as
+# without access would still send its net to a second session below. Routed again as
 # signals, the gated leaves would take the signal layers: the clean run
 # full-5 ended with 123.5 ps of clock slew on 17 register pins of one gated
 # leaf after this stage, against 56.0 ps in top-final-1.
@@ -210,49 +210,10 @@ foreach name [lsort -unique $touched] {
     dict set cut_nets $name $net
   }
 }
-release_nets $cut_nets "hold stage" $reports/5_5_hold_congestion.rpt
-
-# A pin without access (DRT-1231) whose net was not touched, as a scan
-# enable pin beside a delay cell in trial-hold-1, loses its net's wire too.
+# A pin without access (DRT-1231) and the router's markers send their nets
+# to a second session of this stage (route_lib.tcl).
 set_routing_layers -signal $signal_layers -clock $clock_layers
-route_again $reports/5_5_hold_drc.rpt "hold stage"
-
-# The router keeps the wires of nets that it was not given, so markers
-# against them stay (187 in trial-hold-4, shorts and end-of-line spacing
-# against untouched nets). Every net that a marker names is routed again.
-for {set round 0} {$round < 2} {incr round} {
-  set handle [open $reports/5_5_hold_drc.rpt]
-  set marked {}
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[string match net:* $source]} {
-          dict set marked [string range $source 4 end] 1
-        }
-      }
-    }
-  }
-  close $handle
-  if {[dict size $marked] == 0} {
-    break
-  }
-  foreach name [dict keys $marked] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "hold stage: no net $name in the router's markers"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "hold stage: [dict size $marked] nets with markers routed again"
-  route_again $reports/5_5_hold_drc.rpt "hold stage"
-}
-
-fill_and_write
+close_route $cut_nets $reports/5_5_hold_drc.rpt "hold stage"
 
 # --------------------------------------------------------------------------
 # Own timing on a new extraction

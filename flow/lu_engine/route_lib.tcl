@@ -41,42 +41,103 @@ proc open_route {} {
   global_route -start_incremental
 }
 
-# The router can stop with DRT-1231 on a pin beside the rerouted nets. That
-# pin's net loses its wire too and the route runs again.
+# The router can stop with DRT-1231 (a pin without access point) on a net
+# that no edit touched: a fresh session's route of run arr-route-2's ECO
+# database, with no edit at all, stopped so on u_recip.scaled_data_q[6]/SE
+# (run arr-route-4). A second detailed_route in the same session does not
+# read the design again and starts from the stopped route: in arr-route-2
+# it kept that route's 1,451 markers for 62 iterations. So such a net is
+# written to the stage's list of nets to route again (OUT.blocked), the
+# stage stops, and make runs it again in a new session, which releases
+# the listed nets with its own (stages.mk). The same session's route of
+# the ECO database with that net's wire removed passed the first iteration
+# (arr-route-4).
+proc blocked_list {} {
+  return $::env(OUT).blocked
+}
+
+proc route_try {} {
+  if {[info exists ::env(ROUTE_TRY)]} {
+    return $::env(ROUTE_TRY)
+  }
+  return 1
+}
+
+proc find_net_by_name {name label} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "$label: no net $name"
+  }
+  return $net
+}
+
+proc list_for_new_session {names label why} {
+  set handle [open [blocked_list] a]
+  foreach name $names {
+    puts $handle $name
+  }
+  close $handle
+  error "$label: [llength $names] nets $why are listed in [blocked_list];\
+    the stage runs again in a new session (try [route_try])"
+}
+
 proc route_again {markers label} {
   set block [ord::get_db_block]
-  for {set try 0} {1} {incr try} {
-    if {![catch {tee -variable route_log [list detailed_route -output_drc $markers -verbose 1]} error]} {
-      return
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $markers -verbose 1]} error]} {
+    return
+  }
+  set blocked {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set cut  [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]]
     }
-    set blocked {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-      set cut  [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]]
-      }
-      if {$inst eq "NULL"} {
-        error "$label: no instance for pin $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-      dict set blocked [$net getName] $net
+    if {$inst eq "NULL"} {
+      error "$label: no instance for pin $pin"
     }
-    if {$try >= 3 || [dict size $blocked] == 0} {
-      error "$label: detailed route failed: $error"
-    }
-    dict for {name net} $blocked {
-      puts "$label: pin without access on $name, its wire is removed"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    puts "$label: pin $pin without access on [$net getName]"
+    dict set blocked [$net getName] 1
+  }
+  if {[dict size $blocked] == 0} {
+    error "$label: detailed route failed: $error"
+  }
+  list_for_new_session [dict keys $blocked] $label "with a pin without access"
+}
+
+# The nets that the router's markers name, for a second session.
+proc marked_nets {markers} {
+  set handle [open $markers]
+  set marked {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          dict set marked [string range $source 4 end] 1
+        }
       }
     }
   }
+  close $handle
+  return [dict keys $marked]
 }
 
-# The nets of the dict (name to net) lose their wires, and the global
-# router updates them alone.
+# The nets of the dict (name to net) lose their wires, with those that an
+# earlier session of the stage listed, and the global router updates them
+# alone.
 proc release_nets {nets label {congestion_report ""}} {
+  if {[file exists [blocked_list]]} {
+    set handle [open [blocked_list]]
+    foreach name [lsort -unique [split [string trim [read $handle]] \n]] {
+      dict set nets $name [find_net_by_name $name $label]
+    }
+    close $handle
+  }
   puts "$label: [dict size $nets] nets routed again"
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
@@ -88,6 +149,7 @@ proc release_nets {nets label {congestion_report ""}} {
     lappend options -congestion_report_file $congestion_report
   }
   global_route -end_incremental -allow_congestion {*}$options
+  return [dict size $nets]
 }
 
 # Each flavour needs fill of its own implant beside its cells.
@@ -108,16 +170,31 @@ proc fill_and_write {} {
   write_db $::env(OUT)
 }
 
-# The router's markers are counted for the log alone. They are not
-# sign-off's: the 160 that the hold stage left in run full-6 were not seen
-# by sign-off's routing check, which found 0 violations.
-proc close_route {nets markers label} {
-  release_nets $nets $label
+# The router's markers are counted for the log. In a stage's first session
+# the nets that they name are listed for a second session, which routes
+# them again from new guides; the markers of a later session stay and are
+# counted. They are not sign-off's: the 160 that the hold stage left in run
+# full-6 were not seen by sign-off's routing check, which found 0
+# violations. With no net to route, the route is left as it is.
+proc route_and_count {nets markers label} {
+  if {[release_nets $nets $label] == 0} {
+    puts "$label: no net to route"
+    return
+  }
   route_again $markers $label
+  set marked [marked_nets $markers]
+  puts "$label: [llength $marked] nets in router markers"
+  if {[llength $marked] > 0 && [route_try] == 1} {
+    list_for_new_session $marked $label "in router markers"
+  }
   set handle [open $markers]
   set count [regexp -all {violation type} [read $handle]]
   close $handle
   puts "$label: $count router markers"
+}
+
+proc close_route {nets markers label} {
+  route_and_count $nets $markers $label
   fill_and_write
 }
 

@@ -14,6 +14,21 @@ $(STAMP) $@ --log $(ENGINE)/logs/$(notdir $(basename $@)).log \
   -- env BLOCK=lu_engine $(2) DB_IN=$< OUT=$@ $(ROAD) $(1)
 endef
 
+# A stage that routes part of the top again runs in up to three sessions.
+# A session that meets a pin without access point, or whose route leaves
+# router markers in the first session, lists those nets in OUT.blocked and
+# stops; the next session releases them with its own edits
+# (flow/lu_engine/route_lib.tcl). The try number stays out of the stamp.
+# Each stopped session's log is kept as LOG.tryN.
+define engine_route_stage
+rm -f $@.blocked; \
+for try in 1 2 3; do \
+  ROUTE_TRY=$$try $(call engine_stage,$(1),$(2)) && exit 0; \
+  test -s $@.blocked || exit 1; \
+  cp $(ENGINE)/logs/$(notdir $(basename $@)).log $(ENGINE)/logs/$(notdir $(basename $@)).log.try$$try; \
+done; exit 1
+endef
+
 # --------------------------------------------------------------------------
 # Scan, clock trees and repair
 # --------------------------------------------------------------------------
@@ -79,20 +94,20 @@ $(ENGINE)/5_4_eco.odb: $(ENGINE)/5_3_route.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow
 # delay cells cut. It reads the SPEF that the ECO writes beside its database.
 $(ENGINE)/5_5_hold.odb: $(ENGINE)/5_4_eco.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl \
   flow/lu_engine/route_lib.tcl FORCE
-	$(call engine_stage,flow/lu_engine/hold.tcl,CORNERS="SS TT FF")
+	$(call engine_route_stage,flow/lu_engine/hold.tcl,CORNERS="SS TT FF")
 
 # Registers far from their leaf buffer move to the nearest leaf of their
 # subtree, with only the changed clock nets routed again and a new
 # extraction beside the database.
 $(ENGINE)/5_6_sinks.odb: $(ENGINE)/5_5_hold.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl \
   flow/lu_engine/route_lib.tcl FORCE
-	$(call engine_stage,flow/lu_engine/sinks.tcl,CORNERS="SS TT FF")
+	$(call engine_route_stage,flow/lu_engine/sinks.tcl,CORNERS="SS TT FF")
 
 # Last setup, hold and slew edits on the sink stage's route and extraction,
 # with only the changed nets routed again.
 $(ENGINE)/5_7_clean.odb: $(ENGINE)/5_6_sinks.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl \
   flow/lu_engine/route_lib.tcl FORCE
-	$(call engine_stage,flow/lu_engine/clean.tcl,CORNERS="SS TT FF")
+	$(call engine_route_stage,flow/lu_engine/clean.tcl,CORNERS="SS TT FF")
 
 # The final stage writes the DEF, the netlist and the SPEF beside the
 # database.
