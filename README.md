@@ -67,7 +67,7 @@ In progress for release 1.2, on the flow of the current commit and not yet signe
 - The top's register clock is fed by arrival (specification section 6.1, [runs/arrival_trials.rst](runs/arrival_trials.rst)): every gate and region branch is fed from the latest trunk or H-tree point that reaches it in time, with its own root delay chain balanced at SS and FF, and the builder builds only the subtrees below the roots. On full-9's placement the register mean is 640.7 ps at SS (869.1 ps in full-9) against a target of 634.4 ps, the tile side carries 81.7 ps of delay (340.7 ps), the SRAM lead is 142.4 ps (139.2 ps), and the clock tree has 1,594 cells and 367.4 um2 (1,660 and 383.9 um2), by `make build/lu_engine/reports/<stage>_clock_anatomy.txt` (run baseline-1 for full-9).
 - The top's scan chains 8 to 10 are stitched after the tree, in its depth-first order. 7,272 of the 8,004 links join flops of one leaf buffer and 48 join different gates (3,672 in full-9).
 - The repair stage shares one delay cell behind each input port buffer where all its paths miss hold and setup allows, instead of a cell at each register behind the port.
-- Hold cells after the repair stage: 1,368 (full-9: 7,234), with setup +32.6 ps and TNS 0; after the routed ECO: 2,924 (full-9: 9,399), of which 783 at input ports, 1,277 on other top paths, 238 on scan shift paths, 52 behind tile outputs and 574 at SRAM inputs (full-9: 2), with setup +22.8 ps before the hold stage (run arr-route-2 on full-9's placement). The hold stage of arr-route-2 needed only 49 cells, but its route did not converge: after a DRT-1231 retry it stayed at 1,451 router markers for 62 iterations, mostly in the north and south bands. A trial that then removed every signal wire and routed the whole top again, as the ECO does (arr-route-3, not committed), stopped at the same 1,451 markers in the same places, so they come from fixed geometry (cells or pins) left by that stage, not from the route. A fresh session's detailed route of the same stage database stops with DRT-1231 on the same pin, `u_recip.scaled_data_q[6]/SE`, although the nearest of the stage's new cells stands 9.5 um from it (its neighbours are the same as after the ECO, whose full route gave 0 markers). The cause is not yet known. The later stages, the routed count, power and sign-off therefore follow in the run of release 1.2.
+- Hold cells after the repair stage: 1,368 (full-9: 7,234), with setup +32.6 ps and TNS 0; after the routed ECO: 2,924 (full-9: 9,399), of which 783 at input ports, 1,277 on other top paths, 238 on scan shift paths, 52 behind tile outputs and 574 at SRAM inputs (full-9: 2), with setup +22.8 ps before the hold stage (run arr-route-2 on full-9's placement). The hold stage of arr-route-2 needed only 49 cells, but its route did not converge: it stopped with DRT-1231 on `u_recip.scaled_data_q[6]/SE`, and its retry in the same session stayed at 1,451 router markers for 62 iterations. The cause (run arr-route-4): the ECO database itself, unedited, stops so when a fresh session routes it, and a second `detailed_route` in one session does not read the design again but starts from the stopped route. The route stages now list such nets and run again in a new session, which releases them; on arr-route-2's ECO database the hold stage then routed with 0 markers, with setup +33.6 ps and hold +7.8, +15.4 and +5.5 ps at SS, TT and FF (arr-route-4).
 - The hand-off folders carry SDCs that stand alone, with the sign-off helper's reference registers written out for each corner (`make handoff-sdc-check`, doc/integration.rst section 2.1).
 - The routing procedures of hold.tcl, eco.tcl and detail_route.tcl are folded into flow/lu_engine/route_lib.tcl.
 
@@ -76,7 +76,6 @@ Open (each in signoff/pending with its figure and cause, where it is a figure):
 - 9,752 hold cells at the top (full-9) against the plan's 4,300, of which 20 are at SRAM inputs. The new clock and scan order above are meant to close it, and its routed figure is not yet measured.
 - The record in runs/signoff.csv holds clean-2's figures (record-2). Full-9's figures lie within its 2%, and it is to be renewed from the release run of 1.2.
 - Release 1.2 is not yet built. The top's committed views (views/lu_engine) and every sign-off figure above are still full-9's, from the flow of 4080ae6. The current commit's flow builds a different top, so its `make signoff` must write and commit new top views, as full-9 did, before its sign-off step passes the rebuilt check.
-- The hold stage's route did not converge on arr-route-2 (above): 1,451 markers at the same places after an incremental and a full route, and DRT-1231 on `u_recip.scaled_data_q[6]/SE` in a fresh session too, with the nearest new cell 9.5 um away. Not yet traced or mended.
 - 574 hold cells on SRAM inputs after the ECO of arr-route-2 (2 in full-9), with an SRAM lead of 43.4 ps at FF (41.8 ps). Not yet traced.
 - The north band's register spread stays at 95 ps at SS after the tree (full-9: 95 ps), against the 60 ps of the plan, within `u_gate_datapath`'s 827 north registers.
 - `make signoff` took 4.9 hours from a fresh clone in full-9 (17,809 s, 14 minutes of it waiting for the views commit; ECO 61 minutes, detailed route 24 minutes, hold stage 21 minutes), against 6.3 hours in full-8.
