@@ -149,7 +149,7 @@ are ``signoff run --only`` runs outside CI.
    arr-route-2     6cfd160           the top from full-9's ``3_place.odb`` through the final stage with the flow of 6cfd160 (clock stage byte-equal to trial 11): 1,368 hold cells after repair (7,234 in full-9), setup +32.6 ps, TNS 0; global route 0 overflow; detailed route 0 violations; ECO 713 register and 408 SRAM input cells, 2,924 hold cells after the ECO (9,399 in full-9), setup +22.8 ps; the hold stage (49 cells) stayed at 1,451 router markers for 62 detailed route iterations after a DRT-1231 retry, and was stopped in its marker rounds
    arr-route-3     aab9f69           arr-route-2's ECO database through the hold stage with a fallback, not committed, that removes every signal wire and routes the top again when over 200 markers are left: the same DRT-1231 retry and 1,451 markers, and after the full route again 1,451 markers, every one at a place that the first route also marked; stopped. The stage's database written just before its detailed route and routed in a fresh session stops with DRT-1231 on the same pin (``u_recip.scaled_data_q[6]/SE``), although the nearest new cell of the stage stands 9.5 um from it
    ci-15           3a8b9ca           ``bash .ci/run`` in a fresh clone with an empty HOME, held to 7 cores beside arr-route-2: 12 steps pass (the four-state reset run among them), 1,178 s of steps
-   arr-route-4     2594e05           arr-route-2's ECO database, unedited, routed by ``detailed_route`` alone in a fresh session: DRT-1231 on ``u_recip.scaled_data_q[6]/SE`` at 80% of the first iteration, with 0 markers before it; with that pin's net (``net14008``) released, the first iteration passed. Then the hold stage with new sessions (``flow/lu_engine/route_lib.tcl``), 8 threads: first session stopped on that pin and listed its net (533 s); second session 49 cells, 1,382 nets routed again, 0 router markers after 5 iterations; setup SS +33.6 ps, hold SS +7.8, TT +15.4, FF +5.5 ps; clock slew 88.0 ps at SS on ``u_stream.st_data_q[99]/CLK``, 5 of 8,007 pins over 75 ps before the sink stage
+   arr-route-4     2594e05           arr-route-2's ECO database, unedited, routed by ``detailed_route`` alone in a fresh session: DRT-1231 on ``u_recip.scaled_data_q[6]/SE`` at 80% of the first iteration, with 0 markers before it; with that pin's net (``net14008``) released, the first iteration passed. Then the hold stage with new sessions (``flow/lu_engine/route_lib.tcl``), 8 threads: first session stopped on that pin and listed its net (533 s); second session 49 cells, 1,382 nets routed again, 0 router markers after 5 iterations; setup SS +33.6 ps, hold SS +7.8, TT +15.4, FF +5.5 ps; clock slew 88.0 ps at SS on ``u_stream.st_data_q[99]/CLK``, 5 of 8,007 pins over 75 ps before the sink stage; sink and clean stages with 0 markers; ``signoff run --only layout,timing``: 14 checks pass, setup SS +33.6 ps, hold FF +7.1 ps, port skew 35.9 ps, clock power 5.13 mW; 3,051 hold cells, 47,713 placed cells; flat timing and skew pass (arrival_trials.rst, section 6)
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

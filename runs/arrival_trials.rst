@@ -155,8 +155,85 @@ SRAM lead 87.3 ps. The north band keeps the 95 ps of spread that full-9
 had, against the 60 ps of the plan, mostly within ``u_gate_datapath``'s
 827 north registers (600.5 to 695.8 ps).
 
-6. Not checked here
+6. Routed trial arr-route-4
+===========================
+
+Run arr-route-4 took arr-route-2's ECO database (``5_4_eco.odb`` and its
+SPEF, flow of 6cfd160, which the later flow leaves unchanged up to the
+ECO) through the hold, sink, clean and final stages of commit 2594e05,
+at 8 threads, in a scratch copy of the project with full-9's tile. The
+GDS was streamed with the flow's command, and ``signoff run
+signoff/lu_engine.toml --only layout,timing`` ran on the result, then
+``make own-flat-timing own-skew`` with full-9's tile sign-off run and the
+clock anatomy of ``6_final.odb`` on its SPEF.
+
+.. table:: Stages after the ECO, run arr-route-4
+
+   ======  ==================================================================================
+   Stage   Result (each stage's own log)
+   ======  ==================================================================================
+   hold    first session stopped with DRT-1231 on ``u_recip.scaled_data_q[6]/SE`` and listed
+           ``net14008`` (533 s); second session 49 delay cells, 1,382 nets routed again,
+           0 router markers (957 s); setup SS +33.6 ps, hold SS +7.8, TT +15.4, FF +5.5 ps
+   sinks   89 registers moved to a nearer leaf of their subtree, 2 buffers beside far
+           registers, 77 nets routed again, 0 markers; hold SS -14.2, TT -20.4, FF -24.0 ps
+           before the clean stage; clock slew 38.9 ps at SS, no pin over 75 ps (876 s)
+   clean   78 delay cells, 136 nets routed again, 0 markers; setup SS +33.6 ps, TT +213.9,
+           FF +306.7; hold SS +7.8, TT +15.6, FF +7.1 ps (932 s)
+   final   182 s
+   ======  ==================================================================================
+
+Sign-off's layout and timing groups gave SIGNOFF PARTIAL with 14 checks
+passed (antenna not applicable; DRC, LVS and the function, logic and
+project groups not run):
+
+.. table:: Sign-off figures, arr-route-4 against full-9
+
+   ============================  ===============  ===============
+   Figure                        full-9           arr-route-4
+   ============================  ===============  ===============
+   placed cells                  54,447           47,713
+   cell area (um2)               7,725.0          7,127.2
+   utilization                   60.55%           60.10%
+   wire length (um)              946,449          947,458
+   vias                          588,825          563,963
+   setup func SS / TT / FF (ps)  +20.2 / +184.8   +33.6 / +215.4
+                                 / +258.2         / +309.2
+   hold func SS / TT / FF (ps)   +11.3 / +9.8     +7.8 / +15.6
+                                 / +7.0           / +7.1
+   setup shift SS (ps)           +386.5           +594.1
+   clock latency (ps, SS)        774.9            576.2
+   port skew (ps, SS)            49.9             35.9
+   clock slew (ps, TT)           36.1             34.1
+   clock power (mW)              5.36             5.13
+   top IR drop                   1.628%           1.613%
+   ============================  ===============  ===============
+
+The power check counted 79.77 mW, but it had no tile sign-off run to
+read, so the tiles counted with their Liberty figures alone. Full-9's
+174.56 mW counted each tile with the 5.898 mW of its own run (94.37 mW
+for 16 tiles, inside the 160.92 mW of macro power). The total to compare
+is therefore left to the release run.
+
+The hold report (``reports/6_final_hold_cells.txt``) counts 3,051 hold
+cells: 576 at SRAM inputs, 786 at input ports, 1,376 on other top paths,
+261 on scan shift paths and 52 behind tile outputs (full-9: 9,752). The
+clock anatomy of ``6_final.odb`` at SS on its SPEF gives a register mean
+of 619.3 ps (full-9 routed: 827.0 ps), tile pins at 436.0 ps, 80.5 ps of
+tile-side delay in 3 stages (337.8 ps in 13), the H-tree's own arrival
+355.5 ps, SRAM pins at 495.0 ps and an SRAM lead of 124.3 ps (116.6 ps).
+Of the 8,004 scan links, 7,206 lie within one leaf buffer and 48 join
+different gates, and 279 hold cells sit on scan links (full-9: 5,336).
+
+Flat timing (own check) passed: func SS setup +16.0 ps, hold +7.8 ps;
+func FF setup +313.4 ps, hold +7.1 ps; shift SS +609.0 and +33.7 ps;
+shift FF +832.1 and +9.1 ps; TNS 0 everywhere. Skew passed: 17.4 ps
+inside a tile and 32.0 ps across tiles at SS, 11.0 and 21.6 ps at FF.
+
+7. Not checked here
 ===================
 
-The trials used placement parasitics only. Routing, the ECO and hold
-stages, flat timing, port skew and sign-off were left to the routed runs.
+Trials 1 to 12 used placement parasitics only. Arr-route-4 left DRC, LVS,
+the function, logic and project groups of sign-off, power with the tiles'
+own runs, the model check and the scan shift simulation to the release
+run.

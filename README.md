@@ -67,7 +67,7 @@ In progress for release 1.2, on the flow of the current commit and not yet signe
 - The top's register clock is fed by arrival (specification section 6.1, [runs/arrival_trials.rst](runs/arrival_trials.rst)): every gate and region branch is fed from the latest trunk or H-tree point that reaches it in time, with its own root delay chain balanced at SS and FF, and the builder builds only the subtrees below the roots. On full-9's placement the register mean is 640.7 ps at SS (869.1 ps in full-9) against a target of 634.4 ps, the tile side carries 81.7 ps of delay (340.7 ps), the SRAM lead is 142.4 ps (139.2 ps), and the clock tree has 1,594 cells and 367.4 um2 (1,660 and 383.9 um2), by `make build/lu_engine/reports/<stage>_clock_anatomy.txt` (run baseline-1 for full-9).
 - The top's scan chains 8 to 10 are stitched after the tree, in its depth-first order. 7,272 of the 8,004 links join flops of one leaf buffer and 48 join different gates (3,672 in full-9).
 - The repair stage shares one delay cell behind each input port buffer where all its paths miss hold and setup allows, instead of a cell at each register behind the port.
-- Hold cells after the repair stage: 1,368 (full-9: 7,234), with setup +32.6 ps and TNS 0; after the routed ECO: 2,924 (full-9: 9,399), of which 783 at input ports, 1,277 on other top paths, 238 on scan shift paths, 52 behind tile outputs and 574 at SRAM inputs (full-9: 2), with setup +22.8 ps before the hold stage (run arr-route-2 on full-9's placement). The hold stage of arr-route-2 needed only 49 cells, but its route did not converge: it stopped with DRT-1231 on `u_recip.scaled_data_q[6]/SE`, and its retry in the same session stayed at 1,451 router markers for 62 iterations. The cause (run arr-route-4): the ECO database itself, unedited, stops so when a fresh session routes it, and a second `detailed_route` in one session does not read the design again but starts from the stopped route. The route stages now list such nets and run again in a new session, which releases them; on arr-route-2's ECO database the hold stage then routed with 0 markers, with setup +33.6 ps and hold +7.8, +15.4 and +5.5 ps at SS, TT and FF (arr-route-4).
+- Hold cells after the repair stage: 1,368 (full-9: 7,234), with setup +32.6 ps and TNS 0; after the routed ECO: 2,924 (full-9: 9,399), of which 783 at input ports, 1,277 on other top paths, 238 on scan shift paths, 52 behind tile outputs and 574 at SRAM inputs (full-9: 2), with setup +22.8 ps before the hold stage (run arr-route-2 on full-9's placement). The hold stage of arr-route-2 needed only 49 cells, but its route did not converge: it stopped with DRT-1231 on `u_recip.scaled_data_q[6]/SE`, and its retry in the same session stayed at 1,451 router markers for 62 iterations. The cause (run arr-route-4): the ECO database itself, unedited, stops so when a fresh session routes it, and a second `detailed_route` in one session does not read the design again but starts from the stopped route. The route stages now list such nets and run again in a new session, which releases them; on arr-route-2's ECO database the hold stage then routed with 0 markers, with setup +33.6 ps and hold +7.8, +15.4 and +5.5 ps at SS, TT and FF (arr-route-4). Through the sink, clean and final stages (arr-route-4, [runs/arrival_trials.rst](runs/arrival_trials.rst) section 6) the top has 3,051 hold cells (576 SRAM inputs, 786 input ports, 1,376 other, 261 scan shift, 52 tile outputs; full-9: 9,752) and 47,713 placed cells (54,447); `signoff run --only layout,timing` passes 14 checks with setup +33.6 ps at SS, hold +7.1 ps at FF, port skew 35.9 ps and clock power 5.13 mW (5.36); the routed register mean is 619.3 ps (827.0 ps) and the SRAM lead 124.3 ps (116.6 ps); flat timing and skew pass. DRC, LVS, the total power with the tiles' own runs and the other groups follow in the release run.
 - The hand-off folders carry SDCs that stand alone, with the sign-off helper's reference registers written out for each corner (`make handoff-sdc-check`, doc/integration.rst section 2.1).
 - The routing procedures of hold.tcl, eco.tcl and detail_route.tcl are folded into flow/lu_engine/route_lib.tcl.
 
