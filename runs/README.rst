@@ -150,6 +150,7 @@ are ``signoff run --only`` runs outside CI.
    arr-route-3     aab9f69           arr-route-2's ECO database through the hold stage with a fallback, not committed, that removes every signal wire and routes the top again when over 200 markers are left: the same DRT-1231 retry and 1,451 markers, and after the full route again 1,451 markers, every one at a place that the first route also marked; stopped. The stage's database written just before its detailed route and routed in a fresh session stops with DRT-1231 on the same pin (``u_recip.scaled_data_q[6]/SE``), although the nearest new cell of the stage stands 9.5 um from it
    ci-15           3a8b9ca           ``bash .ci/run`` in a fresh clone with an empty HOME, held to 7 cores beside arr-route-2: 12 steps pass (the four-state reset run among them), 1,178 s of steps
    arr-route-4     2594e05           arr-route-2's ECO database, unedited, routed by ``detailed_route`` alone in a fresh session: DRT-1231 on ``u_recip.scaled_data_q[6]/SE`` at 80% of the first iteration, with 0 markers before it; with that pin's net (``net14008``) released, the first iteration passed. Then the hold stage with new sessions (``flow/lu_engine/route_lib.tcl``), 8 threads: first session stopped on that pin and listed its net (533 s); second session 49 cells, 1,382 nets routed again, 0 router markers after 5 iterations; setup SS +33.6 ps, hold SS +7.8, TT +15.4, FF +5.5 ps; clock slew 88.0 ps at SS on ``u_stream.st_data_q[99]/CLK``, 5 of 8,007 pins over 75 ps before the sink stage; sink and clean stages with 0 markers; ``signoff run --only layout,timing``: 14 checks pass, setup SS +33.6 ps, hold FF +7.1 ps, port skew 35.9 ps, clock power 5.13 mW; 3,051 hold cells, 47,713 placed cells; flat timing and skew pass (arrival_trials.rst, section 6)
+   ci-16           05bc45f           ``bash .ci/run`` in a fresh clone with an empty HOME, held to 7 cores beside the release run of 1.2: 12 steps pass, 1,026 s of steps
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

@@ -40,7 +40,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 54,447 placed, 9,752 hold cells (5,001 scan shift, 2,781 other, 1,694 input ports, 256 tile outputs, 20 SRAM inputs) | full-9 |
 | Liberty models against their routed levels | within 2% or 5 ps | 0 of 11,040 arcs outside: top worst -0.7 ps (`ring_out_data[1]` clock to output), tile worst -2.4 ps (flat insertion of `u_tile_0_0` at SS) | full-9 |
 | Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift; XCHECK PASS | full-9 |
-| CI | green, aim at 20 minutes | 12 steps pass, 1,222 s of steps on 7 cores beside a release run (833 s alone in ci-12) | ci-14 (46062e3) |
+| CI | green, aim at 20 minutes | 12 steps pass, 1,026 s of steps on 7 cores beside the release run of 1.2 (833 s alone in ci-12) | ci-16 (05bc45f) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
@@ -89,7 +89,7 @@ The test command is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-14 (commit 46062e3) its steps took 1,222 s on 7 cores beside a release run (833 s alone in ci-12). Later commits change only documents.
+It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-16 (commit 05bc45f) its steps took 1,026 s on 7 cores beside the release run of 1.2 (833 s alone in ci-12).
 
 Other targets:
 
