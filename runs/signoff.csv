@@ -2,16 +2,16 @@ name,figure,value
 lu_engine,bench_array_macs_per_cycle,64
 lu_engine,bench_schur128_cycles,2161
 lu_engine,bench_schur_cycles,4209
-lu_engine,cell_area_um2,7739.95
+lu_engine,cell_area_um2,7127.23
 lu_engine,core_area_um2,132244
 lu_engine,die_area_um2,135419
 lu_engine,excepted_endpoints,162
 lu_engine,exceptions,17
-lu_engine,hold_slack_ns,0.006273
+lu_engine,hold_slack_ns,0.007112
 lu_engine,max_delays_ns,1.25
 lu_engine,period_ns,1.25
 lu_engine,power_mw,174.594
-lu_engine,setup_slack_ns,0.006835
+lu_engine,setup_slack_ns,0.0336
 lu_engine,synth_cells,36851
 lu_engine,timed_endpoints,41714
 lu_engine,wire_length_um,949108
