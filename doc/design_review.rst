@@ -574,36 +574,45 @@ runs are described in runs/README.rst.
      - baseline-1, arrival-2, arrival-11
    * - D2
      - Channel registers at 643.5 to 649.5 ps at SS after the tree, with
-       the target at 634.4 ps. Flat hold on the routed top is not yet
-       run.
-     - arrival-11
+       the target at 634.4 ps; 596.3 to 620.9 ps after routing, against a
+       register mean of 619.3 ps (full-10). Flat timing of both levels
+       passes: hold +7.8 ps at SS and +7.1 ps at FF in ``func``, every
+       path included.
+     - arrival-11, full-10
    * - D3
      - SRAM lead 142.4 ps at SS and 87.3 ps at TT after the tree
        (full-9: 139.2 and 81.6 ps), and 43.4 ps at FF (41.8 ps). After the
        ECO of arr-route-2, 574 hold cells stand on SRAM inputs, 408 of them
-       from its 29 ps SRAM margin, against 2 in full-9's. Open.
-     - arrival-11, arr-route-2
+       from its 29 ps SRAM margin, against 2 in full-9's. After routing the
+       lead is 124.3 ps at SS (full-9: 116.6 ps), and the finished top has
+       576 SRAM input cells (full-9: 20), within its 3,051 hold cells. The
+       cause of the count is not traced. Open.
+     - arrival-11, arr-route-2, full-10
    * - D4
      - Spread after the tree at SS: north 95.3 ps, west 46.4 ps, south
        54.7 ps, channels 6.0 ps. The north band keeps full-9's 95 ps,
-       against 60 ps, in ``u_gate_datapath``'s north registers. Port
-       skew on the routed top is not yet measured.
-     - arrival-11
+       against 60 ps, in ``u_gate_datapath``'s north registers (open).
+       Port skew at sign-off: 35.9, 32.4 and 29.9 ps at SS, TT and FF
+       (limit 62.5 ps; full-9: 49.9 ps at SS).
+     - arrival-11, full-10
    * - R1
-     - Tile pin spread 7.1 ps at SS (full-9: 1.0 ps). Flat hold on the
-       hops is not yet run on the routed top.
-     - arrival-11
+     - Tile pin spread 7.1 ps at SS (full-9: 1.0 ps). Skew across tiles
+       32.0 ps at SS and 21.6 ps at FF (full-9: 24.3 and 15.2 ps), and
+       flat hold passes on every path, the hops included (+7.1 ps at FF).
+     - arrival-11, full-10
    * - R2, R3
-     - Not yet run: flat hold into the west-column tiles and on the
-       ``col_ctrl`` and row reset pins.
-     - none
+     - Flat timing of both levels passes with hold +7.8 ps at SS and
+       +7.1 ps at FF in ``func`` over every path, those into the
+       west-column tiles and on the ``col_ctrl`` and row reset pins
+       included; these paths were not listed one by one.
+     - full-10
    * - R4
-     - Not yet run: sign-off port skew and port budgets of the routed
-       top.
-     - none
+     - Sign-off's clocks, sdc and constrained checks pass on the routed
+       top: port skew 35.9 ps at SS, every port budget in place.
+     - full-10
    * - R5
-     - As D3: 574 SRAM input cells after the ECO of arr-route-2. Open.
-     - arr-route-2
+     - As D3: 576 SRAM input cells in the finished top. Open.
+     - arr-route-2, full-10
    * - R6
      - 14 dummy tap loads. Tile pin spread 7.1 ps at SS and 6.9 ps at TT.
      - arrival-11

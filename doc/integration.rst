@@ -14,25 +14,32 @@ at 100 MHz. Signals are routed on M1 to M7, and M8 and M9 carry the
 supply grid. Ports, registers and protocols are defined in the Twine-LU
 interface document, and the design in the Twine-LU specification.
 
-The current layout of the engine is run full-9. Both levels were built
-in it from a clean checkout of commit 7766c5c, and the top's views were
-committed from its flow step as 4080ae6. The Liberty tables of sections
-4.2, 4.3 and 5.2 are read from those views. Sign-off at 4080ae6 gives
+The current layout of the engine is run full-10. Both levels were built
+in it from a clean checkout of commit 2594e05, and the top's views were
+committed from its flow step as 92defbb. The Liberty tables of sections
+4.2, 4.3 and 5.2 are read from those views. Sign-off at 92defbb gives
 SIGNOFF PASS with 31 checks passed on the top and 29 on the tile. This
-layout is release 1.1 (commit 4080ae6, tag v1.1), which also passes with
-the release faults (run release-3).
+layout is release 1.2 (tag v1.2), which also passes with the release
+faults (run release-4). Against release 1.1 the mean register clock of
+the top arrives 198.7, 153.2 and 127.8 ps earlier at SS, TT and FF
+(section 4.2), and its clock-to-output delays and input hold
+requirements on ``clk`` fall by similar amounts (section 5.2).
+
+Release 1.1 (commit 4080ae6, tag v1.1) holds the layout of run full-9,
+built from commit 7766c5c, which passed sign-off in that run and with the
+release faults in run release-3.
 
 Release 1.0 (commit c6b3d9f, tag v1.0) holds the layout of run full-8,
 which was built with the flow at commit 54ccab3 and whose top views were
 committed as 0c607fd. It passed sign-off in that run and again with the
 release faults in run release-2.
 
-In run full-9 the top meets setup at SS by 20.2 ps (184.8 ps at TT,
-258.2 ps at FF and 386.5 ps at SS in ``shift``) and hold by 11.3, 9.8 and
-7.0 ps at SS, TT and FF. Its clock slew is 36.1 ps at TT, no pin exceeds
+In run full-10 the top meets setup at SS by 33.6 ps (215.4 ps at TT,
+309.2 ps at FF and 594.1 ps at SS in ``shift``) and hold by 7.8, 15.6 and
+7.1 ps at SS, TT and FF. Its clock slew is 34.1 ps at TT, no pin exceeds
 its slew or capacitance limit, and LVS and DRC pass. Flat timing of both
-levels, an own check, passes with 16.0 ps of setup slack at SS and 7.0 ps
-of hold slack at FF in ``func`` (run full-9).
+levels, an own check, passes with 16.0 ps of setup slack at SS and 7.1 ps
+of hold slack at FF in ``func`` (run full-10).
 
 The top's Liberty views are written with no driving cell on any port and
 with the outputs unloaded. Their setup and hold values include the 5% OCV
@@ -42,17 +49,17 @@ and so on) that holds the earliest clock to output. Each view must be read
 together with its min view, the latter with ``read_liberty -min``. Without
 it, a timer takes the earliest clock to output from the latest path, and
 hold at the accelerator is optimistic. Read in this way, the views lie
-within 5 ps or 2% of the routed top on all 7,470 arcs, at worst -0.7 ps
-on the clock to output of ``ring_out_data[1]`` (own model check, run
-full-9).
+within 5 ps or 2% of the routed top on all 7,470 arcs, at worst -0.6 ps
+on the clock to output of ``st_data[81]`` (own model check, run
+full-10).
 
 The tile's views are written in the same way, with a min view per corner
 (``lu_tile_SS_min.lib`` and so on), and the top's flow reads the tile's
 min views with ``read_liberty -min`` for hold. They were first written
-from full-8's tile database in run model-fix-2, and the tile views of run
-full-9 are byte-equal to them. In full-9 they lie within 5 ps or 2% of
-the routed tile on all 3,570 arcs, at worst -2.4 ps on the flat insertion
-of ``u_tile_0_0`` at SS (own model check).
+from full-8's tile database in run model-fix-2, and the tile views of
+runs full-9 and full-10 are byte-equal to them. In full-10 they lie
+within 5 ps or 2% of the routed tile on all 3,570 arcs, at worst -2.5 ps
+on the flat insertion of ``u_tile_0_1`` at SS (own model check).
 The tile is wholly inside the engine, so its views matter only to timing
 within the engine, which the flat timing above also covers. The tables of
 sections 4.2, 4.3 and 5.2 come from the top's views.
@@ -129,19 +136,19 @@ The registers differ between corners, so the Tcl variable ``corner`` must
 be set to SS, TT or FF before a standalone SDC is read, and each session
 times one corner. A file read without it stops with an error. As in the
 flow, the clocks are propagated only when ``clock_tree_built`` is set to 1
-first. The registers found on the databases of run full-9 are listed
-below. They are the same in ``func`` and ``shift``, and equal to the ones
-that sign-off chose in that run.
+first. The registers found on the databases of run full-10 (hand-off
+release-4) are listed below. They are the same in ``func`` and
+``shift``.
 
-.. table:: Reference registers (full-9)
+.. table:: Reference registers (full-10)
 
-   ===========  ============  ====================================  ===============================  ===========================
-   Level        Clock         SS                                    TT                               FF
-   ===========  ============  ====================================  ===============================  ===========================
-   lu_engine    ``clk``       ``u_stream.g_queue[3].entry_q[237]``  ``u_feed_a.lane_data_q[1][12]``  ``u_stream.skid_data_q[20]``
-   lu_engine    ``ring_clk``  ``u_ring.request_source_q[2]``        ``u_ring.request_source_q[2]``   ``u_ring.slot_q[31]``
-   lu_tile      ``clk``       ``u_pe_0_1/add_exponent_q[2]``        ``u_pe_0_1/b_data_q[5]``         ``u_pe_0_1/b_data_q[15]``
-   ===========  ============  ====================================  ===============================  ===========================
+   ===========  ============  ====================================  =========================================  ===========================
+   Level        Clock         SS                                    TT                                         FF
+   ===========  ============  ====================================  =========================================  ===========================
+   lu_engine    ``clk``       ``u_writeback.store_north_q[143]``    ``u_feed_a.g_buffer[1].word_q[38]``        ``u_recip.recip_data_q[12]``
+   lu_engine    ``ring_clk``  ``u_ring.out_data_q[30]``             ``u_ring.out_data_q[32]``                  ``u_ring.request_source_q[2]``
+   lu_tile      ``clk``       ``u_pe_0_1/add_exponent_q[2]``        ``u_pe_0_1/b_data_q[5]``                   ``u_pe_0_1/b_data_q[15]``
+   ===========  ============  ====================================  =========================================  ===========================
 
 In ``shift`` the clock gates have their SE pins held at 1 by ``test_mode``.
 With the kit's SEQ Liberty, OpenSTA passes no clock edge through such a
@@ -159,10 +166,11 @@ their min views). The sta session refuses to source any file under
 /opt/signoff. The flow's SDC is read in openroad, because the helper
 leaves the macros out of the mean only where it finds their LEF. In sta
 alone it counts the clock pins of the 16 tiles and 8 SRAMs as well, and
-picks ``u_stream.g_queue[3].entry_q[91]`` for ``clk`` at SS. The worst
+picked ``u_stream.g_queue[3].entry_q[91]`` for ``clk`` at SS on full-9's
+databases. The worst
 setup and hold slack and the worst slack of the paths from the inputs and
-to the outputs must agree within 0.05 ps. On full-9's databases all 12
-modes and corners of both levels agree to 0.0001 ps, with the slack
+to the outputs must agree within 0.05 ps. On full-10's databases all 12
+modes and corners of both levels agree to 0.0001 ps (hand-off release-4), with the slack
 figures of section 1. ``make handoff-sdc-plant`` runs the check on a copy
 of the tile's folder with the flow's SDCs in place of the standalone ones,
 and passes only when every standalone session stops at the helper.
@@ -174,7 +182,7 @@ and passes only when every standalone session stops at the helper.
 --------------------
 
 The outline is 334.368 x 405.000 um. All signal pins lie on the south and
-west edges, as given below (full-9 LEF, views/lu_engine/lu_engine.lef).
+west edges, as given below (full-10 LEF, views/lu_engine/lu_engine.lef).
 
 .. table:: Signal pins
 
@@ -200,8 +208,8 @@ south and the ring from the west.
 
 The abstract obstructs M1 to M9 over the whole block. No layer is free for
 accelerator wiring over the engine, and the only connections from above
-are to the supply pins on M9 (section 9). In the full-9 abstract the
-obstruction stops 0.121 um short of the east edge and 1.285 um short of
+are to the supply pins on M9 (section 9). In the full-10 abstract the
+obstruction stops 0.115 um short of the east edge and 1.237 um short of
 the north edge. These strips must be treated as part of the block. No
 halo around the engine has been derived, and DRC of the engine abutting
 accelerator cells has not been run.
@@ -235,39 +243,40 @@ The port budgets count from the mean clock arrival at the engine's
 registers. The accelerator registers that drive or capture engine ports
 must therefore be clocked at the engine's pin arrival plus that mean. The
 rising-edge clock tree paths of the Liberty views are given below (run
-full-9, views/lu_engine/). The views have no driving cell on the clock
+full-10, views/lu_engine/). The views have no driving cell on the clock
 pin, so these figures exclude the SDC's BUFx4_ASAP7_75t_L driver.
 
-.. table:: Clock insertion by corner (ps, full-9)
+.. table:: Clock insertion by corner (ps, full-10)
 
    ============  ======================================  ======  ======  ======
    Clock         Figure                                  SS      TT      FF
    ============  ======================================  ======  ======  ======
-   ``clk``       shortest clock tree path (Liberty)      644.8   523.2   452.1
-   ``clk``       longest clock tree path (Liberty)       904.1   700.7   600.0
+   ``clk``       shortest clock tree path (Liberty)      430.9   352.4   307.2
+   ``clk``       longest clock tree path (Liberty)       685.5   525.3   444.2
    ``ring_clk``  shortest clock tree path (Liberty)      63.2    47.2    38.3
    ``ring_clk``  longest clock tree path (Liberty)       72.0    54.2    44.4
    ============  ======================================  ======  ======  ======
 
 Sign-off's mean clock arrival at the registers and the port register
-furthest from it are given below (run full-9).
+furthest from it are given below (run full-10).
 
-.. table:: Clock insertion at sign-off (ps, full-9)
+.. table:: Clock insertion at sign-off (ps, full-10)
 
    ============  ======================================  ======  ======  ======
    Clock         Figure                                  SS      TT      FF
    ============  ======================================  ======  ======  ======
-   ``clk``       mean register clock arrival             774.9   600.6   500.7
-   ``clk``       port register furthest from the mean    49.9    40.0    33.9
-   ``ring_clk``  mean register clock arrival             76.5    56.6    45.5
-   ``ring_clk``  port register furthest from the mean    1.8     1.9     1.9
+   ``clk``       mean register clock arrival             576.2   447.4   372.9
+   ``clk``       port register furthest from the mean    35.9    32.4    29.9
+   ``ring_clk``  mean register clock arrival             76.1    56.3    45.2
+   ``ring_clk``  port register furthest from the mean    1.8     1.8     1.8
    ============  ======================================  ======  ======  ======
 
 Sign-off holds every ``clk`` register on a port path within 62.5 ps of
 the mean in ``func``, and within 0.5 ns on ``ring_clk`` and in ``shift``.
-The engine passes that check at every corner in run full-9. The
-furthest ``clk`` register is ``u_stream.main_data_q[97]`` at SS and TT
-and ``u_stream.accept_count_q[6]`` at FF.
+The engine passes that check at every corner in run full-10. The
+furthest ``clk`` register is ``u_stream.accept_count_q[11]`` at every
+corner. In release 1.1 (run full-9) the ``clk`` mean was 774.9, 600.6
+and 500.7 ps at SS, TT and FF.
 
 4.3 Clocks between engines
 --------------------------
@@ -281,22 +290,26 @@ a 5 fF load and is derived below for a direct connection with no wire
 delay. The shortest clock-to-output is read from the min views, and the
 longest clock-to-output, setup and hold from the main views.
 
-.. table:: Ring hop between engines (ps, full-9)
+.. table:: Ring hop between engines (ps, full-10)
 
    ================================================  ======  ======  ======
    Item                                              SS      TT      FF
    ================================================  ======  ======  ======
-   shortest ``ring_out_data`` clock-to-output        200.1   143.4   111.1
-   largest ``ring_in_data`` hold                     9.4     8.9     12.0
-   largest lag of the receiving ``ring_clk``         190.7   134.5   99.1
-   longest clock-to-output plus setup                751.9   524.4   399.6
-   largest lead of the receiving ``ring_clk``        9248    9476    9600
+   shortest ``ring_out_data`` clock-to-output        193.8   139.1   108.1
+   largest ``ring_in_data`` hold                     8.7     8.4     11.4
+   largest lag of the receiving ``ring_clk``         185.1   130.8   96.7
+   longest clock-to-output plus setup                844.4   584.7   444.6
+   largest lead of the receiving ``ring_clk``        9156    9415    9555
    ================================================  ======  ======  ======
 
-The ``ring_out_valid`` pair allows a larger lag at every corner (100.1 ps
-at FF) and a larger lead, so it is not listed. The receiving engine's
-``ring_clk`` pin must lag the sending engine's pin by less than 99.1 ps,
-the FF figure, before the accelerator's own uncertainty and OCV. Setup
+The ``ring_out_valid`` pair is not listed in the table. From the tables
+of section 5.2 it allows a larger lead at every corner, and a lag of
+185.6, 128.8 and 94.2 ps at SS, TT and FF (shortest ``ring_out_valid``
+clock-to-output less the ``ring_in_valid`` hold), which is smaller than
+the data pair's at TT and FF. The receiving engine's ``ring_clk`` pin must
+therefore lag the sending engine's pin by less than 94.2 ps, the FF
+figure of the valid pair, before the accelerator's own uncertainty and
+OCV. Setup
 leaves more than 9 ns and does not constrain the ring.
 
 5. Port timing
@@ -336,55 +349,56 @@ and ``test_mode`` are static within a mode.
 
 The Liberty views give the timing at each pin relative to the clock pin,
 with the engine's clock tree included. The Liberty tables of sections 4.2,
-4.3 and 5.2 are written by ``make integration-tables VIEWS_RUN=full-9``
+4.3 and 5.2 are written by ``make integration-tables VIEWS_RUN=full-10``
 from the committed views, their min views and
 constraints/lu_engine.func.sdc. Every shortest clock to output is read
 from the min views, and every other figure from the main views. The input
 requirements are listed below as the largest value over the bits of each
 port. The min views hold the same setup and hold values.
 
-.. table:: Input requirements at the pin (ps, full-9)
+.. table:: Input requirements at the pin (ps, full-10)
 
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
    Port                 Clock         Setup                   Hold                    Capacitance
    -------------------  ------------  ----------------------  ----------------------  -------------
    \                    \             SS      TT      FF      SS      TT      FF      fF, largest
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
-   ``ld_valid``         ``clk``       -355.0  -279.6  -234.1  642.0   492.9   408.3   2.91
-   ``ld_data``          ``clk``       -281.0  -262.9  -247.2  605.8   482.6   412.1   1.25
-   ``st_ready``         ``clk``       -210.1  -171.9  -139.9  653.8   503.4   425.1   0.78
-   ``ring_in_valid``    ``ring_clk``  386.0   264.4   198.2   -9.6    -3.2    2.8     0.76
-   ``ring_in_data``     ``ring_clk``  508.3   353.1   269.3   9.4     8.9     12.0    1.01
-   ``ring_node_id``     ``ring_clk``  523.1   363.5   277.7   3.4     6.6     10.1    0.77
+   ``ld_valid``         ``clk``       -176.6  -142.2  -118.5  453.4   348.3   287.7   2.91
+   ``ld_data``          ``clk``       -153.7  -158.3  -152.2  481.2   379.2   320.4   1.06
+   ``st_ready``         ``clk``       -14.1   -45.7   -57.7   477.8   375.2   318.7   2.93
+   ``ring_in_valid``    ``ring_clk``  384.2   263.0   197.1   3.8     5.5     8.9     0.76
+   ``ring_in_data``     ``ring_clk``  602.7   413.8   314.4   8.7     8.4     11.4    1.17
+   ``ring_node_id``     ``ring_clk``  519.9   360.7   275.8   4.9     8.0     11.1    0.77
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
 
-In the full-9 views the clock pins load the accelerator's tree with at
-most 2.90 fF on ``clk`` and 3.05 fF on ``ring_clk`` (FF). The
+In the full-10 views the clock pins load the accelerator's tree with at
+most 2.90 fF on ``clk`` and 2.92 fF on ``ring_clk`` (FF). The
 clock-to-output delays at a 5 fF load are given below as the shortest and
 longest over the bits of each port. The shortest figures come from the
 min views and are the ones that the accelerator's hold checks need.
 
-.. table:: Clock to output at 5 fF (ps, full-9)
+.. table:: Clock to output at 5 fF (ps, full-10)
 
    ===================  ============  ======  ======  ======  ======  ======  ======
    Port                 Clock         Shortest                Longest
    -------------------  ------------  ----------------------  ----------------------
    \                    \             SS      TT      FF      SS      TT      FF
    ===================  ============  ======  ======  ======  ======  ======  ======
-   ``busy``             ``clk``       1082.1  814.6   661.8   1132.3  848.8   687.9
-   ``ld_ready``         ``clk``       951.1   724.5   596.5   1216.5  924.0   757.4
-   ``st_valid``         ``clk``       992.5   754.7   618.3   1167.3  882.0   720.9
-   ``st_data``          ``clk``       852.3   649.5   533.3   990.7   754.0   621.4
-   ``ring_out_valid``   ``ring_clk``  188.8   134.1   102.9   277.8   195.1   148.6
-   ``ring_out_data``    ``ring_clk``  200.1   143.4   111.1   243.6   171.3   130.3
+   ``busy``             ``clk``       883.4   664.5   537.7   936.2   699.7   564.6
+   ``ld_ready``         ``clk``       753.1   570.7   466.3   1018.6  773.6   633.6
+   ``st_valid``         ``clk``       784.7   593.3   483.0   978.2   737.9   602.1
+   ``st_data``          ``clk``       675.4   512.8   418.7   857.1   640.7   515.4
+   ``ring_out_valid``   ``ring_clk``  189.4   134.3   103.1   279.1   196.1   149.3
+   ``ring_out_data``    ``ring_clk``  193.8   139.1   108.1   241.7   170.9   130.2
    ===================  ============  ======  ======  ======  ======  ======  ======
 
 The long delays on ``clk`` contain the engine's clock insertion of
 section 4.2. ``st_ready`` is the tightest input. Its path to
-``u_stream.st_data_q[15]`` is the engine's worst setup path at TT and FF
-in run full-9, with 184.8 and 258.2 ps of slack. At SS the worst setup
-path lies inside the engine (``u_bank_5.data_bus_q[1]`` to
-``u_feed_b.head_data_q[1][14]``, 20.2 ps).
+``u_stream.st_data_q[102]`` is the engine's worst setup path at TT and FF
+in run full-10, with 215.4 and 309.2 ps of slack. At SS the worst setup
+path lies inside the engine (``u_bank_4.data_bus_q[1]`` to
+``u_feed_b.head_data_q[1][47]``, 33.6 ps, an estimate on the SRAM's
+typical view).
 
 6. Ring
 =======
@@ -447,8 +461,7 @@ The engine has 11 scan chains. In ``shift`` both clocks run at 10 ns with
 In ``func`` both are held at 0. The chains are listed below with their
 lengths. The top's chains 8 and 9 are stitched after its clock tree, in
 the order of a depth-first walk of the tree, and split in the middle of
-that order. The lengths are those of the routed netlists of run full-9
-and of the repair stage of run arr-route-2.
+that order. The lengths are those of the routed netlists of run full-10.
 
 .. table:: Scan chains
 
@@ -487,7 +500,7 @@ chain 10 finish earlier and are padded at their inputs.
 
 The engine has one supply pair, ``VDD`` and ``VSS``, at 0.70 V nominal
 (0.63 V at SS and 0.77 V at FF). Its pins are its M9 straps, given below
-(full-9 LEF).
+(full-10 LEF).
 
 .. table:: Supply pins
 
@@ -518,16 +531,18 @@ assumed.
    =====================================  =====  ======  ======  ======================
    Path                                   Limit  VDD     VSS     Run
    =====================================  =====  ======  ======  ======================
-   tile power pins to the tile's cells    0.5%   0.388%  0.348%  full-9 (tile)
-   supply points to the tile pins and     2.5%   1.628%  1.613%  full-9
+   tile power pins to the tile's cells    0.5%   0.388%  0.348%  full-10 (tile)
+   supply points to the tile pins and     2.5%   1.647%  1.613%  full-10
    the top's cells
-   supply points to any cell              3.0%   2.016%  1.961%  full-9 (own check)
+   supply points to any cell              3.0%   2.035%  1.961%  full-10 (own check)
    =====================================  =====  ======  ======  ======================
 
-The engine meets its share and the sum in run full-9, with the grid of
+The engine meets its share and the sum in run full-10, with the grid of
 runs/engine_ir.rst (M8 on the rows of supply points, wider M9, core M5
-carried up to the SRAM row). The top's worst drop on both rails is at the
-SRAM of ``u_bank_3``, at (150.5, 360.7) um.
+carried up to the SRAM row). The top's worst drop on VDD is at the clock
+buffer ``clkbuf_feed_7_2``, at (137.2, 173.1) um, and on VSS at the SRAM
+of ``u_bank_3``, at (150.5, 360.7) um. In full-9 both lay at that SRAM,
+with 1.628% and 1.613%.
 
 9.3 Power
 ---------
@@ -543,11 +558,12 @@ typical Liberty view gives.
    ===========================================  ========  ==============
    Part                                         mW        Run
    ===========================================  ========  ==============
-   engine, total (about 0.25 A at 0.70 V)       174.6     full-9
-   top's own cells                              13.6      full-9
-   one tile                                     5.898     full-9 (tile)
-   16 tiles, as counted in the total            94.4      full-9 (tile)
-   8 SRAMs, as counted in the total             66.6      full-9
+   engine, total (about 0.25 A at 0.70 V)       174.1     full-10
+   top's own cells                              13.2      full-10
+   of it, the top's clock network               5.1       full-10
+   one tile                                     5.898     full-10 (tile)
+   16 tiles, as counted in the total            94.4      full-10 (tile)
+   8 SRAMs, as counted in the total             66.6      full-10
    ===========================================  ========  ==============
 
 10. Runs and checks
@@ -560,6 +576,14 @@ The figures of this datasheet come from the runs below.
    ==============  =======  ======================================================
    Run             Commit   What it gave
    ==============  =======  ======================================================
+   full-10         2594e05  layout of both levels (release 1.2; the tile equal to
+                            full-9's), top views (committed as 92defbb),
+                            Liberty tables, sign-off at 92defbb, LVS, DRC on
+                            279 of the 1,394 windows of the die, IR drop,
+                            power, own checks
+   release-4       92defbb  hand-off folders with standalone SDCs and
+                            ``signoff run --release`` of both levels
+                            (release 1.2)
    full-9          7766c5c  layout of both levels with the new tile views, top
                             views (committed as 4080ae6), Liberty tables,
                             sign-off at 4080ae6, LVS, DRC on 279 of the 1,394

@@ -151,6 +151,8 @@ are ``signoff run --only`` runs outside CI.
    ci-15           3a8b9ca           ``bash .ci/run`` in a fresh clone with an empty HOME, held to 7 cores beside arr-route-2: 12 steps pass (the four-state reset run among them), 1,178 s of steps
    arr-route-4     2594e05           arr-route-2's ECO database, unedited, routed by ``detailed_route`` alone in a fresh session: DRT-1231 on ``u_recip.scaled_data_q[6]/SE`` at 80% of the first iteration, with 0 markers before it; with that pin's net (``net14008``) released, the first iteration passed. Then the hold stage with new sessions (``flow/lu_engine/route_lib.tcl``), 8 threads: first session stopped on that pin and listed its net (533 s); second session 49 cells, 1,382 nets routed again, 0 router markers after 5 iterations; setup SS +33.6 ps, hold SS +7.8, TT +15.4, FF +5.5 ps; clock slew 88.0 ps at SS on ``u_stream.st_data_q[99]/CLK``, 5 of 8,007 pins over 75 ps before the sink stage; sink and clean stages with 0 markers; ``signoff run --only layout,timing``: 14 checks pass, setup SS +33.6 ps, hold FF +7.1 ps, port skew 35.9 ps, clock power 5.13 mW; 3,051 hold cells, 47,713 placed cells; flat timing and skew pass (arrival_trials.rst, section 6)
    ci-16           05bc45f           ``bash .ci/run`` in a fresh clone with an empty HOME, held to 7 cores beside the release run of 1.2: 12 steps pass, 1,026 s of steps
+   full-10         2594e05, 92defbb  both levels from a clean checkout (full_10.rst), release 1.2; top views and the record of its moved figures committed from its own flow step as 92defbb before its sign-off steps: tile SIGNOFF PASS, 29 checks, database equal to full-9's; top SIGNOFF PASS, 31 checks (setup +33.6 ps SS, hold +7.1 ps FF, port skew 35.9 ps, clock slew 34.1 ps TT, rebuilt and record pass); all 16 steps of ``make signoff`` pass; 3,051 hold cells, 47,713 placed cells, 174.14 mW, clock network 5.13 mW; 14,449 s from the clone
+   release-4       92defbb           ``make handoff RUN=release-4`` (tile 16 files, top 14, with the standalone SDCs; ``make handoff-sdc-check`` equal within 0.0001 ps in 12 modes and corners) and ``signoff run --release`` of both levels in full-10's clone: tile SIGNOFF PASS, 29 checks, faults 7 of 7; top SIGNOFF PASS, 31 checks, faults 7 of 7 with the release faults; tagged v1.2
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

@@ -142,7 +142,7 @@ views-commit: handoff-views
 
 # The Liberty tables of doc/integration.rst, from the committed top views.
 # VIEWS_RUN must name the run of the last views-commit of the top.
-VIEWS_RUN    ?= full-9
+VIEWS_RUN    ?= full-10
 TABLES       := build/own/integration_tables.rst
 TABLES_PLANT := build/own/selftest/integration_tables
 

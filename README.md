@@ -2,15 +2,15 @@
 
 Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivoting, for one of the 32 engines of an HPC accelerator. It is hardened in ASAP7 at 800 MHz in two levels: the systolic tile `lu_tile` (a 2x2 group of BF16-multiply, FP32-accumulate processing elements) is placed 16 times as a 4x4 array under the top `lu_engine`, which holds eight 256x256 SRAM banks, the recursion sequencer, pivot search, reciprocal, operand feeders, write-back, two 256-bit streams and a register ring on its own clock. The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), and the integration datasheet in [doc/integration.rst](doc/integration.rst).
 
-![Routed top, lu_engine, run full-9](doc/images/lu_engine_route.png)
+![Routed top, lu_engine, run full-10](doc/images/lu_engine_route.png)
 
-*The routed top of run full-9 with its power grid hidden: the eight SRAM banks along the north edge, the 16 tiles with their channels, and the cells of the west strip and the north band under their dimmed wiring.*
+*The routed top of run full-10 (release 1.2) with its power grid hidden: the eight SRAM banks along the north edge, the 16 tiles with their channels, and the cells of the west strip and the north band under their dimmed wiring.*
 
-Both levels are signed off from one `make signoff` in a clean checkout (run full-9, [runs/full_9.rst](runs/full_9.rst)). The tile gives SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, and all 16 steps pass, the project's own checks included. The run started at commit 7766c5c and ran its sign-off steps at 4080ae6, which adds the top's views that its own flow step wrote (no flow input changed). The top's setup WNS is +20.2 ps at SS and its hold WNS +7.0 ps at FF, with clock slew 36.1 ps at TT. Every Liberty view of both levels now lies within 5 ps or 2% of its routed level. Release 1.1 is commit 4080ae6, tagged v1.1: `signoff run --release` gives SIGNOFF PASS at both levels there, the top's seven faults included (run release-3). Release 1.0 (tag v1.0, commit c6b3d9f, runs full-8 and release-2) holds the tile's older views. The open items are listed below and in signoff/pending.
+Release 1.2 is signed off from one `make signoff` in a clean checkout (run full-10, [runs/full_10.rst](runs/full_10.rst)): the tile gives SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, and all 16 steps pass, the project's own checks included. The run started at commit 2594e05 and ran its sign-off steps at 92defbb, which adds the top's views that its own flow step wrote and the record of the figures that moved (no flow input changed). `signoff run --release` gives SIGNOFF PASS at both levels there (run release-4), and release 1.2 is tagged v1.2. Against release 1.1 the top's register clock is fed by arrival: its mean arrival at SS falls from 774.9 ps to 576.2 ps, hold cells from 9,752 to 3,051, placed cells from 54,447 to 47,713, power from 174.56 mW to 174.14 mW and clock network power from 5.36 mW to 5.13 mW, with setup +33.6 ps at SS and hold +7.1 ps at FF (before-and-after tables in [runs/full_10.rst](runs/full_10.rst)). Release 1.1 (tag v1.1, commit 4080ae6, runs full-9 and release-3) and release 1.0 (tag v1.0, commit c6b3d9f) stay buildable from their tags. The open items are listed below and in signoff/pending.
 
 ## Targets and measured results
 
-Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout and sign-off figures of both levels come from run full-9 ([runs/full_9.rst](runs/full_9.rst)), the clean `make signoff` at commits 7766c5c and 4080ae6, and the release verdicts from run release-3 at that commit (tag v1.1). Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same, and sign-off's own bench and mutant checks passed again in full-9. Timing is at SS with 5% OCV unless a corner is named.
+Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout and sign-off figures of both levels come from run full-10 ([runs/full_10.rst](runs/full_10.rst)), the clean `make signoff` at commits 2594e05 and 92defbb, and the release verdicts from run release-4 at 92defbb (tag v1.2). Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same, and sign-off's own bench and mutant checks passed again in full-10. Timing is at SS with 5% OCV unless a corner is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -21,25 +21,26 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Coverage, both levels | 90% of lines and branches | 100% and 100% at each level (top 1,175 lines, 535 branches) | full-3 |
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | full-3 |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivors lu_feed_b.sv:206 and lu_feed_a.sv:245 proved equivalent by `make mutant-equiv`, the second with a reading of the array's wiring | full-3, equiv-3 |
-| Tile sign-off | SIGNOFF PASS | PASS, 29 checks, and PASS with --release: setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners; database byte for byte equal to full-6 to full-8, views equal to the committed ones | full-9, release-3 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in the clean `make signoff` (rebuilt and record pass), PASS with --release (faults 7 of 7) | full-9, release-3 |
-| Top setup, func | 0 or better | +20.2 ps at SS (`u_bank_5.data_bus_q[1]` to `u_feed_b.head_data_q[1][14]`), an estimate, since it rests on an SRAM read path timed on the SRAM's typical view with a 10% derate; +184.8 ps at TT, +258.2 ps at FF; shift +386.5 ps at SS; TNS 0 | full-9 |
-| Top hold, func and shift | 0 or better | +11.3 ps at SS, +9.8 ps at TT, +7.0 ps at FF; TNS 0 | full-9 |
-| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | port skew 49.9 ps at SS; clock slew 36.1 ps, 0 of 8,015 pins over | full-9 |
-| Flat timing of both levels | 0 or better | setup +16.0 ps (func SS), hold +7.0 ps (func FF), TNS 0 in func and shift at SS and FF | full-9 |
-| Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 24.3 ps across tiles at SS, 11.0 and 15.2 ps at FF | full-9 |
-| Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.63% and 1.61%, sum 2.016% and 1.961% | full-9 |
-| Slew and capacitance | Liberty's limits | no pin over either limit (worst slew 273.9 ps at SS) | full-9 |
-| DRC and LVS | no marker beyond a stock block's, LVS clean | tile 0 and clean; top LVS clean, routing 0 violations, DRC 0 markers beyond stock | full-9 |
-| Tile utilization and shape | 58%, near-square | 58.32%, 55.674 x 55.620 um | full-9 |
-| Die areas | tile at most 3,112 um2, top at most 135,500 um2 | 3,096.6 um2 and 135,419 um2 | full-9 |
-| Channels between tiles | at most 12 um | 9.852 to 10.044 um | full-9 |
-| M6 kept free for the top | one third of the tile's tracks | 290 of 869 tracks in 8 bands, none used by the tile | full-9 |
-| SLVT share | at most 32% of cells | tile 9.5%, top 2.4%, engine 8.0% | full-9 |
-| Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | full-9 |
-| Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 SRAM input hold cells | tile 12,303; top 36,851 at synthesis and 54,447 placed, 9,752 hold cells (5,001 scan shift, 2,781 other, 1,694 input ports, 256 tile outputs, 20 SRAM inputs) | full-9 |
-| Liberty models against their routed levels | within 2% or 5 ps | 0 of 11,040 arcs outside: top worst -0.7 ps (`ring_out_data[1]` clock to output), tile worst -2.4 ps (flat insertion of `u_tile_0_0` at SS) | full-9 |
-| Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift; XCHECK PASS | full-9 |
+| Tile sign-off | SIGNOFF PASS | PASS, 29 checks, and PASS with --release (faults 7 of 7): setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners; database byte for byte equal to full-6 to full-9, views equal to the committed ones | full-10, release-4 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in the clean `make signoff` (rebuilt and record pass), PASS with --release (faults 7 of 7) | full-10, release-4 |
+| Top setup, func | 0 or better | +33.6 ps at SS (`u_bank_4.data_bus_q[1]` to `u_feed_b.head_data_q[1][47]`), an estimate, since it rests on an SRAM read path timed on the SRAM's typical view with a 10% derate; +215.4 ps at TT, +309.2 ps at FF; shift +594.1 ps at SS; TNS 0 | full-10 |
+| Top hold, func and shift | 0 or better | +7.8 ps at SS, +15.6 ps at TT, +7.1 ps at FF; TNS 0 | full-10 |
+| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | port skew 35.9 ps at SS; clock slew 34.1 ps, 0 of 8,015 pins over; mean register arrival 576.2 ps at SS (full-9: 774.9 ps) | full-10 |
+| Flat timing of both levels | 0 or better | setup +16.0 ps (func SS), hold +7.1 ps (func FF), TNS 0 in func and shift at SS and FF | full-10 |
+| Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 32.0 ps across tiles at SS, 11.0 and 21.6 ps at FF | full-10 |
+| Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.65% and 1.61%, sum 2.035% and 1.961% | full-10 |
+| Slew and capacitance | Liberty's limits | no pin over either limit (worst slew 253.3 ps at SS) | full-10 |
+| DRC and LVS | no marker beyond a stock block's, LVS clean | tile 0 and clean; top LVS clean, routing 0 violations, DRC 0 markers beyond stock | full-10 |
+| Tile utilization and shape | 58%, near-square | 58.32%, 55.674 x 55.620 um | full-10 |
+| Die areas | tile at most 3,112 um2, top at most 135,500 um2 | 3,096.6 um2 and 135,419 um2 | full-10 |
+| Channels between tiles | at most 12 um | 9.852 to 10.044 um | full-10 |
+| M6 kept free for the top | one third of the tile's tracks | 290 of 869 tracks in 8 bands, none used by the tile | full-10 |
+| SLVT share | at most 32% of cells | tile 9.5%, top 2.7%, engine 8.2% | full-10 |
+| Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | full-10 |
+| Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 hold cells at the top | tile 12,303; top 36,851 at synthesis and 47,713 placed (full-9: 54,447), 3,051 hold cells (261 scan shift, 1,376 other, 786 input ports, 52 tile outputs, 576 SRAM inputs; full-9: 9,752) | full-10 |
+| Power at the workload's activity (TT) | below release 1.1: 174.56 mW total, 5.36 mW clock network | 174.14 mW total (160.93 mW in the SRAMs and tiles), 5.13 mW clock network; an estimate, since the SRAM power is assumed | full-10 |
+| Liberty models against their routed levels | within 2% or 5 ps | 0 of 11,040 arcs outside: top worst -0.6 ps (`st_data[81]` clock to output), tile worst -2.5 ps (flat insertion of `u_tile_0_1` at SS) | full-10 |
+| Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift (top chains 3,935, 3,935 and 137 flops); XCHECK PASS | full-10 |
 | CI | green, aim at 20 minutes | 12 steps pass, 1,026 s of steps on 7 cores beside the release run of 1.2 (833 s alone in ci-12) | ci-16 (05bc45f) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
@@ -51,34 +52,28 @@ Closed:
 - The specification, the interface document, the integration datasheet and the review table (doc/), with the rules of both earlier reviews and the nine findings of the clock structure review (C1 to C9).
 - The bit-exact reference model and its vectors, and the whole RTL at full size with `COLUMNS` = 8. The RTL was frozen at 43d9720 and changed twice since, each with its reason: one clock gate between `clk` and any top register (report engine-full-1, 119ef09, proved equal to the frozen RTL by `make gate-equiv`), and no input port on a clock gate enable (run flat-1, 87971b7).
 - Benches, coverage, mutants (both survivors of the top proved equivalent outside sign-off), gate-level simulation and equivalence at both levels.
-- The top's clock structure by script (flow/lu_engine/clock.tcl, [runs/engine_clock.rst](runs/engine_clock.rst), picture doc/images/lu_engine_clock.png): trunk, H-tree to the tile pins within 1.0 ps, register branches per region and gate balanced at their roots, SRAM branch with a 137 ps lead. Port skew, clock slew and skew across tiles pass.
+- The top's clock structure by script (flow/lu_engine/clock.tcl, specification section 6.1, [runs/arrival_trials.rst](runs/arrival_trials.rst), picture doc/images/lu_engine_clock_arrival.png): trunk and H-tree to the tile pins, and a register clock fed by arrival, each gate and region branch from the latest trunk or H-tree point that reaches it in time, with its own root delay chain balanced at SS and FF. The tile side carries 80.5 ps of delay in 3 stages (full-9: 337.8 ps in 13), the routed register mean is 619.3 ps at SS (827.0 ps) and the SRAM lead 124.3 ps (116.6 ps), by `make build/lu_engine/reports/6_final_clock_anatomy.txt` (full-10; baseline-1 for full-9). Port skew, clock slew and skew across tiles pass.
 - The top's power grid ([runs/engine_ir.rst](runs/engine_ir.rst)): IR drop 1.63% and 1.61% at the top and 2.01% and 1.96% with the tile.
 - Setup repair with SLVT swaps at every repair stage, slew, setup and hold repair on the global routes, and an ECO on the routed top with hold cells at failing inputs and useful skew at the A feeder's conversion ([runs/engine_repair.rst](runs/engine_repair.rst)): top setup from -123.7 ps to -23.7 ps, slew misses from 523 to 18 pins, capacitance misses from 87 to 0. Hold cells counted by cause, port buffers on every port.
-- The hand-off: `make handoff` with manifests (run release-3: tile 14 files and top 12, each with its min views), the committed LEF and Liberty views of both levels (views/, the top's from full-9, the tile's written from full-8's tile database and equal to full-9's), the model check and a planted fault for each own check.
-- The tile: SIGNOFF PASS, its database repeated exactly in the clean runs full-3 to full-9.
-- The top's far clock sinks (stage 5_6_sinks), for every register and latch on any tree buffer, with a buffer beside far registers that have no nearer leaf, and the last setup, hold and slew edits (stage 5_7_clean), with only the changed nets routed again. Full-7's two synchronizer clock pins at 77.9 ps are buffered since full-8, and the worst clock slew is 36.1 ps in full-9.
-- The Liberty views of both levels ([doc/flow.rst](doc/flow.rst), section 10.4): `write_timing_model` ignores the SDC's derates, counts the output load and the input driver twice and writes only the latest clock to output. Both levels' views are now written from undriven and unloaded ports, with derated setup and hold and a min view per corner, which the top's flow reads for the tiles' hold. None of the 11,040 arcs lies outside the limit (full-9). `make integration-tables` takes every shortest clock to output from the min views, and the ring hop limit is 99.1 ps at FF.
-- One `make signoff` from a clean checkout with SIGNOFF PASS at both levels and all 16 steps passing (full-9, 17,809 s from the clone). The top's views were committed from that run's own flow step (4080ae6) before its sign-off steps, with no flow input changed.
-- Release 1.1: `make handoff` and `signoff run --release` on each level (release-3) give SIGNOFF PASS at both levels, the top's release faults included. Commit 4080ae6 is tagged v1.1.
+- The hand-off: `make handoff` with manifests (run release-4: tile 16 files and top 14, each with its min views and SDCs that stand alone, `make handoff-sdc-check` equal within 0.0001 ps in all 12 modes and corners), the committed LEF and Liberty views of both levels (views/, the top's from full-10, the tile's written from full-8's tile database and equal to full-9's), the model check and a planted fault for each own check.
+- The tile: SIGNOFF PASS, its database repeated exactly in the clean runs full-3 to full-10.
+- The top's far clock sinks (stage 5_6_sinks), for every register and latch on any tree buffer, with a buffer beside far registers that have no nearer leaf, and the last setup, hold and slew edits (stage 5_7_clean), with only the changed nets routed again. Full-7's two synchronizer clock pins at 77.9 ps are buffered since full-8, and the worst clock slew is 34.1 ps in full-10 (89 registers moved there).
+- The Liberty views of both levels ([doc/flow.rst](doc/flow.rst), section 10.4): `write_timing_model` ignores the SDC's derates, counts the output load and the input driver twice and writes only the latest clock to output. Both levels' views are now written from undriven and unloaded ports, with derated setup and hold and a min view per corner, which the top's flow reads for the tiles' hold. None of the 11,040 arcs lies outside the limit (full-10). `make integration-tables` takes every shortest clock to output from the min views, and the ring hop allows a lag of 94.2 ps at FF (doc/integration.rst section 4.3).
+- One `make signoff` from a clean checkout with SIGNOFF PASS at both levels and all 16 steps passing (full-10, 14,449 s from the clone). The top's views and the record of the figures that moved were committed from that run (92defbb) before its sign-off steps, with no flow input changed.
+- Release 1.2: `make handoff` and `signoff run --release` on each level (release-4) give SIGNOFF PASS at both levels, the release faults included. Tagged v1.2.
+- The top's hold cells within the plan: 3,051 against 4,300 (full-10; full-9: 9,752). The scan chains 8 to 10 are stitched after the tree in its depth-first order (7,206 of the 8,004 links within one leaf buffer, 261 scan shift hold cells; full-9: 5,001), and the repair stage shares one delay cell behind each input port buffer where all its paths miss hold. The top_cells row is taken out of signoff/pending.
+- Route stages that meet a pin without access point (DRT-1231) on a net that no edit touched, which a second route in the same session cannot mend, list the net and run again in a new session (doc/flow.rst section 9.6, run arr-route-4).
+- The routing procedures of hold.tcl, eco.tcl and detail_route.tcl are folded into flow/lu_engine/route_lib.tcl, and runs/signoff.csv holds full-10's record.
+- Release 1.1: `make handoff` and `signoff run --release` on each level (release-3) give SIGNOFF PASS at both levels. Commit 4080ae6 is tagged v1.1.
 - Release 1.0: `signoff run --release` on each level (release-2) gave SIGNOFF PASS at both levels. Commit c6b3d9f is tagged v1.0. It holds the tile's views from the old writer.
 
-In progress for release 1.2, on the flow of the current commit and not yet signed off:
+Open (each in signoff/pending with its figure and cause, where it is a figure; none is at present):
 
-- The top's register clock is fed by arrival (specification section 6.1, [runs/arrival_trials.rst](runs/arrival_trials.rst)): every gate and region branch is fed from the latest trunk or H-tree point that reaches it in time, with its own root delay chain balanced at SS and FF, and the builder builds only the subtrees below the roots. On full-9's placement the register mean is 640.7 ps at SS (869.1 ps in full-9) against a target of 634.4 ps, the tile side carries 81.7 ps of delay (340.7 ps), the SRAM lead is 142.4 ps (139.2 ps), and the clock tree has 1,594 cells and 367.4 um2 (1,660 and 383.9 um2), by `make build/lu_engine/reports/<stage>_clock_anatomy.txt` (run baseline-1 for full-9).
-- The top's scan chains 8 to 10 are stitched after the tree, in its depth-first order. 7,272 of the 8,004 links join flops of one leaf buffer and 48 join different gates (3,672 in full-9).
-- The repair stage shares one delay cell behind each input port buffer where all its paths miss hold and setup allows, instead of a cell at each register behind the port.
-- Hold cells after the repair stage: 1,368 (full-9: 7,234), with setup +32.6 ps and TNS 0; after the routed ECO: 2,924 (full-9: 9,399), of which 783 at input ports, 1,277 on other top paths, 238 on scan shift paths, 52 behind tile outputs and 574 at SRAM inputs (full-9: 2), with setup +22.8 ps before the hold stage (run arr-route-2 on full-9's placement). The hold stage of arr-route-2 needed only 49 cells, but its route did not converge: it stopped with DRT-1231 on `u_recip.scaled_data_q[6]/SE`, and its retry in the same session stayed at 1,451 router markers for 62 iterations. The cause (run arr-route-4): the ECO database itself, unedited, stops so when a fresh session routes it, and a second `detailed_route` in one session does not read the design again but starts from the stopped route. The route stages now list such nets and run again in a new session, which releases them; on arr-route-2's ECO database the hold stage then routed with 0 markers, with setup +33.6 ps and hold +7.8, +15.4 and +5.5 ps at SS, TT and FF (arr-route-4). Through the sink, clean and final stages (arr-route-4, [runs/arrival_trials.rst](runs/arrival_trials.rst) section 6) the top has 3,051 hold cells (576 SRAM inputs, 786 input ports, 1,376 other, 261 scan shift, 52 tile outputs; full-9: 9,752) and 47,713 placed cells (54,447); `signoff run --only layout,timing` passes 14 checks with setup +33.6 ps at SS, hold +7.1 ps at FF, port skew 35.9 ps and clock power 5.13 mW (5.36); the routed register mean is 619.3 ps (827.0 ps) and the SRAM lead 124.3 ps (116.6 ps); flat timing and skew pass. DRC, LVS, the total power with the tiles' own runs and the other groups follow in the release run.
-- The hand-off folders carry SDCs that stand alone, with the sign-off helper's reference registers written out for each corner (`make handoff-sdc-check`, doc/integration.rst section 2.1).
-- The routing procedures of hold.tcl, eco.tcl and detail_route.tcl are folded into flow/lu_engine/route_lib.tcl.
-
-Open (each in signoff/pending with its figure and cause, where it is a figure):
-
-- 9,752 hold cells at the top (full-9) against the plan's 4,300, of which 20 are at SRAM inputs. The new clock and scan order above are meant to close it, and its routed figure is not yet measured.
-- The record in runs/signoff.csv holds clean-2's figures (record-2). Full-9's figures lie within its 2%, and it is to be renewed from the release run of 1.2.
-- Release 1.2 is not yet built. The top's committed views (views/lu_engine) and every sign-off figure above are still full-9's, from the flow of 4080ae6. The current commit's flow builds a different top, so its `make signoff` must write and commit new top views, as full-9 did, before its sign-off step passes the rebuilt check.
-- 574 hold cells on SRAM inputs after the ECO of arr-route-2 (2 in full-9), with an SRAM lead of 43.4 ps at FF (41.8 ps). Not yet traced.
-- The north band's register spread stays at 95 ps at SS after the tree (full-9: 95 ps), against the 60 ps of the plan, within `u_gate_datapath`'s 827 north registers.
-- `make signoff` took 4.9 hours from a fresh clone in full-9 (17,809 s, 14 minutes of it waiting for the views commit; ECO 61 minutes, detailed route 24 minutes, hold stage 21 minutes), against 6.3 hours in full-8.
+- 576 hold cells on SRAM inputs (full-10; 20 in full-9), 408 of them placed by the ECO with its 29 ps SRAM margin, with an SRAM lead of 124.3 ps at SS after routing. Their cause is not traced; they count within the 3,051.
+- The north band's register spread stays at 95 ps at SS after the tree (full-9: 95 ps), against the 60 ps of the plan, within `u_gate_datapath`'s north registers.
+- The ECO's useful skew at the A feeder's conversion (its clock gate fed four buffers later) was derived on the old tree and not derived again for the new one. In full-10 the conversion registers are clocked at 727.6 ps at SS against a mean of 619.3 ps, and the top's worst hold at SS (+7.8 ps) runs from an SRAM output into them.
+- Skew across tiles rose from 24.3 ps to 32.0 ps at SS (limit 100 ps), and the tile pins spread by 7.1 ps after the tree (full-9: 1.0 ps).
+- `make signoff` took 4.0 hours from a fresh clone in full-10 (ECO 56 minutes, detailed route 24 minutes, hold stage 24 minutes in two sessions).
 - The min views keep the latest path's transition tables, and their derated setup and hold figures agree with the model check by construction, since both are timed on the same routed level.
 
 ## Building and testing
