@@ -585,8 +585,14 @@ runs are described in runs/README.rst.
        ECO of arr-route-2, 574 hold cells stand on SRAM inputs, 408 of them
        from its 29 ps SRAM margin, against 2 in full-9's. After routing the
        lead is 124.3 ps at SS (full-9: 116.6 ps), and the finished top has
-       576 SRAM input cells (full-9: 20), within its 3,051 hold cells. The
-       cause of the count is not traced. Open.
+       576 SRAM input cells (full-9: 20), within its 3,051 hold cells.
+       Traced on one input, ``u_bank_0.u_sram.u_macro/addr_in[5]``: its
+       register is clocked 120.6 ps after the SRAM at SS (latest
+       arrivals) and, in the hold check at FF with 5% OCV, 14.4 ps
+       before it, because the SRAM branch is mostly wire (78.7 ps at
+       FF into the macro's clock pin) and shares only the first trunk
+       buffer with the register clock. The other inputs were not traced.
+       Open.
      - arrival-11, arr-route-2, full-10
    * - D4
      - Spread after the tree at SS: north 95.3 ps, west 46.4 ps, south

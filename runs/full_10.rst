@@ -12,8 +12,8 @@ send a net with a pin without access point to a new session of the stage
 The tile's flow ran as ``make tile-route tile-gds tile-views THREADS=4``
 beside the top's synthesis, and the top then ran to its views with
 ``make engine-ideal engine-cts engine-route engine-gds engine-views
-THREADS=8``. Two commits were then pulled into the clone before its
-sign-off steps, as in full-9:
+THREADS=8``. The clone was then pulled to 92defbb before its sign-off
+steps, as in full-9:
 
 - 92defbb, the top's views that this run's own flow step wrote, and
   runs/signoff.csv renewed by ``signoff run signoff/lu_engine.toml --only
@@ -201,3 +201,33 @@ records these runs; the commits after 92defbb change documents,
 ``signoff/pending`` (the ``top_cells`` row removed, since 3,051 hold cells
 meet the plan's 4,300) and the default run name of ``make
 integration-tables``, and no flow input, view or sign-off configuration.
+
+4. One SRAM input traced
+========================
+
+The finished top holds 576 hold cells at SRAM inputs (full-9: 20). One
+openroad session on full-10's ``6_final.odb`` and ``6_final.spef`` with
+the corner library of ``flow/lib/corners.tcl`` and the ``func`` SDC,
+scan enable free, reported the hold paths at FF to
+``u_bank_0.u_sram.u_macro/addr_in[5]`` and ``wd_in[250]``
+(``report_checks -path_delay min -format full_clock_expanded``), and the
+latest clock arrivals at SS. For ``addr_in[5]``:
+
+- At SS the SRAM's clock pin is reached at 513.1 ps and the launching
+  register ``u_bank_0.address_q[5]`` at 633.7 ps (120.6 ps later).
+- In the FF hold check, with 5% OCV, the register is clocked at 360.3 ps
+  and the SRAM at 374.7 ps, 14.4 ps later. The SRAM's clock path is
+  ``clkroot``, ``clkbuf_trunk_1``, ``clkbuf_tap_sram``, four feed
+  repeaters (about 35 ps for each of the last two), the SRAM root delay,
+  root, node and leaf buffers, and 78.7 ps of wire from ``clkbuf_sram_1``
+  to the macro's pin. It shares only ``clkroot`` and ``clkbuf_trunk_1``
+  with the register's path, so reconvergence gives back 5.7 ps.
+- With 8 ps of uncertainty and the SRAM's 55 ps hold time, the path keeps
+  21.7 ps of slack at FF behind one buffer; the ECO's margin at SRAM
+  inputs is 29 ps.
+
+The write data input ``wd_in[250]`` keeps 106.1 ps at FF through four
+cells. So on this input the SRAM's lead over its register, set for SS,
+is lost at FF, because the SRAM branch's delay is mostly wire, which
+gains less from SS to FF than the cells of the register branches. The
+other SRAM inputs were not traced one by one, and no change was tried.

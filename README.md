@@ -69,7 +69,7 @@ Closed:
 
 Open (each in signoff/pending with its figure and cause, where it is a figure; none is at present):
 
-- 576 hold cells on SRAM inputs (full-10; 20 in full-9), 408 of them placed by the ECO with its 29 ps SRAM margin, with an SRAM lead of 124.3 ps at SS after routing. Their cause is not traced; they count within the 3,051.
+- 576 hold cells on SRAM inputs (full-10; 20 in full-9), 408 of them placed by the ECO with its 29 ps SRAM margin; they count within the 3,051. Traced on one input only (`u_bank_0.u_sram.u_macro/addr_in[5]` on full-10's final database and SPEF): its register `u_bank_0.address_q[5]` is clocked 120.6 ps after the SRAM at SS (latest arrivals), but in the hold check at FF, with 5% OCV, 14.4 ps before it. The SRAM branch's delay is mostly wire (feed repeaters of about 35 ps a stage, and 78.7 ps at FF from `clkbuf_sram_1` to the macro's clock pin), which gains less from SS to FF than the register branches' cells, and the two clock paths share only `clkroot` and `clkbuf_trunk_1` (5.7 ps of reconvergence credit). With the SRAM's 55 ps hold time the path keeps 21.7 ps at FF. The other inputs were not traced one by one.
 - The north band's register spread stays at 95 ps at SS after the tree (full-9: 95 ps), against the 60 ps of the plan, within `u_gate_datapath`'s north registers.
 - The ECO's useful skew at the A feeder's conversion (its clock gate fed four buffers later) was derived on the old tree and not derived again for the new one. In full-10 the conversion registers are clocked at 727.6 ps at SS against a mean of 619.3 ps, and the top's worst hold at SS (+7.8 ps) runs from an SRAM output into them.
 - Skew across tiles rose from 24.3 ps to 32.0 ps at SS (limit 100 ps), and the tile pins spread by 7.1 ps after the tree (full-9: 1.0 ps).
