@@ -41,7 +41,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Power at the workload's activity (TT) | below release 1.1: 174.56 mW total, 5.36 mW clock network | 174.14 mW total (160.93 mW in the SRAMs and tiles), 5.13 mW clock network; an estimate, since the SRAM power is assumed | full-10 |
 | Liberty models against their routed levels | within 2% or 5 ps | 0 of 11,040 arcs outside: top worst -0.6 ps (`st_data[81]` clock to output), tile worst -2.5 ps (flat insertion of `u_tile_0_1` at SS) | full-10 |
 | Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift (top chains 3,935, 3,935 and 137 flops); XCHECK PASS | full-10 |
-| CI | green, aim at 20 minutes | 12 steps pass, 1,026 s of steps on 7 cores beside the release run of 1.2 (833 s alone in ci-12) | ci-16 (05bc45f) |
+| CI | green, aim at 20 minutes | 12 steps pass, 738 s of steps | ci-17 (f9213ca) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
@@ -84,7 +84,7 @@ The test command is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-16 (commit 05bc45f) its steps took 1,026 s on 7 cores beside the release run of 1.2 (833 s alone in ci-12).
+It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-17 (commit f9213ca, release 1.2) its steps took 738 s. Later commits change only documents.
 
 Other targets:
 
