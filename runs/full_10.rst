@@ -86,6 +86,9 @@ signoff``. Figures are sign-off's unless the row names another source.
 The anatomy's register mean counts the 7,874 registers of ``clk`` at the
 top; sign-off's mean counts every register of ``clk`` that the flat
 netlist holds at the top's level. Full-9's column is from run baseline-1.
+Full-10's column was read from arr-route-4's ``6_final.odb`` and
+``6_final.spef``, which equal full-10's (the SPEF differs only in its
+date line).
 At placement, after the tree (``reports/4_clock_SS.txt``), the register
 mean is 640.7 ps against a target of 634.4 ps (specification section
 6.1) and the SRAM lead 142.4 ps.
