@@ -777,6 +777,90 @@ the drain shift in the south band, and each tile row has its own reset
 register. Horizontal top wiring over a tile uses only the reserved M6
 bands.
 
+10.3 Spare cells
+----------------
+
+The top keeps groups of spare cells in its base, so that a late change of
+its control logic can be made in metal alone. The mix of a group is taken
+from three kinds of change that the control logic is likely to need,
+listed below with the cells each takes. The top's registers take the
+synchronous reset ``rst``, and an SDFH flop has only a QN output.
+
+.. table:: Late changes and their cells
+
+   ==========================================  ==================================================
+   Change                                      Cells
+   ==========================================  ==================================================
+   sticky status bit with set, clear and a     1 SDFH, 3 NOR2 (next state
+   read path into an existing response bit     ``!rst & (set | q & !clear)`` from QN), 1 AOI21
+                                               and 1 INV (OR into the response bit)
+   two-bit counter with enable and clear,      2 SDFH, 2 XOR2, 1 NAND2 and 1 INV (carry),
+   readable on the ring                        2 NOR2 (clear), 2 AO22 (read)
+   changed condition in the sequencer or       1 AOI21 or OAI21, 1 NAND2 or NOR2, 1 INV, a
+   the stream handshake                        BUFx2 or BUFx4 where the new signal fans out
+   any of these                                1 or 2 hold cells where the new path is short
+   ==========================================  ==================================================
+
+A group therefore holds the cells below, enough for any one of these
+changes with flops to spare. A larger change takes two neighbouring
+groups. Every spare is LVT.
+
+.. table:: Spare group
+
+   ===============  =====  =================================================
+   Cell             Count  Use
+   ===============  =====  =================================================
+   SDFHx1           4      flops, the top's scan flop
+   NAND2xp5         2
+   NOR2xp33         3
+   INVx1            2
+   XOR2xp5          2
+   AOI21xp5         1
+   OAI21xp5         1
+   AO22x1           2      read mux or a recirculating enable
+   BUFx2, BUFx4     1, 1   two drives
+   HB1xp67          2      hold repair of the change
+   HB4xp67          1
+   TIELOx1          1      ties every spare input
+   DFFASRHQNx1      2      west strip only, synchronizer stages
+   TIEHIx1          1      west strip only, holds SETN and RESETN
+   ===============  =====  =================================================
+
+The groups are placed by flow/lu_engine/spares.tcl after detailed
+placement. Sites are first chosen to bring every register of the
+sequencer (which holds the status registers), the ring node, the crossing
+and the reset synchronizers within 24 um of a group, which keeps them
+within 30 um of a spare flop once the group is legalized. Further sites
+follow the north band, the south band and the west strip at a 32 um
+pitch, and four groups take the middle channel crossings of the array,
+beside the broadcast and drain registers. Each group is legalized as one
+cluster of about 2.5 um and then fixed. The spares are named
+``spare_<group>_<kind><n>``, with groups ``w``, ``n``, ``s`` and ``c``
+numbered from south to north and west to east, and
+build/lu_engine/reports/spares.txt lists them.
+
+The spare flops are part of the base. SDFH spares take ``clk`` and join
+the free branch of their region, so the clock tree builder gives them a
+leaf, and the scan chains take them in the tree's order like any other
+flop, so that the chain lengths and their inversion include them. A
+change then only rewires D. A gated flop is made as a recirculating AO22
+in front of a spare flop, since no spare is a clock gate. The
+DFFASRHQNx1 spares are on no chain. In groups within 60 um of a
+``ring_clk`` register both are clocked by ``ring_clk``, so that a new
+two-stage synchronizer into the ring domain fits in one group, and in the
+other west groups by ``clk``. Every other spare has its inputs on its
+group's tie and its output unconnected.
+
+A change in metal keeps every cell, place, fill cell and layer below the
+first metal, and changes only wires and vias. It therefore cannot add a
+port, change a cell's size or threshold voltage, move a cell, add a clock
+gate, or use more flops than the groups near its cone hold. It cannot
+change ``lu_tile``: the tile is placed at a fixed 58% utilization and
+holds no spares, so a fix inside it needs a new tile base. A new bit can
+only be read through a response bit that the base already drives, because
+synthesis removes the constant ones (bits 9 to 19 of every core register,
+for example).
+
 11. Power and IR drop
 =====================
 

@@ -40,7 +40,14 @@ $(ENGINE)/reports/3_ideal_timing.txt: $(ENGINE)/3_place.odb $(ENGINE_SDC) $(ENGI
 	  $(VIEWS_lu_engine) flow/lib/setup.tcl flow/lu_engine/config.tcl \
 	  -- env BLOCK=lu_engine CORNER=SS DB_IN=$< $(ROAD) flow/lu_engine/ideal_timing.tcl
 
-$(ENGINE)/4_1_cts.odb: $(ENGINE)/3_place.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/clock_lib.tcl FORCE
+# Spare cell groups, placed and fixed ahead of the tree, so that their
+# flops join the tree and the chains
+$(ENGINE)/3_4_spares.odb: $(ENGINE)/3_place.odb FORCE
+	$(call engine_stage,flow/lu_engine/spares.tcl)
+
+$(ENGINE)/reports/spares.txt $(ENGINE)/reports/spares_distance.txt: $(ENGINE)/3_4_spares.odb ;
+
+$(ENGINE)/4_1_cts.odb: $(ENGINE)/3_4_spares.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/clock_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/clock.tcl)
 
 # The scan chains follow the tree, so they are stitched after it.
