@@ -115,7 +115,8 @@ handoff: handoff-sdc
 	  lu_engine.func.sdc=$(ENGINE_SDC)/lu_engine.func.sdc \
 	  lu_engine.shift.sdc=$(ENGINE_SDC)/lu_engine.shift.sdc \
 	  lu_engine.func.signoff.sdc=constraints/lu_engine.func.sdc \
-	  lu_engine.shift.signoff.sdc=constraints/lu_engine.shift.sdc
+	  lu_engine.shift.signoff.sdc=constraints/lu_engine.shift.sdc \
+	  spares.txt=build/lu_engine/reports/spares.txt
 
 # --------------------------------------------------------------------------
 # Committed views

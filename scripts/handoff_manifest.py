@@ -50,6 +50,9 @@ def content(level, name):
         return "every slice register with its planned slot (lower-left corner in um)"
     if name == "slice_report.csv":
         return "every slice register after routing against its slot, from make own-slices"
+    if name == "spares.txt":
+        return ("every spare cell of the base: instance, master, centre in um, group, clock (- for none) and "
+                "kind, as flow/lu_engine/spares.tcl placed it")
     sys.exit(f"handoff: no description of {name}")
 
 

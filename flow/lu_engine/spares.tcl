@@ -409,14 +409,16 @@ set reports build/$block_name/reports
 file mkdir $reports
 set handle [open $reports/spares.txt w]
 puts $handle "# spare cells of $top, written by flow/lu_engine/spares.tcl"
-puts $handle [format "%-24s  %-24s  %8s  %8s  %-5s  %s" instance master x_um y_um group clock]
+puts $handle [format "%-24s  %-24s  %8s  %8s  %-5s  %-8s  %s" instance master x_um y_um group clock kind]
 set area 0.0
 foreach entry $spares {
   lassign $entry inst name clock
   lassign [centre $inst] x y
   set master [$inst getMaster]
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-  puts $handle [format "%-24s  %-24s  %8.3f  %8.3f  %-5s  %s" [$inst getName] [$master getName] $x $y $name $clock]
+  regexp {^spare_[a-z][0-9]+_([a-z0-9]+?)[0-9]+$} [$inst getName] -> kind
+  puts $handle [format "%-24s  %-24s  %8.3f  %8.3f  %-5s  %-8s  %s" [$inst getName] [$master getName] $x $y $name \
+    $clock $kind]
 }
 close $handle
 puts [format "spares: %d cells, %.2f um2" [llength $spares] $area]
