@@ -435,6 +435,88 @@ are listed below.
      - SRAM figures stay marked as estimates.
      - None possible without a slow SRAM view.
 
+The spare cells and the metal-only change flow of release 1.3
+(specification section 10.3, doc/flow.rst section 11) were reviewed
+before the first trial base. The cases and their fixes are listed below.
+
+.. list-table:: Review of the spare cells and metal-only changes
+   :header-rows: 1
+   :widths: 5 40 8 30 30
+
+   * - No.
+     - Case
+     - Severity
+     - Action
+     - Check
+   * - E1
+     - A used spare flop put into the nearest chain link makes chain 8 or
+       9 one flop longer, so it no longer inverts and no longer matches
+       the datasheet's length. A link chosen by distance crosses branches
+       (location order cost 5,001 shift hold cells in release 1.1, tree
+       order 261), the shift hold at FF is already the worst at +7.1 ps,
+       and a metal-only change can add no hold cell. Near the ring node
+       the nearest link may be on the other clock's chain.
+     - high
+     - Spare scan flops are stitched in the base into their own clock's
+       chain in the tree's order, so the released lengths include them
+       and a change only rewires D. No synchronizer stage is on a chain.
+     - Chain lengths and inversion in the datasheet, scan shift
+       simulation, shift hold at FF on the base and the rehearsal.
+   * - E2
+     - A used spare flop hung on the nearest leaf adds up to 30 um of
+       wire and a pin to a balanced leaf (one register moved on its leaf
+       left its successor 9.2 ps short of hold at FF in an earlier clean
+       stage). Its new D path needs hold repair, which a base-layer
+       freeze forbids, and the spare kinds held no hold cell. Far from
+       any register of a gate the nearest leaf can exceed 40 um (140 um
+       gave 81 ps of clock slew against 60 ps).
+     - high
+     - Spare flops are clocked in the base from a leaf of their region's
+       free branch, with the region split into sections of at most
+       120 um. A gated flop becomes a mux enable. Each group holds 3 hold
+       cells and two buffer drives, and the change flow repairs hold from
+       spares only.
+     - Clock slew, hold at FF and the rehearsal's hold repair from spares.
+   * - E3
+     - The base of record is never compared. A later rebuild at another
+       thread count (the default is 4, the top runs at 8), with other tool
+       versions, or with a GDS carrying its write time, is taken as the
+       start of the frozen comparison, which then passes against a base
+       that differs from the released one.
+     - high
+     - The GDS is written without a time stamp. The release record gives
+       the thread count, the tool and kit versions and the hashes of the
+       final database, DEF and GDS. The change's make rule compares the
+       base with them and stops on a difference.
+     - A rebuild from the release tag compared with the hashes, and the
+       rule seen to stop once on a differing base.
+   * - E4
+     - A change that needs a new ``clk`` to ``ring_clk`` signal needs a
+       synchronizer, whose stages have an asynchronous clear and whose
+       first stage is on no chain. With only scan flops without clear as
+       spares, the equivalence of resets, the reset rules and the
+       crossing structure fail, and a sticky-bit rehearsal never meets
+       the case.
+     - medium
+     - West strip groups hold two flops with asynchronous clear of the
+       synchronizer's kind, on ``ring_clk`` near the ring node, on no
+       chain. The rehearsal adds a bit through a new synchronizer.
+     - The rehearsal's crossing, equivalence and reset runs.
+   * - E5
+     - Mapping each new gate to the nearest spare of its function fails.
+       The patched RTL's synthesis is the whole top again, sharing no
+       structure or names with the released repaired netlist, and uses
+       kinds outside the spare mix (NAND3, AOI211, SLVT cells). A
+       nearest-spare choice spreads a cone over groups 30 um or more
+       apart with no resizing allowed, so setup fails.
+     - medium
+     - The changed cone is synthesized alone onto exactly the spare
+       kinds, spliced in at named registers and nets, and placed whole in
+       one group or two neighbouring ones by wire length and slack. The
+       equivalence check then compares the result with the whole patched
+       synthesis.
+     - The rehearsal: cone size, groups used, setup and hold, equivalence.
+
 2. Status of the checks
 =======================
 

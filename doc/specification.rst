@@ -803,7 +803,11 @@ synchronous reset ``rst``, and an SDFH flop has only a QN output.
 
 A group therefore holds the cells below, enough for any one of these
 changes with flops to spare. A larger change takes two neighbouring
-groups. Every spare is LVT.
+groups. Inverters are needed more often than the table shows, because
+spare flops give QN only and a cone's inputs are taken from QN outputs of
+named registers. The rehearsal's cone of 20 cells took 8 of them, and two
+groups of the first mix held 4 (run eco-1), so a group holds 4. Every
+spare is LVT.
 
 .. table:: Spare group
 
@@ -813,7 +817,7 @@ groups. Every spare is LVT.
    SDFHx1           4      flops, the top's scan flop
    NAND2xp5         2
    NOR2xp33         3
-   INVx1            2
+   INVx1            4      polarity of QN outputs and of existing nets
    XOR2xp5          2
    AOI21xp5         1
    OAI21xp5         1

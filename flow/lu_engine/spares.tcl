@@ -18,7 +18,7 @@ set core_mix {
   sdf    SDFHx1      4
   nand2  NAND2xp5    2
   nor2   NOR2xp33    3
-  inv    INVx1       2
+  inv    INVx1       4
   xor2   XOR2xp5     2
   aoi21  AOI21xp5    1
   oai21  OAI21xp5    1
