@@ -800,7 +800,15 @@ three sessions), which releases the listed nets together with its own.
 Markers left by the first session's route send their nets to a second
 session in the same way; a later session's markers are counted in the
 log. With the net of that pin released, the route of arr-route-4's second
-session passed its first iteration. The stage then fills the rows, writes
+session passed its first iteration. The cause of that stop lies in the
+router's first iteration, which routes every net again in squares of seven
+gcells (3.99 um) and makes a pin the terminal of the square that holds its
+wire's end. The wire of ``net14008`` ended on the pin in a patch centred on
+the line x = 83.790 um, and every access point of the pin lay 9 nm to the
+left of it. Before each incremental route, the stage therefore also
+releases every kept signal wire that ends on a pin less than 72 nm across
+such a line from the pin's access point (59 nets on full-10's ECO
+database). The stage then fills the rows, writes
 its database and times it on a new extraction. The trials of both stages are recorded in
 ``runs/engine_repair.rst`` and ``runs/engine_hold.rst``.
 

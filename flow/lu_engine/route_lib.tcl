@@ -51,7 +51,8 @@ proc open_route {} {
 # stage stops, and make runs it again in a new session, which releases
 # the listed nets with its own (stages.mk). The same session's route of
 # the ECO database with that net's wire removed passed the first iteration
-# (arr-route-4).
+# (arr-route-4). That case is now released in the first session
+# (access_line_nets below), and the new session is left for the others.
 proc blocked_list {} {
   return $::env(OUT).blocked
 }
@@ -127,6 +128,128 @@ proc marked_nets {markers} {
   return [dict keys $marked]
 }
 
+# Kept wires that end on a pin across a line of the router's first
+# iteration from the pin's access point. That iteration cuts the top into
+# squares of seven gcells and routes every net in each square again from
+# its kept wire, and a wire end on a pin makes the pin a terminal of the
+# square that holds the end. On the ECO database of run full-10 the wire of
+# net14008 ended on u_recip.scaled_data_q[6]/SE in a patch centred on the
+# line x = 83.790 um, while every access point of that pin lay 9 nm to the
+# left, so the square on the right stopped with DRT-1231. Moving the gcell
+# grid by half a gcell, or removing that wire, cleared it, and fill made no
+# difference. Such nets are released with the edited ones. Vias are left
+# out, because the router puts them on access points. Clock nets keep their
+# wires for the reason given in hold.tcl.
+proc access_line_nets {} {
+  set block [ord::get_db_block]
+  set grid  [$block getGCellGrid]
+  set lines_x [$grid getGridX]
+  set lines_y [$grid getGridY]
+  set origin_x [lindex $lines_x 0]
+  set origin_y [lindex $lines_y 0]
+  set square_x [expr {7 * ([lindex $lines_x 1] - $origin_x)}]
+  set square_y [expr {7 * ([lindex $lines_y 1] - $origin_y)}]
+  # Two M1 pitches: a pin reaching no further across the line has no
+  # access point of its own beyond it.
+  set line_reach 72
+  set nets [dict create]
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [clock_like $net]} {
+      continue
+    }
+
+    # Ends of segments and patches on M1 and M2
+    set ends {}
+    set walk [odb::dbWirePathItr]
+    $walk begin [$net getWire]
+    while {[$walk getNextPath $path]} {
+      while {[$walk getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia] || [[$box getTechLayer] getName] ni {M1 M2}} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        if {$x1 - $x0 >= $y1 - $y0} {
+          set half [expr {($y1 - $y0) / 2}]
+          set y [expr {$y0 + $half}]
+          lappend ends [expr {$x0 + $half}] $y $layer [expr {$x1 - $half}] $y $layer
+        } else {
+          set half [expr {($x1 - $x0) / 2}]
+          set x [expr {$x0 + $half}]
+          lappend ends $x [expr {$y0 + $half}] $layer $x [expr {$y1 - $half}] $layer
+        }
+      }
+    }
+
+    # Squares of the ends on each pin against its access point
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set access [$iterm getPrefAccessPoints]
+      if {[[$inst getMaster] isBlock] || [llength $access] == 0} {
+        continue
+      }
+      lassign [$inst getLocation] origin_inst_x origin_inst_y
+      set squares {}
+      foreach point $access {
+        lassign [$point getPoint] access_x access_y
+        lappend squares [expr {($origin_inst_x + $access_x - $origin_x) / $square_x}] \
+          [expr {($origin_inst_y + $access_y - $origin_y) / $square_y}]
+      }
+      set transform [$inst getTransform]
+      foreach {x y layer} $ends {
+        set column [expr {($x - $origin_x) / $square_x}]
+        set row    [expr {($y - $origin_y) / $square_y}]
+        set across 0
+        set inside 0
+        foreach {access_column access_row} $squares {
+          if {$column == $access_column && $row == $access_row} {
+            set inside 1
+          }
+          set reach 0
+          if {$column != $access_column} {
+            set edge [expr {$origin_x + $square_x * ($column > $access_column ? $column : $column + 1)}]
+            set reach [expr {max($reach, abs($x - $edge))}]
+          }
+          if {$row != $access_row} {
+            set edge [expr {$origin_y + $square_y * ($row > $access_row ? $row : $row + 1)}]
+            set reach [expr {max($reach, abs($y - $edge))}]
+          }
+          if {$reach <= $line_reach} {
+            set across 1
+          }
+        }
+        if {$inside || !$across} {
+          continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach pin_box [$mpin getGeometry] {
+            if {[[$pin_box getTechLayer] getName] ne $layer} {
+              continue
+            }
+            set low  [odb::new_Point [$pin_box xMin] [$pin_box yMin]]
+            set high [odb::new_Point [$pin_box xMax] [$pin_box yMax]]
+            $transform apply $low
+            $transform apply $high
+            set xs [list [$low getX] [$high getX]]
+            set ys [list [$low getY] [$high getY]]
+            if {$x >= [tcl::mathfunc::min {*}$xs] && $x <= [tcl::mathfunc::max {*}$xs]
+                && $y >= [tcl::mathfunc::min {*}$ys] && $y <= [tcl::mathfunc::max {*}$ys]} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # The nets of the dict (name to net) lose their wires, with those that an
 # earlier session of the stage listed, and the global router updates them
 # alone.
@@ -137,6 +260,11 @@ proc release_nets {nets label {congestion_report ""}} {
       dict set nets $name [find_net_by_name $name $label]
     }
     close $handle
+  }
+  if {[dict size $nets] > 0} {
+    set lines [access_line_nets]
+    puts "$label: [dict size $lines] kept wires end on a pin across a route line from its access point"
+    set nets [dict merge $lines $nets]
   }
   puts "$label: [dict size $nets] nets routed again"
   dict for {name net} $nets {
