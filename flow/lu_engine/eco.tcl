@@ -30,18 +30,30 @@ remove_fillers
 set unchanged [instance_masters]
 
 # Useful skew at the A feeder's conversion. The bank read data registers
-# under the north SRAM row are clocked about 140 ps after the conversion
-# registers at the west end, and their paths into u_feed_a.converted_q
-# missed setup by 70 to 124 ps at SS (runs full-3 and route-trial-1). The
-# conversion's paths onward had 480 ps of setup to spare and its inputs
-# 146 ps of hold at FF, so its clock gate is fed four buffers later, about
-# 95 ps at SS. It comes ahead of the hold cells, which must see the later
-# capture on the scan inputs (46 of them missed by up to 52 ps at SS in run
-# full-4, where it came after). The gate's clock net has no other load, and it is routed
-# again with the new ones.
+# reach u_feed_a.converted_q late: on run full-10's routed top before this
+# stage (5_3_route.odb on its own extraction) the worst path, from
+# u_bank_7.data_bus_q[0], missed setup by 37.5 ps at SS with the gate fed
+# straight from the tree. Each BUFx4 ahead of the gate moves the
+# conversion registers about 25 ps later at SS and 15 ps at FF. Worst
+# slack in ps of the paths into and out of the registers (scan links among
+# them left out), before any hold cell:
+#
+#   buffers  setup in SS  hold in FF  hold out FF  setup out SS
+#   0          -37.5        +34.2        +9.8        +508.3
+#   1          -15.2        +19.7       +22.8        +483.4
+#   2           +7.4         +5.0       +36.0        +458.0
+#   3          +30.0         -9.7       +49.1        +432.7
+#   4          +52.6        -24.4       +62.3        +407.3
+#
+# Two buffers leave the most even margins. The worst hold into the
+# registers is then a scan link from u_writeback.g_scaled[14].entry_q[17]
+# (+27.2 ps at SS, +5.0 ps at FF). The skew comes ahead of the hold cells,
+# which must see the later capture on the scan inputs (46 of them missed
+# by up to 52 ps at SS in run full-4, where it came after). The gate's
+# clock net has no other load, and it is routed again with the new ones.
 set skew_gate [$block findInst u_feed_a.u_gate_converted.u_icg]
 set skew_nets [list [[$skew_gate findITerm CLK] getNet]]
-for {set stage 0} {$stage < 4} {incr stage} {
+for {set stage 0} {$stage < 2} {incr stage} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
     -load_pins [list [get_pins u_feed_a.u_gate_converted.u_icg/CLK]] \
     -buffer_name clkbuf_skew_converted_$stage -net_name clknet_skew_converted_$stage
