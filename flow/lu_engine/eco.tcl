@@ -38,22 +38,25 @@ set unchanged [instance_masters]
 # slack in ps of the paths into and out of the registers (scan links among
 # them left out), before any hold cell:
 #
-#   buffers  setup in SS  hold in FF  hold out FF  setup out SS
-#   0          -37.5        +34.2        +9.8        +508.3
-#   1          -15.2        +19.7       +22.8        +483.4
-#   2           +7.4         +5.0       +36.0        +458.0
-#   3          +30.0         -9.7       +49.1        +432.7
-#   4          +52.6        -24.4       +62.3        +407.3
+#   buffers  setup in  hold in D    hold in SI   hold out     setup out
+#            SS        SS / FF      SS / FF      SS / FF      SS
+#   0        -37.5     102.4/118.5   77.4/ 34.2   53.8/ 9.8   508.3
+#   1        -15.2      77.4/104.0   52.5/ 19.7   76.0/22.8   483.4
+#   2          7.4      52.1/ 89.3   27.2/  5.0   98.7/36.0   458.0
+#   3         30.0      26.8/ 74.6    1.8/ -9.7  121.3/49.1   432.7
+#   4         52.6       1.4/ 59.8  -23.5/-24.4  143.9/62.3   407.3
 #
-# Two buffers leave the most even margins. The worst hold into the
-# registers is then a scan link from u_writeback.g_scaled[14].entry_q[17]
-# (+27.2 ps at SS, +5.0 ps at FF). The skew comes ahead of the hold cells,
-# which must see the later capture on the scan inputs (46 of them missed
-# by up to 52 ps at SS in run full-4, where it came after). The gate's
-# clock net has no other load, and it is routed again with the new ones.
+# Three buffers leave the most even margins, +30.0 ps of setup against
+# +26.8 ps of hold at SS. The hold miss that remains is on one scan link
+# (u_writeback.g_scaled[14].entry_q[17] to converted_q[113]/SI, -9.7 ps at
+# FF), which has the setup slack for the delay cells below. The skew comes
+# ahead of those cells, which must see the later capture on the scan inputs
+# (46 of them missed by up to 52 ps at SS in run full-4, where it came
+# after). The gate's clock net has no other load, and it is routed again
+# with the new ones.
 set skew_gate [$block findInst u_feed_a.u_gate_converted.u_icg]
 set skew_nets [list [[$skew_gate findITerm CLK] getNet]]
-for {set stage 0} {$stage < 2} {incr stage} {
+for {set stage 0} {$stage < 3} {incr stage} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
     -load_pins [list [get_pins u_feed_a.u_gate_converted.u_icg/CLK]] \
     -buffer_name clkbuf_skew_converted_$stage -net_name clknet_skew_converted_$stage
