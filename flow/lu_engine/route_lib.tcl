@@ -153,6 +153,7 @@ proc access_line_nets {} {
   # access point of its own beyond it.
   set line_reach 72
   set nets [dict create]
+  set walk  [odb::dbWirePathItr]
   set path  [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
@@ -162,7 +163,6 @@ proc access_line_nets {} {
 
     # Ends of segments and patches on M1 and M2
     set ends {}
-    set walk [odb::dbWirePathItr]
     $walk begin [$net getWire]
     while {[$walk getNextPath $path]} {
       while {[$walk getNextShape $shape]} {
