@@ -449,10 +449,12 @@ set htree_tap [clock_buffer clkbuf_htree_centre BUFx16f_ASAP7_75t_L $centre_x $c
 # SRAM branch
 # --------------------------------------------------------------------------
 
-# Each SRAM pin is driven by a buffer of its own at the foot of its pin
-# channel, and those buffers hang on a binary tree under the north band.
-# The long wire up the channel is then driven from its feeding end and
-# loads no register net. The tree's root is a branch root like the others.
+# Each SRAM pin is driven by a buffer beside it at the top of its pin
+# channel, and that buffer by one at the channel's foot. The wire up the
+# channel then loads a buffer input instead of the macro's clock pin, and
+# the branch delay lies in cells, which scale between corners as the
+# register branches do. In run full-10 that wire alone was 78.7 ps at FF.
+set sram_count 0
 set sram_leaves {}
 foreach pin $sram_pins {
   lassign [pin_centre $pin] x y
@@ -460,41 +462,31 @@ foreach pin $sram_pins {
   set foot_y [expr {[$sram_box yMin] / double($dbu) - 3.0}]
   set leaf_net [clock_net clknet_sram_[[$pin getInst] getName]]
   $pin connect $leaf_net
-  lappend sram_leaves [list [expr {$x - 4.0}] $foot_y $leaf_net]
+  set channel_net [clock_net clknet_sram_channel_[[$pin getInst] getName]]
+  clock_buffer clkbuf_sram_[incr sram_count] BUFx12f_ASAP7_75t_L [expr {$x - 4.0}] [expr {$y - 1.0}] \
+    $channel_net $leaf_net
+  lappend sram_leaves [list [expr {$x - 4.0}] $foot_y $channel_net]
 }
-# Two levels only: a buffer for each half of the row, and the root
-# between them, so that the branch can be fed late.
+
+# Binary levels along the row under the macros, each node at the midpoint
+# of its children, so that every pin sees the same buffers and wire
 proc sram_tree {points} {
+  if {[llength $points] == 1} {
+    return [lindex $points 0]
+  }
   set sorted [lsort -real -index 0 $points]
   set half   [expr {[llength $sorted] / 2}]
-  set nodes  {}
-  foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-    set x 0.0
-    set y 1e9
-    foreach point $group {
-      lassign $point leaf_x leaf_y
-      set x [expr {$x + $leaf_x / [llength $group]}]
-      set y [expr {min($y, $leaf_y)}]
-    }
-    set y [expr {$y - 6.0}]
-    set net [clock_net clknet_sram_node_[incr ::sram_count]]
-    foreach point $group {
-      lassign $point leaf_x leaf_y leaf_net
-      clock_buffer clkbuf_sram_$::sram_count BUFx12f_ASAP7_75t_L $leaf_x $leaf_y $net $leaf_net
-      incr ::sram_count
-    }
-    lappend nodes [list $x $y $net]
-  }
-  set x [expr {([lindex $nodes 0 0] + [lindex $nodes 1 0]) / 2.0}]
-  set y [lindex $nodes 0 1]
-  set net [clock_net clknet_sram_node_[incr ::sram_count]]
-  foreach node $nodes {
-    lassign $node node_x node_y node_net
-    clock_buffer clkbuf_sram_node_[incr ::sram_count] BUFx16f_ASAP7_75t_L $node_x $node_y $net $node_net
+  set low    [sram_tree [lrange $sorted 0 [expr {$half - 1}]]]
+  set high   [sram_tree [lrange $sorted $half end]]
+  set x      [expr {([lindex $low 0] + [lindex $high 0]) / 2.0}]
+  set y      [expr {min([lindex $low 1], [lindex $high 1]) - 2.0}]
+  set net    [clock_net clknet_sram_node_[incr ::sram_count]]
+  foreach child [list $low $high] {
+    lassign $child child_x child_y child_net
+    clock_buffer clkbuf_sram_node_[incr ::sram_count] BUFx16f_ASAP7_75t_L $child_x $child_y $net $child_net
   }
   return [list $x $y $net]
 }
-set sram_count 0
 lassign [sram_tree $sram_leaves] sram_x sram_y sram_root_net
 set sram_feed [clock_net clknet_sram_feed]
 set sram_root [clock_buffer clkbuf_sram_root BUFx16f_ASAP7_75t_L $sram_x $sram_y $sram_feed $sram_root_net]
@@ -956,35 +948,53 @@ proc level_passes {count} {
   return $late
 }
 
-# The SRAM branch has a feed of its own from the trunk's corner in the west
-# strip, its earliest point in reach of the north band. Its arrival there
-# and the designed lead set how far the tile side must be delayed.
+# The tile side is delayed by three buffers, about 80 ps at SS, which puts
+# the register target near 634 ps. The SRAM branch is then fed from the
+# latest trunk point from which it still arrives by the target less its
+# lead. Its clock path then shares as much of the trunk with the register
+# branches as it can, and reconvergence gives more of the derate back at
+# FF. A point up to half a delay unit late is kept, because the H-tree's
+# dummy loads later move the target by about 10 ps. The earliest point is
+# the trunk's corner in the west strip, and from there any shortfall is
+# made up by more tile delay.
+set tile_delay_stages 3
+insert_tile_delay $tile_delay_stages
 set chains [dict create]
-set corner [[$block findInst clkbuf_trunk_2] findITerm A]
-lassign [pin_centre $corner] corner_x corner_y
-set sram_tap [clock_net clknet_tap_sram]
-clock_buffer clkbuf_tap_sram BUFx16f_ASAP7_75t_L [expr {$corner_x + 2.0}] $corner_y [$corner getNet] $sram_tap
-lassign [pin_centre [$sram_root findITerm A]] x y
-set end [build_feed $sram_tap $corner_x $corner_y $x $y]
 foreach branch $branches {
   if {[dict get $branch kind] eq "sram"} {
     set sram_branch $branch
   }
 }
-dict set chains clkbuf_sram_root [list [$end getName] 0]
-set_level $sram_branch 0
+set sram_taps [list [$htree_tap findITerm A] [[$block findInst clkbuf_delay_1] findITerm A]]
+foreach name {clkbuf_trunk_4 clkbuf_trunk_3 clkbuf_trunk_2} {
+  lappend sram_taps [[$block findInst $name] findITerm A]
+}
+lassign [pin_centre [$sram_root findITerm A]] x y
+foreach point $sram_taps {
+  lassign [pin_centre $point] point_x point_y
+  set sram_tap [clock_net clknet_tap_sram]
+  clock_buffer clkbuf_tap_sram BUFx16f_ASAP7_75t_L [expr {$point_x + 2.0}] $point_y [$point getNet] $sram_tap
+  set end [build_feed $sram_tap $point_x $point_y $x $y]
+  dict set chains clkbuf_sram_root [list [$end getName] 0]
+  set_level $sram_branch 0
+  estimate_parasitics -placement
+  set sram_mean [branch_mean $sram_branch]
+  set target [expr {[mean [arrivals $tile_pins]] + $tile_insertion}]
+  set late [expr {$sram_mean + $sram_clock_lead - $target}]
+  puts [format "clock: SRAM pins %.1f ps fed from %s, %.1f ps behind the target less the lead" $sram_mean \
+    [[$point getInst] getName] $late]
+  if {$late <= 0.5 * $clock_delay_unit || $point eq [lindex $sram_taps end]} {
+    break
+  }
+  [$sram_root findITerm A] disconnect
+  prune_feeds
+}
+if {$late > 0.5 * $clock_delay_unit} {
+  insert_tile_delay [expr {int(ceil($late / $clock_delay_unit))}]
+}
 estimate_parasitics -placement
-set sram_mean [branch_mean $sram_branch]
 set tile_mean [mean [arrivals $tile_pins]]
 set target [expr {$tile_mean + $tile_insertion}]
-set late [expr {$sram_mean + $sram_clock_lead - $target}]
-puts [format "clock: SRAM pins %.1f ps, %.1f ps behind the target less the lead" $sram_mean $late]
-if {$late > 0} {
-  insert_tile_delay [expr {int(ceil($late / $clock_delay_unit))}]
-  estimate_parasitics -placement
-  set tile_mean [mean [arrivals $tile_pins]]
-  set target [expr {$tile_mean + $tile_insertion}]
-}
 
 lassign [plan_taps] plan late
 puts [format "clock: %d tile delay buffers, tile pins %.1f ps, target %.1f ps, latest branch %.1f ps behind" \
