@@ -87,27 +87,14 @@ dict for {leaf clock_pins} $head_leaves {
 set added [insert_hold_cells 12 eco_hold]
 puts "eco: $added delay cells at register and tile inputs"
 
-# SRAM inputs keep the margin of tile outputs, because the SRAM clock moves
-# most when the top is routed again.
-set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_256x256" *] \
-  -filter "direction == input"]
-set sram_added 0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set pins {}
-  foreach path_end [find_timing_paths -path_delay min -to $sram_inputs -slack_max 29 \
-      -group_path_count 2000 -endpoint_path_count 1] {
-    lappend pins [get_property $path_end endpoint]
-  }
-  set pins [sort_pins $pins]
-  foreach pin $pins {
-    if {[get_property $pin slack_max] >= 40} {
-      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] \
-        -buffer_name eco_sram_hold_$sram_added -net_name eco_sram_hold_net_$sram_added
-      incr sram_added
-    }
-  }
-}
-puts "eco: $sram_added delay cells at SRAM inputs"
+# SRAM inputs take the 12 ps margin of the other inputs. The SRAM's hold
+# check is 50 ps at every slew in its typical view, and the SDC's 10%
+# check derate already stands for the corners that the view lacks. In run
+# full-10 the new route moved the SRAM clock pins by -34.5 to +30.4 ps at
+# FF, and up to 39.4 ps later against their launching registers. Almost
+# all of it lay in the wire up each pin channel into the macro's 25 fF
+# clock pin, which now ends at a buffer beside the pin, while the branch
+# above that wire moved 5 to 12 ps earlier.
 
 # Only the new and resized cells move.
 legalise_new_cells $unchanged
