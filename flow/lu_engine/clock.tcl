@@ -231,24 +231,59 @@ proc region_buffers {net prefix} {
       }
       continue
     }
-    set x 0.0
-    set y 0.0
-    foreach iterm $members($region) {
-      lassign [pin_centre $iterm] pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
+    foreach {name pins} [band_sections $region $members($region)] {
+      set x 0.0
+      set y 0.0
+      foreach iterm $pins {
+        lassign [pin_centre $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+      }
+      set count [llength $pins]
+      set branch [clock_net clknet_${prefix}_$name]
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      clock_buffer clkbuf_${prefix}_$name BUFx12f_ASAP7_75t_L \
+        [expr {$x / $count}] [expr {$y / $count}] $net $branch
+      lappend ::leaf_nets [$branch getName]
+      puts [format "clock: %-40s %-8s %5d registers" $prefix $name $count]
     }
-    set count [llength $members($region)]
-    set branch [clock_net clknet_${prefix}_$region]
-    foreach iterm $members($region) {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    clock_buffer clkbuf_${prefix}_$region BUFx12f_ASAP7_75t_L \
-      [expr {$x / $count}] [expr {$y / $count}] $net $branch
-    lappend ::leaf_nets [$branch getName]
-    puts [format "clock: %-40s %-8s %5d registers" $prefix $region $count]
   }
+}
+
+# Registers of the north band wider than section_width are split into
+# sections of equal width, each with a region buffer and subtree of its
+# own. One subtree across the whole band (the datapath gate's, run
+# full-10) hung a leaf 166 um east of its parent behind a wire buffer and
+# spread the band over 95 ps at SS.
+set section_width 120.0
+proc band_sections {region pins} {
+  if {$region ne "north"} {
+    return [list $region $pins]
+  }
+  set low  1e9
+  set high -1e9
+  foreach iterm $pins {
+    set x [lindex [pin_centre $iterm] 0]
+    set low  [expr {min($low, $x)}]
+    set high [expr {max($high, $x)}]
+  }
+  set count [expr {int(ceil(($high - $low) / $::section_width))}]
+  if {$count < 2} {
+    return [list $region $pins]
+  }
+  array set parts {}
+  foreach iterm $pins {
+    set x [lindex [pin_centre $iterm] 0]
+    lappend parts([expr {min($count - 1, int(($x - $low) / ($high - $low) * $count))}]) $iterm
+  }
+  set sections {}
+  foreach index [lsort -integer [array names parts]] {
+    lappend sections ${region}_[expr {$index + 1}] $parts($index)
+  }
+  return $sections
 }
 
 set root_net [[$block findBTerm clk] getNet]

@@ -21,7 +21,7 @@ set part_patterns {
   sram_node     {^clkbuf_sram_node_[0-9]+$}
   sram_leaf     {^clkbuf_sram_[0-9]+$}
   branch_delay  {^clkbuf_branch_delay_[0-9]+$ ^clkbuf_chain_}
-  region        {^clkbuf_free_[a-z]+$ ^clkbuf_u_}
+  region        {^clkbuf_free_[a-z]+(_[0-9]+)?$ ^clkbuf_u_}
   channel       {^clkbuf_channel_[0-9]+$ ^clkbuf_channel_row_}
   leaf          {^clkbuf_leaf_}
   builder       {^clkbuf_[0-9]+_ ^clkbuf_regs_ ^wire[0-9]+$ ^max_length[0-9]+$}
