@@ -253,22 +253,27 @@ proc region_buffers {net prefix} {
   }
 }
 
-# Registers of the north band wider than section_width are split into
-# sections of equal width, each with a region buffer and subtree of its
-# own. One subtree across the whole band (the datapath gate's, run
-# full-10) hung a leaf 166 um east of its parent behind a wire buffer and
-# spread the band over 95 ps at SS.
+# Registers of a band or of the west strip that spread wider than
+# section_width along it are split into sections of equal length, each
+# with a region buffer and subtree of its own. One subtree across the
+# whole north band (the datapath gate's, run full-10) hung a leaf 166 um
+# east of its parent behind a wire buffer and spread the band over 95 ps
+# at SS. In the west strip the spare flops south of the ring node hung on
+# such a long branch of the free subtree and came 70 ps after the strip's
+# mean (run spare-1).
 set section_width 120.0
 proc band_sections {region pins} {
-  if {$region ne "north"} {
-    return [list $region $pins]
+  switch $region {
+    north - south { set axis 0 }
+    west          { set axis 1 }
+    default       { return [list $region $pins] }
   }
   set low  1e9
   set high -1e9
   foreach iterm $pins {
-    set x [lindex [pin_centre $iterm] 0]
-    set low  [expr {min($low, $x)}]
-    set high [expr {max($high, $x)}]
+    set position [lindex [pin_centre $iterm] $axis]
+    set low  [expr {min($low, $position)}]
+    set high [expr {max($high, $position)}]
   }
   set count [expr {int(ceil(($high - $low) / $::section_width))}]
   if {$count < 2} {
@@ -276,8 +281,8 @@ proc band_sections {region pins} {
   }
   array set parts {}
   foreach iterm $pins {
-    set x [lindex [pin_centre $iterm] 0]
-    lappend parts([expr {min($count - 1, int(($x - $low) / ($high - $low) * $count))}]) $iterm
+    set position [lindex [pin_centre $iterm] $axis]
+    lappend parts([expr {min($count - 1, int(($position - $low) / ($high - $low) * $count))}]) $iterm
   }
   set sections {}
   foreach index [lsort -integer [array names parts]] {
