@@ -97,6 +97,9 @@ for cell in result.top_cells():
         print(f"gds: error, orphan cell {cell.name}")
         errors += 1
 
-result.write(out_file)
+# No time stamp, so that two writes of one DEF give the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out_file, save_options)
 print(f"gds: {out_file} written with {result.cells()} cells")
 sys.exit(1 if errors else 0)
