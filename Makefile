@@ -8,6 +8,7 @@ include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/signoff.mk
 -include scripts/handoff.mk
+-include eco/eco.mk
 
 .PHONY: ci model test views
 
