@@ -58,7 +58,8 @@ eco-synth: $(ECO_OUT)/1_synth.v
 # The base files are copied, never linked, and their hashes must equal the
 # record's. Without ECO_BASE the release tag is rebuilt at the recorded
 # thread count, which takes hours.
-BASE_FILES := 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef
+BASE_FILES   := 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef
+BASE_REPORTS := $(if $(ECO_BASE),$(ECO_BASE),$(BASE_OUT)/release/build/lu_engine)/reports
 
 $(BASE_OUT)/checked: signoff/base_of_record.txt eco/base_record.py FORCE
 	@rm -f $@
@@ -72,7 +73,8 @@ else
 	  THREADS=$$($(PYTHON) eco/base_record.py field threads)
 	for name in $(BASE_FILES); do cp --reflink=never $(BASE_OUT)/release/build/lu_engine/$$name $(BASE_OUT)/$$name || exit 1; done
 endif
-	cp $(if $(ECO_BASE),$(ECO_BASE),$(BASE_OUT)/release/build/lu_engine)/reports/spares.txt $(BASE_OUT)/spares.txt
+	rm -f $(BASE_OUT)/spares.txt $(BASE_OUT)/scan_chains.txt
+	-cp $(BASE_REPORTS)/spares.txt $(BASE_REPORTS)/scan_chains.txt $(BASE_OUT)/
 	$(PYTHON) eco/base_record.py check $(BASE_OUT)
 	touch $@
 
@@ -162,6 +164,18 @@ eco-bench: $(ECO_OUT)/design.json
 
 eco-signoff: $(ECO_OUT)/6_final.gds $(ECO_OUT)/1_synth.v
 	signoff run signoff/eco_$(ECO).toml --out build/signoff/eco_$(ECO)
+
+# Scan shift of the change's routed netlist, on the base's chain report:
+# the spare scan flops were stitched with the base, and no change moves one.
+eco-scan: $(ECO_OUT)/6_final.v
+	$(PYTHON) scripts/scan_shift.py lu_engine --engine-netlist $< --engine-chains $(BASE_OUT)/scan_chains.txt \
+	  --work $(ECO_OUT)/scan_shift
+
+# The four-state reset run and the first flit after a ring reset, on the
+# patched RTL
+eco-resets: $(ECO_OUT)/design.json
+	$(PYTHON) scripts/reset_xcheck.py --rtl $(ECO_OUT)/rtl --build $(ECO_OUT)/xcheck
+	$(PYTHON) tests/reset_sync/run_seeds.py --rtl $(ECO_OUT)/rtl --build $(ECO_OUT)/reset_sync
 
 # --------------------------------------------------------------------------
 # Bad inputs

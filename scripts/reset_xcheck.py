@@ -52,6 +52,8 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state reset run of lu_engine under Icarus Verilog")
     parser.add_argument("--plant", action="store_true",
                         help="run on a copy of rtl/ whose busy register has lost its reset")
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl",
+                        help="folder of the design's sources, such as a change's patched copy")
     parser.add_argument("--build", type=pathlib.Path, default=None,
                         help="work folder (default build/checks/xcheck or build/checks/xcheck_plant)")
     parser.add_argument("--timeout", type=float, default=300.0, help="seconds for compile and for run")
@@ -68,7 +70,7 @@ def main():
         if not path.is_file():
             stop(NOT_RUN, f"{path.relative_to(ROOT)} is missing")
 
-    rtl = plant_copy(build) if args.plant else ROOT / "rtl"
+    rtl = plant_copy(build) if args.plant else args.rtl.resolve()
     sources = sorted(rtl.glob("*.sv"))
     if not sources:
         stop(NOT_RUN, f"no RTL in {rtl}")
