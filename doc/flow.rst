@@ -858,7 +858,8 @@ the tile cell of the top takes its shapes and instances, each mapped by
 name onto the kit cell already read, so every kit cell is defined once and
 the tile cell matches its own GDS shape for shape. A via of the tile whose
 name is taken by a via of other shapes is copied under a name of its own.
-Every cell stays an instance. The kit ships no layout for
+Every cell stays an instance, and the GDS is written without a time
+stamp, so two writes of one DEF give the same bytes. The kit ships no layout for
 ``fakeram7_256x256``, so the SRAM stays an empty cell, and sign-off's decks
 treat it as a black box whose pins are compared.
 
@@ -1133,3 +1134,155 @@ of the current views miss (section 10.4). Flat timing, skew and the IR sum
 fail on the current top without their fault, so sign-off can count those
 three catches only once the top passes. Run flat-fault-1 planted the slow
 copy by hand, and both checks named ``u_tile_2_1`` as the faults expect.
+
+11. Metal-only changes
+======================
+
+A late change of the top's control logic is made on the spare cells of
+the released top, in metal only. Every cell, fill cell, port and pin of the
+release keeps its place, and only the nets that the change touches are
+routed again. The rules are in ``eco/eco.mk``, the scripts in ``eco/``, and
+each change has its own folder ``eco/NAME/``.
+
+11.1 Spare cells
+----------------
+
+The released top holds about 36 groups of LVT spare cells, placed after
+detailed placement (``3_4_spares.odb``) and listed in
+``reports/spares.txt`` with their group and clock. The groups lie in the
+west strip (``w01`` to ``w10``), the north band (``n``), the south band
+(``s``) and the channel crossings (``c``). Their contents are given below.
+
+.. table:: Spare cells of one group
+
+   ===============  ======  ===================================================
+   Cell             Count   Connection in the release
+   ===============  ======  ===================================================
+   ``SDFHx1``       4       ``clk`` from a leaf of the region's free branch,
+                            ``SE`` on ``scan_en``, ``SI`` and ``QN`` in a chain
+   ``DFFASRHQNx1``  2       west groups only, on ``clk`` or ``ring_clk``, on no
+                            chain, ``SETN`` and ``RESETN`` tied high
+   ``NAND2xp5``     2       inputs on the group's ``TIELOx1``
+   ``NOR2xp33``     3       the same
+   ``INVx1``        2       the same
+   ``XOR2xp5``      2       the same
+   ``AOI21xp5``     1       the same
+   ``OAI21xp5``     1       the same
+   ``AO22x1``       2       the same
+   ``BUFx2``,       1 each  the same
+   ``BUFx4``
+   ``HB1xp67``      2       the same, for hold
+   ``HB4xp67``      1       the same, for hold
+   ===============  ======  ===================================================
+
+11.2 Change folder
+------------------
+
+A change ``eco/NAME/`` holds the files below.
+
+.. table:: Files of a change
+
+   ==============  ==============================================================
+   File            Content
+   ==============  ==============================================================
+   ``rtl.patch``   the change of ``rtl/``, and of ``doc/interface.rst`` where the
+                   registers change, for ``patch -p1``
+   ``tb.patch``    the bench's change of ``tb/``, where there is one
+   ``cone.sv``     the changed logic as one module, whose inputs are the ``QN``
+                   nets of named registers or ports of the release and whose
+                   outputs replace named nets
+   ``splice.txt``  for each cone input the base pin whose net feeds it, for each
+                   output the driver pin whose net it replaces and the pin whose
+                   fan-in holds the loads that move, for each flop its clock and
+                   the name of its ``QN`` net
+   ==============  ==============================================================
+
+Flops of the release have ``QN`` only, so a cone input carries its
+register's value inverted. The cone's own flops keep the true value, as
+synthesis maps them, so an inverter follows each one where its value is
+read.
+
+11.3 Steps
+----------
+
+The steps run in the order below, with ``ECO=NAME`` and the base given
+by ``ECO_BASE=FOLDER`` or rebuilt from the recorded tag.
+
+.. table:: Steps of a change
+
+   ==================  ====================================  ==========================================
+   Target              Script                                Output in ``build/eco/NAME/``
+   ==================  ====================================  ==========================================
+   ``eco-base``        ``eco/base_record.py``                ``build/eco/base/``, checked
+   ``eco-copy``        ``eco/copy.py``                       ``rtl/``, ``tb/``, ``doc/``,
+                                                             ``design.json``
+   ``eco-synth``       ``flow/synth.tcl``                    ``1_synth.v``, the whole patched top
+   ``eco-cone``        ``eco/cone.tcl`` (Yosys)              ``cone.v`` on the spare kinds
+   ``eco-layout``      ``eco/points.tcl``, ``eco/plan.py``,  ``points.txt``, ``plan.tcl``,
+                       ``eco/apply.tcl``                     ``plan.txt``, ``6_final.odb``, ``.def``,
+                                                             ``.v``, ``.spef``, ``reports/``
+   ``eco-gds``         ``flow/lu_engine/gds.py``             ``6_final.gds``
+   ``eco-bench``       sign-off's bench group                ``build/signoff/eco_NAME_bench``
+   ``eco-resets``      ``reset_xcheck.py``, ``run_seeds.py``  ``xcheck/``, ``reset_sync/``
+   ``eco-scan``        ``scan_shift.py``                     ``scan_shift/``
+   ``eco-signoff``     ``signoff run``                       ``build/signoff/eco_NAME``
+   ==================  ====================================  ==========================================
+
+The cone is mapped by Yosys onto a Liberty that holds the spare kinds
+alone, for area, since spares are counted rather than timed. A plain flop
+is mapped onto ``DFFHQNx1`` and renamed ``SDFHx1``, because ``dfflibmap``
+cannot read the scan flop's function, and a flop with a clear onto
+``DFFASRHQNx1``.
+
+``eco/plan.py`` takes the groups within 150 um of a splice point, alone
+and in pairs of neighbours (centres within 40 um), and keeps those that
+hold every kind the cone needs, on the clock that each flop needs. An
+``INVx1`` that runs short may be built from a ``NOR2xp33`` or
+``NAND2xp5`` with both inputs joined, a ``NAND2xp5`` from an ``OAI21xp5``
+and a ``NOR2xp33`` from an ``AOI21xp5``. A candidate is dropped when the
+wire to an output's splice point, at 1.5 ps/um out and back plus 60 ps of
+gates, would take more than the setup slack there. The candidate with the
+least wire from its group centres to the splice points is chosen, and each
+cone cell goes onto the nearest free spare of its kind. When no candidate
+is left the plan stops with ``ECO REFUSED`` and lists what the nearest
+four lack.
+
+``eco/apply.tcl`` refuses a base without routes. It moves the chosen loads
+onto the cone's output net, takes each spare input off its tie and onto
+the cone's net (an input that is a buffered net such as ``rst`` takes the
+nearest copy behind plain buffers), and names the ``QN`` nets of the cone's
+flops. A scan spare keeps its clock, ``SE`` and place in the chain. Hold
+is then judged on placement estimates at SS and FF with scan enable free,
+and each cone flop input and output splice point with less than 10 ps
+gets a free ``HB1xp67`` or ``HB4xp67`` of the chosen groups in front, up
+to three for each pin. Every touched net, the ties included, loses its
+wires, and the global and detailed routers route those nets alone with
+the procedures of ``flow/lu_engine/route_lib.tcl``, in up to three
+sessions for DRT-1231 as in section 9.6. No fill is placed or removed.
+The database, DEF and netlist are written, then one extraction that is
+read for each corner, as the final stage does.
+
+11.4 Base of record
+-------------------
+
+``signoff/base_of_record.txt`` records the release's tag, commit and
+thread count, the OpenROAD, Yosys and KLayout versions, the kit's path
+with a SHA-256 over its LEF and Liberty files, and the SHA-256 of the
+released ``6_final.odb``, ``6_final.def`` and ``6_final.gds``. It is
+written by ``eco/base_record.py write`` from the release's build folder.
+``make eco-base`` copies the base files from ``ECO_BASE``, or rebuilds the
+tag at the recorded thread count, and stops with ``BASE FAIL`` when any of
+the three differs from the record. A differing tool or kit is printed as
+a note. ``make eco-base-plant PLANT_DEF=...`` passes only when the check
+stops on a DEF of another run.
+
+11.5 Sign-off of a change
+-------------------------
+
+``signoff/eco_NAME.toml`` includes the top's limits and function files
+and repeats the top's settings, with the copy's ``design.json``, the whole
+patched synthesis as ``files.synth`` and the change's database and GDS.
+Its ``[frozen]`` table starts from the base of record and keeps
+``base_layers``, ``pins``, ``outline``, ``ports`` and ``pin_order``. A new
+crossing gets its ``[[crossing]]``, named by the ``QN`` nets of the
+splice description.
