@@ -16,8 +16,11 @@ set started [clock seconds]
 set splice [read_splice $::env(SPLICE)]
 source $::env(PLAN)
 
-# A metal-only change needs the base's route, which it keeps.
-set routed 0
+# A metal-only change needs the base's route, which it keeps. A trial of
+# the splice and hold steps on a placed stage sets ECO_TRIAL and routes
+# nothing.
+set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
+set routed $trial
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     set routed 1
@@ -37,8 +40,10 @@ worst_slacks "eco $change" "base ($timing)"
 # --------------------------------------------------------------------------
 
 # Fill stays: no cell is placed, moved or removed.
-routing_settings
-global_route -start_incremental
+if {!$trial} {
+  routing_settings
+  global_route -start_incremental
+}
 set touched {}
 
 proc touch {net} {
@@ -284,6 +289,16 @@ puts "eco $change: [llength $hold_cells] hold spares"
 # Route and database
 # --------------------------------------------------------------------------
 
+set handle [open $reports/touched_nets.txt w]
+puts $handle [join [lsort [dict keys $touched]] \n]
+close $handle
+
+if {$trial} {
+  write_db $out.odb
+  puts "eco $change: trial on a placed stage, [llength $used] spares, [dict size $touched] nets touched,\
+    [expr {[clock seconds] - $started}] s"
+  exit 0
+}
 set markers $reports/route_drc.rpt
 route_and_count $touched $markers "eco $change"
 global_connect
@@ -295,10 +310,6 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out.v
 # --------------------------------------------------------------------------
 # Extraction and timing
 # --------------------------------------------------------------------------
-
-set handle [open $reports/touched_nets.txt w]
-puts $handle [join [lsort [dict keys $touched]] \n]
-close $handle
 
 extract_and_read $out.spef
 worst_slacks "eco $change" "final"

@@ -112,6 +112,10 @@ eco-cone: $(ECO_OUT)/cone.v
 ECO_DB     ?= $(BASE_OUT)/6_final.odb
 ECO_SPARES ?= $(BASE_OUT)/spares.txt
 
+# ECO_TRIAL=1 splices a placed stage and routes nothing, to try the splice
+# and hold steps before a routed base exists.
+ECO_TRIAL  ?= 0
+
 $(ECO_OUT)/points.txt: $(ECO_SRC)/splice.txt eco/points.tcl eco/eco_lib.tcl FORCE
 	@mkdir -p $(@D)/logs
 	env BLOCK=lu_engine CORNER=SS DB_IN=$(ECO_DB) SPLICE=$< OUT=$@ \
@@ -130,7 +134,7 @@ $(ECO_OUT)/6_final.odb: $(ECO_OUT)/plan.tcl eco/apply.tcl eco/eco_lib.tcl flow/l
 	rm -f $@.blocked; \
 	for try in 1 2 3; do \
 	  env BLOCK=lu_engine CORNERS="SS FF" CHANGE=$(ECO) DB_IN=$(ECO_DB) SPLICE=$(ECO_SRC)/splice.txt \
-	    PLAN=$< OUT=$@ ROUTE_TRY=$$try \
+	    PLAN=$< OUT=$@ ROUTE_TRY=$$try ECO_TRIAL=$(ECO_TRIAL) \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) eco/apply.tcl \
 	    > $(ECO_OUT)/logs/6_final.log 2>&1 && exit 0; \
 	  cp $(ECO_OUT)/logs/6_final.log $(ECO_OUT)/logs/6_final.log.try$$try; \

@@ -6,16 +6,22 @@ design = "build/eco/collision_flag/design.json"
 # Detailed routing checks and drc of the whole top outlast the stock time-outs.
 patience = 4
 
+[vars]
+base   = "build/eco/base"
+layout = "build/eco/collision_flag"
+
 # synth is the whole patched top, for equiv; odb and gds are the change's.
 [files]
 synth = "build/eco/collision_flag/1_synth.v"
-odb   = "build/eco/collision_flag/6_final.odb"
-gds   = "build/eco/collision_flag/6_final.gds"
+odb   = "$layout/6_final.odb"
+gds   = "$layout/6_final.gds"
 
 # Metal only: the change starts from the base of record
-# (signoff/base_of_record.txt), which make eco-base copies and checks.
+# (signoff/base_of_record.txt), which make eco-base copies and checks. A
+# rehearsal on another base names its folder with -D base=FOLDER, and its
+# layout with -D layout=FOLDER.
 [frozen]
-start  = "build/eco/base/6_final.odb"
+start  = "$base/6_final.odb"
 keep   = ["base_layers", "pins", "outline", "ports", "pin_order"]
 reason = "a change in metal only: every cell, fill cell, port and pin of the released top stays, and spare cells are connected on the metal layers alone"
 
