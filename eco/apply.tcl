@@ -313,6 +313,20 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out.v
 
 extract_and_read $out.spef
 worst_slacks "eco $change" "final"
+
+# The change's own endpoints on the extraction, both modes
+unset_case_analysis [get_ports {scan_en test_mode}]
+set missed 0
+foreach endpoint $endpoints {
+  set pin [get_pins [eco_pin_name $endpoint]]
+  set hold  [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  puts "eco $change: [eco_pin_name $endpoint] setup $setup hold $hold"
+  if {($hold ne "INF" && $hold < 0) || ($setup ne "INF" && $setup < 0)} {
+    incr missed
+  }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 clock_slew_report "eco $change"
 report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap name $used {string map {[ \\[ ] \\]} $name}]]] \
   -group_path_count 5 -digits 1 > $reports/eco_setup.rpt
@@ -321,3 +335,6 @@ report_checks -path_delay min -through [get_pins -of_objects [get_cells [lmap na
   -group_path_count 5 -digits 1 > $reports/eco_hold.rpt
 puts "eco $change: [llength $used] spares, [dict size $touched] nets routed again,\
   [expr {[clock seconds] - $started}] s"
+if {$missed > 0} {
+  error "eco $change: $missed endpoints of the change miss setup or hold after the route"
+}
