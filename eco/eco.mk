@@ -112,24 +112,29 @@ eco-cone: $(ECO_OUT)/cone.v
 ECO_DB     ?= $(BASE_OUT)/6_final.odb
 ECO_SPARES ?= $(BASE_OUT)/spares.txt
 
+# The base is never built here: the flow's pattern rules would take a
+# database under build/ for one of their own stages.
+$(ECO_DB) $(ECO_SPARES):
+	@test -f $@ || { echo "eco: $@ is missing, see make eco-base"; exit 1; }
+
 # ECO_TRIAL=1 splices a placed stage and routes nothing, to try the splice
 # and hold steps before a routed base exists.
 ECO_TRIAL  ?= 0
 
-$(ECO_OUT)/points.txt: $(ECO_SRC)/splice.txt eco/points.tcl eco/eco_lib.tcl FORCE
+$(ECO_OUT)/points.txt: $(ECO_SRC)/splice.txt eco/points.tcl eco/eco_lib.tcl $(ECO_DB)
 	@mkdir -p $(@D)/logs
 	env BLOCK=lu_engine CORNER=SS DB_IN=$(ECO_DB) SPLICE=$< OUT=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) eco/points.tcl > $(@D)/logs/points.log 2>&1 \
 	  || { tail -n 5 $(@D)/logs/points.log; exit 1; }
 
-$(ECO_OUT)/plan.tcl: $(ECO_OUT)/cone.v $(ECO_SRC)/splice.txt $(ECO_OUT)/points.txt eco/plan.py FORCE
+$(ECO_OUT)/plan.tcl: $(ECO_OUT)/cone.v $(ECO_SRC)/splice.txt $(ECO_OUT)/points.txt eco/plan.py $(ECO_SPARES)
 	$(PYTHON) eco/plan.py --cone $< --splice $(ECO_SRC)/splice.txt --spares $(ECO_SPARES) \
 	  --points $(ECO_OUT)/points.txt --out $@
 
 # A session that meets a pin without access point lists its net in
 # OUT.blocked, and the next session routes it again with the touched nets
 # (flow/lu_engine/route_lib.tcl), as in the engine's route stages.
-$(ECO_OUT)/6_final.odb: $(ECO_OUT)/plan.tcl eco/apply.tcl eco/eco_lib.tcl flow/lu_engine/route_lib.tcl FORCE
+$(ECO_OUT)/6_final.odb: $(ECO_OUT)/plan.tcl eco/apply.tcl eco/eco_lib.tcl flow/lu_engine/route_lib.tcl $(ECO_DB)
 	@mkdir -p $(ECO_OUT)/logs
 	rm -f $@.blocked; \
 	for try in 1 2 3; do \
@@ -163,21 +168,25 @@ eco: eco-base eco-synth eco-gds
 # --------------------------------------------------------------------------
 
 # The bench of the patched copy, through sign-off's own bench group
-eco-bench: $(ECO_OUT)/design.json
+eco-bench:
 	signoff run signoff/eco_$(ECO).toml --only design,bench --out build/signoff/eco_$(ECO)_bench
 
-eco-signoff: $(ECO_OUT)/6_final.gds $(ECO_OUT)/1_synth.v
+eco-signoff:
 	signoff run signoff/eco_$(ECO).toml --out build/signoff/eco_$(ECO)
+
+# The checks below read the change's files as they stand, so they never
+# start the layout steps, and each fails when a file is missing.
 
 # Scan shift of the change's routed netlist, on the base's chain report:
 # the spare scan flops were stitched with the base, and no change moves one.
-eco-scan: $(ECO_OUT)/6_final.v
-	$(PYTHON) scripts/scan_shift.py lu_engine --engine-netlist $< --engine-chains $(BASE_OUT)/scan_chains.txt \
+eco-scan:
+	$(PYTHON) scripts/scan_shift.py lu_engine --engine-netlist $(ECO_OUT)/6_final.v \
+	  --engine-chains $(BASE_OUT)/scan_chains.txt \
 	  --work $(ECO_OUT)/scan_shift
 
 # The four-state reset run and the first flit after a ring reset, on the
 # patched RTL
-eco-resets: $(ECO_OUT)/design.json
+eco-resets:
 	$(PYTHON) scripts/reset_xcheck.py --rtl $(ECO_OUT)/rtl --build $(ECO_OUT)/xcheck
 	$(PYTHON) tests/reset_sync/run_seeds.py --rtl $(ECO_OUT)/rtl --build $(ECO_OUT)/reset_sync
 
