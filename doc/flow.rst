@@ -1258,9 +1258,7 @@ gets a free ``HB1xp67`` or ``HB4xp67`` of the chosen groups in front, up
 to three for each pin. Every touched net, the ties included, loses its
 wires, and the global and detailed routers route those nets alone with
 the procedures of ``flow/lu_engine/route_lib.tcl``, in up to three
-sessions for DRT-1231 as in section 9.6. The global router updates only
-nets edited in its own session, so a listed net without wire or edit is
-edited in place, one pin off and on again. No fill is placed or removed.
+sessions for DRT-1231 as in section 9.6. No fill is placed or removed.
 The database, DEF and netlist are written, then one extraction that is
 read for each corner, as the final stage does. The step fails when an
 endpoint of the change misses setup or hold on that extraction. With

@@ -299,24 +299,6 @@ if {$trial} {
     [expr {[clock seconds] - $started}] s"
   exit 0
 }
-# The global router updates only the nets that this session edited. A
-# listed net that has no wire and no edit here is edited in place, one pin
-# off and on again, so that it gets new guides too.
-set listed [dict keys $touched]
-if {[file exists [blocked_list]]} {
-  set handle [open [blocked_list]]
-  lappend listed {*}[split [string trim [read $handle]] \n]
-  close $handle
-}
-foreach name [lsort -unique $listed] {
-  set net [find_net_by_name $name "eco $change"]
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] > 0} {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
 set markers $reports/route_drc.rpt
 route_and_count $touched $markers "eco $change"
 global_connect

@@ -97,14 +97,15 @@ copy, since ``eco/collision_flag/tb.patch`` is not written yet.
 5. Causes and fixes
 ===================
 
-The open net ``spare_w06_tie_hi`` is a stand-in net that had no wire and
-that the change did not edit. The global router updates only nets edited
-in its own session, so it got no guides and stayed unrouted although it
-was listed. The layout step now edits such a net in place before the
-route (commit after this run); it was not run again on this stand-in.
-The eight n-wells without a tap lie where the stand-in took fill out and
-did not fill the rows again. Neither can occur on the trial base, whose
-spares are placed and routed by the flow.
+The open net ``spare_w06_tie_hi`` is a stand-in net that had never been
+routed and that the change did not edit. It was listed for routing, but
+the global router gave it no guides, and a later trial in which it was
+taken off one pin and put back got none either (``getGuides`` 0, against
+10 for an edited net of the release). Every net of a routed base has
+wires, and the nets that lose them are routed again, as the stand-in's
+three clock leaves were. The eight n-wells without a tap lie where the
+stand-in took fill out and did not fill the rows again. Neither can occur
+on the trial base, whose spares are placed, tied and routed by the flow.
 
 Not run: the change on the trial base, which was still being routed, and
 the bench patch of the change.
