@@ -1210,23 +1210,23 @@ by ``ECO_BASE=FOLDER`` or rebuilt from the recorded tag.
 
 .. table:: Steps of a change
 
-   ==================  ====================================  ==========================================
-   Target              Script                                Output in ``build/eco/NAME/``
-   ==================  ====================================  ==========================================
-   ``eco-base``        ``eco/base_record.py``                ``build/eco/base/``, checked
-   ``eco-copy``        ``eco/copy.py``                       ``rtl/``, ``tb/``, ``doc/``,
-                                                             ``design.json``
-   ``eco-synth``       ``flow/synth.tcl``                    ``1_synth.v``, the whole patched top
-   ``eco-cone``        ``eco/cone.tcl`` (Yosys)              ``cone.v`` on the spare kinds
-   ``eco-layout``      ``eco/points.tcl``, ``eco/plan.py``,  ``points.txt``, ``plan.tcl``,
-                       ``eco/apply.tcl``                     ``plan.txt``, ``6_final.odb``, ``.def``,
-                                                             ``.v``, ``.spef``, ``reports/``
-   ``eco-gds``         ``flow/lu_engine/gds.py``             ``6_final.gds``
-   ``eco-bench``       sign-off's bench group                ``build/signoff/eco_NAME_bench``
-   ``eco-resets``      ``reset_xcheck.py``, ``run_seeds.py``  ``xcheck/``, ``reset_sync/``
-   ``eco-scan``        ``scan_shift.py``                     ``scan_shift/``
-   ``eco-signoff``     ``signoff run``                       ``build/signoff/eco_NAME``
-   ==================  ====================================  ==========================================
+   ==================  ======================================  ==========================================
+   Target              Script                                  Output in ``build/eco/NAME/``
+   ==================  ======================================  ==========================================
+   ``eco-base``        ``eco/base_record.py``                  ``build/eco/base/``, checked
+   ``eco-copy``        ``eco/copy.py``                         ``rtl/``, ``tb/``, ``doc/``,
+                                                               ``design.json``
+   ``eco-synth``       ``flow/synth.tcl``                      ``1_synth.v``, the whole patched top
+   ``eco-cone``        ``eco/cone.tcl`` (Yosys)                ``cone.v`` on the spare kinds
+   ``eco-layout``      ``eco/points.tcl``, ``eco/plan.py``,    ``points.txt``, ``plan.tcl``,
+                       ``eco/apply.tcl``                       ``plan.txt``, ``6_final.odb``, ``.def``,
+                                                               ``.v``, ``.spef``, ``reports/``
+   ``eco-gds``         ``flow/lu_engine/gds.py``               ``6_final.gds``
+   ``eco-bench``       sign-off's bench group                  ``build/signoff/eco_NAME_bench``
+   ``eco-resets``      ``reset_xcheck.py``, ``run_seeds.py``   ``xcheck/``, ``reset_sync/``
+   ``eco-scan``        ``scan_shift.py``                       ``scan_shift/``
+   ``eco-signoff``     ``signoff run``                         ``build/signoff/eco_NAME``
+   ==================  ======================================  ==========================================
 
 The cone is mapped by Yosys onto a Liberty that holds the spare kinds
 alone, for area, since spares are counted rather than timed. A plain flop
@@ -1269,7 +1269,7 @@ The checks of a change (``eco-bench``, ``eco-resets``, ``eco-scan``,
 ``eco-signoff``) read its files as they stand and never start the layout
 steps. The reset runs are RTL runs on the patched copy, and the scan
 shift runs on the change's routed netlist with the base's chain report.
-The first rehearsal is recorded in ``runs/eco_rehearsal_1.rst``.
+The first rehearsal, run eco-1, is recorded in ``runs/eco_rehearsal_1.rst``.
 
 11.4 Base of record
 -------------------

@@ -154,6 +154,7 @@ are ``signoff run --only`` runs outside CI.
    full-10         2594e05, 92defbb  both levels from a clean checkout (full_10.rst), release 1.2; top views and the record of its moved figures committed from its own flow step as 92defbb before its sign-off steps: tile SIGNOFF PASS, 29 checks, database equal to full-9's; top SIGNOFF PASS, 31 checks (setup +33.6 ps SS, hold +7.1 ps FF, port skew 35.9 ps, clock slew 34.1 ps TT, rebuilt and record pass); all 16 steps of ``make signoff`` pass; 3,051 hold cells, 47,713 placed cells, 174.14 mW, clock network 5.13 mW; 14,449 s from the clone
    release-4       92defbb           ``make handoff RUN=release-4`` (tile 16 files, top 14, with the standalone SDCs; ``make handoff-sdc-check`` equal within 0.0001 ps in 12 modes and corners) and ``signoff run --release`` of both levels in full-10's clone: tile SIGNOFF PASS, 29 checks, faults 7 of 7; top SIGNOFF PASS, 31 checks, faults 7 of 7 with the release faults; tagged v1.2
    ci-17           f9213ca           ``bash .ci/run`` in a fresh clone with an empty HOME, on an idle machine: 12 steps pass, 738 s of steps
+   eco-1           1f618c6           change ``collision_flag`` (eco_rehearsal_1.rst): on the trial's ``3_4_spares.odb`` spliced without route, equiv and crossings pass; on a stand-in of release 1.2 with groups w05 and w06, 20 spares, 0 hold cells, 35 nets routed again with 0 markers in 1,551 s at 4 threads; sign-off 25 groups pass (frozen 0 cells moved, 38 nets rerouted; setup +33.6 ps SS, hold +7.1 ps FF), routing, parasitics and lvs fail on one unrouted stand-in net, levels and record fail outside the change
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

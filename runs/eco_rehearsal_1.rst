@@ -1,6 +1,6 @@
-==================================================
-Run eco-rehearsal-1: collision_flag on a stand-in
-==================================================
+=======================================
+Run eco-1: collision_flag on a stand-in
+=======================================
 
 1. Base
 =======
@@ -82,9 +82,31 @@ Lines from the layout step's log::
 On the placed stage, sign-off's ``equiv`` and ``crossings`` passed (6 of 6
 and 10 of 10 items). The whole ``signoff run
 signoff/eco_collision_flag.toml -D base=build/eco/standin`` on the
-stand-in gave the groups below.
+stand-in gave SIGNOFF FAIL: 25 groups passed and five failed, none of
+them a group that judges the change's logic or timing (about 30 minutes
+beside three other routes). The main groups are given below.
 
-SIGNOFF_TABLE
+.. table:: Sign-off of the change on the stand-in
+
+   ===========  ====================================================================
+   Group        Result
+   ===========  ====================================================================
+   frozen       pass, 5 of 5: 0 cells added, removed, moved or resized,
+                38 nets rerouted
+   equiv, rtl   pass, 6 of 6 each
+   crossings    pass, 10 of 10, with the new synchroniser entry
+   slack        pass, 42 of 42: setup +33.6 ps SS, +308.4 ps FF (func); hold
+                +7.8 ps SS, +7.1 ps FF, as in full-10
+   bench        pass, 16 of 16, on the released bench
+   drc          pass, 3 of 3
+   routing      fail, 1 of 51,819 signal nets open: ``spare_w06_tie_hi``
+   parasitics   fail at SS, TT and FF on the same net
+   lvs          fail, 5 of 7: the same open, and 8 n-wells without a tap
+   levels       fail: no run of the tile's own judged its GDS in this build
+   record       error: ``runs/signoff.csv`` has no row for
+                ``eco_collision_flag``, and a stand-in's figures are not
+                recorded
+   ===========  ====================================================================
 
 ``make eco-scan`` shifted all 11 chains of the change's routed netlist
 (chains 8 to 10 of 3,935, 3,935 and 137 flops against the release's chain
