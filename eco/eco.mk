@@ -68,7 +68,7 @@ ifneq ($(ECO_BASE),)
 	for name in $(BASE_FILES); do cp --reflink=never $(ECO_BASE)/$$name $(BASE_OUT)/$$name || exit 1; done
 else
 	rm -rf $(BASE_OUT)/release && mkdir -p $(BASE_OUT)/release
-	git archive $$($(PYTHON) eco/base_record.py field tag) | tar -x -C $(BASE_OUT)/release
+	git archive $$($(PYTHON) eco/base_record.py field commit) | tar -x -C $(BASE_OUT)/release
 	$(MAKE) -C $(BASE_OUT)/release engine-route engine-gds \
 	  THREADS=$$($(PYTHON) eco/base_record.py field threads)
 	for name in $(BASE_FILES); do cp --reflink=never $(BASE_OUT)/release/build/lu_engine/$$name $(BASE_OUT)/$$name || exit 1; done
@@ -212,9 +212,14 @@ eco-cone-plant: build/eco/plant_flops/cone.v $(ECO_OUT)/points.txt
 	  test $$status -eq 1 && grep -q '^ECO REFUSED .*holds enough spares' build/eco/plant_flops/plan.log \
 	  && grep -q 'of the 10 SDFHx1 on clk' build/eco/plant_flops/plan.log
 
-# Two writes of one DEF give the same GDS bytes.
-eco-gds-repeat: $(ECO_OUT)/6_final.gds
-	cp $< $(ECO_OUT)/6_final.first.gds
-	rm $<
-	$(MAKE) $<
-	cmp $< $(ECO_OUT)/6_final.first.gds && echo "GDS REPEAT PASS two writes are equal"
+# Two writes of the change's DEF give the same GDS bytes.
+eco-gds-repeat:
+	@mkdir -p $(ECO_OUT)/gds_repeat
+	for write in 1 2; do \
+	  $(KLAYOUT) -zz -rd design_name=lu_engine -rd in_def=$(ECO_OUT)/6_final.def \
+	    -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd lef_files="$(abspath $(ENGINE_LEF))" \
+	    -rd cell_gds="$(KIT_GDS)" -rd block_gds="$(ENGINE_GDS)" -rd allow_empty=fakeram7_256x256 \
+	    -rd out_file=$(ECO_OUT)/gds_repeat/write$$write.gds -r flow/lu_engine/gds.py \
+	    > $(ECO_OUT)/gds_repeat/write$$write.log 2>&1 || exit 1; \
+	done
+	cmp $(ECO_OUT)/gds_repeat/write1.gds $(ECO_OUT)/gds_repeat/write2.gds && echo "GDS REPEAT PASS two writes are equal"
