@@ -1206,7 +1206,7 @@ read.
 ----------
 
 The steps run in the order below, with ``ECO=NAME`` and the base given
-by ``ECO_BASE=FOLDER`` or rebuilt from the recorded tag.
+by ``ECO_BASE=FOLDER`` or rebuilt from the recorded commit.
 
 .. table:: Steps of a change
 
@@ -1280,8 +1280,8 @@ with a SHA-256 over its LEF and Liberty files, and the SHA-256 of the
 released ``6_final.odb``, ``6_final.def`` and ``6_final.gds``. It is
 written by ``eco/base_record.py write`` from the release's build folder.
 ``make eco-base`` copies the base files from ``ECO_BASE``, or rebuilds the
-tag at the recorded thread count, and stops with ``BASE FAIL`` when any of
-the three differs from the record. A differing tool or kit is printed as
+recorded commit at the recorded thread count, and stops with ``BASE FAIL``
+when any of the three differs from the record. A differing tool or kit is printed as
 a note. ``make eco-base-plant PLANT_DEF=...`` passes only when the check
 stops on a DEF of another run.
 
