@@ -117,8 +117,8 @@ given below.
    ===============  ======================  ===========================================================
    RTL              Runs that pass          ``test=ring``
    ===============  ======================  ===========================================================
-   release 1.2      11 of 12                fails on 13 checks, all in ``collided_set`` to
-                                            ``collided_ring_reset``; ``collided_reset`` passes
+   release 1.2      11 of 12                fails on 13 checks in ``collided_set`` to
+                                            ``collided_ring_reset``, and ``collided_reset`` passes
    with rtl.patch   12 of 12                passes, and also from seeds 1 to 30
    ===============  ======================  ===========================================================
 
