@@ -11,7 +11,9 @@ import re
 import subprocess
 import sys
 
-RECORD = pathlib.Path("signoff/base_of_record.txt")
+# A candidate base is rehearsed against a record of its own, which becomes
+# the release's once the candidate is released.
+RECORD = pathlib.Path(os.environ.get("BASE_RECORD", "signoff/base_of_record.txt"))
 LAYOUT = ("6_final.odb", "6_final.def", "6_final.gds")
 
 

@@ -23,6 +23,11 @@ ECO_BASE   ?=
 BASE_OUT   := build/eco/base
 BASE_TAG   ?= v1.2
 
+# The record that the base is checked against. A candidate base before
+# its release is rehearsed against a record written from it.
+ECO_RECORD ?= signoff/base_of_record.txt
+export BASE_RECORD := $(ECO_RECORD)
+
 .PHONY: eco-copy eco-synth eco-bench eco-cone eco-base eco-layout eco-gds eco eco-signoff eco-scan eco-resets
 .PHONY: eco-base-plant eco-cone-plant eco-gds-repeat
 
@@ -61,7 +66,7 @@ eco-synth: $(ECO_OUT)/1_synth.v
 BASE_FILES   := 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef
 BASE_REPORTS := $(if $(ECO_BASE),$(ECO_BASE),$(BASE_OUT)/release/build/lu_engine)/reports
 
-$(BASE_OUT)/checked: signoff/base_of_record.txt eco/base_record.py FORCE
+$(BASE_OUT)/checked: $(ECO_RECORD) eco/base_record.py FORCE
 	@rm -f $@
 	@mkdir -p $(BASE_OUT)
 ifneq ($(ECO_BASE),)
