@@ -1155,11 +1155,12 @@ each change has its own folder ``eco/NAME/``.
 11.1 Spare cells
 ----------------
 
-The released top holds about 36 groups of LVT spare cells, placed after
-detailed placement (``3_4_spares.odb``) and listed in
-``reports/spares.txt`` with their group and clock. The groups lie in the
-west strip (``w01`` to ``w10``), the north band (``n``), the south band
-(``s``) and the channel crossings (``c``). Their contents are given below.
+The top holds 34 groups of LVT spare cells, placed after detailed
+placement (``3_4_spares.odb``, specification section 10.3) and listed in
+``reports/spares.txt`` with their group, clock and kind. The groups lie in
+the west strip (``w01`` to ``w10``), the north band (``n01`` to ``n10``),
+the south band (``s01`` to ``s10``) and the channel crossings (``c01`` to
+``c04``). Their contents are given below.
 
 .. table:: Spare cells of one group
 
@@ -1172,7 +1173,7 @@ west strip (``w01`` to ``w10``), the north band (``n``), the south band
                             chain, ``SETN`` and ``RESETN`` tied high
    ``NAND2xp5``     2       inputs on the group's ``TIELOx1``
    ``NOR2xp33``     3       the same
-   ``INVx1``        2       the same
+   ``INVx1``        4       the same
    ``XOR2xp5``      2       the same
    ``AOI21xp5``     1       the same
    ``OAI21xp5``     1       the same
