@@ -88,6 +88,11 @@ $(ENGINE)/4_3_repair.odb: $(ENGINE)/4_2_scan_chains.odb $(ENGINE_SDC) $(ENGINE_L
 $(ENGINE)/5_1_global_route.odb: $(ENGINE)/4_3_repair.odb $(ENGINE_SDC) $(ENGINE_LIBS) flow/lu_engine/repair_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/global_route.tcl)
 
+# Global route use around the spare groups, room for a later change's wires
+$(ENGINE)/reports/5_1_spare_room.txt: $(ENGINE)/5_1_global_route.odb flow/lu_engine/spare_room.py FORCE
+	$(STAMP) $@ --log $(ENGINE)/logs/5_1_spare_room.log --inputs $(filter-out FORCE,$^) \
+	  -- env DB_IN=$< OUT=$@ $(OPENROAD) -python -no_init -no_splash -exit flow/lu_engine/spare_room.py
+
 $(ENGINE)/5_3_route.odb: $(ENGINE)/5_1_global_route.odb flow/lu_engine/route_lib.tcl FORCE
 	$(call engine_stage,flow/lu_engine/detail_route.tcl)
 
@@ -153,7 +158,8 @@ $(ENGINE)/6_final.gds: $(ENGINE)/6_final.def flow/lu_engine/gds.py FORCE
 engine-ideal: $(ENGINE)/reports/3_ideal_timing.txt
 engine-cts: $(ENGINE)/4_3_repair.odb $(ENGINE)/reports/4_clock_SS.txt $(ENGINE)/reports/4_clock_TT.txt \
   $(ENGINE)/reports/4_clock.png $(ENGINE)/reports/4_3_repair_hold_cells.txt
-engine-route: $(ENGINE)/6_final.odb $(ENGINE)/reports/6_final_route.png $(ENGINE)/reports/6_final_hold_cells.txt
+engine-route: $(ENGINE)/6_final.odb $(ENGINE)/reports/6_final_route.png $(ENGINE)/reports/6_final_hold_cells.txt \
+  $(ENGINE)/reports/5_1_spare_room.txt
 engine-gds: $(ENGINE)/6_final.gds
 
 # --------------------------------------------------------------------------
