@@ -51,6 +51,8 @@ for group, (x0, y0, x1, y1) in boxes.items():
 # Each guide of the global route covers a run of gcells on one layer, and
 # one net on a gcell takes one track of it.
 grid = block.getGCellGrid()
+if grid is None:
+    sys.exit("spare room: no global route in " + os.environ["DB_IN"])
 lines_x = grid.getGridX()
 lines_y = grid.getGridY()
 gcell = lines_x[1] - lines_x[0]
