@@ -104,11 +104,41 @@ proc route_again {markers label} {
     set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
     puts "$label: pin $pin without access on [$net getName]"
     dict set blocked [$net getName] 1
+    foreach name [neighbour_nets $inst] {
+      dict set blocked $name 1
+    }
   }
   if {[dict size $blocked] == 0} {
     error "$label: detailed route failed: $error"
   }
   list_for_new_session [dict keys $blocked] $label "with a pin without access"
+}
+
+# Signal nets on the pins of the cells within neighbour_reach of a cell. In
+# run spare-2 the hold stage's second session, with the first session's net
+# released, stopped on the same kind of pin of the next flop in the same
+# cluster (u_feed_b.skew_data_q[5][73]/SI, then [78]/SI, 0.5 um apart), so
+# the new session releases the cluster's nets with the listed one.
+set neighbour_reach 2.0
+proc neighbour_nets {inst} {
+  set block [ord::get_db_block]
+  set reach [expr {round($::neighbour_reach * [$block getDbUnitsPerMicron])}]
+  set box [$inst getBBox]
+  set names {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+        || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![clock_like $net]} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
 }
 
 # The nets that the router's markers name, for a second session.
