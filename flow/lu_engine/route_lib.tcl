@@ -114,21 +114,28 @@ proc route_again {markers label} {
   list_for_new_session [dict keys $blocked] $label "with a pin without access"
 }
 
-# Signal nets on the pins of the cells within neighbour_reach of a cell. In
-# run spare-2 the hold stage's second session, with the first session's net
-# released, stopped on the same kind of pin of the next flop in the same
-# cluster (u_feed_b.skew_data_q[5][73]/SI, then [78]/SI, 0.5 um apart), so
-# the new session releases the cluster's nets with the listed one.
+# Signal nets around a pin without access: those on the pins of the cells
+# within neighbour_reach of its cell, and those whose M1 or M2 wires cross
+# its cell. In run spare-2 the hold stage stopped on three such pins in
+# three sessions (u_feed_b.skew_data_q[5][73]/SI, then [78]/SI, then
+# u_feed_b.preload_q[56]/SE, on which spare-1's clean stage had also
+# stopped). None of their nets had a wire end across a route line
+# (access_line_nets), so a wire kept over the cell by an unedited net is
+# the likelier blocker, and the new session releases all of these.
 set neighbour_reach 2.0
 proc neighbour_nets {inst} {
   set block [ord::get_db_block]
   set reach [expr {round($::neighbour_reach * [$block getDbUnitsPerMicron])}]
   set box [$inst getBBox]
+  set low_x  [expr {[$box xMin] - $reach}]
+  set low_y  [expr {[$box yMin] - $reach}]
+  set high_x [expr {[$box xMax] + $reach}]
+  set high_y [expr {[$box yMax] + $reach}]
   set names {}
   foreach other [$block getInsts] {
     set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-        || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+    if {[$other_box xMax] < $low_x || [$other_box xMin] > $high_x
+        || [$other_box yMax] < $low_y || [$other_box yMin] > $high_y} {
       continue
     }
     foreach iterm [$other getITerms] {
@@ -136,6 +143,34 @@ proc neighbour_nets {inst} {
       if {$net ne "NULL" && ![$net isSpecial] && ![clock_like $net]} {
         lappend names [$net getName]
       }
+    }
+  }
+
+  set walk  [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [clock_like $net]} {
+      continue
+    }
+    set wire_box [$net getWire]
+    $walk begin $wire_box
+    set crossing 0
+    while {!$crossing && [$walk getNextPath $path]} {
+      while {[$walk getNextShape $shape]} {
+        set piece [$shape cget -shape]
+        if {![$piece isVia] && [[$piece getTechLayer] getName] ni {M1 M2}} {
+          continue
+        }
+        if {[$piece xMax] >= [$box xMin] && [$piece xMin] <= [$box xMax]
+            && [$piece yMax] >= [$box yMin] && [$piece yMin] <= [$box yMax]} {
+          set crossing 1
+          break
+        }
+      }
+    }
+    if {$crossing} {
+      lappend names [$net getName]
     }
   }
   return [lsort -unique $names]
