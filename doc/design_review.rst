@@ -720,3 +720,32 @@ runs are described in runs/README.rst.
      - Unchanged: SRAM figures are estimates.
      - none
 
+   * - E1
+     - The spare scan flops are in chains 8 and 9 in the tree's order in
+       the base (4,003 flops each in spare-1). The change's routed netlist
+       shifts all 11 chains against the base's chain report, and its
+       sticky bit uses a spare flop that keeps its chain place. Shift hold
+       at FF on a release base is not measured yet.
+     - spare-1, eco-2
+   * - E2
+     - Spare flops hang on the free branch of their region's section. In
+       spare-1, with one subtree for the west strip, the spares south of
+       the ring node came 43 to 53 ps after the strip's mean; with
+       sections (spare-2) the west spread is 57.2 ps. The rehearsal needed
+       no hold cell; clock slew 41.3 ps worst, 0 pins over 75 ps.
+     - spare-1, spare-2, eco-2
+   * - E3
+     - GDS written without a time stamp (two writes equal, eco-1). The
+       base check passed on release 1.2 and stopped on a differing DEF
+       (eco-1), and passed on spare-1 against a record written from it
+       (eco-2). The rebuild from a recorded commit has not been run.
+     - eco-1, eco-2
+   * - E4
+     - The rehearsal's synchronizer uses the two ``ring_clk`` clear flops
+       of group ``w05``; crossings pass with the new entry, and the reset
+       runs pass on the patched RTL.
+     - eco-2
+   * - E5
+     - The cone of 20 cells lies in groups ``w05`` and ``w06``; equiv and
+       setup pass (the change's endpoints keep 700 ps of setup or more).
+     - eco-2

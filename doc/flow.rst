@@ -808,7 +808,12 @@ the line x = 83.790 um, and every access point of the pin lay 9 nm to the
 left of it. Before each incremental route, the stage therefore also
 releases every kept signal wire that ends on a pin less than 72 nm across
 such a line from the pin's access point (59 nets on full-10's ECO
-database). The stage then fills the rows, writes
+database). That release did not cover the stops of runs spare-1 and
+spare-2, on pins of dense slice and skew register clusters whose nets had
+no such wire end. A stopped session therefore lists, with the pin's net,
+the nets of the cells within 2 um of its cell and the nets whose M1 or M2
+wires or vias cross that cell. In spare-2 the third session passed with the
+nets of the two stopped sessions (141 and 398) released. The stage then fills the rows, writes
 its database and times it on a new extraction. The trials of both stages are recorded in
 ``runs/engine_repair.rst`` and ``runs/engine_hold.rst``.
 

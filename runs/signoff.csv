@@ -27,3 +27,19 @@ lu_tile,setup_slack_ns,0.016037
 lu_tile,synth_cells,12303
 lu_tile,timed_endpoints,4168
 lu_tile,wire_length_um,57507.6
+eco_collision_flag,bench_array_macs_per_cycle,64
+eco_collision_flag,bench_schur128_cycles,2161
+eco_collision_flag,bench_schur_cycles,4209
+eco_collision_flag,cell_area_um2,7278.82
+eco_collision_flag,core_area_um2,132244
+eco_collision_flag,die_area_um2,135419
+eco_collision_flag,excepted_endpoints,174
+eco_collision_flag,exceptions,17
+eco_collision_flag,hold_slack_ns,0.00684
+eco_collision_flag,max_delays_ns,1.25
+eco_collision_flag,period_ns,1.25
+eco_collision_flag,power_mw,174.621
+eco_collision_flag,setup_slack_ns,0.027847
+eco_collision_flag,synth_cells,36857
+eco_collision_flag,timed_endpoints,41996
+eco_collision_flag,wire_length_um,953641

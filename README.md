@@ -8,6 +8,8 @@ Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivo
 
 Release 1.2 is signed off from one `make signoff` in a clean checkout (run full-10, [runs/full_10.rst](runs/full_10.rst)): the tile gives SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, and all 16 steps pass, the project's own checks included. The run started at commit 2594e05 and ran its sign-off steps at 92defbb, which adds the top's views that its own flow step wrote and the record of the figures that moved (no flow input changed). `signoff run --release` gives SIGNOFF PASS at both levels there (run release-4), and release 1.2 is tagged v1.2. Against release 1.1 the top's register clock is fed by arrival: its mean arrival at SS falls from 774.9 ps to 576.2 ps, hold cells from 9,752 to 3,051, placed cells from 54,447 to 47,713, power from 174.56 mW to 174.14 mW and clock network power from 5.36 mW to 5.13 mW, with setup +33.6 ps at SS and hold +7.1 ps at FF (before-and-after tables in [runs/full_10.rst](runs/full_10.rst)). Release 1.1 (tag v1.1, commit 4080ae6, runs full-9 and release-3) and release 1.0 (tag v1.0, commit c6b3d9f) stay buildable from their tags. The open items are listed below and in signoff/pending.
 
+Release 1.3 is in preparation and is not built yet, so every figure of the table below is still release 1.2's. Its base keeps 34 groups of LVT spare cells for late changes of the top's control logic in metal only (specification section 10.3), and a change flow in eco/ (doc/flow.rst section 11) splices a patch's cone onto them and routes only the touched nets. Trial runs on full-10's placement are recorded in [runs/spare_1.rst](runs/spare_1.rst) (the spares alone), [runs/spare_2.rst](runs/spare_2.rst) (the spares with the new SRAM branch, band sections, the A feeder's skew and the route fixes) and [runs/eco_rehearsal_2.rst](runs/eco_rehearsal_2.rst) (the rehearsal change on spare-1's base).
+
 ## Targets and measured results
 
 Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout and sign-off figures of both levels come from run full-10 ([runs/full_10.rst](runs/full_10.rst)), the clean `make signoff` at commits 2594e05 and 92defbb, and the release verdicts from run release-4 at 92defbb (tag v1.2). Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same, and sign-off's own bench and mutant checks passed again in full-10. Timing is at SS with 5% OCV unless a corner is named.
@@ -41,13 +43,19 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Power at the workload's activity (TT) | below release 1.1: 174.56 mW total, 5.36 mW clock network | 174.14 mW total (160.93 mW in the SRAMs and tiles), 5.13 mW clock network; an estimate, since the SRAM power is assumed | full-10 |
 | Liberty models against their routed levels | within 2% or 5 ps | 0 of 11,040 arcs outside: top worst -0.6 ps (`st_data[81]` clock to output), tile worst -2.5 ps (flat insertion of `u_tile_0_1` at SS) | full-10 |
 | Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift (top chains 3,935, 3,935 and 137 flops); XCHECK PASS | full-10 |
-| CI | green, aim at 20 minutes | 12 steps pass, 738 s of steps | ci-17 (f9213ca) |
+| CI | green, aim at 20 minutes | 12 steps pass, 1,326 s of steps at low priority beside two layout runs (738 s on an idle machine in ci-17) | ci-18 (f404433) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
 ## What is closed and what is open
 
 Closed:
+
+- Spare cells in the top's base (flow/lu_engine/spares.tcl, stage 3_4_spares, specification section 10.3): 34 groups placed after detailed placement, five of them chosen to cover the control registers and the others along the bands, the west strip and four channel crossings. In run spare-1 the groups held 812 cells and 108.15 um2 (1.52% of full-10's standard cells), and every register of the sequencer, the ring node, the crossing and the reset synchronizers lay within 22.8 um of a spare flop. The spare scan flops are on the tree and in chains 8 and 9 (4,003 flops each), and the synchronizer-kind flops of the west groups near the ring node are on `ring_clk`. The hand-off folder gains the list of spares. On spare-1's final database, `signoff run --only logic,layout,timing` passes all 19 checks that it ran. The rehearsal showed the first mix short of inverters, so a group now holds four (846 cells and 111.1 um2 by the mix, not yet built).
+- The metal-only change flow (eco/, doc/flow.rst section 11): a patched copy, the whole patched synthesis for `equiv`, the cone synthesized alone onto the spare kinds, the group choice by wire length with its refusal (shown on a cone of ten flops, run eco-1), the splice, hold repair from spare hold cells, and a route of the touched nets alone, with a sign-off configuration that keeps the base's layers, pins and outline (`[frozen]`). The GDS of the top is written without a time stamp, and the change's base is checked against a record of hashes, thread count and tool and kit versions (signoff/base_of_record.txt, still release 1.2's; the check stopped on a differing DEF in run eco-1).
+- The rehearsal change `eco/collision_flag` (a sticky core bit set by an error 2 and cleared by an accepted command, carried to `ring_clk` through a new two-stage synchronizer and read as RING_STATUS[1]), with its bench items in `eco/collision_flag/tb.patch`. On spare-1's base (run eco-2) it took 20 spares of groups `w05` and `w06`, no hold cell, and 86 nets routed again with 0 markers, and `signoff run signoff/eco_collision_flag.toml` gave SIGNOFF PASS with 29 checks: `[frozen]` 0 cells added, removed, resized or moved and 75 nets rerouted, `equiv`, `crossings`, the patched bench, setup +27.8 ps at SS and hold +6.8 ps at FF (spare-1's figures, unchanged by the change). The scan shift simulation of its netlist and the reset runs of its RTL pass.
+- Release 1.2's clock items, at their cause (run spare-2): the north band's register spread falls from 95.3 ps to 40.2 ps at SS after the tree, by band sections with subtrees of their own, and the west strip and south band are split the same way; the SRAM branch is built of cells from `clkbuf_trunk_3`, with a lead of 146.8 ps at SS after the tree; the A feeder's useful skew is derived again on the new tree (three buffers instead of four: +30.0 ps of setup into the conversion registers against +26.8 ps of hold at SS on full-10's routed database).
+- The cause of full-10's DRT-1231 on `u_recip.scaled_data_q[6]/SE`: the kept wire of its net ended on the pin across a line of the router's first iteration, on the far side from every access point of the pin. Such wires are released with the edited nets (flow/lu_engine/route_lib.tcl). The ECO stage's 56 minutes are about 29 minutes of `repair_design`, 23 minutes of detailed route and 4 minutes of the rest (timed again on full-10's routed database).
 
 - The specification, the interface document, the integration datasheet and the review table (doc/), with the rules of both earlier reviews and the nine findings of the clock structure review (C1 to C9).
 - The bit-exact reference model and its vectors, and the whole RTL at full size with `COLUMNS` = 8. The RTL was frozen at 43d9720 and changed twice since, each with its reason: one clock gate between `clk` and any top register (report engine-full-1, 119ef09, proved equal to the frozen RTL by `make gate-equiv`), and no input port on a clock gate enable (run flat-1, 87971b7).
@@ -69,9 +77,16 @@ Closed:
 
 Open (each in signoff/pending with its figure and cause, where it is a figure; none is at present):
 
-- 576 hold cells on SRAM inputs (full-10; 20 in full-9), 408 of them placed by the ECO with its 29 ps SRAM margin; they count within the 3,051. Traced on one input only (`u_bank_0.u_sram.u_macro/addr_in[5]` on full-10's final database and SPEF): its register `u_bank_0.address_q[5]` is clocked 120.6 ps after the SRAM at SS (latest arrivals), but in the hold check at FF, with 5% OCV, 14.4 ps before it. The SRAM branch's delay is mostly wire (feed repeaters of about 35 ps a stage, and 78.7 ps at FF from `clkbuf_sram_1` to the macro's clock pin), which gains less from SS to FF than the register branches' cells, and the two clock paths share only `clkroot` and `clkbuf_trunk_1` (5.7 ps of reconvergence credit). With the SRAM's 55 ps hold time the path keeps 21.7 ps at FF. The other inputs were not traced one by one.
-- The north band's register spread stays at 95 ps at SS after the tree (full-9: 95 ps), against the 60 ps of the plan, within `u_gate_datapath`'s north registers.
-- The ECO's useful skew at the A feeder's conversion (its clock gate fed four buffers later) was derived on the old tree and not derived again for the new one. In full-10 the conversion registers are clocked at 727.6 ps at SS against a mean of 619.3 ps, and the top's worst hold at SS (+7.8 ps) runs from an SRAM output into them.
+- Release 1.3 is not built. One `make signoff` from a fresh clone with the spares and the clock changes, `make handoff`, `signoff run --release` at both levels, the rehearsal on that base with its base of record written from it, and tag v1.3 are still to be run. The rebuild of a base from its recorded commit (`make eco-base` without `ECO_BASE`) has not been run.
+- Run spare-2 was still in its clean stage when this was written; its final figures are not recorded.
+- DRT-1231 still stops route sessions on pins whose nets have no wire end across a route line: spare-1's clean stage on `u_feed_b.preload_q[56]/SE` (passed in its second session), and spare-2's hold stage on three pins in three sessions. A stopped session now also lists the nets of the cells within 2 um and the nets whose M1 or M2 wires or vias cross the cell, and with those released the stage's third session passed in spare-2. The cause is not known.
+- The groups in the middle of the north band (`n05`, `n06`) lie where the global route already uses about 70% of M2 to M4 (reports/5_1_spare_room.txt in spare-1), so a change there has less room for its wires than elsewhere. No room was kept free around the groups by the placer.
+- Total power with the spares is above release 1.2's: 174.62 mW against 174.14 mW, with 5.45 mW against 5.13 mW in the clock network (eco-2's sign-off on spare-1's base, which the change leaves as it was). The spare flops on the tree and spare-1's long west branch add the clock load; the release base, with the west strip's sections, is not yet measured.
+
+- 576 hold cells on SRAM inputs in release 1.2 (full-10; 20 in full-9). Traced by class on full-10's final database: 542 on write data, 26 on addresses, 4 on chip selects and 4 on write enables, 408 of them from the ECO's 29 ps margin; every class shared only `clkbuf_trunk_1` with the SRAM clock, and the ECO's new route moved the SRAM clock pins by -34.5 to +30.4 ps, almost all in the 87 um channel wire into the pin. The SRAM branch of cells in run spare-2 (lead 146.8 ps at SS after the tree) left 177 SRAM input cells after the ECO (574 in full-10's ECO database), short of the target of 100; the final count of spare-2 and of the release is not yet measured.
+- The north band's spread in release 1.2 is 95 ps at SS after the tree, against the 60 ps of the plan; with band sections it is 40.2 ps in run spare-2, which is not yet released. On a detailed route of the sections without spares it came back to 85.7 ps, and spare-2's routed spread was not measured.
+- The A feeder's useful skew of release 1.2 (four buffers) was derived on the old tree. Run spare-2 takes three buffers, derived on full-10's routed database; the hold into those registers after the ECO on a release base is not yet measured (before the ECO: +1.8 ps at SS and -9.7 ps at FF on one scan link, which the ECO's hold cells mend).
+- The other top paths took about 690 more hold cells after spare-2's ECO than after full-10's (1,966 against 1,277), not traced.
 - Skew across tiles rose from 24.3 ps to 32.0 ps at SS (limit 100 ps), and the tile pins spread by 7.1 ps after the tree (full-9: 1.0 ps).
 - `make signoff` took 4.0 hours from a fresh clone in full-10 (ECO 56 minutes, detailed route 24 minutes, hold stage 24 minutes in two sessions).
 - The min views keep the latest path's transition tables, and their derated setup and hold figures agree with the model check by construction, since both are timed on the same routed level.
@@ -84,7 +99,7 @@ The test command is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-17 (commit f9213ca, release 1.2) its steps took 738 s. Later commits change only documents.
+It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-18 (commit f404433) its steps took 1,326 s at low priority beside two layout runs, and 738 s on an idle machine in ci-17 (f9213ca, release 1.2). Later commits change the route library's handling of a stopped session, the run records and documents, none of which CI runs.
 
 Other targets:
 
@@ -104,6 +119,9 @@ Other targets:
 | `make scan-shift`, `make scan-shift-selftest` | the scan shift simulation of the routed netlists, and its planted failure |
 | `make xcheck`, `make turnaround`, `make reset-sync` | the four-state reset run, the pivot turnaround measurement and the first flit after a ring reset |
 | `make mutant-equiv`, `make mutant-equiv-plant` | the formal proofs of the top's survivors in lu_feed_b.sv and lu_feed_a.sv, and their planted failures |
+| `make eco ECO=name [ECO_BASE=folder ECO_RECORD=file]` | a metal-only change of the top on its spare cells (doc/flow.rst section 11): the base checked against its record, the patched copy and its synthesis, the cone on the spare kinds, the splice, route of the touched nets and GDS |
+| `make eco-bench`, `make eco-scan`, `make eco-resets`, `make eco-signoff` | the change's bench, scan shift simulation, reset runs and sign-off (signoff/eco_NAME.toml) |
+| `make eco-base-plant`, `make eco-cone-plant` | the base check on a differing DEF, and the plan's refusal of a cone of ten flops, each passing only when it stops |
 | `make gate-equiv`, `make gate-audit` | the formal equivalence of the merged clock gates (119ef09) against the frozen RTL, and the check that no input port reaches a clock gate enable in the synthesized top |
 
 `build/` holds every generated file and is never committed; a stage reruns when the content of its inputs changes.
