@@ -158,7 +158,7 @@ are ``signoff run --only`` runs outside CI.
    spare-1         11c61a3           the top from full-10's ``3_place.odb`` with the spare stage (34 groups, 812 cells, 108.15 um2) and release 1.2's flow to GDS, 8 threads (spare_1.rst): chains 8 and 9 of 4,003 flops; west spread 80.0 ps after the tree from the spares south of the ring node; 0 router markers, the clean stage in two sessions (DRT-1231); 3,549 hold cells (1,118 at SRAM inputs); ``--only logic,layout,timing``: 19 checks pass, setup +27.9 ps SS, hold +6.8 ps FF, port skew 42.7 ps; 49,123 placed cells
    eco-2           4a0d363           change ``collision_flag`` on spare-1's final database, its record written from it (eco_rehearsal_2.rst): groups w05 and w06, 20 spares, no hold cell, 86 nets routed again with 0 markers (1,780 s); ``make eco-scan`` 11 chains shift, ``make eco-resets`` pass; ``signoff run signoff/eco_collision_flag.toml``: 28 pass, levels and record fail (no tile run in the work tree, no row); with full-10's tile run copied in and ``--record``: SIGNOFF PASS, 29 checks, frozen 0 cells added or moved and 75 nets rerouted, setup +27.8 ps SS, hold +6.8 ps FF, 174.62 mW
    ci-18           f404433           ``bash .ci/run`` in a fresh clone with an empty HOME, at low priority beside spare-2 and eco-2: 12 steps pass, 1,326 s of steps
-   spare-2         9e9376a           as spare-1, with the SRAM branch of cells, band and west strip sections, the ECO's 12 ps SRAM margin, the A feeder at three buffers and ``access_line_nets`` (spare_2.rst): north spread 40.2 ps, west 57.2 ps, south 34.3 ps, SRAM lead 146.8 ps at SS after the tree; 2,877 hold cells after the ECO (177 at SRAM inputs); the hold stage stopped on DRT-1231 in three sessions, and passed in its third session when run again with 45c3b94's release of the cells' nets; still running at the time of this record
+   spare-2         9e9376a           as spare-1, with the SRAM branch of cells, band and west strip sections, the ECO's 12 ps SRAM margin, the A feeder at three buffers and ``access_line_nets`` (spare_2.rst): north spread 40.2 ps, west 57.2 ps, south 34.3 ps, SRAM lead 146.8 ps at SS after the tree; 2,877 hold cells after the ECO (177 at SRAM inputs); the hold stage stopped on DRT-1231 in three sessions, and passed in its third session when run again with 45c3b94's release of the cells' nets; 2,897 hold cells (179 at SRAM inputs); ``--only logic,layout,timing``: 19 checks pass, setup +5.1 ps SS, hold +7.0 ps FF, port skew 40.2 ps, 174.83 mW (clock network 5.70 mW); 48,991 placed cells
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

@@ -101,4 +101,61 @@ listed, with a stopped pin's net, the nets of the cells within 2 um and
 the nets whose M1 or M2 wires or vias cross its cell (141 and 398 nets).
 The stage was run again from the ECO database by hand with make's ``-o``
 for the detailed route and the ECO, whose inputs changed only by that
-edit, which acts on a stopped session alone. The run was still in its clean stage when this record was written.
+edit, which acts on a stopped session alone. The third session
+passed with 0 router markers, and the sink stage (four buffers beside far
+spare flops of groups ``w03``, ``w06`` and ``n01``, 46 nets routed again)
+and the clean stage each passed in one session. Stage times: hold 1,052 s
+(last session), sinks 887 s, clean 988 s, final 191 s.
+
+5. Results
+==========
+
+Hold cells by cause in the final database are given below.
+
+.. table:: Hold cells by cause, final database
+
+   =========================  =======  =======  =======
+   Cause                      full-10  spare-1  spare-2
+   =========================  =======  =======  =======
+   SRAM inputs                576      1,118    179
+   input ports                786      673      558
+   other top paths            1,376    1,394    1,980
+   scan shift paths           261      314      180
+   tile outputs into the top  52       50       0
+   total                      3,051    3,549    2,897
+   =========================  =======  =======  =======
+
+``signoff run signoff/lu_engine.toml --only logic,layout,timing --out
+build/signoff/spare2_trial`` passed every check it ran (19 passed, frozen
+and antenna not applicable), with full-10's tile run in the work tree so
+that the power figure counts the tiles as a full run does.
+
+.. table:: Sign-off groups on the final database
+
+   ========================  ==================  ==================  ==================
+   Figure                    full-10             spare-1             spare-2
+   ========================  ==================  ==================  ==================
+   setup, func SS, TT, FF    +33.6, +215.4,      +27.9, +183.2,      +5.1, +243.9,
+                             +309.2 ps           +266.7 ps           +310.5 ps
+   hold, func SS, TT, FF     +7.8, +15.6, +7.1   +8.2, +13.2, +6.8   +23.5, +15.3,
+                             ps                  ps                  +7.0 ps
+   port skew                 35.9 ps             42.7 ps             40.2 ps
+   clock slew                34.1 ps             35.9 ps             29.1 ps
+   IR drop, top              1.647%              1.614%              1.692%
+   power, workload, TT       174.14 mW           not comparable      174.83 mW
+   clock network power       5.13 mW             not comparable      5.70 mW
+   placed cells              47,713              49,123              48,991
+   cell area                 7,127.2 um2         7,278.8 um2         7,312.4 um2
+   ========================  ==================  ==================  ==================
+
+The worst setup path at SS runs from ``u_bank_0.data_bus_q[1]`` to
+``u_feed_b.head_data_q[0][63]``, the SRAM read path into the B feeder's
+head registers that also set full-10's figure; its margin fell from
+33.6 ps to 5.1 ps with the band sections, which move the bank and head
+registers' arrivals. Power rose by 0.69 mW, 0.57 mW of it in the clock
+network, where the SRAM branch's cells and the sections' root buffers add
+load. Three targets of the release are therefore missed on this trial:
+SRAM input cells (179 against 100), total power (174.83 against
+174.14 mW) and the setup margin, which still meets but has shrunk. None of
+them has been worked on since. DRC, LVS, the bench groups, the project's
+own checks and the rehearsal on this base were not run.

@@ -77,8 +77,8 @@ Closed:
 
 Open (each in signoff/pending with its figure and cause, where it is a figure; none is at present):
 
-- Release 1.3 is not built. One `make signoff` from a fresh clone with the spares and the clock changes, `make handoff`, `signoff run --release` at both levels, the rehearsal on that base with its base of record written from it, and tag v1.3 are still to be run. The rebuild of a base from its recorded commit (`make eco-base` without `ECO_BASE`) has not been run.
-- Run spare-2 was still in its clean stage when this was written; its final figures are not recorded.
+- Release 1.3 is not built. One `make signoff` from a fresh clone with the spares and the clock changes, `make handoff`, `signoff run --release` at both levels, the rehearsal on that base with its base of record written from it, and tag v1.3 are still to be run. The rebuild of a base from its recorded commit (`make eco-base` without `ECO_BASE`) has not been run, and the integration datasheet still gives release 1.2's chains (the trials' chains 8 and 9 hold 4,003 flops, so a pattern takes 4,003 shift cycles).
+- Run spare-2, the trial with every change of this release but the four inverters, passes sign-off's logic, layout and timing groups with 2,897 hold cells (3,051 in full-10), but misses three targets: 179 SRAM input cells against 100, total power 174.83 mW against 174.14 mW (clock network 5.70 mW), and its setup margin at SS fell to +5.1 ps on the SRAM read path into the B feeder's heads (+33.6 ps in full-10). None has been worked on yet ([runs/spare_2.rst](runs/spare_2.rst)).
 - DRT-1231 still stops route sessions on pins whose nets have no wire end across a route line: spare-1's clean stage on `u_feed_b.preload_q[56]/SE` (passed in its second session), and spare-2's hold stage on three pins in three sessions. A stopped session now also lists the nets of the cells within 2 um and the nets whose M1 or M2 wires or vias cross the cell, and with those released the stage's third session passed in spare-2. The cause is not known.
 - The groups in the middle of the north band (`n05`, `n06`) lie where the global route already uses about 70% of M2 to M4 (reports/5_1_spare_room.txt in spare-1), so a change there has less room for its wires than elsewhere. No room was kept free around the groups by the placer.
 - Total power with the spares is above release 1.2's: 174.62 mW against 174.14 mW, with 5.45 mW against 5.13 mW in the clock network (eco-2's sign-off on spare-1's base, which the change leaves as it was). The spare flops on the tree and spare-1's long west branch add the clock load; the release base, with the west strip's sections, is not yet measured.
