@@ -64,6 +64,19 @@ $(ENGINE)/reports/4_clock.png: $(ENGINE)/4_1_cts.odb FORCE
 	$(STAMP) $@ --log $(ENGINE)/logs/4_clock_image.log --inputs $(filter-out FORCE,$^) flow/lu_engine/clock_image.tcl \
 	  -- env DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/clock_image.tcl
 
+# Trial reports, outside the release flow: the clock and spare cells'
+# power at TT after the tree, and the SRAM input hold on the extracted
+# detailed route before the ECO (make build/lu_engine/reports/5_3_sram_hold_FF.txt)
+$(ENGINE)/reports/4_clock_power.txt: $(ENGINE)/4_3_repair.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
+	$(STAMP) $@ --log $(ENGINE)/logs/4_clock_power.log --inputs $(filter-out FORCE,$^) flow/lu_engine/clock_power.tcl \
+	  $(VIEWS_lu_engine) flow/lib/setup.tcl flow/lu_engine/config.tcl \
+	  -- env BLOCK=lu_engine CORNERS=TT DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/clock_power.tcl
+
+$(ENGINE)/reports/5_3_sram_hold_%.txt: $(ENGINE)/5_3_route.odb $(ENGINE_SDC) $(ENGINE_LIBS) FORCE
+	$(STAMP) $@ --log $(ENGINE)/logs/5_3_sram_hold_$*.log --inputs $(filter-out FORCE,$^) flow/lu_engine/sram_hold.tcl \
+	  $(VIEWS_lu_engine) flow/lib/setup.tcl flow/lu_engine/config.tcl \
+	  -- env BLOCK=lu_engine CORNER=$* DB_IN=$< OUT=$@ $(ROAD) flow/lu_engine/sram_hold.tcl
+
 # Hold cells by cause after repair and after routing
 $(ENGINE)/reports/%_hold_cells.txt: $(ENGINE)/%.odb FORCE
 	$(STAMP) $@ --log $(ENGINE)/logs/$*_hold_cells.log --inputs $(filter-out FORCE,$^) flow/lu_engine/hold_report.tcl \
