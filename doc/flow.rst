@@ -1289,12 +1289,14 @@ The first rehearsal, run eco-1, is recorded in ``runs/eco_rehearsal_1.rst``.
 -------------------
 
 ``signoff/base_of_record.txt`` records the release's tag, commit and
-thread count, the OpenROAD, Yosys and KLayout versions, the kit's path
+thread counts (the top's, and the tile's, which the release run builds
+beside the top's synthesis at a count of its own), the OpenROAD, Yosys and KLayout versions, the kit's path
 with a SHA-256 over its LEF and Liberty files, and the SHA-256 of the
 released ``6_final.odb``, ``6_final.def`` and ``6_final.gds``. It is
 written by ``eco/base_record.py write`` from the release's build folder.
 ``make eco-base`` copies the base files from ``ECO_BASE``, or rebuilds the
-recorded commit at the recorded thread count, and stops with ``BASE FAIL``
+recorded commit, the tile and then the top, each at its recorded thread
+count, and stops with ``BASE FAIL``
 when any of the three differs from the record. A differing tool or kit is printed as
 a note. ``make eco-base-plant PLANT_DEF=...`` passes only when the check
 stops on a DEF of another run.

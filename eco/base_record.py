@@ -77,7 +77,8 @@ def write(arguments):
     lines = ["# Base of record of the released lu_engine, for metal-only changes (make eco)",
              f"tag         {arguments.tag}",
              f"commit      {arguments.commit}",
-             f"threads     {arguments.threads}"]
+             f"threads     {arguments.threads}",
+             f"tile_threads {arguments.tile_threads}"]
     lines += [f"{key:<11} {value}" for key, value in facts().items()]
     for name in LAYOUT:
         lines.append(f"{name:<11} {sha256(folder / name)}")
@@ -111,7 +112,10 @@ def check(arguments):
 
 
 def field(arguments):
-    print(read_record()[arguments.key])
+    record = read_record()
+    if arguments.key not in record:
+        sys.exit(f"base record: {RECORD} has no {arguments.key}")
+    print(record[arguments.key])
 
 
 def main():
@@ -122,6 +126,9 @@ def main():
     writer.add_argument("--tag", required=True)
     writer.add_argument("--commit", required=True)
     writer.add_argument("--threads", required=True, type=int)
+    # The tile is built at a thread count of its own beside the top's
+    # synthesis, and its database enters the top's GDS and views.
+    writer.add_argument("--tile-threads", required=True, type=int)
     writer.set_defaults(run=write)
     checker = commands.add_parser("check")
     checker.add_argument("folder")

@@ -61,8 +61,9 @@ eco-synth: $(ECO_OUT)/1_synth.v
 # --------------------------------------------------------------------------
 
 # The base files are copied, never linked, and their hashes must equal the
-# record's. Without ECO_BASE the release tag is rebuilt at the recorded
-# thread count, which takes hours.
+# record's. Without ECO_BASE the release commit is rebuilt at the recorded
+# thread counts, the tile's first and then the top's, as the release run
+# built them; it takes hours.
 BASE_FILES   := 6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef
 BASE_REPORTS := $(if $(ECO_BASE),$(ECO_BASE),$(BASE_OUT)/release/build/lu_engine)/reports
 
@@ -74,6 +75,8 @@ ifneq ($(ECO_BASE),)
 else
 	rm -rf $(BASE_OUT)/release && mkdir -p $(BASE_OUT)/release
 	git archive $$($(PYTHON) eco/base_record.py field commit) | tar -x -C $(BASE_OUT)/release
+	$(MAKE) -C $(BASE_OUT)/release tile-route tile-gds tile-views \
+	  THREADS=$$($(PYTHON) eco/base_record.py field tile_threads)
 	$(MAKE) -C $(BASE_OUT)/release engine-route engine-gds \
 	  THREADS=$$($(PYTHON) eco/base_record.py field threads)
 	for name in $(BASE_FILES); do cp --reflink=never $(BASE_OUT)/release/build/lu_engine/$$name $(BASE_OUT)/$$name || exit 1; done
