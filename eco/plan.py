@@ -77,15 +77,30 @@ def read_splice(path):
     return splice
 
 
+# The list's columns are read by its header line, since the spare stage
+# added a kind column after the first rehearsal (run eco-2).
+SPARE_COLUMNS = ("instance", "master", "x_um", "y_um", "group", "clock")
+
+
 def read_spares(path):
     spares = []
+    header = None
     for line in pathlib.Path(path).read_text().splitlines():
         words = line.split()
-        if not words or words[0].startswith("#") or words[0] == "instance":
+        if not words or words[0].startswith("#"):
             continue
-        name, master, x, y, group, clock = words
-        spares.append({"name": name, "master": master.replace(SUFFIX, ""), "x": float(x), "y": float(y),
-                       "group": group, "clock": clock})
+        if words[0] == "instance":
+            header = words
+            missing = [column for column in SPARE_COLUMNS if column not in header]
+            if missing:
+                raise Refusal(f"{path} has no column {', '.join(missing)}")
+            continue
+        if header is None or len(words) != len(header):
+            raise Refusal(f"unread line in {path}: {line}")
+        row = dict(zip(header, words))
+        spares.append({"name": row["instance"], "master": row["master"].replace(SUFFIX, ""),
+                       "x": float(row["x_um"]), "y": float(row["y_um"]),
+                       "group": row["group"], "clock": row["clock"]})
     if not spares:
         raise Refusal(f"{path} lists no spare")
     return spares
