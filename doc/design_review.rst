@@ -722,30 +722,45 @@ runs are described in runs/README.rst.
 
    * - E1
      - The spare scan flops are in chains 8 and 9 in the tree's order in
-       the base (4,003 flops each in spare-1). The change's routed netlist
-       shifts all 11 chains against the base's chain report, and its
-       sticky bit uses a spare flop that keeps its chain place. Shift hold
-       at FF on a release base is not measured yet.
-     - spare-1, eco-2
+       the base: 4,003 flops each in spare-1, spare-2 and the release run
+       full-11, whose scan shift simulation of all 11 chains passes in its
+       ``make signoff``. The change's routed netlist shifts all 11 chains
+       against the base's chain report (eco-2). Shift hold at FF on the
+       release base: +7.0 ps (sign-off, ``shift`` FF, full-11); flat, +7.8 ps.
+     - spare-1, eco-2, full-11
    * - E2
      - Spare flops hang on the free branch of their region's section. In
        spare-1, with one subtree for the west strip, the spares south of
        the ring node came 43 to 53 ps after the strip's mean; with
-       sections (spare-2) the west spread is 57.2 ps. The rehearsal needed
-       no hold cell; clock slew 41.3 ps worst, 0 pins over 75 ps.
-     - spare-1, spare-2, eco-2
+       sections the west spread is 57.2 ps after the tree (spare-2 and
+       full-11). The rehearsal needed no hold cell on spare-1's base. The
+       ``ring_clk`` clear flops of the west groups lengthen the longest
+       ``ring_clk`` path of the views from 72.0 to 124.6 ps at SS
+       (doc/integration.rst section 4.2, full-11).
+     - spare-1, spare-2, eco-2, full-11
    * - E3
      - GDS written without a time stamp (two writes equal, eco-1). The
-       base check passed on release 1.2 and stopped on a differing DEF
-       (eco-1), and passed on spare-1 against a record written from it
-       (eco-2). The rebuild from a recorded commit has not been run.
-     - eco-1, eco-2
+       base check stopped on a differing DEF (eco-1), passed on spare-1
+       against a record written from it (eco-2), and passed on full-11's
+       final database against release 1.3's record (signoff/
+       base_of_record.txt, commit ad4b1b9, 8 threads, tile at 4). The
+       record now keeps the tile's thread count, with which the rebuild
+       from the recorded commit builds the tile first. That rebuild has
+       not been run.
+     - eco-1, eco-2, full-11
    * - E4
      - The rehearsal's synchronizer uses the two ``ring_clk`` clear flops
        of group ``w05``; crossings pass with the new entry, and the reset
-       runs pass on the patched RTL.
+       runs pass on the patched RTL (eco-2, spare-1's base). On release
+       1.3's base the change's route was ended by the kernel (out of
+       memory, beside the release's sign-off runs), so it is not signed
+       off there.
      - eco-2
    * - E5
      - The cone of 20 cells lies in groups ``w05`` and ``w06``; equiv and
-       setup pass (the change's endpoints keep 700 ps of setup or more).
+       setup pass (the change's endpoints keep 700 ps of setup or more,
+       eco-2). On release 1.3's base, with four inverters a group, the
+       cone maps to 8 ``INVx1``, 3 NAND2 and 3 NOR2 (eco-2: 4, 4 and 6), which
+       the eight inverters of ``w05`` and ``w06`` hold; the plan stopped first on the spare list's new
+       column, which ``eco/plan.py`` now reads by its header (96e94cf).
      - eco-2

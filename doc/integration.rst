@@ -14,16 +14,25 @@ at 100 MHz. Signals are routed on M1 to M7, and M8 and M9 carry the
 supply grid. Ports, registers and protocols are defined in the Twine-LU
 interface document, and the design in the Twine-LU specification.
 
-The current layout of the engine is run full-10. Both levels were built
-in it from a clean checkout of commit 2594e05, and the top's views were
-committed from its flow step as 92defbb. The Liberty tables of sections
-4.2, 4.3 and 5.2 are read from those views. Sign-off at 92defbb gives
+The current layout of the engine is run full-11. Both levels were built
+in it from a clean checkout of commit fe39b84, and the top's views were
+committed from its flow step as ad4b1b9. The Liberty tables of sections
+4.2, 4.3 and 5.2 are read from those views. Sign-off at ad4b1b9 gives
 SIGNOFF PASS with 31 checks passed on the top and 29 on the tile. This
-layout is release 1.2 (tag v1.2), which also passes with the release
-faults (run release-4). Against release 1.1 the mean register clock of
-the top arrives 198.7, 153.2 and 127.8 ps earlier at SS, TT and FF
-(section 4.2), and its clock-to-output delays and input hold
-requirements on ``clk`` fall by similar amounts (section 5.2).
+layout is release 1.3 (tag v1.3). Against release 1.2 the top holds 34
+groups of spare cells for changes in metal only (880 cells; the spare
+scan flops lengthen chains 8 and 9 to 4,003 flops, section 8), and the
+``ring_clk`` clear flops among them lengthen the longest ``ring_clk``
+path of the views from 72.0 to 124.6 ps at SS and raise the largest
+``ring_in_data`` hold requirement from 8.7 to 24.2 ps at SS (sections
+4.2 and 5.2). A change in metal only keeps the ports, the outline, the
+pins and every layer but the routing of the changed nets
+(specification section 10.3).
+
+Release 1.2 (commit f9213ca, tag v1.2) holds the layout of run full-10,
+built from commit 2594e05, with its top views committed as 92defbb; it
+passed sign-off in that run and with the release faults in run
+release-4.
 
 Release 1.1 (commit 4080ae6, tag v1.1) holds the layout of run full-9,
 built from commit 7766c5c, which passed sign-off in that run and with the
@@ -34,12 +43,12 @@ which was built with the flow at commit 54ccab3 and whose top views were
 committed as 0c607fd. It passed sign-off in that run and again with the
 release faults in run release-2.
 
-In run full-10 the top meets setup at SS by 33.6 ps (215.4 ps at TT,
-309.2 ps at FF and 594.1 ps at SS in ``shift``) and hold by 7.8, 15.6 and
-7.1 ps at SS, TT and FF. Its clock slew is 34.1 ps at TT, no pin exceeds
+In run full-11 the top meets setup at SS by 28.9 ps (251.7 ps at TT,
+321.6 ps at FF and 613.0 ps at SS in ``shift``) and hold by 22.2, 15.2 and
+7.0 ps at SS, TT and FF. Its clock slew is 27.4 ps at TT, no pin exceeds
 its slew or capacitance limit, and LVS and DRC pass. Flat timing of both
-levels, an own check, passes with 16.0 ps of setup slack at SS and 7.1 ps
-of hold slack at FF in ``func`` (run full-10).
+levels, an own check, passes with 16.0 ps of setup slack at SS and 7.0 ps
+of hold slack at FF in ``func`` (run full-11).
 
 The top's Liberty views are written with no driving cell on any port and
 with the outputs unloaded. Their setup and hold values include the 5% OCV
@@ -136,17 +145,17 @@ The registers differ between corners, so the Tcl variable ``corner`` must
 be set to SS, TT or FF before a standalone SDC is read, and each session
 times one corner. A file read without it stops with an error. As in the
 flow, the clocks are propagated only when ``clock_tree_built`` is set to 1
-first. The registers found on the databases of run full-10 (hand-off
-release-4) are listed below. They are the same in ``func`` and
+first. The registers found on the databases of run full-11 (hand-off
+release-5) are listed below. They are the same in ``func`` and
 ``shift``.
 
-.. table:: Reference registers (full-10)
+.. table:: Reference registers (full-11)
 
    ===========  ============  ====================================  =========================================  ===========================
    Level        Clock         SS                                    TT                                         FF
    ===========  ============  ====================================  =========================================  ===========================
-   lu_engine    ``clk``       ``u_writeback.store_north_q[143]``    ``u_feed_a.g_buffer[1].word_q[38]``        ``u_recip.recip_data_q[12]``
-   lu_engine    ``ring_clk``  ``u_ring.out_data_q[30]``             ``u_ring.out_data_q[32]``                  ``u_ring.request_source_q[2]``
+   lu_engine    ``clk``       ``u_stream.st_data_q[107]``           ``u_stream.g_queue[2].entry_q[84]``        ``u_stream.g_queue[0].entry_q[14]``
+   lu_engine    ``ring_clk``  ``u_ring.request_data_q[3]``          ``u_ring.request_data_q[0]``               ``u_ring.out_data_q[17]``
    lu_tile      ``clk``       ``u_pe_0_1/add_exponent_q[2]``        ``u_pe_0_1/b_data_q[5]``                   ``u_pe_0_1/b_data_q[15]``
    ===========  ============  ====================================  =========================================  ===========================
 
@@ -246,19 +255,22 @@ rising-edge clock tree paths of the Liberty views are given below (run
 full-10, views/lu_engine/). The views have no driving cell on the clock
 pin, so these figures exclude the SDC's BUFx4_ASAP7_75t_L driver.
 
-.. table:: Clock insertion by corner (ps, full-10)
+.. table:: Clock insertion by corner (ps, full-11)
 
    ============  ======================================  ======  ======  ======
    Clock         Figure                                  SS      TT      FF
    ============  ======================================  ======  ======  ======
-   ``clk``       shortest clock tree path (Liberty)      430.9   352.4   307.2
-   ``clk``       longest clock tree path (Liberty)       685.5   525.3   444.2
-   ``ring_clk``  shortest clock tree path (Liberty)      63.2    47.2    38.3
-   ``ring_clk``  longest clock tree path (Liberty)       72.0    54.2    44.4
+   ``clk``       shortest clock tree path (Liberty)      441.1   351.2   299.5
+   ``clk``       longest clock tree path (Liberty)       640.9   490.2   403.5
+   ``ring_clk``  shortest clock tree path (Liberty)      80.0    60.7    49.7
+   ``ring_clk``  longest clock tree path (Liberty)       124.6   95.6    78.9
    ============  ======================================  ======  ======  ======
 
 Sign-off's mean clock arrival at the registers and the port register
-furthest from it are given below (run full-10).
+furthest from it are given below (run full-10; for full-11 sign-off gives
+a ``clk`` mean of 558.6, 431.2 and 357.8 ps and a port register at most
+41.3 ps from it at SS, and a ``ring_clk`` mean of 95.1, 71.3 and 57.6 ps,
+at SS, TT and FF; the other rows were not read again).
 
 .. table:: Clock insertion at sign-off (ps, full-10)
 
@@ -290,16 +302,16 @@ a 5 fF load and is derived below for a direct connection with no wire
 delay. The shortest clock-to-output is read from the min views, and the
 longest clock-to-output, setup and hold from the main views.
 
-.. table:: Ring hop between engines (ps, full-10)
+.. table:: Ring hop between engines (ps, full-11)
 
    ================================================  ======  ======  ======
    Item                                              SS      TT      FF
    ================================================  ======  ======  ======
-   shortest ``ring_out_data`` clock-to-output        193.8   139.1   108.1
-   largest ``ring_in_data`` hold                     8.7     8.4     11.4
-   largest lag of the receiving ``ring_clk``         185.1   130.8   96.7
-   longest clock-to-output plus setup                844.4   584.7   444.6
-   largest lead of the receiving ``ring_clk``        9156    9415    9555
+   shortest ``ring_out_data`` clock-to-output        209.7   151.7   118.6
+   largest ``ring_in_data`` hold                     24.2    21.5    23.0
+   largest lag of the receiving ``ring_clk``         185.5   130.2   95.6
+   longest clock-to-output plus setup                842.7   583.1   442.4
+   largest lead of the receiving ``ring_clk``        9157    9417    9558
    ================================================  ======  ======  ======
 
 The ``ring_out_valid`` pair is not listed in the table. From the tables
@@ -349,55 +361,55 @@ and ``test_mode`` are static within a mode.
 
 The Liberty views give the timing at each pin relative to the clock pin,
 with the engine's clock tree included. The Liberty tables of sections 4.2,
-4.3 and 5.2 are written by ``make integration-tables VIEWS_RUN=full-10``
+4.3 and 5.2 are written by ``make integration-tables VIEWS_RUN=full-11``
 from the committed views, their min views and
 constraints/lu_engine.func.sdc. Every shortest clock to output is read
 from the min views, and every other figure from the main views. The input
 requirements are listed below as the largest value over the bits of each
 port. The min views hold the same setup and hold values.
 
-.. table:: Input requirements at the pin (ps, full-10)
+.. table:: Input requirements at the pin (ps, full-11)
 
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
    Port                 Clock         Setup                   Hold                    Capacitance
    -------------------  ------------  ----------------------  ----------------------  -------------
    \                    \             SS      TT      FF      SS      TT      FF      fF, largest
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
-   ``ld_valid``         ``clk``       -176.6  -142.2  -118.5  453.4   348.3   287.7   2.91
-   ``ld_data``          ``clk``       -153.7  -158.3  -152.2  481.2   379.2   320.4   1.06
-   ``st_ready``         ``clk``       -14.1   -45.7   -57.7   477.8   375.2   318.7   2.93
-   ``ring_in_valid``    ``ring_clk``  384.2   263.0   197.1   3.8     5.5     8.9     0.76
-   ``ring_in_data``     ``ring_clk``  602.7   413.8   314.4   8.7     8.4     11.4    1.17
-   ``ring_node_id``     ``ring_clk``  519.9   360.7   275.8   4.9     8.0     11.1    0.77
+   ``ld_valid``         ``clk``       -152.2  -122.3  -101.7  414.7   315.6   258.5   2.91
+   ``ld_data``          ``clk``       -223.9  -200.2  -180.5  452.0   355.6   298.5   1.07
+   ``st_ready``         ``clk``       -70.2   -63.7   -54.3   446.2   342.2   290.3   2.93
+   ``ring_in_valid``    ``ring_clk``  367.5   249.8   186.2   21.7    20.3    21.5    0.94
+   ``ring_in_data``     ``ring_clk``  588.4   401.6   302.9   24.2    21.5    23.0    1.24
+   ``ring_node_id``     ``ring_clk``  504.9   347.6   264.4   19.3    19.4    21.0    0.77
    ===================  ============  ======  ======  ======  ======  ======  ======  =============
 
-In the full-10 views the clock pins load the accelerator's tree with at
+In the full-11 views the clock pins load the accelerator's tree with at
 most 2.90 fF on ``clk`` and 2.92 fF on ``ring_clk`` (FF). The
 clock-to-output delays at a 5 fF load are given below as the shortest and
 longest over the bits of each port. The shortest figures come from the
 min views and are the ones that the accelerator's hold checks need.
 
-.. table:: Clock to output at 5 fF (ps, full-10)
+.. table:: Clock to output at 5 fF (ps, full-11)
 
    ===================  ============  ======  ======  ======  ======  ======  ======
    Port                 Clock         Shortest                Longest
    -------------------  ------------  ----------------------  ----------------------
    \                    \             SS      TT      FF      SS      TT      FF
    ===================  ============  ======  ======  ======  ======  ======  ======
-   ``busy``             ``clk``       883.4   664.5   537.7   936.2   699.7   564.6
-   ``ld_ready``         ``clk``       753.1   570.7   466.3   1018.6  773.6   633.6
-   ``st_valid``         ``clk``       784.7   593.3   483.0   978.2   737.9   602.1
-   ``st_data``          ``clk``       675.4   512.8   418.7   857.1   640.7   515.4
-   ``ring_out_valid``   ``ring_clk``  189.4   134.3   103.1   279.1   196.1   149.3
-   ``ring_out_data``    ``ring_clk``  193.8   139.1   108.1   241.7   170.9   130.2
+   ``busy``             ``clk``       864.4   648.0   523.1   918.6   684.8   551.2
+   ``ld_ready``         ``clk``       747.0   565.0   460.7   999.5   758.9   620.4
+   ``st_valid``         ``clk``       700.2   530.2   432.7   945.5   712.1   579.9
+   ``st_data``          ``clk``       657.2   497.8   405.6   832.4   619.0   496.3
+   ``ring_out_valid``   ``ring_clk``  204.6   147.0   114.3   291.4   206.4   158.2
+   ``ring_out_data``    ``ring_clk``  209.7   151.7   118.6   254.3   181.5   139.4
    ===================  ============  ======  ======  ======  ======  ======  ======
 
 The long delays on ``clk`` contain the engine's clock insertion of
 section 4.2. ``st_ready`` is the tightest input. Its path to
-``u_stream.st_data_q[102]`` is the engine's worst setup path at TT and FF
-in run full-10, with 215.4 and 309.2 ps of slack. At SS the worst setup
-path lies inside the engine (``u_bank_4.data_bus_q[1]`` to
-``u_feed_b.head_data_q[1][47]``, 33.6 ps, an estimate on the SRAM's
+``u_stream.st_data_q`` is the engine's worst setup path at TT in run
+full-11, with 251.7 ps of slack. At SS the worst setup path lies inside
+the engine (``u_bank_5.data_bus_q[1]`` to
+``u_feed_b.head_data_q[0][63]``, 28.9 ps, an estimate on the SRAM's
 typical view).
 
 6. Ring
@@ -461,7 +473,9 @@ The engine has 11 scan chains. In ``shift`` both clocks run at 10 ns with
 In ``func`` both are held at 0. The chains are listed below with their
 lengths. The top's chains 8 and 9 are stitched after its clock tree, in
 the order of a depth-first walk of the tree, and split in the middle of
-that order. The lengths are those of the routed netlists of run full-10.
+that order. The lengths are those of the routed netlists of run full-11
+(release 1.3), whose chains 8 and 9 also hold the 136 spare scan flops of
+the top's spare groups (specification section 10.3).
 
 .. table:: Scan chains
 
@@ -471,9 +485,9 @@ that order. The lengths are those of the routed netlists of run full-10.
    0 to 7    ``scan_in[n]``,     ``clk``       1,936  PE column n, a chain of 484 in
              ``scan_out[n]``                          each of the 4 tiles of its
                                                       tile column
-   8         ``scan_in[8]``,     ``clk``       3,935  first half of the top's ``clk``
+   8         ``scan_in[8]``,     ``clk``       4,003  first half of the top's ``clk``
              ``scan_out[8]``                          flops in the tree's order
-   9         ``scan_in[9]``,     ``clk``       3,935  second half of the top's ``clk``
+   9         ``scan_in[9]``,     ``clk``       4,003  second half of the top's ``clk``
              ``scan_out[9]``                          flops in the tree's order
    10        ``scan_in[10]``,    ``ring_clk``  137    every ``ring_clk`` flop
              ``scan_out[10]``
@@ -487,8 +501,8 @@ inverted when that number is odd. Chains 0 to 7 pass data true, and
 chains 8 to 10 invert it. The first stages of the synchronizers are not on
 any chain.
 
-The longest chains hold 3,935 flops, so one pattern takes 3,935 shift
-cycles of 10 ns, 39.35 us, to load the next pattern while the last one
+The longest chains hold 4,003 flops, so one pattern takes 4,003 shift
+cycles of 10 ns, 40.03 us, to load the next pattern while the last one
 is unloaded, plus its capture cycle. The array chains (1,936 flops) and
 chain 10 finish earlier and are padded at their inputs.
 
@@ -531,15 +545,15 @@ assumed.
    =====================================  =====  ======  ======  ======================
    Path                                   Limit  VDD     VSS     Run
    =====================================  =====  ======  ======  ======================
-   tile power pins to the tile's cells    0.5%   0.388%  0.348%  full-10 (tile)
-   supply points to the tile pins and     2.5%   1.647%  1.613%  full-10
+   tile power pins to the tile's cells    0.5%   0.388%  0.348%  full-11 (tile)
+   supply points to the tile pins and     2.5%   1.712%  1.614%  full-11
    the top's cells
-   supply points to any cell              3.0%   2.035%  1.961%  full-10 (own check)
+   supply points to any cell              3.0%   2.100%  1.961%  full-11 (own check)
    =====================================  =====  ======  ======  ======================
 
-The engine meets its share and the sum in run full-10, with the grid of
+The engine meets its share and the sum in run full-11, with the grid of
 runs/engine_ir.rst (M8 on the rows of supply points, wider M9, core M5
-carried up to the SRAM row). The top's worst drop on VDD is at the clock
+carried up to the SRAM row). In full-10 the top's worst drop on VDD was at the clock
 buffer ``clkbuf_feed_7_2``, at (137.2, 173.1) um, and on VSS at the SRAM
 of ``u_bank_3``, at (150.5, 360.7) um. In full-9 both lay at that SRAM,
 with 1.628% and 1.613%.
@@ -558,12 +572,13 @@ typical Liberty view gives.
    ===========================================  ========  ==============
    Part                                         mW        Run
    ===========================================  ========  ==============
-   engine, total (about 0.25 A at 0.70 V)       174.1     full-10
-   top's own cells                              13.2      full-10
-   of it, the top's clock network               5.1       full-10
-   one tile                                     5.898     full-10 (tile)
-   16 tiles, as counted in the total            94.4      full-10 (tile)
-   8 SRAMs, as counted in the total             66.6      full-10
+   engine, total (about 0.25 A at 0.70 V)       174.8     full-11
+   top's own cells                              13.9      full-11
+   of it, the top's clock network               5.7       full-11
+   of it, the spare cells                       0.15      full-11
+   one tile                                     5.898     full-11 (tile)
+   16 tiles, as counted in the total            94.4      full-11 (tile)
+   8 SRAMs, as counted in the total             66.6      full-11
    ===========================================  ========  ==============
 
 10. Runs and checks
@@ -576,6 +591,13 @@ The figures of this datasheet come from the runs below.
    ==============  =======  ======================================================
    Run             Commit   What it gave
    ==============  =======  ======================================================
+   full-11         fe39b84  layout of both levels (release 1.3, with the top's
+                            spares; the tile equal to full-10's), top views
+                            (committed as ad4b1b9), Liberty tables, sign-off
+                            at ad4b1b9, IR drop, power, scan chains, own checks
+   release-5       ad4b1b9  hand-off folders with standalone SDCs and the
+                            spare list, and ``signoff run --release`` of both
+                            levels (release 1.3)
    full-10         2594e05  layout of both levels (release 1.2; the tile equal to
                             full-9's), top views (committed as 92defbb),
                             Liberty tables, sign-off at 92defbb, LVS, DRC on

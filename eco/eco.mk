@@ -21,7 +21,6 @@ comma := ,
 # holds 6_final.odb, .def and .gds (ECO_BASE=path).
 ECO_BASE   ?=
 BASE_OUT   := build/eco/base
-BASE_TAG   ?= v1.2
 
 # The record that the base is checked against. A candidate base before
 # its release is rehearsed against a record written from it.
