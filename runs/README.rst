@@ -159,6 +159,13 @@ are ``signoff run --only`` runs outside CI.
    eco-2           4a0d363           change ``collision_flag`` on spare-1's final database, its record written from it (eco_rehearsal_2.rst): groups w05 and w06, 20 spares, no hold cell, 86 nets routed again with 0 markers (1,780 s); ``make eco-scan`` 11 chains shift, ``make eco-resets`` pass; ``signoff run signoff/eco_collision_flag.toml``: 28 pass, levels and record fail (no tile run in the work tree, no row); with full-10's tile run copied in and ``--record``: SIGNOFF PASS, 29 checks, frozen 0 cells added or moved and 75 nets rerouted, setup +27.8 ps SS, hold +6.8 ps FF, 174.62 mW
    ci-18           f404433           ``bash .ci/run`` in a fresh clone with an empty HOME, at low priority beside spare-2 and eco-2: 12 steps pass, 1,326 s of steps
    spare-2         9e9376a           as spare-1, with the SRAM branch of cells, band and west strip sections, the ECO's 12 ps SRAM margin, the A feeder at three buffers and ``access_line_nets`` (spare_2.rst): north spread 40.2 ps, west 57.2 ps, south 34.3 ps, SRAM lead 146.8 ps at SS after the tree; 2,877 hold cells after the ECO (177 at SRAM inputs); the hold stage stopped on DRT-1231 in three sessions, and passed in its third session when run again with 45c3b94's release of the cells' nets; 2,897 hold cells (179 at SRAM inputs); ``--only logic,layout,timing``: 19 checks pass, setup +5.1 ps SS, hold +7.0 ps FF, port skew 40.2 ps, 174.83 mW (clock network 5.70 mW); 48,991 placed cells
+   p1 to p8        fe39b84           power trials on full-10's ``3_place.odb`` with fe39b84's flow and one change each to the tree (target_trials.rst, section 1): 4_clock_power.txt from 9.680 mW (spare-2) to 8.978 (p1, no dummy loads), 8.765 (p4, and ``BUFx12f`` leaves), 8.467 (p6, clusters of 20) and 8.336 (p8, clusters of 28); p2 and p3 (south band unsectioned) 113 to 117 ps of clock slew at SS, p5 (no ``BUFx12`` levels) north spread 62.2 ps, p7 (160 um sections) no gain; p8's full run was stopped after its detailed route
+   c1, s4, a3      fe39b84           SRAM input hold trials with p4's tree (target_trials.rst, section 2): c1 repeaters along the SRAM branch, register target 712.8 ps, 14 SRAM pins below 12 ps at FF on the extracted route but 725 delay cells at global route (p4: 528); s4 channel repeaters only, SRAM lead 165.6 ps, stopped after the tree; a3 write gate fed from the SRAM feed, no write data pin below 12 ps but 181 write register data inputs below 12 ps (p4: 17); spare-2's extracted route: 96 SRAM pins below 12 ps
+   p4              fe39b84           p4's tree taken on to the final database at 4 threads beside full-11 (target_trials.rst, section 1.3): after the ECO 5 SRAM input hold cells and 2,875 in all (spare-2: 177 and 2,877); final database 2,935 hold cells (6 at SRAM inputs), sign-off's power check alone 174.28 mW, clock network 5.16 mW (spare-2: 174.83 and 5.70)
+   ci-19           b15e9e4           ``bash .ci/run`` in a fresh clone with an empty HOME, at low priority beside full-11 and the trials: 12 steps pass, 1,026 s of steps
+   full-11         fe39b84, ad4b1b9  both levels from a clean checkout (full_11.rst), release 1.3 with the spares; the top's detailed route was ended once by the kernel (out of memory beside trial runs) and the flow started again in the same clone; record of moved figures and top views committed from its own flow step as 32558cc and ad4b1b9; tile SIGNOFF PASS, 29 checks, database equal to full-10's; top SIGNOFF PASS, 31 checks (setup +28.9 ps SS, hold +7.0 ps FF, port skew 41.3 ps, clock slew 27.4 ps TT); all 16 steps of ``make signoff`` pass; 2,718 hold cells (64 at SRAM inputs), 48,882 placed cells, 880 spares, 174.83 mW, clock network 5.71 mW; chains 4,003, 4,003 and 137; 20,175 s from the clone
+   release-5       ad4b1b9           ``make handoff RUN=release-5`` (tile 16 files, top 15 with the spare list; ``make handoff-sdc-check`` equal within 0.0000 ps in 12 modes and corners) and ``signoff run --release`` of both levels in full-11's clone: tile SIGNOFF PASS, 29 checks, faults 7 of 7; top SIGNOFF PASS, 31 checks, faults 7 of 7 with the release faults; base of record written from full-11; tagged v1.3
+   eco-3           96e94cf           change ``collision_flag`` on full-11's final database against release 1.3's record: base check BASE PASS; plan stopped on the spare list's kind column (mended in 96e94cf), then groups w05 and w06, 20 spares (8 INVx1, 3 NAND2, 3 NOR2, 2 AOI21, 1 OAI21, 2 DFFASRHQNx1, 1 SDFHx1); the route was ended by the kernel (out of memory beside release-5) at 80% of its first iteration; not signed off
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

@@ -2,17 +2,15 @@
 
 Twine-LU factors an FP32 panel of up to 256 rows by 64 columns with partial pivoting, for one of the 32 engines of an HPC accelerator. It is hardened in ASAP7 at 800 MHz in two levels: the systolic tile `lu_tile` (a 2x2 group of BF16-multiply, FP32-accumulate processing elements) is placed 16 times as a 4x4 array under the top `lu_engine`, which holds eight 256x256 SRAM banks, the recursion sequencer, pivot search, reciprocal, operand feeders, write-back, two 256-bit streams and a register ring on its own clock. The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), and the integration datasheet in [doc/integration.rst](doc/integration.rst).
 
-![Routed top, lu_engine, run full-10](doc/images/lu_engine_route.png)
+![Routed top, lu_engine, run full-11](doc/images/lu_engine_route.png)
 
-*The routed top of run full-10 (release 1.2) with its power grid hidden: the eight SRAM banks along the north edge, the 16 tiles with their channels, and the cells of the west strip and the north band under their dimmed wiring.*
+*The routed top of run full-11 (release 1.3) with its power grid hidden: the eight SRAM banks along the north edge, the 16 tiles with their channels, and the cells of the west strip and the north band under their dimmed wiring.*
 
-Release 1.2 is signed off from one `make signoff` in a clean checkout (run full-10, [runs/full_10.rst](runs/full_10.rst)): the tile gives SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, and all 16 steps pass, the project's own checks included. The run started at commit 2594e05 and ran its sign-off steps at 92defbb, which adds the top's views that its own flow step wrote and the record of the figures that moved (no flow input changed). `signoff run --release` gives SIGNOFF PASS at both levels there (run release-4), and release 1.2 is tagged v1.2. Against release 1.1 the top's register clock is fed by arrival: its mean arrival at SS falls from 774.9 ps to 576.2 ps, hold cells from 9,752 to 3,051, placed cells from 54,447 to 47,713, power from 174.56 mW to 174.14 mW and clock network power from 5.36 mW to 5.13 mW, with setup +33.6 ps at SS and hold +7.1 ps at FF (before-and-after tables in [runs/full_10.rst](runs/full_10.rst)). Release 1.1 (tag v1.1, commit 4080ae6, runs full-9 and release-3) and release 1.0 (tag v1.0, commit c6b3d9f) stay buildable from their tags. The open items are listed below and in signoff/pending.
-
-Release 1.3 is in preparation and is not built yet, so every figure of the table below is still release 1.2's. Its base keeps 34 groups of LVT spare cells for late changes of the top's control logic in metal only (specification section 10.3), and a change flow in eco/ (doc/flow.rst section 11) splices a patch's cone onto them and routes only the touched nets. Trial runs on full-10's placement are recorded in [runs/spare_1.rst](runs/spare_1.rst) (the spares alone), [runs/spare_2.rst](runs/spare_2.rst) (the spares with the new SRAM branch, band sections, the A feeder's skew and the route fixes) and [runs/eco_rehearsal_2.rst](runs/eco_rehearsal_2.rst) (the rehearsal change on spare-1's base).
+Release 1.3 is signed off from one `make signoff` in a clean checkout (run full-11, [runs/full_11.rst](runs/full_11.rst)): the tile gives SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 31 checks, and all 16 steps pass, the project's own checks included. The run started at commit fe39b84 and ran its sign-off steps at ad4b1b9, which adds the top's views that its own flow step wrote and the record of the figures that moved (no flow input changed). `signoff run --release` gives SIGNOFF PASS at both levels there, faults 7 of 7 each (run release-5), and release 1.3 is tagged v1.3. Release 1.3 gives the top 34 groups of LVT spare cells (880 cells, 111.13 um2) for late changes of its control logic in metal only (specification section 10.3), and a change flow in eco/ (doc/flow.rst section 11) that splices a patch's cone onto them and routes only the touched nets; its base of record is signoff/base_of_record.txt. Against release 1.2: the top's hold cells fall from 3,051 to 2,718 (at SRAM inputs from 576 to 64), the north band's register spread after the tree from 95.3 ps to 40.2 ps, and clock slew from 34.1 ps to 27.4 ps; placed cells rise from 47,713 to 48,882 (880 spares) and power from 174.14 mW to 174.83 mW, above the target (signoff/pending), with setup +28.9 ps at SS and hold +7.0 ps at FF (tables in [runs/full_11.rst](runs/full_11.rst)). Releases 1.2 (tag v1.2, commit f9213ca, run full-10), 1.1 (tag v1.1, commit 4080ae6) and 1.0 (tag v1.0, commit c6b3d9f) stay buildable from their tags. The open items are listed below and in signoff/pending.
 
 ## Targets and measured results
 
-Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout and sign-off figures of both levels come from run full-10 ([runs/full_10.rst](runs/full_10.rst)), the clean `make signoff` at commits 2594e05 and 92defbb, and the release verdicts from run release-4 at 92defbb (tag v1.2). Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same, and sign-off's own bench and mutant checks passed again in full-10. Timing is at SS with 5% OCV unless a corner is named.
+Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout and sign-off figures of both levels come from run full-11 ([runs/full_11.rst](runs/full_11.rst)), the clean `make signoff` at commits fe39b84 and ad4b1b9, and the release verdicts from run release-5 at ad4b1b9 (tag v1.3). Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same, and sign-off's own bench and mutant checks passed again in full-11. Timing is at SS with 5% OCV unless a corner is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -23,27 +21,27 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Coverage, both levels | 90% of lines and branches | 100% and 100% at each level (top 1,175 lines, 535 branches) | full-3 |
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | full-3 |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; survivors lu_feed_b.sv:206 and lu_feed_a.sv:245 proved equivalent by `make mutant-equiv`, the second with a reading of the array's wiring | full-3, equiv-3 |
-| Tile sign-off | SIGNOFF PASS | PASS, 29 checks, and PASS with --release (faults 7 of 7): setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners; database byte for byte equal to full-6 to full-9, views equal to the committed ones | full-10, release-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in the clean `make signoff` (rebuilt and record pass), PASS with --release (faults 7 of 7) | full-10, release-4 |
-| Top setup, func | 0 or better | +33.6 ps at SS (`u_bank_4.data_bus_q[1]` to `u_feed_b.head_data_q[1][47]`), an estimate, since it rests on an SRAM read path timed on the SRAM's typical view with a 10% derate; +215.4 ps at TT, +309.2 ps at FF; shift +594.1 ps at SS; TNS 0 | full-10 |
-| Top hold, func and shift | 0 or better | +7.8 ps at SS, +15.6 ps at TT, +7.1 ps at FF; TNS 0 | full-10 |
-| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | port skew 35.9 ps at SS; clock slew 34.1 ps, 0 of 8,015 pins over; mean register arrival 576.2 ps at SS (full-9: 774.9 ps) | full-10 |
-| Flat timing of both levels | 0 or better | setup +16.0 ps (func SS), hold +7.1 ps (func FF), TNS 0 in func and shift at SS and FF | full-10 |
-| Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 32.0 ps across tiles at SS, 11.0 and 21.6 ps at FF | full-10 |
-| Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.65% and 1.61%, sum 2.035% and 1.961% | full-10 |
-| Slew and capacitance | Liberty's limits | no pin over either limit (worst slew 253.3 ps at SS) | full-10 |
-| DRC and LVS | no marker beyond a stock block's, LVS clean | tile 0 and clean; top LVS clean, routing 0 violations, DRC 0 markers beyond stock | full-10 |
-| Tile utilization and shape | 58%, near-square | 58.32%, 55.674 x 55.620 um | full-10 |
-| Die areas | tile at most 3,112 um2, top at most 135,500 um2 | 3,096.6 um2 and 135,419 um2 | full-10 |
-| Channels between tiles | at most 12 um | 9.852 to 10.044 um | full-10 |
-| M6 kept free for the top | one third of the tile's tracks | 290 of 869 tracks in 8 bands, none used by the tile | full-10 |
-| SLVT share | at most 32% of cells | tile 9.5%, top 2.7%, engine 8.2% | full-10 |
-| Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | full-10 |
-| Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 hold cells at the top | tile 12,303; top 36,851 at synthesis and 47,713 placed (full-9: 54,447), 3,051 hold cells (261 scan shift, 1,376 other, 786 input ports, 52 tile outputs, 576 SRAM inputs; full-9: 9,752) | full-10 |
-| Power at the workload's activity (TT) | below release 1.1: 174.56 mW total, 5.36 mW clock network | 174.14 mW total (160.93 mW in the SRAMs and tiles), 5.13 mW clock network; an estimate, since the SRAM power is assumed | full-10 |
-| Liberty models against their routed levels | within 2% or 5 ps | 0 of 11,040 arcs outside: top worst -0.6 ps (`st_data[81]` clock to output), tile worst -2.5 ps (flat insertion of `u_tile_0_1` at SS) | full-10 |
-| Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift (top chains 3,935, 3,935 and 137 flops); XCHECK PASS | full-10 |
-| CI | green, aim at 20 minutes | 12 steps pass, 1,326 s of steps at low priority beside two layout runs (738 s on an idle machine in ci-17) | ci-18 (f404433) |
+| Tile sign-off | SIGNOFF PASS | PASS, 29 checks, and PASS with --release (faults 7 of 7): setup +16.0 ps, hold +14.8 ps at FF, TNS 0 in both modes at all corners; database byte for byte equal to full-6 to full-10, views equal to the committed ones | full-11, release-5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in the clean `make signoff` (rebuilt and record pass), PASS with --release (faults 7 of 7) | full-11, release-5 |
+| Top setup, func | 0 or better | +28.9 ps at SS (`u_bank_5.data_bus_q[1]` to `u_feed_b.head_data_q[0][63]`), an estimate, since it rests on an SRAM read path timed on the SRAM's typical view with a 10% derate; +251.7 ps at TT, +321.6 ps at FF; shift +613.0 ps at SS; TNS 0 | full-11 |
+| Top hold, func and shift | 0 or better | +22.2 ps at SS, +15.2 ps at TT, +7.0 ps at FF; TNS 0 | full-11 |
+| Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | port skew 41.3 ps at SS; clock slew 27.4 ps; mean register arrival 558.6 ps at SS (full-10: 576.2) | full-11 |
+| Flat timing of both levels | 0 or better | setup +16.0 ps (func SS), hold +7.0 ps (func FF), TNS 0 in func and shift at SS and FF | full-11 |
+| Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 35.2 ps across tiles at SS, 11.0 and 24.4 ps at FF | full-11 |
+| Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.71% and 1.61%, sum 2.100% and 1.961% | full-11 |
+| Slew and capacitance | Liberty's limits | no pin over either limit (sign-off's electrical check, 13 of 13 items) | full-11 |
+| DRC and LVS | no marker beyond a stock block's, LVS clean | tile 0 and clean; top LVS clean, routing 0 violations, DRC 0 markers beyond stock | full-11 |
+| Tile utilization and shape | 58%, near-square | 58.32%, 55.674 x 55.620 um | full-11 |
+| Die areas | tile at most 3,112 um2, top at most 135,500 um2 | 3,096.6 um2 and 135,419 um2 | full-11 |
+| Channels between tiles | at most 12 um | 9.852 to 10.044 um | full-11 |
+| M6 kept free for the top | one third of the tile's tracks | 290 of 869 tracks in 8 bands, none used by the tile | full-11 |
+| SLVT share | at most 32% of cells | tile 9.5%, top 2.8%, engine 8.2% | full-11 |
+| Slice registers | within 1.5 um of their slots after routing | 664 of 664 on their slots (0.000 um) | full-11 |
+| Cells | plan: tile about 12,300, top about 38,200 at synthesis, 4,300 hold cells at the top; release 1.3: hold cells not above full-10's 3,051, at most 100 at SRAM inputs, spares 1.5 to 2% of the top's cell area | tile 12,303; top 36,851 at synthesis and 48,882 placed (full-10: 47,713), 2,718 hold cells (196 scan shift, 1,900 other, 558 input ports, 64 SRAM inputs; full-10: 3,051 with 576 at SRAM inputs); 880 spares, 111.13 um2, 1.52% | full-11 |
+| Power at the workload's activity (TT) | release 1.3: not above release 1.2's 174.14 mW, with the spares | 174.83 mW total (160.92 mW in the SRAMs and tiles), 5.71 mW clock network, 0.149 mW in the spares: missed, in signoff/pending (trial p4: 174.28 mW); an estimate, since the SRAM power is assumed | full-11 |
+| Liberty models against their routed levels | within 2% or 5 ps | 0 of 11,040 arcs outside: top worst -0.6 ps (`st_data[70]` clock to output at SS), tile worst -2.6 ps (flat insertion of `u_tile_0_1` at SS) | full-11 |
+| Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift (top chains 4,003, 4,003 and 137 flops, the first two with the 136 spare scan flops); XCHECK PASS | full-11 |
+| CI | green, aim at 20 minutes | 12 steps pass, 1,026 s of steps at low priority beside the release run and trials (738 s on an idle machine in ci-17) | ci-19 (b15e9e4) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
@@ -51,11 +49,12 @@ The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates;
 
 Closed:
 
-- Spare cells in the top's base (flow/lu_engine/spares.tcl, stage 3_4_spares, specification section 10.3): 34 groups placed after detailed placement, five of them chosen to cover the control registers and the others along the bands, the west strip and four channel crossings. In run spare-1 the groups held 812 cells and 108.15 um2 (1.52% of full-10's standard cells), and every register of the sequencer, the ring node, the crossing and the reset synchronizers lay within 22.8 um of a spare flop. The spare scan flops are on the tree and in chains 8 and 9 (4,003 flops each), and the synchronizer-kind flops of the west groups near the ring node are on `ring_clk`. The hand-off folder gains the list of spares. On spare-1's final database, `signoff run --only logic,layout,timing` passes all 19 checks that it ran. The rehearsal showed the first mix short of inverters, so a group now holds four (846 cells and 111.1 um2 by the mix, not yet built).
-- The metal-only change flow (eco/, doc/flow.rst section 11): a patched copy, the whole patched synthesis for `equiv`, the cone synthesized alone onto the spare kinds, the group choice by wire length with its refusal (shown on a cone of ten flops, run eco-1), the splice, hold repair from spare hold cells, and a route of the touched nets alone, with a sign-off configuration that keeps the base's layers, pins and outline (`[frozen]`). The GDS of the top is written without a time stamp, and the change's base is checked against a record of hashes, thread count and tool and kit versions (signoff/base_of_record.txt, still release 1.2's; the check stopped on a differing DEF in run eco-1).
-- The rehearsal change `eco/collision_flag` (a sticky core bit set by an error 2 and cleared by an accepted command, carried to `ring_clk` through a new two-stage synchronizer and read as RING_STATUS[1]), with its bench items in `eco/collision_flag/tb.patch`. On spare-1's base (run eco-2) it took 20 spares of groups `w05` and `w06`, no hold cell, and 86 nets routed again with 0 markers, and `signoff run signoff/eco_collision_flag.toml` gave SIGNOFF PASS with 29 checks: `[frozen]` 0 cells added, removed, resized or moved and 75 nets rerouted, `equiv`, `crossings`, the patched bench, setup +27.8 ps at SS and hold +6.8 ps at FF (spare-1's figures, unchanged by the change). The scan shift simulation of its netlist and the reset runs of its RTL pass.
-- Release 1.2's clock items, at their cause (run spare-2): the north band's register spread falls from 95.3 ps to 40.2 ps at SS after the tree, by band sections with subtrees of their own, and the west strip and south band are split the same way; the SRAM branch is built of cells from `clkbuf_trunk_3`, with a lead of 146.8 ps at SS after the tree; the A feeder's useful skew is derived again on the new tree (three buffers instead of four: +30.0 ps of setup into the conversion registers against +26.8 ps of hold at SS on full-10's routed database).
-- The cause of full-10's DRT-1231 on `u_recip.scaled_data_q[6]/SE`: the kept wire of its net ended on the pin across a line of the router's first iteration, on the far side from every access point of the pin. Such wires are released with the edited nets (flow/lu_engine/route_lib.tcl). The ECO stage's 56 minutes are about 29 minutes of `repair_design`, 23 minutes of detailed route and 4 minutes of the rest (timed again on full-10's routed database).
+- Release 1.3 (run full-11, runs/full_11.rst): one `make signoff` from a clean checkout with the spares and the clock changes, 16 of 16 steps passing (tile SIGNOFF PASS, 29 checks, database equal to full-10's; top SIGNOFF PASS, 31 checks), `make handoff` (tile 16 files, top 15 with the spare list, `make handoff-sdc-check` equal within 0.0000 ps), `signoff run --release` SIGNOFF PASS at both levels (release-5), the datasheet and the before-and-after tables from full-11, tagged v1.3.
+- Spare cells in the top's base (flow/lu_engine/spares.tcl, stage 3_4_spares, specification section 10.3): 34 groups placed after detailed placement, five of them chosen to cover the control registers and the others along the bands, the west strip and four channel crossings. In full-11 the groups hold 880 cells and 111.13 um2 (1.52% of the top's 7,304.4 um2 of cells), four inverters a group, and every register of the sequencer (378, mean 13.2 um, at most 22.3 um), the ring node (96, 8.1 and 15.0 um), the crossing (81, 18.3 and 22.8 um) and the reset synchronizers (4, at most 18.9 um) lies within 22.8 um of a spare flop (reports/spares_distance.txt). The spare scan flops are on the tree and in chains 8 and 9 (4,003 flops each), and the synchronizer-kind flops of the west groups near the ring node are on `ring_clk`. The hand-off folder holds the list of spares (release-5).
+- The metal-only change flow (eco/, doc/flow.rst section 11): a patched copy, the whole patched synthesis for `equiv`, the cone synthesized alone onto the spare kinds, the group choice by wire length with its refusal (shown on a cone of ten flops, run eco-1), the splice, hold repair from spare hold cells, and a route of the touched nets alone, with a sign-off configuration that keeps the base's layers, pins and outline (`[frozen]`). The GDS of the top is written without a time stamp, and the change's base is checked against signoff/base_of_record.txt, now release 1.3's (commit ad4b1b9, 8 threads, tile at 4 threads, hashes of full-11's final database, DEF and GDS); the check passed on full-11's base and stopped on a differing DEF in run eco-1.
+- The rehearsal change `eco/collision_flag` (a sticky core bit set by an error 2 and cleared by an accepted command, carried to `ring_clk` through a new two-stage synchronizer and read as RING_STATUS[1]), with its bench items in `eco/collision_flag/tb.patch`. On spare-1's base (run eco-2) it took 20 spares of groups `w05` and `w06`, no hold cell, and 86 nets routed again with 0 markers, and `signoff run signoff/eco_collision_flag.toml` gave SIGNOFF PASS with 29 checks (`[frozen]` 0 cells added, removed, resized or moved, 75 nets rerouted, `equiv`, `crossings`, the patched bench). The scan shift simulation of its netlist and the reset runs of its RTL pass.
+- Release 1.2's clock items, at their cause (runs spare-2 and full-11): the north band's register spread falls from 95.3 ps to 40.2 ps at SS after the tree, by band sections with subtrees of their own; the SRAM branch is built of cells from `clkbuf_trunk_3`, with a lead of 146.8 ps at SS after the tree; the A feeder's useful skew is derived again on the new tree (three buffers instead of four). In full-11 the SRAM inputs hold 64 hold cells (full-10: 576) and the top 2,718 in all (full-10: 3,051).
+- The cause of full-10's DRT-1231 on `u_recip.scaled_data_q[6]/SE`: the kept wire of its net ended on the pin across a line of the router's first iteration, on the far side from every access point of the pin. Such wires are released with the edited nets (flow/lu_engine/route_lib.tcl). The ECO stage's 56 minutes in full-10 were about 29 minutes of `repair_design`, 23 minutes of detailed route and 4 minutes of the rest.
 
 - The specification, the interface document, the integration datasheet and the review table (doc/), with the rules of both earlier reviews and the nine findings of the clock structure review (C1 to C9).
 - The bit-exact reference model and its vectors, and the whole RTL at full size with `COLUMNS` = 8. The RTL was frozen at 43d9720 and changed twice since, each with its reason: one clock gate between `clk` and any top register (report engine-full-1, 119ef09, proved equal to the frozen RTL by `make gate-equiv`), and no input port on a clock gate enable (run flat-1, 87971b7).
@@ -75,20 +74,18 @@ Closed:
 - Release 1.1: `make handoff` and `signoff run --release` on each level (release-3) give SIGNOFF PASS at both levels. Commit 4080ae6 is tagged v1.1.
 - Release 1.0: `signoff run --release` on each level (release-2) gave SIGNOFF PASS at both levels. Commit c6b3d9f is tagged v1.0. It holds the tile's views from the old writer.
 
-Open (each in signoff/pending with its figure and cause, where it is a figure; none is at present):
+Open (each in signoff/pending with its figure and cause, where it is a figure):
 
-- Release 1.3 is not built. One `make signoff` from a fresh clone with the spares and the clock changes, `make handoff`, `signoff run --release` at both levels, the rehearsal on that base with its base of record written from it, and tag v1.3 are still to be run. The rebuild of a base from its recorded commit (`make eco-base` without `ECO_BASE`) has not been run, and the integration datasheet still gives release 1.2's chains (the trials' chains 8 and 9 hold 4,003 flops, so a pattern takes 4,003 shift cycles).
-- Run spare-2, the trial with every change of this release but the four inverters, passes sign-off's logic, layout and timing groups with 2,897 hold cells (3,051 in full-10), but misses three targets: 179 SRAM input cells against 100, total power 174.83 mW against 174.14 mW (clock network 5.70 mW), and its setup margin at SS fell to +5.1 ps on the SRAM read path into the B feeder's heads (+33.6 ps in full-10). None has been worked on yet ([runs/spare_2.rst](runs/spare_2.rst)).
-- DRT-1231 still stops route sessions on pins whose nets have no wire end across a route line: spare-1's clean stage on `u_feed_b.preload_q[56]/SE` (passed in its second session), and spare-2's hold stage on three pins in three sessions. A stopped session now also lists the nets of the cells within 2 um and the nets whose M1 or M2 wires or vias cross the cell, and with those released the stage's third session passed in spare-2. The cause is not known.
-- The groups in the middle of the north band (`n05`, `n06`) lie where the global route already uses about 70% of M2 to M4 (reports/5_1_spare_room.txt in spare-1), so a change there has less room for its wires than elsewhere. No room was kept free around the groups by the placer.
-- Total power with the spares is above release 1.2's: 174.62 mW against 174.14 mW, with 5.45 mW against 5.13 mW in the clock network (eco-2's sign-off on spare-1's base, which the change leaves as it was). The spare flops on the tree and spare-1's long west branch add the clock load; the release base, with the west strip's sections, is not yet measured.
-
-- 576 hold cells on SRAM inputs in release 1.2 (full-10; 20 in full-9). Traced by class on full-10's final database: 542 on write data, 26 on addresses, 4 on chip selects and 4 on write enables, 408 of them from the ECO's 29 ps margin; every class shared only `clkbuf_trunk_1` with the SRAM clock, and the ECO's new route moved the SRAM clock pins by -34.5 to +30.4 ps, almost all in the 87 um channel wire into the pin. The SRAM branch of cells in run spare-2 (lead 146.8 ps at SS after the tree) left 177 SRAM input cells after the ECO (574 in full-10's ECO database), short of the target of 100; the final count of spare-2 and of the release is not yet measured.
-- The north band's spread in release 1.2 is 95 ps at SS after the tree, against the 60 ps of the plan; with band sections it is 40.2 ps in run spare-2, which is not yet released. On a detailed route of the sections without spares it came back to 85.7 ps, and spare-2's routed spread was not measured.
-- The A feeder's useful skew of release 1.2 (four buffers) was derived on the old tree. Run spare-2 takes three buffers, derived on full-10's routed database; the hold into those registers after the ECO on a release base is not yet measured (before the ECO: +1.8 ps at SS and -9.7 ps at FF on one scan link, which the ECO's hold cells mend).
-- The other top paths took about 690 more hold cells after spare-2's ECO than after full-10's (1,966 against 1,277), not traced.
-- Skew across tiles rose from 24.3 ps to 32.0 ps at SS (limit 100 ps), and the tile pins spread by 7.1 ps after the tree (full-9: 1.0 ps).
-- `make signoff` took 4.0 hours from a fresh clone in full-10 (ECO 56 minutes, detailed route 24 minutes, hold stage 24 minutes in two sessions).
+- Total power at the workload's activity: 174.83 mW in full-11 (clock network 5.71 mW) against the target of release 1.2's 174.14 mW. Traced and tried in [runs/target_trials.rst](runs/target_trials.rst): the spares' own cells take 0.149 mW, and the tree builder's dummy loads in the band sections 0.202 mW; without the dummy loads and with `BUFx12f` leaf buffers (trial p4, not in this release) the top came to 174.28 mW, still 0.14 mW over; larger leaf clusters (p6, p8) are lower after the tree but were not taken to sign-off.
+- The rehearsal on release 1.3's base is not done: its base check passed and its plan placed 20 spares in `w05` and `w06` (8 inverters now, with four a group), after `eco/plan.py` was mended to read the spare list's new column (96e94cf), but its route was ended by the kernel for want of memory beside the release's sign-off runs. The change is signed off only on spare-1's base (eco-2). The rebuild of a base from its recorded commit (`make eco-base` without `ECO_BASE`) has not been run.
+- SRAM input hold cells meet the target in full-11 (64 against 100) but not by design: with the same tree, spare-2 took 179. The write registers of `u_writeback` launch into the SRAMs and capture from the spine registers over two short paths, and their clock parts early from both sides' clocks; the two designed changes tried (repeaters on the SRAM branch, the write gate fed from the SRAM feed) cleared the SRAM inputs and moved the misses to other paths ([runs/target_trials.rst](runs/target_trials.rst), section 2).
+- The top's detailed route in full-11 was ended once by the kernel for want of memory beside trial runs, and the flow was started again in the same clone (runs/full_11.rst).
+- DRT-1231 still stops some route sessions on pins whose nets have no wire end across a route line (spare-1's clean stage, spare-2's hold stage); a stopped session also releases the nets of the cells within 2 um and the nets whose M1 or M2 wires or vias cross the cell, and the stage passes in a later session. Full-11's hold stage passed in its first session. The cause is not known.
+- The groups in the middle of the north band (`n05`, `n06`) lie where the global route already uses about 70% of M2 to M4 (reports/5_1_spare_room.txt), so a change there has less room for its wires than elsewhere. No room was kept free around the groups by the placer.
+- The `ring_clk` clear flops of the west spare groups lengthen the longest `ring_clk` path of the top's views from 72.0 to 124.6 ps at SS, and raise the largest `ring_in_data` hold requirement from 8.7 to 24.2 ps at SS (doc/integration.rst sections 4.2 and 5.2).
+- The other top paths took more hold cells than in full-10 in the trials (spare-2: 1,980 against 1,376; full-11: 1,900), not traced by class.
+- Skew across tiles rose from 24.3 ps to 32.0 ps at SS in full-10 (limit 100 ps), and the tile pins spread by 6.9 ps after the tree.
+- `make signoff` took about 4.5 hours from a fresh clone in full-11 (ECO 74 minutes beside trial runs), and 4.0 hours in full-10.
 - The min views keep the latest path's transition tables, and their derated setup and hold figures agree with the model check by construction, since both are timed on the same routed level.
 
 ## Building and testing
@@ -99,7 +96,7 @@ The test command is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-18 (commit f404433) its steps took 1,326 s at low priority beside two layout runs, and 738 s on an idle machine in ci-17 (f9213ca, release 1.2). Later commits change the route library's handling of a stopped session, the run records and documents, none of which CI runs.
+It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-19 (commit b15e9e4) its steps took 1,026 s at low priority beside the release run full-11 and trial runs, and 738 s on an idle machine in ci-17 (f9213ca, release 1.2). Later commits change the ECO plan's reading of the spare list, the base of record, views, records and documents, none of which CI runs.
 
 Other targets:
 
