@@ -63,14 +63,14 @@ Closed:
 - The top's power grid ([runs/engine_ir.rst](runs/engine_ir.rst)): IR drop 1.63% and 1.61% at the top and 2.01% and 1.96% with the tile.
 - Setup repair with SLVT swaps at every repair stage, slew, setup and hold repair on the global routes, and an ECO on the routed top with hold cells at failing inputs and useful skew at the A feeder's conversion ([runs/engine_repair.rst](runs/engine_repair.rst)): top setup from -123.7 ps to -23.7 ps, slew misses from 523 to 18 pins, capacitance misses from 87 to 0. Hold cells counted by cause, port buffers on every port.
 - The hand-off: `make handoff` with manifests (run release-4: tile 16 files and top 14, each with its min views and SDCs that stand alone, `make handoff-sdc-check` equal within 0.0001 ps in all 12 modes and corners), the committed LEF and Liberty views of both levels (views/, the top's from full-10, the tile's written from full-8's tile database and equal to full-9's), the model check and a planted fault for each own check.
-- The tile: SIGNOFF PASS, its database repeated exactly in the clean runs full-3 to full-10.
+- The tile: SIGNOFF PASS, its database repeated exactly in the clean runs full-3 to full-11.
 - The top's far clock sinks (stage 5_6_sinks), for every register and latch on any tree buffer, with a buffer beside far registers that have no nearer leaf, and the last setup, hold and slew edits (stage 5_7_clean), with only the changed nets routed again. Full-7's two synchronizer clock pins at 77.9 ps are buffered since full-8, and the worst clock slew is 34.1 ps in full-10 (89 registers moved there).
 - The Liberty views of both levels ([doc/flow.rst](doc/flow.rst), section 10.4): `write_timing_model` ignores the SDC's derates, counts the output load and the input driver twice and writes only the latest clock to output. Both levels' views are now written from undriven and unloaded ports, with derated setup and hold and a min view per corner, which the top's flow reads for the tiles' hold. None of the 11,040 arcs lies outside the limit (full-10). `make integration-tables` takes every shortest clock to output from the min views, and the ring hop allows a lag of 94.2 ps at FF (doc/integration.rst section 4.3).
 - One `make signoff` from a clean checkout with SIGNOFF PASS at both levels and all 16 steps passing (full-10, 14,449 s from the clone). The top's views and the record of the figures that moved were committed from that run (92defbb) before its sign-off steps, with no flow input changed.
 - Release 1.2: `make handoff` and `signoff run --release` on each level (release-4) give SIGNOFF PASS at both levels, the release faults included. Tagged v1.2.
 - The top's hold cells within the plan: 3,051 against 4,300 (full-10; full-9: 9,752). The scan chains 8 to 10 are stitched after the tree in its depth-first order (7,206 of the 8,004 links within one leaf buffer, 261 scan shift hold cells; full-9: 5,001), and the repair stage shares one delay cell behind each input port buffer where all its paths miss hold. The top_cells row is taken out of signoff/pending.
 - Route stages that meet a pin without access point (DRT-1231) on a net that no edit touched, which a second route in the same session cannot mend, list the net and run again in a new session (doc/flow.rst section 9.6, run arr-route-4).
-- The routing procedures of hold.tcl, eco.tcl and detail_route.tcl are folded into flow/lu_engine/route_lib.tcl, and runs/signoff.csv holds full-10's record.
+- The routing procedures of hold.tcl, eco.tcl and detail_route.tcl are folded into flow/lu_engine/route_lib.tcl, and runs/signoff.csv holds full-11's record (with full-10's for the figures that did not move).
 - Release 1.1: `make handoff` and `signoff run --release` on each level (release-3) give SIGNOFF PASS at both levels. Commit 4080ae6 is tagged v1.1.
 - Release 1.0: `signoff run --release` on each level (release-2) gave SIGNOFF PASS at both levels. Commit c6b3d9f is tagged v1.0. It holds the tile's views from the old writer.
 
@@ -84,8 +84,8 @@ Open (each in signoff/pending with its figure and cause, where it is a figure):
 - The groups in the middle of the north band (`n05`, `n06`) lie where the global route already uses about 70% of M2 to M4 (reports/5_1_spare_room.txt), so a change there has less room for its wires than elsewhere. No room was kept free around the groups by the placer.
 - The `ring_clk` clear flops of the west spare groups lengthen the longest `ring_clk` path of the top's views from 72.0 to 124.6 ps at SS, and raise the largest `ring_in_data` hold requirement from 8.7 to 24.2 ps at SS (doc/integration.rst sections 4.2 and 5.2).
 - The other top paths took more hold cells than in full-10 in the trials (spare-2: 1,980 against 1,376; full-11: 1,900), not traced by class.
-- Skew across tiles rose from 24.3 ps to 32.0 ps at SS in full-10 (limit 100 ps), and the tile pins spread by 6.9 ps after the tree.
-- `make signoff` took about 4.5 hours from a fresh clone in full-11 (ECO 74 minutes beside trial runs), and 4.0 hours in full-10.
+- Skew across tiles rose from 24.3 ps (full-9) to 32.0 ps (full-10) and 35.2 ps (full-11) at SS (limit 100 ps), and the tile pins spread by 6.9 ps after the tree.
+- `make signoff` took 5.6 hours from a fresh clone in full-11 (20,175 s, with the ended first start of the top and the wait before the second in it; ECO 74 minutes beside trial runs), and 4.0 hours in full-10.
 - The min views keep the latest path's transition tables, and their derated setup and hold figures agree with the model check by construction, since both are timed on the same routed level.
 
 ## Building and testing
