@@ -166,6 +166,7 @@ are ``signoff run --only`` runs outside CI.
    full-11         fe39b84, ad4b1b9  both levels from a clean checkout (full_11.rst), release 1.3 with the spares; the top's detailed route was ended once by the kernel (out of memory beside trial runs) and the flow started again in the same clone; record of moved figures and top views committed from its own flow step as 32558cc and ad4b1b9; tile SIGNOFF PASS, 29 checks, database equal to full-10's; top SIGNOFF PASS, 31 checks (setup +28.9 ps SS, hold +7.0 ps FF, port skew 41.3 ps, clock slew 27.4 ps TT); all 16 steps of ``make signoff`` pass; 2,718 hold cells (64 at SRAM inputs), 48,882 placed cells, 880 spares, 174.83 mW, clock network 5.71 mW; chains 4,003, 4,003 and 137; 20,175 s from the clone
    release-5       ad4b1b9           ``make handoff RUN=release-5`` (tile 16 files, top 15 with the spare list; ``make handoff-sdc-check`` equal within 0.0000 ps in 12 modes and corners) and ``signoff run --release`` of both levels in full-11's clone: tile SIGNOFF PASS, 29 checks, faults 7 of 7; top SIGNOFF PASS, 31 checks, faults 7 of 7 with the release faults; base of record written from full-11; tagged v1.3
    eco-3           96e94cf           change ``collision_flag`` on full-11's final database against release 1.3's record: base check BASE PASS; plan stopped on the spare list's kind column (mended in 96e94cf), then groups w05 and w06, 20 spares (8 INVx1, 3 NAND2, 3 NOR2, 2 AOI21, 1 OAI21, 2 DFFASRHQNx1, 1 SDFHx1); the route was ended by the kernel (out of memory beside release-5) at 80% of its first iteration; not signed off
+   ci-20           a4038d9           ``bash .ci/run`` in a fresh clone with an empty HOME, on an idle machine, at the commit of tag v1.3: 12 steps pass, 737 s
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

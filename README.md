@@ -41,7 +41,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Power at the workload's activity (TT) | release 1.3: not above release 1.2's 174.14 mW, with the spares | 174.83 mW total (160.92 mW in the SRAMs and tiles), 5.71 mW clock network, 0.149 mW in the spares: missed, in signoff/pending (trial p4: 174.28 mW); an estimate, since the SRAM power is assumed | full-11 |
 | Liberty models against their routed levels | within 2% or 5 ps | 0 of 11,040 arcs outside: top worst -0.6 ps (`st_data[70]` clock to output at SS), tile worst -2.6 ps (flat insertion of `u_tile_0_1` at SS) | full-11 |
 | Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift (top chains 4,003, 4,003 and 137 flops, the first two with the 136 spare scan flops); XCHECK PASS | full-11 |
-| CI | green, aim at 20 minutes | 12 steps pass, 1,026 s of steps at low priority beside the release run and trials (738 s on an idle machine in ci-17) | ci-19 (b15e9e4) |
+| CI | green, aim at 20 minutes | 12 steps pass, 737 s on an idle machine at the commit of tag v1.3 (1,026 s at low priority beside the release run in ci-19) | ci-20 (a4038d9) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
@@ -96,7 +96,7 @@ The test command is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-19 (commit b15e9e4) its steps took 1,026 s at low priority beside the release run full-11 and trial runs, and 738 s on an idle machine in ci-17 (f9213ca, release 1.2). Later commits change the ECO plan's reading of the spare list, the base of record, views, records and documents, none of which CI runs.
+It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-20 (commit a4038d9, tag v1.3) its steps took 737 s on an idle machine, and 1,026 s at low priority beside the release run in ci-19 (b15e9e4).
 
 Other targets:
 
