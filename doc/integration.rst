@@ -244,6 +244,8 @@ No phase or frequency relation between the two clocks is needed. In
 ``func``, ``clk`` must run at least as fast as ``ring_clk``, so that a
 core register access completes within the ring node's time-out of 16
 ``ring_clk`` cycles. Both clocks must run during every reset.
+``ring_clk`` may stop outside a reset, with a request in the crossing or
+not. The core goes on, and the node resumes when ``ring_clk`` restarts.
 
 4.2 Clock insertion
 -------------------
@@ -447,8 +449,9 @@ and into the other. The rules are listed below.
    =====================================  ===============================================
    Rule                                   Value
    =====================================  ===============================================
-   shortest assertion of ``rst_n`` or     4 ``ring_clk`` cycles (40 ns, 32 ``clk``
-   ``ring_rst_n``, alone or together      cycles) with both clocks running
+   shortest assertion of ``rst_n`` or     40 ns (4 ``ring_clk`` cycles) with both
+   ``ring_rst_n``, alone or together      clocks running, at every ``clk`` rate of
+                                          section 4.1
    release of ``ring_rst_n``              from a ``ring_clk`` register of the ring's
                                           reset control, within the 5 ns ring budget,
                                           on every engine of the ring together

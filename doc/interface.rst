@@ -62,7 +62,8 @@ A beat is transferred on a rising ``clk`` edge at which valid and ready are
 both 1. A beat is one block row, eight FP32 values, with lane c in bits
 32c+31 to 32c holding column 8b+c of block b. The engine drives
 ``ld_ready`` from a register, without regard to ``ld_valid`` in the same
-cycle, and can take a beat every cycle. Once the
+cycle. During a load ``ld_ready`` stays 1 from the first beat to the last,
+so a load takes a beat at every edge at which ``ld_valid`` is 1. Once the
 engine raises ``st_valid``, it keeps ``st_valid`` and ``st_data`` stable
 until the beat is transferred. ``st_data`` has no meaning while
 ``st_valid`` is 0.
@@ -171,13 +172,15 @@ them are ignored. A write response carries data 0.
    ===========  ===============  ==========  =======  ===========================================
    0x00         ``NODE_ID``      R           ring     [4:0] ``ring_node_id``
    0x01         ``RING_STATUS``  R, W1C      ring     [0] overrun, sticky, cleared by writing 1
-   0x10         ``COMMAND``      W, R        core     command word, reads return the last written
+   0x10         ``COMMAND``      W, R        core     command word, reads return the last accepted
+                                                          command word
    0x11         ``STATUS``       R           core     engine status
    0x40 + k     ``PIVOT[k]``     R           core     [7:0] pivot row of column k, k = 0 to 63
    ===========  ===============  ==========  =======  ===========================================
 
 Any other address is decoded in the ring domain and answered with
-error 1. A write to a read-only register is answered with error 1 and
+error 1. A write to a read-only register is answered with error 1, or
+with error 4 for ``STATUS`` and ``PIVOT`` while the core is in reset, and
 changes nothing. The fields of ``COMMAND`` and ``STATUS`` are given below.
 
 .. table:: COMMAND and STATUS fields
@@ -194,8 +197,9 @@ changes nothing. The fields of ``COMMAND`` and ``STATUS`` are given below.
    STATUS       8      rejected, set when the last command write was invalid
    ===========  =====  ===================================================================
 
-``COMMAND`` reads 0 after a core reset. A write rejected with error 2
-leaves its read value unchanged, and any other write replaces it.
+``COMMAND`` reads 0 after a core reset and otherwise returns the word of
+the last accepted command. A write answered with error 2, 3 or 4 leaves it
+unchanged.
 
 6. Commands
 ===========
@@ -206,7 +210,9 @@ leaves its read value unchanged, and any other write replaces it.
 A command starts when ``COMMAND`` is written. The commands are listed
 below. ``busy`` rises in the first ``clk`` cycle of a command and falls
 after the event in the last column, so the ``clk`` cycles with ``busy``
-high measure the command.
+high measure the command. ``busy`` is 0 by the eighth ``clk`` edge after
+the last ``ld_`` beat of a load, and by the fourth after the last ``st_``
+transfer of a store or Schur update.
 
 .. table:: Commands
 
@@ -235,7 +241,8 @@ The outcome of a ``COMMAND`` write is given below.
    Condition                           Response   Effect
    ==================================  =========  ========================================
    valid, engine idle                  kind 2     command starts, ``STATUS[8]`` cleared
-   a command is running                error 2    nothing changes
+   a command is running, whatever the  error 2    nothing changes
+   fields
    factor with R below W               error 3    ``STATUS[8]`` set, nothing else changes
    core in reset                       error 4    nothing changes
    no acknowledge from the core        error 5    unknown, read ``STATUS``
@@ -277,11 +284,12 @@ zero pivot leaves ``PIVOT[k]`` at k.
 7.1 Lengths and release
 -----------------------
 
-Both resets are asserted asynchronously. Each must be held for at least
-4 ``ring_clk`` cycles (40 ns) with both clocks running, alone or together,
-as derived in the specification, section 7. ``ring_rst_n`` must be
-released from a ``ring_clk`` register of the ring's reset control, within
-the ring port budget, because the whole ring is reset together.
+Both resets are asserted asynchronously. Each must be held for at least 40
+ns (4 ``ring_clk`` cycles) with both clocks running, alone or together, at
+any ``clk`` rate from the ``ring_clk`` rate up, as derived in the
+specification, section 7.2. ``ring_rst_n`` must be released from a
+``ring_clk`` register of the ring's reset control, within the ring port
+budget, because the whole ring is reset together.
 
 No flit may reach the node before the fourth rising ``ring_clk`` edge
 after ``ring_rst_n`` rises. The first stage of the node's two-stage reset
@@ -346,7 +354,10 @@ correct.
    is in the crossing                          reached the core, so the order is free. The next
                                                request is answered with current data
    request for this node while one is          dropped without a response, ``RING_STATUS.overrun``
-   handled or its response waits               set until cleared by a write of 1
+   handled or its response waits               set until cleared by a write of 1. ``RING_STATUS`` is
+                                               read and cleared at the edge that takes its request,
+                                               so a request dropped on a later edge sets overrun
+                                               after the read or clear
    own response and a flit to forward on the   the flit is forwarded first, and the response waits
    same cycle                                  for the first free cycle
    store stalled in mid-pass                   up to 5 beats wait in the skid buffer, bank reads stop
@@ -355,7 +366,7 @@ correct.
    ``ld_`` or ``st_``                          ``busy`` lasts longer
    ``STATUS`` or ``PIVOT`` read while a        returns the current flops, so the order against the
    command runs                                running command is free
-   ``COMMAND`` read while a command runs       returns the command word last written
+   ``COMMAND`` read while a command runs       returns the word of the running command
    ``ld_`` beat offered with no load or        not taken, ``ld_ready`` stays 0
    Schur command running
    ==========================================  =========================================================

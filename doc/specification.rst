@@ -282,9 +282,10 @@ specified.
    rounded magnitude is below 2^-126, the result is a zero with the sign
    of the exact sum. An exact zero sum is +0, except that (-0) + (-0) is
    -0. The PE never produces a subnormal.
-#. Scale. The FP32 multiply a r is rounded to nearest even with the same
-   input flush, and a result below 2^-126 in magnitude becomes a zero of
-   the product's sign.
+#. Scale. The FP32 multiply a r is rounded once to a 24-bit significand,
+   to nearest even, with an unbounded exponent and the same input flush,
+   and a result below 2^-126 in magnitude becomes a zero of the product's
+   sign.
 
 4.2 Reciprocal
 --------------
@@ -511,28 +512,36 @@ the ports is specified in the interface document.
 -------------------
 
 A reset must stay asserted at its pin until the registers it clears have
-taken their reset values in both domains and the synchronizers between the
-two ends of each crossing hold the cleared state. Both clocks must run during
-the reset. The derivation for ``rst_n`` is given below in ``ring_clk``
-cycles, because the ring side is the slower one.
+taken their reset values in both domains, and long enough that each end of
+a crossing takes the other end's last or cleared toggle while it is still
+clearing. Both clocks must run during the reset, and ``clk`` at least as
+fast as ``ring_clk`` (integration datasheet, section 4.1), so n clk cycles
+take at most n ``ring_clk`` cycles. Each reset synchronizer holds its
+domain in reset until the second edge of its clock after the pin rises.
+The derivations below count ``ring_clk`` cycles from the pin's fall, and
+each holds at every clk rate from the ``ring_clk`` rate up.
 
 .. table:: Minimum length of rst_n
 
    ===========  ==============================================================
    Cycles       Step
    ===========  ==============================================================
-   within 1     core side cleared in 4 clk cycles (synchronizer, control on
+   within 4     core side cleared in 4 clk cycles (synchronizer, control on
                 the first edge, tile row stage, gated registers after their
-                gate opens)
+                gate opens), beside the steps below
    1            first clean ``ring_clk`` sample of the reset, at any phase
-   2            two-flop synchronizer into ``ring_clk``
+   2            two-flop synchronizer into ``ring_clk``, after which the
+                ring end launches no request toggle
    1            ring end of the crossing cleared
    4            total
    ===========  ==============================================================
 
-The cleared ring end reaches the core side through its toggle synchronizer
-within 3 clk cycles. This ends before the pin rises, and the core leaves
-reset only two clk edges after the pin rises. The derivation for
+The last request toggle that the ring end launches changes by the third
+``ring_clk`` edge, so at least one clk cycle before the pin rises. Its
+first clk sample therefore comes no later than the core reset's first
+sample after the pin rises, and both cross two flops, so the core end
+takes the toggle no later than the edge at which the core leaves reset,
+while still clearing, and marks it seen. The derivation for
 ``ring_rst_n`` follows.
 
 .. table:: Minimum length of ring_rst_n
@@ -540,18 +549,25 @@ reset only two clk edges after the pin rises. The derivation for
    ===========  ==============================================================
    Cycles       Step
    ===========  ==============================================================
-   1            ring registers cleared on the first edge, and the core end of
-                the crossing cleared through a two-flop synchronizer into clk
-                (4 clk cycles)
-   1            first clean ``ring_clk`` sample of the cleared acknowledge
-                toggle
-   2            two-flop toggle synchronizer into ``ring_clk``
+   within 1     ring registers cleared on the first edge, the request toggle
+                to 0
+   3            first clean clk sample of the reset and two-flop synchronizer
+                into clk, 3 clk cycles
+   1            core end of the crossing cleared on the next clk edge
    4            total
    ===========  ==============================================================
 
-Both resets therefore need at least 4 ``ring_clk`` cycles (40 ns, 32 clk
-cycles) with both clocks running. The same length holds when both are
-asserted together.
+The cleared request toggle changes after the reset and crosses into clk
+through a synchronizer of the same length, so the core end, which stays
+cleared until two clk edges after the node's release, marks it seen. The
+core end's cleared acknowledge toggle reaches the node through its
+two-flop synchronizer within 3 ``ring_clk`` cycles, by the seventh
+``ring_clk`` edge after the pin's fall, and so before the fourth edge
+after the pin rises, the first on which a flit can reach the node.
+
+Both resets therefore need at least 40 ns (4 ``ring_clk`` cycles) with
+both clocks running, at every clk rate from the ``ring_clk`` rate up. The
+same length holds when both are asserted together.
 
 After ``rst_n`` rises, the core synchronizer releases the core on the
 second clk edge and the tiles one cycle later. After ``ring_rst_n`` rises,
