@@ -1139,6 +1139,8 @@ planted one with the given text. The faults are listed below.
    channels             lu_engine  ``layout_bad.json`` in the final top           no
    flat_timing          lu_engine  every cell of ``u_tile_2_1`` 60% slower        yes
    clock_skew           lu_engine  the same                                       yes
+   clock_skew_loop      lu_engine  the clock of ``u_tile_1_2``'s                  yes
+                                   ``u_pe_1_1/add_sum_q[13]`` 150 ps late
    ir_sum               lu_engine  ``ir_bad_tile.json``, ``ir_bad_engine.json``   yes
    ===================  =========  =============================================  =======
 

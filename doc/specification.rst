@@ -1071,7 +1071,10 @@ Short scripts of the project cover the remaining targets, listed below.
 
 The flat timing run reads the final netlist of each level and the
 parasitics of each tile instance, and is timed at SS for setup and at FF
-for hold. A check that cannot run counts as failed.
+for hold. Its propagated clock arrivals, at SS and FF, give the clock skew
+inside a tile over every flop of each tile instance, and the skew across
+tiles over the registers on paths through the tiles' operand and drain
+buses. A check that cannot run counts as failed.
 
 The gate merge is checked by a formal equivalence of the top RTL against
 the frozen RTL. Each gated register is rewritten as a register on the root

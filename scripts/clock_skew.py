@@ -17,7 +17,9 @@ CORNERS = ("SS", "FF")
 TILES = 16
 
 
-def read_arrivals(path):
+def read_arrivals(path, registers):
+    """Arrivals by tile, each tile holding the number of registers that the
+    flat run counted in it."""
     tiles = {}
     with need_file(path, "arrival table").open() as handle:
         reader = csv.DictReader(handle)
@@ -31,6 +33,14 @@ def read_arrivals(path):
             tiles.setdefault(row["tile"], []).append(entry)
     if len(tiles) != TILES:
         raise NotRun(f"{path} holds {len(tiles)} tiles, {TILES} expected")
+    if not isinstance(registers, dict) or sorted(registers) != sorted(tiles):
+        raise NotRun(f"the flat run gives no register count for the tiles of {path}")
+    for tile, entries in tiles.items():
+        if len(entries) != registers[tile] or len({entry[0] for entry in entries}) != len(entries):
+            raise NotRun(f"{path} holds {len(entries)} rows of {tile}, the flat run counted {registers[tile]} "
+                         f"registers in it")
+    if len(set(registers.values())) != 1:
+        raise NotRun(f"the copies of {path} hold different register counts: {sorted(set(registers.values()))}")
     return tiles
 
 
@@ -52,40 +62,47 @@ def body():
     summary = json.loads(need_file(options.flat / "summary.json", "flat timing summary").read_text())
     if summary.get("clocks") != "propagated":
         raise NotRun(f"the flat run in {options.flat} used {summary.get('clocks')} clocks, which give no skew")
-    tables = {entry["corner"]: entry.get("arrivals") for entry in summary["sessions"] if entry["mode"] == "func"}
-    missing = [corner for corner in CORNERS if not tables.get(corner)]
+    tables = {entry["corner"]: (entry.get("arrivals"), entry.get("registers"))
+              for entry in summary["sessions"] if entry["mode"] == "func"}
+    missing = [corner for corner in CORNERS if not tables.get(corner, (None,))[0]]
     if missing:
         raise NotRun(f"the flat run in {options.flat} has no func arrivals at {', '.join(missing)}")
 
-    print(f"{'corner':<7} {'worst tile':<12} {'inside':>8} {'across':>8}  across from / to")
+    print(f"{'corner':<7} {'worst tile':<12} {'inside':>8} {'across':>8}  inside from / to; across from / to")
     figures = []
+    pairs = []
+    counts = set()
     passed = True
     for corner in CORNERS:
-        tiles = read_arrivals(tables[corner])
+        tiles = read_arrivals(*tables[corner])
 
-        # Inside each tile: slice and port registers
+        # Inside each tile: every flop of the copy
         inside = {tile: spread(entries) for tile, entries in tiles.items()}
         worst_tile = max(inside, key=lambda tile: inside[tile][0])
-        worst_inside = inside[worst_tile][0]
+        worst_inside, low_inside, high_inside = inside[worst_tile]
 
         # Across tiles: registers on hop paths of every copy
         hop = [(tile,) + entry for tile, entries in tiles.items() for entry in entries if entry[1]]
         if not hop:
-            raise NotRun(f"{tables[corner]} marks no hop register")
+            raise NotRun(f"{tables[corner][0]} marks no hop register")
         across, low, high = spread(hop)
 
         print(f"{corner:<7} {worst_tile:<12} {worst_inside:>8.1f} {across:>8.1f}  "
+              f"{low_inside[0]} {low_inside[-1]:.1f} / {high_inside[0]} {high_inside[-1]:.1f}; "
               f"{low[0]}/{low[1]} {low[-1]:.1f} / {high[0]}/{high[1]} {high[-1]:.1f}")
         for tile in sorted(inside):
             if inside[tile][0] > options.tile_limit:
-                low_inside, high_inside = inside[tile][1], inside[tile][2]
-                print(f"{corner:<7} {tile:<12} {inside[tile][0]:>8.1f}  from {low_inside[0]} {low_inside[-1]:.1f}"
-                      f" to {high_inside[0]} {high_inside[-1]:.1f}")
+                print(f"{corner:<7} {tile:<12} {inside[tile][0]:>8.1f}  from {inside[tile][1][0]} "
+                      f"{inside[tile][1][-1]:.1f} to {inside[tile][2][0]} {inside[tile][2][-1]:.1f}")
         passed = passed and worst_inside <= options.tile_limit and across <= options.across_limit
         figures.append(f"{corner} inside {worst_inside:.1f} ps ({worst_tile}), across {across:.1f} ps")
+        pairs.append(f"{corner} {worst_tile}/{low_inside[0]} to {worst_tile}/{high_inside[0]}")
+        counts.add(len(tiles[worst_tile]))
 
     return verdict(NAME, passed, ", ".join(figures) +
-                   f" (at most {options.tile_limit:g} and {options.across_limit:g})")
+                   f" (at most {options.tile_limit:g} and {options.across_limit:g}); inside over "
+                   f"{'/'.join(str(count) for count in sorted(counts))} registers a tile, widest "
+                   + ", ".join(pairs))
 
 
 if __name__ == "__main__":

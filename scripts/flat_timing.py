@@ -87,10 +87,11 @@ def session(options, mode, files, corner):
 
     # Every copy must have given its registers.
     if environment["ARRIVALS"]:
-        copies = [line for line in lines if ARRIVALS_LINE.match(line)]
+        copies = [match for match in map(ARRIVALS_LINE.match, lines) if match]
         if len(copies) != 16:
             raise NotRun(f"{mode} {corner}: arrivals of {len(copies)} tiles, 16 expected")
         result["arrivals"] = environment["ARRIVALS"]
+        result["registers"] = {match.group(1): int(match.group(4)) for match in copies}
     return result
 
 

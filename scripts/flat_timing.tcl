@@ -148,11 +148,20 @@ proc clock_arrival {pin} {
   return $late
 }
 
-# Slice registers are found by name, and port registers as the far ends of
-# the paths through each copy's pins. Those through the operand and drain
-# buses are the hop registers.
+# Every flop of each copy is written, from the registers that timing finds
+# under the copy's instance, so that the spread inside a tile covers the
+# whole tile. Slice registers are marked by name, and port registers as the
+# far ends of the paths through each copy's pins. Those through the operand
+# and drain buses are the hop registers, for the spread across tiles.
 if {[info exists ::env(ARRIVALS)] && $::env(ARRIVALS) ne ""} {
   set slice {^u_pe_\d_\d/(a_data_q|a_tag_q|b_data_q|b_tag_q|acc0_q|acc1_q|drain0_q|drain1_q)\[\d+\]$}
+  set registers [dict create]
+  foreach cell [all_registers -cells -edge_triggered] {
+    set name [get_full_name $cell]
+    if {[regexp {^(u_tile_\d+_\d+)/} $name -> tile]} {
+      dict lappend registers $tile $cell
+    }
+  }
   set handle [open $::env(ARRIVALS) w]
   puts $handle "tile,register,slice,port,hop,arrival_ps"
   foreach tile $tiles {
@@ -175,19 +184,24 @@ if {[info exists ::env(ARRIVALS)] && $::env(ARRIVALS) ne ""} {
       dict set port [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]] 1
     }
 
+    # Every register of the copy must be a flop with a CLK pin, and the
+    # flops found by cell name must be the same number.
+    set cells [expr {[dict exists $registers $tile] ? [dict get $registers $tile] : {}}]
+    set by_name [expr {[llength [get_cells -quiet -filter "ref_name =~ DFF*" $tile/*]] +
+                       [llength [get_cells -quiet -filter "ref_name =~ SDF*" $tile/*]]}]
+    if {[llength $cells] == 0 || [llength $cells] != $by_name} {
+      error "flat timing: timing finds [llength $cells] registers in $tile and its cell names $by_name flops"
+    }
     set count 0
-    foreach cell [get_cells $tile/*] {
-      if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-        continue
-      }
+    foreach cell $cells {
       set name     [get_full_name $cell]
       set local    [string range $name [string length $tile/] end]
+      if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+        error "flat timing: $name is a [get_property $cell ref_name], not a flop"
+      }
       set in_slice [regexp $slice $local]
       set on_port  [dict exists $port $name]
       set on_hop   [dict exists $hop $name]
-      if {!$in_slice && !$on_port} {
-        continue
-      }
       set clock_pin {}
       foreach pin [get_pins -of_objects $cell] {
         if {[string match */CLK [get_full_name $pin]]} {

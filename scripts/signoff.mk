@@ -31,7 +31,7 @@ SIGNOFF_ENGINE_TARGETS ?= engine-ideal engine-cts engine-route engine-gds engine
 
 .PHONY: signoff own-checks own-flat-timing own-skew own-slvt own-outline own-channels own-m6 own-slices
 .PHONY: own-ir own-model-check own-placed own-placed-views own-selftest own-plant-layout own-plant-flat
-.PHONY: own-plant-skew own-plant-ir own-plant-model own-plant-missing
+.PHONY: own-plant-skew own-plant-skew-loop own-plant-ir own-plant-model own-plant-missing
 
 # --------------------------------------------------------------------------
 # Own checks
@@ -169,6 +169,12 @@ own-plant-flat:
 
 # A propagated run of the final or placed netlists gives the tables, and
 # one hop register of u_tile_2_1 is made the latest of all.
+# The patterns hold commas, so they are kept out of the call's arguments.
+SKEW_SAYS      := ^CLOCK_SKEW FAIL SS inside [0-9.]+ ps \(u_tile_2_1\), across
+SKEW_LOOP_SAYS := ^CLOCK_SKEW FAIL SS inside [0-9.]+ ps \(u_tile_1_2\), .* FF inside [0-9.]+ ps \
+  \(u_tile_1_2\), .*widest SS u_tile_1_2/.* to u_tile_1_2/u_pe_1_1/add_sum_q\[13\], \
+  FF u_tile_1_2/.* to u_tile_1_2/u_pe_1_1/add_sum_q\[13\]$$
+
 own-plant-skew:
 	@mkdir -p $(SELFTEST)
 	$(PYTHON) scripts/flat_timing.py $(SELFTEST_RUNS) --clocks propagated --modes func \
@@ -176,7 +182,17 @@ own-plant-skew:
 	  grep -q '^FLAT_TIMING FAIL setup' $(SELFTEST)/flat_clocks.log || (cat $(SELFTEST)/flat_clocks.log; exit 1)
 	$(PYTHON) scripts/plant_arrivals.py $(SELFTEST)/flat_clocks $(SELFTEST)/skew_bad \
 	  --register '$(SELFTEST_REGISTER)' --late-ps 200
-	$(call own_plant,clock_skew,--flat $(SELFTEST)/skew_bad,^CLOCK_SKEW FAIL SS inside [0-9.]+ ps \(u_tile_2_1\))
+	$(call own_plant,clock_skew,--flat $(SELFTEST)/skew_bad,$(SKEW_SAYS))
+
+# A propagated run with the clock of one loop register of u_tile_1_2 made
+# 150 ps late, a register in no slice and on no port path, must fail the
+# spread inside that tile at both corners.
+own-plant-skew-loop:
+	@mkdir -p $(SELFTEST)
+	$(PYTHON) scripts/flat_timing.py $(SELFTEST_RUNS) --clocks propagated --modes func \
+	  --extra tests/cases/skew_loop_bad.tcl --work $(SELFTEST)/flat_loop > $(SELFTEST)/flat_loop.log 2>&1 || \
+	  grep -q '^FLAT_TIMING FAIL setup' $(SELFTEST)/flat_loop.log || (cat $(SELFTEST)/flat_loop.log; exit 1)
+	$(call own_plant,clock_skew,--flat $(SELFTEST)/flat_loop,$(SKEW_LOOP_SAYS))
 
 own-plant-ir:
 	$(call own_plant,ir_sum,--tile-report tests/cases/ir_bad_tile.json \
@@ -201,7 +217,8 @@ own-plant-missing:
 
 own-selftest:
 	@status=0; \
-	for plant in own-plant-layout own-plant-flat own-plant-skew own-plant-ir own-plant-model own-plant-missing; do \
+	for plant in own-plant-layout own-plant-flat own-plant-skew own-plant-skew-loop own-plant-ir own-plant-model \
+	  own-plant-missing; do \
 	  $(MAKE) --no-print-directory $$plant || { status=1; echo "$$plant: the planted fault was not caught"; }; \
 	done; \
 	exit $$status

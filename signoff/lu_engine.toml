@@ -269,6 +269,15 @@ needs   = ["build/lu_tile/6_final.v", "build/lu_tile/views/lu_tile_SS.spef", "bu
 release = true
 
 [[fault]]
+name    = "clock_skew_loop"
+patch   = "tests/faults/skew_loop_late.patch"
+command = "make -k own-flat-timing own-skew TILE_NETLIST=build/lu_tile/6_final.v TILE_SPEF=build/lu_tile/views/lu_tile_{corner}.spef ENGINE_NETLIST=build/lu_engine/6_final.v ENGINE_SPEF=build/lu_engine/6_final.spef"
+says    = "to u_tile_1_2/u_pe_1_1/add_sum_q[13], FF u_tile_1_2/"
+needs   = ["build/lu_tile/6_final.v", "build/lu_tile/views/lu_tile_SS.spef", "build/lu_tile/views/lu_tile_FF.spef",
+           "build/lu_engine/6_final.v", "build/lu_engine/6_final.spef"]
+release = true
+
+[[fault]]
 name    = "ir_sum"
 build   = "sh -c 'cp tests/cases/ir_bad_tile.json build/signoff/tile_full/report.json && cp tests/cases/ir_bad_engine.json build/signoff/engine_full/report.json'"
 command = "make own-ir"
