@@ -578,7 +578,8 @@ runs are described in runs/README.rst.
    * - B1
      - Open. Skew across tiles is 123.3 ps at SS and 84.2 ps at FF against
        100 ps, and flat hold at FF is -41.3 ps, all of it in the top's
-       paths. Inside a tile the skew is 17.4 ps. The tile clock pins
+       paths. Inside a tile the skew is 17.4 ps over the slice and port
+       registers alone. The tile clock pins
        arrive 90 ps apart against the 20 ps of the plan.
      - flat-1
    * - B2
@@ -610,7 +611,7 @@ runs are described in runs/README.rst.
        -19.4 ps, a top scan shift path), and 50 of them are drain outputs
        of tile row 3 into the write-back capture (-10.9 ps at worst, open).
        Skew across tiles 25.7 ps at SS and 16.1 ps at FF, inside a tile
-       17.4 ps.
+       17.4 ps over the slice and port registers alone.
      - full-3
    * - C2
      - Register mean 893.3 ps against the target of 907.4 ps (tile pin
