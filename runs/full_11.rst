@@ -187,7 +187,8 @@ in both runs.
    ``ring_clk`` mean register       76.1            95.1
    arrival at SS (ps)
    skew inside a tile, SS / FF      17.4 / 11.0     17.4 / 11.0
-   (ps, own check)
+   (ps, own check, slice and port
+   registers; every flop: skew-1)
    skew across tiles, SS / FF       32.0 / 21.6     35.2 / 24.4
    (ps, own check)
    ===============================  ==============  ==============

@@ -10,7 +10,7 @@ Release 1.3 is signed off from one `make signoff` in a clean checkout (run full-
 
 ## Targets and measured results
 
-Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout and sign-off figures of both levels come from run full-11 ([runs/full_11.rst](runs/full_11.rst)), the clean `make signoff` at commits fe39b84 and ad4b1b9, and the release verdicts from run release-5 at ad4b1b9 (tag v1.3). Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same, and sign-off's own bench and mutant checks passed again in full-11. Timing is at SS with 5% OCV unless a corner is named.
+Each figure names its run (listed in [runs/README.rst](runs/README.rst)). The skew row comes from run skew-1 ([runs/skew_1.rst](runs/skew_1.rst)), which rebuilt full-11's databases byte for byte from tag v1.3 and ran the checks of commit 14be85e on them. Other layout and sign-off figures of both levels come from run full-11 ([runs/full_11.rst](runs/full_11.rst)), the clean `make signoff` at commits fe39b84 and ad4b1b9, and the release verdicts from run release-5 at ad4b1b9 (tag v1.3). Bench, coverage and mutant figures are unchanged from full-3, since the RTL and benches are the same, and sign-off's own bench and mutant checks passed again in full-11. Timing is at SS with 5% OCV unless a corner is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Top hold, func and shift | 0 or better | +22.2 ps at SS, +15.2 ps at TT, +7.0 ps at FF; TNS 0 | full-11 |
 | Top clocks | port registers within 62.5 ps of the mean, clock slew 60 ps at TT | port skew 41.3 ps at SS; clock slew 27.4 ps; mean register arrival 558.6 ps at SS (full-10: 576.2) | full-11 |
 | Flat timing of both levels | 0 or better | setup +16.0 ps (func SS), hold +7.0 ps (func FF), TNS 0 in func and shift at SS and FF | full-11 |
-| Skew | 80 ps in a tile, 100 ps across tiles | 17.4 ps in a tile and 35.2 ps across tiles at SS, 11.0 and 24.4 ps at FF | full-11 |
+| Skew | 80 ps in a tile, 100 ps across tiles | inside a tile over every flop of each copy (968 a tile) 17.4 ps at SS and 11.0 ps at FF; across tiles over the hop registers 35.2 ps at SS and 24.4 ps at FF | skew-1 (full-11's databases rebuilt from tag v1.3, checks at 14be85e) |
 | Static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.39% and 0.35%, top 1.71% and 1.61%, sum 2.100% and 1.961% | full-11 |
 | Slew and capacitance | Liberty's limits | no pin over either limit (sign-off's electrical check, 13 of 13 items) | full-11 |
 | DRC and LVS | no marker beyond a stock block's, LVS clean | tile 0 and clean; top LVS clean, routing 0 violations, DRC 0 markers beyond stock | full-11 |
@@ -41,7 +41,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). Layout
 | Power at the workload's activity (TT) | release 1.3: not above release 1.2's 174.14 mW, with the spares | 174.83 mW total (160.92 mW in the SRAMs and tiles), 5.71 mW clock network, 0.149 mW in the spares: missed, in signoff/pending (trial p4: 174.28 mW); an estimate, since the SRAM power is assumed | full-11 |
 | Liberty models against their routed levels | within 2% or 5 ps | 0 of 11,040 arcs outside: top worst -0.6 ps (`st_data[70]` clock to output at SS), tile worst -2.6 ps (flat insertion of `u_tile_0_1` at SS) | full-11 |
 | Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift (top chains 4,003, 4,003 and 137 flops, the first two with the 136 spare scan flops); XCHECK PASS | full-11 |
-| CI | green, aim at 20 minutes | 12 steps pass, 737 s on an idle machine at the commit of tag v1.3 (1,026 s at low priority beside the release run in ci-19) | ci-20 (a4038d9) |
+| CI | green, aim at 20 minutes | 12 steps pass, 1,062 s at low priority beside the layout of skew-1 (737 s on an idle machine at the commit of tag v1.3, ci-20) | ci-21 (14be85e) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
@@ -49,6 +49,8 @@ The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates;
 
 Closed:
 
+- Clock skew inside a tile over every flop (run skew-1, [runs/skew_1.rst](runs/skew_1.rst)): `scripts/flat_timing.tcl` writes every register of each tile copy to its arrival table (968 a tile; before, only the 688 slice and port registers), and `scripts/clock_skew.py` refuses a table whose rows differ from the flat run's count. On release 1.3's databases, rebuilt byte for byte from tag v1.3, the spread is 17.4 ps at SS and 11.0 ps at FF against 80 ps: the 280 loop and multiply registers of each tile lie within the range of the slice and port registers. The planted case `tests/cases/skew_loop_bad.tcl` (the clock of `u_tile_1_2/u_pe_1_1/add_sum_q[13]` 150 ps late) passes the check as it stood before and fails the mended one, both as `make own-plant-skew-loop` and as sign-off's release fault `clock_skew_loop`, caught in skew-1's top `--release` run. That run's verdict is SIGNOFF FAIL on the faults alone: 30 checks pass, and the `ir_sum` fault's clean command failed because the run had been given `build/signoff/engine_full`, whose report.json that command reads, as its own folder; release-5 ran `--release` into folders of their own.
+- The interface document, the specification and the integration datasheet state nine outcomes at the ports once: the read value of `COMMAND`, when `busy` falls, the load rate, the scale multiply's rounding near 2^-126, `RING_STATUS` against a dropped request, writes to `STATUS` and `PIVOT` during a core reset, error 2 before error 3, `ring_clk` stopped outside a reset, and the minimum reset length of 40 ns at every `clk` rate from the `ring_clk` rate up, with the derivation of specification section 7.2 true at `clk` = `ring_clk`.
 - Release 1.3 (run full-11, runs/full_11.rst): one `make signoff` from a clean checkout with the spares and the clock changes, 16 of 16 steps passing (tile SIGNOFF PASS, 29 checks, database equal to full-10's; top SIGNOFF PASS, 31 checks), `make handoff` (tile 16 files, top 15 with the spare list, `make handoff-sdc-check` equal within 0.0000 ps), `signoff run --release` SIGNOFF PASS at both levels (release-5), the datasheet and the before-and-after tables from full-11, tagged v1.3.
 - Spare cells in the top's base (flow/lu_engine/spares.tcl, stage 3_4_spares, specification section 10.3): 34 groups placed after detailed placement, five of them chosen to cover the control registers and the others along the bands, the west strip and four channel crossings. In full-11 the groups hold 880 cells and 111.13 um2 (1.52% of the top's 7,304.4 um2 of cells), four inverters a group, and every register of the sequencer (378, mean 13.2 um, at most 22.3 um), the ring node (96, 8.1 and 15.0 um), the crossing (81, 18.3 and 22.8 um) and the reset synchronizers (4, at most 18.9 um) lies within 22.8 um of a spare flop (reports/spares_distance.txt). The spare scan flops are on the tree and in chains 8 and 9 (4,003 flops each), and the synchronizer-kind flops of the west groups near the ring node are on `ring_clk`. The hand-off folder holds the list of spares (release-5).
 - The metal-only change flow (eco/, doc/flow.rst section 11): a patched copy, the whole patched synthesis for `equiv`, the cone synthesized alone onto the spare kinds, the group choice by wire length with its refusal (shown on a cone of ten flops, run eco-1), the splice, hold repair from spare hold cells, and a route of the touched nets alone, with a sign-off configuration that keeps the base's layers, pins and outline (`[frozen]`). The GDS of the top is written without a time stamp, and the change's base is checked against signoff/base_of_record.txt, now release 1.3's (commit ad4b1b9, 8 threads, tile at 4 threads, hashes of full-11's final database, DEF and GDS); the check passed on full-11's base and stopped on a differing DEF in run eco-1.
@@ -76,6 +78,7 @@ Closed:
 
 Open (each in signoff/pending with its figure and cause, where it is a figure):
 
+- No top `signoff run --release` has passed as a whole with the new fault `clock_skew_loop`: in skew-1 it was caught, but the run's `ir_sum` fault could not run its clean command (above). Release 1.3's own release run, release-5, passed with the seven faults of its commit.
 - Total power at the workload's activity: 174.83 mW in full-11 (clock network 5.71 mW) against the target of release 1.2's 174.14 mW. Traced and tried in [runs/target_trials.rst](runs/target_trials.rst): the spares' own cells take 0.149 mW, and the tree builder's dummy loads in the band sections 0.202 mW; without the dummy loads and with `BUFx12f` leaf buffers (trial p4, not in this release) the top came to 174.28 mW, still 0.14 mW over; larger leaf clusters (p6, p8) are lower after the tree but were not taken to sign-off.
 - The rehearsal on release 1.3's base is not done: its base check passed and its plan placed 20 spares in `w05` and `w06` (8 inverters now, with four a group), after `eco/plan.py` was mended to read the spare list's new column (96e94cf), but its route was ended by the kernel for want of memory beside the release's sign-off runs. The change is signed off only on spare-1's base (eco-2). The rebuild of a base from its recorded commit (`make eco-base` without `ECO_BASE`) has not been run.
 - SRAM input hold cells meet the target in full-11 (64 against 100) but not by design: with the same tree, spare-2 took 179. The write registers of `u_writeback` launch into the SRAMs and capture from the spine registers over two short paths, and their clock parts early from both sides' clocks; the two designed changes tried (repeaters on the SRAM branch, the write gate fed from the SRAM feed) cleared the SRAM inputs and moved the misses to other paths ([runs/target_trials.rst](runs/target_trials.rst), section 2).
@@ -96,7 +99,7 @@ The test command is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-20 (commit a4038d9, tag v1.3) its steps took 737 s on an idle machine, and 1,026 s at low priority beside the release run in ci-19 (b15e9e4).
+It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-21 (commit 14be85e) its steps took 1,062 s at low priority beside a layout run, and 737 s on an idle machine in ci-20 (commit a4038d9, tag v1.3).
 
 Other targets:
 
