@@ -168,7 +168,8 @@ are ``signoff run --only`` runs outside CI.
    eco-3           96e94cf           change ``collision_flag`` on full-11's final database against release 1.3's record: base check BASE PASS; plan stopped on the spare list's kind column (mended in 96e94cf), then groups w05 and w06, 20 spares (8 INVx1, 3 NAND2, 3 NOR2, 2 AOI21, 1 OAI21, 2 DFFASRHQNx1, 1 SDFHx1); the route was ended by the kernel (out of memory beside release-5) at 80% of its first iteration; not signed off
    ci-20           a4038d9           ``bash .ci/run`` in a fresh clone with an empty HOME, on an idle machine, at the commit of tag v1.3: 12 steps pass, 737 s
    ci-21           14be85e           ``bash .ci/run`` in a fresh clone with an empty HOME, at low priority beside skew-1's top flow: 12 steps pass, 1,062 s of steps
-   skew-1          a4038d9, 14be85e  release 1.3 rebuilt in a fresh clone from tag v1.3 (skew_1.rst): top final database, DEF and GDS equal to full-11's by signoff/base_of_record.txt, views equal to the committed ones; at 14be85e top ``--release`` 30 checks pass and 7 of 8 faults are caught (``clock_skew_loop`` among them), ``faults`` fails on the ``ir_sum`` fault's clean command, whose report.json the run had emptied by writing into ``build/signoff/engine_full``; tile ``--release`` SIGNOFF PASS, 29 checks; own flat timing PASS (+16.0 ps SS setup, +7.0 ps FF hold); skew inside a tile over all 968 flops of each copy 17.4 ps SS, 11.0 ps FF (slice and port registers alone: the same); the checks of 184a8c1 pass the planted late loop register (17.4 ps), the mended ones fail it (165.5 ps)
+   skew-1          a4038d9, 14be85e  release 1.3 rebuilt in a fresh clone from tag v1.3 (skew_1.rst): top final database, DEF and GDS equal to full-11's by signoff/base_of_record.txt, views equal to the committed ones; at 14be85e top ``--release`` into ``build/signoff/engine_full``: 30 checks pass, 7 of 8 faults caught, ``faults`` fails on the ``ir_sum`` fault's clean command, whose report.json that run had emptied; again into ``build/signoff/engine_release``: SIGNOFF PASS, 31 checks, faults 8 of 8 with ``clock_skew_loop``; tile ``--release`` SIGNOFF PASS, 29 checks; own flat timing PASS (+16.0 ps SS setup, +7.0 ps FF hold); skew inside a tile over all 968 flops of each copy 17.4 ps SS, 11.0 ps FF (slice and port registers alone: the same); the checks of 184a8c1 pass the planted late loop register (17.4 ps), the mended ones fail it (165.5 ps)
+   ci-22           84e6be1           ``bash .ci/run`` in a fresh clone with an empty HOME, at low priority beside skew-1's second top release run: 12 steps pass, 1,841 s of steps
    ==============  ================  ========================================================================================================================================================================================================
 
 engine-mut-3 ran on the bench and vectors of commit 1302139 before they

@@ -41,6 +41,9 @@ the planted case and its sign-off fault, and changes no flow input.
                                                 ``build/signoff/engine_full/report.json`` and this run,
                                                 given that folder as ``--out``, had emptied it
    top, ``--release --only faults``    1        refused by sign-off (a release runs every check)
+   top, second ``--release``           2,778    SIGNOFF PASS, 31 checks, faults 8 of 8 with
+                                                ``clock_skew_loop``, into
+                                                ``build/signoff/engine_release``, beside ci-22
    checks of 184a8c1, planted case     427      the checks before the mend, flat run of ``func`` at SS
                                                 and FF with ``tests/cases/skew_loop_bad.tcl``, on the
                                                 flow's netlists
@@ -66,9 +69,9 @@ Release 1.3's own release run (release-5) gave its ``--release`` runs
 folders of their own beside ``make signoff``'s ``build/signoff/*_full``,
 from which the ``ir_sum`` fault reads the IR figures; skew-1's top run was
 given ``build/signoff/engine_full`` itself. ``make own-ir`` on the folders
-it left passes (sum 2.100% and 1.961%), as in full-11. A second top
-``--release`` run into a folder of its own is the one that judges the
-``ir_sum`` fault with the change; its result is not in this record.
+it left passes (sum 2.100% and 1.961%), as in full-11. The second top
+``--release`` run, into ``build/signoff/engine_release``, judged every
+fault with the change: SIGNOFF PASS, 31 checks, faults 8 of 8.
 
 3. Figures
 ==========

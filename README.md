@@ -41,7 +41,7 @@ Each figure names its run (listed in [runs/README.rst](runs/README.rst)). The sk
 | Power at the workload's activity (TT) | release 1.3: not above release 1.2's 174.14 mW, with the spares | 174.83 mW total (160.92 mW in the SRAMs and tiles), 5.71 mW clock network, 0.149 mW in the spares: missed, in signoff/pending (trial p4: 174.28 mW); an estimate, since the SRAM power is assumed | full-11 |
 | Liberty models against their routed levels | within 2% or 5 ps | 0 of 11,040 arcs outside: top worst -0.6 ps (`st_data[70]` clock to output at SS), tile worst -2.6 ps (flat insertion of `u_tile_0_1` at SS) | full-11 |
 | Scan chains, four-state reset | every chain shifts, no unknown control output | tile 2 chains, top 11 chains shift (top chains 4,003, 4,003 and 137 flops, the first two with the 136 spare scan flops); XCHECK PASS | full-11 |
-| CI | green, aim at 20 minutes | 12 steps pass, 1,062 s at low priority beside the layout of skew-1 (737 s on an idle machine at the commit of tag v1.3, ci-20) | ci-21 (14be85e) |
+| CI | green, aim at 20 minutes | 12 steps pass, 1,841 s at low priority beside a release run of skew-1, over the aim (737 s on an idle machine at the commit of tag v1.3, ci-20) | ci-22 (84e6be1) |
 
 The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates; the specification's planned sizes follow the trial synthesis (section 3).
 
@@ -49,7 +49,7 @@ The requirements' cell counts (22,000 a tile, 16,000 for the top) are estimates;
 
 Closed:
 
-- Clock skew inside a tile over every flop (run skew-1, [runs/skew_1.rst](runs/skew_1.rst)): `scripts/flat_timing.tcl` writes every register of each tile copy to its arrival table (968 a tile; before, only the 688 slice and port registers), and `scripts/clock_skew.py` refuses a table whose rows differ from the flat run's count. On release 1.3's databases, rebuilt byte for byte from tag v1.3, the spread is 17.4 ps at SS and 11.0 ps at FF against 80 ps: the 280 loop and multiply registers of each tile lie within the range of the slice and port registers. The planted case `tests/cases/skew_loop_bad.tcl` (the clock of `u_tile_1_2/u_pe_1_1/add_sum_q[13]` 150 ps late) passes the check as it stood before and fails the mended one, both as `make own-plant-skew-loop` and as sign-off's release fault `clock_skew_loop`, caught in skew-1's top `--release` run. That run's verdict is SIGNOFF FAIL on the faults alone: 30 checks pass, and the `ir_sum` fault's clean command failed because the run had been given `build/signoff/engine_full`, whose report.json that command reads, as its own folder; release-5 ran `--release` into folders of their own.
+- Clock skew inside a tile over every flop (run skew-1, [runs/skew_1.rst](runs/skew_1.rst)): `scripts/flat_timing.tcl` writes every register of each tile copy to its arrival table (968 a tile; before, only the 688 slice and port registers), and `scripts/clock_skew.py` refuses a table whose rows differ from the flat run's count. On release 1.3's databases, rebuilt byte for byte from tag v1.3, the spread is 17.4 ps at SS and 11.0 ps at FF against 80 ps: the 280 loop and multiply registers of each tile lie within the range of the slice and port registers. The planted case `tests/cases/skew_loop_bad.tcl` (the clock of `u_tile_1_2/u_pe_1_1/add_sum_q[13]` 150 ps late) passes the check as it stood before and fails the mended one, both as `make own-plant-skew-loop` and as sign-off's release fault `clock_skew_loop`, caught in skew-1's top `signoff run --release` on the rebuilt databases: SIGNOFF PASS, 31 checks, faults 8 of 8 (a first run, given `build/signoff/engine_full` as its folder, had emptied the report that the `ir_sum` fault's clean command reads, and failed on that fault alone).
 - The interface document, the specification and the integration datasheet state nine outcomes at the ports once: the read value of `COMMAND`, when `busy` falls, the load rate, the scale multiply's rounding near 2^-126, `RING_STATUS` against a dropped request, writes to `STATUS` and `PIVOT` during a core reset, error 2 before error 3, `ring_clk` stopped outside a reset, and the minimum reset length of 40 ns at every `clk` rate from the `ring_clk` rate up, with the derivation of specification section 7.2 true at `clk` = `ring_clk`.
 - Release 1.3 (run full-11, runs/full_11.rst): one `make signoff` from a clean checkout with the spares and the clock changes, 16 of 16 steps passing (tile SIGNOFF PASS, 29 checks, database equal to full-10's; top SIGNOFF PASS, 31 checks), `make handoff` (tile 16 files, top 15 with the spare list, `make handoff-sdc-check` equal within 0.0000 ps), `signoff run --release` SIGNOFF PASS at both levels (release-5), the datasheet and the before-and-after tables from full-11, tagged v1.3.
 - Spare cells in the top's base (flow/lu_engine/spares.tcl, stage 3_4_spares, specification section 10.3): 34 groups placed after detailed placement, five of them chosen to cover the control registers and the others along the bands, the west strip and four channel crossings. In full-11 the groups hold 880 cells and 111.13 um2 (1.52% of the top's 7,304.4 um2 of cells), four inverters a group, and every register of the sequencer (378, mean 13.2 um, at most 22.3 um), the ring node (96, 8.1 and 15.0 um), the crossing (81, 18.3 and 22.8 um) and the reset synchronizers (4, at most 18.9 um) lies within 22.8 um of a spare flop (reports/spares_distance.txt). The spare scan flops are on the tree and in chains 8 and 9 (4,003 flops each), and the synchronizer-kind flops of the west groups near the ring node are on `ring_clk`. The hand-off folder holds the list of spares (release-5).
@@ -78,7 +78,6 @@ Closed:
 
 Open (each in signoff/pending with its figure and cause, where it is a figure):
 
-- No top `signoff run --release` has passed as a whole with the new fault `clock_skew_loop`: in skew-1 it was caught, but the run's `ir_sum` fault could not run its clean command (above). Release 1.3's own release run, release-5, passed with the seven faults of its commit.
 - Total power at the workload's activity: 174.83 mW in full-11 (clock network 5.71 mW) against the target of release 1.2's 174.14 mW. Traced and tried in [runs/target_trials.rst](runs/target_trials.rst): the spares' own cells take 0.149 mW, and the tree builder's dummy loads in the band sections 0.202 mW; without the dummy loads and with `BUFx12f` leaf buffers (trial p4, not in this release) the top came to 174.28 mW, still 0.14 mW over; larger leaf clusters (p6, p8) are lower after the tree but were not taken to sign-off.
 - The rehearsal on release 1.3's base is not done: its base check passed and its plan placed 20 spares in `w05` and `w06` (8 inverters now, with four a group), after `eco/plan.py` was mended to read the spare list's new column (96e94cf), but its route was ended by the kernel for want of memory beside the release's sign-off runs. The change is signed off only on spare-1's base (eco-2). The rebuild of a base from its recorded commit (`make eco-base` without `ECO_BASE`) has not been run.
 - SRAM input hold cells meet the target in full-11 (64 against 100) but not by design: with the same tree, spare-2 took 179. The write registers of `u_writeback` launch into the SRAMs and capture from the spine registers over two short paths, and their clock parts early from both sides' clocks; the two designed changes tried (repeaters on the SRAM branch, the write gate fed from the SRAM feed) cleared the SRAM inputs and moved the misses to other paths ([runs/target_trials.rst](runs/target_trials.rst), section 2).
@@ -99,7 +98,7 @@ The test command is:
 
     make ci
 
-It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-21 (commit 14be85e) its steps took 1,062 s at low priority beside a layout run, and 737 s on an idle machine in ci-20 (commit a4038d9, tag v1.3).
+It runs the model tests, checks that the committed vectors equal the generator's, compares the locked limits, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset run, the pivot turnaround measurement, the first flit after a ring reset, and the planted failures of all three and of the clock gate equivalence, the tile flow through global placement with `signoff run --early` and the floorplan and scan check, the top's synthesis with `signoff run --early`, and the floorplan check on a planted bad database. CI calls it from `.ci/run`, which installs pytest first. In run ci-22 (commit 84e6be1) its steps took 1,841 s at low priority beside a sign-off run, in ci-21 (14be85e) 1,062 s beside a layout run, and 737 s on an idle machine in ci-20 (commit a4038d9, tag v1.3).
 
 Other targets:
 
